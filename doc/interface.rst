@@ -1,0 +1,121 @@
+Interface
+=========
+
+This is what is seen at the ports and registers of ``demapper_cluster`` and
+of its partition ``demapper_partition``. Formats, the rotation, the window
+schedule and the arithmetic are in the specification.
+
+Cluster ports
+-------------
+
+====================== ===== ===== ========== =====================================
+Port                   Dir   Width Clock      Meaning
+====================== ===== ===== ========== =====================================
+clk                    in    1                core clock, north edge, center
+rst_n                  in    1     async      core reset, active low
+eq_valid               in    1     clk        beat valid
+eq_data                in    140   clk        lane 0 [69:0], lane 1 [139:70],
+                                              each {tag[5:0], vector[63:0]}
+llr_valid              out   1     clk        an LLR beat on either lane
+llr_data               out   240   clk        lane 0 [119:0], lane 1 [239:120]
+llr_tag                out   12    clk        lane 0 [5:0], lane 1 [11:6]
+ring_clk               in    1                control ring clock, west edge
+ring_rst_n             in    1     async      ring reset, active low
+ring_in_valid          in    1     ring_clk
+ring_in_data           in    16    ring_clk
+ring_out_valid         out   1     ring_clk
+ring_out_data          out   16    ring_clk
+tck                    in    1                test clock, west edge
+tms                    in    1     tck
+tdi                    in    1     tck
+tdo                    out   1     tck (fall)
+tdo_en                 out   1     tck (fall) high in Shift-IR and Shift-DR
+trst_n                 in    1     async      TAP reset, active low
+idcode_manufacturer    in    11    static     strap, tied by the chip
+test_mode              in    1     static     scan test mode
+scan_en                in    1     clk        scan shift enable
+scan_in                in    8     clk        scan chain inputs
+scan_out               out   8     clk        scan chain outputs
+====================== ===== ===== ========== =====================================
+
+Partition ports
+---------------
+
+Inner means toward the spine head and outer toward the stripe's end.
+
+====================== ===== ===== ======== ======================================
+Port                   Dir   Width Edge     Meaning
+====================== ===== ===== ======== ======================================
+lane_in_valid          in    1     inner    input lane
+lane_in_start          in    1     inner    beat 0 marker
+lane_in_data           in    70    inner    {tag, vector}
+lane_out_valid         out   1     outer
+lane_out_start         out   1     outer
+lane_out_data          out   70    outer
+reset_in_n             in    1     inner    core reset, synchronous to clk
+reset_out_n            out   1     outer
+llr_in_valid           in    1     outer    LLR bus
+llr_in_tag             in    6     outer
+llr_in_data            in    120   outer
+llr_out_valid          out   1     inner
+llr_out_tag            out   6     inner
+llr_out_data           out   120   inner
+sum_in_valid           in    1     outer    sum bus
+sum_in_tag             in    7     outer
+sum_in_data            in    80    outer
+sum_out_valid          out   1     inner
+sum_out_tag            out   7     inner
+sum_out_data           out   80    inner
+coef_in_valid          in    1     inner    coefficient bus
+coef_in_tag            in    7     inner
+coef_in_data           in    64    inner
+coef_out_valid         out   1     outer
+coef_out_tag           out   7     outer
+coef_out_data          out   64    outer
+clk                    in    1     north
+ring_clk               in    1     north
+ring_reset_n           in    1     north    ring reset, synchronous to ring_clk
+ring_in_valid          in    1     north
+ring_in_data           in    16    north
+ring_out_valid         out   1     north
+ring_out_data          out   16    north
+test_mode              in    1     north
+scan_en                in    1     north
+scan_in                in    8     north
+scan_out               out   8     north
+bist_run               in    1     north    from BIST_CTRL, tck domain
+bist_done              out   1     north    clk domain
+bist_fail              out   10    north    clk domain, qualified by done
+partition_id           in    3     north    strap
+====================== ===== ===== ======== ======================================
+
+Ring registers
+--------------
+
+Addresses are word addresses within a node. Writes to read-only bits are
+ignored. Reads of unlisted addresses return 0 and are acknowledged.
+
+Partition node (node number = partition)
+
+========  ============  ====  =====================================================
+Address   Name          Type  Content
+========  ============  ====  =====================================================
+0x000     STATUS        R/W1C [0] TAG_ERROR (sticky, write 1 to clear),
+                              [6:4] partition number (read only)
+0x001     MEM_ROW       R/W   [5:0] coefficient memory row, reset 0
+0x002     MEM_CMD       R/W   write 1: write MEM_WDATA to the row; write 2: read
+                              the row into MEM_RDATA. Read: [0] busy
+0x010+i   MEM_WDATA     R/W   bits [16 i + 15 : 16 i] of the word to write, i = 0..15
+0x020+i   MEM_RDATA     R     bits [16 i + 15 : 16 i] of the last word read
+========  ============  ====  =====================================================
+
+Top node (node 8)
+
+========  ============  ====  =====================================================
+Address   Name          Type  Content
+========  ============  ====  =====================================================
+0x000     ID            R     0x0D31
+0x001     LOADING       R/W   diagonal loading added to each diagonal term of a
+                              window sum, reset 96
+0x002     STATUS        R/W1C [0] ALIGNED (read only), [1] MATRIX_OVERRUN (sticky)
+========  ============  ====  =====================================================
