@@ -1,0 +1,64 @@
+module ring_node (
+  input  logic        ring_clk,
+  input  logic        ring_reset,
+  input  logic [3:0]  node_id,
+  input  logic        in_valid,
+  input  logic [15:0] in_data,
+  output logic        out_valid,
+  output logic [15:0] out_data,
+  output logic        reg_write,
+  output logic [9:0]  reg_addr,
+  output logic [15:0] reg_wdata,
+  input  logic [15:0] reg_rdata
+);
+
+  logic data_word;
+  logic selected;
+  logic write_access;
+  logic command_word;
+  logic hit;
+
+  // word position
+  assign command_word = in_valid && !data_word;
+  assign hit = command_word && in_data[15:12] == node_id && !in_data[10];
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_reset) begin
+      data_word <= 1'b0;
+      selected <= 1'b0;
+    end else begin
+      data_word <= command_word;
+      selected <= hit;
+    end
+  end
+
+  // held command
+  always_ff @(posedge ring_clk) begin
+    if (hit) begin
+      reg_addr <= in_data[9:0];
+      write_access <= in_data[11];
+    end
+  end
+
+  // register access
+  assign reg_write = in_valid && data_word && selected && write_access;
+  assign reg_wdata = in_data;
+
+  // output stage
+  always_ff @(posedge ring_clk) begin
+    if (ring_reset) begin
+      out_valid <= 1'b0;
+      out_data <= 16'h0000;
+    end else begin
+      out_valid <= in_valid;
+      if (hit) begin
+        out_data <= in_data | 16'h0400;
+      end else if (data_word && selected && !write_access) begin
+        out_data <= reg_rdata;
+      end else begin
+        out_data <= in_data;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,32 @@
+// The macro has no bypass, so a read of the row that is written at the same
+// edge returns X. With rclk and wclk on one clock this exposes any use that
+// depends on the order. rdata_out holds between reads.
+module fakeregfile_64x64 (
+  input  wire        rclk,
+  input  wire        ren_in,
+  input  wire [5:0]  raddr_in,
+  output reg  [63:0] rdata_out,
+  input  wire        wclk,
+  input  wire        wen_in,
+  input  wire [5:0]  waddr_in,
+  input  wire [63:0] wdata_in,
+  input  wire [63:0] wmask_in
+);
+
+  reg [63:0] mem [0:63];
+
+  always @(posedge wclk) begin
+    if (wen_in)
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+  end
+
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      if (wen_in && waddr_in == raddr_in)
+        rdata_out <= {64{1'bx}};
+      else
+        rdata_out <= mem[raddr_in];
+    end
+  end
+
+endmodule

@@ -1,0 +1,2 @@
+../../../rtl/cells/reset_sync.sv
+reset_sync_tb.sv
