@@ -1,0 +1,13 @@
+set clk_period 888.9
+set ring_period 5000.0
+set clocks_related 0
+set eq_delay 400.0
+set llr_delay 355.0
+
+# memory test with scan off
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+# BIST running, so the engines own the memories and the partitions ignore their lanes
+set_case_analysis 1 [get_pins gen_partition*.u_partition/bist_run]
+
+source constraints/demapper_cluster/cluster.sdc

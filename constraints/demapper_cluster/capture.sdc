@@ -1,0 +1,11 @@
+set clk_period 888.9
+set ring_period 5000.0
+set clocks_related 0
+set eq_delay 400.0
+set llr_delay 355.0
+
+# scan capture at speed
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/demapper_cluster/cluster.sdc

@@ -1,0 +1,68 @@
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# bump sites
+# the chip's 50 um bump grid is taken with its sites at the die's center in x and 25 um off it in y, so that
+# 21 columns and 4 rows of pads fall inside the die; VDD and VSS alternate in both directions
+set bump_pitch 50.0
+set pad_size 16.0
+set die [[ord::get_db_block] getDieArea]
+set die_width [ord::dbu_to_microns [$die xMax]]
+set die_height [ord::dbu_to_microns [$die yMax]]
+set pad_half [expr {$pad_size / 2.0}]
+set first_column [expr {fmod($die_width / 2.0 - $pad_half, $bump_pitch) + $pad_half}]
+set first_row [expr {fmod($die_height / 2.0 + $bump_pitch / 2.0 - $pad_half, $bump_pitch) + $pad_half}]
+set bump_columns {}
+for {set x $first_column} {$x + $pad_half <= $die_width} {set x [expr {$x + $bump_pitch}]} {
+  lappend bump_columns $x
+}
+set bump_rows {}
+for {set y $first_row} {$y + $pad_half <= $die_height} {set y [expr {$y + $bump_pitch}]} {
+  lappend bump_rows $y
+}
+
+# strap bands under the pads
+# each band is three VDD and VSS pairs of 1.6 um straps, 4 um apart, centered on the pads of its row or column; it
+# passes every bump site on the way, and each pad lands on the straps of its own rail under it
+# pdngen drops a wide M8 or M9 strap whose neighbor of the other rail is nearer than 2.4 um
+set strap_width 1.6
+set strap_pitch 4.0
+set band_pairs 3
+set band_width [expr {(2 * $band_pairs - 1) * $strap_pitch + $strap_width}]
+set band_straps {}
+for {set strap 0} {$strap < 2 * $band_pairs} {incr strap} {
+  lappend band_straps [expr {$strap % 2 ? "VSS GROUND" : "VDD POWER"}] [expr {$strap * $strap_pitch - $band_width / 2.0}]
+}
+
+# core grid
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 5.4 -offset 1.0
+foreach {rail offset} $band_straps {
+  lassign $rail net use
+  add_pdn_stripe -grid core -layer M8 -nets $net -starts_with $use -width $strap_width -pitch $bump_pitch \
+    -offset [expr {[lindex $bump_rows 0] + $offset}]
+  add_pdn_stripe -grid core -layer M9 -nets $net -starts_with $use -width $strap_width -pitch $bump_pitch \
+    -offset [expr {[lindex $bump_columns 0] + $offset}]
+}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# V6 cuts at pdngen's own pitch stand 34 nm apart, under the 45 nm that the rules ask
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+# V8 arrays at the default pitch break the spacing rules of the merged layout
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# partitions
+# each partition brings its supply on M6 straps, which the M7 straps above land on
+define_pdn_grid -macro -cells demapper_partition -name partition -voltage_domains CORE
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+pdngen

@@ -1,0 +1,102 @@
+source flow/common/load.tcl
+source flow/common/checks.tcl
+source flow/common/scan.tcl
+
+read_db $::env(RESULT_DIR)/floorplan.odb
+read_constraints $::env(FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# global placement
+global_placement -timing_driven -density 0.60
+
+# the top's share of each chain, between P3 and P4
+# chain i leaves P3 at scan_out[i] and enters P4 at scan_in[i]; the top's flip-flops are cut into eight runs by
+# place, and a lockup latch closes each run, whose clock tree differs from P4's
+set block [ord::get_db_block]
+set flops {}
+set domain_of {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  lappend flops $inst
+  set edge [expr {[string match SDFL* [[$inst getMaster] getName]] ? "fall" : "rise"}]
+  dict set domain_of $inst "[clock_root [$inst findITerm CLK]] $edge"
+}
+set order {}
+foreach domain [lsort -unique [dict values $domain_of]] {
+  set mine [lmap segment [scan_segments $flops $domain_of] {
+    expr {[dict get $domain_of [lindex $segment 0]] eq $domain ? $segment : [continue]}
+  }]
+  lappend order {*}[concat {*}[order_segments $mine 1]]
+}
+set latch_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
+set west [$block findInst {gen_partition[3].u_partition}]
+set east [$block findInst {gen_partition[4].u_partition}]
+set chains 8
+set total [llength $order]
+set report [open $::env(RESULT_DIR)/scan_chains.tsv w]
+puts $report "chain\tlength\tfirst\tlast"
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set cells [lrange $order [expr {$chain * $total / $chains}] [expr {($chain + 1) * $total / $chains - 1}]]
+  set entry [$west findITerm "scan_out\[$chain\]"]
+  set exit [$east findITerm "scan_in\[$chain\]"]
+  set previous_net [$entry getNet]
+  set previous_domain ""
+  set lockups 0
+  foreach inst $cells {
+    set domain [dict get $domain_of $inst]
+    if {$previous_domain ne "" && $domain ne $previous_domain} {
+      set latch [add_lockup_latch $block $latch_master "scan_lockup_${chain}_$lockups" $last]
+      set previous_net [scan_net $block "scan_lockup_${chain}_${lockups}_q"]
+      [$latch findITerm Q] connect $previous_net
+      incr lockups
+    }
+    [$inst findITerm SI] disconnect
+    [$inst findITerm SI] connect $previous_net
+    set previous_net [[$inst findITerm QN] getNet]
+    if {$previous_net eq "NULL"} {
+      set previous_net [scan_net $block "scan_chain_${chain}_[$inst getId]"]
+      [$inst findITerm QN] connect $previous_net
+    }
+    set previous_domain $domain
+    set last $inst
+  }
+  set latch [add_lockup_latch $block $latch_master "scan_lockup_${chain}_end" $last]
+  $exit disconnect
+  $exit connect [scan_net $block "scan_top_${chain}_q"]
+  [$latch findITerm Q] connect [$exit getNet]
+  puts $report "$chain\t[llength $cells]\t[[lindex $cells 0] getName]\t[$last getName]"
+}
+close $report
+puts "scan: $total top flip-flops in $chains runs between P3 and P4"
+global_connect
+
+# a buffer tree for the scan enable and other wide nets
+set_max_fanout 24 [current_design]
+estimate_parasitics -placement
+repair_design
+
+# detailed placement
+detailed_placement
+
+# setup repair on the placed wires
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+# timing at the slow corner
+estimate_parasitics -placement
+report_tns -digits 1
+report_wns -digits 1
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $::env(RESULT_DIR)/place_paths.txt
+report_checks -path_delay max -format end -group_path_count 200 -digits 1 > $::env(RESULT_DIR)/place_ends.txt
+report_design_area
+
+check_endpoints $::env(RESULT_DIR)/place_unconstrained.txt
+check_macros
+check_supplies
+write_db $::env(RESULT_DIR)/place.odb
+write_def $::env(RESULT_DIR)/place.def
+write_verilog $::env(RESULT_DIR)/place.v
