@@ -133,6 +133,6 @@ module coefficient_memory (
   end
 
   // packets for one partition come at least 16 cycles apart
-  assert property (@(posedge clk) disable iff (reset) capture |-> !pending);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) capture |-> !pending);
 
 endmodule

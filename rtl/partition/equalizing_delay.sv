@@ -57,6 +57,6 @@ module equalizing_delay #(
   assign out_valid = stage_valid[2 * steps];
   assign out_data = (steps == 2'd0) ? in_data : entry[stage_pointer[2 * steps]];
 
-  input_spacing: assert property (@(posedge clk) disable iff (reset) in_valid |-> !(stage_valid[1] || stage_valid[2] || stage_valid[3]));
+  input_spacing: assert property (@(posedge clk) disable iff (reset !== 1'b0) in_valid |-> !(stage_valid[1] || stage_valid[2] || stage_valid[3]));
 
 endmodule

@@ -175,6 +175,8 @@ module frame_schedule
   end
 
   // late coefficient monitor
+  // a packet that arrives during BIST is lost, and rst_n follows the run, so
+  // the watch stands down in BIST mode.
   // windows of one partition close at least 384 beats apart, so one watch
   // serves every pair. The count starts at 3 because the close is seen two
   // cycles after the vector reached the lane register, and the limit is one
@@ -194,7 +196,9 @@ module frame_schedule
       late_error_set <= 1'b0;
     end else begin
       late_error_set <= watch_expired;
-      if (window_valid && window_close) begin
+      if (bist_mode) begin
+        watch_armed <= 1'b0;
+      end else if (window_valid && window_close) begin
         watch_armed <= 1'b1;
       end else if (watch_written || watch_expired) begin
         watch_armed <= 1'b0;
@@ -211,6 +215,6 @@ module frame_schedule
     end
   end
 
-  coefficient_in_time: assert property (@(posedge clk) disable iff (reset) !watch_expired);
+  coefficient_in_time: assert property (@(posedge clk) disable iff (reset !== 1'b0) !watch_expired);
 
 endmodule

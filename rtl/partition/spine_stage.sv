@@ -81,7 +81,7 @@ module spine_stage (
   end
 
   // own beats only in empty cycles
-  llr_slot_free: assert property (@(posedge clk) disable iff (reset) !(own_llr_valid && llr_in_valid));
-  sum_slot_free: assert property (@(posedge clk) disable iff (reset) !(own_sum_valid && sum_in_valid));
+  llr_slot_free: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(own_llr_valid && llr_in_valid));
+  sum_slot_free: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(own_sum_valid && sum_in_valid));
 
 endmodule

@@ -84,6 +84,6 @@ module window_buffer (
   end
 
   // a vector's read and write never overlap the next vector's
-  no_bank_overlap: assert property (@(posedge clk) disable iff (reset) !(write_valid && access_valid));
+  no_bank_overlap: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(write_valid && access_valid));
 
 endmodule

@@ -129,6 +129,7 @@ module partition_registers (
       request_toggle <= 1'b0;
       if (waiting || (write_command && command_valid)) begin
         aborted <= 1'b1;
+        read_valid <= 1'b0;
       end
     end else if (waiting) begin
       if (acknowledge_seen == request_toggle) begin
