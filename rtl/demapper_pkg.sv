@@ -1,7 +1,7 @@
 package demapper_pkg;
 
   // sizes
-  localparam int CANDIDATES = 4;
+  localparam int CANDIDATES = 2;
   localparam int PARTITIONS = 8;
   localparam int PAIRS = 8;
   localparam int WINDOW_VECTORS = 96;
