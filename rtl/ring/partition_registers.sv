@@ -111,8 +111,10 @@ module partition_registers (
       if (write_row) begin
         mem_row <= reg_wdata[5:0];
       end
-      if (write_data) begin
-        mem_wdata[{reg_addr[3:0], 4'b0000} +: 16] <= reg_wdata;
+      for (int word = 0; word < 16; word++) begin
+        if (write_data && reg_addr[3:0] == 4'(word)) begin
+          mem_wdata[16 * word +: 16] <= reg_wdata;
+        end
       end
     end
   end
@@ -148,11 +150,22 @@ module partition_registers (
   assign mem_write = !command_read;
 
   // register reads
+  // word selects are decoded, because a variable part-select of a wide word
+  // comes out of the mutation tools' Verilog as a negative shift that
+  // simulates wrongly
   logic [15:0] read_word;
+  logic [15:0] staged_word;
 
-  // MEM_RDATA passes only after the acknowledge of a read has been seen,
-  // which holds the clk-side word still while it crosses.
-  assign read_word = mem_rdata[{reg_addr[3:0], 4'b0000} +: 16] & {16{read_valid}};
+  always_comb begin
+    read_word = 16'h0000;
+    staged_word = 16'h0000;
+    for (int word = 0; word < 16; word++) begin
+      if (reg_addr[3:0] == 4'(word)) begin
+        read_word = mem_rdata[16 * word +: 16];
+        staged_word = mem_wdata[16 * word +: 16];
+      end
+    end
+  end
 
   always_comb begin
     if (reg_addr == STATUS) begin
@@ -162,9 +175,11 @@ module partition_registers (
     end else if (reg_addr == MEM_CMD) begin
       reg_rdata = {14'd0, aborted, waiting};
     end else if (reg_addr[9:4] == MEM_WDATA) begin
-      reg_rdata = mem_wdata[{reg_addr[3:0], 4'b0000} +: 16];
+      reg_rdata = staged_word;
     end else if (reg_addr[9:4] == MEM_RDATA) begin
-      reg_rdata = read_word;
+      // MEM_RDATA passes only after the acknowledge of a read has been seen,
+      // which holds the clk-side word still while it crosses
+      reg_rdata = read_word & {16{read_valid}};
     end else begin
       reg_rdata = 16'h0000;
     end
