@@ -1082,10 +1082,27 @@ module demapper_cluster_tb;
     finish_data_run(64);
   endtask
 
+  // every node keeps its own registers, and unlisted addresses read 0
+  task automatic check_register_map();
+    for (int node = PARTITIONS - 1; node >= 0; node--) begin
+      ring_write(node, MEM_ROW, 16'((9 * node + 5) % 64));
+      ring_write(node, MEM_WDATA, 16'hA5C3 ^ 16'(node));
+    end
+    for (int node = 0; node < PARTITIONS; node++) begin
+      ring_check(node, MEM_ROW, 16'((9 * node + 5) % 64));
+      ring_check(node, MEM_WDATA, 16'hA5C3 ^ 16'(node));
+      ring_check(node, 10'h030, 16'h0000);
+      ring_check(node, 10'h3F0, 16'h0000);
+    end
+    ring_check(TOP_NODE, 10'h003, 16'h0000);
+    ring_wait();
+  endtask
+
   task automatic run_noiseless();
     noiseless = 1'b1;
     prepare_stream_run(31);
     ring_wait();
+    check_register_map();
     finish_data_run(1024);
   endtask
 
