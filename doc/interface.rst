@@ -97,25 +97,55 @@ ignored. Reads of unlisted addresses return 0 and are acknowledged.
 
 Partition node (node number = partition)
 
-========  ============  ====  =====================================================
-Address   Name          Type  Content
-========  ============  ====  =====================================================
-0x000     STATUS        R/W1C [0] TAG_ERROR (sticky, write 1 to clear),
-                              [6:4] partition number (read only)
-0x001     MEM_ROW       R/W   [5:0] coefficient memory row, reset 0
-0x002     MEM_CMD       R/W   write 1: write MEM_WDATA to the row; write 2: read
-                              the row into MEM_RDATA. Read: [0] busy
-0x010+i   MEM_WDATA     R/W   bits [16 i + 15 : 16 i] of the word to write, i = 0..15
-0x020+i   MEM_RDATA     R     bits [16 i + 15 : 16 i] of the last word read
-========  ============  ====  =====================================================
+========  ============  =====  ====================================================
+Address   Name          Type   Content
+========  ============  =====  ====================================================
+0x000     STATUS        R/W1C  [0] TAG_ERROR, [1] LATE_COEFFICIENT (both sticky,
+                               write 1 to clear), [6:4] partition number (read
+                               only)
+0x001     MEM_ROW       R/W    [5:0] coefficient memory row, reset 0
+0x002     MEM_CMD       R/W    write 1: write MEM_WDATA to the row; write 2: read
+                               the row into MEM_RDATA; other values are ignored.
+                               Read: [0] BUSY, [1] ABORTED, reset 0
+0x010+i   MEM_WDATA     R/W    bits [16 i + 15 : 16 i] of the word to write,
+                               i = 0..15, reset 0
+0x020+i   MEM_RDATA     R      bits [16 i + 15 : 16 i] of the last word read,
+                               i = 0..15
+========  ============  =====  ====================================================
+
+TAG_ERROR is set when a vector's tag differs from its slot. LATE_COEFFICIENT
+is set when a window's coefficients are written into the coefficient memory
+more than 96 cycles after the window's last vector. Both are cleared by
+``rst_n`` and by ``ring_rst_n``.
+
+Writes to MEM_ROW, MEM_WDATA and MEM_CMD are ignored while BUSY is set. A
+MEM_CMD write while the partition's ``clk`` domain is in reset is refused and
+sets ABORTED. ABORTED is also set when such a reset ends a busy access, and is
+cleared by the next accepted command. An aborted write may or may not have
+reached the memory. MEM_RDATA reads 0 from the start of a read until BUSY
+clears, after an aborted read and after ``ring_rst_n``.
+
+The memory port serves, in this order of priority: the datapath's reads, a
+coefficient write from the coefficient bus, and a MEM_CMD access. A
+coefficient write and a MEM_CMD write to one row are performed in the order
+in which they become ready, the coefficient write first when both wait. A
+datapath read returns the old word of a row whose write still waits for the
+port.
 
 Top node (node 8)
 
-========  ============  ====  =====================================================
-Address   Name          Type  Content
-========  ============  ====  =====================================================
-0x000     ID            R     0x0D31
-0x001     LOADING       R/W   diagonal loading added to each diagonal term of a
-                              window sum, reset 96
-0x002     STATUS        R/W1C [0] ALIGNED (read only), [1] MATRIX_OVERRUN (sticky)
-========  ============  ====  =====================================================
+========  ============  =====  =====================================================
+Address   Name          Type   Content
+========  ============  =====  =====================================================
+0x000     ID            R      0x0D31
+0x001     LOADING       R/W    diagonal loading added to each diagonal term of a
+                               window sum, reset 96. The matrix pipeline uses a
+                               written value at most four clk cycles after the
+                               ring_clk edge that ends the data word.
+0x002     STATUS        R/W1C  [0] ALIGNED (read only), the spine head's
+                               alignment, seen within three ring_clk cycles.
+                               [1] MATRIX_OVERRUN (sticky, write 1 to clear), set
+                               at most four ring_clk cycles after an overrun of the
+                               matrix pipeline. An overrun that reaches the ring
+                               side in the cycle of a clear leaves the bit set.
+========  ============  =====  =====================================================

@@ -64,22 +64,34 @@ number of complete 32-beat rotations before its beat.
 
 After ``rst_n`` is released the spine head drops beats until one arrives with
 the lane 0 tag {0,0} and the lane 1 tag {4,0}. That beat is beat 0 of every
-pair of every partition, and it travels down each lane with a frame-start
-marker, so that every partition counts beats from the same origin. A
-partition takes the vector in its own slot of the rotation and processes it
-under that slot's partition and pair. A tag that differs from the slot sets
-the sticky bit ``TAG_ERROR`` of the partition's status register and changes
-nothing else.
+pair of every partition. It travels down each lane with the frame-start
+marker ``lane_start``, so that every partition counts beats from the same
+origin.
+
+A partition counts the valid beats of its lane from the marker. The count
+restarts at 0 on every beat that carries the marker, and until the first
+marker after a reset the partition takes no beat. The partition takes the
+beat whose count modulo 4 equals ``c = partition_id[1:0]``. It processes
+that beat under the slot's pair ``k = (count / 4) mod 8`` and vector index
+``m = count / 32``, whatever the tag says. A tag that differs from
+``{partition_id, k}`` sets the sticky bit ``TAG_ERROR`` of the partition's
+status register and changes nothing else. While the memory test runs the
+partition takes no beat, but it goes on counting beats, so it stays aligned.
 
 Output order and latency
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every vector spends the same number of cycles, ``LATENCY_CYCLES``, from its
-beat on ``eq_data`` to its LLRs on ``llr_data``, whatever its partition, so
-the LLR stream is the input stream delayed, in the same order and with the
-same bubbles. Lane 0 LLRs are ``llr_data[119:0]`` with ``llr_tag[5:0]``, lane
-1 LLRs are ``llr_data[239:120]`` with ``llr_tag[11:6]``. ``llr_tag`` is the
-slot's ``{partition, pair}``, not the input tag.
+The cluster is a fixed-latency pipeline. ``LATENCY_CYCLES`` (85) cycles
+after a beat is on ``eq_data``, the LLR beat that belongs to it is on
+``llr_data``, whatever its partition, so the LLR stream is the input stream
+delayed, in the same order and with the same bubbles. The LLRs of that beat
+are those of the vectors that left the window buffers when the beat arrived
+(vector ``v - 128`` of each lane's pair, below). Lane 0 LLRs are
+``llr_data[119:0]`` with ``llr_tag[5:0]``, lane 1 LLRs are
+``llr_data[239:120]`` with ``llr_tag[11:6]``. ``llr_tag`` is the slot's
+``{partition, pair}``, not the input tag. With one input and one output
+register in the spine head, ``LATENCY_CYCLES`` is ``DETECTOR_LATENCY + 14``
+(section Spine stage and partition buses), and ``DETECTOR_LATENCY`` is 71.
 
 Vector ``v`` of a pair is whitened and searched when it leaves the window
 buffer, which happens when vector ``v + 128`` of the same pair arrives. The
@@ -99,12 +111,21 @@ that pair, where ``d`` is the pair's close offset:
 
 ``d(p, k) = 12 * k + p + floor(p / 2)``
 
-for partition p and pair k (0 to 94). Window j holds the vectors after the
-close of window j - 1 up to and including ``d + 96 j``. Window 0, which ends
-at vector d, is always the first after an alignment and is never sent: it
-is partial unless d is 95, and it may have started in the middle of a stream.
-Every window is numbered from the alignment, and its parity is bit 0 of j.
+for partition p and pair k, so d lies between 0 and 94. Window j holds the
+vectors after the close of window j - 1 up to and including ``d + 96 j``.
+Window 0, which ends at vector d, is the first after an alignment. It is
+never sent, because it holds fewer than 96 vectors and may have started in
+the middle of a stream. Every window is numbered from the alignment, and its
+parity is bit 0 of j.
 Vector 96 and every later vector belong to a window of index 1 or more.
+
+The window of vector ``v`` is therefore 0 for ``v <= d`` and
+``floor((v - d - 1) / 96) + 1`` above it. The partition keeps ``m mod 96``
+and the parity of ``floor(m / 96)`` for the arriving vector, and the same
+pair of values for ``m - 128``, so that the window parity of the arriving
+vector and that of the vector leaving the window buffer both follow from one
+comparison with d. The first update of a window is the vector with
+``m mod 96 = d + 1``, or the first vector after the alignment.
 
 Spacing at the matrix pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -127,19 +148,57 @@ spacing holds for any stream. The matrix pipeline accepts a matrix every 16
 cycles, the sum and coefficient buses carry one 4-beat packet per matrix,
 and no two packets meet on either bus.
 
+Coefficient deadline
+~~~~~~~~~~~~~~~~~~~~
+
+The coefficients of window j must be written into the partition's
+coefficient memory within 96 cycles of the beat that carries the window's
+last vector on ``eq_data`` (cycle t). That vector reaches the lane register
+of the partition at hop h in cycle ``T = t + 1 + h``, so the write of row
+``2 k + j[0]`` must come in cycle ``T + 95 - h`` or earlier. The partition
+watches every close that it sends. If the write of the row has not come by
+that cycle, the partition sets the sticky bit ``LATE_COEFFICIENT`` of its
+status register in cycle ``T + 97 - h``, whether the write comes later or
+not at all, and an assertion in the RTL fails. Windows of a partition close
+at least 384 beats apart, so one watch covers all eight pairs.
+
 Partition datapath
 ------------------
 
-A vector reaches the partition's lane register in cycle T. Every stage below
-runs at a fixed offset from T. Vectors of a partition arrive at least four
-cycles apart.
+A vector reaches the partition's lane register in cycle T, and every step
+below runs at a fixed offset from T. Vectors of a partition arrive at least
+four cycles apart, so no two vectors share a stage or a memory port. The
+steps of one vector are:
+
+===============  ==============================================================
+Cycle            Step
+===============  ==============================================================
+T                slot match on the lane register
+T + 1            residual registered, window buffer read
+T + 2            window positions and tag check registered, window buffer
+                 write, covariance row read, prior row read
+T + 3            outer product terms registered, old vector and prior row
+                 captured, W row read
+T + 4            row sum registered and written, detector start
+T + 5 to T + 8   sum beats 0 to 3 on ``sum_out_*``
+T + 4 + L        detector result
+T + 5 + L + D    LLRs on ``llr_out_*``
+===============  ==============================================================
+
+Here L is ``DETECTOR_LATENCY`` and D is the equalizing delay
+``2 * (4 - h)`` of the partition at hop h. A tag error is reported to the
+status register in cycle T + 2. The sum beats appear only for a close that
+is sent, and the reads of the coefficient memory and the detector start
+only for a vector that leaves the window buffer with an index of 96 or
+more. A reset of the ``clk`` domain clears every step in flight, and the
+partition takes nothing until the next ``lane_start``.
 
 Residual former
 ~~~~~~~~~~~~~~~
 
 Each 8-bit component ``u`` is sliced to the nearest grid level
 ``32 * (u >>> 5) + 16``, and its residual is ``e = u[4:0] - 16``, a value in
--16..15.
+-16..15. In two's complement this is ``u[4:0]`` with bit 4 inverted.
 
 Covariance accumulator
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -148,17 +207,17 @@ For residual ``e = (e_0, e_1, e_2, e_3)`` (complex), the update is
 ``R = e e^H``. Its 16 real terms, each 20-bit two's complement, are stored
 in one 320-bit word, term t at bits ``[20 t + 19 : 20 t]``:
 
-====  ==========  ===================================================
-Term  Entry       Value
-====  ==========  ===================================================
-0-3   R_ii        ``eI_i^2 + eQ_i^2`` for i = 0..3
-4,5   R_10        Re ``eI_1 eI_0 + eQ_1 eQ_0``, Im ``eQ_1 eI_0 - eI_1 eQ_0``
-6,7   R_20        as above for (2, 0)
-8,9   R_21        (2, 1)
-10,11 R_30        (3, 0)
-12,13 R_31        (3, 1)
-14,15 R_32        (3, 2)
-====  ==========  ===================================================
+======  ======  ==========================================================
+Term    Entry   Value
+======  ======  ==========================================================
+0-3     R_ii    ``eI_i^2 + eQ_i^2`` for i = 0..3
+4, 5    R_10    Re ``eI_1 eI_0 + eQ_1 eQ_0``, Im ``eQ_1 eI_0 - eI_1 eQ_0``
+6, 7    R_20    as above for (2, 0)
+8, 9    R_21    (2, 1)
+10, 11  R_30    (3, 0)
+12, 13  R_31    (3, 1)
+14, 15  R_32    (3, 2)
+======  ======  ==========================================================
 
 Macro m (0 to 4) of the five ``fakeregfile_64x64`` holds bits
 ``[64 m + 63 : 64 m]``. The row of pair k in window j is ``{j[0], k}``
@@ -166,20 +225,28 @@ Macro m (0 to 4) of the five ``fakeregfile_64x64`` holds bits
 later ones write the sum of the row and the update, so no row needs a reset.
 A term of a sum over 96 vectors is at most 96 x 512 = 49,152 in magnitude.
 
+The products of the residual components take one stage and the terms
+another, so the row read in T + 2 meets the terms in T + 3, and the sum is
+written in T + 4. The accesses of two vectors are at least four cycles
+apart, and the next update of the same row comes 32 beats later, so a read
+never meets a write of its own row.
+
 When the window's last vector has been added, the 320-bit sum is sent to the
 matrix pipeline on the sum bus as four beats of 80 bits, beat i carrying
-bits ``[80 i + 79 : 80 i]``. The sum of window 0 is not sent.
+bits ``[80 i + 79 : 80 i]``, with the tag ``{partition, k, j[0]}``. The beats
+are taken from the word just written, which stays in its register for the
+four cycles of the packet. The sum of window 0 is not sent.
 
 Window buffer
 ~~~~~~~~~~~~~
 
 Four ``fakeram_256x64`` banks delay each pair by 128 of its vectors. Bank
 ``k[2:1]`` holds pairs ``2 * k[2:1]`` and ``2 * k[2:1] + 1`` at address
-``{k[0], v[6:0]}``. In the vector's frame the old word is read first and the
-new vector is then written at the same address. The read word is vector
-``v - 128`` of the pair, which is whitened and searched. A word that was never
-written since power-up is read as it stands, and the output rule above keeps
-it from reaching ``llr_valid``.
+``{k[0], m[6:0]}``. The old word is read in T + 1 and the new vector is
+written at the same address in T + 2. The read word is vector ``m - 128``
+of the pair, which is whitened and searched. It is held from T + 3 to T + 6.
+A word that was never written since power-up is read as it stands, and the
+output rule above keeps it from reaching ``llr_valid``.
 
 Coefficient memory
 ~~~~~~~~~~~~~~~~~~
@@ -200,12 +267,17 @@ Rows      Content
 24-63     not used by the datapath
 ========  ===============================================================
 
-Each vector reads its W row (of the window that holds the outgoing vector)
-and its prior row at fixed offsets from T. A coefficient write from the
+A vector that leaves the window buffer with an index of 96 or more reads
+its prior row in T + 2 and the W row of the window that holds it (row
+``2 k + q`` of the old vector's window parity) in T + 3. Bits [127:0] of the
+prior row are captured, and the detector starts in T + 4 with the old
+vector, the W row as it leaves the memory, the priors and the tag
+``{partition, k}``. A coefficient write from the
 coefficient bus takes the first cycle that no read uses, and a ring access
 takes the first free cycle after any pending coefficient write. Since reads
 come in pairs at least four cycles apart, a coefficient write waits at most
-three cycles however the stream is gapped or stopped.
+three cycles however the stream is gapped or stopped. The memory reports
+each coefficient write with its row one cycle after the write.
 
 Whitener
 ~~~~~~~~
@@ -216,8 +288,21 @@ triangular W of its window (integers ``W_ij`` with 11 fraction bits):
 ``z_i = (sum_{j <= i} W_ij y_j + 8) >>> 4``
 
 computed exactly in complex arithmetic and rounded once per component, so z
-is in units of 2^-7. The whitener time-shares its multipliers over the four
-cycles of a vector.
+is in units of 2^-7. A product takes at most 24 bits, a sum 26 bits and a
+component of z 22 bits, so no step saturates.
+
+The detector registers its vector, W row, prior row and tag in its start
+cycle S. Eight 16 x 8 multipliers then form the products of two components
+per cycle, and the products of a cycle are summed and rounded in the next:
+
+==========  =====================  ===============
+Products    Components             Ready from
+==========  =====================  ===============
+S + 1       Re z_0, Re z_3         S + 3
+S + 2       Im z_0, Im z_3         S + 4
+S + 3       Re z_1, Re z_2         S + 5
+S + 4       Im z_1, Im z_2         S + 6
+==========  =====================  ===============
 
 K-best search
 ~~~~~~~~~~~~~
@@ -238,14 +323,83 @@ child with level a has
 - metric ``parent metric + cost + prior``, unsigned 20 bits, which cannot
   overflow.
 
-Layer 0 expands the root into its eight children, and each later layer
-expands each of the K survivors into eight children. The K children with the
-smallest metrics survive. Ties are broken by the smaller parent rank, then by
-the smaller level index n. The parent rank is the survivor's position in the
-list of the previous layer (0 is the best). K is the parameter
-``CANDIDATES`` (planned 4, accepted 2 to 6). It sets the size of the search
-and never its throughput: the search accepts a vector every four cycles at
-every K.
+Layer 0 expands the root, which has rank 0, into its eight children, and
+each later layer expands each of the K survivors into eight children. The K
+children with the smallest metrics survive. Ties are broken by the smaller
+parent rank, then by the smaller level index n. The parent rank is the
+survivor's position in the list of the previous layer (0 is the best). K is
+the parameter ``CANDIDATES`` (accepted 2 to 6). It is set to 2, the value
+nearest the size estimate at the first synthesis. It sets the size of the search and never its throughput: the search accepts a vector every four
+cycles at every K. The reference model of the whitener, the search and the
+LLR former is ``model/search.py``.
+
+Layer schedule
+^^^^^^^^^^^^^^
+
+Layer l starts in S + 3 + 8 l and takes eight cycles, of which it holds a
+vector for four. A start may therefore follow the previous one after four
+cycles or any longer gap. Starts closer together are an error, which an
+assertion in the detector reports.
+
+In the four cycles of a layer, batch c (0 to 3) forms the children with level
+indices 2c and 2c + 1 of every parent. Their errors are formed in one cycle
+and their metrics in the next, with one squarer per child. In the third cycle
+every pair of children of the batch is compared and the batch's best K are
+ranked, and in the fourth they are merged into the running list of K. A
+child of an earlier batch wins a tie against a child of the same parent,
+because its level index is smaller. After the fourth batch the list holds the
+survivors in rank order. Layer 0 has one parent, and every parent of layer 1
+has the same target ``Im z_0``, so both form two costs per cycle. Layer 1
+forms its costs one cycle ahead and adds only the parent metric per child.
+
+A survivor of layers 1 to 6 carries the target of the next layer. The part
+of that target which the survivor's own level does not change is formed for
+each parent, one parent per cycle in each of ``ceil(K / 4)`` units, and each
+survivor adds the term of its level (``Im W_{i,i-1} * aQ_{i-1}`` for the real
+target of sample i, nothing for an imaginary target). A carried target is
+held to -262,143..262,143. Because ``|W_ii * a| <= 229,376``, a target
+beyond that range gives every child the same saturated error as the limit,
+so the holding changes no result.
+
+Metrics are carried relative to the best survivor of the previous layer,
+which changes no order and no difference between metrics. Every child of the
+best parent then has a metric of at most 65,775 (65,520 + 255), so at least
+eight children lie at or below that value, and a child above 131,071 is held
+at 131,071 without changing the survivors. The hardware therefore keeps
+metrics in 17 bits.
+
+Size
+^^^^
+
+A layer holds 2K error units and squarers, K (2K - 1) comparisons of 17-bit
+metrics for the batch and K^2 for the merge (layers 0 and 1 two squarers, and
+layer 0 fewer comparisons). The W row, the priors, z and the tag travel with
+their vector in registers that hop at most four cycles, because up to 18
+vectors are in flight. They take 5,388 register bits at every K, and the
+input registers another 454.
+
+The flip-flops of the library have only an inverted output, so a plain delay
+stage would need an inverter between every two stages. Every other stage of
+these delay lines therefore holds the complement of its vector, and the
+inverted output of one stage feeds the next stage directly.
+
+Synthesis of the detector alone at the slow corner (888.9 ps, 27 ps of
+uncertainty, low and regular threshold cells, clock gates inferred for the
+registers with an enable) gives these estimates before layout.
+
+====  ========  =========  ==========  ==========
+K     Cells     Registers  Area (um2)  Slack (ps)
+====  ========  =========  ==========  ==========
+2     41,805    10,307     6,681       5
+3     55,629    11,765     8,537       1
+4     73,497    13,223     10,768      21
+5     92,238    14,744     13,382      13
+6     112,222   16,202     16,092      23
+====  ========  =========  ==========  ==========
+
+At 820 ps the same design still closes (K = 2 with 43,488 cells and 1 ps,
+K = 4 with 75,866 cells and 12 ps), so the stages hold about 8% of margin,
+and the small slacks above show only that synthesis spends spare time on area.
 
 LLR former
 ~~~~~~~~~~
@@ -258,32 +412,227 @@ of the 24 bits:
 and the LLR is ``clamp(D >>> 3, -15, 15)``. Where no candidate has the bit
 at 1, the LLR is 15, and where none has it at 0, -15.
 
+The final list is in rank order with the best candidate at relative metric
+0, so one minimum of every bit is 0 and the other is the metric of the first
+candidate whose bit differs, if there is one. The former forms the six LLRs
+of one sample per cycle from S + 67 to S + 70. The LLR word and the tag leave
+the detector with ``out_valid`` in S + 71 at every K. The latency
+``DETECTOR_LATENCY`` (71) is given by the package ``detector_pkg``.
+
+Matrix pipeline
+---------------
+
+The matrix pipeline in the top turns each window sum into the whitening
+matrix of its window. For a sum S it forms ``A = S + G I``, where G is the
+diagonal loading of register ``LOADING``, the Cholesky factor ``A = L L^H``
+and ``W = sqrt(96) L^-1``, which is the inverse of the factor of the
+covariance ``C = A / 96``, and sends W in the coefficient format of the
+coefficient memory. One pipeline serves all 64
+pairs. It accepts a sum every 16 cycles and sends its W a fixed 47 cycles
+after the sum's first beat. The reference model of its arithmetic is
+``model/matrix.py``.
+
+Ports
+~~~~~
+
+=================  =====  =====  ==============================================
+Port               Dir    Width  Meaning
+=================  =====  =====  ==============================================
+clk                in     1      core clock
+reset              in     1      synchronous, active high
+loading            in     16     diagonal loading, quasi-static, sampled in the
+                                 first beat of each sum
+sum_west_valid     in     1      sum bus from partitions 0 to 3
+sum_west_tag       in     7      ``{partition, pair, parity}``
+sum_west_data      in     80     beat i carries sum bits ``[80 i + 79 : 80 i]``
+sum_east_*         in            the same from partitions 4 to 7
+coef_west_valid    out    1      coefficient packet for partitions 0 to 3
+coef_west_tag      out    7      tag of the sum
+coef_west_data     out    64     beat i carries W bits ``[64 i + 63 : 64 i]``
+coef_east_*        out           the same for partitions 4 to 7
+overrun            out    1      pulse, to ``MATRIX_OVERRUN``
+=================  =====  =====  ==============================================
+
+Packets
+~~~~~~~
+
+A beat with valid high on either sum bus starts a packet unless it is one of
+the three beats that follow a packet's first beat. The first beat's tag is
+kept. The coefficient packet's first beat leaves 47 cycles after the sum's
+first beat, followed by the other three on consecutive cycles, each with the
+tag. The valid goes high on ``coef_west_valid`` when the tag's partition is 0
+to 3 and on ``coef_east_valid`` otherwise. Both coefficient buses carry the
+same data and tag, and only the valids tell them apart.
+
+Sums must start at least 16 cycles apart across both buses. ``overrun`` is
+high for one cycle, one cycle after a sum starts less than 16 cycles after the
+previous one, and the coefficients of both sums are then undefined. The
+window schedule keeps every two sums at least 23 cycles apart.
+
+``reset`` clears the schedule in one cycle, so a sum in flight is dropped and
+no coefficient packet leaves until a new sum has passed. A sum whose first
+beat comes in the first cycle after reset is processed normally.
+
+Arithmetic
+~~~~~~~~~~
+
+Every value is an integer. ``round(x, s)`` is ``floor((x + 2^(s-1)) / 2^s)``,
+and ``sat_n(x)`` limits x to the range of an n-bit two's complement number.
+Complex values are rounded and saturated part by part, and their products are
+exact.
+
+==========================  ===========  ================================  ======
+Value                       Bits         Unit                              Symbol
+==========================  ===========  ================================  ======
+pivot and off-diagonal      20 signed    1/4                               d, V
+reciprocal root             16 unsigned  ``2^(k-23)`` with shift k (0..9)  y
+factor                      17 signed    ``2^-7``                          L
+inverse                     20 signed    ``2^-15``                         W
+partial row                 19 signed    ``2^-(5+k)`` of row i             N'
+==========================  ===========  ================================  ======
+
+The sum's terms, in the term order of the covariance accumulator, are read as
+20-bit two's complement numbers. Each diagonal term gives the pivot
+``d_i = 4 (clamp(S_ii, 0, 65535) + G)`` and each part of an off-diagonal term
+gives ``V_ij = 4 clamp(S_ij, -65535, 65535)``.
+
+The factor is formed one column at a time, for j = 0 to 3:
+
+1. ``(y_j, k_j) = root(max(d_j, 1))``.
+2. ``L_ij = sat_17(round(V_ij y_j, 18 - k_j))`` for every i > j.
+3. ``d_i = sat_20(round(4096 d_i - |L_ij|^2, 12))`` for every i > j.
+4. ``V_im = sat_20(round(4096 V_im - L_ij conj(L_mj), 12))`` for every
+   i > m > j.
+
+``root(p)`` for p in 1 to 2^19 - 1 takes the smallest k for which
+``x = 4^k p`` is at least 2^17. With ``F(z) = floor(sqrt(floor(2^52 / z)))``,
+``e = floor(x / 4096)`` (32 to 127) and ``u = x mod 4096``, the table holds
+``T = F(4096 e)``, ``B = F(4096 (e + 1))``, ``M = F(2048 (2 e + 1))``,
+``base = floor((3 T - B + 2 M + 2) / 4)`` and ``slope = T - B``, and
+``y = floor((base - floor(slope u / 4096) + 2) / 4)``. The result lies in
+23171 to 46339, and ``y 2^(k-23)`` is within a relative 6e-5 of
+``2 / sqrt(p)``.
+
+The inverse follows from the factor. The diagonal is
+``W_jj = sat_20(round(40132 y_j, 20 - k_j))``, where 40132 is
+``round(sqrt(96) 2^12)``. For i > j,
+``N_ij = -sum_{m=j}^{i-1} L_im W_mj`` exactly,
+``N'_ij = sat_19(round(N_ij, 17 - k_i))`` and
+``W_ij = sat_20(round(N'_ij y_i, 13))``. Each coefficient is
+``sat_16(round(W, 4))``, in the term order of the coefficient memory.
+
+The clamp of the pivot at 1 and the saturation of every value bound all
+results, so any sum, including a zero, singular or out-of-range one, gives a
+defined W. A pivot of 1 or less (in units of 1/4) saturates its diagonal
+coefficient at 32767. A zero sum with zero loading gives 32767 on the diagonal
+and 0 elsewhere.
+
+Accuracy
+~~~~~~~~
+
+Sums of 96 residual vectors were drawn from one to four complex Gaussian
+sources mixed at random into the four components, at noise levels of 0.5 to
+10 (8-bit units), and clipped to -16..15 like the residual former's output.
+The table gives the largest entry of ``|W C W^H - I|`` over 500 sums per row,
+for the pipeline's W and for the exact W rounded to the coefficient format.
+
+=======  =======  ==================  ==========  =========  ============
+Sources  Loading  Condition, at most  Mean error  Max error  Max, rounded
+=======  =======  ==================  ==========  =========  ============
+4        96       165                 0.0037      0.0091     0.0091
+3        96       223                 0.0035      0.0111     0.0097
+2        96       377                 0.0031      0.0100     0.0104
+1        96       650                 0.0027      0.0097     0.0110
+4        12       411                 0.0039      0.0087     0.0086
+1        12       2184                0.0063      0.0261     0.0090
+4        0        533                 0.0041      0.0102     0.0092
+=======  =======  ==================  ==========  =========  ============
+
+At the reset loading of 96 the error is that of the coefficient format
+itself. With weak loading and a single source the factor's 7 fraction bits
+cost up to three times more.
+
+Schedule
+~~~~~~~~
+
+The pipeline contains two reciprocal root units, one for pivots 0 and 1 and
+one for pivots 2 and 3, and three pairs of 20 by 17 bit multipliers, one pair
+for each of the first three columns of the factor. A multiply takes two
+stages and its result is rounded in a third. Every unit and every register
+serves one sum for at most 16 consecutive cycles, so any spacing of 16 cycles
+or more between sums is accepted, and up to four sums are in flight.
+
+=======  ============================================================
+Cycle    Step (cycle 0 holds the sum's first beat)
+=======  ============================================================
+2        root of pivot 0
+6..21    column 0 and the first column of the inverse
+14       root of pivot 1
+18..31   column 1, W_11, W_10 and the second row of the inverse
+26       root of pivot 2
+30..45   column 2, W_22, W_20, W_21 and the last row of the inverse
+38       root of pivot 3
+47..50   coefficient packet
+=======  ============================================================
+
 Spine stage and partition buses
 -------------------------------
 
-Every bus between neighbors is registered once in each partition. All buses
-run on ``clk``.
+Every bus between neighbors is registered once in each partition, and all
+buses run on ``clk``. Each ``_in_`` port comes from one neighbor and the
+matching ``_out_`` port goes to the other.
 
-===========  =====================================================  =========
-Bus          Signals (each ``_in_`` from one neighbor, ``_out_`` to   Direction
-             the other)
-===========  =====================================================  =========
-Input lane   ``lane_*_valid``, ``lane_*_start``, ``lane_*_data[69:0]`` outward
-Reset        ``reset_in_n``, ``reset_out_n``                          outward
-LLR          ``llr_*_valid``, ``llr_*_tag[5:0]``, ``llr_*_data[119:0]`` inward
-Sum          ``sum_*_valid``, ``sum_*_tag[6:0]``, ``sum_*_data[79:0]``  inward
-Coefficient  ``coef_*_valid``, ``coef_*_tag[6:0]``, ``coef_*_data[63:0]`` outward
-===========  =====================================================  =========
+===========  ===========================================  =========
+Bus          Signals                                      Direction
+===========  ===========================================  =========
+Input lane   ``lane_*_valid``, ``lane_*_start``,          outward
+             ``lane_*_data[69:0]``
+Reset        ``reset_in_n``, ``reset_out_n``              outward
+LLR          ``llr_*_valid``, ``llr_*_tag[5:0]``,         inward
+             ``llr_*_data[119:0]``
+Sum          ``sum_*_valid``, ``sum_*_tag[6:0]``,         inward
+             ``sum_*_data[79:0]``
+Coefficient  ``coef_*_valid``, ``coef_*_tag[6:0]``,       outward
+             ``coef_*_data[63:0]``
+===========  ===========================================  =========
 
 The sum and coefficient tags are ``{partition[2:0], pair[2:0], parity}`` and
 stand on each of the four beats, which follow back to back, lowest bits
 first. A partition adds its own LLRs and sums in the empty cycles of the
-inward buses, and takes the coefficient packets whose tag names it. Its own
-LLRs leave the partition ``2 * (4 - h)`` cycles later than at the outermost
-hop, so that every vector reaches ``llr_data`` after the same latency.
+inward buses, and takes the coefficient packets whose tag names it from its
+register of the coefficient bus. The schedule keeps the partition's own
+beats out of cycles that already carry a beat. Should they meet, the
+partition's beat is sent, the other is lost and an assertion in the RTL
+fails.
 
 Reset travels with the input lane: ``reset_out_n`` is ``reset_in_n``
 registered, so partition hop h leaves reset h cycles after the spine head.
+The registered value is the partition's own synchronous reset. The valid
+bits of the outward buses are cleared while ``reset_in_n`` is low, so that a
+beat that arrives with the first high ``reset_in_n`` is passed on and taken.
+The valid bits of the inward buses are cleared while the partition itself
+is in reset.
+
+The partition's own LLRs wait ``2 * (4 - h)`` cycles after the detector, so
+that every vector reaches ``llr_data`` after the same latency. Results come
+at least four cycles apart and wait at most six, so two holding registers
+serve the delay. While the memory test runs the partition leaves its LLR
+slot empty. From ``lane_in_*`` to ``llr_out_*`` a vector takes:
+
+=========  ===  =====  ==========================
+Partition  Hop  Delay  lane_in to llr_out (cycles)
+=========  ===  =====  ==========================
+0, 7       4    0      DETECTOR_LATENCY + 6
+1, 6       3    2      DETECTOR_LATENCY + 8
+2, 5       2    4      DETECTOR_LATENCY + 10
+3, 4       1    6      DETECTOR_LATENCY + 12
+=========  ===  =====  ==========================
+
+A beat on ``eq_data`` in cycle t reaches the lane register of hop h in
+cycle ``t + 1 + h``. Its LLRs leave that partition in cycle
+``t + 14 + DETECTOR_LATENCY - h`` and pass ``h - 1`` more partitions, so
+they reach the spine head in cycle ``t + 13 + DETECTOR_LATENCY`` from every
+hop. The output register of the head adds one cycle.
 
 Control ring
 ------------
@@ -307,7 +656,58 @@ value. Other nodes pass both words unchanged. A command word with the
 acknowledge bit already set is passed unchanged. A node in reset drives
 ``valid`` low and performs nothing.
 
+A valid word that follows a command word in the next cycle is that command's
+data word, and every other valid word is a command word. An access whose data
+word does not follow in the next cycle is not performed. A node writes the
+register while the data word passes it, and a read takes the register's value
+in that same cycle. The ring has no flow control, so a node must answer every
+access in the word itself.
+
 Register maps are in the interface document.
+
+Partition node
+~~~~~~~~~~~~~~
+
+The partition node (node number = partition) keeps its registers in the
+``ring_clk`` domain, except the sticky status bits. These are set by ``clk``
+pulses, live in ``clk`` and are read through two-stage synchronizers. A write
+of 1 to a sticky bit crosses to ``clk`` as a toggle. A set wins over a clear
+in the same ``clk`` cycle, and either shows in STATUS within five ``ring_clk``
+cycles.
+
+MEM_CMD starts an access of the coefficient memory at the row in MEM_ROW,
+with the word in MEM_WDATA for a write. The ring side flips a request toggle,
+which reaches ``clk`` through a synchronizer. The ``clk`` side makes the
+access in the first cycle that no datapath read and no pending coefficient
+write uses, and flips an acknowledge toggle, which returns through a
+synchronizer. BUSY is read from the accepted MEM_CMD write until the
+acknowledge is seen, at most eight ``ring_clk`` cycles while BIST is idle.
+While BIST owns the memories the access waits for the end of the run. While
+BUSY is set, writes to MEM_ROW, MEM_WDATA and MEM_CMD are ignored, so the
+``clk`` side takes them as static values. The word read is held in ``clk``
+and reaches MEM_RDATA only after the acknowledge has been seen.
+
+Each side sees the other's reset through a synchronizer and returns to idle:
+
+==============  ==========================================  ==========================================
+Reset           Ring side                                   ``clk`` side
+==============  ==========================================  ==========================================
+``rst_n``       sees it within three ``ring_clk`` cycles,   drops the request and clears the
+alone           ends a busy access with ABORTED set, and    acknowledge toggle and the sticky bits
+                refuses MEM_CMD writes with ABORTED set
+                until it sees the reset end
+``ring_rst_n``  all registers to their defaults, BUSY and   sees it within three ``clk`` cycles, drops
+alone           ABORTED clear                               the request and clears the acknowledge
+                                                            toggle and the sticky bits
+==============  ==========================================  ==========================================
+
+An access cut short by either reset may or may not have been performed. The
+macro writes a row in one cycle, so a cut write leaves either the old or the
+new word in the row. The ring side forces its request toggle to 0 while it
+sees the ``clk`` reset, and that value must reach ``clk`` before the reset
+ends, so the partition's ``clk`` reset must last at least four ``ring_clk``
+and three ``clk`` cycles (23 ns). The minimum length of ``rst_n`` covers
+this.
 
 Clocks, resets and modes
 ------------------------
@@ -328,28 +728,75 @@ and ``ring_clk`` from one timing set, so they are timed as related there.
 ========== ========= ======================================================
 Reset      Domain    Scope
 ========== ========= ======================================================
-rst_n      clk       datapath, schedules, alignment, BIST engines (not
-                     their fail flags). The window buffer refills, and
-                     ring-side configuration is kept.
+rst_n      clk       datapath, schedules, alignment, matrix pipeline, BIST
+                     engines (not their fail flags). The window buffer
+                     refills, and ring-side configuration is kept.
 ring_rst_n ring_clk  ring nodes and configuration, back to defaults
 trst_n     tck       TAP to Test-Logic-Reset, IR to IDCODE, BIST_CTRL
                      cleared, with no TCK edge needed
 ========== ========= ======================================================
 
 ``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through
-two-stage reset synchronizers at the spine head and the top. Flip-flops
-elsewhere use synchronous reset or none, because ASAP7 has no scan flip-flop
-with an asynchronous reset. The TAP's state, instruction and BIST_CTRL
-registers are reset asynchronously and directly by ``trst_n`` with no
-synchronizer. IEEE 1149.1 requires TMS to be high while ``trst_n`` rises, so
-the release cannot race a state change, and the TAP keeps step with the other
-devices on the chain from the first TCK edge.
+two-stage reset synchronizers in the top. The synchronized core reset is
+registered once in the spine head. That register resets the head, the matrix
+pipeline and the ``clk`` side of the top node, and drives ``reset_in_n`` of
+partitions 3 and 4, from where the reset travels outward with the input lane.
+The synchronized ring reset reaches the top node and ``ring_reset_n`` of
+every partition in the same cycle. Flip-flops elsewhere use synchronous reset
+or none, because ASAP7 has no scan flip-flop with an asynchronous reset. The
+TAP is reset directly by ``trst_n``, as described in section TAP.
 
 A handshake between two domains returns to idle at both ends when either
-domain is reset alone: each side sees the other's reset through a
+domain is reset alone, because each side sees the other's reset through a
 synchronizer. The ``clk`` side loads every quasi-static configuration
 register when its own reset ends, and loads the defaults when it sees the
 synchronized ring reset.
+
+Crossings in the top
+~~~~~~~~~~~~~~~~~~~~
+
+================  ==========  ==========  ==========================================
+Signal            From        To          Scheme
+================  ==========  ==========  ==========================================
+LOADING           ring_clk    clk         quasi-static word behind a synchronized
+                                          toggle
+ring reset        ring_clk    clk         two-stage synchronizer
+ALIGNED           clk         ring_clk    two-stage synchronizer
+MATRIX_OVERRUN    clk         ring_clk    toggle through a two-stage synchronizer
+``bist_run``      tck         clk         two-stage synchronizer in each BIST engine
+``bist_done``     clk         tck         two-stage synchronizer in the TAP
+``bist_fail``     clk         tck         held flags, taken only behind the
+                                          synchronized done
+================  ==========  ==========  ==========================================
+
+Every write of LOADING flips a toggle on the ring side. The ``clk`` side
+takes the ring-side word when it sees the synchronized toggle change and in
+every cycle of its own reset, and loads 96 while it sees the synchronized ring
+reset. A word taken on a toggle change has been stable for at least two
+``clk`` cycles. A write that meets the end of the ``clk`` reset may be taken
+half-written there, and is taken again when its toggle is seen, at most four
+``clk`` cycles after the write. No window sum reaches the matrix pipeline that
+early after a reset.
+
+Every overrun pulse of the matrix pipeline flips a toggle on the ``clk``
+side, and the ring side sets MATRIX_OVERRUN when its synchronized copy
+changes. Only the synchronized ring reset clears this toggle. Clearing it on
+``rst_n`` would show a new overrun on the ring side. While the ring side is in
+reset it follows the toggle without setting the bit.
+
+A reset of one domain alone acts on the top node as follows:
+
+==============  ==========================================  ==========================================
+Reset           Ring side                                   ``clk`` side
+==============  ==========================================  ==========================================
+``rst_n``       ALIGNED reads 0 until the head aligns       loading takes the ring-side word in every
+alone           again, LOADING and MATRIX_OVERRUN are kept  cycle of the reset, so it is current in
+                                                            the first cycle after; the overrun toggle
+                                                            is kept
+``ring_rst_n``  LOADING returns to 96 and MATRIX_OVERRUN    loading is 96 within four ``clk`` cycles
+alone           to 0                                        of ``ring_rst_n`` falling, and the overrun
+                                                            toggle is cleared
+==============  ==========================================  ==========================================
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -357,14 +804,17 @@ Minimum reset lengths
 =========== ======= ============================================================
 Reset       Minimum Reason
 =========== ======= ============================================================
-rst_n       120 ns  two clk cycles of synchronizer, four hops and a pipeline
-                    flush of at most 64 clk cycles (57 ns), three ring_clk
-                    cycles for the ring side to see it (15 ns), and six TCK
-                    periods (120 ns) so that the TAP sees BIST done fall before
-                    any status capture can take it
+rst_n       120 ns  a pipeline flush of at most 64 clk cycles (57 ns) in every
+                    partition, which the synchronizer, the head register and the
+                    hops delay but do not shorten, and four ring_clk and three
+                    clk cycles (23 ns) for a partition node's ring side to see
+                    the reset and return to idle. 120 ns is about twice the
+                    longer of the two.
 ring_rst_n  40 ns   three ring_clk cycles for the synchronizer and the ring
-                    stages, and eight clk cycles for the clk side to see it
-trst_n      20 ns   one TCK period; the reset itself is asynchronous
+                    stages, eight clk cycles for the clk side to see it, and
+                    four clk and three ring_clk cycles (19 ns) for the top
+                    node's ring side to follow the cleared overrun toggle
+trst_n      20 ns   one TCK period, although the reset itself is asynchronous
 =========== ======= ============================================================
 
 No port accepts a transfer while the logic behind it is in reset.
@@ -374,19 +824,19 @@ Modes
 
 All three clocks are defined in every mode. The partition has no ``tck``.
 
-=========  ==================================  ================================
-Mode       Case analysis                        Clocks
-=========  ==================================  ================================
-func       test_mode=0, scan_en=0, BIST idle    clk 888.9 ps, ring_clk 5 ns,
-                                                tck 20 ns, asynchronous
-shift      test_mode=1, scan_en=1               clk and ring_clk 10 ns,
-                                                related, tck 20 ns
-capture    test_mode=1, scan_en=0               as func
-bist       test_mode=0, scan_en=0, BIST owns    as func
+=========  ====================================  ================================
+Mode       Case analysis                         Clocks
+=========  ====================================  ================================
+func       test_mode=0, scan_en=0, BIST idle     clk 888.9 ps, ring_clk 5 ns,
+                                                 tck 20 ns, asynchronous
+shift      test_mode=1, scan_en=1                clk and ring_clk 10 ns,
+                                                 related, tck 20 ns
+capture    test_mode=1, scan_en=0                as func
+bist       test_mode=0, scan_en=0, BIST owns     as func
            the memories
-tap        test_mode=0, scan_en=0, TAP active,  as func
+tap        test_mode=0, scan_en=0, TAP active,   as func
            BIST idle
-=========  ==================================  ================================
+=========  ====================================  ================================
 
 Test
 ----
@@ -422,25 +872,512 @@ priors, so ``rst_n`` and a prior reload follow a run.
 Fail flag order in ``bist_fail[9:0]``: 0 to 4 covariance macros, 5 to 8
 window-buffer banks 0 to 3, 9 coefficient memory.
 
+The engine runs all ten macros in parallel with one operation per cycle on a
+common address. An element takes one or two operations for each of 256
+addresses, so a run is 2,560 operation cycles. The 64-word macros take part
+at addresses 0 to 63 of every element and are idle at the others. Each
+macro's read data is compared with the expected word in the cycle after the
+read, and a mismatch sets the macro's flag at the next edge. ``bist_done``
+rises 2,566 ``clk`` cycles (2.28 us) after ``bist_run``, give or take one
+cycle of synchronizer phase.
+
+``bist_mode``, the synchronized ``bist_run``, switches the wrapper muxes to
+the engine and holds the partition's input and LLR slot whatever the state
+of ``rst_n``. If ``bist_run`` falls during a run, the run stops and the
+memories return to the datapath one cycle after the synchronizer shows it.
+An ``rst_n`` during a run stops it and clears ``bist_done`` but keeps the
+flags. The engine then waits for ``bist_run`` to fall and rise again. A
+coefficient packet that arrives during a run is lost, and a ring memory
+access waits for the end of the run. The fail flags have no reset, so they
+are unknown after power-up until the first run, which is why BIST_STATUS
+reads them only after done.
+
 TAP
 ~~~
 
-An IEEE 1149.1 controller with a 4-bit instruction register, sitting as one
-device on the chip's TDI-TDO chain. TDO changes on the falling edge of TCK
-and ``tdo_en`` is high in Shift-IR and Shift-DR. The instruction register
-captures 0101.
+The TAP is an IEEE 1149.1 controller with a 4-bit instruction register,
+sitting as one device on the chip's TDI-TDO chain. The instruction register
+captures 0101. TDO and ``tdo_en`` change on the falling edge of TCK.
+``tdo_en`` is high in Shift-IR and Shift-DR, and TDO is 0 in every other
+state.
 
-==========  =====  ======  ===================================================
-Register    Code   Length  Content
-==========  =====  ======  ===================================================
-BYPASS      1111   1       captures 0; every code not listed selects it
-IDCODE      0001   32      version [31:28] = 1, part [27:12] = 0x5D31,
-                           manufacturer [11:1] = ``idcode_manufacturer``, [0] = 1
-BIST_CTRL   1000   1       bit 0: run; captures the current value, updates on
-                           Update-DR
-BIST_STATUS 1001   88      [7:0] done of partitions 0 to 7, [87:8] fail flags,
-                           partition p's flag f at bit 8 + 10 p + f; a
-                           partition's flags read as 0 until its done is seen
-==========  =====  ======  ===================================================
+===========  =====  ======  ===================================================
+Register     Code   Length  Content
+===========  =====  ======  ===================================================
+BYPASS       1111   1       captures 0; every code not listed selects it
+IDCODE       0001   32      version [31:28] = 1, part [27:12] = 0x5D31,
+                            manufacturer [11:1] = ``idcode_manufacturer``,
+                            [0] = 1
+BIST_CTRL    1000   1       bit 0: run; captures the current value, updates on
+                            Update-DR
+BIST_STATUS  1001   88      [7:0] done of partitions 0 to 7, [87:8] fail flags,
+                            partition p's flag f at bit 8 + 10 p + f; a
+                            partition's flags read as 0 until its done is seen
+===========  =====  ======  ===================================================
 
-After Test-Logic-Reset the instruction is IDCODE.
+Test-Logic-Reset, reached by ``trst_n`` or by five TCK edges with TMS high,
+selects IDCODE and clears BIST_CTRL, so ``bist_run`` falls and a BIST run in
+progress stops. BIST_CTRL drives ``bist_run`` to every partition.
+
+Reset and release
+^^^^^^^^^^^^^^^^^
+
+The state register, the instruction register, BIST_CTRL, TDO and ``tdo_en``
+are flip-flops that ``trst_n`` resets asynchronously and directly. A
+``trst_n`` pulse with TCK stopped at either level therefore puts the TAP in
+Test-Logic-Reset, selects IDCODE, clears ``bist_run`` and drops ``tdo_en``.
+No flip-flop of the TAP is on a scan chain.
+
+``trst_n`` has no release synchronizer. IEEE 1149.1 requires TMS to be high
+while ``trst_n`` rises, and Test-Logic-Reset holds while TMS is high, so the
+release cannot race a state change. After ``trst_n`` rises, TMS = 0, 1, 0, 0
+on the next four rising edges of TCK reaches Run-Test/Idle, Select-DR-Scan,
+Capture-DR and Shift-DR, as on every other device on the chain.
+
+BIST status
+^^^^^^^^^^^
+
+``bist_done`` of each partition passes a two-stage synchronizer on TCK, so a
+done bit is captured as 1 from the third rising edge of TCK after
+``bist_done`` rises. A partition's ten fail flags are captured only while its
+synchronized done is 1, and read as 0 otherwise. A macro has passed when its
+partition's done bit is 1 and its flag is 0.
+
+The flags are held while done is high. The engine sets them during the run,
+before done rises, and clears them only when a new run starts. It keeps them
+through ``rst_n``, and after an ``rst_n`` it starts a new run only when
+``bist_run`` falls and rises again. The two edges are at least five TCK
+periods apart, and the synchronized done falls within three TCK periods of
+``bist_run`` falling. A capture during or after an ``rst_n``, or after a new
+run is started, therefore shows each partition either with done 1 and the
+flags of its last complete run, or with done 0 and no flags. It never shows a
+failed macro as passed, and ``rst_n`` sets no bound on when the status may be
+read.
+
+Floorplan and budgets
+---------------------
+
+Partition floorplan
+~~~~~~~~~~~~~~~~~~~
+
+The partition is laid out in its own frame with the inner edge, which faces
+the spine head, on the east and the outer edge on the west. Partitions 4 to
+7 are placed mirrored about the y axis, so one layout serves both halves of
+the stripe. The die is 122.20 x 162.00 um and the core 120.04 x 159.84 um
+(2,223 sites by 592 rows), with a margin of 1.08 um on every side.
+
+The data flow sets the arrangement. The spine buses enter and leave on the
+east and west edges in the middle of the core and cross it in a logic band.
+The covariance banks and the coefficient memory form a row along the north
+edge, and the window-buffer banks a row along the south edge, so that both
+rows face the band. Every signal pin of these memories lies on M4 at one
+vertical edge of the macro. Each macro is therefore placed R0 or MY, and the
+macros stand in MY and R0 pairs whose pin edges face a shared pin channel of
+9.99 um (185 sites). Pairs stand back to back. The channels open into the
+band and hold the buffers that repair puts on the memory pins.
+
+==================================  =================  ============  ======  ===============
+Instance                            Master             Size (um)     Orient  Lower left (um)
+==================================  =================  ============  ======  ===============
+``u_covariance.u_bank[0].u_macro``  fakeregfile_64x64  8.36 x 28.0   MY      16.09, 132.91
+``u_covariance.u_bank[1].u_macro``  fakeregfile_64x64  8.36 x 28.0   R0      34.44, 132.91
+``u_covariance.u_bank[2].u_macro``  fakeregfile_64x64  8.36 x 28.0   MY      42.80, 132.91
+``u_covariance.u_bank[3].u_macro``  fakeregfile_64x64  8.36 x 28.0   R0      61.15, 132.91
+``u_covariance.u_bank[4].u_macro``  fakeregfile_64x64  8.36 x 28.0   MY      69.51, 132.91
+``u_coefficient.u_sram.u_macro``    fakeram7_64x256    33.25 x 46.8  R0      87.86, 114.10
+``u_window.u_bank[0].u_macro``      fakeram_256x64     16.72 x 42.0  MY      17.66, 1.10
+``u_window.u_bank[1].u_macro``      fakeram_256x64     16.72 x 42.0  R0      44.37, 1.10
+``u_window.u_bank[2].u_macro``      fakeram_256x64     16.72 x 42.0  MY      61.09, 1.10
+``u_window.u_bank[3].u_macro``      fakeram_256x64     16.72 x 42.0  R0      87.80, 1.10
+==================================  =================  ============  ======  ===============
+
+Every macro's origin lies on the M4 track pitch of 0.048 um, so that its
+pins fall on M4 tracks. The north row is flush with the east edge of the
+core, so that the coefficient bus reaches the coefficient memory from the
+inner edge, and it leaves 15.01 um of rows at the west end. The south row is
+centred and leaves 16.6 um at each end. No row piece beside a macro is
+narrower than the pin channel, and every row piece carries its own taps.
+Each macro has a keep-out of 2 um on every side, in which no row is placed.
+A soft placement blockage covers each pin channel and 4 um of the band in
+front of its mouth, so that global placement leaves the mouth to the memory
+routes and only repair buffers go there.
+
+The flow finds the macros by master name and instance pattern and orders
+each kind by its bank index. It stops when it finds a different number of
+macros of a kind than listed above.
+
+Core size
+~~~~~~~~~
+
+The utilization counts cells, taps and macros over the core, and must not
+exceed 52% on the routed partition. Taps, scan replacement, the clock tree,
+repair and the hold buffers on the memory inputs are taken to add 30% to
+the cell area of synthesis.
+
+==========================================  ==========
+Item                                        Area (um2)
+==========================================  ==========
+Core, 120.04 x 159.84 um                    19,187
+Held at 52%                                 9,977
+Macros (5 x 234.1, 4 x 702.2, 1 x 1,556.1)  5,535
+Cells and taps after repair                 4,442
+Cells after synthesis, at 1.3 growth        3,417
+==========================================  ==========
+
+The partition's cells may therefore take at most 3,400 um2 after synthesis,
+which holds the planned 24,000 cells. Replacing a flip-flop by its scan twin
+adds 0.073 um2, which is part of the growth allowance.
+
+Pins
+~~~~
+
+====================  ======  =======  ================================================
+Edge                  Layers  Place    Ports
+====================  ======  =======  ================================================
+east (inner)          M4, M6  band     ``lane_in_*``, ``reset_in_n``, ``llr_out_*``,
+                                       ``sum_out_*``, ``coef_in_*``
+west (outer)          M4, M6  band     ``lane_out_*``, ``reset_out_n``, ``llr_in_*``,
+                                       ``sum_in_*``, ``coef_out_*``
+north, middle         M5      x 60     ``ring_clk``, ``clk``
+north, west end       M5      x 2-15   ``ring_reset_n``, ``ring_in_*``, ``ring_out_*``
+north, first channel  M5      over it  ``test_mode``, ``scan_en``, ``scan_in[7:0]``,
+                                       ``scan_out[7:0]``
+north, third channel  M5      over it  ``bist_run``, ``bist_done``, ``bist_fail[9:0]``,
+                                       ``partition_id[2:0]``
+====================  ======  =======  ================================================
+
+On the east and west edges the 360 spine pins of each edge alternate
+between M4 and M6 at a step of 0.192 um, from y = 43.2 um up to 2 um below
+the coefficient memory (y = 112.1 um). From the bottom they carry the LLR
+bus, the input lane, the reset, the sum bus and the coefficient bus, each
+bus valid first, then start, tag and data by bit. Every inner pin stands at
+the same height and on the same layer as its outer partner (``lane_in_data[i]``
+and ``lane_out_data[i]``, ``llr_out_*`` and ``llr_in_*`` and so on), so that
+neighbouring partitions abut across the 4 um channel with straight wires.
+The clock pins stand at the middle of the north edge, where the top's tree
+arrives along the north channel.
+
+Power grid
+~~~~~~~~~~
+
+VDD and VSS rails on M1 and M2 (0.018 um) follow every row. Straps on M5
+(0.12 um, VDD and VSS 0.072 um apart, a pair every 2.16 um) run north to
+south over the whole core and the macros, and meet the memories' M4 supply
+bars. Straps on M6 (0.288 um, a pair every 4.32 um) run east to west and
+are the partition's supply pins, on which the top lands its M7 straps. The
+partition routes signals and supplies on M1 to M6 only.
+
+The partition's share of the static drop is 0.4% of 0.7 V, 2.8 mV at the
+typical corner. With the supply fed at the M6 pins, the longest path of a
+cell's current is a rail of M1 and M2 in parallel (28 ohm/um) fed from M5
+straps of its net 2.16 um apart, then one via stack to M5 and a strap to
+the next M6 crossing. At a planned 42 mW (60 mA) for the partition a rail carries
+about 1.7 uA per um, which drops 0.03 mV along the rail and about 0.2 mV
+in the via stacks, well inside the share. The sign-off drop analysis
+measures it at the workload's power.
+
+Scan
+~~~~
+
+After the floorplan, every flip-flop that has a scan twin is replaced by it
+(DFFHQN by SDFH, DFFLQN by SDFL, same drive), except the first stages of the
+reset synchronizers in the partition registers. The scan enable reaches
+every scan flip-flop and the test enable of every clock gate, so that gated
+clocks run while the chains shift. The chains are stitched after global
+placement:
+
+- The flip-flops are grouped by clock domain (root clock and edge), and the
+  domains are taken smallest first, so that every chain ends in the domain
+  of ``clk``.
+- A flip-flop whose only load is the data pin of another scan flip-flop of
+  its domain is followed by that flip-flop. Shift then reuses the functional
+  wire, and a synchronizer stage drives nothing but its next stage.
+- Each domain is cut into vertical strips of equal count, as many as its
+  share of eight chains, and each strip is run down its western half and up
+  its eastern half, so that a chain starts and ends near the north edge.
+- The sequence is cut into eight chains of equal length, between linked
+  flip-flops, and chain i runs from ``scan_in[i]`` to ``scan_out[i]``.
+- A lockup latch (DLLx1, clocked by the flip-flop before it) stands
+  wherever a chain changes clock domain and at the end of every chain, where
+  it drives ``scan_out[i]`` from beside the pin.
+
+Chain lengths must lie within 2% of each other. A buffer tree on the scan
+enable keeps every net at a fanout of 24 or less.
+
+Clock tree
+~~~~~~~~~~
+
+Each clock has one tree from its pin at the middle of the north edge. The
+tree is built of BUFx4, BUFx8 and BUFx12f cells and estimated on M5 and M6,
+where its wires run. The memories' clock pins are taken off the tree while
+it is built and then joined to the nearest leaf of the register tree of
+their clock, because a tree of their own would clock them well apart from
+the flip-flops that feed them and cost hold buffers on every memory input.
+Hold is repaired in the layout's functional timing and in shift, where
+``clk`` and ``ring_clk`` are related and their crossings, from the ring
+registers into the coefficient memory above all, have hold checks. Both
+modes are repaired at the slow and the fast corner.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every spine bus is registered once in each partition, so a hop between
+neighbours runs from a flip-flop through its own partition to the pin,
+across the 4 um channel and into a flip-flop of the next. With a period T,
+a setup uncertainty U of 27 ps and 10 ps for the channel wire and the pin
+loads, each partition gets half of what is left, B = (T - U - 10) / 2, and
+the rest of the hop stands outside as the port delay:
+
+================================  ======================  ===========  ========
+Ports                             Delay outside (max)     At 888.9 ps  Shift
+================================  ======================  ===========  ========
+spine inputs and outputs          (T - U + 10) / 2        436 ps       4,992 ps
+``ring_reset_n``, ``ring_in_*``,  40% of the ring period  2,000 ps     4,000 ps
+``ring_out_*``
+``test_mode``, ``scan_en``        40% of T                356 ps       4,000 ps
+``scan_out[i]``                   T / 4                   222 ps       2,500 ps
+``scan_in[i]``                    T - U + 10 - T / 4      650 ps       7,483 ps
+================================  ======================  ===========  ========
+
+The minimum delay outside is 0 on every port, so each partition keeps its
+own ports safe for hold. A chain leaves the partition on a latch that opens
+at the falling edge, so ``scan_out`` keeps three quarters of the period
+inside and the next partition's ``scan_in`` gets the rest of the hop. Port
+delays count from the mean clock arrival at the partition's registers.
+Every input is driven by a BUFx4_ASAP7_75t_R and every output sees 10 fF.
+
+``bist_run`` (from the TAP on tck) and ``partition_id`` (a strap) are
+asynchronous inputs, and ``bist_done`` and ``bist_fail`` are read on tck.
+Each is bounded by one core period from or to its port, with no hold check.
+Between ``clk`` and ``ring_clk`` every path is bounded by one core period,
+without clock latency and with no hold check, in every mode but shift, where
+the two clocks are related. ``ring_reset_n`` also reaches a synchronizer on
+``clk``, and its bound adds the port's 40% of the ring period.
+
+All modes time the functional and the memory test paths alike, because the
+selection of the memory test is a register inside the partition and not a
+port that case analysis could hold.
+
+Cluster floorplan, grid and drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cluster is a stripe of 1,055.646 x 173.88 um (6.07 to 1) with the eight
+partitions in one row, 2 um above the south edge. P0 to P3 stand west of the
+center region in R0, and P4 to P7 east of it, mirrored about the y axis (MY),
+so that every partition's inner edge faces the center and one set of pins
+serves both halves. The outline follows from the partition's outline
+(122.202 x 162.0 um), which the floorplan script reads from its abstract.
+
+===========================================  =====================
+Across the stripe                            Width, um
+===========================================  =====================
+West and east margins                        2 x 5.0
+Partitions                                   8 x 122.202
+Channels between neighboring partitions      6 x 4.0
+Center gap (40 um of rows, 2 um each side)   44.0
+Total, on the 0.054 um site grid             1,055.646
+===========================================  =====================
+
+The height is 2.0 um below the partitions, 162.0 um of partition and a north
+channel of 9.88 um, 173.88 um in all (644 rows). Rows stop 2 um short of every
+partition, so the 4 um channels hold wires only. The top's cells are placed in
+the center region (40 x 173.88 um of rows) and in the north channel, which
+also carries the ring, scan, BIST and strap nets and the clock from the root
+at the middle of the north edge to each partition's clock pin. Taps stand
+every 25 um along the rows.
+
+The center region is sized from the top's synthesis, which gave 20,249 cells
+and 3,077 um2. Scan flip-flops add 316 um2 (0.073 um2 for each of the 4,330
+flip-flops), and repair and the clock tree about 20% more, so the top's cells
+come to about 4,070 um2. The center's 40 x 173.88 um of rows (6,955 um2) hold
+them at 59%.
+
+=====  ==========================  ===================================  =======
+Edge   Place                       Ports                                Layer
+=====  ==========================  ===================================  =======
+north  middle of the center gap    clk, and rst_n 0.96 um east of it    M5
+north  over the center gap         eq_valid, eq_data                    M5
+south  under the center gap        llr_valid, llr_data, llr_tag         M5
+west   level with the north        ring_*, tck, tms, tdi, tdo, tdo_en,  M4, M6
+       channel                     trst_n, idcode_manufacturer,
+                                   test_mode, scan_en, scan_in,
+                                   scan_out
+=====  ==========================  ===================================  =======
+
+Signals and clocks of the top are routed on M2 to M7. M8 and M9 carry only
+the supplies.
+
+======  ==========  ===================================  =======================
+Layer   Direction   Straps                               Where
+======  ==========  ===================================  =======================
+M1, M2  horizontal  0.018 um rails                       the top's rows
+M5      vertical    0.12 um, a VDD and VSS pair every    the top's rows
+                    2.16 um
+M6      horizontal  0.288 um, a pair every 4.32 um       the top's rows; over a
+                                                         partition its own M6
+                                                         straps are the pins
+M7      vertical    0.544 um, a pair every 5.4 um        the whole cluster
+M8      horizontal  band of 3 pairs of 1.6 um straps     one band on each bump
+                    at a 4 um pitch, 21.6 um wide        row
+M9      vertical    as M8                                one band on each bump
+                                                         column
+======  ==========  ===================================  =======================
+
+The bumps stand on the chip's 50 um grid with 16 um pads. Their columns are at
+x = 27.823 + 50 i um (i = 0 to 20) and their rows at y = 11.94 + 50 j um
+(j = 0 to 3), centered on the die in x and 25 um off its center in y. VDD has
+the sites where i + j is even and VSS the others, 42 pads each, so that pads
+of one rail are 70.7 um apart. Every band runs through all the bump sites of
+its row or column, and each pad lands on the straps of its own rail under it.
+Sign-off feeds each rail at the four crossings of that rail's M8 and M9 straps
+under each of its pads. The chip must place the cluster so that its bumps meet
+these sites.
+
+The top's share of the static drop is 2.0% of the supply on each rail at the
+workload's power, and the partition's is 0.4%. Before placement, the top's
+grid was solved with 1.25 times the estimated power (42.3 mW a partition,
+16.2 mW for the top) in the run record Cluster drop estimate before placement.
+It gave an estimated 1.06% on VSS and 1.03% on VDD at the partitions' straps,
+and at most 1.03% in the top's rows. These figures are estimates, since the
+power rests on planned cell counts and on the SRAM power figures, and the
+memories have a typical timing view only.
+
+Verification
+------------
+
+The cluster is verified at its ports by a self-checking testbench
+(``tb/demapper_cluster_tb.sv``) against a reference model of the whole
+cluster. The model (``model/cluster.py``) is written in integers and holds
+the rotation and alignment, the slots and tags, the residual, the window sums
+with their close offsets, the window buffer delay, the output rule and the
+LLR word. It takes the matrix arithmetic from ``model/matrix.py`` and the
+whitener, search and LLR former from ``model/search.py``, with
+``CANDIDATES`` = 2. The testbench reads its stimulus and expected outputs
+from ``tests/cases``, which ``model/gen_cases.py`` writes.
+
+Test cases
+~~~~~~~~~~
+
+The shaped stream draws each level of each carrier from
+``P(a) ~ exp(-s a^2)``, with s between 0.01 and 0.07 for each carrier of
+each pair, and adds noise mixed by a lower-triangular complex matrix of its
+own for every pair, so the four samples of a vector are correlated. The
+mixing matrix has diagonal entries of 6 to 12 and off-diagonal parts of up
+to 5, in 8-bit units. The priors are ``round(-16 ln P)``, at most 255. The
+noiseless stream has every sample on a grid level, so every residual and
+every window sum is zero.
+
+Each stream is 9,216 beats long, three windows of every pair, and is sent
+again from its start when it ends. Window j and window j + 3 then hold the
+same vectors, so the LLRs from beat 7168 on repeat with the same period and
+one period of them is stored.
+
+================================  ================================================
+File                              Content
+================================  ================================================
+``shaped_stream.hex``             ``eq_data`` of beats 0 to 9215 after the
+                                  alignment, tags from the slots
+``shaped_llr_loading96.hex``      ``{llr_tag, llr_data}`` of beats 7168 to 16383
+                                  at LOADING 96
+``shaped_llr_loading3000.hex``    the same at LOADING 3000
+``shaped_coefficients.hex``       W row of every pair and of windows 1 to 3, at
+                                  LOADING 96 and 3000
+``noiseless_stream.hex``          the noiseless stream
+``noiseless_llr_loading96.hex``   its LLRs at LOADING 96
+``priors.hex``                    prior rows of the 64 pairs
+================================  ================================================
+
+Runs
+~~~~
+
+Every run starts from the simulator's start state with ``rst_n``,
+``ring_rst_n`` and ``trst_n`` asserted together at their minimum lengths, and
+judges no output before they have acted. From then on ``llr_valid`` is
+checked in every cycle. The first valid LLR beat must carry beat 7168 of the
+alignment and fixes the latency, and every later cycle must show
+``eq_valid`` delayed by that latency, across realignments too. Each lane of
+each valid beat is compared with the model, with the tag of its slot. A ring
+response must carry the acknowledge bit and the expected data, in the order
+sent, and BUSY must have cleared eight ``ring_clk`` cycles after a memory
+access. STATUS of every partition and of the top is compared whole, so a
+set LATE_COEFFICIENT or MATRIX_OVERRUN fails the run.
+
+===============  =============================================================
+Run              Checks
+===============  =============================================================
+workload         Priors loaded over the ring while the stream fills the
+                 window buffers, then the shaped stream at full rate for 2,048
+                 LLR beats. Prints ``FIGURE llr_vectors_per_cycle`` over the
+                 valid span (the activity for power), the latency and the span
+                 in ns.
+bubbles          Priors loaded with the stream idle. 30% random gaps on
+                 ``eq_valid`` and a stop of 400 cycles right after six window
+                 closes, on both lanes and at hops 1 to 4. In three stops the
+                 W row is read over the ring while the stream still stands and
+                 compared with the model.
+tags             Random tag errors on both lanes, including look-alikes of the
+                 alignment beat, in partitions 0, 1, 2, 5, 6 and 7. LLRs,
+                 order and latency must not change, and TAG_ERROR must read
+                 back set in exactly those partitions, then clear on a write
+                 of 1.
+noiseless        The noiseless stream: defined LLRs equal to the model's and no
+                 unknown bit while ``llr_valid`` is high.
+align            ``rst_n`` released with the stream running in each of the 32
+                 beat positions of the rotation, each followed by a status
+                 read (no TAG_ERROR, ALIGNED, no MATRIX_OVERRUN). Then a reset
+                 and 512 LLR beats against the model.
+reset_core       ``rst_n`` alone in mid-traffic, with a memory read and a TAP
+                 shift across it and a ring access right after it. A MEM_CMD
+                 write during ``rst_n`` must be refused with ABORTED and leave
+                 the row. ``rst_n`` in each of 48 ``clk`` cycles of a memory
+                 read, at eight points of a memory write and in each of 26
+                 cycles of a LOADING transfer. ``rst_n`` after an even and an
+                 odd number of LOADING writes, then the W row of the next
+                 window and 512 LLR beats at LOADING 3000.
+reset_ring       ``ring_rst_n`` alone in mid-traffic during a memory write, in
+                 each of 16 ``ring_clk`` cycles of a memory access and of 12 of
+                 a LOADING transfer, and after an even and an odd number of
+                 LOADING writes. After each, a ring access in the first cycle,
+                 the registers' defaults, a row written and read back and, for
+                 LOADING, the W row of the next window at LOADING 96. LLRs are
+                 checked throughout. All three resets together in mid-traffic
+                 at the end.
+tap              IDCODE by TMS 0, 1, 0, 0 straight after ``trst_n``, with two
+                 strap values, the instruction capture, BYPASS length for 1111
+                 and an unlisted code, ``tdo_en`` in every TCK cycle. BIST on
+                 all 80 macros: done low 2,166 cycles into the run, all done
+                 and no flag after it. ``rst_n`` just before a status capture,
+                 across it and in its shift.
+bist_traffic     ``trst_n`` alone in mid-traffic during a bypass shift, then
+                 IDCODE. BIST entered with the stream running: no valid LLR
+                 during the run, and a ring memory read that waits for it.
+                 ``trst_n`` with TCK stopped must clear BIST_CTRL, after which
+                 ``rst_n``, a prior reload and 256 LLR beats must match the
+                 model with TCK still stopped.
+===============  =============================================================
+
+Assumptions
+~~~~~~~~~~~
+
+The testbench sends the aligning beat no earlier than eight ``clk`` cycles
+after ``rst_n`` rises and withholds an earlier beat 0, because this
+specification does not say in which cycle the spine head first takes a beat.
+An LLR lane is not compared when its window closed between 64 beats before a
+change of the loading in force (a LOADING write, or ``ring_rst_n`` with
+LOADING not at 96) and 100 ``clk`` cycles after the change. A W row read over
+the ring is compared 120 cycles after its window closes. A ring access sent
+in the first cycle after ``ring_rst_n`` may be lost whole, or lose its
+command word, in which case its data word (0xF000, no node) comes back alone
+and an idle cycle follows it. The access after it, sent four cycles after
+``ring_rst_n`` rises, must be performed. A memory read that ends with
+ABORTED set, whether refused or cut short, must leave MEM_RDATA at 0.
+
+Not covered
+~~~~~~~~~~~
+
+A failed macro cannot be made at RTL, so BIST flags are only seen clear here,
+and the per-macro status is left to the netlist-level run. The release
+positions of ``rst_n`` are checked by status alone in 31 of 32 cases. After
+each ``rst_n`` of the LOADING sweep only the ring side is read, and the
+``clk`` side's value is checked in the even and odd cases that follow. The
+memory write sweep steps six cycles. Scan is not in the RTL.

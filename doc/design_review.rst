@@ -1,0 +1,153 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and who worked concrete cases through it. A
+second set of cases was read against the plan later. Each row gives the
+failing case, its severity, the fix now in the specification (or the reason
+for none) and the test or run that covers it. Bench runs are those of the
+cluster testbench (specification, section Verification).
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A bit error turns tag {0,2} into {1,2}. If vectors were taken by tag,
+       partition 1 would take two vectors one beat apart and partition 0
+       none, and a lane 0 tag naming partition 5 would reach no partition.
+     - serious
+     - Vectors are taken by slot and processed under the slot's pair. A tag
+       that differs only sets the sticky bit TAG_ERROR.
+     - bench run ``tags``
+   * - 2
+     - After ``rst_n`` the first window is partial and adds onto unreset
+       rows, yet ``llr_valid`` rose after 128 vectors, so saturated or
+       unknown LLRs were flagged valid.
+     - serious
+     - The first update of a window writes. Window 0 is never sent.
+       ``llr_valid`` rises with each pair's vector 96, at its 225th vector.
+     - bench run ``workload`` (first valid output equals the model's), and
+       the gate-level runs from random starts
+   * - 3
+     - Quasi-static configuration qualified by a toggle: after writes A then
+       B, a reset of the ring domain alone left the clk side with B or A,
+       depending on the parity of earlier writes.
+     - serious
+     - The clk side loads every configuration register when its own reset
+       ends and loads the defaults on the synchronized ring reset.
+     - bench runs ``reset_ring`` and ``reset_core``
+   * - 4
+     - A fixed four-slot plan on the single-port coefficient memory: with the
+       stream stopped after a window close the coefficient write waited for
+       the next vector, and ring writes of priors with no traffic never
+       completed.
+     - serious
+     - Reads are tied to vector arrivals. A coefficient write, then a ring
+       access, takes any free cycle, at most three cycles late. The latency
+       monitor sets LATE_COEFFICIENT and an assertion fires past 96 cycles.
+     - bench run ``bubbles``, and the latency assertion in every run
+   * - 5
+     - Modes shift and capture defined no ``tck`` and mode bist no
+       ``ring_clk``, so the TAP's and ring's registers were unclocked.
+     - serious
+     - All three clocks are defined in every mode (the partition has no
+       ``tck``). Modes differ in periods, relations and case analysis.
+     - the early sign-off run on both levels in CI, then the full sign-off in
+       all five modes
+   * - 6
+     - After an ``rst_n`` released partway through the rotation each pair
+       counted from its own first vector, so two sums collided on the sum
+       bus and one missed the 96-cycle bound.
+     - serious
+     - The spine head aligns on the beat with tags {0,0} and {4,0}, and a
+       frame-start marker gives every partition the same origin.
+     - bench run ``align`` (release in each of the 32 beat positions,
+       latency assertion on)
+   * - 7
+     - One 50 um bump grid with alternating rails gives each rail bumps 71 um
+       apart, which scales to 2.3% to 4.7% drop in the top, over its share.
+     - serious
+     - The rails form a checkerboard, M8 and M9 straps run through every bump
+       site and are wide under the pads, and drop is fed at points under each
+       pad. The split is 0.4% partition and 2.0% top. A drop estimate on the
+       floorplan grid comes before placement.
+     - the drop estimate in runs/, then the sign-off drop check and the
+       project's 1.25 times analysis for functional and shift power
+   * - 8
+     - Every macro pin is on M4 on one vertical edge, so abutted macros face
+       each other's obstructions and pins have no access.
+     - minor
+     - Macros stand in MY and R0 pairs facing a shared pin channel of about
+       10 um that opens into the logic band.
+     - the floorplan check in CI, and global routing with no overflow at the
+       macro pins
+   * - 9
+     - A growth allowance of 15% left out the hold buffers on about 1,000
+       SRAM inputs, so the core would end near 55% utilization.
+     - minor
+     - Size for about 30% growth. The outline is fixed from the first routed
+       partition.
+     - the utilization check on the routed partition
+   * - 10
+     - BIST entered while traffic runs: LLRs built from March data reach the
+       FEC, and March C- overwrites coefficients and priors.
+     - minor
+     - While ``bist_run`` is set a partition ignores ``eq_valid`` and its LLR
+       slot is empty. ``rst_n`` and a prior reload follow a run.
+     - bench run ``bist_traffic``
+   * - 11
+     - An IDCODE manufacturer field set as a parameter cannot change in a
+       hardened GDS, LEF, Liberty and netlist.
+     - minor
+     - Version and part number are fixed in the RTL and the manufacturer
+       identity comes from the strap inputs ``idcode_manufacturer``.
+     - bench run ``tap`` and the TAP-driven netlist run
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 12
+     - With TCK stopped, a ``trst_n`` pulse cannot clear a TAP whose flops
+       reset synchronously, so a random BIST_CTRL run bit at power-up holds
+       the partitions in BIST and no LLR ever leaves.
+     - serious
+     - The TAP state, instruction and BIST_CTRL registers reset
+       asynchronously from ``trst_n``. They are not on scan chains.
+     - bench run ``tap`` (trst_n pulse with TCK stopped) and the TAP unit
+       bench
+   * - 13
+     - A release synchronizer on ``trst_n`` holds this TAP in
+       Test-Logic-Reset for two edges after release, so it falls out of step
+       with the other devices on the chain.
+     - serious
+     - ``trst_n`` releases the TAP directly, with TMS held high while it
+       rises as IEEE 1149.1 requires.
+     - bench run ``tap`` (TMS 0, 1, 0, 0 right after release reaches
+       Shift-DR) and the TAP unit bench
+   * - 14
+     - ``rst_n`` during a BIST_STATUS read cleared the fail flags while the
+       TAP's synchronized done was still high, so a failed macro read as
+       good.
+     - serious
+     - The fail flags are kept through ``rst_n`` and cleared only when a run
+       starts, and the minimum ``rst_n`` length lets the TAP see done fall.
+     - bench run ``tap`` (reset before and across a status capture) and the
+       TAP unit bench
