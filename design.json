@@ -94,6 +94,7 @@
       "+test=bubbles",
       "+test=tags",
       "+test=noiseless",
+      "+test=low_snr",
       "+test=align",
       "+test=reset_core",
       "+test=reset_ring",

@@ -1267,6 +1267,14 @@ to 5, in 8-bit units. The priors are ``round(-16 ln P)``, at most 255. The
 noiseless stream has every sample on a grid level, so every residual and
 every window sum is zero.
 
+The low-SNR stream is drawn like the shaped stream, with s between 0 and 0.02
+and a mixing matrix with diagonal entries of 12 to 20 and off-diagonal parts
+of up to 6. Its priors are therefore nearly flat. Most of its noise exceeds
+the residual's range of -16..15 and wraps, so the window sums underestimate
+the noise and the search works at a lower SNR than the whitening assumes.
+Its LLRs are generated at LOADING 12000. It is drawn after the other cases,
+so adding it left their files unchanged.
+
 Each stream is 9,216 beats long, three windows of every pair, and is sent
 again from its start when it ends. Window j and window j + 3 then hold the
 same vectors, so the LLRs from beat 7168 on repeat with the same period and
@@ -1285,7 +1293,49 @@ File                              Content
 ``noiseless_stream.hex``          the noiseless stream
 ``noiseless_llr_loading96.hex``   its LLRs at LOADING 96
 ``priors.hex``                    prior rows of the 64 pairs
+``low_snr_stream.hex``            the low-SNR stream
+``low_snr_llr_loading12000.hex``  its LLRs at LOADING 12000
+``low_snr_priors.hex``            its prior rows
 ================================  ================================================
+
+LLRs below the clamp
+~~~~~~~~~~~~~~~~~~~~
+
+With two candidates an LLR lies inside -14..14 only for a bit in which the
+two final candidates differ. They differ in one bit of the 24 in almost
+every vector, so only about 4.3% of the LLRs are below the clamp in either
+noisy stream, and more noise or a higher loading does not raise the share. A
+change in a layer's target reaches an LLR only when the two survivors part
+in that layer or an earlier one, so what matters for the test is where they
+part. In the shaped stream they part less often in the first layers, and in
+the low-SNR stream the layers are nearly even. The table gives the share of
+LLRs inside -14..14, in percent, by layer over one period of each stream, from
+the model, for the shaped stream at LOADING 96 and the low-SNR stream at
+LOADING 12000. Layer 2s holds b5 to b3 of sample s and layer 2s + 1 holds b2
+to b0.
+
+=====  ==============  ==============  ===============  ===============
+Layer  Shaped, lane 0  Shaped, lane 1  Low-SNR, lane 0  Low-SNR, lane 1
+=====  ==============  ==============  ===============  ===============
+0      2.7             3.4             3.9              4.1
+1      2.9             3.2             3.9              4.1
+2      3.8             3.4             4.1              4.1
+3      4.0             3.4             4.4              4.1
+4      5.0             4.5             4.4              4.1
+5      5.3             4.9             4.3              4.4
+6      5.6             5.8             4.6              4.7
+7      5.8             6.5             4.6              4.8
+all    4.4             4.4             4.3              4.3
+=====  ==============  ==============  ===============  ===============
+
+The model also shows how far a wrong z component reaches. Over one period,
+inverting bit 0 of one component of z in one partition changes the LLR word
+of at least 17 of the partition's 2,304 vectors in the shaped stream and of
+at least 22 in the low-SNR stream, the fewest being for Re z_0. Inverting
+bit 3 changes at least 132 and 209. Within the 2,048 LLR beats of the
+workload run, inverting bit 0 of any component still changes at least 2 of
+a partition's 512 vectors. ``model/gen_cases.py --survey`` prints these
+figures.
 
 Runs
 ~~~~
@@ -1354,7 +1404,13 @@ bist_traffic     ``trst_n`` alone in mid-traffic during a bypass shift, then
                  ``trst_n`` with TCK stopped must clear BIST_CTRL, after which
                  ``rst_n``, a prior reload and 256 LLR beats must match the
                  model with TCK still stopped.
+low_snr          LOADING 12000 written over the ring, the low-SNR priors
+                 loaded, then one whole period of the low-SNR stream at full
+                 rate (9,216 LLR beats) against the model and one prior row
+                 read back.
 ===============  =============================================================
+
+Every run prints how many of the LLRs it compared lie inside -14..14.
 
 Assumptions
 ~~~~~~~~~~~
@@ -1381,3 +1437,10 @@ positions of ``rst_n`` are checked by status alone in 31 of 32 cases. After
 each ``rst_n`` of the LOADING sweep only the ring side is read, and the
 ``clk`` side's value is checked in the even and odd cases that follow. The
 memory write sweep steps six cycles. Scan is not in the RTL.
+
+An inverted output bit of a whitener z register cannot be seen at the ports
+when it is fed back through the register's hold path, as the mutation check
+builds it. The stored bit then flips in every cycle that the register holds,
+and the search takes Im z_2 in the fourth cycle after its write, after an
+even number of flips. The same bit inverted steadily changes the LLR word of at least
+317 of a partition's 2,304 vectors in one period of the shaped stream.

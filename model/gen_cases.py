@@ -7,9 +7,10 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from cluster import (Cluster, DEFAULT_LOADING, FIRST_OUTPUT_BEAT, PAIRS, PARTITIONS,
-                     ROTATION_BEATS, STREAM_PERIOD_BEATS, align, join_beat, slot, slot_tag,
-                     sum_arrival)
+from cluster import (BUFFER_VECTORS, Cluster, DEFAULT_LOADING, FIRST_OUTPUT_BEAT, LANES, PAIRS,
+                     PARTITIONS, ROTATION_BEATS, STREAM_PERIOD_BEATS, align, close_offset,
+                     join_beat, slot, slot_tag, sum_arrival, window_of)
+from search import kbest, llr_from_list, unpack_priors, unpack_w, whiten
 
 GENERATOR = "model/gen_cases.py"
 SEED = 20251
@@ -17,6 +18,16 @@ MATRIX_INTERVAL = 16
 ALTERNATE_LOADING = 3000
 LOADINGS = [DEFAULT_LOADING, ALTERNATE_LOADING]
 LEVELS = [2 * n - 7 for n in range(8)]
+
+# shaping range of the priors and (diagonal range, coupling) of the noise mixer
+SHAPED_PRIORS = (0.01, 0.07)
+SHAPED_NOISE = ((6.0, 12.0), 5.0)
+LOW_SNR_PRIORS = (0.0, 0.02)
+LOW_SNR_NOISE = ((12.0, 20.0), 6.0)
+LOW_SNR_LOADING = 12000
+
+# z bits inverted by the survey
+SURVEY_BITS = (0, 3)
 
 
 def write_hex(path, width_bits, words, note):
@@ -48,13 +59,20 @@ def draw_level(generator, probabilities):
     return generator.choices(range(8), weights=probabilities)[0]
 
 
-def noise_mixer(generator):
+def draw_shapings(generator, shaping_range):
+    return [[(generator.uniform(*shaping_range), generator.uniform(*shaping_range))
+             for _ in range(PAIRS)] for _ in range(PARTITIONS)]
+
+
+def noise_mixer(generator, noise):
     """Lower-triangular complex mixing of four unit samples, so samples correlate."""
+    diagonal, coupling = noise
     mixer = [[0j] * 4 for _ in range(4)]
     for i in range(4):
-        mixer[i][i] = generator.uniform(6.0, 12.0)
+        mixer[i][i] = generator.uniform(*diagonal)
         for j in range(i):
-            mixer[i][j] = complex(generator.uniform(-5.0, 5.0), generator.uniform(-5.0, 5.0))
+            mixer[i][j] = complex(generator.uniform(-coupling, coupling),
+                                  generator.uniform(-coupling, coupling))
     return mixer
 
 
@@ -80,13 +98,13 @@ def pair_vectors(generator, shapings, mixer, count):
     return vectors
 
 
-def build_stream(generator, shapings, noisy):
-    """One period of the stream, beat 0 aligned, tags from the slots."""
+def build_stream(generator, shapings, noise):
+    """One period of the stream, beat 0 aligned, tags from the slots; noise None is noiseless."""
     vectors_per_pair = STREAM_PERIOD_BEATS // ROTATION_BEATS
     vectors = {}
     for partition in range(PARTITIONS):
         for pair in range(PAIRS):
-            mixer = noise_mixer(generator) if noisy else None
+            mixer = noise_mixer(generator, noise) if noise else None
             vectors[partition, pair] = pair_vectors(generator, shapings[partition][pair], mixer,
                                                     vectors_per_pair)
     words = []
@@ -107,11 +125,68 @@ def expected_outputs(cluster):
     return words
 
 
+def prior_table(shapings):
+    return [[prior_row(shapings[p][k]) for k in range(PAIRS)] for p in range(PARTITIONS)]
+
+
+def write_priors(path, priors):
+    write_hex(path, 128, [priors[p][k] for p in range(PARTITIONS) for k in range(PAIRS)],
+              "prior row of partition p, pair k at line 8 p + k")
+
+
 def check_period(cluster, words, count):
     """The bench wraps the expected file, so the outputs must repeat with the stream."""
     for offset in range(count):
         data, tag = cluster.output(FIRST_OUTPUT_BEAT + STREAM_PERIOD_BEATS + offset)
         assert words[offset] == (tag << 240) | data, offset
+
+
+# LLRs below the clamp, and the reach of a changed z bit
+
+def layer_of(position):
+    """Layer of LLR 6 s + m: b5 to b3 are the I part of sample s, b2 to b0 its Q part."""
+    return 2 * (position // 6) + (position % 6 < 3)
+
+
+def lane_inputs(cluster, beat, lane):
+    partition, pair, arrival = slot(beat, lane)
+    outgoing = arrival - BUFFER_VECTORS
+    window = window_of(outgoing, close_offset(partition, pair))
+    return (partition, cluster.vector(partition, pair, outgoing),
+            cluster.coefficient_row(partition, pair, window), cluster.priors[partition][pair])
+
+
+def survey(name, cluster, words):
+    inside = [[0] * 8 for _ in range(LANES)]
+    changed = {}
+    for offset, word in enumerate(words):
+        for lane in range(LANES):
+            llr = (word >> (120 * lane)) & ((1 << 120) - 1)
+            for position in range(24):
+                if (llr >> (5 * position)) & 0x1F not in (15, 17):
+                    inside[lane][layer_of(position)] += 1
+            beat = FIRST_OUTPUT_BEAT + offset
+            partition, vector, w_row, prior_row = lane_inputs(cluster, beat, lane)
+            z = whiten(vector, w_row)
+            w_terms = unpack_w(w_row)
+            priors = unpack_priors(prior_row)
+            for component in range(8):
+                for bit in SURVEY_BITS:
+                    flipped = list(z)
+                    flipped[component] ^= 1 << bit
+                    if llr_from_list(kbest(flipped, w_terms, priors, cluster.candidates)) != llr:
+                        key = partition, component, bit
+                        changed[key] = changed.get(key, 0) + 1
+    print(f"{name}: LLRs inside -14..14, % by layer 0 to 7 and in all")
+    for lane in range(LANES):
+        shares = [100 * count / (3 * len(words)) for count in inside[lane]]
+        print(f"  lane {lane}: " + " ".join(f"{share:4.1f}" for share in shares)
+              + f"  all {sum(shares) / 8:4.1f}")
+    print(f"{name}: fewest vectors of a partition changed by an inverted z bit, "
+          f"of {len(words) // 4}, by component Re z0, Im z0, Re z1, ...")
+    for bit in SURVEY_BITS:
+        fewest = [min(changed.get((p, c, bit), 0) for p in range(PARTITIONS)) for c in range(8)]
+        print(f"  bit {bit}: " + " ".join(f"{count:4d}" for count in fewest))
 
 
 def coefficient_table(stream, priors):
@@ -137,21 +212,20 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="tests/cases")
     parser.add_argument("--seed", type=int, default=SEED)
+    parser.add_argument("--survey", action="store_true",
+                        help="print the LLRs below the clamp and the reach of a changed z bit")
     arguments = parser.parse_args()
     generator = random.Random(arguments.seed)
     os.makedirs(arguments.out, exist_ok=True)
     check_spacing()
 
     # priors
-    shapings = [[(generator.uniform(0.01, 0.07), generator.uniform(0.01, 0.07))
-                 for _ in range(PAIRS)] for _ in range(PARTITIONS)]
-    priors = [[prior_row(shapings[p][k]) for k in range(PAIRS)] for p in range(PARTITIONS)]
-    write_hex(os.path.join(arguments.out, "priors.hex"), 128,
-              [priors[p][k] for p in range(PARTITIONS) for k in range(PAIRS)],
-              "prior row of partition p, pair k at line 8 p + k")
+    shapings = draw_shapings(generator, SHAPED_PRIORS)
+    priors = prior_table(shapings)
+    write_priors(os.path.join(arguments.out, "priors.hex"), priors)
 
     # shaped stream with correlated noise
-    shaped = build_stream(generator, shapings, noisy=True)
+    shaped = build_stream(generator, shapings, SHAPED_NOISE)
     assert align(shaped) == 0
     write_hex(os.path.join(arguments.out, "shaped_stream.hex"), 140, shaped,
               "eq_data of beats 0 and on after the alignment, repeating")
@@ -162,13 +236,15 @@ def main():
         check_period(cluster, words, 2 * ROTATION_BEATS)
         write_hex(os.path.join(arguments.out, f"shaped_llr_loading{loading}.hex"), 252, words,
                   f"{{llr_tag, llr_data}} of beat {FIRST_OUTPUT_BEAT} + line, loading {loading}")
+        if arguments.survey and loading == DEFAULT_LOADING:
+            survey(f"shaped, loading {loading}", cluster, words)
     write_hex(os.path.join(arguments.out, "shaped_coefficients.hex"), 256,
               coefficient_table(stream, priors),
               "W row of loading index l, partition p, pair k, window j at line "
               "24 (8 l + p) + 3 k + j mod 3")
 
     # noiseless stream
-    noiseless = build_stream(generator, shapings, noisy=False)
+    noiseless = build_stream(generator, shapings, None)
     write_hex(os.path.join(arguments.out, "noiseless_stream.hex"), 140, noiseless,
               "eq_data of beats 0 and on after the alignment, repeating")
     cluster = Cluster(lambda beat: noiseless[beat % len(noiseless)], priors)
@@ -176,6 +252,24 @@ def main():
     check_period(cluster, words, 2 * ROTATION_BEATS)
     write_hex(os.path.join(arguments.out, f"noiseless_llr_loading{DEFAULT_LOADING}.hex"), 252,
               words, f"{{llr_tag, llr_data}} of beat {FIRST_OUTPUT_BEAT} + line")
+
+    # low-SNR stream with flat priors at a high loading, drawn last so that the cases above
+    # keep their values
+    low_snr_shapings = draw_shapings(generator, LOW_SNR_PRIORS)
+    low_snr_priors = prior_table(low_snr_shapings)
+    write_priors(os.path.join(arguments.out, "low_snr_priors.hex"), low_snr_priors)
+    low_snr = build_stream(generator, low_snr_shapings, LOW_SNR_NOISE)
+    assert align(low_snr) == 0
+    write_hex(os.path.join(arguments.out, "low_snr_stream.hex"), 140, low_snr,
+              "eq_data of beats 0 and on after the alignment, repeating")
+    cluster = Cluster(lambda beat: low_snr[beat % len(low_snr)], low_snr_priors,
+                      lambda p, k, j: LOW_SNR_LOADING)
+    words = expected_outputs(cluster)
+    check_period(cluster, words, 2 * ROTATION_BEATS)
+    write_hex(os.path.join(arguments.out, f"low_snr_llr_loading{LOW_SNR_LOADING}.hex"), 252, words,
+              f"{{llr_tag, llr_data}} of beat {FIRST_OUTPUT_BEAT} + line, loading {LOW_SNR_LOADING}")
+    if arguments.survey:
+        survey(f"low-SNR, loading {LOW_SNR_LOADING}", cluster, words)
 
 
 if __name__ == "__main__":

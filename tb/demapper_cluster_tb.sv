@@ -15,6 +15,7 @@ module demapper_cluster_tb;
   localparam int HISTORY = 4096;
   localparam int DEFAULT_LOADING = 96;
   localparam int ALTERNATE_LOADING = 3000;
+  localparam int LOW_SNR_LOADING = 12000;
 
   localparam real RING_PERIOD_NS = 5.0;
   localparam real TCK_PERIOD_NS = 20.0;
@@ -176,24 +177,38 @@ module demapper_cluster_tb;
   logic [127:0] priors [PARTITIONS * PAIRS];
   logic [255:0] coefficients [2 * PARTITIONS * PAIRS * 3];
   bit noiseless = 1'b0;
+  bit low_snr = 1'b0;
+
+  // the loading at which expected_default was generated
+  int case_loading = DEFAULT_LOADING;
+
+  function automatic bit has_alternate();
+    return !noiseless && !low_snr;
+  endfunction
 
   task automatic load_cases();
     if (noiseless) begin
       $readmemh("tests/cases/noiseless_stream.hex", noiseless_stream);
       $readmemh("tests/cases/noiseless_llr_loading96.hex", expected_default);
+    end else if (low_snr) begin
+      $readmemh("tests/cases/low_snr_stream.hex", shaped_stream);
+      $readmemh("tests/cases/low_snr_llr_loading12000.hex", expected_default);
     end else begin
       $readmemh("tests/cases/shaped_stream.hex", shaped_stream);
       $readmemh("tests/cases/shaped_llr_loading96.hex", expected_default);
       $readmemh("tests/cases/shaped_llr_loading3000.hex", expected_alternate);
       $readmemh("tests/cases/shaped_coefficients.hex", coefficients);
     end
-    $readmemh("tests/cases/priors.hex", priors);
+    if (low_snr)
+      $readmemh("tests/cases/low_snr_priors.hex", priors);
+    else
+      $readmemh("tests/cases/priors.hex", priors);
 
     // a missing file only warns, so look at the last entries
     if ((noiseless ? noiseless_stream[STREAM_BEATS - 1][139:134] : shaped_stream[STREAM_BEATS - 1][139:134]) !== slot_tag(31, 1)
         || expected_default[STREAM_BEATS - 1][251:240] !== {slot_tag(31, 1), slot_tag(31, 0)}
-        || (!noiseless && expected_alternate[STREAM_BEATS - 1][251:240] !== {slot_tag(31, 1), slot_tag(31, 0)})
-        || (!noiseless && $isunknown(coefficients[2 * PARTITIONS * PAIRS * 3 - 1]))
+        || (has_alternate() && expected_alternate[STREAM_BEATS - 1][251:240] !== {slot_tag(31, 1), slot_tag(31, 0)})
+        || (has_alternate() && $isunknown(coefficients[2 * PARTITIONS * PAIRS * 3 - 1]))
         || priors[PARTITIONS * PAIRS - 1] === '0 || $isunknown(priors[PARTITIONS * PAIRS - 1]))
       fail("test cases missing or unreadable in tests/cases");
   endtask
@@ -229,9 +244,9 @@ module demapper_cluster_tb;
   int loading_writes = 0;
 
   function automatic int loading_code(input int value);
-    if (value == DEFAULT_LOADING)
+    if (value == case_loading)
       return LOADING_DEFAULT;
-    if (value == ALTERNATE_LOADING && !noiseless)
+    if (value == ALTERNATE_LOADING && has_alternate())
       return LOADING_ALTERNATE;
     return LOADING_UNKNOWN;
   endfunction
@@ -357,6 +372,7 @@ module demapper_cluster_tb;
   int outputs_checked = 0;
   int lanes_checked = 0;
   int lanes_skipped = 0;
+  int llrs_unclamped = 0;
   int first_valid_label = -1;
   int last_valid_label = -1;
   int valid_cycles = 0;
@@ -422,6 +438,9 @@ module demapper_cluster_tb;
       if (llr_data[120 * lane +: 120] !== want)
         fail($sformatf("lane %0d LLRs %h, expected %h, beat %0d (partition %0d pair %0d)", lane,
                        llr_data[120 * lane +: 120], want, beat, 4 * lane + beat % 4, (beat / 4) % PAIRS));
+      for (int position = 0; position < 24; position++)
+        if (!(want[5 * position +: 5] inside {5'd15, 5'd17}))
+          llrs_unclamped++;
     end
     outputs_checked++;
   endtask
@@ -1588,6 +1607,22 @@ module demapper_cluster_tb;
     finish_data_run(64);
   endtask
 
+  // low-SNR stream over its whole period at LOADING 12000
+  task automatic run_low_snr();
+    low_snr = 1'b1;
+    case_loading = LOW_SNR_LOADING;
+    load_cases();
+    reset_all();
+    write_loading(LOW_SNR_LOADING);
+    send_priors();
+    repeat (1500) @(posedge clk);
+    start_file(0);
+    ring_wait();
+    wait_outputs(STREAM_BEATS);
+    check_prior_row(6, 5);
+    finish_data_run(0);
+  endtask
+
   // watchdog
   initial begin
     #1;
@@ -1607,7 +1642,7 @@ module demapper_cluster_tb;
       present_beat[i] = -1;
     case (test_name)
       "workload", "tags", "noiseless": watchdog_cycles = 20000;
-      "bubbles", "align", "bist_traffic", "tap": watchdog_cycles = 60000;
+      "bubbles", "align", "bist_traffic", "tap", "low_snr": watchdog_cycles = 60000;
       default: watchdog_cycles = 120000;
     endcase
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
@@ -1621,10 +1656,12 @@ module demapper_cluster_tb;
       "reset_ring": run_reset_ring();
       "tap": run_tap();
       "bist_traffic": run_bist_traffic();
+      "low_snr": run_low_snr();
       default: fail($sformatf("no test named '%s'", test_name));
     endcase
     $display("%s: %0d LLR beats checked, %0d lanes compared, %0d lanes skipped for loading changes, %0d cycles",
              test_name, outputs_checked, lanes_checked, lanes_skipped, cycle);
+    $display("%s: %0d of %0d LLRs compared lie inside -14..14", test_name, llrs_unclamped, 24 * lanes_checked);
     if (error_count == 0)
       $display("BENCH PASS");
     else
