@@ -85,12 +85,24 @@ Grid                                            Outline, um    VDD %    VSS %
 3 pairs at 4 um, M7 pairs every 10.8 um         1,045.7        1.52     1.59
 3 pairs at 4 um, M7 pairs every 5.4 um          1,045.7        1.00     1.04
 Same, center region of 40 um, top at 16.2 mW    1,055.6        1.03     1.06
+Same, bands centered on the pads                1,055.6        1.03     1.06
 ==============================================  =============  =======  =======
 
 The first two outlines come from the plan's partition size, the others from
 the partition floorplan's (122.202 x 162.0 um). The last row is the grid and
 outline that the flow keeps. The center region grew from 30 to 40 um once
 the top's synthesis showed its area.
+
+pdngen takes a strap's offset as its center line, while the grid script had
+given it as the lower edge. Every band therefore stood 0.8 um west or south
+of its pads, and the sign-off feed points, which the estimate also used, lay
+on the edges of their straps. The offsets now center each band on its pads,
+and the estimate takes the feed points from the grid script, which the
+floorplan also writes out for the sign-off configuration. The drop did not
+change beyond 0.06 mV::
+
+  VDD partition worst 7.24 mV, 1.03 % at gen_partition\[0\].u_partition (66.1010, 82.0640)
+  VSS partition worst 7.39 mV, 1.06 % at gen_partition\[7\].u_partition (989.5150, 82.4480)
 
 Not covered
 -----------
@@ -100,6 +112,6 @@ to their cells (their share is 0.4%), the real spread of the top's cells and
 current peaks under them, the clock tree's own current in the north channel,
 and the resistance of the bumps, the pad layer and its vias. It assumes that
 the chip's bump grid lands on the cluster as the specification gives it. No
-placement, routing or DRC ran on this grid. The V6 and V8 cut pitches follow
-the known ASAP7 spacing rules and are still to be checked on the first routed
-top.
+routing or DRC ran on this grid, only placement. The V6 and V8 cut pitches
+follow the known ASAP7 spacing rules and are still to be checked on the first
+routed top.

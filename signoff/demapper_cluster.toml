@@ -47,6 +47,7 @@ model = ["tb/macros/fakeram7_64x256.v"]
 
 # each bump pad feeds its rail where that rail's M8 and M9 straps cross under it; the specification, section
 # Floorplan and budgets, gives the bump grid
+# the lists are written by make cluster-power-sources from the points of the floorplan's grid script
 [power]
 sources.VDD = [
   ["M9", 25.823, 9.940], ["M9", 25.823, 17.940], ["M9", 33.823, 9.940], ["M9", 33.823, 17.940],

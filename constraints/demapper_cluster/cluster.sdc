@@ -81,24 +81,41 @@ set_input_delay {*}$core_outside -min 0.0 $scan_inputs
 set_output_delay {*}$core_outside -max $scan_delay $scan_outputs
 set_output_delay {*}$core_outside -min 0.0 $scan_outputs
 
+set shift_period 10000.0
+if {$clk_period < $shift_period} {
+  # the chains carry data only while they shift, which the shift mode times with the ports' own budget, so in the
+  # at-speed modes the shift period bounds scan_in and its hold checks stay
+  set_max_delay $shift_period -from [get_ports {scan_in[*]}]
+
+  # scan_out leaves P7 at the east end and crosses the stripe to the west edge, which takes more than a core period,
+  # so it gets the shift period too
+  set_max_delay $shift_period -to [get_ports {scan_out[*]}]
+}
+
 # resets
 # rst_n asserts asynchronously and releases through a two-stage synchronizer, which test_mode bypasses; the bound
 # holds the port's paths to one core period either way
 set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
-# the reset is asynchronous to every clock, so it has no hold relation
+
+# the core reset is asynchronous to every clock, so it has no hold relation
 set_false_path -hold -from [get_ports rst_n]
-# ring_rst_n likewise, with the ring clock's period, since its bypassed path runs to every partition
+
+# ring_rst_n is bound by the ring period, because its bypassed path runs to every partition
 set_max_delay -ignore_clock_latency $ring_period -from [get_ports ring_rst_n]
+
 # the ring reset is asynchronous to every clock, so it has no hold relation
 set_false_path -hold -from [get_ports ring_rst_n]
+
 # trst_n resets the TAP directly; IEEE 1149.1 holds TMS high while it rises, so its release cannot race a state change
 set_max_delay -ignore_clock_latency $tap_delay -from [get_ports trst_n]
+
 # an asynchronous reset has no hold relation to tck
 set_false_path -hold -from [get_ports trst_n]
 
 # strap
 # idcode_manufacturer is tied by the chip and only captured into IDCODE; the bound keeps its paths checked
 set_max_delay -ignore_clock_latency $tap_delay -from [get_ports {idcode_manufacturer[*]}]
+
 # a tied input has no hold relation to tck
 set_false_path -hold -from [get_ports {idcode_manufacturer[*]}]
 
@@ -107,17 +124,27 @@ if {!$clocks_related} {
   # every crossing in the top node is a synchronizer, a handshake of synchronizers or a quasi-static word behind a
   # synchronized toggle; one core period bounds the skew between the bits of a word
   set_max_delay -ignore_clock_latency $clk_period -from [get_clocks ring_clk] -to [get_clocks clk]
+
+  # the same bound holds the words that the core side hands to the ring node
   set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks ring_clk]
-  # hold has no meaning between unrelated clocks, and the setup bound above stays
+
+  # hold has no meaning from the ring clock into the unrelated core clock, and the setup bound stays
   set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+  # hold has no meaning from the core clock into the unrelated ring clock, and the setup bound stays
   set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 }
 
 # core and test clock crossings
-# bist_run leaves BIST_CTRL on tck for one synchronizer in each partition, and done and the fail flags return to
-# the TAP, which samples the flags only once the synchronized done is seen; one core period bounds the wires
+# bist_run leaves BIST_CTRL on tck for one synchronizer in each partition; one core period bounds its wires
 set_max_delay -ignore_clock_latency $clk_period -from [get_clocks tck] -to [get_clocks clk]
+
+# done and the fail flags return to the TAP, which samples the flags only once the synchronized done is seen; one
+# core period bounds their wires
 set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks tck]
-# tck is asynchronous to the core clock in every mode, so there is no hold relation
+
+# tck is asynchronous to the core clock in every mode, so there is no hold relation into the core
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+
+# nor is there one from the core into the TAP's registers on tck
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]

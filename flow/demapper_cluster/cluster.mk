@@ -8,18 +8,20 @@ CLUSTER_SIGNOFF := signoff/$(CLUSTER).toml
 CLUSTER_VIEWS := $(CLUSTER_DIR)/views
 TYPICAL_LIB_FILES := $(call LIB_VT,L,TT) $(call LIB_VT,R,TT)
 
-# the partition database that the top's views of it come from
-PARTITION_VIEW_DB ?= $(PARTITION_DIR)/place.odb
+# the routed partition database that the top's views of it come from
+PARTITION_VIEW_DB ?= $(PARTITION_DIR)/route.odb
 
-# four threads for every tool run of the top
-$(CLUSTER_DIR)/% cluster-drop-estimate: THREADS = 4
+# four threads for every tool run of the top, whatever the command line says
+$(CLUSTER_DIR)/% cluster-drop-estimate cluster-early: override THREADS = 4
 
 CLUSTER_ENV = DESIGN=$(CLUSTER) RESULT_DIR=$(CLUSTER_DIR) THREADS=$(THREADS) LIB_FILES="$(SLOW_LIB_FILES)" \
   MACRO_LEFS=$(CLUSTER_VIEWS)/demapper_partition.lef MACRO_LIB_FILES=$(CLUSTER_VIEWS)/demapper_partition_SS.lib \
-  FLOW_SDC=$(CLUSTER_SDC) SYNTH_NETLIST=$(CLUSTER_DIR)/synth/netlist.v
+  FLOW_SDC=$(CLUSTER_SDC) SHIFT_SDC=constraints/$(CLUSTER)/shift.sdc SYNTH_NETLIST=$(CLUSTER_DIR)/synth/netlist.v
 
 .PHONY: cluster cluster-synth cluster-views cluster-floorplan cluster-place cluster-drop-estimate cluster-early \
-  cluster-picture
+  cluster-picture cluster-power-sources
+
+CI_CHECKS += cluster-early
 
 cluster: cluster-place
 cluster-synth: $(CLUSTER_DIR)/synth/netlist.v
@@ -43,8 +45,14 @@ $(CLUSTER_DIR)/synth/netlist.v: $(CLUSTER_DIR)/synth.stamp
 	  $(call run_synthesis,$(CLUSTER_DIR)/synth/synth.log)
 	@grep -E "^(cells|registers|area|worst slack)" $(CLUSTER_DIR)/synth/results.txt
 
+# the views follow the content of the routed partition, whose own steps are left to the partition's flow
+$(CLUSTER_VIEWS)/source.stamp: FORCE | $(CLUSTER_VIEWS)
+	@test -f $(PARTITION_VIEW_DB) || { echo "$(PARTITION_VIEW_DB) is missing, the partition must be routed first"; false; }
+	@flow/common/stamp.sh $@ $(PARTITION_VIEW_DB) $(PARTITION_SDC_FILES) flow/demapper_cluster/views.tcl \
+	  -- '$(SLOW_LIB_FILES) $(TYPICAL_LIB_FILES) $(FAST_LIB_FILES)'
+
 # LEF and Liberty of the partition, one corner a session, so that no view takes another corner's delays
-$(CLUSTER_VIEWS)/views.stamp: $(PARTITION_VIEW_DB) flow/demapper_cluster/views.tcl | $(CLUSTER_VIEWS)
+$(CLUSTER_VIEWS)/views.stamp: $(CLUSTER_VIEWS)/source.stamp
 	@echo "views of $(PARTITION) from $(PARTITION_VIEW_DB)"
 	@for corner in SS TT FF; do \
 	  case $$corner in SS) libs="$(SLOW_LIB_FILES)";; TT) libs="$(TYPICAL_LIB_FILES)";; FF) libs="$(FAST_LIB_FILES)";; esac; \
@@ -54,8 +62,8 @@ $(CLUSTER_VIEWS)/views.stamp: $(PARTITION_VIEW_DB) flow/demapper_cluster/views.t
 	@touch $@
 
 # floorplan, grid, pins and scan flip-flops
-$(CLUSTER_DIR)/floorplan.stamp: $(CLUSTER_DIR)/synth.stamp FORCE
-	@flow/common/stamp.sh $@ $< flow/common/load.tcl flow/common/checks.tcl flow/common/scan.tcl \
+$(CLUSTER_DIR)/floorplan.stamp: $(CLUSTER_DIR)/synth.stamp $(CLUSTER_VIEWS)/source.stamp FORCE
+	@flow/common/stamp.sh $@ $< $(CLUSTER_VIEWS)/source.stamp flow/common/load.tcl flow/common/checks.tcl flow/common/scan.tcl \
 	  flow/demapper_cluster/init.tcl flow/demapper_cluster/floorplan.tcl flow/demapper_cluster/pdn.tcl \
 	  flow/demapper_cluster/pins.tcl
 
@@ -79,12 +87,16 @@ cluster-drop-estimate: | $(CLUSTER_DIR)
 	@ESTIMATE_DIR=$(CLUSTER_DIR)/estimate $(call run_layout,flow/demapper_cluster/drop_estimate.tcl,$(CLUSTER_DIR)/drop_estimate.log)
 	@cat $(CLUSTER_DIR)/estimate/drop.txt
 
-# constraints before routing, on the placed top, else on its netlist
-cluster-early:
-	@if [ -f $(CLUSTER_DIR)/place.def ]; then signoff run $(CLUSTER_SIGNOFF) --early $(CLUSTER_DIR)/place.def; \
-	else signoff run $(CLUSTER_SIGNOFF) --early $(CLUSTER_DIR)/synth/netlist.v; fi
+# the grid's bump feed points into the sign-off configuration
+cluster-power-sources: $(CLUSTER_DIR)/floorplan.odb
+	@python3 flow/demapper_cluster/power_sources.py $(CLUSTER_DIR)/power_sources.tsv $(CLUSTER_SIGNOFF)
+
+# constraints and taps before routing, on the placed top
+cluster-early: $(CLUSTER_DIR)/place.odb
+	@python3 flow/demapper_cluster/power_sources.py --check $(CLUSTER_DIR)/power_sources.tsv $(CLUSTER_SIGNOFF)
+	signoff run -j $(THREADS) $(CLUSTER_SIGNOFF) --early $(CLUSTER_DIR)/place.def
 
 cluster-picture: $(CLUSTER_DIR)/place.odb
 	@TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS=$(CLUSTER_VIEWS)/demapper_partition.lef \
 	  PICTURE_DEF=$(CLUSTER_DIR)/place.def PICTURE=$(CLUSTER_DIR)/place.png QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_init -no_splash flow/common/picture.tcl > $(CLUSTER_DIR)/picture.log 2>&1
+	  openroad -exit -no_init -no_splash flow/demapper_cluster/picture.tcl > $(CLUSTER_DIR)/picture.log 2>&1

@@ -106,45 +106,9 @@ foreach {layer ohms} {M1 1.268 M2 0.832 M3 0.654 M4 0.487 M5 0.463 M6 0.380 M7 0
   [$tech findLayer $layer] setResistance $ohms
 }
 
-# feed points
-# each pad feeds its rail at every crossing of that rail's M8 and M9 straps under it
-set rail_offsets {VDD {} VSS {}}
-foreach {rail offset} $band_straps {
-  set middle [expr {$offset + $strap_width / 2.0}]
-  if {abs($middle) < $pad_half} {
-    dict lappend rail_offsets [lindex $rail 0] $middle
-  }
-}
-set feeds {VDD {} VSS {}}
-set pads {VDD 0 VSS 0}
-set column_index 0
-foreach x $bump_columns {
-  set row_index 0
-  foreach y $bump_rows {
-    set net [expr {($column_index + $row_index) % 2 ? "VSS" : "VDD"}]
-    dict incr pads $net
-    foreach dx [dict get $rail_offsets $net] {
-      foreach dy [dict get $rail_offsets $net] {
-        dict lappend feeds $net [list [expr {$x + $dx}] [expr {$y + $dy}]]
-      }
-    }
-    incr row_index
-  }
-  incr column_index
-}
-
-# the same points for the sign-off configuration
-set fragment [open $out/sources.toml w]
-foreach net {VDD VSS} {
-  puts $fragment "sources.$net = \["
-  foreach {first second third fourth} [dict get $feeds $net] {
-    puts $fragment "  [join [lmap point [list $first $second $third $fourth] {
-      format {["M9", %.3f, %.3f]} {*}$point
-    }] {, }],"
-  }
-  puts $fragment "\]"
-}
-close $fragment
+# feed points of the grid script
+set feeds $feed_points
+set pads $pad_count
 
 # solve each rail
 set report [open $out/drop.txt w]

@@ -13,6 +13,15 @@ source flow/demapper_cluster/floorplan.tcl
 # power grid
 source flow/demapper_cluster/pdn.tcl
 
+# bump feed points for the sign-off configuration
+set feeds [open $::env(RESULT_DIR)/power_sources.tsv w]
+dict for {net points} $feed_points {
+  foreach point $points {
+    puts $feeds [format "%s\tM9\t%.3f\t%.3f" $net {*}$point]
+  }
+}
+close $feeds
+
 # pins
 source flow/demapper_cluster/pins.tcl
 

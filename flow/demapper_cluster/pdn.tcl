@@ -27,14 +27,41 @@ for {set y $first_row} {$y + $pad_half <= $die_height} {set y [expr {$y + $bump_
 # strap bands under the pads
 # each band is three VDD and VSS pairs of 1.6 um straps, 4 um apart, centered on the pads of its row or column; it
 # passes every bump site on the way, and each pad lands on the straps of its own rail under it
-# pdngen drops a wide M8 or M9 strap whose neighbor of the other rail is nearer than 2.4 um
+# pdngen drops a wide M8 or M9 strap whose neighbor of the other rail is nearer than 2.4 um, and its offsets
+# place a strap's center line
 set strap_width 1.6
 set strap_pitch 4.0
 set band_pairs 3
 set band_width [expr {(2 * $band_pairs - 1) * $strap_pitch + $strap_width}]
 set band_straps {}
 for {set strap 0} {$strap < 2 * $band_pairs} {incr strap} {
-  lappend band_straps [expr {$strap % 2 ? "VSS GROUND" : "VDD POWER"}] [expr {$strap * $strap_pitch - $band_width / 2.0}]
+  lappend band_straps [expr {$strap % 2 ? "VSS GROUND" : "VDD POWER"}] \
+    [expr {$strap * $strap_pitch - ($band_width - $strap_width) / 2.0}]
+}
+
+# feed points, where the straps of a pad's own rail cross under it
+set feed_points {VDD {} VSS {}}
+set pad_count {VDD 0 VSS 0}
+set column 0
+foreach x $bump_columns {
+  set row 0
+  foreach y $bump_rows {
+    set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
+    dict incr pad_count $net
+    set under {}
+    foreach {rail offset} $band_straps {
+      if {[lindex $rail 0] eq $net && abs($offset) < $pad_half} {
+        lappend under $offset
+      }
+    }
+    foreach dx $under {
+      foreach dy $under {
+        dict lappend feed_points $net [list [expr {$x + $dx}] [expr {$y + $dy}]]
+      }
+    }
+    incr row
+  }
+  incr column
 }
 
 # core grid

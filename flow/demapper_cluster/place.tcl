@@ -3,7 +3,13 @@ source flow/common/checks.tcl
 source flow/common/scan.tcl
 
 read_db $::env(RESULT_DIR)/floorplan.odb
-read_constraints $::env(FLOW_SDC)
+
+# the layout mode, and the shift mode for the scan paths that cross the stripe at the slow corner
+read_constraints $::env(FLOW_SDC) flow
+read_constraints $::env(SHIFT_SDC) shift
+foreach mode {flow shift} {
+  define_scene ${mode}_slow -mode $mode -liberty [concat $::env(LIB_FILES) $::env(MACRO_LIB_FILES)]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal M2-M7 -clock M2-M7
@@ -12,8 +18,9 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 global_placement -timing_driven -density 0.60
 
 # the top's share of each chain, between P3 and P4
-# chain i leaves P3 at scan_out[i] and enters P4 at scan_in[i]; the top's flip-flops are cut into eight runs by
-# place, and a lockup latch closes each run, whose clock tree differs from P4's
+# chain i leaves P3 at scan_out[i] and enters P4 at scan_in[i]; the top's flip-flops are cut into eight runs between
+# segments, so that no run ends on a synchronizer's first stage, and a lockup latch closes each run, because P4 is on
+# another clock tree
 set block [ord::get_db_block]
 set flops {}
 set domain_of {}
@@ -23,53 +30,70 @@ foreach inst [$block getInsts] {
   set edge [expr {[string match SDFL* [[$inst getMaster] getName]] ? "fall" : "rise"}]
   dict set domain_of $inst "[clock_root [$inst findITerm CLK]] $edge"
 }
+set segments [scan_segments $flops $domain_of]
 set order {}
 foreach domain [lsort -unique [dict values $domain_of]] {
-  set mine [lmap segment [scan_segments $flops $domain_of] {
-    expr {[dict get $domain_of [lindex $segment 0]] eq $domain ? $segment : [continue]}
-  }]
-  lappend order {*}[concat {*}[order_segments $mine 1]]
+  set mine [lmap segment $segments { expr {[dict get $domain_of [lindex $segment 0]] eq $domain ? $segment : [continue]} }]
+  lappend order {*}[order_segments $mine 1]
 }
+
+set chains 8
+set total [llength $flops]
+set runs {}
+set run {}
+set done 0
+foreach segment $order {
+  set share [expr {([llength $runs] + 1) * $total / $chains}]
+  if {[llength $runs] < $chains - 1 && [llength $run] && $done + [llength $segment] / 2 >= $share} {
+    lappend runs $run
+    set run {}
+  }
+  lappend run {*}$segment
+  incr done [llength $segment]
+}
+lappend runs $run
+
 set latch_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
 set west [$block findInst {gen_partition[3].u_partition}]
 set east [$block findInst {gen_partition[4].u_partition}]
-set chains 8
-set total [llength $order]
 set report [open $::env(RESULT_DIR)/scan_chains.tsv w]
-puts $report "chain\tlength\tfirst\tlast"
+puts $report "chain\tlength\tlockups\tfirst\tlast"
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set cells [lrange $order [expr {$chain * $total / $chains}] [expr {($chain + 1) * $total / $chains - 1}]]
-  set entry [$west findITerm "scan_out\[$chain\]"]
+  set cells [lindex $runs $chain]
   set exit [$east findITerm "scan_in\[$chain\]"]
-  set previous_net [$entry getNet]
+  set previous_net [[$west findITerm "scan_out\[$chain\]"] getNet]
+  $exit disconnect
   set previous_domain ""
   set lockups 0
   foreach inst $cells {
     set domain [dict get $domain_of $inst]
     if {$previous_domain ne "" && $domain ne $previous_domain} {
       set latch [add_lockup_latch $block $latch_master "scan_lockup_${chain}_$lockups" $last]
-      set previous_net [scan_net $block "scan_lockup_${chain}_${lockups}_q"]
+      set previous_net [odb::dbNet_create $block "scan_lockup_${chain}_${lockups}_q"]
       [$latch findITerm Q] connect $previous_net
       incr lockups
     }
-    [$inst findITerm SI] disconnect
-    [$inst findITerm SI] connect $previous_net
+    set scan_input [$inst findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $previous_net
     set previous_net [[$inst findITerm QN] getNet]
     if {$previous_net eq "NULL"} {
-      set previous_net [scan_net $block "scan_chain_${chain}_[$inst getId]"]
+      set previous_net [odb::dbNet_create $block "scan_chain_${chain}_[$inst getId]"]
       [$inst findITerm QN] connect $previous_net
     }
     set previous_domain $domain
     set last $inst
   }
   set latch [add_lockup_latch $block $latch_master "scan_lockup_${chain}_end" $last]
-  $exit disconnect
-  $exit connect [scan_net $block "scan_top_${chain}_q"]
-  [$latch findITerm Q] connect [$exit getNet]
-  puts $report "$chain\t[llength $cells]\t[[lindex $cells 0] getName]\t[$last getName]"
+  set exit_net [odb::dbNet_create $block "scan_top_${chain}_q"]
+  [$latch findITerm Q] connect $exit_net
+  $exit connect $exit_net
+  incr lockups
+  puts $report "$chain\t[llength $cells]\t$lockups\t[[lindex $cells 0] getName]\t[$last getName]"
 }
 close $report
-puts "scan: $total top flip-flops in $chains runs between P3 and P4"
+puts "scan: $total top flip-flops in $chains runs of [tcl::mathfunc::min {*}[lmap run $runs {llength $run}]] to\
+  [tcl::mathfunc::max {*}[lmap run $runs {llength $run}]] between P3 and P4"
 global_connect
 
 # a buffer tree for the scan enable and other wide nets
