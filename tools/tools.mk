@@ -1,0 +1,23 @@
+# tools that run each step
+SYNTH_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+SIM_TOOL := poppy
+EQUIV_TOOL := eqcheck
+
+THREADS ?= 6
+
+# synthesis: $(call run_synthesis,LOG)
+run_synthesis = $(SYNTH_TOOL) tools/synth.tcl > $(1) 2>&1 || { tail -n 30 $(1); false; }
+
+# a layout step: $(call run_layout,SCRIPT,LOG)
+run_layout = $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 || { tail -n 30 $(2); false; }
+
+# equivalence of a placed netlist with the RTL: $(call run_equivalence,LOG), with the variables of tools/equiv.sh
+run_equivalence = tools/equiv.sh > $(1) 2>&1 && cat $(1) || { cat $(1); false; }
+
+# every tool that the flow calls is installed
+.PHONY: tools-present
+tools-present:
+	@for tool in $(SYNTH_TOOL) $(LAYOUT_TOOL) $(EQUIV_TOOL) openroad signoff; do \
+	  command -v $$tool > /dev/null 2>&1 || { echo "$$tool is not installed"; exit 1; }; \
+	done
