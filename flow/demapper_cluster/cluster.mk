@@ -18,10 +18,10 @@ CLUSTER_ENV = DESIGN=$(CLUSTER) RESULT_DIR=$(CLUSTER_DIR) THREADS=$(THREADS) LIB
   MACRO_LEFS=$(CLUSTER_VIEWS)/demapper_partition.lef MACRO_LIB_FILES=$(CLUSTER_VIEWS)/demapper_partition_SS.lib \
   FLOW_SDC=$(CLUSTER_SDC) SHIFT_SDC=constraints/$(CLUSTER)/shift.sdc SYNTH_NETLIST=$(CLUSTER_DIR)/synth/netlist.v
 
-.PHONY: cluster cluster-synth cluster-views cluster-floorplan cluster-place cluster-drop-estimate cluster-early \
+.PHONY: cluster-sources cluster cluster-synth cluster-views cluster-floorplan cluster-place cluster-drop-estimate cluster-early \
   cluster-picture cluster-power-sources
 
-CI_CHECKS += cluster-early
+CI_CHECKS += cluster-sources cluster-early
 
 cluster: cluster-place
 cluster-synth: $(CLUSTER_DIR)/synth/netlist.v
@@ -100,3 +100,7 @@ cluster-picture: $(CLUSTER_DIR)/place.odb
 	@TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS=$(CLUSTER_VIEWS)/demapper_partition.lef \
 	  PICTURE_DEF=$(CLUSTER_DIR)/place.def PICTURE=$(CLUSTER_DIR)/place.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -no_splash flow/demapper_cluster/picture.tcl > $(CLUSTER_DIR)/picture.log 2>&1
+
+# sources, lock, bench and mutants; the partition's modules are drawn here too
+cluster-sources:
+	signoff run -j $(THREADS) $(CLUSTER_SIGNOFF) --only lock,design,bench,mutants

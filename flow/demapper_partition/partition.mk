@@ -1,0 +1,142 @@
+PARTITION := demapper_partition
+PARTITION_DIR := build/$(PARTITION)
+PARTITION_JSON := designs/$(PARTITION).json
+PARTITION_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PARTITION_JSON))
+PARTITION_SDC := constraints/$(PARTITION)/flow.sdc
+PARTITION_SDC_FILES := $(sort $(wildcard constraints/$(PARTITION)/*.sdc))
+PARTITION_SIGNOFF := signoff/$(PARTITION).toml
+
+# core outline in sites and rows, derived in the specification, section Floorplan and budgets
+PARTITION_CORE_SITES := 2223
+PARTITION_CORE_ROWS := 592
+
+# the first stages of the reset synchronizers stay off the chains
+PARTITION_SCAN_EXCLUDED := u_registers.u_*_reset_sync.stage*0*
+
+PARTITION_ENV = DESIGN=$(PARTITION) RESULT_DIR=$(PARTITION_DIR) THREADS=$(THREADS) \
+  LIB_FILES="$(SLOW_LIB_FILES)" FLOW_SDC=$(PARTITION_SDC) SHIFT_SDC=constraints/$(PARTITION)/shift.sdc \
+  SYNTH_NETLIST=$(PARTITION_DIR)/synth/netlist.v \
+  SCAN_EXCLUDED="$(PARTITION_SCAN_EXCLUDED)" CORE_SITES=$(PARTITION_CORE_SITES) CORE_ROWS=$(PARTITION_CORE_ROWS)
+
+.PHONY: partition partition-synth partition-floorplan partition-place partition-check partition-check-fails \
+  partition-equiv partition-early partition-picture partition-sources partition-cts partition-route partition-gds \
+  partition-signoff
+
+CI_CHECKS += partition-sources partition-place partition-check partition-check-fails partition-equiv partition-early
+
+partition: partition-gds
+partition-synth: $(PARTITION_DIR)/synth/netlist.v
+partition-floorplan: $(PARTITION_DIR)/floorplan.odb
+partition-place: $(PARTITION_DIR)/place.odb
+partition-cts: $(PARTITION_DIR)/cts.odb
+partition-route: $(PARTITION_DIR)/route.odb
+partition-gds: $(PARTITION_DIR)/final.gds
+
+$(PARTITION_DIR):
+	@mkdir -p $@
+
+# synthesis
+$(PARTITION_DIR)/synth.stamp: FORCE | $(PARTITION_DIR)
+	@flow/common/stamp.sh $@ $(PARTITION_JSON) $(PARTITION_RTL) tools/synth.tcl $(PARTITION_SDC_FILES) flow/common/asap7.mk \
+	  -- '$(SLOW_LIB_FILES) $(MACRO_LIB_FILES) $(DONT_USE_CELLS) $(CLOCK_GATE_CELL)'
+
+$(PARTITION_DIR)/synth/netlist.v: $(PARTITION_DIR)/synth.stamp
+	@echo "synthesis of $(PARTITION)"
+	@rm -rf $(PARTITION_DIR)/synth && mkdir -p $(PARTITION_DIR)/synth
+	@$(PARTITION_ENV) SYNTH_DIR=$(PARTITION_DIR)/synth RTL_FILES="$(PARTITION_RTL)" SYNTH_SDC=$(PARTITION_SDC) \
+	  $(call run_synthesis,$(PARTITION_DIR)/synth/synth.log)
+	@grep -E "^(cells|registers|area|worst slack)" $(PARTITION_DIR)/synth/results.txt
+
+# floorplan, grid, pins and scan flip-flops
+$(PARTITION_DIR)/floorplan.stamp: $(PARTITION_DIR)/synth.stamp FORCE
+	@flow/common/stamp.sh $@ $< flow/common/load.tcl flow/common/checks.tcl flow/common/scan.tcl \
+	  flow/demapper_partition/floorplan.tcl flow/demapper_partition/pdn.tcl flow/demapper_partition/pins.tcl \
+	  -- '$(PARTITION_SCAN_EXCLUDED) $(PARTITION_CORE_SITES) $(PARTITION_CORE_ROWS)'
+
+$(PARTITION_DIR)/floorplan.odb: $(PARTITION_DIR)/floorplan.stamp | $(PARTITION_DIR)/synth/netlist.v
+	@echo "floorplan of $(PARTITION)"
+	@$(PARTITION_ENV) $(call run_layout,flow/demapper_partition/floorplan.tcl,$(PARTITION_DIR)/floorplan.log)
+	@grep -E "^scan:" $(PARTITION_DIR)/floorplan.log
+
+# global placement, scan chains, detailed placement
+$(PARTITION_DIR)/place.stamp: $(PARTITION_DIR)/floorplan.stamp FORCE
+	@flow/common/stamp.sh $@ $< flow/demapper_partition/place.tcl
+
+$(PARTITION_DIR)/place.odb: $(PARTITION_DIR)/place.stamp | $(PARTITION_DIR)/floorplan.odb
+	@echo "placement of $(PARTITION)"
+	@$(PARTITION_ENV) $(call run_layout,flow/demapper_partition/place.tcl,$(PARTITION_DIR)/place.log)
+	@grep -E "^(scan:|tns|wns|Design area)" $(PARTITION_DIR)/place.log
+
+# clock tree, setup repair and hold repair at the fast corner
+$(PARTITION_DIR)/cts.stamp: $(PARTITION_DIR)/place.stamp FORCE
+	@flow/common/stamp.sh $@ $< flow/demapper_partition/cts.tcl -- '$(FAST_LIB_FILES)'
+
+$(PARTITION_DIR)/cts.odb: $(PARTITION_DIR)/cts.stamp | $(PARTITION_DIR)/place.odb
+	@echo "clock tree of $(PARTITION)"
+	@$(PARTITION_ENV) FAST_LIB_FILES="$(FAST_LIB_FILES)" $(call run_layout,flow/demapper_partition/cts.tcl,$(PARTITION_DIR)/cts.log)
+	@grep -E "^(tns|wns|worst slack|Design area)" $(PARTITION_DIR)/cts.log
+
+# global route, repair, detailed route and fill
+$(PARTITION_DIR)/route.stamp: $(PARTITION_DIR)/cts.stamp FORCE
+	@flow/common/stamp.sh $@ $< flow/demapper_partition/route.tcl -- '$(FILL_CELLS)'
+
+$(PARTITION_DIR)/route.odb: $(PARTITION_DIR)/route.stamp | $(PARTITION_DIR)/cts.odb
+	@echo "routing of $(PARTITION)"
+	@$(PARTITION_ENV) FAST_LIB_FILES="$(FAST_LIB_FILES)" $(call run_layout,flow/demapper_partition/route.tcl,$(PARTITION_DIR)/route.log)
+	@grep -E "^(tns|wns|worst slack|Design area)" $(PARTITION_DIR)/route.log
+
+# GDS of the routed DEF with the kit's cell layouts; the memories have no layout of their own
+$(PARTITION_DIR)/final.gds: $(PARTITION_DIR)/route.odb
+	@echo "GDS of $(PARTITION)"
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(PARTITION_DIR)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	  --reference-dir $(PARTITION_DIR) > $(PARTITION_DIR)/gds.log 2>&1
+	@GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(PARTITION) -rd in_def=$(PARTITION_DIR)/final.def \
+	  -rd in_files="$(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" -rd seal_file= \
+	  -rd out_file=$@ -rd tech_file=$(PARTITION_DIR)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(PARTITION_DIR)/gds.log 2>&1 || { tail -n 20 $(PARTITION_DIR)/gds.log; false; }
+
+# the placed design if placement passed on the current inputs, else the step before
+PARTITION_PLACED = $(shell test $(PARTITION_DIR)/place.def -nt $(PARTITION_DIR)/place.stamp && echo yes)
+
+# floorplan and scan targets on the placed design, and once on a damaged copy, which must fail
+PARTITION_CHECK = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" \
+  SCAN_EXCLUDED="$(PARTITION_SCAN_EXCLUDED)" openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+# a miss that signoff/pending lists with its figure is printed as open and lets the check pass
+partition-check: $(PARTITION_DIR)/place.odb
+	@CHECK_DEF=$(PARTITION_DIR)/place.def $(PARTITION_CHECK) > $(PARTITION_DIR)/check_floorplan.log 2>&1; \
+	  grep -E "^(utilization|chains|PASS|FAIL|Error|[0-9]+ of)" $(PARTITION_DIR)/check_floorplan.log; \
+	  python3 scripts/open_items.py $(PARTITION_DIR)/check_floorplan.log --prefix partition
+
+partition-check-fails: $(PARTITION_DIR)/floorplan.odb
+	@damaged=$(if $(PARTITION_PLACED),place,floorplan).def; \
+	if CHECK_DEF=$(PARTITION_DIR)/$$damaged CHECK_EDIT=tests/cases/floorplan_turned_macro.tcl $(PARTITION_CHECK) \
+	  > $(PARTITION_DIR)/check_floorplan_bad.log 2>&1; then \
+	  echo "the floorplan check passed a turned memory in $$damaged"; false; \
+	else grep -E "^FAIL macros" $(PARTITION_DIR)/check_floorplan_bad.log; fi
+
+# the last netlist of the flow against the RTL
+partition-equiv: $(PARTITION_DIR)/synth/netlist.v
+	@netlist=$(if $(PARTITION_PLACED),$(PARTITION_DIR)/place.v,$(PARTITION_DIR)/synth/netlist.v); \
+	echo "equivalence of $$netlist with the RTL"; \
+	DESIGN=$(PARTITION) RTL_FILES="$(PARTITION_RTL)" NETLIST=$$netlist HINTS=$(PARTITION_DIR)/synth/hints \
+	  WORK=$(PARTITION_DIR)/equiv LIB_FILES="$(SLOW_LIB_FILES)" CLOCKS="clk ring_clk" SCAN_ENABLE=scan_en SCAN_OUTPUTS=scan_out \
+	  $(call run_equivalence,$(PARTITION_DIR)/equiv.log)
+
+# every check of the sign-off command on the routed partition
+partition-signoff: $(PARTITION_DIR)/final.gds
+	signoff run -j $(THREADS) $(PARTITION_SIGNOFF)
+
+# sources, lock and bench
+partition-sources:
+	signoff run -j $(THREADS) $(PARTITION_SIGNOFF) --only lock,design,bench
+
+# constraints and taps before routing, on the placed design, else on the synthesized netlist
+partition-early: $(PARTITION_DIR)/synth/netlist.v
+	signoff run -j $(THREADS) $(PARTITION_SIGNOFF) --early $(if $(PARTITION_PLACED),$(PARTITION_DIR)/place.def,$(PARTITION_DIR)/synth/netlist.v)
+
+partition-picture: $(PARTITION_DIR)/place.odb
+	@TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" PICTURE_DEF=$(PARTITION_DIR)/place.def \
+	  PICTURE=$(PARTITION_DIR)/place.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/common/picture.tcl \
+	  > $(PARTITION_DIR)/picture.log 2>&1
