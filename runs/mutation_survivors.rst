@@ -8,50 +8,28 @@ the bench grew.
 Results
 -------
 
-==========================================  ===========  ==============
-Bench                                       All modules  Control logic
-==========================================  ===========  ==============
-first run                                   stopped      stopped
-after the ring word-select fix              24 of 30     16 of 20
-with the register map check                 25 of 30     16 of 20
-with the low-SNR run                        25 of 30     16 of 20
-==========================================  ===========  ==============
+=====================================.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
 
-The bars are 26 of 30 and 14 of 20.
-
-The first run stopped before any mutant: the bench failed on the RTL as the
-mutation flow reads it, because the ring's 256-bit staged word was written
-by a variable part-select that came out of that flow's Verilog as a negative
-shift, so priors loaded over the ring were corrupted. The selects are now
-decoded loops. A substitution of each partition module in turn, and then
-of groups, located it.
-
-The register map check (every node keeps its own registers, unlisted
-addresses read 0) caught a mutant that read MEM_WDATA at an unlisted address.
-
-Survivors
----------
-
-=====  =====================================================  ===================================
-No.    Mutant                                                 Finding
-=====  =====================================================  ===================================
-6      coefficient memory ``ring_served`` inverted             a ring read is issued once more; it
-                                                              shows only if a coefficient write to
-                                                              the same row lands in between, and
-                                                              the ring-to-clk latency is not
-                                                              specified tightly enough to test it
-10     lower saturation bound of a matrix term, constant      gives the same value for every input
-       bit 0 inverted
-23     equalizing delay stage 3 of partition 7 stuck at 1     partition 7 has no equalizing delay,
-                                                              so the stage drives nothing
-24     whitener ``z_imag`` bit 3 of sample 2 inverted         the mutated register feeds its own
-                                                              hold input, so the stored bit flips
-                                                              every cycle and reads correctly when
-                                                              the search loads it four cycles after
-                                                              the write
-26     ring node command capture enable stuck at 1            the held address is used only in the
-                                                              cycle after the command, as before
-=====  =====================================================  ===================================
+   * - No.
+     - Mutant
+     - Finding
+   * - 6
+     - coefficient memory ``ring_served`` inverted
+     - a ring read is issued once more; it shows only if a coefficient write to the same row lands in between, and the ring-to-clk latency is not specified tightly enough to test it
+   * - 10
+     - lower saturation bound of a matrix term, constant bit 0 inverted
+     - gives the same value for every input
+   * - 23
+     - equalizing delay stage 3 of partition 7 stuck at 1
+     - partition 7 has no equalizing delay, so the stage drives nothing
+   * - 24
+     - whitener ``z_imag`` bit 3 of sample 2 inverted
+     - the mutated register feeds its own hold input, so the stored bit flips every cycle and reads correctly when the search loads it four cycles after the write
+   * - 26
+     - ring node command capture enable stuck at 1
+     - the held address is used only in the cycle after the command, as before
 
 The command did not try the survivors for differences that no output uses,
 because the design is too large for that analysis. A model run shows that a
