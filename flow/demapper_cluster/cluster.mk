@@ -12,16 +12,16 @@ TYPICAL_LIB_FILES := $(call LIB_VT,L,TT) $(call LIB_VT,R,TT)
 PARTITION_VIEW_DB ?= $(PARTITION_DIR)/route.odb
 
 # four threads for every tool run of the top, whatever the command line says
-$(CLUSTER_DIR)/% cluster-drop-estimate cluster-early: override THREADS = 4
+$(CLUSTER_DIR)/% cluster-drop-estimate cluster-early cluster-early-synthesis: override THREADS = 4
 
 CLUSTER_ENV = DESIGN=$(CLUSTER) RESULT_DIR=$(CLUSTER_DIR) THREADS=$(THREADS) LIB_FILES="$(SLOW_LIB_FILES)" \
   MACRO_LEFS=$(CLUSTER_VIEWS)/demapper_partition.lef MACRO_LIB_FILES=$(CLUSTER_VIEWS)/demapper_partition_SS.lib \
   FLOW_SDC=$(CLUSTER_SDC) SHIFT_SDC=constraints/$(CLUSTER)/shift.sdc SYNTH_NETLIST=$(CLUSTER_DIR)/synth/netlist.v
 
-.PHONY: cluster-sources cluster cluster-synth cluster-views cluster-floorplan cluster-place cluster-drop-estimate cluster-early \
+.PHONY: cluster-sources cluster-early-synthesis cluster cluster-synth cluster-views cluster-floorplan cluster-place cluster-drop-estimate cluster-early \
   cluster-picture cluster-power-sources
 
-CI_CHECKS += cluster-sources cluster-early
+CI_CHECKS += cluster-sources cluster-early-synthesis
 
 cluster: cluster-place
 cluster-synth: $(CLUSTER_DIR)/synth/netlist.v
@@ -104,3 +104,7 @@ cluster-picture: $(CLUSTER_DIR)/place.odb
 # sources, lock, bench and mutants; the partition's modules are drawn here too
 cluster-sources:
 	signoff run -j $(THREADS) $(CLUSTER_SIGNOFF) --only lock,design,bench,mutants
+
+# constraints before the partition is routed: on the synthesized top, whose partitions have no views yet
+cluster-early-synthesis: $(CLUSTER_DIR)/synth/netlist.v
+	signoff run -j $(THREADS) $(CLUSTER_SIGNOFF) --early $(CLUSTER_DIR)/synth/netlist.v

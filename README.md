@@ -66,8 +66,9 @@ estimate assumed, so that estimate has to be repeated with measured power.
 
 The sign-off command `signoff` is a tool that the project needs; it is
 installed on the build machine and is not part of this repository. CI runs
-the sources, bench and mutation checks of both levels, the partition through
+the sources and bench checks of both levels and the mutation check of the
+cluster (whose draw covers the partition's modules), the partition through
 placement with the floorplan check and the equivalence proof of its placed
-netlist, and the early sign-off of both levels. It takes longer than the
-aimed 20 minutes because the early check of the top needs the routed
-partition's views.
+netlist, the early sign-off of the placed partition and of the synthesized
+top. It took about 25 minutes on this machine, over the aimed 20, mostly in
+the mutation check.
