@@ -1031,20 +1031,20 @@ adds 0.073 um2, which is part of the growth allowance.
 Pins
 ~~~~
 
-====================  ======  =======  ================================================
-Edge                  Layers  Place    Ports
-====================  ======  =======  ================================================
-east (inner)          M4, M6  band     ``lane_in_*``, ``reset_in_n``, ``llr_out_*``,
-                                       ``sum_out_*``, ``coef_in_*``
-west (outer)          M4, M6  band     ``lane_out_*``, ``reset_out_n``, ``llr_in_*``,
-                                       ``sum_in_*``, ``coef_out_*``
-north, middle         M5      x 60     ``ring_clk``, ``clk``
-north, west end       M5      x 2-15   ``ring_reset_n``, ``ring_in_*``, ``ring_out_*``
-north, first channel  M5      over it  ``test_mode``, ``scan_en``, ``scan_in[7:0]``,
-                                       ``scan_out[7:0]``
-north, third channel  M5      over it  ``bist_run``, ``bist_done``, ``bist_fail[9:0]``,
-                                       ``partition_id[2:0]``
-====================  ======  =======  ================================================
+============  ======  ========  ========================================================
+Edge          Layers  Place     Ports
+============  ======  ========  ========================================================
+east (inner)  M4, M6  band      ``lane_in_*``, ``reset_in_n``, ``llr_out_*``,
+                                ``sum_out_*``, ``coef_in_*``
+west (outer)  M4, M6  band      ``lane_out_*``, ``reset_out_n``, ``llr_in_*``,
+                                ``sum_in_*``, ``coef_out_*``
+north         M5      middle    ``ring_clk``, ``clk``
+north         M5      eighth i  ``scan_in[i]`` 1 um inside its west end, ``scan_out[i]``
+                                1 um inside its east end
+north         M5      eighth 0  ``ring_reset_n``, ``ring_in_*``, ``ring_out_*``
+north         M5      eighth 1  ``test_mode``, ``scan_en``, ``bist_run``, ``bist_done``,
+                                ``bist_fail[9:0]``, ``partition_id[2:0]``
+============  ======  ========  ========================================================
 
 On the east and west edges the 360 spine pins of each edge alternate
 between M4 and M6 at a step of 0.192 um, from y = 43.2 um up to 2 um below
@@ -1055,26 +1055,31 @@ the same height and on the same layer as its outer partner (``lane_in_data[i]``
 and ``lane_out_data[i]``, ``llr_out_*`` and ``llr_in_*`` and so on), so that
 neighbouring partitions abut across the 4 um channel with straight wires.
 The clock pins stand at the middle of the north edge, where the top's tree
-arrives along the north channel.
+arrives along the north channel. The north edge is divided into eighths of
+the core width, counted from the west, one for each scan chain, and every
+chain starts and ends at the top of its own eighth, next to its ports.
 
 Power grid
 ~~~~~~~~~~
 
 VDD and VSS rails on M1 and M2 (0.018 um) follow every row. Straps on M5
 (0.12 um, VDD and VSS 0.072 um apart, a pair every 2.16 um) run north to
-south over the whole core and the macros, and meet the memories' M4 supply
-bars. Straps on M6 (0.288 um, a pair every 4.32 um) run east to west and
-are the partition's supply pins, on which the top lands its M7 straps. The
-partition routes signals and supplies on M1 to M6 only.
+south over the core, and straps on M6 (0.288 um, a pair every 2.16 um) run
+east to west. The M6 straps are the partition's supply pins, on which the
+top lands its M7 straps. Over each memory a grid of its own places M5 straps
+at twice that density (a pair every 1.08 um), which meet the memory's M4
+supply bars. That grid keeps 1 um around the memory, inside the 2 um keep-out
+of the rows, so that the core straps still reach the last rail beside it.
+The partition routes signals and supplies on M1 to M6 only.
 
 The partition's share of the static drop is 0.4% of 0.7 V, 2.8 mV at the
-typical corner. With the supply fed at the M6 pins, the longest path of a
-cell's current is a rail of M1 and M2 in parallel (28 ohm/um) fed from M5
-straps of its net 2.16 um apart, then one via stack to M5 and a strap to
-the next M6 crossing. At a planned 42 mW (60 mA) for the partition a rail carries
-about 1.7 uA per um, which drops 0.03 mV along the rail and about 0.2 mV
-in the via stacks, well inside the share. The sign-off drop analysis
-measures it at the workload's power.
+typical corner. Fed at the M6 pins, a standard cell's current runs at most
+1.08 um along a rail of M1 and M2 in parallel (28 ohm/um) to a via stack and
+up to M6 within 1.08 um of M5, so the rows drop well under 1 mV. The
+memories set the figure. A covariance bank draws about 6 mW by its Liberty
+view and the specification's estimate together, into an 8.36 um wide macro,
+so its current needs the dense M5 and the M6 pitch of 2.16 um to reach its
+supply bars through enough vias.
 
 Scan
 ~~~~
@@ -1167,6 +1172,9 @@ center region in R0, and P4 to P7 east of it, mirrored about the y axis (MY),
 so that every partition's inner edge faces the center and one set of pins
 serves both halves. The outline follows from the partition's outline
 (122.202 x 162.0 um), which the floorplan script reads from its abstract.
+The abstract and the partition's Liberty views (one for each corner, each
+written in a session of its own and without the ports' driving cell) come
+from the routed partition database with its extracted wires.
 
 ===========================================  =====================
 Across the stripe                            Width, um
@@ -1191,6 +1199,25 @@ and 3,077 um2. Scan flip-flops add 316 um2 (0.073 um2 for each of the 4,330
 flip-flops), and repair and the clock tree about 20% more, so the top's cells
 come to about 4,070 um2. The center's 40 x 173.88 um of rows (6,955 um2) hold
 them at 59%.
+
+After global placement, scan stitching and setup repair, the top's cells
+come to 3,615 um2, before the clock tree and hold repair. Of these, 2,710 um2
+are placed in the center region below the north channel (40 x 166.1 um,
+6,626 um2 of rows, 41%), and most of the rest in the north channel, which
+holds the buffers of the long ring, scan and reset nets.
+
+The top's 4,107 scan flip-flops form eight runs of 513 or 514 between chain
+i of P3 and chain i of P4. The runs are cut between flip-flops that share a
+wire in shift, so that no run ends on a synchronizer's first stage, and a
+lockup latch closes each run and stands wherever a run changes clock. A chain
+leaves P7 at the east end and crosses the whole stripe to ``scan_out`` on the
+west edge, about 1.2 ns of buffered wire at the slow corner. Chain data passes
+the scan ports only while the chains shift, so in the at-speed modes the scan
+ports are bounded by the shift period (10 ns) and keep their hold checks. The
+shift mode holds them to their 40% budget, which leaves the crossing 973 ps
+after the falling edge that opens P7's lockup latch, so placement times the
+shift mode beside the layout mode. For the same reason, the layout bounds
+``scan_en`` by the shift period.
 
 =====  ==========================  ===================================  =======
 Edge   Place                       Ports                                Layer
@@ -1228,10 +1255,14 @@ x = 27.823 + 50 i um (i = 0 to 20) and their rows at y = 11.94 + 50 j um
 (j = 0 to 3), centered on the die in x and 25 um off its center in y. VDD has
 the sites where i + j is even and VSS the others, 42 pads each, so that pads
 of one rail are 70.7 um apart. Every band runs through all the bump sites of
-its row or column, and each pad lands on the straps of its own rail under it.
-Sign-off feeds each rail at the four crossings of that rail's M8 and M9 straps
-under each of its pads. The chip must place the cluster so that its bumps meet
-these sites.
+its row or column and is centered on them, so that two straps of the pad's
+own rail lie under each pad on each layer, 2 um before and 6 um after the
+pad's center line for VDD and 6 um before and 2 um after it for VSS. Sign-off
+feeds each rail at the four crossings of those straps under each of its pads.
+The floorplan writes these 336 points, ``make cluster-power-sources`` copies
+them into the sign-off configuration, and ``make cluster-early`` fails when
+the two differ. The chip must place the cluster so that its bumps meet these
+sites.
 
 The top's share of the static drop is 2.0% of the supply on each rail at the
 workload's power, and the partition's is 0.4%. Before placement, the top's
