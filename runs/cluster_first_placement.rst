@@ -10,6 +10,9 @@ without the ports' driving cell. The outline did not move (1,055.646 x
 the sign-off configuration. Timing is at the slow corner, with ideal clocks,
 placement wires, 5% derates and 27 ps of setup uncertainty.
 
+.. image:: pictures/cluster_place.png
+   :width: 900
+
 Scan ports at speed
 -------------------
 
