@@ -70,5 +70,5 @@ the sources and bench checks of both levels and the mutation check of the
 cluster (whose draw covers the partition's modules), the partition through
 placement with the floorplan check and the equivalence proof of its placed
 netlist, the early sign-off of the placed partition and of the synthesized
-top. It took about 25 minutes on this machine, over the aimed 20, mostly in
+top. It took about 20 minutes on this machine, most of it in
 the mutation check.
