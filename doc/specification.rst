@@ -179,8 +179,9 @@ T + 2            window positions and tag check registered, window buffer
                  write, covariance row read, prior row read
 T + 3            outer product terms registered, old vector and prior row
                  captured, W row read
-T + 4            row sum registered and written, detector start
-T + 5 to T + 8   sum beats 0 to 3 on ``sum_out_*``
+T + 4            covariance row registered, detector start
+T + 5            row sum registered and written
+T + 6 to T + 9   sum beats 0 to 3 on ``sum_out_*``
 T + 4 + L        detector result
 T + 5 + L + D    LLRs on ``llr_out_*``
 ===============  ==============================================================
@@ -226,8 +227,9 @@ later ones write the sum of the row and the update, so no row needs a reset.
 A term of a sum over 96 vectors is at most 96 x 512 = 49,152 in magnitude.
 
 The products of the residual components take one stage and the terms
-another, so the row read in T + 2 meets the terms in T + 3, and the sum is
-written in T + 4. The accesses of two vectors are at least four cycles
+another. The row read in T + 2 is registered before the addition, because
+the memory's clock-to-output and a 20-bit carry chain do not fit one cycle,
+so the row meets the terms in T + 4 and the sum is written in T + 5. The accesses of two vectors are at least four cycles
 apart, and the next update of the same row comes 32 beats later, so a read
 never meets a write of its own row.
 

@@ -101,15 +101,40 @@ module covariance_accumulator (
     end
   end
 
-  // accumulate
+  // read data register
+  // the macro's clock-to-output and a 20-bit carry chain do not fit one cycle,
+  // so the row is registered first. A pair's row is read again only 32 beats
+  // later, long after this write.
+  logic         hold_valid;
+  logic [5:0]   hold_row;
+  logic         hold_close;
+  logic [319:0] row_data;
+  logic [319:0] row_held;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      hold_valid <= 1'b0;
+    end else begin
+      hold_valid <= add_valid;
+    end
+  end
+
   // the first update of a window writes the term itself, so rows need no
   // clearing after reset or between windows.
-  logic [319:0] row_data;
+  always_ff @(posedge clk) begin
+    if (add_valid) begin
+      hold_row <= add_row;
+      hold_close <= add_close;
+      row_held <= add_first ? '0 : row_data;
+    end
+  end
+
+  // accumulate
   logic [319:0] row_sum;
 
   always_comb begin
     for (int t = 0; t < 16; t++) begin
-      row_sum[20 * t +: 20] = (add_first ? 20'd0 : row_data[20 * t +: 20]) + 20'(term[t]);
+      row_sum[20 * t +: 20] = row_held[20 * t +: 20] + 20'(term[t]);
     end
   end
 
@@ -121,13 +146,13 @@ module covariance_accumulator (
     if (reset) begin
       write_valid <= 1'b0;
     end else begin
-      write_valid <= add_valid;
+      write_valid <= hold_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (add_valid) begin
-      write_row <= add_row;
+    if (hold_valid) begin
+      write_row <= hold_row;
       write_data <= row_sum;
     end
   end
@@ -159,7 +184,7 @@ module covariance_accumulator (
   always_ff @(posedge clk) begin
     if (reset) begin
       sum_valid <= 1'b0;
-    end else if (add_valid && add_close) begin
+    end else if (hold_valid && hold_close) begin
       sum_valid <= 1'b1;
     end else if (launch_beat == 2'd3) begin
       sum_valid <= 1'b0;
@@ -167,7 +192,7 @@ module covariance_accumulator (
   end
 
   always_ff @(posedge clk) begin
-    if (add_valid && add_close) begin
+    if (hold_valid && hold_close) begin
       launch_beat <= 2'd0;
     end else if (sum_valid) begin
       launch_beat <= launch_beat + 2'd1;

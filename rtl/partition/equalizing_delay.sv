@@ -15,7 +15,8 @@ module equalizing_delay #(
   // two entries
   // words arrive at least four cycles apart and wait at most six, so an
   // entry is read before the word after next overwrites it.
-  logic [WIDTH-1:0] entry [2];
+  logic [WIDTH-1:0] even_entry;
+  logic [WIDTH-1:0] odd_entry;
   logic             write_pointer;
 
   always_ff @(posedge clk) begin
@@ -27,35 +28,60 @@ module equalizing_delay #(
   end
 
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      entry[write_pointer] <= in_data;
+    if (in_valid && !write_pointer) begin
+      even_entry <= in_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid && write_pointer) begin
+      odd_entry <= in_data;
     end
   end
 
   // valid and entry of each word in flight
-  logic stage_valid [STAGES + 1];
-  logic stage_pointer [STAGES + 1];
+  logic [STAGES:1] stage_valid;
+  logic [STAGES:1] stage_pointer;
 
-  assign stage_valid[0] = in_valid;
-  assign stage_pointer[0] = write_pointer;
-
-  for (genvar s = 1; s <= STAGES; s++) begin : gen_stage
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        stage_valid[s] <= 1'b0;
-      end else begin
-        stage_valid[s] <= stage_valid[s - 1];
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      stage_pointer[s] <= stage_pointer[s - 1];
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= {stage_valid[STAGES-1:1], in_valid};
     end
   end
 
+  always_ff @(posedge clk) begin
+    stage_pointer <= {stage_pointer[STAGES-1:1], write_pointer};
+  end
+
   // tap
-  assign out_valid = stage_valid[2 * steps];
-  assign out_data = (steps == 2'd0) ? in_data : entry[stage_pointer[2 * steps]];
+  logic tap_valid;
+  logic tap_pointer;
+
+  always_comb begin
+    case (steps)
+      2'd1: begin
+        tap_valid = stage_valid[2];
+        tap_pointer = stage_pointer[2];
+      end
+      2'd2: begin
+        tap_valid = stage_valid[4];
+        tap_pointer = stage_pointer[4];
+      end
+      2'd3: begin
+        tap_valid = stage_valid[6];
+        tap_pointer = stage_pointer[6];
+      end
+      default: begin
+        tap_valid = in_valid;
+        tap_pointer = write_pointer;
+      end
+    endcase
+  end
+
+  assign out_valid = tap_valid;
+  assign out_data = (steps == 2'd0) ? in_data : (tap_pointer ? odd_entry : even_entry);
 
   input_spacing: assert property (@(posedge clk) disable iff (reset !== 1'b0) in_valid |-> !(stage_valid[1] || stage_valid[2] || stage_valid[3]));
 

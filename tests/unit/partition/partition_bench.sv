@@ -267,11 +267,11 @@ module partition_bench #(
       window_sum[pair] = add_terms(window_sum[pair], outer_product(vector));
     end
     expect_covariance_read[arrival + 2] = row;
-    expect_covariance_write[arrival + 4] = '{row: row, data: window_sum[pair]};
+    expect_covariance_write[arrival + 5] = '{row: row, data: window_sum[pair]};
 
     if (index == offset + 96 * window && window >= 1) begin
       for (int b = 0; b < 4; b++) begin
-        expect_sum[arrival + 5 + b] = '{tag: {3'(ID), 3'(pair), 1'(window)}, data: window_sum[pair][80 * b +: 80]};
+        expect_sum[arrival + 6 + b] = '{tag: {3'(ID), 3'(pair), 1'(window)}, data: window_sum[pair][80 * b +: 80]};
       end
       close_arrival[{3'(pair), 1'(window)}] = arrival;
       close_window[{3'(pair), 1'(window)}] = window;
