@@ -965,8 +965,8 @@ Partition floorplan
 The partition is laid out in its own frame with the inner edge, which faces
 the spine head, on the east and the outer edge on the west. Partitions 4 to
 7 are placed mirrored about the y axis, so one layout serves both halves of
-the stripe. The die is 122.20 x 162.00 um and the core 120.04 x 159.84 um
-(2,223 sites by 592 rows), with a margin of 1.08 um on every side.
+the stripe. The die is 158.76 x 211.68 um and the core 156.60 x 209.52 um
+(2,900 sites by 776 rows), with a margin of 1.08 um on every side.
 
 The data flow sets the arrangement. The spine buses enter and leave on the
 east and west edges in the middle of the core and cross it in a logic band.
@@ -981,23 +981,23 @@ band and hold the buffers that repair puts on the memory pins.
 ==================================  =================  ============  ======  ===============
 Instance                            Master             Size (um)     Orient  Lower left (um)
 ==================================  =================  ============  ======  ===============
-``u_covariance.u_bank[0].u_macro``  fakeregfile_64x64  8.36 x 28.0   MY      16.09, 132.91
-``u_covariance.u_bank[1].u_macro``  fakeregfile_64x64  8.36 x 28.0   R0      34.44, 132.91
-``u_covariance.u_bank[2].u_macro``  fakeregfile_64x64  8.36 x 28.0   MY      42.80, 132.91
-``u_covariance.u_bank[3].u_macro``  fakeregfile_64x64  8.36 x 28.0   R0      61.15, 132.91
-``u_covariance.u_bank[4].u_macro``  fakeregfile_64x64  8.36 x 28.0   MY      69.51, 132.91
-``u_coefficient.u_sram.u_macro``    fakeram7_64x256    33.25 x 46.8  R0      87.86, 114.10
-``u_window.u_bank[0].u_macro``      fakeram_256x64     16.72 x 42.0  MY      17.66, 1.10
-``u_window.u_bank[1].u_macro``      fakeram_256x64     16.72 x 42.0  R0      44.37, 1.10
-``u_window.u_bank[2].u_macro``      fakeram_256x64     16.72 x 42.0  MY      61.09, 1.10
-``u_window.u_bank[3].u_macro``      fakeram_256x64     16.72 x 42.0  R0      87.80, 1.10
+``u_covariance.u_bank[0].u_macro``  fakeregfile_64x64  8.36 x 28.0   MY      52.65, 182.59
+``u_covariance.u_bank[1].u_macro``  fakeregfile_64x64  8.36 x 28.0   R0      71.00, 182.59
+``u_covariance.u_bank[2].u_macro``  fakeregfile_64x64  8.36 x 28.0   MY      79.36, 182.59
+``u_covariance.u_bank[3].u_macro``  fakeregfile_64x64  8.36 x 28.0   R0      97.71, 182.59
+``u_covariance.u_bank[4].u_macro``  fakeregfile_64x64  8.36 x 28.0   MY      106.07, 182.59
+``u_coefficient.u_sram.u_macro``    fakeram7_64x256    33.25 x 46.8  R0      124.42, 163.78
+``u_window.u_bank[0].u_macro``      fakeram_256x64     16.72 x 42.0  MY      35.96, 1.10
+``u_window.u_bank[1].u_macro``      fakeram_256x64     16.72 x 42.0  R0      62.67, 1.10
+``u_window.u_bank[2].u_macro``      fakeram_256x64     16.72 x 42.0  MY      79.39, 1.10
+``u_window.u_bank[3].u_macro``      fakeram_256x64     16.72 x 42.0  R0      106.10, 1.10
 ==================================  =================  ============  ======  ===============
 
 Every macro's origin lies on the M4 track pitch of 0.048 um, so that its
 pins fall on M4 tracks. The north row is flush with the east edge of the
 core, so that the coefficient bus reaches the coefficient memory from the
-inner edge, and it leaves 15.01 um of rows at the west end. The south row is
-centred and leaves 16.6 um at each end. No row piece beside a macro is
+inner edge, and it leaves 51.57 um of rows at the west end. The south row is
+centred and leaves 34.88 um at each end. No row piece beside a macro is
 narrower than the pin channel, and every row piece carries its own taps.
 Each macro has a keep-out of 2 um on every side, in which no row is placed.
 A soft placement blockage covers each pin channel and 4 um of the band in
@@ -1012,23 +1012,27 @@ Core size
 ~~~~~~~~~
 
 The utilization counts cells, taps and macros over the core, and must not
-exceed 52% on the routed partition. Taps, scan replacement, the clock tree,
-repair and the hold buffers on the memory inputs are taken to add 30% to
-the cell area of synthesis.
+exceed 52% on the routed partition. The first routed partition, whose core
+had been sized from the planned 24,000 cells, showed the real growth.
+Synthesis gives about 55,400 cells in 8,540 um2, and taps, scan
+replacement, the clock tree, repair and hold buffers add 32% to that area.
 
 ==========================================  ==========
 Item                                        Area (um2)
 ==========================================  ==========
-Core, 120.04 x 159.84 um                    19,187
-Held at 52%                                 9,977
 Macros (5 x 234.1, 4 x 702.2, 1 x 1,556.1)  5,535
-Cells and taps after repair                 4,442
-Cells after synthesis, at 1.3 growth        3,417
+Cells after synthesis                       8,540
+Cells and taps after routing                11,195
+Cells, taps and macros after routing        16,730
+Core needed at 52%                          32,173
+Core, 156.60 x 209.52 um                    32,811
 ==========================================  ==========
 
-The partition's cells may therefore take at most 3,400 um2 after synthesis,
-which holds the planned 24,000 cells. Replacing a flip-flop by its scan twin
-adds 0.073 um2, which is part of the growth allowance.
+The core leaves about 1% of utilization for hold buffers added by an ECO.
+The height and width are set together with the cluster outline, whose 6:1
+ratio fixes the partition's aspect (section Cluster floorplan, grid and
+drop). The planned 24,000 cells and 3,400 um2 after synthesis are missed by
+a factor of 2.3, and the outline carries that difference.
 
 Pins
 ~~~~
@@ -1049,8 +1053,8 @@ north         M5      eighth 1  ``test_mode``, ``scan_en``, ``bist_run``, ``bist
 ============  ======  ========  ========================================================
 
 On the east and west edges the 360 spine pins of each edge alternate
-between M4 and M6 at a step of 0.192 um, from y = 43.2 um up to 2 um below
-the coefficient memory (y = 112.1 um). From the bottom they carry the LLR
+between M4 and M6 at a step of 0.192 um, from y = 92.84 um up to 2 um below
+the coefficient memory (y = 161.78 um). From the bottom they carry the LLR
 bus, the input lane, the reset, the sum bus and the coefficient bus, each
 bus valid first, then start, tag and data by bit. Every inner pin stands at
 the same height and on the same layer as its outer partner (``lane_in_data[i]``
@@ -1065,18 +1069,18 @@ Power grid
 ~~~~~~~~~~
 
 VDD and VSS rails on M1 and M2 (0.018 um) follow every row. Straps on M5
-(0.12 um, VDD and VSS 0.072 um apart, a pair every 2.16 um) run north to
+(0.12 um, VDD and VSS 0.072 um apart, a pair every 1.08 um) run north to
 south over the core, and straps on M6 (0.288 um, a pair every 2.16 um) run
 east to west. The M6 straps are the partition's supply pins, on which the
-top lands its M7 straps. Over each memory a grid of its own places M5 straps
-at twice that density (a pair every 1.08 um), which meet the memory's M4
-supply bars. That grid keeps 1 um around the memory, inside the 2 um keep-out
-of the rows, so that the core straps still reach the last rail beside it.
+top lands its M7 straps. Over each memory a grid of its own continues the M5
+straps at the same pitch and meets the memory's M4 supply bars. That grid
+keeps 1 um around the memory, inside the 2 um keep-out of the rows, so that
+the core straps still reach the last rail beside it.
 The partition routes signals and supplies on M1 to M6 only.
 
 The partition's share of the static drop is 0.4% of 0.7 V, 2.8 mV at the
 typical corner. Fed at the M6 pins, a standard cell's current runs at most
-1.08 um along a rail of M1 and M2 in parallel (28 ohm/um) to a via stack and
+0.54 um along a rail of M1 and M2 in parallel (28 ohm/um) to a via stack and
 up to M6 within 1.08 um of M5, so the rows drop well under 1 mV. The
 memories set the figure. A covariance bank draws about 6 mW by its Liberty
 view and the specification's estimate together, into an 8.36 um wide macro,

@@ -7,8 +7,8 @@ PARTITION_SDC_FILES := $(sort $(wildcard constraints/$(PARTITION)/*.sdc))
 PARTITION_SIGNOFF := signoff/$(PARTITION).toml
 
 # core outline in sites and rows, derived in the specification, section Floorplan and budgets
-PARTITION_CORE_SITES := 2223
-PARTITION_CORE_ROWS := 592
+PARTITION_CORE_SITES := 2900
+PARTITION_CORE_ROWS := 776
 
 # the first stages of the reset synchronizers stay off the chains
 PARTITION_SCAN_EXCLUDED := u_registers.u_*_reset_sync.stage*0*
