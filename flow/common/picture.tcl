@@ -3,7 +3,12 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Misc/Instances/*" visible true
-save_image -resolution 0.08 $::env(PICTURE)
+
+# cells, memories and clock wires; the supply grid and signal wires would cover them
+save_image -resolution 0.25 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Nets/Signal false} \
+  -display_option {Nets/Clock true} \
+  -display_option {{Instances/Physical/Fill cell} false} \
+  $::env(PICTURE)

@@ -19,7 +19,7 @@ PARTITION_ENV = DESIGN=$(PARTITION) RESULT_DIR=$(PARTITION_DIR) THREADS=$(THREAD
   SCAN_EXCLUDED="$(PARTITION_SCAN_EXCLUDED)" CORE_SITES=$(PARTITION_CORE_SITES) CORE_ROWS=$(PARTITION_CORE_ROWS)
 
 .PHONY: partition partition-synth partition-floorplan partition-place partition-check partition-check-fails \
-  partition-equiv partition-early partition-picture partition-sources partition-cts partition-route partition-gds \
+  partition-equiv partition-early partition-picture partition-route-picture partition-sources partition-cts partition-route partition-gds \
   partition-signoff
 
 CI_CHECKS += partition-sources partition-place partition-check partition-check-fails partition-equiv partition-early
@@ -140,3 +140,8 @@ partition-picture: $(PARTITION_DIR)/place.odb
 	@TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" PICTURE_DEF=$(PARTITION_DIR)/place.def \
 	  PICTURE=$(PARTITION_DIR)/place.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/common/picture.tcl \
 	  > $(PARTITION_DIR)/picture.log 2>&1
+
+partition-route-picture: $(PARTITION_DIR)/final.gds
+	@TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" PICTURE_DEF=$(PARTITION_DIR)/final.def \
+	  PICTURE=$(PARTITION_DIR)/final.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/common/picture.tcl \
+	  > $(PARTITION_DIR)/route_picture.log 2>&1
