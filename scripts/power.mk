@@ -1,0 +1,126 @@
+# static drop at 1.25 times the higher of workload and shift power, each level solved on its own grid and the two
+# drops added against 3% of the supply on each rail
+POWER_DIR := build/power_checks
+POWER_SCALE := 1.25
+IR_LIMIT_PCT := 3.0
+
+# scan shift with random fill, in which half of the chain bits change in each shift cycle
+SHIFT_ACTIVITY := 0.5
+
+# typical corner, as the sign-off solves its own drop
+POWER_SUPPLY := 0.7
+POWER_LIB_FILES := $(call LIB_VT,L,TT) $(call LIB_VT,R,TT)
+
+# routed layouts and the workload activity that each level's sign-off run writes for them
+PARTITION_IR_DEF ?= $(PARTITION_DIR)/final.def
+PARTITION_ACTIVITY ?= build/signoff/$(PARTITION)/activity/activity.tcl
+CLUSTER_IR_DEF ?= $(CLUSTER_DIR)/final.def
+CLUSTER_ACTIVITY ?= build/signoff/$(CLUSTER)/activity/activity.tcl
+CLUSTER_IR_SOURCES ?= $(CLUSTER_DIR)/power_sources.tsv
+PARTITION_IR_LEF := $(CLUSTER_VIEWS)/demapper_partition.lef
+
+POWER_ENV = POWER_SHIFT_ACTIVITY=$(SHIFT_ACTIVITY) LIB_FILES="$(POWER_LIB_FILES)"
+PARTITION_POWER_ENV = $(POWER_ENV) MACRO_LEFS="$(MACRO_LEFS)" MACRO_LIB_FILES="$(MACRO_LIB_FILES)" \
+  POWER_DEF=$(PARTITION_IR_DEF)
+CLUSTER_POWER_ENV = $(POWER_ENV) MACRO_LEFS=$(PARTITION_IR_LEF) MACRO_LIB_FILES=$(CLUSTER_VIEWS)/demapper_partition_TT.lib \
+  POWER_DEF=$(CLUSTER_IR_DEF)
+
+# power of one level in one mode: $(call level_power,ENV,LEVEL,MODE,ACTIVITY,DIR)
+level_power = $(1) POWER_MODE=$(3) POWER_SDC=constraints/$(2)/$(3).sdc POWER_ACTIVITY=$(4) POWER_TABLE=$(5)/$(3).tsv \
+  $(call run_layout,scripts/power/instance_power.tcl,$(5)/$(3).log)
+
+# static drop of one layout: $(call solve_drop,DEF,MACRO_LEFS,POWER_TABLE,SOURCES,EDIT,DIR)
+solve_drop = DROP_DEF=$(1) MACRO_LEFS="$(2)" DROP_POWER=$(3) DROP_SOURCES=$(4) DROP_EDIT=$(5) DROP_DIR=$(6) \
+  SUPPLY_VOLTS=$(POWER_SUPPLY) $(call run_layout,scripts/power/drop.tcl,$(6).log)
+
+# worst drop of each rail of one level: $(call level_drop,NAME,SUMMARY,SOLUTION_DIR)
+level_drop = python3 scripts/power/drop_check.py level --name $(1) --summary $(2) --solution $(3) \
+  --supply $(POWER_SUPPLY) --out $(3).json
+
+# both levels added: $(call total_drop,PARTITION_RESULT,CLUSTER_RESULT)
+total_drop = python3 scripts/power/drop_check.py total --limit $(IR_LIMIT_PCT) --block $(1) --top $(2)
+
+.PHONY: ir-125 ir-125-partition ir-125-cluster ir-125-fails
+
+PROJECT_CHECKS += ir-125 ir-125-fails
+
+ir-125 ir-125-partition ir-125-cluster ir-125-fails $(POWER_DIR)/%: override THREADS = 2
+
+# the sign-off empties its folder on every run, so each level keeps a copy of its activity
+$(POWER_DIR)/%/activity.tcl: FORCE
+	@mkdir -p $(@D)
+	@source=$(if $(filter partition,$*),$(PARTITION_ACTIVITY),$(CLUSTER_ACTIVITY)); \
+	if test -f $$source; then cmp -s $$source $@ || cp $$source $@; \
+	elif test -f $@; then echo "$$source is gone, and the copy from an earlier sign-off run stands"; \
+	else echo "$$source is missing: the $* needs a sign-off run with its power check"; false; fi
+
+# power of the partition in both modes
+$(POWER_DIR)/partition/inputs.stamp: $(POWER_DIR)/partition/activity.tcl FORCE
+	@test -f $(PARTITION_IR_DEF) || { echo "$(PARTITION_IR_DEF) is missing, the partition must be routed first"; false; }
+	@flow/common/stamp.sh $@ $(PARTITION_IR_DEF) $< scripts/power/instance_power.tcl scripts/power/power_table.py \
+	  constraints/$(PARTITION)/func.sdc constraints/$(PARTITION)/shift.sdc constraints/$(PARTITION)/partition.sdc \
+	  signoff/$(PARTITION).limits.toml -- '$(PARTITION_POWER_ENV) $(POWER_SCALE)'
+
+$(POWER_DIR)/partition/summary.json: $(POWER_DIR)/partition/inputs.stamp
+	@echo "power of $(PARTITION) on $(PARTITION_IR_DEF)"
+	@$(call level_power,$(PARTITION_POWER_ENV),$(PARTITION),func,$(@D)/activity.tcl,$(@D))
+	@$(call level_power,$(PARTITION_POWER_ENV),$(PARTITION),shift,,$(@D))
+	@grep -h -E "^(parasitics|activity):" $(@D)/func.log $(@D)/shift.log
+	@python3 scripts/power/power_table.py --func $(@D)/func.tsv,$(@D)/func.log --shift $(@D)/shift.tsv,$(@D)/shift.log \
+	  --estimates signoff/$(PARTITION).limits.toml --scale $(POWER_SCALE) --layout $(PARTITION_IR_DEF) \
+	  --out $(@D)/power.tsv --summary $@
+
+# power of the top in both modes, each partition drawing the partition's own power in the same mode
+$(POWER_DIR)/cluster/inputs.stamp: $(POWER_DIR)/cluster/activity.tcl $(POWER_DIR)/partition/summary.json FORCE
+	@test -f $(CLUSTER_IR_DEF) || { echo "$(CLUSTER_IR_DEF) is missing, the top must be routed first"; false; }
+	@flow/common/stamp.sh $@ $(CLUSTER_IR_DEF) $^ $(PARTITION_IR_LEF) $(CLUSTER_VIEWS)/demapper_partition_TT.lib \
+	  scripts/power/instance_power.tcl scripts/power/power_table.py constraints/$(CLUSTER)/func.sdc \
+	  constraints/$(CLUSTER)/shift.sdc constraints/$(CLUSTER)/cluster.sdc -- '$(CLUSTER_POWER_ENV) $(POWER_SCALE)'
+
+$(POWER_DIR)/cluster/summary.json: $(POWER_DIR)/cluster/inputs.stamp
+	@echo "power of $(CLUSTER) on $(CLUSTER_IR_DEF)"
+	@$(call level_power,$(CLUSTER_POWER_ENV),$(CLUSTER),func,$(@D)/activity.tcl,$(@D))
+	@$(call level_power,$(CLUSTER_POWER_ENV),$(CLUSTER),shift,,$(@D))
+	@grep -h -E "^(parasitics|activity):" $(@D)/func.log $(@D)/shift.log
+	@python3 scripts/power/power_table.py --func $(@D)/func.tsv,$(@D)/func.log --shift $(@D)/shift.tsv,$(@D)/shift.log \
+	  --block $(PARTITION)=$(POWER_DIR)/partition/summary.json --scale $(POWER_SCALE) --layout $(CLUSTER_IR_DEF) \
+	  --out $(@D)/power.tsv --summary $@
+
+# drop of each level, the partition fed over its M6 pins and the top at the bump feed points
+$(POWER_DIR)/partition/drop.json: $(POWER_DIR)/partition/summary.json scripts/power/drop.tcl scripts/power/drop_check.py
+	@$(call solve_drop,$(PARTITION_IR_DEF),$(MACRO_LEFS),$(<D)/power.tsv,,,$(<D)/drop)
+	@grep -h -E "^(power|feed):" $(<D)/drop.log
+	@$(call level_drop,partition,$<,$(<D)/drop)
+
+$(POWER_DIR)/cluster/drop.json: $(POWER_DIR)/cluster/summary.json scripts/power/drop.tcl scripts/power/drop_check.py
+	@test -f $(CLUSTER_IR_SOURCES) || { echo "$(CLUSTER_IR_SOURCES) is missing, the top's floorplan writes it"; false; }
+	@$(call solve_drop,$(CLUSTER_IR_DEF),$(PARTITION_IR_LEF),$(<D)/power.tsv,$(CLUSTER_IR_SOURCES),,$(<D)/drop)
+	@grep -h -E "^(power|feed):" $(<D)/drop.log
+	@$(call level_drop,cluster,$<,$(<D)/drop)
+
+ir-125-partition: $(POWER_DIR)/partition/drop.json
+ir-125-cluster: $(POWER_DIR)/cluster/drop.json
+
+ir-125: $(POWER_DIR)/partition/drop.json $(POWER_DIR)/cluster/drop.json
+	@$(call total_drop,$(POWER_DIR)/partition/drop.json,$(POWER_DIR)/cluster/drop.json)
+
+# the check on damaged inputs, each of which it must fail: a partition fed on the southern tenth of its straps, a
+# top without the three bump columns nearest the middle of the stripe, and the top's power with the partition's
+# activity
+BAD_DIR := $(POWER_DIR)/bad
+ir-125-fails: $(POWER_DIR)/partition/drop.json $(POWER_DIR)/cluster/drop.json
+	@mkdir -p $(BAD_DIR)
+	@$(call solve_drop,$(PARTITION_IR_DEF),$(MACRO_LEFS),$(POWER_DIR)/partition/power.tsv,,tests/cases/power/partition_south_feeds.tcl,$(BAD_DIR)/partition)
+	@$(call level_drop,partition,$(POWER_DIR)/partition/summary.json,$(BAD_DIR)/partition) > /dev/null
+	@if $(call total_drop,$(BAD_DIR)/partition.json,$(POWER_DIR)/cluster/drop.json) > $(BAD_DIR)/partition.txt; then \
+	  echo "the drop check passed a partition fed on the southern tenth of its straps"; false; \
+	else grep -E "^FAIL (VDD|VSS)" $(BAD_DIR)/partition.txt; fi
+	@$(call solve_drop,$(CLUSTER_IR_DEF),$(PARTITION_IR_LEF),$(POWER_DIR)/cluster/power.tsv,$(CLUSTER_IR_SOURCES),tests/cases/power/cluster_center_bumps.tcl,$(BAD_DIR)/cluster)
+	@$(call level_drop,cluster,$(POWER_DIR)/cluster/summary.json,$(BAD_DIR)/cluster) > /dev/null
+	@if $(call total_drop,$(POWER_DIR)/partition/drop.json,$(BAD_DIR)/cluster.json) > $(BAD_DIR)/cluster.txt; then \
+	  echo "the drop check passed a top without its three middle bump columns"; false; \
+	else grep -E "^FAIL (VDD|VSS)" $(BAD_DIR)/cluster.txt; fi
+	@if $(call level_power,$(CLUSTER_POWER_ENV),$(CLUSTER),func,$(POWER_DIR)/partition/activity.tcl,$(BAD_DIR)) \
+	  > /dev/null; then \
+	  echo "the top's power took the partition's workload activity"; false; \
+	else grep -h -o "the workload activity covers only.*" $(BAD_DIR)/func.log | head -n 1; fi
