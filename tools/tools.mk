@@ -15,6 +15,11 @@ run_layout = $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(THREADS) $(1) >
 # equivalence of a placed netlist with the RTL: $(call run_equivalence,LOG), with the variables of tools/equiv.sh
 run_equivalence = tools/equiv.sh > $(1) 2>&1 && cat $(1) || { cat $(1); false; }
 
+# a netlist simulation from an unknown start, with the cells' timing off: $(call run_simulation,FILE_LIST,BENCH,LOG)
+SIM_THREADS ?= 4
+run_simulation = $(SIM_TOOL) sim -f $(1) --top $(2) -nospecify --timescale 1ns/1ps --threads $(SIM_THREADS) \
+  --build-threads $(SIM_THREADS) > $(3) 2>&1
+
 # every tool that the flow calls is installed
 .PHONY: tools-present
 tools-present:
