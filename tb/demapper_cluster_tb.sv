@@ -938,6 +938,48 @@ module demapper_cluster_tb;
     tap_move(1'b0);
   endtask
 
+  // as tap_shift, with a stop in Pause after the first split bits, and ending
+  // through Pause and Exit2 when through_pause is set
+  task automatic tap_shift_paused(input bit instruction, input logic [127:0] data_in, input int length,
+                                  input int split, input bit through_pause, output logic [127:0] data_out);
+    bit out_bit;
+    tap_to_idle();
+    tap_move(1'b1);
+    if (instruction)
+      tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    data_out = '0;
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == split - 1 || i == length - 1, data_in[i], out_bit);
+      data_out[i] = out_bit;
+      if (i == split - 1 && i != length - 1) begin
+        tap_move(1'b0);
+        tap_move(1'b0);
+        tap_move(1'b1);
+        tap_move(1'b0);
+      end
+    end
+    if (through_pause) begin
+      tap_move(1'b0);
+      tap_move(1'b1);
+    end
+    tap_move(1'b1);
+    tap_move(1'b0);
+  endtask
+
+  // Capture straight to Exit1, so that Update loads the captured value
+  task automatic tap_capture_update(input bit instruction);
+    tap_to_idle();
+    tap_move(1'b1);
+    if (instruction)
+      tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b1);
+    tap_move(1'b1);
+    tap_move(1'b0);
+  endtask
+
   task automatic tap_instruction(input logic [3:0] code);
     logic [127:0] captured;
     tap_shift(1'b1, 128'(code), 4, captured);
@@ -957,17 +999,46 @@ module demapper_cluster_tb;
       fail($sformatf("IDCODE %h, expected %h", captured[31:0], idcode_value()));
   endtask
 
-  task automatic check_bypass(input logic [3:0] code);
+  task automatic check_bypass_selected(input logic [3:0] code);
     logic [127:0] pattern;
     logic [127:0] captured;
     pattern = {next_random(), next_random(), next_random(), next_random()};
-    tap_instruction(code);
     tap_shift(1'b0, pattern, 40, captured);
     if (captured[0] !== 1'b0)
       fail($sformatf("bypass register of instruction %b captured %b", code, captured[0]));
     if (captured[39:1] !== pattern[38:0])
       fail($sformatf("instruction %b: %0d-bit shift returned %h for %h, not a one-bit bypass", code, 40,
                      captured[39:0], pattern[39:0]));
+  endtask
+
+  task automatic check_bypass(input logic [3:0] code);
+    tap_instruction(code);
+    check_bypass_selected(code);
+  endtask
+
+  // Pause-DR and Pause-IR hold the shift, and Exit2 goes back to Shift or on to Update
+  task automatic check_paused_shifts();
+    logic [127:0] captured;
+    tap_shift_paused(1'b1, 128'(IR_IDCODE), 4, 2, 1'b0, captured);
+    if (captured[3:0] !== IR_CAPTURE)
+      fail($sformatf("instruction register captured %b in a paused shift", captured[3:0]));
+    tap_shift_paused(1'b0, '0, 32, 13, 1'b1, captured);
+    if (captured[31:0] !== idcode_value())
+      fail($sformatf("IDCODE %h in a shift paused after 13 bits, expected %h", captured[31:0], idcode_value()));
+    tap_shift_paused(1'b1, 128'(IR_BYPASS), 4, 3, 1'b1, captured);
+    if (captured[3:0] !== IR_CAPTURE)
+      fail($sformatf("instruction register captured %b in a shift ended through Pause-IR", captured[3:0]));
+    check_bypass_selected(IR_BYPASS);
+    tap_shift_paused(1'b1, 128'(IR_IDCODE), 4, 4, 1'b1, captured);
+    if (captured[3:0] !== IR_CAPTURE)
+      fail($sformatf("instruction register captured %b in a shift paused after its last bit", captured[3:0]));
+    tap_shift_paused(1'b0, '0, 32, 31, 1'b0, captured);
+    if (captured[31:0] !== idcode_value())
+      fail($sformatf("IDCODE %h in a shift paused before its last bit, expected %h", captured[31:0], idcode_value()));
+
+    // an update with no shift loads the capture value 0101, an unlisted code, so BYPASS
+    tap_capture_update(1'b1);
+    check_bypass_selected(IR_CAPTURE);
   endtask
 
   task automatic set_bist_run(input bit run);
@@ -1426,6 +1497,22 @@ module demapper_cluster_tb;
     write_loading(DEFAULT_LOADING);
     check_next_coefficients();
 
+    // rst_n and ring_rst_n alone with test_mode high, which takes each past its synchronizer
+    test_mode = 1'b1;
+    core_reset();
+    ring_check(TOP_NODE, TOP_ID, TOP_ID_VALUE);
+    wait_outputs(128);
+    assert_ring_reset();
+    #(RING_RESET_NS);
+    release_ring_reset();
+    ring_probe();
+    ring_wait();
+    settle_ring_reset();
+    check_ring_defaults(1);
+    check_spare_row(1, SPARE_ROW);
+    wait_outputs(64);
+    test_mode = 1'b0;
+
     // all three resets together in mid-traffic
     fork
       core_reset();
@@ -1484,6 +1571,7 @@ module demapper_cluster_tb;
     check_idcode();
     check_bypass(IR_BYPASS);
     check_bypass(IR_UNLISTED);
+    check_paused_shifts();
     tap_reset_by_tms();
     tap_to_idle();
     tap_shift(1'b0, '0, 32, captured);
@@ -1493,6 +1581,10 @@ module demapper_cluster_tb;
     // BIST on all 80 macros
     check_bist_ctrl(1'b0);
     run_bist();
+
+    // an update with no shift keeps the run bit
+    tap_instruction(IR_BIST_CTRL);
+    tap_capture_update(1'b0);
     check_bist_ctrl(1'b1);
 
     // rst_n ending just before a status capture: done must read 0
@@ -1646,17 +1738,21 @@ module demapper_cluster_tb;
       default: watchdog_cycles = 120000;
     endcase
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
+
+    // Each run is forked as a process of its own. With every run inline, the
+    // coverage build put 36,963 lambdas into one C++ function, more than the
+    // compiler numbers apart, and the assembler found a symbol defined twice.
     case (test_name)
-      "workload": run_workload();
-      "bubbles": run_bubbles();
-      "tags": run_tags();
-      "noiseless": run_noiseless();
-      "align": run_align();
-      "reset_core": run_reset_core();
-      "reset_ring": run_reset_ring();
-      "tap": run_tap();
-      "bist_traffic": run_bist_traffic();
-      "low_snr": run_low_snr();
+      "workload": fork run_workload(); join
+      "bubbles": fork run_bubbles(); join
+      "tags": fork run_tags(); join
+      "noiseless": fork run_noiseless(); join
+      "align": fork run_align(); join
+      "reset_core": fork run_reset_core(); join
+      "reset_ring": fork run_reset_ring(); join
+      "tap": fork run_tap(); join
+      "bist_traffic": fork run_bist_traffic(); join
+      "low_snr": fork run_low_snr(); join
       default: fail($sformatf("no test named '%s'", test_name));
     endcase
     $display("%s: %0d LLR beats checked, %0d lanes compared, %0d lanes skipped for loading changes, %0d cycles",
