@@ -70,13 +70,15 @@ FLAT_PARTITION_DIR ?= build/signoff/$(PARTITION)
 FLAT_CLUSTER_DIR ?= build/signoff/$(CLUSTER)
 FLAT_PARTITION_NETLIST ?= $(FLAT_PARTITION_DIR)/layout/final.v
 FLAT_CLUSTER_NETLIST ?= $(FLAT_CLUSTER_DIR)/layout/final.v
-FLAT_PARTITION_PARASITICS ?= $(FLAT_PARTITION_DIR)/parasitics
-FLAT_CLUSTER_PARASITICS ?= $(FLAT_CLUSTER_DIR)/parasitics
+FLAT_PARTITION_SPEF_SS ?= $(FLAT_PARTITION_DIR)/parasitics/SS.spef
+FLAT_PARTITION_SPEF_FF ?= $(FLAT_PARTITION_DIR)/parasitics/FF.spef
+FLAT_CLUSTER_SPEF_SS ?= $(FLAT_CLUSTER_DIR)/parasitics/SS.spef
+FLAT_CLUSTER_SPEF_FF ?= $(FLAT_CLUSTER_DIR)/parasitics/FF.spef
 FLAT_MODES := func shift capture bist tap
 FLAT_CORNERS := SS FF
 FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
 FLAT_INPUTS = $(FLAT_PARTITION_NETLIST) $(FLAT_CLUSTER_NETLIST) \
-  $(foreach corner,$(FLAT_CORNERS),$(FLAT_PARTITION_PARASITICS)/$(corner).spef $(FLAT_CLUSTER_PARASITICS)/$(corner).spef)
+  $(foreach corner,$(FLAT_CORNERS),$(FLAT_PARTITION_SPEF_$(corner)) $(FLAT_CLUSTER_SPEF_$(corner)))
 
 $(LAYOUT_CHECKS_DIR)/flat/inputs.stamp: FORCE | $(LAYOUT_CHECKS_DIR)/flat
 	@for file in $(FLAT_INPUTS); do \
@@ -90,7 +92,7 @@ flat_run = rm -f $(3)/result.txt; mkdir -p $(3); \
   FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_DIR=$(3) FLAT_SDC=$(4) \
   LIB_FILES="$(if $(filter SS,$(2)),$(SLOW_LIB_FILES),$(FAST_LIB_FILES)) $(MACRO_LIB_FILES)" \
   PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) CLUSTER_NETLIST=$(FLAT_CLUSTER_NETLIST) \
-  PARTITION_SPEF=$(FLAT_PARTITION_PARASITICS)/$(2).spef CLUSTER_SPEF=$(FLAT_CLUSTER_PARASITICS)/$(2).spef \
+  PARTITION_SPEF=$(FLAT_PARTITION_SPEF_$(2)) CLUSTER_SPEF=$(FLAT_CLUSTER_SPEF_$(2)) \
   $(call run_layout,scripts/layout/flat_timing.tcl,$(3)/timing.log); \
   test -s $(3)/result.txt || echo "flat $(1) $(2) run did not finish, see $(3)/timing.log FAIL" > $(3)/result.txt
 

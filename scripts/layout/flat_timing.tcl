@@ -99,13 +99,13 @@ if {$corner eq "SS"} {
   set side setup
   set wns [worst_slack -max]
   set tns [total_negative_slack -max]
-  report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
+  report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} \
     > $out_dir/setup.rpt
 } else {
   set side hold
   set wns [worst_slack -min]
   set tns [total_negative_slack -min]
-  report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
+  report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} \
     > $out_dir/hold.rpt
 }
 lappend results [list $side [format "wns %.1f ps, tns %.1f ps" $wns $tns] "slack at least 0" [expr {$wns >= 0.0}]]
