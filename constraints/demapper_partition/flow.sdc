@@ -13,6 +13,7 @@ source constraints/demapper_partition/partition.sdc
 # both clocks at 10 ns, so its at-speed path into the ring clock's flip-flops is not real
 set_false_path -from [get_ports scan_en] -to [get_clocks ring_clk]
 
-# the final extraction reads hold on the spine inputs about 5 ps worse than the layout's own, so the layout repairs
-# them as if the neighbour's flop launched 15 ps earlier
+# the final extraction reads hold on the spine and scan inputs up to 5 ps worse than the layout's own, so the layout
+# repairs them as if the neighbour's flop launched 15 ps earlier
 set_input_delay {*}$core_outside -min -15.0 $spine_inputs
+set_input_delay {*}$core_outside -min -15.0 [get_ports {scan_in[*]}]

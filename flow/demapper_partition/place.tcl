@@ -17,6 +17,12 @@ global_connect
 
 # a buffer on every port, and a buffer tree for the scan enable and other wide nets
 buffer_ports
+
+# repair must hang nothing beside a port buffer, so the wires from the ports to their buffers stay as they are
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  set_dont_touch [get_nets [get_full_name $port]]
+}
+
 set_max_fanout 24 [current_design]
 estimate_parasitics -placement
 repair_design
