@@ -4,16 +4,31 @@ SHELL := /bin/bash
 # checks of continuous integration; each level's include adds its own
 CI_CHECKS :=
 
+# the project's own checks that make signoff runs after the command; each include adds its own
+PROJECT_CHECKS :=
+
 include tools/tools.mk
 include flow/common/asap7.mk
 include flow/demapper_partition/partition.mk
 -include flow/demapper_cluster/cluster.mk
+-include scripts/simulation.mk
+-include scripts/layout.mk
+-include scripts/power.mk
+-include scripts/coverage.mk
 
 .PHONY: all ci signoff FORCE
 all: partition $(if $(CLUSTER),cluster)
 
-# each level to GDS and through the sign-off command, outside continuous integration
-signoff: partition-signoff $(if $(CLUSTER),cluster-signoff)
+# each level to GDS and through the sign-off command, then the project's own checks, outside continuous integration;
+# every step runs, and the last line counts the failures
+signoff:
+	@failed=0; \
+	for step in partition-signoff $(if $(CLUSTER),cluster-signoff) $(PROJECT_CHECKS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then echo "PASS $$step"; else failed=$$((failed + 1)); echo "FAIL $$step"; fi; \
+	done; \
+	echo "$$failed failed"; \
+	test $$failed -eq 0
 
 .DELETE_ON_ERROR:
 
