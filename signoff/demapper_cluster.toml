@@ -1,10 +1,16 @@
 include = "signoff/demapper_cluster.limits.toml"
 design = "design.json"
 
+# build folders of the two levels and the partition's own whole run, which -D can point elsewhere
+[vars]
+cluster = "build/demapper_cluster"
+partition = "build/demapper_partition"
+partition_report = "build/signoff/demapper_partition/report.json"
+
 [files]
-synth = "build/demapper_cluster/synth/netlist.v"
-def = "build/demapper_cluster/final.def"
-gds = "build/demapper_cluster/final.gds"
+synth = "$cluster/synth/netlist.v"
+def = "$cluster/final.def"
+gds = "$cluster/final.gds"
 
 [[mode]]
 name = "func"
@@ -26,12 +32,14 @@ sdc = ["constraints/demapper_cluster/bist.sdc"]
 name = "tap"
 sdc = ["constraints/demapper_cluster/tap.sdc"]
 
-# the hardened partition, from its own routed database
+# the hardened partition, with the views that the top was laid out with and its own whole run, which holds the
+# verdicts of drc and lvs on this GDS
 [[macro]]
 name = "demapper_partition"
-lef = "build/demapper_cluster/views/demapper_partition.lef"
-gds = "build/demapper_partition/final.gds"
-lib = { slow = "build/demapper_cluster/views/demapper_partition_SS.lib", typical = "build/demapper_cluster/views/demapper_partition_TT.lib", fast = "build/demapper_cluster/views/demapper_partition_FF.lib" }
+lef = "$cluster/views/demapper_partition.lef"
+gds = "$partition/final.gds"
+lib = { slow = "$cluster/views/demapper_partition_SS.lib", typical = "$cluster/views/demapper_partition_TT.lib", fast = "$cluster/views/demapper_partition_FF.lib" }
+report = "$partition_report"
 
 [[macro]]
 name = "fakeregfile_64x64"
@@ -50,92 +58,116 @@ model = ["tb/macros/fakeram7_64x256.v"]
 # the lists are written by make cluster-power-sources from the points of the floorplan's grid script
 [power]
 sources.VDD = [
-  ["M9", 25.823, 9.940], ["M9", 25.823, 17.940], ["M9", 33.823, 9.940], ["M9", 33.823, 17.940],
-  ["M9", 25.823, 109.940], ["M9", 25.823, 117.940], ["M9", 33.823, 109.940], ["M9", 33.823, 117.940],
-  ["M9", 75.823, 59.940], ["M9", 75.823, 67.940], ["M9", 83.823, 59.940], ["M9", 83.823, 67.940],
-  ["M9", 75.823, 159.940], ["M9", 75.823, 167.940], ["M9", 83.823, 159.940], ["M9", 83.823, 167.940],
-  ["M9", 125.823, 9.940], ["M9", 125.823, 17.940], ["M9", 133.823, 9.940], ["M9", 133.823, 17.940],
-  ["M9", 125.823, 109.940], ["M9", 125.823, 117.940], ["M9", 133.823, 109.940], ["M9", 133.823, 117.940],
-  ["M9", 175.823, 59.940], ["M9", 175.823, 67.940], ["M9", 183.823, 59.940], ["M9", 183.823, 67.940],
-  ["M9", 175.823, 159.940], ["M9", 175.823, 167.940], ["M9", 183.823, 159.940], ["M9", 183.823, 167.940],
-  ["M9", 225.823, 9.940], ["M9", 225.823, 17.940], ["M9", 233.823, 9.940], ["M9", 233.823, 17.940],
-  ["M9", 225.823, 109.940], ["M9", 225.823, 117.940], ["M9", 233.823, 109.940], ["M9", 233.823, 117.940],
-  ["M9", 275.823, 59.940], ["M9", 275.823, 67.940], ["M9", 283.823, 59.940], ["M9", 283.823, 67.940],
-  ["M9", 275.823, 159.940], ["M9", 275.823, 167.940], ["M9", 283.823, 159.940], ["M9", 283.823, 167.940],
-  ["M9", 325.823, 9.940], ["M9", 325.823, 17.940], ["M9", 333.823, 9.940], ["M9", 333.823, 17.940],
-  ["M9", 325.823, 109.940], ["M9", 325.823, 117.940], ["M9", 333.823, 109.940], ["M9", 333.823, 117.940],
-  ["M9", 375.823, 59.940], ["M9", 375.823, 67.940], ["M9", 383.823, 59.940], ["M9", 383.823, 67.940],
-  ["M9", 375.823, 159.940], ["M9", 375.823, 167.940], ["M9", 383.823, 159.940], ["M9", 383.823, 167.940],
-  ["M9", 425.823, 9.940], ["M9", 425.823, 17.940], ["M9", 433.823, 9.940], ["M9", 433.823, 17.940],
-  ["M9", 425.823, 109.940], ["M9", 425.823, 117.940], ["M9", 433.823, 109.940], ["M9", 433.823, 117.940],
-  ["M9", 475.823, 59.940], ["M9", 475.823, 67.940], ["M9", 483.823, 59.940], ["M9", 483.823, 67.940],
-  ["M9", 475.823, 159.940], ["M9", 475.823, 167.940], ["M9", 483.823, 159.940], ["M9", 483.823, 167.940],
-  ["M9", 525.823, 9.940], ["M9", 525.823, 17.940], ["M9", 533.823, 9.940], ["M9", 533.823, 17.940],
-  ["M9", 525.823, 109.940], ["M9", 525.823, 117.940], ["M9", 533.823, 109.940], ["M9", 533.823, 117.940],
-  ["M9", 575.823, 59.940], ["M9", 575.823, 67.940], ["M9", 583.823, 59.940], ["M9", 583.823, 67.940],
-  ["M9", 575.823, 159.940], ["M9", 575.823, 167.940], ["M9", 583.823, 159.940], ["M9", 583.823, 167.940],
-  ["M9", 625.823, 9.940], ["M9", 625.823, 17.940], ["M9", 633.823, 9.940], ["M9", 633.823, 17.940],
-  ["M9", 625.823, 109.940], ["M9", 625.823, 117.940], ["M9", 633.823, 109.940], ["M9", 633.823, 117.940],
-  ["M9", 675.823, 59.940], ["M9", 675.823, 67.940], ["M9", 683.823, 59.940], ["M9", 683.823, 67.940],
-  ["M9", 675.823, 159.940], ["M9", 675.823, 167.940], ["M9", 683.823, 159.940], ["M9", 683.823, 167.940],
-  ["M9", 725.823, 9.940], ["M9", 725.823, 17.940], ["M9", 733.823, 9.940], ["M9", 733.823, 17.940],
-  ["M9", 725.823, 109.940], ["M9", 725.823, 117.940], ["M9", 733.823, 109.940], ["M9", 733.823, 117.940],
-  ["M9", 775.823, 59.940], ["M9", 775.823, 67.940], ["M9", 783.823, 59.940], ["M9", 783.823, 67.940],
-  ["M9", 775.823, 159.940], ["M9", 775.823, 167.940], ["M9", 783.823, 159.940], ["M9", 783.823, 167.940],
-  ["M9", 825.823, 9.940], ["M9", 825.823, 17.940], ["M9", 833.823, 9.940], ["M9", 833.823, 17.940],
-  ["M9", 825.823, 109.940], ["M9", 825.823, 117.940], ["M9", 833.823, 109.940], ["M9", 833.823, 117.940],
-  ["M9", 875.823, 59.940], ["M9", 875.823, 67.940], ["M9", 883.823, 59.940], ["M9", 883.823, 67.940],
-  ["M9", 875.823, 159.940], ["M9", 875.823, 167.940], ["M9", 883.823, 159.940], ["M9", 883.823, 167.940],
-  ["M9", 925.823, 9.940], ["M9", 925.823, 17.940], ["M9", 933.823, 9.940], ["M9", 933.823, 17.940],
-  ["M9", 925.823, 109.940], ["M9", 925.823, 117.940], ["M9", 933.823, 109.940], ["M9", 933.823, 117.940],
-  ["M9", 975.823, 59.940], ["M9", 975.823, 67.940], ["M9", 983.823, 59.940], ["M9", 983.823, 67.940],
-  ["M9", 975.823, 159.940], ["M9", 975.823, 167.940], ["M9", 983.823, 159.940], ["M9", 983.823, 167.940],
-  ["M9", 1025.823, 9.940], ["M9", 1025.823, 17.940], ["M9", 1033.823, 9.940], ["M9", 1033.823, 17.940],
-  ["M9", 1025.823, 109.940], ["M9", 1025.823, 117.940], ["M9", 1033.823, 109.940], ["M9", 1033.823, 117.940],
+  ["M9", 22.055, 34.780], ["M9", 22.055, 42.780], ["M9", 30.055, 34.780], ["M9", 30.055, 42.780],
+  ["M9", 22.055, 134.780], ["M9", 22.055, 142.780], ["M9", 30.055, 134.780], ["M9", 30.055, 142.780],
+  ["M9", 72.055, 84.780], ["M9", 72.055, 92.780], ["M9", 80.055, 84.780], ["M9", 80.055, 92.780],
+  ["M9", 72.055, 184.780], ["M9", 72.055, 192.780], ["M9", 80.055, 184.780], ["M9", 80.055, 192.780],
+  ["M9", 122.055, 34.780], ["M9", 122.055, 42.780], ["M9", 130.055, 34.780], ["M9", 130.055, 42.780],
+  ["M9", 122.055, 134.780], ["M9", 122.055, 142.780], ["M9", 130.055, 134.780], ["M9", 130.055, 142.780],
+  ["M9", 172.055, 84.780], ["M9", 172.055, 92.780], ["M9", 180.055, 84.780], ["M9", 180.055, 92.780],
+  ["M9", 172.055, 184.780], ["M9", 172.055, 192.780], ["M9", 180.055, 184.780], ["M9", 180.055, 192.780],
+  ["M9", 222.055, 34.780], ["M9", 222.055, 42.780], ["M9", 230.055, 34.780], ["M9", 230.055, 42.780],
+  ["M9", 222.055, 134.780], ["M9", 222.055, 142.780], ["M9", 230.055, 134.780], ["M9", 230.055, 142.780],
+  ["M9", 272.055, 84.780], ["M9", 272.055, 92.780], ["M9", 280.055, 84.780], ["M9", 280.055, 92.780],
+  ["M9", 272.055, 184.780], ["M9", 272.055, 192.780], ["M9", 280.055, 184.780], ["M9", 280.055, 192.780],
+  ["M9", 322.055, 34.780], ["M9", 322.055, 42.780], ["M9", 330.055, 34.780], ["M9", 330.055, 42.780],
+  ["M9", 322.055, 134.780], ["M9", 322.055, 142.780], ["M9", 330.055, 134.780], ["M9", 330.055, 142.780],
+  ["M9", 372.055, 84.780], ["M9", 372.055, 92.780], ["M9", 380.055, 84.780], ["M9", 380.055, 92.780],
+  ["M9", 372.055, 184.780], ["M9", 372.055, 192.780], ["M9", 380.055, 184.780], ["M9", 380.055, 192.780],
+  ["M9", 422.055, 34.780], ["M9", 422.055, 42.780], ["M9", 430.055, 34.780], ["M9", 430.055, 42.780],
+  ["M9", 422.055, 134.780], ["M9", 422.055, 142.780], ["M9", 430.055, 134.780], ["M9", 430.055, 142.780],
+  ["M9", 472.055, 84.780], ["M9", 472.055, 92.780], ["M9", 480.055, 84.780], ["M9", 480.055, 92.780],
+  ["M9", 472.055, 184.780], ["M9", 472.055, 192.780], ["M9", 480.055, 184.780], ["M9", 480.055, 192.780],
+  ["M9", 522.055, 34.780], ["M9", 522.055, 42.780], ["M9", 530.055, 34.780], ["M9", 530.055, 42.780],
+  ["M9", 522.055, 134.780], ["M9", 522.055, 142.780], ["M9", 530.055, 134.780], ["M9", 530.055, 142.780],
+  ["M9", 572.055, 84.780], ["M9", 572.055, 92.780], ["M9", 580.055, 84.780], ["M9", 580.055, 92.780],
+  ["M9", 572.055, 184.780], ["M9", 572.055, 192.780], ["M9", 580.055, 184.780], ["M9", 580.055, 192.780],
+  ["M9", 622.055, 34.780], ["M9", 622.055, 42.780], ["M9", 630.055, 34.780], ["M9", 630.055, 42.780],
+  ["M9", 622.055, 134.780], ["M9", 622.055, 142.780], ["M9", 630.055, 134.780], ["M9", 630.055, 142.780],
+  ["M9", 672.055, 84.780], ["M9", 672.055, 92.780], ["M9", 680.055, 84.780], ["M9", 680.055, 92.780],
+  ["M9", 672.055, 184.780], ["M9", 672.055, 192.780], ["M9", 680.055, 184.780], ["M9", 680.055, 192.780],
+  ["M9", 722.055, 34.780], ["M9", 722.055, 42.780], ["M9", 730.055, 34.780], ["M9", 730.055, 42.780],
+  ["M9", 722.055, 134.780], ["M9", 722.055, 142.780], ["M9", 730.055, 134.780], ["M9", 730.055, 142.780],
+  ["M9", 772.055, 84.780], ["M9", 772.055, 92.780], ["M9", 780.055, 84.780], ["M9", 780.055, 92.780],
+  ["M9", 772.055, 184.780], ["M9", 772.055, 192.780], ["M9", 780.055, 184.780], ["M9", 780.055, 192.780],
+  ["M9", 822.055, 34.780], ["M9", 822.055, 42.780], ["M9", 830.055, 34.780], ["M9", 830.055, 42.780],
+  ["M9", 822.055, 134.780], ["M9", 822.055, 142.780], ["M9", 830.055, 134.780], ["M9", 830.055, 142.780],
+  ["M9", 872.055, 84.780], ["M9", 872.055, 92.780], ["M9", 880.055, 84.780], ["M9", 880.055, 92.780],
+  ["M9", 872.055, 184.780], ["M9", 872.055, 192.780], ["M9", 880.055, 184.780], ["M9", 880.055, 192.780],
+  ["M9", 922.055, 34.780], ["M9", 922.055, 42.780], ["M9", 930.055, 34.780], ["M9", 930.055, 42.780],
+  ["M9", 922.055, 134.780], ["M9", 922.055, 142.780], ["M9", 930.055, 134.780], ["M9", 930.055, 142.780],
+  ["M9", 972.055, 84.780], ["M9", 972.055, 92.780], ["M9", 980.055, 84.780], ["M9", 980.055, 92.780],
+  ["M9", 972.055, 184.780], ["M9", 972.055, 192.780], ["M9", 980.055, 184.780], ["M9", 980.055, 192.780],
+  ["M9", 1022.055, 34.780], ["M9", 1022.055, 42.780], ["M9", 1030.055, 34.780], ["M9", 1030.055, 42.780],
+  ["M9", 1022.055, 134.780], ["M9", 1022.055, 142.780], ["M9", 1030.055, 134.780], ["M9", 1030.055, 142.780],
+  ["M9", 1072.055, 84.780], ["M9", 1072.055, 92.780], ["M9", 1080.055, 84.780], ["M9", 1080.055, 92.780],
+  ["M9", 1072.055, 184.780], ["M9", 1072.055, 192.780], ["M9", 1080.055, 184.780], ["M9", 1080.055, 192.780],
+  ["M9", 1122.055, 34.780], ["M9", 1122.055, 42.780], ["M9", 1130.055, 34.780], ["M9", 1130.055, 42.780],
+  ["M9", 1122.055, 134.780], ["M9", 1122.055, 142.780], ["M9", 1130.055, 134.780], ["M9", 1130.055, 142.780],
+  ["M9", 1172.055, 84.780], ["M9", 1172.055, 92.780], ["M9", 1180.055, 84.780], ["M9", 1180.055, 92.780],
+  ["M9", 1172.055, 184.780], ["M9", 1172.055, 192.780], ["M9", 1180.055, 184.780], ["M9", 1180.055, 192.780],
+  ["M9", 1222.055, 34.780], ["M9", 1222.055, 42.780], ["M9", 1230.055, 34.780], ["M9", 1230.055, 42.780],
+  ["M9", 1222.055, 134.780], ["M9", 1222.055, 142.780], ["M9", 1230.055, 134.780], ["M9", 1230.055, 142.780],
+  ["M9", 1272.055, 84.780], ["M9", 1272.055, 92.780], ["M9", 1280.055, 84.780], ["M9", 1280.055, 92.780],
+  ["M9", 1272.055, 184.780], ["M9", 1272.055, 192.780], ["M9", 1280.055, 184.780], ["M9", 1280.055, 192.780],
+  ["M9", 1322.055, 34.780], ["M9", 1322.055, 42.780], ["M9", 1330.055, 34.780], ["M9", 1330.055, 42.780],
+  ["M9", 1322.055, 134.780], ["M9", 1322.055, 142.780], ["M9", 1330.055, 134.780], ["M9", 1330.055, 142.780],
 ]
 sources.VSS = [
-  ["M9", 21.823, 55.940], ["M9", 21.823, 63.940], ["M9", 29.823, 55.940], ["M9", 29.823, 63.940],
-  ["M9", 21.823, 155.940], ["M9", 21.823, 163.940], ["M9", 29.823, 155.940], ["M9", 29.823, 163.940],
-  ["M9", 71.823, 5.940], ["M9", 71.823, 13.940], ["M9", 79.823, 5.940], ["M9", 79.823, 13.940],
-  ["M9", 71.823, 105.940], ["M9", 71.823, 113.940], ["M9", 79.823, 105.940], ["M9", 79.823, 113.940],
-  ["M9", 121.823, 55.940], ["M9", 121.823, 63.940], ["M9", 129.823, 55.940], ["M9", 129.823, 63.940],
-  ["M9", 121.823, 155.940], ["M9", 121.823, 163.940], ["M9", 129.823, 155.940], ["M9", 129.823, 163.940],
-  ["M9", 171.823, 5.940], ["M9", 171.823, 13.940], ["M9", 179.823, 5.940], ["M9", 179.823, 13.940],
-  ["M9", 171.823, 105.940], ["M9", 171.823, 113.940], ["M9", 179.823, 105.940], ["M9", 179.823, 113.940],
-  ["M9", 221.823, 55.940], ["M9", 221.823, 63.940], ["M9", 229.823, 55.940], ["M9", 229.823, 63.940],
-  ["M9", 221.823, 155.940], ["M9", 221.823, 163.940], ["M9", 229.823, 155.940], ["M9", 229.823, 163.940],
-  ["M9", 271.823, 5.940], ["M9", 271.823, 13.940], ["M9", 279.823, 5.940], ["M9", 279.823, 13.940],
-  ["M9", 271.823, 105.940], ["M9", 271.823, 113.940], ["M9", 279.823, 105.940], ["M9", 279.823, 113.940],
-  ["M9", 321.823, 55.940], ["M9", 321.823, 63.940], ["M9", 329.823, 55.940], ["M9", 329.823, 63.940],
-  ["M9", 321.823, 155.940], ["M9", 321.823, 163.940], ["M9", 329.823, 155.940], ["M9", 329.823, 163.940],
-  ["M9", 371.823, 5.940], ["M9", 371.823, 13.940], ["M9", 379.823, 5.940], ["M9", 379.823, 13.940],
-  ["M9", 371.823, 105.940], ["M9", 371.823, 113.940], ["M9", 379.823, 105.940], ["M9", 379.823, 113.940],
-  ["M9", 421.823, 55.940], ["M9", 421.823, 63.940], ["M9", 429.823, 55.940], ["M9", 429.823, 63.940],
-  ["M9", 421.823, 155.940], ["M9", 421.823, 163.940], ["M9", 429.823, 155.940], ["M9", 429.823, 163.940],
-  ["M9", 471.823, 5.940], ["M9", 471.823, 13.940], ["M9", 479.823, 5.940], ["M9", 479.823, 13.940],
-  ["M9", 471.823, 105.940], ["M9", 471.823, 113.940], ["M9", 479.823, 105.940], ["M9", 479.823, 113.940],
-  ["M9", 521.823, 55.940], ["M9", 521.823, 63.940], ["M9", 529.823, 55.940], ["M9", 529.823, 63.940],
-  ["M9", 521.823, 155.940], ["M9", 521.823, 163.940], ["M9", 529.823, 155.940], ["M9", 529.823, 163.940],
-  ["M9", 571.823, 5.940], ["M9", 571.823, 13.940], ["M9", 579.823, 5.940], ["M9", 579.823, 13.940],
-  ["M9", 571.823, 105.940], ["M9", 571.823, 113.940], ["M9", 579.823, 105.940], ["M9", 579.823, 113.940],
-  ["M9", 621.823, 55.940], ["M9", 621.823, 63.940], ["M9", 629.823, 55.940], ["M9", 629.823, 63.940],
-  ["M9", 621.823, 155.940], ["M9", 621.823, 163.940], ["M9", 629.823, 155.940], ["M9", 629.823, 163.940],
-  ["M9", 671.823, 5.940], ["M9", 671.823, 13.940], ["M9", 679.823, 5.940], ["M9", 679.823, 13.940],
-  ["M9", 671.823, 105.940], ["M9", 671.823, 113.940], ["M9", 679.823, 105.940], ["M9", 679.823, 113.940],
-  ["M9", 721.823, 55.940], ["M9", 721.823, 63.940], ["M9", 729.823, 55.940], ["M9", 729.823, 63.940],
-  ["M9", 721.823, 155.940], ["M9", 721.823, 163.940], ["M9", 729.823, 155.940], ["M9", 729.823, 163.940],
-  ["M9", 771.823, 5.940], ["M9", 771.823, 13.940], ["M9", 779.823, 5.940], ["M9", 779.823, 13.940],
-  ["M9", 771.823, 105.940], ["M9", 771.823, 113.940], ["M9", 779.823, 105.940], ["M9", 779.823, 113.940],
-  ["M9", 821.823, 55.940], ["M9", 821.823, 63.940], ["M9", 829.823, 55.940], ["M9", 829.823, 63.940],
-  ["M9", 821.823, 155.940], ["M9", 821.823, 163.940], ["M9", 829.823, 155.940], ["M9", 829.823, 163.940],
-  ["M9", 871.823, 5.940], ["M9", 871.823, 13.940], ["M9", 879.823, 5.940], ["M9", 879.823, 13.940],
-  ["M9", 871.823, 105.940], ["M9", 871.823, 113.940], ["M9", 879.823, 105.940], ["M9", 879.823, 113.940],
-  ["M9", 921.823, 55.940], ["M9", 921.823, 63.940], ["M9", 929.823, 55.940], ["M9", 929.823, 63.940],
-  ["M9", 921.823, 155.940], ["M9", 921.823, 163.940], ["M9", 929.823, 155.940], ["M9", 929.823, 163.940],
-  ["M9", 971.823, 5.940], ["M9", 971.823, 13.940], ["M9", 979.823, 5.940], ["M9", 979.823, 13.940],
-  ["M9", 971.823, 105.940], ["M9", 971.823, 113.940], ["M9", 979.823, 105.940], ["M9", 979.823, 113.940],
-  ["M9", 1021.823, 55.940], ["M9", 1021.823, 63.940], ["M9", 1029.823, 55.940], ["M9", 1029.823, 63.940],
-  ["M9", 1021.823, 155.940], ["M9", 1021.823, 163.940], ["M9", 1029.823, 155.940], ["M9", 1029.823, 163.940],
+  ["M9", 18.055, 80.780], ["M9", 18.055, 88.780], ["M9", 26.055, 80.780], ["M9", 26.055, 88.780],
+  ["M9", 18.055, 180.780], ["M9", 18.055, 188.780], ["M9", 26.055, 180.780], ["M9", 26.055, 188.780],
+  ["M9", 68.055, 30.780], ["M9", 68.055, 38.780], ["M9", 76.055, 30.780], ["M9", 76.055, 38.780],
+  ["M9", 68.055, 130.780], ["M9", 68.055, 138.780], ["M9", 76.055, 130.780], ["M9", 76.055, 138.780],
+  ["M9", 118.055, 80.780], ["M9", 118.055, 88.780], ["M9", 126.055, 80.780], ["M9", 126.055, 88.780],
+  ["M9", 118.055, 180.780], ["M9", 118.055, 188.780], ["M9", 126.055, 180.780], ["M9", 126.055, 188.780],
+  ["M9", 168.055, 30.780], ["M9", 168.055, 38.780], ["M9", 176.055, 30.780], ["M9", 176.055, 38.780],
+  ["M9", 168.055, 130.780], ["M9", 168.055, 138.780], ["M9", 176.055, 130.780], ["M9", 176.055, 138.780],
+  ["M9", 218.055, 80.780], ["M9", 218.055, 88.780], ["M9", 226.055, 80.780], ["M9", 226.055, 88.780],
+  ["M9", 218.055, 180.780], ["M9", 218.055, 188.780], ["M9", 226.055, 180.780], ["M9", 226.055, 188.780],
+  ["M9", 268.055, 30.780], ["M9", 268.055, 38.780], ["M9", 276.055, 30.780], ["M9", 276.055, 38.780],
+  ["M9", 268.055, 130.780], ["M9", 268.055, 138.780], ["M9", 276.055, 130.780], ["M9", 276.055, 138.780],
+  ["M9", 318.055, 80.780], ["M9", 318.055, 88.780], ["M9", 326.055, 80.780], ["M9", 326.055, 88.780],
+  ["M9", 318.055, 180.780], ["M9", 318.055, 188.780], ["M9", 326.055, 180.780], ["M9", 326.055, 188.780],
+  ["M9", 368.055, 30.780], ["M9", 368.055, 38.780], ["M9", 376.055, 30.780], ["M9", 376.055, 38.780],
+  ["M9", 368.055, 130.780], ["M9", 368.055, 138.780], ["M9", 376.055, 130.780], ["M9", 376.055, 138.780],
+  ["M9", 418.055, 80.780], ["M9", 418.055, 88.780], ["M9", 426.055, 80.780], ["M9", 426.055, 88.780],
+  ["M9", 418.055, 180.780], ["M9", 418.055, 188.780], ["M9", 426.055, 180.780], ["M9", 426.055, 188.780],
+  ["M9", 468.055, 30.780], ["M9", 468.055, 38.780], ["M9", 476.055, 30.780], ["M9", 476.055, 38.780],
+  ["M9", 468.055, 130.780], ["M9", 468.055, 138.780], ["M9", 476.055, 130.780], ["M9", 476.055, 138.780],
+  ["M9", 518.055, 80.780], ["M9", 518.055, 88.780], ["M9", 526.055, 80.780], ["M9", 526.055, 88.780],
+  ["M9", 518.055, 180.780], ["M9", 518.055, 188.780], ["M9", 526.055, 180.780], ["M9", 526.055, 188.780],
+  ["M9", 568.055, 30.780], ["M9", 568.055, 38.780], ["M9", 576.055, 30.780], ["M9", 576.055, 38.780],
+  ["M9", 568.055, 130.780], ["M9", 568.055, 138.780], ["M9", 576.055, 130.780], ["M9", 576.055, 138.780],
+  ["M9", 618.055, 80.780], ["M9", 618.055, 88.780], ["M9", 626.055, 80.780], ["M9", 626.055, 88.780],
+  ["M9", 618.055, 180.780], ["M9", 618.055, 188.780], ["M9", 626.055, 180.780], ["M9", 626.055, 188.780],
+  ["M9", 668.055, 30.780], ["M9", 668.055, 38.780], ["M9", 676.055, 30.780], ["M9", 676.055, 38.780],
+  ["M9", 668.055, 130.780], ["M9", 668.055, 138.780], ["M9", 676.055, 130.780], ["M9", 676.055, 138.780],
+  ["M9", 718.055, 80.780], ["M9", 718.055, 88.780], ["M9", 726.055, 80.780], ["M9", 726.055, 88.780],
+  ["M9", 718.055, 180.780], ["M9", 718.055, 188.780], ["M9", 726.055, 180.780], ["M9", 726.055, 188.780],
+  ["M9", 768.055, 30.780], ["M9", 768.055, 38.780], ["M9", 776.055, 30.780], ["M9", 776.055, 38.780],
+  ["M9", 768.055, 130.780], ["M9", 768.055, 138.780], ["M9", 776.055, 130.780], ["M9", 776.055, 138.780],
+  ["M9", 818.055, 80.780], ["M9", 818.055, 88.780], ["M9", 826.055, 80.780], ["M9", 826.055, 88.780],
+  ["M9", 818.055, 180.780], ["M9", 818.055, 188.780], ["M9", 826.055, 180.780], ["M9", 826.055, 188.780],
+  ["M9", 868.055, 30.780], ["M9", 868.055, 38.780], ["M9", 876.055, 30.780], ["M9", 876.055, 38.780],
+  ["M9", 868.055, 130.780], ["M9", 868.055, 138.780], ["M9", 876.055, 130.780], ["M9", 876.055, 138.780],
+  ["M9", 918.055, 80.780], ["M9", 918.055, 88.780], ["M9", 926.055, 80.780], ["M9", 926.055, 88.780],
+  ["M9", 918.055, 180.780], ["M9", 918.055, 188.780], ["M9", 926.055, 180.780], ["M9", 926.055, 188.780],
+  ["M9", 968.055, 30.780], ["M9", 968.055, 38.780], ["M9", 976.055, 30.780], ["M9", 976.055, 38.780],
+  ["M9", 968.055, 130.780], ["M9", 968.055, 138.780], ["M9", 976.055, 130.780], ["M9", 976.055, 138.780],
+  ["M9", 1018.055, 80.780], ["M9", 1018.055, 88.780], ["M9", 1026.055, 80.780], ["M9", 1026.055, 88.780],
+  ["M9", 1018.055, 180.780], ["M9", 1018.055, 188.780], ["M9", 1026.055, 180.780], ["M9", 1026.055, 188.780],
+  ["M9", 1068.055, 30.780], ["M9", 1068.055, 38.780], ["M9", 1076.055, 30.780], ["M9", 1076.055, 38.780],
+  ["M9", 1068.055, 130.780], ["M9", 1068.055, 138.780], ["M9", 1076.055, 130.780], ["M9", 1076.055, 138.780],
+  ["M9", 1118.055, 80.780], ["M9", 1118.055, 88.780], ["M9", 1126.055, 80.780], ["M9", 1126.055, 88.780],
+  ["M9", 1118.055, 180.780], ["M9", 1118.055, 188.780], ["M9", 1126.055, 180.780], ["M9", 1126.055, 188.780],
+  ["M9", 1168.055, 30.780], ["M9", 1168.055, 38.780], ["M9", 1176.055, 30.780], ["M9", 1176.055, 38.780],
+  ["M9", 1168.055, 130.780], ["M9", 1168.055, 138.780], ["M9", 1176.055, 130.780], ["M9", 1176.055, 138.780],
+  ["M9", 1218.055, 80.780], ["M9", 1218.055, 88.780], ["M9", 1226.055, 80.780], ["M9", 1226.055, 88.780],
+  ["M9", 1218.055, 180.780], ["M9", 1218.055, 188.780], ["M9", 1226.055, 180.780], ["M9", 1226.055, 188.780],
+  ["M9", 1268.055, 30.780], ["M9", 1268.055, 38.780], ["M9", 1276.055, 30.780], ["M9", 1276.055, 38.780],
+  ["M9", 1268.055, 130.780], ["M9", 1268.055, 138.780], ["M9", 1276.055, 130.780], ["M9", 1276.055, 138.780],
+  ["M9", 1318.055, 80.780], ["M9", 1318.055, 88.780], ["M9", 1326.055, 80.780], ["M9", 1326.055, 88.780],
+  ["M9", 1318.055, 180.780], ["M9", 1318.055, 188.780], ["M9", 1326.055, 180.780], ["M9", 1326.055, 188.780],
 ]
 
 [[inserted]]

@@ -21,6 +21,12 @@ create_clock -name tck -period $tck_period [get_ports tck]
 set_clock_uncertainty -setup $setup_uncertainty [get_clocks tck]
 set_clock_uncertainty -hold $hold_uncertainty [get_clocks tck]
 
+# clock edges
+# the specification's bound on clock-pin slew at the typical corner is held at every corner, so that the trees meet
+# it at the slow corner too
+set clock_slew_limit 60.0
+set_max_transition -clock_path $clock_slew_limit [all_clocks]
+
 # on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -34,7 +40,10 @@ if {[llength $typical_only]} {
 }
 
 # port drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# the cluster's timing views are written without the driving cell, which the chip's own drivers replace
+if {![info exists views_without_drivers]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10.0 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -90,6 +99,13 @@ if {$clk_period < $shift_period} {
   # scan_out leaves P7 at the east end and crosses the stripe to the west edge, which takes more than a core period,
   # so it gets the shift period too
   set_max_delay $shift_period -to [get_ports {scan_out[*]}]
+
+  # the partitions' views time scan_in against their clock whatever scan_en holds, so the hops of the chains into
+  # each partition, from the previous partition's lockup latch or the top's, are bounded by the shift period too
+  set_max_delay $shift_period -to [get_pins {gen_partition*.u_partition/scan_in[*]}]
+
+  # the hops out of each partition's lockup latch into the top's own share of the chains get the same bound
+  set_max_delay $shift_period -through [get_pins {gen_partition*.u_partition/scan_out[*]}]
 }
 
 # resets

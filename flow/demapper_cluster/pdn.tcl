@@ -89,7 +89,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # partitions
 # each partition brings its supply on M6 straps, which the M7 straps above land on
-define_pdn_grid -macro -cells demapper_partition -name partition -voltage_domains CORE
+# the halo keeps the top's M5 and M6 straps a half channel away from every partition, because the partitions' side
+# pins open into the 4 um channels, where such a strap stood across the wires into the pins
+define_pdn_grid -macro -cells demapper_partition -name partition -voltage_domains CORE -halo 2.0
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen

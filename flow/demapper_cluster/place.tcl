@@ -31,10 +31,33 @@ foreach inst [$block getInsts] {
   dict set domain_of $inst "[clock_root [$inst findITerm CLK]] $edge"
 }
 set segments [scan_segments $flops $domain_of]
-set order {}
+
+# a synchronizer's first stage reaches its second through an inverter, so it is no segment's inner flip-flop and
+# must be kept off the end of a run or domain, where a lockup latch would be its second load
+proc first_stage {inst} {
+  string match {*_sync.stage\[0\]*} [$inst getName]
+}
+
+# domains smallest first, so that the last run ends in the domain of clk
+set domains {}
 foreach domain [lsort -unique [dict values $domain_of]] {
+  set count 0
+  dict for {inst flop_domain} $domain_of {
+    if {$flop_domain eq $domain} {
+      incr count
+    }
+  }
+  lappend domains [list $count $domain]
+}
+set order {}
+foreach item [lsort -integer -index 0 $domains] {
+  set domain [lindex $item 1]
   set mine [lmap segment $segments { expr {[dict get $domain_of [lindex $segment 0]] eq $domain ? $segment : [continue]} }]
-  lappend order {*}[order_segments $mine 1]
+  set mine [order_segments $mine 1]
+  if {[first_stage [lindex $mine end end]]} {
+    set mine [linsert [lrange $mine 0 end-1] 0 [lindex $mine end]]
+  }
+  lappend order {*}$mine
 }
 
 set chains 8
@@ -44,7 +67,8 @@ set run {}
 set done 0
 foreach segment $order {
   set share [expr {([llength $runs] + 1) * $total / $chains}]
-  if {[llength $runs] < $chains - 1 && [llength $run] && $done + [llength $segment] / 2 >= $share} {
+  if {[llength $runs] < $chains - 1 && [llength $run] && $done + [llength $segment] / 2 >= $share
+      && ![first_stage [lindex $run end]]} {
     lappend runs $run
     set run {}
   }
@@ -95,6 +119,9 @@ close $report
 puts "scan: $total top flip-flops in $chains runs of [tcl::mathfunc::min {*}[lmap run $runs {llength $run}]] to\
   [tcl::mathfunc::max {*}[lmap run $runs {llength $run}]] between P3 and P4"
 global_connect
+
+# a buffer at every port, so that no port meets logic directly
+buffer_ports -inputs -outputs
 
 # a buffer tree for the scan enable and other wide nets
 set_max_fanout 24 [current_design]

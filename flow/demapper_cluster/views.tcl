@@ -5,6 +5,9 @@ read_db $::env(PARTITION_DB)
 # the views leave out the ports' driving cell, which the top's own drivers replace, because write_timing_model
 # would count it into every arc
 set views_without_drivers 1
+
+# the port budgets count from the routed tree, so that the slack printed here is the partition's own
+set ::clock_tree_built 1
 read_sdc $::env(PARTITION_SDC)
 set_propagated_clock [all_clocks]
 
