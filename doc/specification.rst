@@ -1172,58 +1172,59 @@ port that case analysis could hold.
 Cluster floorplan, grid and drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The cluster is a stripe of 1,055.646 x 173.88 um (6.07 to 1) with the eight
-partitions in one row, 2 um above the south edge. P0 to P3 stand west of the
-center region in R0, and P4 to P7 east of it, mirrored about the y axis (MY),
-so that every partition's inner edge faces the center and one set of pins
-serves both halves. The outline follows from the partition's outline
-(122.202 x 162.0 um), which the floorplan script reads from its abstract.
-The abstract and the partition's Liberty views (one for each corner, each
-written in a session of its own and without the ports' driving cell) come
-from the routed partition database with its extracted wires.
+The cluster is a stripe of 1,348.11 x 223.56 um (6.03 to 1) with the eight
+partitions in one row, 2 um above the south edge. The core is the whole die.
+P0 to P3 stand west of the center region in R0, and P4 to P7 east of it,
+mirrored about the y axis (MY), so that every partition's inner edge faces the
+center and one set of pins serves both halves. The outline follows from the
+partition's outline (158.76 x 211.68 um), which the floorplan script reads
+from its abstract. The abstract and the partition's Liberty views (one for
+each corner, each written in a session of its own and without the ports'
+driving cell) come from the routed partition database with its extracted
+wires.
 
 ===========================================  =====================
 Across the stripe                            Width, um
 ===========================================  =====================
 West and east margins                        2 x 5.0
-Partitions                                   8 x 122.202
+Partitions                                   8 x 158.76
 Channels between neighboring partitions      6 x 4.0
 Center gap (40 um of rows, 2 um each side)   44.0
-Total, on the 0.054 um site grid             1,055.646
+Total, on the 0.054 um site grid             1,348.11
 ===========================================  =====================
 
-The height is 2.0 um below the partitions, 162.0 um of partition and a north
-channel of 9.88 um, 173.88 um in all (644 rows). Rows stop 2 um short of every
+The height is 2.0 um below the partitions, 211.68 um of partition and a north
+channel of 9.88 um, 223.56 um in all (828 rows). Rows stop 2 um short of every
 partition, so the 4 um channels hold wires only. The top's cells are placed in
-the center region (40 x 173.88 um of rows) and in the north channel, which
+the center region (40 x 223.56 um of rows) and in the north channel, which
 also carries the ring, scan, BIST and strap nets and the clock from the root
 at the middle of the north edge to each partition's clock pin. Taps stand
 every 25 um along the rows.
 
-The center region is sized from the top's synthesis, which gave 20,249 cells
-and 3,077 um2. Scan flip-flops add 316 um2 (0.073 um2 for each of the 4,330
+The center region is sized from the top's synthesis, which gave 20,762 cells
+and 3,122 um2. Scan flip-flops add 300 um2 (0.073 um2 for each of the 4,107
 flip-flops), and repair and the clock tree about 20% more, so the top's cells
-come to about 4,070 um2. The center's 40 x 173.88 um of rows (6,955 um2) hold
-them at 59%.
-
-After global placement, scan stitching and setup repair, the top's cells
-come to 3,615 um2, before the clock tree and hold repair. Of these, 2,710 um2
-are placed in the center region below the north channel (40 x 166.1 um,
-6,626 um2 of rows, 41%), and most of the rest in the north channel, which
-holds the buffers of the long ring, scan and reset nets.
+come to about 4,100 um2. The center's 40 x 223.56 um of rows (8,942 um2) hold
+them at 46%. The routed top has 28,564 cells in 4,359 um2, of which 3,332 are
+hold buffers, most of them on the scan hops between neighboring flip-flops.
 
 The top's 4,107 scan flip-flops form eight runs of 513 or 514 between chain
-i of P3 and chain i of P4. The runs are cut between flip-flops that share a
-wire in shift, so that no run ends on a synchronizer's first stage, and a
-lockup latch closes each run and stands wherever a run changes clock. A chain
-leaves P7 at the east end and crosses the whole stripe to ``scan_out`` on the
-west edge, about 1.2 ns of buffered wire at the slow corner. Chain data passes
-the scan ports only while the chains shift, so in the at-speed modes the scan
-ports are bounded by the shift period (10 ns) and keep their hold checks. The
-shift mode holds them to their 40% budget, which leaves the crossing 973 ps
-after the falling edge that opens P7's lockup latch, so placement times the
-shift mode beside the layout mode. For the same reason, the layout bounds
-``scan_en`` by the shift period.
+i of P3 and chain i of P4. The domains are taken smallest first, so that
+every run ends in the domain of ``clk``, and the runs are cut between
+flip-flops that share a wire in shift. A synchronizer's first stage reaches
+its second stage through an inverter and is moved off the end of a run or a
+domain, so that no lockup latch loads it. A lockup latch closes each run and
+stands wherever a run changes clock. The eight cluster chains hold 13,977 to
+14,090 flip-flops (0.81% apart). A chain leaves P7 at the east end and
+crosses the whole stripe to ``scan_out`` on the west edge, which takes about
+670 ps of buffered wire at the slow corner once routed. Chain data passes the
+scan ports only while the chains shift, so in the at-speed modes the scan
+ports, the partitions' ``scan_in`` pins and the hops out of their
+``scan_out`` pins are bounded by the shift period (10 ns) and keep their hold
+checks. The shift mode holds the ports to their 40% budget, which leaves the
+crossing 973 ps after the falling edge that opens P7's lockup latch, so every
+layout step times the shift mode beside the layout mode. For the same reason,
+the layout bounds ``scan_en`` by the shift period.
 
 =====  ==========================  ===================================  =======
 Edge   Place                       Ports                                Layer
@@ -1237,8 +1238,17 @@ west   level with the north        ring_*, tck, tms, tdi, tdo, tdo_en,  M4, M6
                                    scan_out
 =====  ==========================  ===================================  =======
 
+Every port has a buffer of its own. Each clock has one tree from its pin,
+built of BUFx4, BUFx8 and BUFx12f cells and estimated on M5 and M6. The
+partitions' clock pins are sinks of the top's tree with the insertion delay
+that their timing views give, so the tree reaches a partition pin about
+250 ps before the top's own registers, which see about 700 ps of latency at
+the slow corner. Hold is repaired in the layout mode
+and in shift at the slow and the fast corner.
+
 Signals and clocks of the top are routed on M2 to M7. M8 and M9 carry only
-the supplies.
+the supplies. The partitions are closed on M1 to M6, so over them the top
+routes on M7 alone and runs its horizontal wires in the north channel.
 
 ======  ==========  ===================================  =======================
 Layer   Direction   Straps                               Where
@@ -1256,16 +1266,19 @@ M9      vertical    as M8                                one band on each bump
                                                          column
 ======  ==========  ===================================  =======================
 
+The top's M5 and M6 straps stop 2 um short of every partition, so that they
+stand clear of the wires into the partitions' side pins in the channels.
+
 The bumps stand on the chip's 50 um grid with 16 um pads. Their columns are at
-x = 27.823 + 50 i um (i = 0 to 20) and their rows at y = 11.94 + 50 j um
+x = 24.055 + 50 i um (i = 0 to 26) and their rows at y = 36.78 + 50 j um
 (j = 0 to 3), centered on the die in x and 25 um off its center in y. VDD has
-the sites where i + j is even and VSS the others, 42 pads each, so that pads
+the sites where i + j is even and VSS the others, 54 pads each, so that pads
 of one rail are 70.7 um apart. Every band runs through all the bump sites of
 its row or column and is centered on them, so that two straps of the pad's
 own rail lie under each pad on each layer, 2 um before and 6 um after the
 pad's center line for VDD and 6 um before and 2 um after it for VSS. Sign-off
 feeds each rail at the four crossings of those straps under each of its pads.
-The floorplan writes these 336 points, ``make cluster-power-sources`` copies
+The floorplan writes these 432 points, ``make cluster-power-sources`` copies
 them into the sign-off configuration, and ``make cluster-early`` fails when
 the two differ. The chip must place the cluster so that its bumps meet these
 sites.
@@ -1273,11 +1286,11 @@ sites.
 The top's share of the static drop is 2.0% of the supply on each rail at the
 workload's power, and the partition's is 0.4%. Before placement, the top's
 grid was solved with 1.25 times the estimated power (42.3 mW a partition,
-16.2 mW for the top) in the run record Cluster drop estimate before placement.
-It gave an estimated 1.06% on VSS and 1.03% on VDD at the partitions' straps,
-and at most 1.03% in the top's rows. These figures are estimates, since the
-power rests on planned cell counts and on the SRAM power figures, and the
-memories have a typical timing view only.
+16.2 mW for the top). On the present outline it gives an estimated 1.25% on
+VSS and 1.00% on VDD at the partitions' straps, and at most 1.33% in the top's
+rows. These figures are estimates, since the power rests on planned cell
+counts and on the SRAM power figures, and the memories have a typical timing
+view only.
 
 Verification
 ------------
@@ -1427,14 +1440,18 @@ reset_ring       ``ring_rst_n`` alone in mid-traffic during a memory write, in
                  LOADING writes. After each, a ring access in the first cycle,
                  the registers' defaults, a row written and read back and, for
                  LOADING, the W row of the next window at LOADING 96. LLRs are
-                 checked throughout. All three resets together in mid-traffic
-                 at the end.
+                 checked throughout. ``rst_n`` and ``ring_rst_n`` each alone
+                 with ``test_mode`` high, past their synchronizers. All three
+                 resets together in mid-traffic at the end.
 tap              IDCODE by TMS 0, 1, 0, 0 straight after ``trst_n``, with two
                  strap values, the instruction capture, BYPASS length for 1111
                  and an unlisted code, ``tdo_en`` in every TCK cycle. BIST on
                  all 80 macros: done low 2,166 cycles into the run, all done
                  and no flag after it. ``rst_n`` just before a status capture,
-                 across it and in its shift.
+                 across it and in its shift. Shifts that stop in Pause-IR
+                 and Pause-DR, an instruction update with no shift (0101, so
+                 BYPASS) and a BIST_CTRL update with no shift, which keeps the
+                 run bit.
 bist_traffic     ``trst_n`` alone in mid-traffic during a bypass shift, then
                  IDCODE. BIST entered with the stream running: no valid LLR
                  during the run, and a ring memory read that waits for it.
