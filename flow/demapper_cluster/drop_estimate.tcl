@@ -9,8 +9,8 @@ set supply 0.7
 # stand-in abstract of a partition
 # the partition floorplan's outline, with its supply on horizontal M6 straps (0.288 um, VDD and VSS pairs every
 # 4.32 um); M1 to M5 are closed, and M6 between the straps
-set partition_width 122.202
-set partition_height 162.0
+set partition_width 158.76
+set partition_height 211.68
 set strap_width 0.288
 set strap_pitch 4.32
 set lef [open $out/demapper_partition.lef w]

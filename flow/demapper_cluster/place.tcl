@@ -35,7 +35,7 @@ set segments [scan_segments $flops $domain_of]
 # a synchronizer's first stage reaches its second through an inverter, so it is no segment's inner flip-flop and
 # must be kept off the end of a run or domain, where a lockup latch would be its second load
 proc first_stage {inst} {
-  string match {*_sync.stage\[0\]*} [$inst getName]
+  regexp {_sync\.stage\\?\[0\\?\]} [$inst getName]
 }
 
 # domains smallest first, so that the last run ends in the domain of clk
@@ -54,10 +54,11 @@ foreach item [lsort -integer -index 0 $domains] {
   set domain [lindex $item 1]
   set mine [lmap segment $segments { expr {[dict get $domain_of [lindex $segment 0]] eq $domain ? $segment : [continue]} }]
   set mine [order_segments $mine 1]
-  if {[first_stage [lindex $mine end end]]} {
-    set mine [linsert [lrange $mine 0 end-1] 0 [lindex $mine end]]
+  set keep [llength $mine]
+  while {$keep > 1 && [first_stage [lindex $mine $keep-1 end]]} {
+    incr keep -1
   }
-  lappend order {*}$mine
+  lappend order {*}[lrange $mine $keep end] {*}[lrange $mine 0 $keep-1]
 }
 
 set chains 8
@@ -92,6 +93,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   foreach inst $cells {
     set domain [dict get $domain_of $inst]
     if {$previous_domain ne "" && $domain ne $previous_domain} {
+      if {[first_stage $last]} {
+        error "chain $chain leaves its domain on [$last getName]"
+      }
       set latch [add_lockup_latch $block $latch_master "scan_lockup_${chain}_$lockups" $last]
       set previous_net [odb::dbNet_create $block "scan_lockup_${chain}_${lockups}_q"]
       [$latch findITerm Q] connect $previous_net
@@ -107,6 +111,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     set previous_domain $domain
     set last $inst
+  }
+  if {[first_stage $last]} {
+    error "chain $chain ends on [$last getName]"
   }
   set latch [add_lockup_latch $block $latch_master "scan_lockup_${chain}_end" $last]
   set exit_net [odb::dbNet_create $block "scan_top_${chain}_q"]
