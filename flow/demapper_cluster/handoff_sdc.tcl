@@ -1,0 +1,14 @@
+source flow/common/load.tcl
+source flow/common/checks.tcl
+
+read_db $::env(RESULT_DIR)/route.odb
+
+# each mode's constraints as the layout resolves them, with the reference registers of the port budgets
+set ::clock_tree_built 1
+read_spef $::env(RESULT_DIR)/final.spef
+foreach {mode sdc} $::env(MODE_SDCS) {
+  read_constraints $sdc $mode
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+  write_sdc $::env(HANDOFF_DIR)/demapper_cluster_$mode.sdc
+}
