@@ -8,26 +8,42 @@ CLUSTER_SIGNOFF := signoff/$(CLUSTER).toml
 CLUSTER_VIEWS := $(CLUSTER_DIR)/views
 TYPICAL_LIB_FILES := $(call LIB_VT,L,TT) $(call LIB_VT,R,TT)
 
-# the routed partition database that the top's views of it come from
+# the routed partition database that the top's views of it come from, and its GDS
 PARTITION_VIEW_DB ?= $(PARTITION_DIR)/route.odb
+PARTITION_GDS ?= $(PARTITION_DIR)/final.gds
+PARTITION_CHAINS ?= $(PARTITION_DIR)/scan_chains.tsv
+
+# the sign-off modes, each with its constraints
+CLUSTER_MODES := func shift capture bist tap
+CLUSTER_MODE_SDCS := $(foreach mode,$(CLUSTER_MODES),$(mode) constraints/$(CLUSTER)/$(mode).sdc)
+CLUSTER_HANDOFF := $(CLUSTER_DIR)/handoff
+CLUSTER_HANDOFF_LOGS := $(CLUSTER_DIR)/handoff_logs
 
 # four threads for every tool run of the top, whatever the command line says
-$(CLUSTER_DIR)/% cluster-drop-estimate cluster-early cluster-early-synthesis: override THREADS = 4
+$(CLUSTER_DIR)/% cluster-drop-estimate cluster-clock-slew cluster-clock-slew-fails cluster-handoff cluster-signoff cluster-early \
+  cluster-early-synthesis: override THREADS = 4
 
 CLUSTER_ENV = DESIGN=$(CLUSTER) RESULT_DIR=$(CLUSTER_DIR) THREADS=$(THREADS) LIB_FILES="$(SLOW_LIB_FILES)" \
   MACRO_LEFS=$(CLUSTER_VIEWS)/demapper_partition.lef MACRO_LIB_FILES=$(CLUSTER_VIEWS)/demapper_partition_SS.lib \
+  FAST_LIB_FILES="$(FAST_LIB_FILES)" PARTITION_FAST_LIB=$(CLUSTER_VIEWS)/demapper_partition_FF.lib \
   FLOW_SDC=$(CLUSTER_SDC) SHIFT_SDC=constraints/$(CLUSTER)/shift.sdc SYNTH_NETLIST=$(CLUSTER_DIR)/synth/netlist.v
 
 .PHONY: cluster-sources cluster-early-synthesis cluster cluster-synth cluster-views cluster-floorplan cluster-place cluster-drop-estimate cluster-early \
-  cluster-picture cluster-power-sources
+  cluster-picture cluster-route-picture cluster-power-sources cluster-cts cluster-grt cluster-route cluster-gds cluster-clock-slew \
+  cluster-clock-slew-fails cluster-signoff cluster-handoff
 
 CI_CHECKS += cluster-sources cluster-early-synthesis
+PROJECT_CHECKS += cluster-clock-slew cluster-clock-slew-fails
 
-cluster: cluster-place
+cluster: cluster-gds
 cluster-synth: $(CLUSTER_DIR)/synth/netlist.v
 cluster-views: $(CLUSTER_VIEWS)/views.stamp
 cluster-floorplan: $(CLUSTER_DIR)/floorplan.odb
 cluster-place: $(CLUSTER_DIR)/place.odb
+cluster-cts: $(CLUSTER_DIR)/cts.odb
+cluster-grt: $(CLUSTER_DIR)/grt.odb
+cluster-route: $(CLUSTER_DIR)/route.odb
+cluster-gds: $(CLUSTER_DIR)/final.gds
 
 $(CLUSTER_DIR) $(CLUSTER_VIEWS):
 	@mkdir -p $@
@@ -81,6 +97,105 @@ $(CLUSTER_DIR)/place.odb: $(CLUSTER_DIR)/place.stamp | $(CLUSTER_DIR)/floorplan.
 	@$(CLUSTER_ENV) $(call run_layout,flow/demapper_cluster/place.tcl,$(CLUSTER_DIR)/place.log)
 	@grep -E "^(scan:|tns|wns|Design area)" $(CLUSTER_DIR)/place.log
 
+# clock trees, setup repair and hold repair at both corners
+$(CLUSTER_DIR)/cts.stamp: $(CLUSTER_DIR)/place.stamp FORCE
+	@flow/common/stamp.sh $@ $< flow/demapper_cluster/cts.tcl flow/demapper_cluster/scenes.tcl \
+	  flow/demapper_cluster/clock_report.tcl -- '$(FAST_LIB_FILES)'
+
+$(CLUSTER_DIR)/cts.odb: $(CLUSTER_DIR)/cts.stamp | $(CLUSTER_DIR)/place.odb
+	@echo "clock tree of $(CLUSTER)"
+	@$(CLUSTER_ENV) $(call run_layout,flow/demapper_cluster/cts.tcl,$(CLUSTER_DIR)/cts.log)
+	@grep -E "^(latency:|tns|wns|worst slack|Design area)" $(CLUSTER_DIR)/cts.log
+
+# global route and repair on its wires
+$(CLUSTER_DIR)/grt.stamp: $(CLUSTER_DIR)/cts.stamp FORCE
+	@flow/common/stamp.sh $@ $< flow/demapper_cluster/grt.tcl
+
+$(CLUSTER_DIR)/grt.odb: $(CLUSTER_DIR)/grt.stamp | $(CLUSTER_DIR)/cts.odb
+	@echo "global route of $(CLUSTER)"
+	@$(CLUSTER_ENV) $(call run_layout,flow/demapper_cluster/grt.tcl,$(CLUSTER_DIR)/grt.log)
+	@grep -E "^(tns|wns|worst slack|Design area)" $(CLUSTER_DIR)/grt.log
+
+# fill and detailed route
+$(CLUSTER_DIR)/route.stamp: $(CLUSTER_DIR)/grt.stamp FORCE
+	@flow/common/stamp.sh $@ $< flow/demapper_cluster/route.tcl -- '$(FILL_CELLS)'
+
+$(CLUSTER_DIR)/route.odb: $(CLUSTER_DIR)/route.stamp | $(CLUSTER_DIR)/grt.odb
+	@echo "routing of $(CLUSTER)"
+	@$(CLUSTER_ENV) $(call run_layout,flow/demapper_cluster/route.tcl,$(CLUSTER_DIR)/route.log)
+	@grep -E "^(tns|wns|worst slack|Design area)" $(CLUSTER_DIR)/route.log
+
+# the partition's GDS by content, since the top reads it as it stands and never rebuilds the partition
+$(CLUSTER_DIR)/partition_gds.stamp: FORCE | $(CLUSTER_DIR)
+	@test -f $(PARTITION_GDS) || { echo "$(PARTITION_GDS) is missing, the partition must be streamed first"; false; }
+	@flow/common/stamp.sh $@ $(PARTITION_GDS)
+
+# GDS of the routed DEF with the kit's cell layouts and the partition's GDS
+$(CLUSTER_DIR)/final.gds: $(CLUSTER_DIR)/route.odb $(CLUSTER_DIR)/partition_gds.stamp flow/demapper_cluster/merge_gds.py
+	@echo "GDS of $(CLUSTER)"
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(CLUSTER_DIR)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(CLUSTER_VIEWS)/demapper_partition.lef \
+	  --reference-dir $(CLUSTER_DIR) > $(CLUSTER_DIR)/gds.log 2>&1
+	@klayout -zz -rd design=$(CLUSTER) -rd def_file=$(CLUSTER_DIR)/final.def -rd tech=$(CLUSTER_DIR)/klayout.lyt \
+	  -rd cells="$(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" -rd blocks=$(PARTITION_GDS) \
+	  -rd empty='fake.*' -rd out=$@ -r flow/demapper_cluster/merge_gds.py >> $(CLUSTER_DIR)/gds.log 2>&1 \
+	  || { rm -f $@; tail -n 20 $(CLUSTER_DIR)/gds.log; false; }
+	@tail -n 1 $(CLUSTER_DIR)/gds.log
+
+# slew at every pin of the clock trees, against the limit that the constraints set, at each corner and mode
+$(CLUSTER_DIR)/clock_slew.txt: $(CLUSTER_DIR)/route.odb flow/demapper_cluster/clock_slew.tcl $(CLUSTER_SDC_FILES)
+	@echo "clock slew of $(CLUSTER)"
+	@for corner in SS TT FF; do \
+	  case $$corner in SS) libs="$(SLOW_LIB_FILES)";; TT) libs="$(TYPICAL_LIB_FILES)";; FF) libs="$(FAST_LIB_FILES)";; esac; \
+	  RESULT_DIR=$(CLUSTER_DIR) CHECK_DIR=$(CLUSTER_DIR) CHECK_CORNER=$$corner LIB_FILES="$$libs" MODE_SDCS="$(CLUSTER_MODE_SDCS)" \
+	    MACRO_LEFS=$(CLUSTER_VIEWS)/demapper_partition.lef MACRO_LIB_FILES=$(CLUSTER_VIEWS)/demapper_partition_$$corner.lib \
+	    $(call run_layout,flow/demapper_cluster/clock_slew.tcl,$(CLUSTER_DIR)/clock_slew_$$corner.log) || exit 1; \
+	done
+	@cat $(foreach corner,SS TT FF,$(CLUSTER_DIR)/clock_slew_$(corner).log) | grep "^clock slew:" | tee $@
+
+cluster-clock-slew: $(CLUSTER_DIR)/clock_slew.txt
+
+# the same check at the slow corner on a copy whose core clock leaves are the weakest buffer, which must fail on slew
+CLUSTER_SLEW_FAILS := $(CLUSTER_DIR)/clock_slew_fails
+cluster-clock-slew-fails: $(CLUSTER_DIR)/route.odb
+	@rm -rf $(CLUSTER_SLEW_FAILS) && mkdir -p $(CLUSTER_SLEW_FAILS)
+	@if RESULT_DIR=$(CLUSTER_DIR) CHECK_DIR=$(CLUSTER_SLEW_FAILS) CHECK_CORNER=SS LIB_FILES="$(SLOW_LIB_FILES)" \
+	  MODE_SDCS="$(CLUSTER_MODE_SDCS)" CHECK_EDIT=flow/demapper_cluster/weak_clock_leaves.tcl \
+	  MACRO_LEFS=$(CLUSTER_VIEWS)/demapper_partition.lef MACRO_LIB_FILES=$(CLUSTER_VIEWS)/demapper_partition_SS.lib \
+	  $(call run_layout,flow/demapper_cluster/clock_slew.tcl,$(CLUSTER_SLEW_FAILS)/clock_slew.log) > /dev/null; then \
+	  echo "the clock slew check passed weak clock leaves"; false; \
+	else grep -q "clock pins are over the limit" $(CLUSTER_SLEW_FAILS)/clock_slew.log \
+	  || { echo "the clock slew check stopped before judging, see $(CLUSTER_SLEW_FAILS)/clock_slew.log"; false; }; \
+	  grep -E "^(damaged|clock slew: func_SS)" $(CLUSTER_SLEW_FAILS)/clock_slew.log; fi
+
+# every check of the sign-off command on the routed top, once the clock slew holds
+cluster-signoff: $(CLUSTER_DIR)/final.gds $(CLUSTER_DIR)/clock_slew.txt
+	signoff run -j $(THREADS) $(CLUSTER_SIGNOFF) -D cluster=$(CLUSTER_DIR) -D partition=$(patsubst %/,%,$(dir $(PARTITION_GDS)))
+
+# views for the chip: GDS, LEF, Liberty at each corner in a session of its own, netlist, SPEF, constraints of each
+# mode, the scan chains and the TAP's instructions
+cluster-handoff: $(CLUSTER_DIR)/final.gds
+	@echo "hand-off views of $(CLUSTER) in $(CLUSTER_HANDOFF)"
+	@rm -rf $(CLUSTER_HANDOFF) $(CLUSTER_HANDOFF_LOGS) && mkdir -p $(CLUSTER_HANDOFF) $(CLUSTER_HANDOFF_LOGS)
+	@for corner in SS TT FF; do \
+	  case $$corner in SS) libs="$(SLOW_LIB_FILES)";; TT) libs="$(TYPICAL_LIB_FILES)";; FF) libs="$(FAST_LIB_FILES)";; esac; \
+	  RESULT_DIR=$(CLUSTER_DIR) HANDOFF_DIR=$(CLUSTER_HANDOFF) VIEW_CORNER=$$corner VIEW_SDC=constraints/$(CLUSTER)/func.sdc \
+	    LIB_FILES="$$libs" MACRO_LEFS=$(CLUSTER_VIEWS)/demapper_partition.lef \
+	    MACRO_LIB_FILES=$(CLUSTER_VIEWS)/demapper_partition_$$corner.lib \
+	    $(call run_layout,flow/demapper_cluster/handoff.tcl,$(CLUSTER_HANDOFF_LOGS)/views_$$corner.log) || exit 1; \
+	done
+	@RESULT_DIR=$(CLUSTER_DIR) HANDOFF_DIR=$(CLUSTER_HANDOFF) MODE_SDCS="$(CLUSTER_MODE_SDCS)" LIB_FILES="$(SLOW_LIB_FILES)" \
+	  MACRO_LEFS=$(CLUSTER_VIEWS)/demapper_partition.lef MACRO_LIB_FILES=$(CLUSTER_VIEWS)/demapper_partition_SS.lib \
+	  $(call run_layout,flow/demapper_cluster/handoff_sdc.tcl,$(CLUSTER_HANDOFF_LOGS)/sdc.log)
+	@cp $(CLUSTER_DIR)/final.gds $(CLUSTER_HANDOFF)/demapper_cluster.gds
+	@cp $(CLUSTER_DIR)/final.v $(CLUSTER_HANDOFF)/demapper_cluster.v
+	@cp $(CLUSTER_DIR)/final.spef $(CLUSTER_HANDOFF)/demapper_cluster.spef
+	@python3 flow/demapper_cluster/scan_chains.py $(PARTITION_CHAINS) $(CLUSTER_DIR)/scan_chains.tsv \
+	  $(CLUSTER_HANDOFF)/scan_chains.tsv
+	@python3 flow/demapper_cluster/tap_instructions.py rtl/top $(CLUSTER_HANDOFF)/tap_instructions.txt
+	@grep -h "^worst slack" $(CLUSTER_HANDOFF_LOGS)/views_*.log
+	@ls $(CLUSTER_HANDOFF)
+
 # static drop of the top's grid with planned power, before any placement
 cluster-drop-estimate: | $(CLUSTER_DIR)
 	@echo "drop estimate of $(CLUSTER)"
@@ -100,6 +215,12 @@ cluster-picture: $(CLUSTER_DIR)/place.odb
 	@TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS=$(CLUSTER_VIEWS)/demapper_partition.lef \
 	  PICTURE_DEF=$(CLUSTER_DIR)/place.def PICTURE=$(CLUSTER_DIR)/place.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -no_splash flow/demapper_cluster/picture.tcl > $(CLUSTER_DIR)/picture.log 2>&1
+
+# the routed top with its clock wires
+cluster-route-picture: $(CLUSTER_DIR)/route.odb
+	@TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS=$(CLUSTER_VIEWS)/demapper_partition.lef \
+	  PICTURE_DEF=$(CLUSTER_DIR)/final.def PICTURE=$(CLUSTER_DIR)/final.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -no_splash flow/common/picture.tcl > $(CLUSTER_DIR)/route_picture.log 2>&1
 
 # sources, lock, bench and mutants; the partition's modules are drawn here too
 cluster-sources:
