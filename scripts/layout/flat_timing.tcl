@@ -108,12 +108,19 @@ if {$corner eq "SS"} {
   report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} \
     > $out_dir/hold.rpt
 }
-lappend results [list $side [format "wns %.1f ps, tns %.1f ps" $wns $tns] "slack at least 0" [expr {$wns >= 0.0}]]
+set path_delay [expr {$side eq "setup" ? "max" : "min"}]
+report_checks -path_delay $path_delay -slack_max -0.001 -group_path_count 1000000 -endpoint_path_count 1 -format end \
+  > $out_dir/${side}_violations.txt
+set channel [open $out_dir/${side}_violations.txt]
+set violations [llength [lsearch -all -regexp [split [read $channel] \n] {\(VIOLATED\)}]]
+close $channel
+lappend results [list $side [format "wns %.1f ps, tns %.1f ps, %d endpoints" $wns $tns $violations] "slack at least 0" \
+  [expr {$wns >= 0.0}]]
 
 set channel [open $out_dir/result.txt w]
 foreach result $results {
   lassign $result name value limit passed
-  set line [format "%-28s %-40s %-18s %s" "flat $mode $corner $name" $value $limit [expr {$passed ? "PASS" : "FAIL"}]]
+  set line [format "%-28s %-52s %-18s %s" "flat $mode $corner $name" $value $limit [expr {$passed ? "PASS" : "FAIL"}]]
   puts $line
   puts $channel $line
 }
