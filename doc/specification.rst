@@ -1205,8 +1205,9 @@ The center region is sized from the top's synthesis, which gave 20,762 cells
 and 3,122 um2. Scan flip-flops add 300 um2 (0.073 um2 for each of the 4,107
 flip-flops), and repair and the clock tree about 20% more, so the top's cells
 come to about 4,100 um2. The center's 40 x 223.56 um of rows (8,942 um2) hold
-them at 46%. The routed top has 28,564 cells in 4,359 um2, of which 3,332 are
-hold buffers, most of them on the scan hops between neighboring flip-flops.
+them at 46%. The routed top has 27,830 cells, which take 4,363 um2 with the
+taps. Of these, 3,051 are hold buffers, two thirds of them on the scan hops
+between neighboring flip-flops, and 735 are clock buffers.
 
 The top's 4,107 scan flip-flops form eight runs of 513 or 514 between chain
 i of P3 and chain i of P4. The domains are taken smallest first, so that
