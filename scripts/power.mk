@@ -1,5 +1,4 @@
-# static drop at 1.25 times the higher of workload and shift power, each level solved on its own grid and the two
-# drops added against 3% of the supply on each rail
+# drop limit at 1.25 times the higher of workload and shift power, both levels added
 POWER_DIR := build/power_checks
 POWER_SCALE := 1.25
 IR_LIMIT_PCT := 3.0

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-# worst static drop of each rail of one level from its solved voltages, and the two levels' drops added against
-# the limit
 import argparse
 import csv
 import json

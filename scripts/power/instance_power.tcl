@@ -69,7 +69,7 @@ if {$mode eq "func" && $::env(POWER_ACTIVITY) ne ""} {
   }
   set_power_activity -input -activity $toggle -duty 0.5 -clock clk
   set_power_activity -pins $shifting -activity $toggle -duty 0.5 -clock clk
-  puts [format "activity: %s a cycle of clk (%s ps) on %d register and memory outputs and on the inputs" \
+  puts [format "activity: %s a cycle of clk (%.0f ps) on %d register and memory outputs and on the inputs" \
     $toggle [get_property [get_clocks clk] period] [llength $shifting]]
 }
 

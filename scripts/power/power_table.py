@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-# power of one level in the workload and in scan shift, and the instance table of the higher of the two, scaled
 import argparse
 import csv
 import json
