@@ -14,6 +14,31 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal M2-M7 -clock M2-M7
 
+# north channel
+# soft blockages over the channel beside the center gap keep the matrix pipeline's logic in the center region, whose
+# local wires had filled the channel's horizontal tracks, and leave the channel to the buffers of the long nets
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set gap_low [$die xMax]
+set gap_high [$die xMin]
+set partition_top [$die yMin]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "demapper_partition"} continue
+  set box [$inst getBBox]
+  regexp {gen_partition\\?\[([0-9]+)\\?\]} [$inst getName] -> index
+  if {$index == 3} {
+    set gap_low [$box xMax]
+  }
+  if {$index == 4} {
+    set gap_high [$box xMin]
+  }
+  set partition_top [expr {max($partition_top, [$box yMax])}]
+}
+foreach {low high} [list [$die xMin] $gap_low $gap_high [$die xMax]] {
+  set blockage [odb::dbBlockage_create $block $low $partition_top $high [$die yMax]]
+  $blockage setSoft
+}
+
 # global placement
 global_placement -timing_driven -density 0.60
 
