@@ -1195,19 +1195,23 @@ Total, on the 0.054 um site grid             1,348.11
 
 The height is 2.0 um below the partitions, 211.68 um of partition and a north
 channel of 9.88 um, 223.56 um in all (828 rows). Rows stop 2 um short of every
-partition, so the 4 um channels hold wires only. The top's cells are placed in
-the center region (40 x 223.56 um of rows) and in the north channel, which
-also carries the ring, scan, BIST and strap nets and the clock from the root
-at the middle of the north edge to each partition's clock pin. Taps stand
-every 25 um along the rows.
+partition, so the 4 um channels hold wires only. The top's logic is placed in
+the center region (40 x 223.56 um of rows). Soft placement blockages over the
+north channel on either side of the center gap keep it there, because the
+matrix pipeline's local wires had filled the channel's horizontal tracks where
+it meets the center. The north channel holds the buffers of the long nets and
+carries the ring, scan, BIST and strap nets and the clock from the root at
+the middle of the north edge to each partition's clock pin. Taps stand every
+25 um along the rows.
 
 The center region is sized from the top's synthesis, which gave 20,762 cells
 and 3,122 um2. Scan flip-flops add 300 um2 (0.073 um2 for each of the 4,107
 flip-flops), and repair and the clock tree about 20% more, so the top's cells
 come to about 4,100 um2. The center's 40 x 223.56 um of rows (8,942 um2) hold
-them at 46%. The routed top has 27,830 cells, which take 4,363 um2 with the
-taps. Of these, 3,051 are hold buffers, two thirds of them on the scan hops
-between neighboring flip-flops, and 735 are clock buffers.
+them at 46%. The routed top has 27,125 cells, which take 4,283 um2 with the
+taps. Of these, 765 are clock buffers and 2,386 are hold buffers, and over
+half of the ends that the hold buffers pad are scan inputs fed by a
+neighboring flip-flop.
 
 The top's 4,107 scan flip-flops form eight runs of 513 or 514 between chain
 i of P3 and chain i of P4. The domains are taken smallest first, so that
@@ -1243,7 +1247,7 @@ Every port has a buffer of its own. Each clock has one tree from its pin,
 built of BUFx4, BUFx8 and BUFx12f cells and estimated on M5 and M6. The
 partitions' clock pins are sinks of the top's tree with the insertion delay
 that their timing views give, so the tree reaches a partition pin about
-250 ps before the top's own registers, which see about 700 ps of latency at
+250 ps before the top's own registers, which see about 750 ps of latency at
 the slow corner. Hold is repaired in the layout mode
 and in shift at the slow and the fast corner.
 
