@@ -1,4 +1,4 @@
-include = "signoff/demapper_cluster.limits.toml"
+include = ["signoff/demapper_cluster.limits.toml", "signoff/demapper_cluster_coverage.toml"]
 design = "design.json"
 
 # build folders of the two levels and the partition's own whole run, which -D can point elsewhere
