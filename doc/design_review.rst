@@ -151,3 +151,84 @@ Second review
        starts, and the minimum ``rst_n`` length lets the TAP see done fall.
      - bench run ``tap`` (reset before and across a status capture) and the
        TAP unit bench
+
+Review of the grown outline
+---------------------------
+
+The partition's outline grew to 158.76 x 211.68 um for 52% utilization, its
+M5 straps went to a pitch of 1.08 um, and the covariance read row gained a
+register. The cases below were worked through the specification as it stood
+after that change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 15
+     - The section on the cluster floorplan still gave the old stripe of
+       1,055.6 x 173.9 um, narrower than the eight new partitions alone
+       (1,270.1 um).
+     - serious
+     - The stripe is 1,348.11 x 223.56 um (6.03 to 1), derived in the
+       section Cluster floorplan, grid and drop from the partition's
+       abstract, which the floorplan script reads.
+     - the project's outline check on the routed top, and ``make
+       cluster-early``
+   * - 16
+     - Bump columns and rows as first placed stopped at 1,038.6 um and
+       172.7 um, so the east 310 um and the north row of macros had no M8 or
+       M9 band.
+     - serious
+     - The grid script places the bump sites by query across the whole die
+       on the 50 um grid, and the feed points of the drop analysis are
+       written from that grid (432 points).
+     - sign-off ir check at the top, and the project's drop analysis at
+       1.25 times power
+   * - 17
+     - The chain's return from P7 to ``scan_out`` grew from about 1.0 to
+       1.3 mm, against 973 ps between the opening of P7's lockup latch and
+       the port's 40% budget in shift.
+     - serious
+     - No change in the design. The return is buffered along the north
+       channel and every layout step times the shift mode. It takes about
+       670 ps at the slow corner once routed.
+     - sign-off slack at the top in mode shift (scan_out ports, +107 ps in
+       the layout's trial run)
+   * - 18
+     - The top's drop estimate rested on 42.3 mW a partition from the
+       planned cell count, while the routed partition draws 87.1 mW.
+     - minor
+     - The estimate was repeated on the new outline (1.25% on VSS, 1.33% in
+       the top's rows) and is replaced by the sign-off ir check on measured
+       power.
+     - sign-off ir check at the top, and the project's drop analysis at
+       1.25 times power
+   * - 19
+     - A strap pitch of 1.08 um is 22.5 M5 tracks, so every second strap
+       pair sits half a track off and two or three of each eight scan pins
+       face a strap.
+     - minor
+     - No change. The router reaches every pin with no marker left and the
+       deck finds no error beyond the stock markers on the routed
+       partition.
+     - router markers, sign-off routing and drc on the partition (run
+       record: partition second pass)
+   * - 20
+     - Partition pins and origins lie off the top's tracks by up to 0.032 um
+       on M4 and 0.016 um on M6.
+     - minor
+     - No change. The top's router connects every partition pin with no
+       marker left.
+     - router markers at the top, and sign-off routing and lvs at the top
+   * - 21
+     - The text on the core size gave 32% of growth and a miss of 2.3, where
+       the area grew by 2.5 over the plan.
+     - minor
+     - The section Core size gives the routed figures, 2.3 in cells and 2.5
+       in area.
+     - run record: partition second pass

@@ -1015,16 +1015,17 @@ The utilization counts cells, taps and macros over the core, and must not
 exceed 52% on the routed partition. The first routed partition, whose core
 had been sized from the planned 24,000 cells, showed the real growth.
 Synthesis gives about 55,400 cells in 8,540 um2, and taps, scan
-replacement, the clock tree, repair and hold buffers add 32% to that area.
+replacement, the clock tree, repair and hold buffers add 32% to that area
+(run record: partition second pass).
 
 ==========================================  ==========
 Item                                        Area (um2)
 ==========================================  ==========
 Macros (5 x 234.1, 4 x 702.2, 1 x 1,556.1)  5,535
 Cells after synthesis                       8,540
-Cells and taps after routing                11,195
-Cells, taps and macros after routing        16,730
-Core needed at 52%                          32,173
+Cells and taps after routing                11,234
+Cells, taps and macros after routing        16,769
+Core needed at 52%                          32,248
 Core, 156.60 x 209.52 um                    32,811
 ==========================================  ==========
 
@@ -1032,7 +1033,8 @@ The core leaves about 1% of utilization for hold buffers added by an ECO.
 The height and width are set together with the cluster outline, whose 6:1
 ratio fixes the partition's aspect (section Cluster floorplan, grid and
 drop). The planned 24,000 cells and 3,400 um2 after synthesis are missed by
-a factor of 2.3, and the outline carries that difference.
+a factor of 2.3 in cells and 2.5 in area, and the outline carries that
+difference. The routed partition fills 51.1% of its core.
 
 Pins
 ~~~~
