@@ -8,7 +8,7 @@ the bench grew.
 Results
 -------
 
-=====================================.. list-table::
+.. list-table::
    :header-rows: 1
    :widths: 6 44 50
 
