@@ -99,8 +99,12 @@ flat_run = rm -f $(3)/result.txt; mkdir -p $(3); \
 $(LAYOUT_CHECKS_DIR)/flat/%/result.txt: $(LAYOUT_CHECKS_DIR)/flat/inputs.stamp
 	@$(call flat_run,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(@D))
 
+.PHONY: flat-runs
+flat-runs: $(foreach run,$(FLAT_RUNS),$(LAYOUT_CHECKS_DIR)/flat/$(run)/result.txt)
+	@:
+
 flat-timing:
-	@$(MAKE) --no-print-directory -j $(FLAT_JOBS) $(foreach run,$(FLAT_RUNS),$(LAYOUT_CHECKS_DIR)/flat/$(run)/result.txt)
+	@$(MAKE) --no-print-directory -j $(FLAT_JOBS) flat-runs
 	@cat $(foreach run,$(FLAT_RUNS),$(LAYOUT_CHECKS_DIR)/flat/$(run)/result.txt) | tee $(LAYOUT_CHECKS_DIR)/flat/results.txt
 	@! grep -q "FAIL$$" $(LAYOUT_CHECKS_DIR)/flat/results.txt
 
