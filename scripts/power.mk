@@ -72,7 +72,7 @@ $(POWER_DIR)/partition/summary.json: $(POWER_DIR)/partition/inputs.stamp
 # power of the top in both modes, each partition drawing the partition's own power in the same mode
 $(POWER_DIR)/cluster/inputs.stamp: $(POWER_DIR)/cluster/activity.tcl $(POWER_DIR)/partition/summary.json FORCE
 	@test -f $(CLUSTER_IR_DEF) || { echo "$(CLUSTER_IR_DEF) is missing, the top must be routed first"; false; }
-	@flow/common/stamp.sh $@ $(CLUSTER_IR_DEF) $^ $(PARTITION_IR_LEF) $(CLUSTER_VIEWS)/demapper_partition_TT.lib \
+	@flow/common/stamp.sh $@ $(CLUSTER_IR_DEF) $(filter-out FORCE,$^) $(PARTITION_IR_LEF) $(CLUSTER_VIEWS)/demapper_partition_TT.lib \
 	  scripts/power/instance_power.tcl scripts/power/power_table.py constraints/$(CLUSTER)/func.sdc \
 	  constraints/$(CLUSTER)/shift.sdc constraints/$(CLUSTER)/cluster.sdc -- '$(CLUSTER_POWER_ENV) $(POWER_SCALE)'
 
