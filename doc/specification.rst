@@ -1421,7 +1421,16 @@ bubbles          Priors loaded with the stream idle. 30% random gaps on
                  ``eq_valid`` and a stop of 400 cycles right after six window
                  closes, on both lanes and at hops 1 to 4. In three stops the
                  W row is read over the ring while the stream still stands and
-                 compared with the model.
+                 compared with the model. Then ring reads and writes of a W
+                 row of partition 0 race its coefficient write, with the
+                 stream standing from the window's close until the access is
+                 served. Every data word leaves at the same phase of ``clk``,
+                 so a read and a write sent at one offset from the close
+                 become ready in the same cycle and must take the port on the
+                 same side of the coefficient write. The offset at which a
+                 read first returns the new row is bisected between 40 cycles
+                 before the close and 140 after it, and a write is sent at
+                 that offset and at the one before.
 tags             Random tag errors on both lanes, including look-alikes of the
                  alignment beat, in partitions 0, 1, 2, 5, 6 and 7. LLRs,
                  order and latency must not change, and TAG_ERROR must read

@@ -169,6 +169,19 @@ module demapper_cluster_tb;
   always @(posedge clk)
     cycle <= cycle + 1;
 
+  // edge times, to place a ring word at a known clk cycle and phase
+  real clk_edge_ns = 0.0;
+  real clk_step_ns = 0.0;
+  real ring_edge_ns = 0.0;
+
+  always @(posedge clk) begin
+    clk_step_ns = $realtime - clk_edge_ns;
+    clk_edge_ns = $realtime;
+  end
+
+  always @(posedge ring_clk)
+    ring_edge_ns = $realtime;
+
   // stimulus and expected data
   logic [139:0] shaped_stream [STREAM_BEATS];
   logic [139:0] noiseless_stream [STREAM_BEATS];
@@ -285,6 +298,8 @@ module demapper_cluster_tb;
   int gap_percent = 0;
   int hold_cycles = 0;
   int stop_beat = -1;
+  int gate_beat = -1;
+  int gate_label = -1;
   int stop_cycles = 0;
   int corrupt_percent = 0;
   logic [7:0] corrupted_partitions = '0;
@@ -325,7 +340,11 @@ module demapper_cluster_tb;
     bit send;
     label = cycle + 1;
     present_beat[label % HISTORY] = -1;
-    send = stream_enable && hold_cycles == 0 && !chance(gap_percent);
+    send = stream_enable && hold_cycles == 0;
+    if (send && stream_from_file && file_index == gate_beat)
+      send = gate_label >= 0 && label >= gate_label;
+    else if (send)
+      send = !chance(gap_percent);
     if (send && file_start_request && !stream_from_file && next_position == 0 && !core_reset_active) begin
       if (cycle >= file_start_earliest) begin
         stream_from_file = 1'b1;
@@ -1125,6 +1144,179 @@ module demapper_cluster_tb;
     finish_data_run(0);
   endtask
 
+  // ring accesses raced with a coefficient write
+
+  function automatic int cycle_at(input real moment);
+    return cycle + int'($floor((moment - clk_edge_ns) / clk_step_ns));
+  endfunction
+
+  function automatic real clk_phase(input real moment);
+    return moment - clk_edge_ns - $floor((moment - clk_edge_ns) / clk_step_ns) * clk_step_ns;
+  endfunction
+
+  function automatic int next_close(input int partition, input int after, output int pair, output int window);
+    int best = 1 << 30;
+    for (int k = 0; k < PAIRS; k++)
+      for (int w = 1; w < 1000; w++)
+        if (close_beat(partition, k, w) > after) begin
+          if (close_beat(partition, k, w) < best) begin
+            best = close_beat(partition, k, w);
+            pair = k;
+            window = w;
+          end
+          break;
+        end
+    return best;
+  endfunction
+
+  real race_phase = -1.0;
+  string race_outcomes = "";
+
+  // timed MEM_CMD access against the coefficient write of the partition's next close
+  // the data word leaves at one phase of clk, clear of clk edges up to the node, so
+  // that one offset gives a read and a write the same request cycle. The stream
+  // stands from the close until the access is served, so no datapath read takes the port.
+  task automatic race_access(input int partition, input int offset, input bit write, output bit coefficient_first);
+    int pair;
+    int window;
+    int beat;
+    int row;
+    int code;
+    int first;
+    int number;
+    bit found = 1'b0;
+    real data_edge;
+    logic [15:0] state;
+    logic [255:0] old_word;
+    logic [255:0] word;
+    logic [255:0] new_word;
+    logic [255:0] pattern;
+    coefficient_first = 1'b0;
+    beat = next_close(partition, file_index + 16, pair, window);
+    row = 2 * pair + window % 2;
+    gate_label = -1;
+    gate_beat = beat;
+    code = loading_at(beat);
+    if (code == LOADING_UNKNOWN)
+      fail($sformatf("no expected coefficients for window %0d of partition %0d pair %0d", window, partition, pair));
+    new_word = coefficients[(code * 64 + 8 * partition + pair) * 3 + window % 3];
+
+    if (write) begin
+      for (int i = 0; i < 8; i++)
+        pattern[32 * i +: 32] = next_random();
+      for (int i = 0; i < 16; i++)
+        ring_write(partition, MEM_WDATA + 10'(i), pattern[16 * i +: 16]);
+      ring_write(partition, MEM_ROW, 16'(row));
+      ring_wait();
+    end else begin
+      memory_read(partition, row, old_word);
+      if (old_word === new_word)
+        fail($sformatf("row %0d of partition %0d holds its next W row before the close", row, partition));
+    end
+    while (!(stream_from_file && file_index >= beat))
+      @(posedge clk);
+    if (file_index != beat)
+      fail($sformatf("stream passed the close at beat %0d before the timed access", beat));
+
+    // the first ring edge at the reference phase, far enough ahead for the offset
+    @(posedge clk);
+    #(clk_step_ns / 4.0);
+    data_edge = ring_edge_ns;
+    for (int m = 0; m < 4000 && !found; m++) begin
+      data_edge += RING_PERIOD_NS;
+      if (data_edge - 1.5 * RING_PERIOD_NS > $realtime && cycle_at(data_edge) - offset > cycle + 2) begin
+        if (race_phase < 0.0) begin
+          found = 1'b1;
+          for (int hop = 0; hop <= (partition < 4 ? partition : partition + 1) + 2; hop++)
+            if (clk_phase(data_edge + hop * RING_PERIOD_NS) < 0.05 * clk_step_ns
+                || clk_phase(data_edge + hop * RING_PERIOD_NS) > 0.95 * clk_step_ns)
+              found = 1'b0;
+          if (found)
+            race_phase = clk_phase(data_edge);
+        end else begin
+          found = clk_phase(data_edge) > race_phase - 0.002 && clk_phase(data_edge) < race_phase + 0.002;
+        end
+      end
+    end
+    if (!found)
+      fail("no ring edge at the reference phase of clk");
+    gate_label = cycle_at(data_edge) - offset;
+    stop_beat = beat;
+    stop_cycles = (offset > 0 ? offset : 0) + 160;
+
+    // enqueued at the falling edge before the command word
+    while ($realtime < data_edge - 1.5 * RING_PERIOD_NS - 0.01)
+      @(negedge ring_clk);
+    if (send_head != send_tail || send_second || send_idle)
+      fail("ring not idle when a timed access was due");
+    number = ring_enqueue(partition, 1'b1, MEM_CMD, write ? 16'h0001 : 16'h0002, '0, '0, 1'b0);
+    ring_wait(number);
+    if (present_beat[gate_label % HISTORY] != beat)
+      fail($sformatf("close at beat %0d not sent in cycle %0d", beat, gate_label));
+    repeat (8) @(posedge ring_clk);
+    ring_read(partition, MEM_CMD, state);
+    if (state[1:0] !== 2'b00)
+      fail($sformatf("MEM_CMD of partition %0d reads BUSY %b ABORTED %b after a timed access", partition,
+                     state[0], state[1]));
+
+    if (write) begin
+      memory_read(partition, row, word);
+      coefficient_first = word === pattern;
+      if (!coefficient_first && word !== new_word)
+        fail($sformatf("row %0d of partition %0d reads %h after a ring write met a coefficient write", row,
+                       partition, word));
+      if (coefficient_first)
+        memory_write(partition, row, new_word);
+    end else begin
+      first = expect_tail;
+      for (int i = 0; i < 16; i++)
+        void'(ring_enqueue(partition, 1'b0, MEM_RDATA + 10'(i), 16'h0000, '0, '0, 1'b0));
+      ring_wait();
+      for (int i = 0; i < 16; i++)
+        word[16 * i +: 16] = response[(first + i) % RING_QUEUE];
+      coefficient_first = word === new_word;
+      if (!coefficient_first && word !== old_word)
+        fail($sformatf("ring read of row %0d of partition %0d returned %h, neither the old nor the new W row",
+                       row, partition, word));
+    end
+    gate_beat = -1;
+    race_outcomes = {race_outcomes, $sformatf(" %0d%s", offset, coefficient_first ? (write ? "W" : "R") : (write ? "w" : "r"))};
+  endtask
+
+  // a read and a write with the same timing must take the port on the same side of
+  // the coefficient write. The read's boundary is bisected between an offset served
+  // before any coefficient write can come and one past the coefficient deadline.
+  task automatic check_access_order(input int partition);
+    int early = -40;
+    int late = COEFFICIENT_WRITE_CYCLES + 44;
+    bit coefficient_first;
+    race_outcomes = "";
+    race_access(partition, early, 1'b0, coefficient_first);
+    if (coefficient_first)
+      fail($sformatf("a ring read sent %0d cycles before a close returned the new W row", -early));
+    race_access(partition, late, 1'b0, coefficient_first);
+    if (!coefficient_first)
+      fail($sformatf("a ring read sent %0d cycles after a close returned the old W row", late));
+    while (late - early > 1) begin
+      int middle = (early + late) / 2;
+      race_access(partition, middle, 1'b0, coefficient_first);
+      if (coefficient_first)
+        late = middle;
+      else
+        early = middle;
+    end
+    race_access(partition, early, 1'b1, coefficient_first);
+    if (coefficient_first)
+      fail($sformatf("partition %0d: a ring write at offset %0d came after the coefficient write, a read before it",
+                     partition, early));
+    race_access(partition, late, 1'b1, coefficient_first);
+    if (!coefficient_first)
+      fail($sformatf("partition %0d: a ring write at offset %0d came before the coefficient write, a read after it",
+                     partition, late));
+    $display("partition %0d, ring accesses against a coefficient write, by offset (r w ring first, R W coefficient first):%s",
+             partition, race_outcomes);
+  endtask
+
   task automatic run_bubbles();
     int stops [6][3] = '{'{0, 0, 1}, '{3, 2, 1}, '{7, 7, 1}, '{6, 1, 2}, '{4, 5, 2}, '{1, 6, 2}};
     load_cases();
@@ -1152,6 +1344,8 @@ module demapper_cluster_tb;
         check_coefficient_row(partition, pair, window);
       end
     end
+
+    check_access_order(0);
     wait_outputs(768);
     finish_data_run(0);
   endtask
