@@ -40,8 +40,18 @@ module soft_detector
 
   assign out_valid = phase[DETECTOR_LATENCY];
 
+`ifndef SYNTHESIS
+  // the checks wait for the first reset, because no register holds a defined state at power-up
+  logic checks_armed = 1'b0;
+  always @(posedge clk) begin
+    if (reset === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // every stage is shared over the four cycles after a start
-  start_spacing: assert property (@(posedge clk) disable iff (reset) start |-> !(phase[1] || phase[2] || phase[3]));
+  start_spacing: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) start |-> !(phase[1] || phase[2] || phase[3]));
+`endif
 
   // inputs
   logic [63:0] vector_hold;

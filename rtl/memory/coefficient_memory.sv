@@ -132,7 +132,17 @@ module coefficient_memory (
     end
   end
 
+`ifndef SYNTHESIS
+  // the checks wait for the first reset, because no register holds a defined state at power-up
+  logic checks_armed = 1'b0;
+  always @(posedge clk) begin
+    if (reset === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // packets for one partition come at least 16 cycles apart
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) capture |-> !pending);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) capture |-> !pending);
+`endif
 
 endmodule

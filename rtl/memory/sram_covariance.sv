@@ -39,8 +39,19 @@ module sram_covariance (
     .wmask_in  ({64{1'b1}})
   );
 
+`ifndef SYNTHESIS
+  // the check waits for the first idle cycle of the port, because the requests hold no defined state before the
+  // first reset, and this wrapper sees no reset
+  logic checks_armed = 1'b0;
+  always @(posedge clk) begin
+    if (!macro_ren && !macro_wen) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // The macro has no bypass, so a read of the row written at the same edge
   // returns undefined data. No use may depend on it.
-  assert property (@(posedge clk) macro_ren && macro_wen |-> macro_raddr != macro_waddr);
+  assert property (@(posedge clk) disable iff (!checks_armed) macro_ren && macro_wen |-> macro_raddr != macro_waddr);
+`endif
 
 endmodule

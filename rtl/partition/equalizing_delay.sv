@@ -83,6 +83,16 @@ module equalizing_delay #(
   assign out_valid = tap_valid;
   assign out_data = (steps == 2'd0) ? in_data : (tap_pointer ? odd_entry : even_entry);
 
-  input_spacing: assert property (@(posedge clk) disable iff (reset !== 1'b0) in_valid |-> !(stage_valid[1] || stage_valid[2] || stage_valid[3]));
+`ifndef SYNTHESIS
+  // the checks wait for the first reset, because no register holds a defined state at power-up
+  logic checks_armed = 1'b0;
+  always @(posedge clk) begin
+    if (reset === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  input_spacing: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) in_valid |-> !(stage_valid[1] || stage_valid[2] || stage_valid[3]));
+`endif
 
 endmodule

@@ -215,6 +215,16 @@ module frame_schedule
     end
   end
 
-  coefficient_in_time: assert property (@(posedge clk) disable iff (reset !== 1'b0) !watch_expired);
+`ifndef SYNTHESIS
+  // the checks wait for the first reset, because no register holds a defined state at power-up
+  logic checks_armed = 1'b0;
+  always @(posedge clk) begin
+    if (reset === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  coefficient_in_time: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) !watch_expired);
+`endif
 
 endmodule

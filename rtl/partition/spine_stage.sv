@@ -80,8 +80,18 @@ module spine_stage (
     sum_out_data <= own_sum_valid ? own_sum_data : sum_in_data;
   end
 
+`ifndef SYNTHESIS
+  // the checks wait for the first reset, because no register holds a defined state at power-up
+  logic checks_armed = 1'b0;
+  always @(posedge clk) begin
+    if (reset === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // own beats only in empty cycles
-  llr_slot_free: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(own_llr_valid && llr_in_valid));
-  sum_slot_free: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(own_sum_valid && sum_in_valid));
+  llr_slot_free: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) !(own_llr_valid && llr_in_valid));
+  sum_slot_free: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) !(own_sum_valid && sum_in_valid));
+`endif
 
 endmodule

@@ -83,7 +83,17 @@ module window_buffer (
     end
   end
 
+`ifndef SYNTHESIS
+  // the checks wait for the first reset, because no register holds a defined state at power-up
+  logic checks_armed = 1'b0;
+  always @(posedge clk) begin
+    if (reset === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // a vector's read and write never overlap the next vector's
-  no_bank_overlap: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(write_valid && access_valid));
+  no_bank_overlap: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) !(write_valid && access_valid));
+`endif
 
 endmodule
