@@ -171,10 +171,10 @@ sources.VSS = [
 ]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "gen_partition*.u_partition/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's flip-flops are swapped for scan flip-flops at the floorplan and stitched between P3 and P4 after global placement"
+reason = "the top's flip-flops are swapped for scan flip-flops at the floorplan and stitched between P3 and P4 after global placement, so P4's scan inputs come from the top's last lockup latches; a partition's scan inputs are read only while its scan_en is high, so they are held in the comparison"
 
 [[allow]]
 what = "latch"
@@ -186,6 +186,12 @@ scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["shift", "capture"]
 reason = "test_mode takes both resets from their ports past the synchronizers, so that scan controls them"
+
+[[crossing]]
+scheme = "other"
+from = ["ring_rst_n", "u_ring_reset_sync.stage*"]
+to = ["gen_partition*.u_partition.ring_reset_n"]
+reason = "the ring reset, asserted from the port and released through the top's synchronizer, enters each partition, which takes it into its core clock through a synchronizer of its own, checked at the partition's level"
 
 [[crossing]]
 scheme = "reset"
@@ -216,11 +222,23 @@ reason = "LOADING is held on the ring side and loaded on the core side only behi
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["bist_done*"]
+from = ["gen_partition*.u_partition.bist_done"]
 reason = "done of each partition's BIST engine, read on tck"
 
 [[crossing]]
 scheme = "qualified"
-from = ["bist_fail*"]
+from = ["gen_partition*.u_partition.bist_fail"]
 gated_by = ["u_tap.u_bist_status.u_done_sync.*"]
 reason = "the fail flags are held by the engines and taken only behind the synchronized done"
+
+[[crossing]]
+scheme = "other"
+from = ["u_tap.u_bist_control.bist_run"]
+to = ["gen_partition*.u_partition.bist_run"]
+reason = "BIST_CTRL's run bit, which each partition takes through a two-stage synchronizer of its own, checked at the partition's level"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["gen_partition*.u_partition.scan_in"]
+reason = "scan data, which moves only while the chains shift, when the tester drives it on the core clock's timing set"

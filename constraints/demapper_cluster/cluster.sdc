@@ -93,16 +93,18 @@ set_output_delay {*}$core_outside -min 0.0 $scan_outputs
 set shift_period 10000.0
 if {$clk_period < $shift_period} {
   # the chains carry data only while they shift, which the shift mode times with the ports' own budget, so in the
-  # at-speed modes the shift period bounds scan_in and its hold checks stay
+  # at-speed modes the shift period bounds scan_in and its hold checks stay; the equivalence checks prove each level
+  # with scan_en low equal to its RTL, which has no scan path
   set_max_delay $shift_period -from [get_ports {scan_in[*]}]
 
   # scan_out leaves P7 at the east end and crosses the stripe to the west edge, which takes more than a core period,
   # so it gets the shift period too
   set_max_delay $shift_period -to [get_ports {scan_out[*]}]
 
-  # the partitions' views time scan_in against their clock whatever scan_en holds, so the hops of the chains into
-  # each partition, from the previous partition's lockup latch or the top's, are bounded by the shift period too
-  set_max_delay $shift_period -to [get_pins {gen_partition*.u_partition/scan_in[*]}]
+  # the partitions time scan_in against their clock whatever scan_en holds, so the hops of the chains into each
+  # partition are bounded by the shift period too; the bound runs through the pins, so that it holds both on the
+  # partitions' views and on the flat netlist, where the path goes on to the first flip-flop inside
+  set_max_delay $shift_period -through [get_pins {gen_partition*.u_partition/scan_in[*]}]
 
   # the hops out of each partition's lockup latch into the top's own share of the chains get the same bound
   set_max_delay $shift_period -through [get_pins {gen_partition*.u_partition/scan_out[*]}]
@@ -121,6 +123,11 @@ set_max_delay -ignore_clock_latency $ring_period -from [get_ports ring_rst_n]
 
 # the ring reset is asynchronous to every clock, so it has no hold relation
 set_false_path -hold -from [get_ports ring_rst_n]
+
+# the synchronized ring reset reaches each partition's core-side synchronizer, whose own constraints give the wire
+# outside it 40% of the ring period and one core period inside
+set_max_delay -ignore_clock_latency [expr {0.4 * $ring_period + $clk_period}] -from [get_cells {u_ring_reset_sync.stage*}] \
+  -to [get_clocks clk]
 
 # trst_n resets the TAP directly; IEEE 1149.1 holds TMS high while it rises, so its release cannot race a state change
 set_max_delay -ignore_clock_latency $tap_delay -from [get_ports trst_n]
@@ -149,6 +156,20 @@ if {!$clocks_related} {
 
   # hold has no meaning from the core clock into the unrelated ring clock, and the setup bound stays
   set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+}
+
+# core and ring crossings in shift
+if {$clocks_related} {
+  set ring_data_pins [get_pins -of_objects [all_registers -clock ring_clk -edge_triggered] -filter "name == D"]
+  set core_data_pins [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "name == D"]
+
+  # in shift every scan flip-flop takes its scan input, so the words and synchronizer inputs that cross between the
+  # two clocks capture nothing that the shift needs; the top's trees bring ring_clk to the partitions up to about
+  # 260 ps after clk, so hold across the clocks is kept on the chains' scan inputs and lockup latches only
+  set_false_path -hold -from [get_clocks clk] -to $ring_data_pins
+
+  # the same holds for the words and synchronizer inputs that the ring clock sends into the core clock
+  set_false_path -hold -from [get_clocks ring_clk] -to $core_data_pins
 }
 
 # core and test clock crossings

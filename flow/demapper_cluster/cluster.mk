@@ -219,8 +219,9 @@ cluster-picture: $(CLUSTER_DIR)/place.odb
 # the routed top with its clock wires
 cluster-route-picture: $(CLUSTER_DIR)/route.odb
 	@TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS=$(CLUSTER_VIEWS)/demapper_partition.lef \
-	  PICTURE_DEF=$(CLUSTER_DIR)/final.def PICTURE=$(CLUSTER_DIR)/final.png QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_init -no_splash flow/common/picture.tcl > $(CLUSTER_DIR)/route_picture.log 2>&1
+	  PICTURE_DEF=$(CLUSTER_DIR)/final.def PICTURE=$(CLUSTER_DIR)/final.png PICTURE_RESOLUTION=1.0 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/common/picture.tcl \
+	  > $(CLUSTER_DIR)/route_picture.log 2>&1
 
 # sources, lock, bench and mutants; the partition's modules are drawn here too
 cluster-sources:
