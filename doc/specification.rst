@@ -1210,10 +1210,9 @@ The center region is sized from the top's synthesis, which gave 20,762 cells
 and 3,122 um2. Scan flip-flops add 300 um2 (0.073 um2 for each of the 4,107
 flip-flops), and repair and the clock tree about 20% more, so the top's cells
 come to about 4,100 um2. The center's 40 x 223.56 um of rows (8,942 um2) hold
-them at 46%. The routed top has 27,125 cells, which take 4,283 um2 with the
-taps. Of these, 765 are clock buffers and 2,386 are hold buffers, and over
-half of the ends that the hold buffers pad are scan inputs fed by a
-neighboring flip-flop.
+them at 46%. The routed top has 27,094 cells, which take 4,287 um2 with the
+taps. Of these, 811 are clock buffers and 2,334 are hold buffers (run
+record: cluster first pass).
 
 The top's 4,107 scan flip-flops form eight runs of 513 or 514 between chain
 i of P3 and chain i of P4. The domains are taken smallest first, so that
@@ -1251,7 +1250,12 @@ partitions' clock pins are sinks of the top's tree with the insertion delay
 that their timing views give, so the tree reaches a partition pin about
 250 ps before the top's own registers, which see about 750 ps of latency at
 the slow corner. Hold is repaired in the layout mode
-and in shift at the slow and the fast corner.
+and in shift at the slow and the fast corner. The ring clock's pin is on the
+west edge, so its tree reaches the partitions about 260 ps after the core
+clock's at the fast corner. In shift every scan flip-flop takes its scan
+input, so hold between the two clocks is checked there on the chains only,
+and the flat timing across both levels meets it (run record: cluster first
+pass).
 
 Signals and clocks of the top are routed on M2 to M7. M8 and M9 carry only
 the supplies. The partitions are closed on M1 to M6, so over them the top
