@@ -62,9 +62,40 @@ hold at the fast corner.
      - n/a
      - n/a
      - 25 of 30 and 16 of 20 mutants caught
+   * - partition second pass
+     - partition
+     - GDS, full sign-off (OPEN on rtl)
+     - +8.6 ps
+     - 0
+     - +5.9 ps
+     - 0
+     - 0 router markers, deck clean but for stock markers
+     - 69,931 cells, 51.1% utilization
+   * - mutation survivors, raced ring access
+     - cluster
+     - RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 26 of 30 and 17 of 20 mutants caught
+   * - cluster first pass
+     - cluster
+     - GDS, full sign-off
+     - +25.9 ps (flat +9.3 ps)
+     - 0
+     - +5.7 ps (flat +5.7 ps)
+     - 0
+     - 0 router markers, LVS clean, DRC not finished
+     - 27,094 top cells, center region at 48%
 
 Records: sizing of the candidate list (``sizing_candidates.rst``), cluster
 drop estimate (``cluster_drop_estimate.rst``), partition first pass
 (``partition_first_pass.rst``), cluster first placement
 (``cluster_first_placement.rst``), mutation survivors
-(``mutation_survivors.rst``).
+(``mutation_survivors.rst``, both mutation rows), partition second pass
+(``partition_second_pass.rst``), cluster first pass
+(``cluster_first_pass.rst``). The sign-off command writes the recorded
+figures of the last whole run of each level to ``signoff.csv`` (``signoff run
+--record``).

@@ -5,7 +5,12 @@ The partition was taken to GDS a second time on the outline of the section
 Core size of the specification (die 158.76 x 211.68 um, core 156.60 x
 209.52 um), with M5 straps at 1.08 um, the covariance read row registered
 before its 20-bit addition, and the equalizing delay written as plain
-registers. The full sign-off ran on it in all five modes at commit 2ca4934.
+registers. The full sign-off ran on it in all five modes three times: at
+commit 2ca4934, again after the pending list was brought up to date, and
+last at commit 593eaff, after the RTL assertions were made to wait for the
+first reset (the layout gives the same figures in all three, since synthesis does not
+see the assertions). The figures below are those of the last run, which is
+recorded in ``runs/signoff.csv``.
 
 .. image:: pictures/partition_route.png
    :width: 300
@@ -13,11 +18,11 @@ registers. The full sign-off ran on it in all five modes at commit 2ca4934.
 Sign-off
 --------
 
-24 checks passed, among them bench, coverage's build, gatesim from random
-starts, equivalence, structure, crossings, placement, routing, DRC, LVS,
-power, ir, electrical, clocks, slack, sdc, constrained, exceptions and
-mutants. The failures were rows of the pending list that no longer fail, and
-the register-by-register comparison:
+The last run ends ``SIGNOFF OPEN``: 26 checks passed, among them bench,
+coverage (99.5% of lines, 99.1% of branches), gatesim from random starts,
+equivalence, structure, crossings, placement, routing, DRC, LVS, power, ir,
+electrical, clocks, slack, sdc, constrained, exceptions and mutants, and the
+register-by-register comparison with the RTL stays open:
 
 ::
 
@@ -26,11 +31,15 @@ the register-by-register comparison:
           hold/func/FF  pass 0.005867 ns
     PASS  clocks       40 of 40 items passed
           slew/func/TT pass 31.36 ps (at most 60); port_skew/func/SS/clk pass 0.022403 ns (at most 0.044445)
-    FAIL  ir           drop/VDD pass 0.26886 % (at most 0.4), drop/VSS pass 0.29257 % (at most 0.4);
-                       nothing fails under the pending row demapper_partition:ir: remove the row
+    PASS  ir           drop/VDD pass 0.26886 % (at most 0.4), drop/VSS pass 0.29257 % (at most 0.4)
+    PASS  mutants      26 of 30 caught (86.7%), control 19 of 20 (95%)
     OPEN  rtl          368 of 13380 registers' next states differ from the RTL: u_detector.u_search.gen_layer[2]
                        .gen_inner.u_layer.u_list.list_level[1], ...
-    PASS  mutants      26 of 30 caught (86.7%), control 19 of 20 (95%)
+    SIGNOFF OPEN demapper_partition (not signed off): 26 passed; open: rtl
+
+The first of the three runs failed on the rows of the pending list whose
+misses had gone (slack, clocks, ir, coverage, record), which were then
+removed.
 
 Figures
 -------

@@ -11,36 +11,57 @@ hardened partition (`demapper_partition`) under a shared top
 (`demapper_cluster`), with 80 SRAM macros, March C- BIST on every macro, full
 scan, an IEEE 1149.1 TAP and a control ring.
 
-![routed partition](runs/pictures/partition_route.png)
+![routed cluster](runs/pictures/cluster_route.png)
 
-The design is **not signed off**. The partition has been routed to GDS and
-run through the sign-off command once; the top is placed. Every miss stands
-in `signoff/pending` with its figure, and the runs are in `runs/index.rst`.
+The design is **not signed off**. Both levels are routed to GDS and have
+been through the whole sign-off run in all five modes. The partition's run
+ends OPEN on its register-by-register comparison with the RTL, which cannot
+follow the registers that synthesis moves in the search's merge lists. The
+top's run fails on its static drop (2.85% against its 2.0% share) and on the
+crossing check's reading of the ring reset into the top register node, and
+its levels item is held open by the partition. Every miss stands in
+`signoff/pending` with its figure, and the runs are in `runs/index.rst`.
+
+## RTL freeze
+
+The RTL is frozen at commit b38067b. A later change to `rtl/` needs a reason
+from a report, a review or a failing test, and a record in `runs/`.
+
+| Outline | Die (um) | Core (um) |
+|---|---|---|
+| Partition, routed | 158.76 x 211.68 | 156.60 x 209.52 |
+| Cluster, routed | 1,348.11 x 223.56 | 1,348.11 x 223.56 |
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| LLR vectors per cycle, sustained | 2.0 | 2.000 | bench `workload` |
-| Latency, eq_data to llr_data | fixed | 85 cycles, constant | bench `workload` |
-| Window close to coefficient write | 96 cycles | within bound in every bench run (assertion and status bit) | all bench runs |
-| Partition setup, SS, 5% OCV | 0 ps | -120 ps, on the scan_in path only | partition first pass |
-| Partition hold, FF | 0 ps | +2.5 ps | partition first pass |
-| Top setup after placement, SS | 0 ps | +17.8 ps (no clock tree yet) | cluster first placement |
-| Partition cells | about 24,000 | 70,942 placed at CANDIDATES = 2 | sizing of the candidate list, partition first pass |
-| Top cells | about 14,000 | about 20,250 synthesized | cluster first placement |
-| Partition utilization | 52% | 86.6% | partition first pass |
-| Outline | 6:1 | 6.07:1 (1,055.6 x 173.9 um) | cluster first placement |
-| Static drop, partition share | 0.4% | 0.56% | partition first pass |
-| Static drop, top share | 2.0% | 1.06% (estimate on planned power) | cluster drop estimate |
-| Chain balance | within 2% | partition 1,644 to 1,656 flops (0.7%), top 513 to 514 | partition first pass, cluster first placement |
-| SLVT share | at most 25% | 0% (synthesis is given LVT and RVT cells only) | by construction |
-| Mutants caught | 85% and 70% | 83.3% (25 of 30) and 80% (16 of 20) | mutation survivors |
-| DRC, LVS of the partition | clean | clean (stock markers only) | partition first pass |
-
-Power measured on the partition (86.1 mW in the workload, SRAMs at the
-specification's estimates) is about twice the figure that the top's drop
-estimate assumed, so that estimate has to be repeated with measured power.
+| LLR vectors per cycle, sustained | 2.0 | 2.000 | bench `workload` in the cluster's sign-off, 7208809 |
+| Latency, eq_data to llr_data | fixed | 85 cycles in every run | same |
+| Window close to coefficient write | 96 cycles | within bound in every bench run (RTL assertion and LATE_COEFFICIENT) | same |
+| Partition setup at SS, 5% OCV, all five modes | 0 ps | +8.6 ps | partition second pass, 593eaff |
+| Partition hold at FF, all five modes | 0 ps | +5.9 ps | same |
+| Top setup at SS, all five modes | 0 ps | +25.9 ps | cluster first pass, 7208809 |
+| Top hold at FF, all five modes | 0 ps | +5.7 ps | same |
+| Flat timing of both levels, SS and FF, all modes | 0 ps | setup +9.3 ps, hold +5.7 ps | same |
+| Clock-pin slew | 60 ps | partition 31.4 ps (TT), top 49.6 ps (SS) | both runs |
+| Partition utilization | 52% | 51.1% | partition second pass |
+| Top channels | at most 10 um | 3.96 to 4.01 um, north channel 9.77 um | cluster first pass |
+| Outline | 6:1 | 6.030:1 (1,348.11 x 223.56 um) | same |
+| SLVT share | at most 25% per level | 0% at both levels | both runs |
+| Chain balance | within 2% per level | partition 1,683 to 1,697 (0.82%), cluster 13,977 to 14,090 (0.80%) | both runs |
+| Static drop, partition share at workload power | 0.4% | 0.27% VDD, 0.29% VSS | partition second pass |
+| Static drop, top share at workload power | 2.0% | 2.83% VDD, 2.85% VSS (miss) | cluster first pass |
+| Static drop at 1.25 x power, both levels added | 3% per rail | 2.67% VDD, 3.06% VSS (miss) | cluster first pass |
+| Scan shift through every chain, routed netlists | all chains | 8 of 8 at each level | cluster first pass |
+| BIST from the TAP on the routed cluster | all 80 macros | done 0xff, 0 of 80 failed, IDCODE and bypass length 1 read | same |
+| Control outputs after reset, four-state | never unknown | none unknown at either level | same |
+| Coverage of lines and branches | 90% | partition 99.5% and 99.1%, cluster 99.7% and 99.6% | both runs |
+| Mutants caught (all, control) | 85%, 70% | partition 86.7%, 95%; cluster 86.7%, 85% | both runs |
+| DRC and LVS | clean | partition clean (stock markers only); cluster LVS clean, DRC not finished when this was written | both runs |
+| Partition cells | about 24,000 | 55,419 synthesized, 69,931 placed (miss) | partition second pass |
+| Top cells | about 14,000 | 20,767 synthesized, 27,094 placed (miss) | cluster first pass |
+| Partition power, workload | estimate | 87.1 mW (SRAMs at the specification's estimates on top of their views) | partition second pass |
 
 ## Repository
 
@@ -51,8 +72,8 @@ estimate assumed, so that estimate has to be repeated with measured power.
 | model/ | the bit-exact reference model and the case generator |
 | tests/ | generated cases, unit benches and check inputs |
 | constraints/ | SDC per level and mode |
-| flow/ | floorplan, grid, placement, clock and routing scripts per level |
-| scripts/ | the project's own checks |
+| flow/ | floorplan, grid, placement, clock, routing and hand-off scripts per level |
+| scripts/ | the project's own checks: netlist simulations, layout checks, flat timing, drop at 1.25 times power |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools, with their versions (tools/README.rst) |
 | signoff/ | sign-off configurations, the specification's limits and the pending list |
 | doc/ | specification, interface, design review |
@@ -61,14 +82,25 @@ estimate assumed, so that estimate has to be repeated with measured power.
 ## Use
 
     make ci          # the test command: the checks of continuous integration
-    make             # both levels through the flow
-    make signoff     # every level to GDS and through the sign-off command
+    make             # both levels through the flow to GDS
+    make signoff     # both levels to GDS, the sign-off command on each, then the project's own checks
+    make cluster-handoff   # GDS, LEF, Liberty, netlist, SPEF, SDC, chain and instruction lists for the chip
 
 The sign-off command `signoff` is a tool that the project needs; it is
 installed on the build machine and is not part of this repository. CI runs
-the sources and bench checks of both levels and the mutation check of the
-cluster (whose draw covers the partition's modules), the partition through
-placement with the floorplan check and the equivalence proof of its placed
-netlist, the early sign-off of the placed partition and of the synthesized
-top. It took about 20 minutes on this machine, most of it in
-the mutation check.
+the sources and bench checks of both levels, the mutation check of the
+cluster (whose draw covers the partition's modules), line and branch
+coverage of both levels, the partition through placement with the floorplan
+check, the scan and four-state simulations of the placed partition and the
+equivalence proof of its placed netlist, and the early sign-off of the placed
+partition and of the synthesized top. From a clean clone it took 20 minutes
+on this machine, with a whole sign-off run of the top beside it.
+
+`make signoff` runs, after the sign-off command of each level, the project's
+own checks (`PROJECT_CHECKS`): scan shift through every chain and the
+four-state reset check of each level's routed netlist, BIST on all 80 macros
+from the TAP on the routed cluster, utilization, channel widths, outline
+ratio, SLVT share and chain balance, flat timing across both levels at SS and
+FF in every mode, the top's clock-pin slew, and the static drop at 1.25 times
+the higher of functional and shift power with both levels' drops added. Each
+has a damaged input on which it must fail.
