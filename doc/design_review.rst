@@ -188,7 +188,7 @@ after that change.
        on the 50 um grid, and the feed points of the drop analysis are
        written from that grid (432 points).
      - sign-off ir check at the top, and the project's drop analysis at
-       1.25 times power
+       1.25 times power (both miss, run record: cluster first pass)
    * - 17
      - The chain's return from P7 to ``scan_out`` grew from about 1.0 to
        1.3 mm, against 973 ps between the opening of P7's lockup latch and
@@ -197,8 +197,8 @@ after that change.
      - No change in the design. The return is buffered along the north
        channel and every layout step times the shift mode. It takes about
        670 ps at the slow corner once routed.
-     - sign-off slack at the top in mode shift (scan_out ports, +107 ps in
-       the layout's trial run)
+     - sign-off slack at the top in mode shift (scan_out[2] +112.6 ps at
+       SS, run record: cluster first pass)
    * - 18
      - The top's drop estimate rested on 42.3 mW a partition from the
        planned cell count, while the routed partition draws 87.1 mW.
@@ -207,7 +207,7 @@ after that change.
        the top's rows) and is replaced by the sign-off ir check on measured
        power.
      - sign-off ir check at the top, and the project's drop analysis at
-       1.25 times power
+       1.25 times power (both miss, run record: cluster first pass)
    * - 19
      - A strap pitch of 1.08 um is 22.5 M5 tracks, so every second strap
        pair sits half a track off and two or three of each eight scan pins
@@ -225,6 +225,7 @@ after that change.
      - No change. The top's router connects every partition pin with no
        marker left.
      - router markers at the top, and sign-off routing and lvs at the top
+       (run record: cluster first pass)
    * - 21
      - The text on the core size gave 32% of growth and a miss of 2.3, where
        the area grew by 2.5 over the plan.
