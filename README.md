@@ -17,8 +17,9 @@ The design is **not signed off**. Both levels are routed to GDS and have
 been through the whole sign-off run in all five modes. The partition's run
 ends OPEN on its register-by-register comparison with the RTL, which cannot
 follow the registers that synthesis moves in the search's merge lists. The
-top's run fails on its static drop (2.85% against its 2.0% share) and on the
-crossing check's reading of the ring reset into the top register node, and
+top's run fails on its static drop (2.85% against its 2.0% share) and on 42
+crossings in each of the func, bist and tap modes, where the ring reset port reaches the top
+register node's ring-side registers through the netlist's reset logic, and
 its levels item is held open by the partition. Every miss stands in
 `signoff/pending` with its figure, and the runs are in `runs/index.rst`.
 
