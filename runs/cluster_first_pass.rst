@@ -120,9 +120,13 @@ P7's pins, which with the partition's own 0.28% exceeds 3% on VSS. The
 floorplan estimate had been made on the planned power of 42.3 mW a
 partition, half the routed figure, so the grid above M6 (M7 straps of
 0.544 um every 5.4 um, and bands of three 1.6 um pairs on M8 and M9 through
-the bump sites) was sized for half the current. Wider or denser M7 over the
-partitions and wider bands on M8 and M9 are the next grid, weighed against
-the M7 tracks that the top's own wires take over the partitions.
+the bump sites) was sized for half the current. A trial layout with the M7
+straps at twice the density (a pair every 2.7 um) and nothing else changed,
+routed with no marker and timed at 0 ps of setup slack, gave 2.48% on VDD
+and 2.51% on VSS in the sign-off's ir check alone (``--only power,ir``), so
+M7 carries about an eighth of the drop and the M8 and M9 bands and their
+feed from the bumps carry the rest. Wider bands, or more straps in each
+band, are the next grid; the trial's M7 change was not kept.
 
 The crossing check does not accept the ring reset into the top register
 node. It lists 42 crossings in each of func, bist and tap, from the port
