@@ -27,10 +27,10 @@ insertion delay brings level.
 Sign-off
 --------
 
-The run passed lock, design, size, structure, placement, grid, equiv, rtl,
-macros, bench, coverage, parasitics, electrical, slack, corners, routing,
-LVS, power, gatesim, clocks, constrained, exceptions and sdc, and failed on
-the drop and the crossings:
+The run passed 26 checks, among them equiv, rtl, bench, coverage (99.7% of
+lines, 99.6% of branches), gatesim, slack, clocks (latency 1.02 ns, skew
+67.7 ps, clock-pin slew 31.1 ps at TT), electrical, routing, DRC, LVS,
+power (706 mW) and mutants, and failed on the drop and the crossings:
 
 ::
 
@@ -43,7 +43,17 @@ the drop and the crossings:
     FAIL  crossings    reset/rst_n: ring_rst_n to u_registers.loading_ring[0]: stage 1 of 2 (u_registers.loading_ring[0])
                        must feed one flip-flop of its own clock and nothing else, ... and 34 more
 
-The DRC of the merged cluster GDS had not finished when this record was written.
+::
+
+    PASS  drc          3 of 3 items passed, 4101 s
+          note: the deck ran on 621 of the die's 3105 windows; --seed draws others
+          note: 825726 markers lie in 17 rules that stock blocks break too, and are not judged
+    PASS  mutants      26 of 30 caught (86.7%), control 17 of 20 (85%)
+    OPEN  levels       build/signoff/demapper_partition/report.json says OPEN
+    SIGNOFF FAIL demapper_cluster (not signed off): 26 passed; failed: crossings, ir; open: levels
+
+The DRC deck ran on a sample of 621 windows of the merged GDS, which took 64
+minutes; the other windows were not checked in this run.
 
 Flat timing
 -----------

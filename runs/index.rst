@@ -87,7 +87,7 @@ hold at the fast corner.
      - 0
      - +5.7 ps (flat +5.7 ps)
      - 0
-     - 0 router markers, LVS clean, DRC not finished
+     - 0 router markers, LVS clean, DRC clean on 621 of 3,105 windows
      - 27,094 top cells, center region at 48%
 
 Records: sizing of the candidate list (``sizing_candidates.rst``), cluster
