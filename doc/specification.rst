@@ -1303,6 +1303,20 @@ rows. These figures are estimates, since the power rests on planned cell
 counts and on the SRAM power figures, and the memories have a typical timing
 view only.
 
+The routed levels draw more than planned. The sign-off's ir check, at the
+workload's power of 706 mW for the cluster and 87.1 mW a partition, finds
+0.29% in the partition and 2.85% in the top, so the top's grid misses its
+share (run record: cluster first pass). The limit of 3% per rail applies at
+1.25 times the higher of functional and shift power, with the drops of both
+levels added (``make ir-125``). Scan shift is taken at 100 MHz with random
+fill, so that every register output, lockup latch and memory output toggles
+0.5 times a cycle and the logic behind them follows. Functional power is the
+higher at both levels (87.3 mW against 38.3 mW for a partition, 708 mW
+against 312 mW for the cluster), and the analysis gives 2.67% on VDD and
+3.06% on VSS. Each memory counts with its Liberty view's power plus the
+specification's estimate (2.0 mW per 256x64, 1.2 mW per 64x64 and 2.5 mW per
+64x256), as the sign-off's power check counts it.
+
 Verification
 ------------
 
