@@ -23,6 +23,6 @@ run_simulation = $(SIM_TOOL) sim -f $(1) --top $(2) -nospecify --timescale 1ns/1
 # every tool that the flow calls is installed
 .PHONY: tools-present
 tools-present:
-	@for tool in $(SYNTH_TOOL) $(LAYOUT_TOOL) $(EQUIV_TOOL) openroad signoff; do \
+	@for tool in $(SYNTH_TOOL) $(LAYOUT_TOOL) $(SIM_TOOL) $(EQUIV_TOOL) openroad klayout signoff; do \
 	  command -v $$tool > /dev/null 2>&1 || { echo "$$tool is not installed"; exit 1; }; \
 	done
