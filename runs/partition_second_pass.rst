@@ -37,7 +37,9 @@ register-by-register comparison with the RTL stays open:
                        .gen_inner.u_layer.u_list.list_level[1], ...
     SIGNOFF OPEN demapper_partition (not signed off): 26 passed; open: rtl
 
-The first of the three runs failed on the rows of the pending list whose
+The DRC deck ran on 71 of the die's 352 windows, and the memories, which
+have no layout, were taken as their LEF pins. The first of the three runs
+failed on the rows of the pending list whose
 misses had gone (slack, clocks, ir, coverage, record), which were then
 removed.
 

@@ -59,7 +59,7 @@ from a report, a review or a failing test, and a record in `runs/`.
 | Control outputs after reset, four-state | never unknown | none unknown at either level | same |
 | Coverage of lines and branches | 90% | partition 99.5% and 99.1%, cluster 99.7% and 99.6% | both runs |
 | Mutants caught (all, control) | 85%, 70% | partition 86.7%, 95%; cluster 86.7%, 85% | both runs |
-| DRC and LVS | clean | partition clean (stock markers only); cluster LVS clean, DRC clean on the 621 of 3,105 windows that the deck samples (stock markers only) | both runs |
+| DRC and LVS | clean | LVS clean at both levels; DRC clean on the windows that the deck samples (71 of 352 in the partition, 621 of 3,105 in the cluster), stock markers only; the memories have no layout | both runs |
 | Partition cells | about 24,000 | 55,419 synthesized, 69,931 placed (miss) | partition second pass |
 | Top cells | about 14,000 | 20,767 synthesized, 27,094 placed (miss) | cluster first pass |
 | Partition power, workload | estimate | 87.1 mW (SRAMs at the specification's estimates on top of their views) | partition second pass |
