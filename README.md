@@ -94,8 +94,8 @@ cluster (whose draw covers the partition's modules), line and branch
 coverage of both levels, the partition through placement with the floorplan
 check, the scan and four-state simulations of the placed partition and the
 equivalence proof of its placed netlist, and the early sign-off of the placed
-partition and of the synthesized top. From a clean clone it took 20 minutes
-on this machine, with a whole sign-off run of the top beside it.
+partition and of the synthesized top. From a clean clone it took 20 to 22
+minutes on this machine, most of it in the mutation check.
 
 `make signoff` runs, after the sign-off command of each level, the project's
 own checks (`PROJECT_CHECKS`): scan shift through every chain and the
