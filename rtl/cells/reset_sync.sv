@@ -16,6 +16,11 @@ module reset_sync (
   end
 
   // scan controls the reset from the port
-  assign reset_n = test_mode ? async_reset_n : stage[1];
+  // the port's path has a gate of its own, so that test_mode held low cuts it for timing and crossing analysis;
+  // written as one mux, synthesis builds a hazard-free form whose consensus term the case analysis leaves open
+  (* keep *) logic bypass_reset_n;
+
+  assign bypass_reset_n = test_mode & async_reset_n;
+  assign reset_n = bypass_reset_n | (!test_mode & stage[1]);
 
 endmodule
