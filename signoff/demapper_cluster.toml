@@ -58,116 +58,116 @@ model = ["tb/macros/fakeram7_64x256.v"]
 # the lists are written by make cluster-power-sources from the points of the floorplan's grid script
 [power]
 sources.VDD = [
-  ["M9", 22.055, 34.780], ["M9", 22.055, 42.780], ["M9", 30.055, 34.780], ["M9", 30.055, 42.780],
-  ["M9", 22.055, 134.780], ["M9", 22.055, 142.780], ["M9", 30.055, 134.780], ["M9", 30.055, 142.780],
-  ["M9", 72.055, 84.780], ["M9", 72.055, 92.780], ["M9", 80.055, 84.780], ["M9", 80.055, 92.780],
-  ["M9", 72.055, 184.780], ["M9", 72.055, 192.780], ["M9", 80.055, 184.780], ["M9", 80.055, 192.780],
-  ["M9", 122.055, 34.780], ["M9", 122.055, 42.780], ["M9", 130.055, 34.780], ["M9", 130.055, 42.780],
-  ["M9", 122.055, 134.780], ["M9", 122.055, 142.780], ["M9", 130.055, 134.780], ["M9", 130.055, 142.780],
-  ["M9", 172.055, 84.780], ["M9", 172.055, 92.780], ["M9", 180.055, 84.780], ["M9", 180.055, 92.780],
-  ["M9", 172.055, 184.780], ["M9", 172.055, 192.780], ["M9", 180.055, 184.780], ["M9", 180.055, 192.780],
-  ["M9", 222.055, 34.780], ["M9", 222.055, 42.780], ["M9", 230.055, 34.780], ["M9", 230.055, 42.780],
-  ["M9", 222.055, 134.780], ["M9", 222.055, 142.780], ["M9", 230.055, 134.780], ["M9", 230.055, 142.780],
-  ["M9", 272.055, 84.780], ["M9", 272.055, 92.780], ["M9", 280.055, 84.780], ["M9", 280.055, 92.780],
-  ["M9", 272.055, 184.780], ["M9", 272.055, 192.780], ["M9", 280.055, 184.780], ["M9", 280.055, 192.780],
-  ["M9", 322.055, 34.780], ["M9", 322.055, 42.780], ["M9", 330.055, 34.780], ["M9", 330.055, 42.780],
-  ["M9", 322.055, 134.780], ["M9", 322.055, 142.780], ["M9", 330.055, 134.780], ["M9", 330.055, 142.780],
-  ["M9", 372.055, 84.780], ["M9", 372.055, 92.780], ["M9", 380.055, 84.780], ["M9", 380.055, 92.780],
-  ["M9", 372.055, 184.780], ["M9", 372.055, 192.780], ["M9", 380.055, 184.780], ["M9", 380.055, 192.780],
-  ["M9", 422.055, 34.780], ["M9", 422.055, 42.780], ["M9", 430.055, 34.780], ["M9", 430.055, 42.780],
-  ["M9", 422.055, 134.780], ["M9", 422.055, 142.780], ["M9", 430.055, 134.780], ["M9", 430.055, 142.780],
-  ["M9", 472.055, 84.780], ["M9", 472.055, 92.780], ["M9", 480.055, 84.780], ["M9", 480.055, 92.780],
-  ["M9", 472.055, 184.780], ["M9", 472.055, 192.780], ["M9", 480.055, 184.780], ["M9", 480.055, 192.780],
-  ["M9", 522.055, 34.780], ["M9", 522.055, 42.780], ["M9", 530.055, 34.780], ["M9", 530.055, 42.780],
-  ["M9", 522.055, 134.780], ["M9", 522.055, 142.780], ["M9", 530.055, 134.780], ["M9", 530.055, 142.780],
-  ["M9", 572.055, 84.780], ["M9", 572.055, 92.780], ["M9", 580.055, 84.780], ["M9", 580.055, 92.780],
-  ["M9", 572.055, 184.780], ["M9", 572.055, 192.780], ["M9", 580.055, 184.780], ["M9", 580.055, 192.780],
-  ["M9", 622.055, 34.780], ["M9", 622.055, 42.780], ["M9", 630.055, 34.780], ["M9", 630.055, 42.780],
-  ["M9", 622.055, 134.780], ["M9", 622.055, 142.780], ["M9", 630.055, 134.780], ["M9", 630.055, 142.780],
-  ["M9", 672.055, 84.780], ["M9", 672.055, 92.780], ["M9", 680.055, 84.780], ["M9", 680.055, 92.780],
-  ["M9", 672.055, 184.780], ["M9", 672.055, 192.780], ["M9", 680.055, 184.780], ["M9", 680.055, 192.780],
-  ["M9", 722.055, 34.780], ["M9", 722.055, 42.780], ["M9", 730.055, 34.780], ["M9", 730.055, 42.780],
-  ["M9", 722.055, 134.780], ["M9", 722.055, 142.780], ["M9", 730.055, 134.780], ["M9", 730.055, 142.780],
-  ["M9", 772.055, 84.780], ["M9", 772.055, 92.780], ["M9", 780.055, 84.780], ["M9", 780.055, 92.780],
-  ["M9", 772.055, 184.780], ["M9", 772.055, 192.780], ["M9", 780.055, 184.780], ["M9", 780.055, 192.780],
-  ["M9", 822.055, 34.780], ["M9", 822.055, 42.780], ["M9", 830.055, 34.780], ["M9", 830.055, 42.780],
-  ["M9", 822.055, 134.780], ["M9", 822.055, 142.780], ["M9", 830.055, 134.780], ["M9", 830.055, 142.780],
-  ["M9", 872.055, 84.780], ["M9", 872.055, 92.780], ["M9", 880.055, 84.780], ["M9", 880.055, 92.780],
-  ["M9", 872.055, 184.780], ["M9", 872.055, 192.780], ["M9", 880.055, 184.780], ["M9", 880.055, 192.780],
-  ["M9", 922.055, 34.780], ["M9", 922.055, 42.780], ["M9", 930.055, 34.780], ["M9", 930.055, 42.780],
-  ["M9", 922.055, 134.780], ["M9", 922.055, 142.780], ["M9", 930.055, 134.780], ["M9", 930.055, 142.780],
-  ["M9", 972.055, 84.780], ["M9", 972.055, 92.780], ["M9", 980.055, 84.780], ["M9", 980.055, 92.780],
-  ["M9", 972.055, 184.780], ["M9", 972.055, 192.780], ["M9", 980.055, 184.780], ["M9", 980.055, 192.780],
-  ["M9", 1022.055, 34.780], ["M9", 1022.055, 42.780], ["M9", 1030.055, 34.780], ["M9", 1030.055, 42.780],
-  ["M9", 1022.055, 134.780], ["M9", 1022.055, 142.780], ["M9", 1030.055, 134.780], ["M9", 1030.055, 142.780],
-  ["M9", 1072.055, 84.780], ["M9", 1072.055, 92.780], ["M9", 1080.055, 84.780], ["M9", 1080.055, 92.780],
-  ["M9", 1072.055, 184.780], ["M9", 1072.055, 192.780], ["M9", 1080.055, 184.780], ["M9", 1080.055, 192.780],
-  ["M9", 1122.055, 34.780], ["M9", 1122.055, 42.780], ["M9", 1130.055, 34.780], ["M9", 1130.055, 42.780],
-  ["M9", 1122.055, 134.780], ["M9", 1122.055, 142.780], ["M9", 1130.055, 134.780], ["M9", 1130.055, 142.780],
-  ["M9", 1172.055, 84.780], ["M9", 1172.055, 92.780], ["M9", 1180.055, 84.780], ["M9", 1180.055, 92.780],
-  ["M9", 1172.055, 184.780], ["M9", 1172.055, 192.780], ["M9", 1180.055, 184.780], ["M9", 1180.055, 192.780],
-  ["M9", 1222.055, 34.780], ["M9", 1222.055, 42.780], ["M9", 1230.055, 34.780], ["M9", 1230.055, 42.780],
-  ["M9", 1222.055, 134.780], ["M9", 1222.055, 142.780], ["M9", 1230.055, 134.780], ["M9", 1230.055, 142.780],
-  ["M9", 1272.055, 84.780], ["M9", 1272.055, 92.780], ["M9", 1280.055, 84.780], ["M9", 1280.055, 92.780],
-  ["M9", 1272.055, 184.780], ["M9", 1272.055, 192.780], ["M9", 1280.055, 184.780], ["M9", 1280.055, 192.780],
-  ["M9", 1322.055, 34.780], ["M9", 1322.055, 42.780], ["M9", 1330.055, 34.780], ["M9", 1330.055, 42.780],
-  ["M9", 1322.055, 134.780], ["M9", 1322.055, 142.780], ["M9", 1330.055, 134.780], ["M9", 1330.055, 142.780],
+  ["M9", 21.555, 34.280], ["M9", 21.555, 44.280], ["M9", 31.555, 34.280], ["M9", 31.555, 44.280],
+  ["M9", 21.555, 134.280], ["M9", 21.555, 144.280], ["M9", 31.555, 134.280], ["M9", 31.555, 144.280],
+  ["M9", 71.555, 84.280], ["M9", 71.555, 94.280], ["M9", 81.555, 84.280], ["M9", 81.555, 94.280],
+  ["M9", 71.555, 184.280], ["M9", 71.555, 194.280], ["M9", 81.555, 184.280], ["M9", 81.555, 194.280],
+  ["M9", 121.555, 34.280], ["M9", 121.555, 44.280], ["M9", 131.555, 34.280], ["M9", 131.555, 44.280],
+  ["M9", 121.555, 134.280], ["M9", 121.555, 144.280], ["M9", 131.555, 134.280], ["M9", 131.555, 144.280],
+  ["M9", 171.555, 84.280], ["M9", 171.555, 94.280], ["M9", 181.555, 84.280], ["M9", 181.555, 94.280],
+  ["M9", 171.555, 184.280], ["M9", 171.555, 194.280], ["M9", 181.555, 184.280], ["M9", 181.555, 194.280],
+  ["M9", 221.555, 34.280], ["M9", 221.555, 44.280], ["M9", 231.555, 34.280], ["M9", 231.555, 44.280],
+  ["M9", 221.555, 134.280], ["M9", 221.555, 144.280], ["M9", 231.555, 134.280], ["M9", 231.555, 144.280],
+  ["M9", 271.555, 84.280], ["M9", 271.555, 94.280], ["M9", 281.555, 84.280], ["M9", 281.555, 94.280],
+  ["M9", 271.555, 184.280], ["M9", 271.555, 194.280], ["M9", 281.555, 184.280], ["M9", 281.555, 194.280],
+  ["M9", 321.555, 34.280], ["M9", 321.555, 44.280], ["M9", 331.555, 34.280], ["M9", 331.555, 44.280],
+  ["M9", 321.555, 134.280], ["M9", 321.555, 144.280], ["M9", 331.555, 134.280], ["M9", 331.555, 144.280],
+  ["M9", 371.555, 84.280], ["M9", 371.555, 94.280], ["M9", 381.555, 84.280], ["M9", 381.555, 94.280],
+  ["M9", 371.555, 184.280], ["M9", 371.555, 194.280], ["M9", 381.555, 184.280], ["M9", 381.555, 194.280],
+  ["M9", 421.555, 34.280], ["M9", 421.555, 44.280], ["M9", 431.555, 34.280], ["M9", 431.555, 44.280],
+  ["M9", 421.555, 134.280], ["M9", 421.555, 144.280], ["M9", 431.555, 134.280], ["M9", 431.555, 144.280],
+  ["M9", 471.555, 84.280], ["M9", 471.555, 94.280], ["M9", 481.555, 84.280], ["M9", 481.555, 94.280],
+  ["M9", 471.555, 184.280], ["M9", 471.555, 194.280], ["M9", 481.555, 184.280], ["M9", 481.555, 194.280],
+  ["M9", 521.555, 34.280], ["M9", 521.555, 44.280], ["M9", 531.555, 34.280], ["M9", 531.555, 44.280],
+  ["M9", 521.555, 134.280], ["M9", 521.555, 144.280], ["M9", 531.555, 134.280], ["M9", 531.555, 144.280],
+  ["M9", 571.555, 84.280], ["M9", 571.555, 94.280], ["M9", 581.555, 84.280], ["M9", 581.555, 94.280],
+  ["M9", 571.555, 184.280], ["M9", 571.555, 194.280], ["M9", 581.555, 184.280], ["M9", 581.555, 194.280],
+  ["M9", 621.555, 34.280], ["M9", 621.555, 44.280], ["M9", 631.555, 34.280], ["M9", 631.555, 44.280],
+  ["M9", 621.555, 134.280], ["M9", 621.555, 144.280], ["M9", 631.555, 134.280], ["M9", 631.555, 144.280],
+  ["M9", 671.555, 84.280], ["M9", 671.555, 94.280], ["M9", 681.555, 84.280], ["M9", 681.555, 94.280],
+  ["M9", 671.555, 184.280], ["M9", 671.555, 194.280], ["M9", 681.555, 184.280], ["M9", 681.555, 194.280],
+  ["M9", 721.555, 34.280], ["M9", 721.555, 44.280], ["M9", 731.555, 34.280], ["M9", 731.555, 44.280],
+  ["M9", 721.555, 134.280], ["M9", 721.555, 144.280], ["M9", 731.555, 134.280], ["M9", 731.555, 144.280],
+  ["M9", 771.555, 84.280], ["M9", 771.555, 94.280], ["M9", 781.555, 84.280], ["M9", 781.555, 94.280],
+  ["M9", 771.555, 184.280], ["M9", 771.555, 194.280], ["M9", 781.555, 184.280], ["M9", 781.555, 194.280],
+  ["M9", 821.555, 34.280], ["M9", 821.555, 44.280], ["M9", 831.555, 34.280], ["M9", 831.555, 44.280],
+  ["M9", 821.555, 134.280], ["M9", 821.555, 144.280], ["M9", 831.555, 134.280], ["M9", 831.555, 144.280],
+  ["M9", 871.555, 84.280], ["M9", 871.555, 94.280], ["M9", 881.555, 84.280], ["M9", 881.555, 94.280],
+  ["M9", 871.555, 184.280], ["M9", 871.555, 194.280], ["M9", 881.555, 184.280], ["M9", 881.555, 194.280],
+  ["M9", 921.555, 34.280], ["M9", 921.555, 44.280], ["M9", 931.555, 34.280], ["M9", 931.555, 44.280],
+  ["M9", 921.555, 134.280], ["M9", 921.555, 144.280], ["M9", 931.555, 134.280], ["M9", 931.555, 144.280],
+  ["M9", 971.555, 84.280], ["M9", 971.555, 94.280], ["M9", 981.555, 84.280], ["M9", 981.555, 94.280],
+  ["M9", 971.555, 184.280], ["M9", 971.555, 194.280], ["M9", 981.555, 184.280], ["M9", 981.555, 194.280],
+  ["M9", 1021.555, 34.280], ["M9", 1021.555, 44.280], ["M9", 1031.555, 34.280], ["M9", 1031.555, 44.280],
+  ["M9", 1021.555, 134.280], ["M9", 1021.555, 144.280], ["M9", 1031.555, 134.280], ["M9", 1031.555, 144.280],
+  ["M9", 1071.555, 84.280], ["M9", 1071.555, 94.280], ["M9", 1081.555, 84.280], ["M9", 1081.555, 94.280],
+  ["M9", 1071.555, 184.280], ["M9", 1071.555, 194.280], ["M9", 1081.555, 184.280], ["M9", 1081.555, 194.280],
+  ["M9", 1121.555, 34.280], ["M9", 1121.555, 44.280], ["M9", 1131.555, 34.280], ["M9", 1131.555, 44.280],
+  ["M9", 1121.555, 134.280], ["M9", 1121.555, 144.280], ["M9", 1131.555, 134.280], ["M9", 1131.555, 144.280],
+  ["M9", 1171.555, 84.280], ["M9", 1171.555, 94.280], ["M9", 1181.555, 84.280], ["M9", 1181.555, 94.280],
+  ["M9", 1171.555, 184.280], ["M9", 1171.555, 194.280], ["M9", 1181.555, 184.280], ["M9", 1181.555, 194.280],
+  ["M9", 1221.555, 34.280], ["M9", 1221.555, 44.280], ["M9", 1231.555, 34.280], ["M9", 1231.555, 44.280],
+  ["M9", 1221.555, 134.280], ["M9", 1221.555, 144.280], ["M9", 1231.555, 134.280], ["M9", 1231.555, 144.280],
+  ["M9", 1271.555, 84.280], ["M9", 1271.555, 94.280], ["M9", 1281.555, 84.280], ["M9", 1281.555, 94.280],
+  ["M9", 1271.555, 184.280], ["M9", 1271.555, 194.280], ["M9", 1281.555, 184.280], ["M9", 1281.555, 194.280],
+  ["M9", 1321.555, 34.280], ["M9", 1321.555, 44.280], ["M9", 1331.555, 34.280], ["M9", 1331.555, 44.280],
+  ["M9", 1321.555, 134.280], ["M9", 1321.555, 144.280], ["M9", 1331.555, 134.280], ["M9", 1331.555, 144.280],
 ]
 sources.VSS = [
-  ["M9", 18.055, 80.780], ["M9", 18.055, 88.780], ["M9", 26.055, 80.780], ["M9", 26.055, 88.780],
-  ["M9", 18.055, 180.780], ["M9", 18.055, 188.780], ["M9", 26.055, 180.780], ["M9", 26.055, 188.780],
-  ["M9", 68.055, 30.780], ["M9", 68.055, 38.780], ["M9", 76.055, 30.780], ["M9", 76.055, 38.780],
-  ["M9", 68.055, 130.780], ["M9", 68.055, 138.780], ["M9", 76.055, 130.780], ["M9", 76.055, 138.780],
-  ["M9", 118.055, 80.780], ["M9", 118.055, 88.780], ["M9", 126.055, 80.780], ["M9", 126.055, 88.780],
-  ["M9", 118.055, 180.780], ["M9", 118.055, 188.780], ["M9", 126.055, 180.780], ["M9", 126.055, 188.780],
-  ["M9", 168.055, 30.780], ["M9", 168.055, 38.780], ["M9", 176.055, 30.780], ["M9", 176.055, 38.780],
-  ["M9", 168.055, 130.780], ["M9", 168.055, 138.780], ["M9", 176.055, 130.780], ["M9", 176.055, 138.780],
-  ["M9", 218.055, 80.780], ["M9", 218.055, 88.780], ["M9", 226.055, 80.780], ["M9", 226.055, 88.780],
-  ["M9", 218.055, 180.780], ["M9", 218.055, 188.780], ["M9", 226.055, 180.780], ["M9", 226.055, 188.780],
-  ["M9", 268.055, 30.780], ["M9", 268.055, 38.780], ["M9", 276.055, 30.780], ["M9", 276.055, 38.780],
-  ["M9", 268.055, 130.780], ["M9", 268.055, 138.780], ["M9", 276.055, 130.780], ["M9", 276.055, 138.780],
-  ["M9", 318.055, 80.780], ["M9", 318.055, 88.780], ["M9", 326.055, 80.780], ["M9", 326.055, 88.780],
-  ["M9", 318.055, 180.780], ["M9", 318.055, 188.780], ["M9", 326.055, 180.780], ["M9", 326.055, 188.780],
-  ["M9", 368.055, 30.780], ["M9", 368.055, 38.780], ["M9", 376.055, 30.780], ["M9", 376.055, 38.780],
-  ["M9", 368.055, 130.780], ["M9", 368.055, 138.780], ["M9", 376.055, 130.780], ["M9", 376.055, 138.780],
-  ["M9", 418.055, 80.780], ["M9", 418.055, 88.780], ["M9", 426.055, 80.780], ["M9", 426.055, 88.780],
-  ["M9", 418.055, 180.780], ["M9", 418.055, 188.780], ["M9", 426.055, 180.780], ["M9", 426.055, 188.780],
-  ["M9", 468.055, 30.780], ["M9", 468.055, 38.780], ["M9", 476.055, 30.780], ["M9", 476.055, 38.780],
-  ["M9", 468.055, 130.780], ["M9", 468.055, 138.780], ["M9", 476.055, 130.780], ["M9", 476.055, 138.780],
-  ["M9", 518.055, 80.780], ["M9", 518.055, 88.780], ["M9", 526.055, 80.780], ["M9", 526.055, 88.780],
-  ["M9", 518.055, 180.780], ["M9", 518.055, 188.780], ["M9", 526.055, 180.780], ["M9", 526.055, 188.780],
-  ["M9", 568.055, 30.780], ["M9", 568.055, 38.780], ["M9", 576.055, 30.780], ["M9", 576.055, 38.780],
-  ["M9", 568.055, 130.780], ["M9", 568.055, 138.780], ["M9", 576.055, 130.780], ["M9", 576.055, 138.780],
-  ["M9", 618.055, 80.780], ["M9", 618.055, 88.780], ["M9", 626.055, 80.780], ["M9", 626.055, 88.780],
-  ["M9", 618.055, 180.780], ["M9", 618.055, 188.780], ["M9", 626.055, 180.780], ["M9", 626.055, 188.780],
-  ["M9", 668.055, 30.780], ["M9", 668.055, 38.780], ["M9", 676.055, 30.780], ["M9", 676.055, 38.780],
-  ["M9", 668.055, 130.780], ["M9", 668.055, 138.780], ["M9", 676.055, 130.780], ["M9", 676.055, 138.780],
-  ["M9", 718.055, 80.780], ["M9", 718.055, 88.780], ["M9", 726.055, 80.780], ["M9", 726.055, 88.780],
-  ["M9", 718.055, 180.780], ["M9", 718.055, 188.780], ["M9", 726.055, 180.780], ["M9", 726.055, 188.780],
-  ["M9", 768.055, 30.780], ["M9", 768.055, 38.780], ["M9", 776.055, 30.780], ["M9", 776.055, 38.780],
-  ["M9", 768.055, 130.780], ["M9", 768.055, 138.780], ["M9", 776.055, 130.780], ["M9", 776.055, 138.780],
-  ["M9", 818.055, 80.780], ["M9", 818.055, 88.780], ["M9", 826.055, 80.780], ["M9", 826.055, 88.780],
-  ["M9", 818.055, 180.780], ["M9", 818.055, 188.780], ["M9", 826.055, 180.780], ["M9", 826.055, 188.780],
-  ["M9", 868.055, 30.780], ["M9", 868.055, 38.780], ["M9", 876.055, 30.780], ["M9", 876.055, 38.780],
-  ["M9", 868.055, 130.780], ["M9", 868.055, 138.780], ["M9", 876.055, 130.780], ["M9", 876.055, 138.780],
-  ["M9", 918.055, 80.780], ["M9", 918.055, 88.780], ["M9", 926.055, 80.780], ["M9", 926.055, 88.780],
-  ["M9", 918.055, 180.780], ["M9", 918.055, 188.780], ["M9", 926.055, 180.780], ["M9", 926.055, 188.780],
-  ["M9", 968.055, 30.780], ["M9", 968.055, 38.780], ["M9", 976.055, 30.780], ["M9", 976.055, 38.780],
-  ["M9", 968.055, 130.780], ["M9", 968.055, 138.780], ["M9", 976.055, 130.780], ["M9", 976.055, 138.780],
-  ["M9", 1018.055, 80.780], ["M9", 1018.055, 88.780], ["M9", 1026.055, 80.780], ["M9", 1026.055, 88.780],
-  ["M9", 1018.055, 180.780], ["M9", 1018.055, 188.780], ["M9", 1026.055, 180.780], ["M9", 1026.055, 188.780],
-  ["M9", 1068.055, 30.780], ["M9", 1068.055, 38.780], ["M9", 1076.055, 30.780], ["M9", 1076.055, 38.780],
-  ["M9", 1068.055, 130.780], ["M9", 1068.055, 138.780], ["M9", 1076.055, 130.780], ["M9", 1076.055, 138.780],
-  ["M9", 1118.055, 80.780], ["M9", 1118.055, 88.780], ["M9", 1126.055, 80.780], ["M9", 1126.055, 88.780],
-  ["M9", 1118.055, 180.780], ["M9", 1118.055, 188.780], ["M9", 1126.055, 180.780], ["M9", 1126.055, 188.780],
-  ["M9", 1168.055, 30.780], ["M9", 1168.055, 38.780], ["M9", 1176.055, 30.780], ["M9", 1176.055, 38.780],
-  ["M9", 1168.055, 130.780], ["M9", 1168.055, 138.780], ["M9", 1176.055, 130.780], ["M9", 1176.055, 138.780],
-  ["M9", 1218.055, 80.780], ["M9", 1218.055, 88.780], ["M9", 1226.055, 80.780], ["M9", 1226.055, 88.780],
-  ["M9", 1218.055, 180.780], ["M9", 1218.055, 188.780], ["M9", 1226.055, 180.780], ["M9", 1226.055, 188.780],
-  ["M9", 1268.055, 30.780], ["M9", 1268.055, 38.780], ["M9", 1276.055, 30.780], ["M9", 1276.055, 38.780],
-  ["M9", 1268.055, 130.780], ["M9", 1268.055, 138.780], ["M9", 1276.055, 130.780], ["M9", 1276.055, 138.780],
-  ["M9", 1318.055, 80.780], ["M9", 1318.055, 88.780], ["M9", 1326.055, 80.780], ["M9", 1326.055, 88.780],
-  ["M9", 1318.055, 180.780], ["M9", 1318.055, 188.780], ["M9", 1326.055, 180.780], ["M9", 1326.055, 188.780],
+  ["M9", 16.555, 79.280], ["M9", 16.555, 89.280], ["M9", 26.555, 79.280], ["M9", 26.555, 89.280],
+  ["M9", 16.555, 179.280], ["M9", 16.555, 189.280], ["M9", 26.555, 179.280], ["M9", 26.555, 189.280],
+  ["M9", 66.555, 29.280], ["M9", 66.555, 39.280], ["M9", 76.555, 29.280], ["M9", 76.555, 39.280],
+  ["M9", 66.555, 129.280], ["M9", 66.555, 139.280], ["M9", 76.555, 129.280], ["M9", 76.555, 139.280],
+  ["M9", 116.555, 79.280], ["M9", 116.555, 89.280], ["M9", 126.555, 79.280], ["M9", 126.555, 89.280],
+  ["M9", 116.555, 179.280], ["M9", 116.555, 189.280], ["M9", 126.555, 179.280], ["M9", 126.555, 189.280],
+  ["M9", 166.555, 29.280], ["M9", 166.555, 39.280], ["M9", 176.555, 29.280], ["M9", 176.555, 39.280],
+  ["M9", 166.555, 129.280], ["M9", 166.555, 139.280], ["M9", 176.555, 129.280], ["M9", 176.555, 139.280],
+  ["M9", 216.555, 79.280], ["M9", 216.555, 89.280], ["M9", 226.555, 79.280], ["M9", 226.555, 89.280],
+  ["M9", 216.555, 179.280], ["M9", 216.555, 189.280], ["M9", 226.555, 179.280], ["M9", 226.555, 189.280],
+  ["M9", 266.555, 29.280], ["M9", 266.555, 39.280], ["M9", 276.555, 29.280], ["M9", 276.555, 39.280],
+  ["M9", 266.555, 129.280], ["M9", 266.555, 139.280], ["M9", 276.555, 129.280], ["M9", 276.555, 139.280],
+  ["M9", 316.555, 79.280], ["M9", 316.555, 89.280], ["M9", 326.555, 79.280], ["M9", 326.555, 89.280],
+  ["M9", 316.555, 179.280], ["M9", 316.555, 189.280], ["M9", 326.555, 179.280], ["M9", 326.555, 189.280],
+  ["M9", 366.555, 29.280], ["M9", 366.555, 39.280], ["M9", 376.555, 29.280], ["M9", 376.555, 39.280],
+  ["M9", 366.555, 129.280], ["M9", 366.555, 139.280], ["M9", 376.555, 129.280], ["M9", 376.555, 139.280],
+  ["M9", 416.555, 79.280], ["M9", 416.555, 89.280], ["M9", 426.555, 79.280], ["M9", 426.555, 89.280],
+  ["M9", 416.555, 179.280], ["M9", 416.555, 189.280], ["M9", 426.555, 179.280], ["M9", 426.555, 189.280],
+  ["M9", 466.555, 29.280], ["M9", 466.555, 39.280], ["M9", 476.555, 29.280], ["M9", 476.555, 39.280],
+  ["M9", 466.555, 129.280], ["M9", 466.555, 139.280], ["M9", 476.555, 129.280], ["M9", 476.555, 139.280],
+  ["M9", 516.555, 79.280], ["M9", 516.555, 89.280], ["M9", 526.555, 79.280], ["M9", 526.555, 89.280],
+  ["M9", 516.555, 179.280], ["M9", 516.555, 189.280], ["M9", 526.555, 179.280], ["M9", 526.555, 189.280],
+  ["M9", 566.555, 29.280], ["M9", 566.555, 39.280], ["M9", 576.555, 29.280], ["M9", 576.555, 39.280],
+  ["M9", 566.555, 129.280], ["M9", 566.555, 139.280], ["M9", 576.555, 129.280], ["M9", 576.555, 139.280],
+  ["M9", 616.555, 79.280], ["M9", 616.555, 89.280], ["M9", 626.555, 79.280], ["M9", 626.555, 89.280],
+  ["M9", 616.555, 179.280], ["M9", 616.555, 189.280], ["M9", 626.555, 179.280], ["M9", 626.555, 189.280],
+  ["M9", 666.555, 29.280], ["M9", 666.555, 39.280], ["M9", 676.555, 29.280], ["M9", 676.555, 39.280],
+  ["M9", 666.555, 129.280], ["M9", 666.555, 139.280], ["M9", 676.555, 129.280], ["M9", 676.555, 139.280],
+  ["M9", 716.555, 79.280], ["M9", 716.555, 89.280], ["M9", 726.555, 79.280], ["M9", 726.555, 89.280],
+  ["M9", 716.555, 179.280], ["M9", 716.555, 189.280], ["M9", 726.555, 179.280], ["M9", 726.555, 189.280],
+  ["M9", 766.555, 29.280], ["M9", 766.555, 39.280], ["M9", 776.555, 29.280], ["M9", 776.555, 39.280],
+  ["M9", 766.555, 129.280], ["M9", 766.555, 139.280], ["M9", 776.555, 129.280], ["M9", 776.555, 139.280],
+  ["M9", 816.555, 79.280], ["M9", 816.555, 89.280], ["M9", 826.555, 79.280], ["M9", 826.555, 89.280],
+  ["M9", 816.555, 179.280], ["M9", 816.555, 189.280], ["M9", 826.555, 179.280], ["M9", 826.555, 189.280],
+  ["M9", 866.555, 29.280], ["M9", 866.555, 39.280], ["M9", 876.555, 29.280], ["M9", 876.555, 39.280],
+  ["M9", 866.555, 129.280], ["M9", 866.555, 139.280], ["M9", 876.555, 129.280], ["M9", 876.555, 139.280],
+  ["M9", 916.555, 79.280], ["M9", 916.555, 89.280], ["M9", 926.555, 79.280], ["M9", 926.555, 89.280],
+  ["M9", 916.555, 179.280], ["M9", 916.555, 189.280], ["M9", 926.555, 179.280], ["M9", 926.555, 189.280],
+  ["M9", 966.555, 29.280], ["M9", 966.555, 39.280], ["M9", 976.555, 29.280], ["M9", 976.555, 39.280],
+  ["M9", 966.555, 129.280], ["M9", 966.555, 139.280], ["M9", 976.555, 129.280], ["M9", 976.555, 139.280],
+  ["M9", 1016.555, 79.280], ["M9", 1016.555, 89.280], ["M9", 1026.555, 79.280], ["M9", 1026.555, 89.280],
+  ["M9", 1016.555, 179.280], ["M9", 1016.555, 189.280], ["M9", 1026.555, 179.280], ["M9", 1026.555, 189.280],
+  ["M9", 1066.555, 29.280], ["M9", 1066.555, 39.280], ["M9", 1076.555, 29.280], ["M9", 1076.555, 39.280],
+  ["M9", 1066.555, 129.280], ["M9", 1066.555, 139.280], ["M9", 1076.555, 129.280], ["M9", 1076.555, 139.280],
+  ["M9", 1116.555, 79.280], ["M9", 1116.555, 89.280], ["M9", 1126.555, 79.280], ["M9", 1126.555, 89.280],
+  ["M9", 1116.555, 179.280], ["M9", 1116.555, 189.280], ["M9", 1126.555, 179.280], ["M9", 1126.555, 189.280],
+  ["M9", 1166.555, 29.280], ["M9", 1166.555, 39.280], ["M9", 1176.555, 29.280], ["M9", 1176.555, 39.280],
+  ["M9", 1166.555, 129.280], ["M9", 1166.555, 139.280], ["M9", 1176.555, 129.280], ["M9", 1176.555, 139.280],
+  ["M9", 1216.555, 79.280], ["M9", 1216.555, 89.280], ["M9", 1226.555, 79.280], ["M9", 1226.555, 89.280],
+  ["M9", 1216.555, 179.280], ["M9", 1216.555, 189.280], ["M9", 1226.555, 179.280], ["M9", 1226.555, 189.280],
+  ["M9", 1266.555, 29.280], ["M9", 1266.555, 39.280], ["M9", 1276.555, 29.280], ["M9", 1276.555, 39.280],
+  ["M9", 1266.555, 129.280], ["M9", 1266.555, 139.280], ["M9", 1276.555, 129.280], ["M9", 1276.555, 139.280],
+  ["M9", 1316.555, 79.280], ["M9", 1316.555, 89.280], ["M9", 1326.555, 79.280], ["M9", 1326.555, 89.280],
+  ["M9", 1316.555, 179.280], ["M9", 1316.555, 189.280], ["M9", 1326.555, 179.280], ["M9", 1326.555, 189.280],
 ]
 
 [[inserted]]
@@ -189,9 +189,9 @@ reason = "test_mode takes both resets from their ports past the synchronizers, s
 
 [[crossing]]
 scheme = "other"
-from = ["ring_rst_n", "u_ring_reset_sync.stage*"]
+from = ["u_ring_reset_sync.stage*"]
 to = ["gen_partition*.u_partition.ring_reset_n"]
-reason = "the ring reset, asserted from the port and released through the top's synchronizer, enters each partition, which takes it into its core clock through a synchronizer of its own, checked at the partition's level"
+reason = "the ring reset, released through the top's synchronizer, enters each partition, which takes it into its core clock through a synchronizer of its own, checked at the partition's level"
 
 [[crossing]]
 scheme = "reset"

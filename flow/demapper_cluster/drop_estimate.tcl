@@ -1,9 +1,9 @@
 set out $::env(ESTIMATE_DIR)
 file mkdir $out
 
-# power at 1.25 times the full-load estimate, mW
-set partition_power 42.3
-set top_power 16.2
+# power at 1.25 times the routed levels' workload power, mW (run records: partition second pass, cluster first pass)
+set partition_power 108.9
+set top_power 11.9
 set supply 0.7
 
 # stand-in abstract of a partition

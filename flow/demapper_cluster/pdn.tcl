@@ -24,19 +24,17 @@ for {set y $first_row} {$y + $pad_half <= $die_height} {set y [expr {$y + $bump_
   lappend bump_rows $y
 }
 
-# strap bands under the pads
-# each band is three VDD and VSS pairs of 1.6 um straps, 4 um apart, centered on the pads of its row or column; it
-# passes every bump site on the way, and each pad lands on the straps of its own rail under it
-# pdngen drops a wide M8 or M9 strap whose neighbor of the other rail is nearer than 2.4 um, and its offsets
-# place a strap's center line
-set strap_width 1.6
-set strap_pitch 4.0
-set band_pairs 3
-set band_width [expr {(2 * $band_pairs - 1) * $strap_pitch + $strap_width}]
-set band_straps {}
-for {set strap 0} {$strap < 2 * $band_pairs} {incr strap} {
-  lappend band_straps [expr {$strap % 2 ? "VSS GROUND" : "VDD POWER"}] \
-    [expr {$strap * $strap_pitch - ($band_width - $strap_width) / 2.0}]
+# M8 and M9 mesh
+# the rails alternate every 5 um, so that the pattern repeats at each bump site; each strap stands half a step off a
+# pad's center, so that every pad covers two straps of its own rail in each direction; 2 um is the widest strap that
+# the rules allow on M8 and M9, and pdngen drops such a strap whose neighbor of the other rail is nearer than 2.4 um
+set strap_width 2.0
+set strap_step 5.0
+set steps [expr {round($bump_pitch / $strap_step)}]
+set mesh_straps {}
+for {set strap 0} {$strap < $steps} {incr strap} {
+  lappend mesh_straps [expr {$strap % 2 ? "VSS GROUND" : "VDD POWER"}] \
+    [expr {($strap + 0.5) * $strap_step - $bump_pitch / 2.0}]
 }
 
 # feed points, where the straps of a pad's own rail cross under it
@@ -49,7 +47,7 @@ foreach x $bump_columns {
     set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
     dict incr pad_count $net
     set under {}
-    foreach {rail offset} $band_straps {
+    foreach {rail offset} $mesh_straps {
       if {[lindex $rail 0] eq $net && abs($offset) < $pad_half} {
         lappend under $offset
       }
@@ -70,13 +68,15 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 5.4 -offset 1.0
-foreach {rail offset} $band_straps {
+set core_m7_offset 1.0
+set core_m7_pitch 5.4
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch $core_m7_pitch -offset $core_m7_offset
+foreach {rail offset} $mesh_straps {
   lassign $rail net use
   add_pdn_stripe -grid core -layer M8 -nets $net -starts_with $use -width $strap_width -pitch $bump_pitch \
-    -offset [expr {[lindex $bump_rows 0] + $offset}]
+    -offset [expr {fmod([lindex $bump_rows 0] + $offset + $bump_pitch, $bump_pitch)}]
   add_pdn_stripe -grid core -layer M9 -nets $net -starts_with $use -width $strap_width -pitch $bump_pitch \
-    -offset [expr {[lindex $bump_columns 0] + $offset}]
+    -offset [expr {fmod([lindex $bump_columns 0] + $offset + $bump_pitch, $bump_pitch)}]
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -84,14 +84,30 @@ add_pdn_connect -grid core -layers {M5 M6}
 # V6 cuts at pdngen's own pitch stand 34 nm apart, under the 45 nm that the rules ask
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
-# V8 arrays at the default pitch break the spacing rules of the merged layout
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+# V8 arrays at the default pitch break the spacing rules of the merged layout; at twice the pitch that passed, a
+# crossing still has 64 cuts, and the merged layout a quarter of the shapes
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.228
 
 # partitions
 # each partition brings its supply on M6 straps, which the M7 straps above land on
 # the halo keeps the top's M5 and M6 straps a half channel away from every partition, because the partitions' side
 # pins open into the 4 um channels, where such a strap stood across the wires into the pins
-define_pdn_grid -macro -cells demapper_partition -name partition -voltage_domains CORE -halo 2.0
-add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
+# the top routes no M7 over a partition, so two more M7 pairs stand there between each two pairs of the core grid;
+# the sign-off's drop analysis feeds a partition's current into the middle of each of its M6 straps, which then
+# has at most 0.9 um to the next M7 strap
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "demapper_partition"} continue
+  regexp {partition\\\[([0-9]+)} [$inst getName] -> index
+  # pdngen matches the name as a regular expression, and the stored name escapes its brackets
+  define_pdn_grid -macro -instances "^gen_partition..$index...u_partition\$" -name partition_$index \
+    -voltage_domains CORE -halo 2.0
+  set left [ord::dbu_to_microns [[$inst getBBox] xMin]]
+  foreach shift {1.8 3.6} {
+    set offset [expr {fmod($core_m7_offset + $shift - $left + 100 * $core_m7_pitch, $core_m7_pitch)}]
+    add_pdn_stripe -grid partition_$index -layer M7 -width 0.544 -spacing 0.256 -pitch $core_m7_pitch -offset $offset
+  }
+  add_pdn_connect -grid partition_$index -layers {M6 M7} -cut_pitch {0.34 0.08}
+  add_pdn_connect -grid partition_$index -layers {M7 M8}
+}
 
 pdngen
