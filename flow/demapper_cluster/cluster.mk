@@ -29,7 +29,7 @@ CLUSTER_ENV = DESIGN=$(CLUSTER) RESULT_DIR=$(CLUSTER_DIR) THREADS=$(THREADS) LIB
   FLOW_SDC=$(CLUSTER_SDC) SHIFT_SDC=constraints/$(CLUSTER)/shift.sdc SYNTH_NETLIST=$(CLUSTER_DIR)/synth/netlist.v
 
 .PHONY: cluster-sources cluster-early-synthesis cluster cluster-synth cluster-views cluster-floorplan cluster-place cluster-drop-estimate cluster-early \
-  cluster-picture cluster-route-picture cluster-power-sources cluster-cts cluster-grt cluster-route cluster-gds cluster-clock-slew \
+  cluster-picture cluster-route-picture cluster-grid-picture cluster-power-sources cluster-cts cluster-grt cluster-route cluster-gds cluster-clock-slew \
   cluster-clock-slew-fails cluster-signoff cluster-handoff
 
 CI_CHECKS += cluster-sources cluster-early-synthesis
@@ -222,6 +222,13 @@ cluster-route-picture: $(CLUSTER_DIR)/route.odb
 	  PICTURE_DEF=$(CLUSTER_DIR)/final.def PICTURE=$(CLUSTER_DIR)/final.png PICTURE_RESOLUTION=1.0 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/common/picture.tcl \
 	  > $(CLUSTER_DIR)/route_picture.log 2>&1
+
+# the grid above M6 where P6 meets P7, with a bump column and its rows
+cluster-grid-picture: $(CLUSTER_DIR)/route.odb
+	@TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS=$(CLUSTER_VIEWS)/demapper_partition.lef \
+	  PICTURE_DEF=$(CLUSTER_DIR)/final.def PICTURE=$(CLUSTER_DIR)/grid.png PICTURE_RESOLUTION=0.05 \
+	  PICTURE_AREA="1160 70 1210 120" QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash \
+	  flow/common/picture.tcl > $(CLUSTER_DIR)/grid_picture.log 2>&1
 
 # sources, lock, bench and mutants; the partition's modules are drawn here too
 cluster-sources:
