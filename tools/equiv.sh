@@ -1,6 +1,7 @@
 #!/bin/sh
 # The netlist against the RTL, with scan held off and the scan outputs taken off both sides.
-# Reads DESIGN, RTL_FILES, NETLIST, HINTS, WORK, LIB_FILES, MACRO_LIB_FILES, CLOCKS, SCAN_ENABLE, SCAN_OUTPUTS.
+# Reads DESIGN, RTL_FILES, NETLIST, HINTS, WORK, LIB_FILES, MACRO_LIB_FILES, CLOCKS, SCAN_ENABLE, SCAN_OUTPUTS and
+# SYNTH_FLAT_ARRAYS.
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the real folder with the
 # inputs one below.
 set -e
@@ -16,7 +17,12 @@ removed=""
 for port in $SCAN_OUTPUTS; do
   removed="$removed --remove-port $port"
 done
-gatesyn ref --top "$DESIGN" $libraries $removed -o "$work/in/ref.v" --findings "$work/in/findings.txt" $RTL_FILES \
+# the reference names array bits as synthesis did
+names=""
+if [ "${SYNTH_FLAT_ARRAYS:-0}" = 1 ]; then
+  names="--names slang"
+fi
+gatesyn ref --top "$DESIGN" $names $libraries $removed -o "$work/in/ref.v" --findings "$work/in/findings.txt" $RTL_FILES \
   > "$work/ref.log" 2>&1
 python3 flow/common/drop_outputs.py "$NETLIST" "$work/in/netlist.v" $SCAN_OUTPUTS
 cp -r "$HINTS" "$work/in/hints"

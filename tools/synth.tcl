@@ -12,7 +12,12 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 set_dont_use $::env(DONT_USE_CELLS)
 
 # registers keep their names and polarity, so that the netlist pairs with the source register by register
-set_register_policy keep
+# a list fixes the names of the arrays whose rows the RTL reader leaves apart
+if {[info exists ::env(SYNTH_REGISTER_NAMES)] && $::env(SYNTH_REGISTER_NAMES) ne ""} {
+  set_register_policy -like $::env(SYNTH_REGISTER_NAMES) keep
+} else {
+  set_register_policy keep
+}
 set_keep_registers
 set_design_rules -same_polarity
 
@@ -26,7 +31,12 @@ if {[info exists ::env(BLACKBOXES)]} {
     lappend boxes -blackbox $name
   }
 }
-read_rtl -top $::env(DESIGN) -unit_per_file {*}$boxes {*}$::env(RTL_FILES)
+# unpacked arrays named by bit over the whole array, as the sign-off command's RTL reader names them
+set arrays {}
+if {[info exists ::env(SYNTH_FLAT_ARRAYS)] && $::env(SYNTH_FLAT_ARRAYS)} {
+  set arrays {-arrays bits}
+}
+read_rtl -top $::env(DESIGN) -unit_per_file {*}$arrays {*}$boxes {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 synthesize -stages $out/stages
