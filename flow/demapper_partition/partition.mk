@@ -10,8 +10,22 @@ PARTITION_SIGNOFF := signoff/$(PARTITION).toml
 PARTITION_CORE_SITES := 2900
 PARTITION_CORE_ROWS := 776
 
+# registers of unpacked arrays take the RTL reader's names, one index over the whole array (sorted_metric[33], not
+# sorted_metric[1][16]), so that the rtl check pairs the merge lists of the search by name
+PARTITION_FLAT_ARRAYS := 1
+
+# arrays whose rows synthesis would join under those names while the RTL reader keeps them apart; the list keeps
+# their element names from a synthesis without flat names
+PARTITION_REGISTER_NAMES := flow/demapper_partition/register_names.txt
+PARTITION_APART_ARRAYS := u_covariance.term u_detector.u_whitener.product u_detector.u_search.u_z_2_imag.stored \
+  'u_detector.u_search.gen_target[*].u_target.value' u_detector.u_search.u_shared.cost u_detector.u_search.u_root.error
+
 # the first stages of the reset synchronizers stay off the chains
 PARTITION_SCAN_EXCLUDED := u_registers.u_*_reset_sync.stage*0*
+
+# four threads for every synthesis and layout run of the partition, whatever the command line says, so that a
+# rebuild repeats the signed-off layout exactly
+$(PARTITION_DIR)/%: override THREADS = 4
 
 PARTITION_ENV = DESIGN=$(PARTITION) RESULT_DIR=$(PARTITION_DIR) THREADS=$(THREADS) \
   LIB_FILES="$(SLOW_LIB_FILES)" FLOW_SDC=$(PARTITION_SDC) SHIFT_SDC=constraints/$(PARTITION)/shift.sdc \
@@ -38,14 +52,24 @@ $(PARTITION_DIR):
 # synthesis
 $(PARTITION_DIR)/synth.stamp: FORCE | $(PARTITION_DIR)
 	@flow/common/stamp.sh $@ $(PARTITION_JSON) $(PARTITION_RTL) tools/synth.tcl $(PARTITION_SDC_FILES) flow/common/asap7.mk \
-	  -- '$(SLOW_LIB_FILES) $(MACRO_LIB_FILES) $(DONT_USE_CELLS) $(CLOCK_GATE_CELL)'
+	  $(PARTITION_REGISTER_NAMES) -- '$(SLOW_LIB_FILES) $(MACRO_LIB_FILES) $(DONT_USE_CELLS) $(CLOCK_GATE_CELL) $(PARTITION_FLAT_ARRAYS)'
 
 $(PARTITION_DIR)/synth/netlist.v: $(PARTITION_DIR)/synth.stamp
 	@echo "synthesis of $(PARTITION)"
 	@rm -rf $(PARTITION_DIR)/synth && mkdir -p $(PARTITION_DIR)/synth
 	@$(PARTITION_ENV) SYNTH_DIR=$(PARTITION_DIR)/synth RTL_FILES="$(PARTITION_RTL)" SYNTH_SDC=$(PARTITION_SDC) \
+	  SYNTH_FLAT_ARRAYS=$(PARTITION_FLAT_ARRAYS) SYNTH_REGISTER_NAMES=$(PARTITION_REGISTER_NAMES) \
 	  $(call run_synthesis,$(PARTITION_DIR)/synth/synth.log)
 	@grep -E "^(cells|registers|area|worst slack)" $(PARTITION_DIR)/synth/results.txt
+
+# the register list, from a synthesis with element names; rerun when the RTL changes
+.PHONY: partition-register-names
+partition-register-names: | $(PARTITION_DIR)
+	@rm -rf $(PARTITION_DIR)/synth_elements && mkdir -p $(PARTITION_DIR)/synth_elements
+	@$(PARTITION_ENV) SYNTH_DIR=$(PARTITION_DIR)/synth_elements RTL_FILES="$(PARTITION_RTL)" SYNTH_SDC=$(PARTITION_SDC) \
+	  SYNTH_FLAT_ARRAYS=0 SYNTH_REGISTER_NAMES= $(call run_synthesis,$(PARTITION_DIR)/synth_elements/synth.log)
+	@python3 tools/register_names.py $(PARTITION_DIR)/synth_elements/registers.tsv $(PARTITION_REGISTER_NAMES) $(PARTITION_APART_ARRAYS)
+	@wc -l < $(PARTITION_REGISTER_NAMES)
 
 # floorplan, grid, pins and scan flip-flops
 $(PARTITION_DIR)/floorplan.stamp: $(PARTITION_DIR)/synth.stamp FORCE
@@ -122,6 +146,7 @@ partition-equiv: $(PARTITION_DIR)/synth/netlist.v
 	echo "equivalence of $$netlist with the RTL"; \
 	DESIGN=$(PARTITION) RTL_FILES="$(PARTITION_RTL)" NETLIST=$$netlist HINTS=$(PARTITION_DIR)/synth/hints \
 	  WORK=$(PARTITION_DIR)/equiv LIB_FILES="$(SLOW_LIB_FILES)" CLOCKS="clk ring_clk" SCAN_ENABLE=scan_en SCAN_OUTPUTS=scan_out \
+	  SYNTH_FLAT_ARRAYS=$(PARTITION_FLAT_ARRAYS) \
 	  $(call run_equivalence,$(PARTITION_DIR)/equiv.log)
 
 # every check of the sign-off command on the routed partition
