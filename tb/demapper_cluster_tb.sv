@@ -1691,8 +1691,21 @@ module demapper_cluster_tb;
     write_loading(DEFAULT_LOADING);
     check_next_coefficients();
 
+    // test_mode changes only while rst_n and ring_rst_n are both asserted
+    fork
+      core_reset();
+      begin
+        assert_ring_reset();
+        #(RING_RESET_NS / 2.0);
+        test_mode = 1'b1;
+        #(RING_RESET_NS / 2.0);
+        release_ring_reset();
+        ring_wait();
+        settle_ring_reset();
+      end
+    join
+
     // rst_n and ring_rst_n alone with test_mode high, which takes each past its synchronizer
-    test_mode = 1'b1;
     core_reset();
     ring_check(TOP_NODE, TOP_ID, TOP_ID_VALUE);
     wait_outputs(128);
@@ -1705,12 +1718,19 @@ module demapper_cluster_tb;
     check_ring_defaults(1);
     check_spare_row(1, SPARE_ROW);
     wait_outputs(64);
-    test_mode = 1'b0;
 
-    // all three resets together in mid-traffic
+    // all three resets together in mid-traffic, and test_mode falls while they are asserted
     fork
       core_reset();
-      ring_reset();
+      begin
+        assert_ring_reset();
+        #(RING_RESET_NS / 2.0);
+        test_mode = 1'b0;
+        #(RING_RESET_NS / 2.0);
+        release_ring_reset();
+        ring_wait();
+        settle_ring_reset();
+      end
       begin
         tap_abort = 1'b1;
         tms = 1'b1;
