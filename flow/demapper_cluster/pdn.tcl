@@ -6,7 +6,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # bump sites
 # the chip's 50 um bump grid is taken with its sites at the die's center in x and 25 um off it in y, so that
-# 21 columns and 4 rows of pads fall inside the die; VDD and VSS alternate in both directions
+# 27 columns and 4 rows of pads fall inside the die; VDD and VSS alternate in both directions
 set bump_pitch 50.0
 set pad_size 16.0
 set die [[ord::get_db_block] getDieArea]
@@ -92,9 +92,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.228
 # each partition brings its supply on M6 straps, which the M7 straps above land on
 # the halo keeps the top's M5 and M6 straps a half channel away from every partition, because the partitions' side
 # pins open into the 4 um channels, where such a strap stood across the wires into the pins
-# the top routes no M7 over a partition, so two more M7 pairs stand there between each two pairs of the core grid;
-# the sign-off's drop analysis feeds a partition's current into the middle of each of its M6 straps, which then
-# has at most 0.9 um to the next M7 strap
+# the top routes no M7 over a partition, so its M7 pairs stand three to the core grid's pitch there, in line with
+# the core grid's own, which pdngen leaves out over a partition and its halo; the sign-off's drop analysis feeds a
+# partition's current into the middle of each of its M6 straps, which then has at most 0.9 um to the next M7 strap
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] ne "demapper_partition"} continue
   regexp {partition\\\[([0-9]+)} [$inst getName] -> index
@@ -102,7 +102,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   define_pdn_grid -macro -instances "^gen_partition..$index...u_partition\$" -name partition_$index \
     -voltage_domains CORE -halo 2.0
   set left [ord::dbu_to_microns [[$inst getBBox] xMin]]
-  foreach shift {1.8 3.6} {
+  foreach shift {0.0 1.8 3.6} {
     set offset [expr {fmod($core_m7_offset + $shift - $left + 100 * $core_m7_pitch, $core_m7_pitch)}]
     add_pdn_stripe -grid partition_$index -layer M7 -width 0.544 -spacing 0.256 -pitch $core_m7_pitch -offset $offset
   }
@@ -111,3 +111,34 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 pdngen
+
+# pdngen ends the M9 straps and their pins 9 nm beyond the die, on the layer's grid; they are cut back to the die,
+# so that the abstract's pins stay inside its outline
+set block [ord::get_db_block]
+set die [$block getDieArea]
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+      odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [expr {max([$box yMin], [$die yMin])}] \
+        [$box xMax] [expr {min([$box yMax], [$die yMax])}] [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+    }
+  }
+  foreach port [$net getBTerms] {
+    foreach pin [$port getBPins] {
+      set boxes [lmap box [$pin getBoxes] {
+        list [$box getTechLayer] [$box xMin] [expr {max([$box yMin], [$die yMin])}] [$box xMax] \
+          [expr {min([$box yMax], [$die yMax])}]
+      }]
+      set status [$pin getPlacementStatus]
+      odb::dbBPin_destroy $pin
+      set clipped [odb::dbBPin_create $port]
+      foreach box $boxes {
+        odb::dbBox_create $clipped {*}$box
+      }
+      $clipped setPlacementStatus $status
+    }
+  }
+}
