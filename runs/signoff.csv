@@ -20,16 +20,16 @@ demapper_partition,bench_latency_cycles,85
 demapper_partition,bench_llr_vectors_per_cycle,2
 demapper_partition,bench_steady_end_ns,9734
 demapper_partition,bench_steady_start_ns,7915
-demapper_partition,cell_area_um2,11092.1
+demapper_partition,cell_area_um2,11231.7
 demapper_partition,core_area_um2,32810.8
 demapper_partition,die_area_um2,33606.3
 demapper_partition,excepted_endpoints,5468
 demapper_partition,exceptions,21
-demapper_partition,hold_slack_ns,0.005867
+demapper_partition,hold_slack_ns,0.005861
 demapper_partition,max_delays_ns,13.7778
 demapper_partition,period_ns,0.8889
-demapper_partition,power_mw,87.0923
-demapper_partition,setup_slack_ns,0.008623
-demapper_partition,synth_cells,55419
-demapper_partition,timed_endpoints,148655
-demapper_partition,wire_length_um,465570
+demapper_partition,power_mw,88.4489
+demapper_partition,setup_slack_ns,0.001083
+demapper_partition,synth_cells,56116
+demapper_partition,timed_endpoints,148255
+demapper_partition,wire_length_um,465364
