@@ -20,9 +20,13 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_report_file $::env(RESULT_DIR)/grt_congestion.rpt
 
-# repair on the global routes, hold at both corners and at the partitions' pins
+# repair on the global routes: slew and load, setup, then hold at both corners and at the partitions' pins
+# placement's repair works on estimated wires, which left long nets in the west corner (the TAP's clock gate
+# enables and the scan enable's last buffers) over the slew limit once routed, so slew is repaired here again with
+# a margin for detailed routing
 global_route -start_incremental
 estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup
 repair_timing -hold -hold_margin 10
 detailed_placement
