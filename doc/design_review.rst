@@ -76,12 +76,14 @@ Plan review
      - One 50 um bump grid with alternating rails gives each rail bumps 71 um
        apart, which scales to 2.3% to 4.7% drop in the top, over its share.
      - serious
-     - The rails form a checkerboard, M8 and M9 straps run through every bump
-       site and are wide under the pads, and drop is fed at points under each
-       pad. The split is 0.4% partition and 2.0% top. A drop estimate on the
-       floorplan grid comes before placement.
+     - The rails form a checkerboard, M8 and M9 form a mesh of 2 um straps
+       with the rails alternating every 5 um, so that two straps of each
+       pad's own rail lie under it, and drop is fed at their crossings under
+       each pad. The split is 0.4% partition and 2.0% top. A drop estimate on
+       the floorplan grid comes before placement.
      - the drop estimate in runs/, then the sign-off drop check and the
-       project's 1.25 times analysis for functional and shift power
+       project's 1.25 times analysis for functional and shift power (run
+       record: cluster second pass)
    * - 8
      - Every macro pin is on M4 on one vertical edge, so abutted macros face
        each other's obstructions and pins have no access.
@@ -188,7 +190,8 @@ after that change.
        on the 50 um grid, and the feed points of the drop analysis are
        written from that grid (432 points).
      - sign-off ir check at the top, and the project's drop analysis at
-       1.25 times power (both miss, run record: cluster first pass)
+       1.25 times power (both missed in the run record cluster first pass,
+       and pass on the mesh of the run record cluster second pass)
    * - 17
      - The chain's return from P7 to ``scan_out`` grew from about 1.0 to
        1.3 mm, against 973 ps between the opening of P7's lockup latch and
@@ -198,16 +201,19 @@ after that change.
        channel and every layout step times the shift mode. It takes about
        670 ps at the slow corner once routed.
      - sign-off slack at the top in mode shift (scan_out[2] +112.6 ps at
-       SS, run record: cluster first pass)
+       SS, run record: cluster first pass); the flat timing of the run
+       record cluster second pass misses it by 8.0 ps on scan_out[1]
    * - 18
      - The top's drop estimate rested on 42.3 mW a partition from the
        planned cell count, while the routed partition draws 87.1 mW.
      - minor
      - The estimate was repeated on the new outline (1.25% on VSS, 1.33% in
-       the top's rows) and is replaced by the sign-off ir check on measured
-       power.
+       the top's rows), and again on the mesh with 1.25 times the routed
+       power (1.28% on VSS); the sign-off ir check on measured power
+       replaces it.
      - sign-off ir check at the top, and the project's drop analysis at
-       1.25 times power (both miss, run record: cluster first pass)
+       1.25 times power (both missed in the run record cluster first pass,
+       and pass in the run record cluster second pass)
    * - 19
      - A strap pitch of 1.08 um is 22.5 M5 tracks, so every second strap
        pair sits half a track off and two or three of each eight scan pins
@@ -233,3 +239,82 @@ after that change.
      - The section Core size gives the routed figures, 2.3 in cells and 2.5
        in area.
      - run record: partition second pass
+
+Review of the grid mesh and the reset bypass
+--------------------------------------------
+
+The top's grid above M6 became a mesh of 2 um straps on M8 and M9 with more
+M7 over the partitions, and the reset synchronizers' test-mode bypass took a
+gate of its own for the port's path. The cases below were worked through the
+specification and the routed top after that change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 22
+     - pdngen leaves the core grid's M7 out over each partition and its halo,
+       so the two added pairs gave a pair at 1.8 um and 3.6 um in turn, not
+       every 1.8 um, and an M6 strap's middle lay up to 1.8 um from the next
+       M7 strap of its rail.
+     - minor
+     - The partition grid places three pairs to the core pitch, in line
+       with the core grid's own.
+     - sign-off ir check at the top (run record: cluster second pass)
+   * - 23
+     - The layer table gave the core M7 over the whole cluster, while the
+       halos leave no full-height M7 in the 4 um channels, and it left out a
+       0.5 um M8 VDD strap in the north channel.
+     - minor
+     - The table says where each M7 grid stands and lists the strap.
+     - section Cluster floorplan, grid and drop
+   * - 24
+     - The M9 straps and their pins ended 9 nm beyond the die at both ends,
+       so the abstract's pins lay outside its outline.
+     - minor
+     - The grid script cuts the M9 straps and pins back to the die after
+       pdngen.
+     - sign-off grid and routing checks at the top (run record: cluster
+       second pass)
+   * - 25
+     - The text said that the top routes on M7 over the partitions, where
+       the partition grid's M7 straps leave no room.
+     - minor
+     - The text says that the top routes no signal over a partition. The
+       routed top has no M7 signal wire over one.
+     - section Cluster floorplan, grid and drop
+   * - 26
+     - Mirrored about the x axis, or placed at the die's own pitch of
+       1,348.11 um, the cluster's bump sites would take the other rail or
+       leave the chip's 50 um grid.
+     - minor
+     - The specification asks for R0 or MY at an x pitch that is a multiple
+       of 50 um.
+     - section Cluster floorplan, grid and drop
+   * - 27
+     - The bypass gates pulse the reset when test_mode rises under a
+       released reset with the synchronizer at 1, and another mapping could
+       pulse when test_mode falls, as the testbench did with traffic
+       running.
+     - minor
+     - test_mode may change only while rst_n and ring_rst_n are both
+       asserted, and the testbench follows that rule.
+     - bench run ``reset_ring``
+   * - 28
+     - The scan rule named only the first synchronizer stages as unscanned,
+       while both stages of the top's two reset synchronizers have an
+       asynchronous reset that no ASAP7 scan flip-flop offers.
+     - minor
+     - The rule names them.
+     - section Scan; the project's scan shift simulation, which traces
+       every chain
+   * - 29
+     - The grid script's comment gave 21 bump columns, where it places 27.
+     - minor
+     - The comment gives 27.
+     - the feed points written by the floorplan (432)

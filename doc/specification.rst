@@ -846,14 +846,19 @@ Test
 Scan
 ~~~~
 
-Every flip-flop except the TAP's and the first stages of the reset
-synchronizers is on a scan chain. Each partition has eight chains, balanced
+Every flip-flop is on a scan chain except the TAP's, both stages of the top's
+two reset synchronizers, which have an asynchronous reset that no ASAP7 scan
+flip-flop offers, and the first stages of the other reset synchronizers. Each partition has eight chains, balanced
 within 2% and ordered by placement, each ending on a lockup latch on the
 partition's own tree. Cluster chain i runs from ``scan_in[i]`` through chain
 i of partitions 0 to 3, the top's own share, partitions 4 to 7, and back to
 ``scan_out[i]`` on the west edge, with a lockup latch wherever it changes
 clock tree. ``test_mode`` bypasses the reset synchronizers so that resets are
-controllable from their ports.
+controllable from their ports. The port's path into each bypass passes an AND
+gate with ``test_mode`` of its own, so that ``test_mode`` held low cuts it in
+timing and crossing analysis. These gates are not free of hazards for a
+change of ``test_mode``, so ``test_mode`` may change only while ``rst_n`` and
+``ring_rst_n`` are both asserted, and the testbench follows that rule.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -1014,18 +1019,18 @@ Core size
 The utilization counts cells, taps and macros over the core, and must not
 exceed 52% on the routed partition. The first routed partition, whose core
 had been sized from the planned 24,000 cells, showed the real growth.
-Synthesis gives about 55,400 cells in 8,540 um2, and taps, scan
+Synthesis gives about 56,100 cells in 8,620 um2, and taps, scan
 replacement, the clock tree, repair and hold buffers add 32% to that area
-(run record: partition second pass).
+(run record: partition third pass).
 
 ==========================================  ==========
 Item                                        Area (um2)
 ==========================================  ==========
 Macros (5 x 234.1, 4 x 702.2, 1 x 1,556.1)  5,535
-Cells after synthesis                       8,540
-Cells and taps after routing                11,234
-Cells, taps and macros after routing        16,769
-Core needed at 52%                          32,248
+Cells after synthesis                       8,621
+Cells and taps after routing                11,374
+Cells, taps and macros after routing        16,909
+Core needed at 52%                          32,517
 Core, 156.60 x 209.52 um                    32,811
 ==========================================  ==========
 
@@ -1210,9 +1215,9 @@ The center region is sized from the top's synthesis, which gave 20,762 cells
 and 3,122 um2. Scan flip-flops add 300 um2 (0.073 um2 for each of the 4,107
 flip-flops), and repair and the clock tree about 20% more, so the top's cells
 come to about 4,100 um2. The center's 40 x 223.56 um of rows (8,942 um2) hold
-them at 46%. The routed top has 27,094 cells, which take 4,287 um2 with the
-taps. Of these, 811 are clock buffers and 2,334 are hold buffers (run
-record: cluster first pass).
+them at 46%. The routed top has 27,306 cells, which take 4,143 um2. Of
+these, 722 are clock buffers and 2,298 are hold buffers (run record: cluster
+second pass).
 
 The top's 4,107 scan flip-flops form eight runs of 513 or 514 between chain
 i of P3 and chain i of P4. The domains are taken smallest first, so that
@@ -1258,8 +1263,9 @@ and the flat timing across both levels meets it (run record: cluster first
 pass).
 
 Signals and clocks of the top are routed on M2 to M7. M8 and M9 carry only
-the supplies. The partitions are closed on M1 to M6, so over them the top
-routes on M7 alone and runs its horizontal wires in the north channel.
+the supplies. The partitions are closed on M1 to M6, and M7 over them holds
+the straps of their own grid, so the top routes no signal over a partition
+and runs its horizontal wires in the north channel.
 
 ======  ==========  ===================================  =======================
 Layer   Direction   Straps                               Where
@@ -1270,11 +1276,17 @@ M5      vertical    0.12 um, a VDD and VSS pair every    the top's rows
 M6      horizontal  0.288 um, a pair every 4.32 um       the top's rows; over a
                                                          partition its own M6
                                                          straps are the pins
-M7      vertical    0.544 um, a pair every 5.4 um        the whole cluster
-M8      horizontal  band of 3 pairs of 1.6 um straps     one band on each bump
-                    at a 4 um pitch, 21.6 um wide        row
-M9      vertical    as M8                                one band on each bump
-                                                         column
+M7      vertical    0.544 um, a pair every 5.4 um        the top's rows and the
+                                                         north channel
+M7      vertical    0.544 um, a pair every 1.8 um, three over each partition and
+                    to the pitch above and in line with  2 um around it, so no
+                    it                                   full-height M7 strap
+                                                         stands in a channel
+M8      horizontal  2 um, the rails alternating every    the whole cluster, and
+                    5 um                                 a 0.5 um VDD strap at
+                                                         y = 216.84 um in the
+                                                         north channel
+M9      vertical    as M8                                the whole cluster
 ======  ==========  ===================================  =======================
 
 The top's M5 and M6 straps stop 2 um short of every partition, so that they
@@ -1284,38 +1296,50 @@ The bumps stand on the chip's 50 um grid with 16 um pads. Their columns are at
 x = 24.055 + 50 i um (i = 0 to 26) and their rows at y = 36.78 + 50 j um
 (j = 0 to 3), centered on the die in x and 25 um off its center in y. VDD has
 the sites where i + j is even and VSS the others, 54 pads each, so that pads
-of one rail are 70.7 um apart. Every band runs through all the bump sites of
-its row or column and is centered on them, so that two straps of the pad's
-own rail lie under each pad on each layer, 2 um before and 6 um after the
-pad's center line for VDD and 6 um before and 2 um after it for VSS. Sign-off
-feeds each rail at the four crossings of those straps under each of its pads.
+of one rail are 70.7 um apart. The M8 and M9 straps repeat every 10 um and
+stand half a step off the bump sites, so that two straps of the pad's own
+rail lie under each pad on each layer, 2.5 um before and 7.5 um after the
+pad's center line for VDD and 7.5 um before and 2.5 um after it for VSS.
+Sign-off feeds each rail at the four crossings of those straps under each of
+its pads.
 The floorplan writes these 432 points, ``make cluster-power-sources`` copies
 them into the sign-off configuration, and ``make cluster-early`` fails when
 the two differ. The chip must place the cluster so that its bumps meet these
-sites.
+sites, in orientation R0 or MY and at an x pitch that is a multiple of 50 um.
+Mirrored about the x axis (MX or R180), the rows change places and every
+site would take the other rail.
 
 The top's share of the static drop is 2.0% of the supply on each rail at the
-workload's power, and the partition's is 0.4%. Before placement, the top's
-grid was solved with 1.25 times the estimated power (42.3 mW a partition,
-16.2 mW for the top). On the present outline it gives an estimated 1.25% on
-VSS and 1.00% on VDD at the partitions' straps, and at most 1.33% in the top's
-rows. These figures are estimates, since the power rests on planned cell
-counts and on the SRAM power figures, and the memories have a typical timing
-view only.
+workload's power, and the partition's is 0.4%. The floorplan's estimate
+(``make cluster-drop-estimate``) solves the top's grid with a stand-in of
+each partition at 1.25 times the routed levels' workload power (108.9 mW a
+partition, 11.9 mW for the top) and gives 1.13% on VDD and 1.28% on VSS at
+the partitions' pins and at most 1.23% in the top's rows. The estimate takes each partition's current over all
+of its pins, whereas the sign-off's solver feeds each of a partition's M6
+straps at its middle, where the drop is highest, so the estimate serves only
+to compare grids.
 
-The routed levels draw more than planned. The sign-off's ir check, at the
-workload's power of 706 mW for the cluster and 87.1 mW a partition, finds
-0.29% in the partition and 2.85% in the top, so the top's grid misses its
-share (run record: cluster first pass). The limit of 3% per rail applies at
-1.25 times the higher of functional and shift power, with the drops of both
-levels added (``make ir-125``). Scan shift is taken at 100 MHz with random
-fill, so that every register output, lockup latch and memory output toggles
-0.5 times a cycle and the logic behind them follows. Functional power is the
-higher at both levels (87.3 mW against 38.3 mW for a partition, 708 mW
-against 312 mW for the cluster), and the analysis gives 2.67% on VDD and
-3.06% on VSS. Each memory counts with its Liberty view's power plus the
-specification's estimate (2.0 mW per 256x64, 1.2 mW per 64x64 and 2.5 mW per
-64x256), as the sign-off's power check counts it.
+At the workload's power of 717 mW for the cluster and 88.4 mW a partition,
+the sign-off's ir check finds 1.72% on VDD and 1.73% on VSS in
+the top, worst at the middle of P6 and P1, and 0.27% and 0.29% in the
+partition (run records: cluster second pass, partition third pass). The grid
+of the first pass, with bands of three 1.6 um pairs on M8 and M9 under the
+bump rows and columns and M7 at a pair every 5.4 um over the partitions,
+gave 2.83% and 2.85% in the top.
+
+The limit of 3% per rail applies at 1.25 times the higher of functional and
+shift power, with the drops of both levels added (``make ir-125``). Scan
+shift is taken at 100 MHz with random fill, so that every register output,
+lockup latch and memory output toggles 0.5 times a cycle and the logic
+behind them follows. Functional power is the higher at both levels
+(88.7 mW against 38.7 mW for a partition, 719 mW against 315 mW for
+the cluster), and the analysis gives 1.34% on VDD and 1.45% on VSS. Its
+solver, like the estimate's, takes each partition's current over all of its
+pins; the sign-off's figures above, taken 1.25 times and with the
+partition's own drop added, give 2.49% and 2.52%, also within the limit.
+Each memory counts with its Liberty view's power plus the specification's
+estimate (2.0 mW per 256x64, 1.2 mW per 64x64 and 2.5 mW per 64x256), as the
+sign-off's power check counts it.
 
 Verification
 ------------

@@ -90,12 +90,33 @@ hold at the fast corner.
      - 0 router markers, LVS clean, DRC clean on 621 of 3,105 windows
      - 27,094 top cells, center region at 48%
 
+   * - partition third pass
+     - partition
+     - GDS, full sign-off (PASS)
+     - +1.1 ps
+     - 0
+     - +5.9 ps
+     - 0
+     - 0 router markers, deck clean but for stock markers on 71 of 352 windows
+     - 71,054 cells, 51.5% utilization
+   * - cluster second pass
+     - cluster
+     - GDS, full sign-off (PASS)
+     - +16.6 ps (flat +12.3 ps)
+     - 0
+     - +12.5 ps (flat +9.7 ps)
+     - 0
+     - 0 router markers, LVS clean, DRC clean on 621 of 3,105 windows
+     - 26,896 top cells
+
 Records: sizing of the candidate list (``sizing_candidates.rst``), cluster
 drop estimate (``cluster_drop_estimate.rst``), partition first pass
 (``partition_first_pass.rst``), cluster first placement
 (``cluster_first_placement.rst``), mutation survivors
 (``mutation_survivors.rst``, both mutation rows), partition second pass
 (``partition_second_pass.rst``), cluster first pass
-(``cluster_first_pass.rst``). The sign-off command writes the recorded
+(``cluster_first_pass.rst``), partition third pass
+(``partition_third_pass.rst``), cluster second pass
+(``cluster_second_pass.rst``). The sign-off command writes the recorded
 figures of the last whole run of each level to ``signoff.csv`` (``signoff run
 --record``).

@@ -11,22 +11,26 @@ hardened partition (`demapper_partition`) under a shared top
 (`demapper_cluster`), with 80 SRAM macros, March C- BIST on every macro, full
 scan, an IEEE 1149.1 TAP and a control ring.
 
-![routed cluster](runs/pictures/cluster_route.png)
+![routed cluster](runs/pictures/cluster_second_route.png)
 
-The design is **not signed off**. Both levels are routed to GDS and have
-been through the whole sign-off run in all five modes. The partition's run
-ends OPEN on its register-by-register comparison with the RTL, which cannot
-follow the registers that synthesis moves in the search's merge lists. The
-top's run fails on its static drop (2.85% against its 2.0% share) and on 42
-crossings in each of the func, bist and tap modes, where the ring reset port reaches the top
-register node's ring-side registers through the netlist's reset logic, and
-its levels item is held open by the partition. Every miss stands in
-`signoff/pending` with its figure, and the runs are in `runs/index.rst`.
+Both levels are routed to GDS and end **SIGNOFF PASS** in their last whole
+sign-off runs in all five modes: the partition at commit 40fe871 (27 checks)
+and the cluster at 0a5c5f5 (29 checks, its levels item included). Two of
+the project's own targets are still missed, so the hand-off is not yet
+complete. The flat timing across both levels misses setup in mode shift by
+8.0 ps on one scan output, where the sign-off with the partition's view
+finds +87.4 ps, and both levels hold more cells than the specification's
+estimates. Every miss stands in `signoff/pending` with its figure, and the
+runs are in `runs/index.rst`.
 
 ## RTL freeze
 
 The RTL is frozen at commit b38067b. A later change to `rtl/` needs a reason
-from a report, a review or a failing test, and a record in `runs/`.
+from a report, a review or a failing test, and a record in `runs/`. One change
+has followed: the reset synchronizer's test-mode bypass gives the port's path
+a gate of its own (commit 6b898f7), because the cluster's crossing check
+found the raw ring reset at the top register node (run record: cluster
+second pass).
 
 | Outline | Die (um) | Core (um) |
 |---|---|---|
@@ -37,32 +41,35 @@ from a report, a review or a failing test, and a record in `runs/`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| LLR vectors per cycle, sustained | 2.0 | 2.000 | bench `workload` in the cluster's sign-off, 7208809 |
+| LLR vectors per cycle, sustained | 2.0 | 2.000 | bench `workload` in the cluster's sign-off, 0a5c5f5 |
 | Latency, eq_data to llr_data | fixed | 85 cycles in every run | same |
 | Window close to coefficient write | 96 cycles | within bound in every bench run (RTL assertion and LATE_COEFFICIENT) | same |
-| Partition setup at SS, 5% OCV, all five modes | 0 ps | +8.6 ps | partition second pass, 593eaff |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | partition third pass, 40fe871 |
+| Cluster sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | cluster second pass, 0a5c5f5 |
+| Partition setup at SS, 5% OCV, all five modes | 0 ps | +1.1 ps | partition third pass |
 | Partition hold at FF, all five modes | 0 ps | +5.9 ps | same |
-| Top setup at SS, all five modes | 0 ps | +25.9 ps | cluster first pass, 7208809 |
-| Top hold at FF, all five modes | 0 ps | +5.7 ps | same |
-| Flat timing of both levels, SS and FF, all modes | 0 ps | setup +9.3 ps, hold +5.7 ps | same |
-| Clock-pin slew | 60 ps | partition 31.4 ps (TT), top 49.6 ps (SS) | both runs |
-| Partition utilization | 52% | 51.1% | partition second pass |
-| Top channels | at most 10 um | 3.96 to 4.01 um, north channel 9.77 um | cluster first pass |
+| Top setup at SS, all five modes | 0 ps | +16.6 ps | cluster second pass |
+| Top hold at FF, all five modes | 0 ps | +12.5 ps | same |
+| Flat timing of both levels, SS and FF, all modes | 0 ps | setup +16.6 ps, but -8.0 ps in shift on scan_out[1] (miss); hold +9.7 ps | same |
+| Clock-pin slew | 60 ps | partition 31.6 ps (TT), top 32.2 ps (TT) and 52.7 ps at SS (project check) | both runs |
+| Partition utilization | 52% | 51.5% | partition third pass |
+| Top channels | at most 10 um | 3.96 to 4.01 um, north channel 9.77 um | cluster second pass |
 | Outline | 6:1 | 6.030:1 (1,348.11 x 223.56 um) | same |
 | SLVT share | at most 25% per level | 0% at both levels | both runs |
-| Chain balance | within 2% per level | partition 1,683 to 1,697 (0.82%), cluster 13,977 to 14,090 (0.80%) | both runs |
-| Static drop, partition share at workload power | 0.4% | 0.27% VDD, 0.29% VSS | partition second pass |
-| Static drop, top share at workload power | 2.0% | 2.83% VDD, 2.85% VSS (miss) | cluster first pass |
-| Static drop at 1.25 x power, both levels added | 3% per rail | 2.67% VDD, 3.06% VSS (miss) | cluster first pass |
-| Scan shift through every chain, routed netlists | all chains | 8 of 8 at each level | cluster first pass |
+| Chain balance | within 2% per level | partition 1,687 to 1,694 (0.41%), cluster 14,010 to 14,065 (0.39%) | both runs |
+| Static drop, partition share at workload power | 0.4% | 0.27% VDD, 0.29% VSS | partition third pass |
+| Static drop, top share at workload power | 2.0% | 1.72% VDD, 1.73% VSS | cluster second pass |
+| Static drop at 1.25 x power, both levels added | 3% per rail | 1.34% VDD, 1.45% VSS | same |
+| Scan shift through every chain, routed netlists | all chains | 8 of 8 at each level | same |
 | BIST from the TAP on the routed cluster | all 80 macros | done 0xff, 0 of 80 failed, IDCODE and bypass length 1 read | same |
 | Control outputs after reset, four-state | never unknown | none unknown at either level | same |
 | Coverage of lines and branches | 90% | partition 99.5% and 99.1%, cluster 99.7% and 99.6% | both runs |
 | Mutants caught (all, control) | 85%, 70% | partition 86.7%, 95%; cluster 86.7%, 85% | both runs |
 | DRC and LVS | clean | LVS clean at both levels; DRC clean on the windows that the deck samples (71 of 352 in the partition, 621 of 3,105 in the cluster), stock markers only; the memories have no layout | both runs |
-| Partition cells | about 24,000 | 55,419 synthesized, 69,931 placed (miss) | partition second pass |
-| Top cells | about 14,000 | 20,767 synthesized, 27,094 placed (miss) | cluster first pass |
-| Partition power, workload | estimate | 87.1 mW (SRAMs at the specification's estimates on top of their views) | partition second pass |
+| Partition cells | about 24,000 | 56,116 synthesized, 71,054 placed (miss) | partition third pass |
+| Top cells | about 14,000 | 20,736 synthesized, 27,306 placed (miss) | cluster second pass |
+| Partition power, workload | estimate | 88.4 mW (SRAMs at the specification's estimates on top of their views) | partition third pass |
+| Cluster power, workload | estimate | 717 mW | cluster second pass |
 
 ## Repository
 
@@ -86,6 +93,9 @@ from a report, a review or a failing test, and a record in `runs/`.
     make             # both levels through the flow to GDS
     make signoff     # both levels to GDS, the sign-off command on each, then the project's own checks
     make cluster-handoff   # GDS, LEF, Liberty, netlist, SPEF, SDC, chain and instruction lists for the chip
+
+Every synthesis and layout run of both levels is pinned to four threads,
+so that a rebuild from a clean checkout repeats the signed-off layouts.
 
 The sign-off command `signoff` is a tool that the project needs; it is
 installed on the build machine and is not part of this repository. CI runs
