@@ -59,7 +59,7 @@ second pass).
 | Chain balance | within 2% per level | partition 1,687 to 1,694 (0.41%), cluster 14,010 to 14,065 (0.39%) | both runs |
 | Static drop, partition share at workload power | 0.4% | 0.27% VDD, 0.29% VSS | partition third pass |
 | Static drop, top share at workload power | 2.0% | 1.72% VDD, 1.73% VSS | cluster second pass |
-| Static drop at 1.25 x power, both levels added | 3% per rail | 1.34% VDD, 1.45% VSS | same |
+| Static drop at 1.25 x power, both levels added | 3% per rail | 1.34% VDD, 1.45% VSS by the project's solver; 2.49% and 2.52% from both levels' sign-off figures taken 1.25 times | same |
 | Scan shift through every chain, routed netlists | all chains | 8 of 8 at each level | same |
 | BIST from the TAP on the routed cluster | all 80 macros | done 0xff, 0 of 80 failed, IDCODE and bypass length 1 read | same |
 | Control outputs after reset, four-state | never unknown | none unknown at either level | same |
