@@ -851,9 +851,10 @@ two reset synchronizers, which have an asynchronous reset that no ASAP7 scan
 flip-flop offers, and the first stages of the other reset synchronizers. Each partition has eight chains, balanced
 within 2% and ordered by placement, each ending on a lockup latch on the
 partition's own tree. Cluster chain i runs from ``scan_in[i]`` through chain
-i of partitions 0 to 3, the top's own share, partitions 4 to 7, and back to
-``scan_out[i]`` on the west edge, with a lockup latch wherever it changes
-clock tree. ``test_mode`` bypasses the reset synchronizers so that resets are
+i of partitions 0 to 3, the top's own share, then partitions 7, 6, 5 and 4,
+and back to ``scan_out[i]`` on the west edge, with a lockup latch wherever it
+changes clock tree. The chains end in P4, beside the center, so that the
+return to the west edge crosses half the stripe. ``test_mode`` bypasses the reset synchronizers so that resets are
 controllable from their ports. The port's path into each bypass passes an AND
 gate with ``test_mode`` of its own, so that ``test_mode`` held low cuts it in
 timing and crossing analysis. These gates are not free of hazards for a
@@ -1220,20 +1221,23 @@ these, 722 are clock buffers and 2,298 are hold buffers (run record: cluster
 second pass).
 
 The top's 4,107 scan flip-flops form eight runs of 513 or 514 between chain
-i of P3 and chain i of P4. The domains are taken smallest first, so that
+i of P3 and chain i of P7. The domains are taken smallest first, so that
 every run ends in the domain of ``clk``, and the runs are cut between
 flip-flops that share a wire in shift. A synchronizer's first stage reaches
 its second stage through an inverter and is moved off the end of a run or a
 domain, so that no lockup latch loads it. A lockup latch closes each run and
 stands wherever a run changes clock. The eight cluster chains hold 13,977 to
-14,090 flip-flops (0.81% apart). A chain leaves P7 at the east end and
-crosses the whole stripe to ``scan_out`` on the west edge, which takes about
-670 ps of buffered wire at the slow corner once routed. Chain data passes the
+14,090 flip-flops (0.81% apart). A chain runs from the top's share to P7 at
+the east end, back through P6 and P5, and leaves P4 beside the center for
+``scan_out`` on the west edge. Ending the chains in P7 instead made the
+return cross the whole stripe, about 720 ps of buffered wire at the slow
+corner, and missed the shift budget by 8 ps in the flat timing (run record:
+cluster second pass). Chain data passes the
 scan ports only while the chains shift, so in the at-speed modes the scan
 ports, the partitions' ``scan_in`` pins and the hops out of their
 ``scan_out`` pins are bounded by the shift period (10 ns) and keep their hold
 checks. The shift mode holds the ports to their 40% budget, which leaves the
-crossing 973 ps after the falling edge that opens P7's lockup latch, so every
+return about 1 ns after the falling edge that opens P4's lockup latch, so every
 layout step times the shift mode beside the layout mode. For the same reason,
 the layout bounds ``scan_en`` by the shift period.
 

@@ -97,8 +97,8 @@ if {$clk_period < $shift_period} {
   # with scan_en low equal to its RTL, which has no scan path
   set_max_delay $shift_period -from [get_ports {scan_in[*]}]
 
-  # scan_out leaves P7 at the east end and crosses the stripe to the west edge, which takes more than a core period,
-  # so it gets the shift period too
+  # scan_out leaves P4 beside the center and crosses half the stripe to the west edge, which takes more than the
+  # at-speed port budget, so it gets the shift period too
   set_max_delay $shift_period -to [get_ports {scan_out[*]}]
 
   # the partitions time scan_in against their clock whatever scan_en holds, so the hops of the chains into each

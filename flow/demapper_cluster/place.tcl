@@ -42,9 +42,9 @@ foreach {low high} [list [$die xMin] $gap_low $gap_high [$die xMax]] {
 # global placement
 global_placement -timing_driven -density 0.60
 
-# the top's share of each chain, between P3 and P4
-# chain i leaves P3 at scan_out[i] and enters P4 at scan_in[i]; the top's flip-flops are cut into eight runs between
-# segments, so that no run ends on a synchronizer's first stage, and a lockup latch closes each run, because P4 is on
+# the top's share of each chain, between P3 and P7
+# chain i leaves P3 at scan_out[i] and enters P7 at scan_in[i]; the top's flip-flops are cut into eight runs between
+# segments, so that no run ends on a synchronizer's first stage, and a lockup latch closes each run, because P7 is on
 # another clock tree
 set block [ord::get_db_block]
 set flops {}
@@ -104,14 +104,14 @@ foreach segment $order {
 lappend runs $run
 
 set latch_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
-set west [$block findInst {gen_partition[3].u_partition}]
-set east [$block findInst {gen_partition[4].u_partition}]
+set source_partition [$block findInst {gen_partition[3].u_partition}]
+set sink_partition [$block findInst {gen_partition[7].u_partition}]
 set report [open $::env(RESULT_DIR)/scan_chains.tsv w]
 puts $report "chain\tlength\tlockups\tfirst\tlast"
 for {set chain 0} {$chain < $chains} {incr chain} {
   set cells [lindex $runs $chain]
-  set exit [$east findITerm "scan_in\[$chain\]"]
-  set previous_net [[$west findITerm "scan_out\[$chain\]"] getNet]
+  set exit [$sink_partition findITerm "scan_in\[$chain\]"]
+  set previous_net [[$source_partition findITerm "scan_out\[$chain\]"] getNet]
   $exit disconnect
   set previous_domain ""
   set lockups 0
@@ -149,7 +149,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 close $report
 puts "scan: $total top flip-flops in $chains runs of [tcl::mathfunc::min {*}[lmap run $runs {llength $run}]] to\
-  [tcl::mathfunc::max {*}[lmap run $runs {llength $run}]] between P3 and P4"
+  [tcl::mathfunc::max {*}[lmap run $runs {llength $run}]] between P3 and P7"
 global_connect
 
 # a buffer at every port, so that no port meets logic directly

@@ -17,9 +17,9 @@ def main():
     partition = read_chains(arguments.partition)
     top = read_chains(arguments.top)
 
-    # chain i runs through chain i of P0 to P3, the top's run i, chain i of P4 to P7
+    # chain i runs through chain i of P0 to P3, the top's run i, chain i of P7 back to P4
     order = [f"gen_partition[{index}].u_partition" for index in range(4)] + ["top"] + \
-        [f"gen_partition[{index}].u_partition" for index in range(4, 8)]
+        [f"gen_partition[{index}].u_partition" for index in range(7, 3, -1)]
     lengths = []
     with open(arguments.output, "w", newline="") as output:
         table = csv.writer(output, delimiter="\t", lineterminator="\n")

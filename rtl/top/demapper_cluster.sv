@@ -264,19 +264,29 @@ module demapper_cluster (
       assign sum_in_data[i] = sum_out_data[OUTER];
     end
 
-    // ring and scan run P0 to P7, with the top node between P3 and P4
-    if (i == 0) begin : gen_serial
+    // ring runs P0 to P7, with the top node between P3 and P4
+    if (i == 0) begin : gen_ring
       assign ring_in_valid_node[i] = ring_in_valid;
       assign ring_in_data_node[i] = ring_in_data;
-      assign scan_in_node[i] = scan_in;
-    end else if (i == 4) begin : gen_serial
+    end else if (i == 4) begin : gen_ring
       assign ring_in_valid_node[i] = top_ring_valid;
       assign ring_in_data_node[i] = top_ring_data;
-      assign scan_in_node[i] = scan_out_node[i-1];
-    end else begin : gen_serial
+    end else begin : gen_ring
       assign ring_in_valid_node[i] = ring_out_valid_node[i-1];
       assign ring_in_data_node[i] = ring_out_data_node[i-1];
+    end
+
+    // scan runs out from P0 to P3, through the top's own share to P7 and back in to P4, so that every chain ends
+    // beside the center and its return to the west edge crosses half the stripe, in the half shift cycle that the
+    // last lockup latch leaves
+    if (i == 0) begin : gen_scan
+      assign scan_in_node[i] = scan_in;
+    end else if (i < 4) begin : gen_scan
       assign scan_in_node[i] = scan_out_node[i-1];
+    end else if (i == PARTITIONS - 1) begin : gen_scan
+      assign scan_in_node[i] = scan_out_node[3];
+    end else begin : gen_scan
+      assign scan_in_node[i] = scan_out_node[i+1];
     end
 
     demapper_partition u_partition (
@@ -327,6 +337,6 @@ module demapper_cluster (
 
   assign ring_out_valid = ring_out_valid_node[PARTITIONS-1];
   assign ring_out_data = ring_out_data_node[PARTITIONS-1];
-  assign scan_out = scan_out_node[PARTITIONS-1];
+  assign scan_out = scan_out_node[4];
 
 endmodule

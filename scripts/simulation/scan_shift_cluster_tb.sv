@@ -32,14 +32,14 @@ module scan_shift_cluster_tb;
   int checked [TAPS][CHAINS];
   logic [PATTERN_BITS-1:0] pattern [CHAINS];
 
-  // every segment of a chain, in the order P0 to P3, top, P4 to P7, takes the other of two clock phases than its
+  // every segment of a chain, in the order P0 to P3, top, P7 back to P4, takes the other of two clock phases than its
   // neighbours, and ring_clk the other phase than clk, so that each crossing of a partition boundary or of the
   // clk/ring_clk change is shifted with a skew; the phases change places every cycle, so that both sides of every
   // crossing are late in turn
   assign clk = phase_clock[0];
   assign ring_clk = phase_clock[1];
   for (genvar partition = 0; partition < PARTITIONS; partition++) begin : gen_phase
-    localparam int POSITION = partition < PARTITIONS / 2 ? partition : partition + 1;
+    localparam int POSITION = position(partition);
     assign partition_clk[partition] = phase_clock[POSITION % 2];
     assign partition_ring_clk[partition] = phase_clock[1 - POSITION % 2];
   end
@@ -142,6 +142,15 @@ module scan_shift_cluster_tb;
     end
   end
 
+  // place of each partition in the chain order, the top's share taking place 4
+  function automatic int position(input int partition);
+    return partition < PARTITIONS / 2 ? partition : 3 * PARTITIONS / 2 - partition;
+  endfunction
+
+  function automatic int partition_at(input int step);
+    return step < PARTITIONS / 2 ? step : 3 * PARTITIONS / 2 - step;
+  endfunction
+
   function automatic string point_name(input int point);
     return point < PARTITIONS ? $sformatf("partition %0d", point) : "scan_out";
   endfunction
@@ -154,7 +163,7 @@ module scan_shift_cluster_tb;
     int shared;
     string lengths;
 
-    // chain i runs through partitions 0 to 3, the top's own share, then partitions 4 to 7
+    // chain i runs through partitions 0 to 3, the top's own share, then partitions 7 back to 4
     cycles = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (!$value$plusargs($sformatf("partition_length%0d=%%d", chain), partition_length[chain])) begin
@@ -164,12 +173,13 @@ module scan_shift_cluster_tb;
         $fatal(1, "no +top_length%0d", chain);
       end
       total = 0;
-      for (int point = 0; point < PARTITIONS; point++) begin
-        if (point == PARTITIONS / 2) begin
+      for (int step = 0; step <= PARTITIONS; step++) begin
+        if (step == PARTITIONS / 2) begin
           total += top_length[chain];
+          continue;
         end
         total += partition_length[chain];
-        depth[point][chain] = total;
+        depth[partition_at(step)][chain] = total;
       end
       depth[PARTITIONS][chain] = total;
       pattern[chain] = chain_pattern(chain);
