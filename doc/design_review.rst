@@ -197,12 +197,13 @@ after that change.
        1.3 mm, against 973 ps between the opening of P7's lockup latch and
        the port's 40% budget in shift.
      - serious
-     - No change in the design. The return is buffered along the north
-       channel and every layout step times the shift mode. It takes about
-       670 ps at the slow corner once routed.
-     - sign-off slack at the top in mode shift (scan_out[2] +112.6 ps at
-       SS, run record: cluster first pass); the flat timing of the run
-       record cluster second pass misses it by 8.0 ps on scan_out[1]
+     - First no change in the design, with the return buffered along the
+       north channel and the shift mode timed at every layout step. The
+       routed return took 718 ps and the flat timing missed it by 8.0 ps on
+       scan_out[1] (run record: cluster second pass), so the chains now end
+       in P4 (row 30).
+     - sign-off slack at the top in mode shift and the flat timing (run
+       record: cluster third pass)
    * - 18
      - The top's drop estimate rested on 42.3 mW a partition from the
        planned cell count, while the routed partition draws 87.1 mW.
@@ -318,3 +319,74 @@ specification and the routed top after that change.
      - minor
      - The comment gives 27.
      - the feed points written by the floorplan (432)
+
+Review of the chain order
+-------------------------
+
+The cluster's chains used to pass P0 to P7 and return from P7 at the east
+end. They now pass P0 to P3, the top's share, then P7 back to P4, and
+return from P4 beside the center. The cases below were worked through the
+specification, the constraints, the flow and the routed top after that
+change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 30
+     - With the chains ending in P7, the return to ``scan_out`` crossed the
+       whole stripe (718 ps routed) in the 973 ps that the lockup latch and
+       the 40% budget leave, and missed by 8.0 ps in the flat timing.
+     - serious
+     - The chains pass P7 to P4 after the top's share and end in P4.
+     - flat timing in mode shift at SS and the top's sign-off (run record:
+       cluster third pass)
+   * - 31
+     - The cluster's layout check still demanded the order P0 to P7, so it
+       would report every chain of the new layout as a fault, and its
+       damaged-input run would fail for that reason instead of the cut
+       flip-flop.
+     - serious
+     - The check demands P0 to P3, then P7 to P4, with the top's run between
+       P3 and P7.
+     - the project's layout check of the cluster and its damaged input
+   * - 32
+     - The sign-off configuration's reasons for the held scan inputs and the
+       lockup latches named P4 as the partition after the top's share.
+     - minor
+     - They name P7. The held pins' pattern covers every partition, so the
+       comparison was not affected.
+     - the cluster's sign-off (equiv, structure)
+   * - 33
+     - The partition's own ``scan_out`` budget (T / 4 outside) lets the
+       path from the last latch to the pin take up to 2.47 ns after the
+       latch opens in shift, while the routed return from P4 to the west
+       edge (about 545 ps) leaves about 430 ps of the 973 ps for it. A
+       partition that passes its own sign-off could then miss at the top.
+     - minor
+     - No change in the budget. The specification states that the top's
+       sign-off, with the partition's view, and the flat timing hold the
+       chain end.
+     - the top's sign-off and the flat timing in mode shift
+   * - 34
+     - The specification gave the cluster chains as 13,977 to 14,090
+       flip-flops (0.81%), where the traced chains hold 14,010 to 14,065
+       (0.39%).
+     - minor
+     - The text gives the traced figures.
+     - the project's layout check of the cluster (chain spread)
+   * - 35
+     - The specification's partition scan rules took the domains smallest
+       first, each in its own strips, while the flow runs the domain of
+       ``clk`` through all chains and puts the others as one block into the
+       nearest chain, so that every chain starts and ends on the tree of
+       ``clk``.
+     - minor
+     - The text describes the flow.
+     - the partition's layout check (chain structure) and the scan shift
+       simulation of the partition

@@ -1105,15 +1105,17 @@ every scan flip-flop and the test enable of every clock gate, so that gated
 clocks run while the chains shift. The chains are stitched after global
 placement:
 
-- The flip-flops are grouped by clock domain (root clock and edge), and the
-  domains are taken smallest first, so that every chain ends in the domain
-  of ``clk``.
+- The flip-flops are grouped by clock domain (root clock and edge). The
+  largest domain, the rising edge of ``clk``, runs through all eight chains.
+  The other domains go as one block into the middle of the chain that lies
+  nearest them, so that every chain starts and ends on the tree of ``clk``.
 - A flip-flop whose only load is the data pin of another scan flip-flop of
   its domain is followed by that flip-flop. Shift then reuses the functional
   wire, and a synchronizer stage drives nothing but its next stage.
-- Each domain is cut into vertical strips of equal count, as many as its
-  share of eight chains, and each strip is run down its western half and up
-  its eastern half, so that a chain starts and ends near the north edge.
+- The largest domain is cut into eight vertical strips of equal count, and
+  each strip is run down its western half and up its eastern half, so that
+  a chain starts and ends near the north edge. Each other domain is ordered
+  as one such strip.
 - The sequence is cut into eight chains of equal length, between linked
   flip-flops, and chain i runs from ``scan_in[i]`` to ``scan_out[i]``.
 - A lockup latch (DLLx1, clocked by the flip-flop before it) stands
@@ -1162,7 +1164,11 @@ The minimum delay outside is 0 on every port, so each partition keeps its
 own ports safe for hold. A chain leaves the partition on a latch that opens
 at the falling edge, so ``scan_out`` keeps three quarters of the period
 inside and the next partition's ``scan_in`` gets the rest of the hop. Port
-delays count from the mean clock arrival at the partition's registers.
+delays count from the mean clock arrival at the partition's registers. The
+chains end in P4, whose return to the west edge takes about 550 ps, so the
+partition's own ``scan_out`` budget is far looser than that return needs.
+The top's sign-off, with the partition's timing view, and the flat timing
+hold the chain end there.
 Every input is driven by a BUFx4_ASAP7_75t_R and every output sees 10 fF.
 
 ``bist_run`` (from the TAP on tck) and ``partition_id`` (a strap) are
@@ -1226,8 +1232,8 @@ every run ends in the domain of ``clk``, and the runs are cut between
 flip-flops that share a wire in shift. A synchronizer's first stage reaches
 its second stage through an inverter and is moved off the end of a run or a
 domain, so that no lockup latch loads it. A lockup latch closes each run and
-stands wherever a run changes clock. The eight cluster chains hold 13,977 to
-14,090 flip-flops (0.81% apart). A chain runs from the top's share to P7 at
+stands wherever a run changes clock. The eight cluster chains hold 14,010 to
+14,065 flip-flops (0.39% apart). A chain runs from the top's share to P7 at
 the east end, back through P6 and P5, and leaves P4 beside the center for
 ``scan_out`` on the west edge. Ending the chains in P7 instead made the
 return cross the whole stripe, about 720 ps of buffered wire at the slow
@@ -1237,7 +1243,7 @@ scan ports only while the chains shift, so in the at-speed modes the scan
 ports, the partitions' ``scan_in`` pins and the hops out of their
 ``scan_out`` pins are bounded by the shift period (10 ns) and keep their hold
 checks. The shift mode holds the ports to their 40% budget, which leaves the
-return about 1 ns after the falling edge that opens P4's lockup latch, so every
+return 973 ps after the falling edge that opens P4's lockup latch, so every
 layout step times the shift mode beside the layout mode. For the same reason,
 the layout bounds ``scan_en`` by the shift period.
 

@@ -94,7 +94,7 @@ scan-shift-partition-fails: $(SIM_CELLS)
 	$(call damage,lockup-bypass $(SIM_PARTITION_NETLIST) $(SIM_DIR)/$@/partition.v --latch scan_lockup_6_1)
 	$(simulate)
 
-# the skipped flop is in the top's share, between partitions 3 and 4
+# the skipped flop is in the top's share, between partitions 3 and 7
 scan-shift-cluster-fails: SIM_SOURCES = $(SIM_SCAN_BENCH) $(SIM_SCRIPTS)/scan_shift_cluster_tb.sv $(SIM_DIR)/$@/cluster.v \
   $(SIM_PARTITION_NETLIST) $(SIM_MODELS)
 scan-shift-cluster-fails: SIM_ON = a copy of $(SIM_CLUSTER_ON), with one flop of the top left out of chain 5

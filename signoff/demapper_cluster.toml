@@ -174,12 +174,12 @@ sources.VSS = [
 hold = { scan_en = 0, "gen_partition*.u_partition/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's flip-flops are swapped for scan flip-flops at the floorplan and stitched between P3 and P4 after global placement, so P4's scan inputs come from the top's last lockup latches; a partition's scan inputs are read only while its scan_en is high, so they are held in the comparison"
+reason = "the top's flip-flops are swapped for scan flip-flops at the floorplan and stitched between P3 and P7 after global placement, so P7's scan inputs come from the top's last lockup latches; a partition's scan inputs are read only while its scan_en is high, so they are held in the comparison"
 
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latches close the top's share of each chain before it enters P4 on another clock tree"
+reason = "lockup latches close the top's share of each chain before it enters P7 on another clock tree"
 
 [[crossing]]
 scheme = "other"

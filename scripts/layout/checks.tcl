@@ -159,8 +159,8 @@ figure "slvt share" [format %.1f%% $share] [format "at most %.1f%%" $slvt_limit]
   "$slvt of [llength $logic] cells without fill, decap, tap or macro"
 
 # scan chains
-# the partition's chains end on a lockup latch; the cluster's pass every partition in the order P0 to P7, with the
-# top's own run between P3 and P4, and count each partition's chain by the length that its own check traced
+# the partition's chains end on a lockup latch; the cluster's pass the partitions in the order P0 to P3, P7 to P4,
+# with the top's own run between P3 and P7, and count each partition's chain by the length that its own check traced
 set chain_count 8
 set chain_spread 0.02
 set problems {}
@@ -187,7 +187,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lassign $element kind pin
     if {$kind eq "flop"} {
       if {$level eq "cluster" && $order ne {0 1 2 3} && !$misplaced} {
-        lappend problems "chain $chain holds top flip-flops outside its run between P3 and P4"
+        lappend problems "chain $chain holds top flip-flops outside its run between P3 and P7"
         set misplaced 1
       }
       incr own
@@ -209,7 +209,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {$last_kind ne "port"} {
     lappend problems "chain $chain does not reach scan_out\[$chain\]"
   }
-  if {$level eq "cluster" && $order ne {0 1 2 3 4 5 6 7}} {
+  if {$level eq "cluster" && $order ne {0 1 2 3 7 6 5 4}} {
     lappend problems "chain $chain passes the partitions in the order [expr {[llength $order] ? $order : "none"}]"
   }
   lappend lengths $total
