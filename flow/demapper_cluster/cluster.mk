@@ -173,7 +173,8 @@ cluster-signoff: $(CLUSTER_DIR)/final.gds $(CLUSTER_DIR)/clock_slew.txt
 	signoff run -j $(THREADS) $(CLUSTER_SIGNOFF) -D cluster=$(CLUSTER_DIR) -D partition=$(patsubst %/,%,$(dir $(PARTITION_GDS)))
 
 # views for the chip: GDS, LEF, Liberty at each corner in a session of its own, netlist, SPEF, constraints of each
-# mode, the scan chains and the TAP's instructions
+# mode, the scan chains and the TAP's instructions, and the partition's netlist and SPEF for simulation and flat
+# timing of the whole cluster
 cluster-handoff: $(CLUSTER_DIR)/final.gds
 	@echo "hand-off views of $(CLUSTER) in $(CLUSTER_HANDOFF)"
 	@rm -rf $(CLUSTER_HANDOFF) $(CLUSTER_HANDOFF_LOGS) && mkdir -p $(CLUSTER_HANDOFF) $(CLUSTER_HANDOFF_LOGS)
@@ -190,6 +191,10 @@ cluster-handoff: $(CLUSTER_DIR)/final.gds
 	@cp $(CLUSTER_DIR)/final.gds $(CLUSTER_HANDOFF)/demapper_cluster.gds
 	@cp $(CLUSTER_DIR)/final.v $(CLUSTER_HANDOFF)/demapper_cluster.v
 	@cp $(CLUSTER_DIR)/final.spef $(CLUSTER_HANDOFF)/demapper_cluster.spef
+	@cp $(PARTITION_DIR)/final.v $(CLUSTER_HANDOFF)/demapper_partition.v
+	@for corner in SS TT FF; do \
+	  cp $(CLUSTER_VIEWS)/demapper_partition_$$corner.spef $(CLUSTER_HANDOFF)/demapper_partition_$$corner.spef; \
+	done
 	@python3 flow/demapper_cluster/scan_chains.py $(PARTITION_CHAINS) $(CLUSTER_DIR)/scan_chains.tsv \
 	  $(CLUSTER_HANDOFF)/scan_chains.tsv
 	@python3 flow/demapper_cluster/tap_instructions.py rtl/top $(CLUSTER_HANDOFF)/tap_instructions.txt
