@@ -1,0 +1,150 @@
+Integration notes
+=================
+
+``demapper_cluster`` is delivered as one hardened block for the DSP's
+stripe, with the eight partitions and all 80 memories inside it. Its ports,
+registers and their behaviour are in the interface document, and the
+design's formats, schedules, budgets and floorplan in the specification.
+These notes give what the chip needs to place, connect, time and test it.
+
+Hand-off views
+--------------
+
+``make cluster-handoff`` writes the views from the routed top and the routed
+partition into ``build/demapper_cluster/handoff``:
+
+================================  ==============================================
+File                              Content
+================================  ==============================================
+``demapper_cluster.gds``          layout of the top with the partition's layout
+                                  merged in; the memories are abstract and have
+                                  no layout, so their cells must be replaced by
+                                  the real macros' layouts
+``demapper_cluster.lef``          abstract: outline, signal pins, the VDD and
+                                  VSS pins, obstructions on every layer
+``demapper_cluster_SS.lib``,      timing views of the functional mode at the
+``_TT.lib``, ``_FF.lib``          slow, typical and fast corners, each written
+                                  in a session of its own, with no driving cell
+                                  on the ports
+``demapper_cluster.v``            the top's routed netlist, which instantiates
+                                  ``demapper_partition`` eight times
+``demapper_partition.v``          the partition's routed netlist
+``demapper_cluster.spef``         the top's extracted wires
+``demapper_partition_SS.spef``,   the partition's extracted wires at each corner
+``_TT.spef``, ``_FF.spef``
+``demapper_cluster_MODE.sdc``     constraints of each mode (func, shift,
+                                  capture, bist, tap)
+``scan_chains.tsv``               each chain's ports, length, lockup latches
+                                  and segments in order
+``tap_instructions.txt``          the TAP's instructions, codes and registers
+================================  ==============================================
+
+The timing views cover the functional mode. The test modes are timed by the
+netlists, the SPEF and the mode's constraints, as the cluster's own sign-off
+times them.
+
+Placement and supplies
+----------------------
+
+The outline is 1,348.11 x 223.56 um. The equalizer's bus and the core clock
+enter on the north edge over the center, the LLRs leave on the south edge
+under it, and the ring, TAP and scan ports are on the west edge.
+
+The cluster takes VDD and VSS from the chip's bumps on the 50 um grid, with
+16 um pads, through its M8 and M9 mesh. In the cluster's own coordinates the
+bump columns are at x = 24.055 + 50 i um (i = 0 to 26) and the rows at
+y = 36.78 + 50 j um (j = 0 to 3), VDD where i + j is even and VSS elsewhere.
+The chip must place the cluster in orientation R0 or MY at an x position
+that keeps these sites on its bump grid. MX and R180 swap the rows, so every
+site would take the other rail. The cluster uses M8 and M9 for the supplies
+alone. Signals enter and leave on M4 to M6.
+
+The M1 and M2 rails and the threshold-voltage layers of the outermost rows
+reach 23 nm beyond the outline at the north and south edges, and the
+abstract's obstructions include them. A neighbouring block must keep at
+least that distance.
+
+The static drop was signed off with ideal supplies at the bumps: 1.72% on
+VDD and 1.73% on VSS in the top and 0.27% and 0.29% in a partition at the
+workload's power of 717 mW. The specification's limit of 3% per rail at 1.25
+times that power leaves no share for the package and the bumps themselves.
+
+Clocks and resets
+-----------------
+
+==========  ==========  ==================================================
+Clock       Period      Source
+==========  ==========  ==================================================
+clk         888.9 ps    the core clock, 10 ns while scan shifts
+ring_clk    5 ns        the control ring's clock, 10 ns while scan shifts
+tck         20 ns       the chip's test clock
+==========  ==========  ==================================================
+
+The three clocks are asynchronous to each other. In shift mode ``clk`` and
+``ring_clk`` must come from one tester timing set, because the chains cross
+between them with lockup latches only. The clock trees of the cluster start
+at its ports, and the timing views carry their insertion delay, so the chip
+balances only to the ports.
+
+The resets are asserted asynchronously and released through the cluster's
+own synchronizers. Each has a minimum length:
+
+==============  ==========  ==============================================
+Reset           Minimum     Note
+==============  ==========  ==============================================
+``rst_n``       120 ns      core datapath, BIST engines, matrix pipeline
+``ring_rst_n``  40 ns       ring nodes and configuration
+``trst_n``      20 ns       TAP; TMS must be held high while it rises
+==============  ==========  ==============================================
+
+``test_mode`` may change only while ``rst_n`` and ``ring_rst_n`` are both
+asserted, because it switches the reset synchronizers' bypass.
+
+Bring-up
+--------
+
+After power-up all three resets are asserted together. Once they end, the
+priors of every pair are written into each partition's coefficient memory
+through the ring (node = partition, MEM_ROW, MEM_WDATA and MEM_CMD). The
+diagonal loading (top node, LOADING) resets to 96. A new value may be
+written at any time, and the matrix pipeline uses it within four ``clk``
+cycles. The equalizer's stream may then start. The spine head aligns on the
+first beat whose lane tags are {0,0} and {4,0}, and ``llr_valid`` rises with
+each pair's 225th vector after that, once every window in use is complete.
+From then on ``llr_valid`` follows ``eq_valid`` 85 cycles later.
+
+Memory test
+-----------
+
+The TAP is one device of the chip's TDI-TDO chain with a 4-bit instruction
+register. The chip ties ``idcode_manufacturer[10:0]`` to its JEDEC identity,
+which IDCODE returns in bits 11 to 1. A memory test runs as follows:
+
+1. Load BIST_CTRL (1000) and shift a 1 through it. ``bist_run`` reaches
+   every partition on Update-DR.
+2. Wait for one March C- run, 2,566 ``clk`` cycles (2.28 us at 1.125 GHz),
+   or read BIST_STATUS until all eight done bits are 1.
+3. Load BIST_STATUS (1001) and shift out its 88 bits: done of partitions 0
+   to 7 in bits 7 to 0, and partition p's fail flag f in bit 8 + 10 p + f.
+   The flags are valid only where done is 1.
+4. Load BIST_CTRL and shift a 0 through it, then assert ``rst_n`` and
+   reload the priors, because the test overwrites every memory.
+
+While ``bist_run`` is set the cluster ignores ``eq_valid`` and sends no LLR.
+
+Scan test
+---------
+
+The cluster has eight chains from ``scan_in[i]`` to ``scan_out[i]`` on the
+west edge, each through chain i of P0 to P3, the top's own share, and P7
+back to P4. ``scan_chains.tsv`` gives each chain's length (14,010 to 14,065
+flip-flops) and segments. Every stage feeds the next from an inverting
+output, so a chain of odd length returns its data inverted. Shift runs with
+``test_mode`` and ``scan_en`` high at 10 ns. Every chain ends on a lockup
+latch that opens at the falling edge of ``clk``, so ``scan_out`` changes
+after each falling edge, and the shift constraints have it stable 4 ns
+before the next rising edge. Capture runs with ``test_mode`` high and
+``scan_en`` low at the functional periods.
+
+The TAP's flip-flops, the top's two reset synchronizers and the first
+stages of the other reset synchronizers are not on a chain.

@@ -84,7 +84,7 @@ second pass).
 | scripts/ | the project's own checks: netlist simulations, layout checks, flat timing, drop at 1.25 times power |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools, with their versions (tools/README.rst) |
 | signoff/ | sign-off configurations, the specification's limits and the pending list |
-| doc/ | specification, interface, design review |
+| doc/ | specification, interface, integration notes, design review |
 | runs/ | the table of runs and a record of each run that decided something |
 
 ## Use
