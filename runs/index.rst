@@ -102,21 +102,23 @@ hold at the fast corner.
    * - cluster second pass
      - cluster
      - GDS, full sign-off (PASS)
-     - +16.6 ps (flat +12.3 ps)
+     - +16.6 ps (flat -8.0 ps in shift)
      - 0
      - +12.5 ps (flat +9.7 ps)
      - 0
      - 0 router markers, LVS clean, DRC clean on 621 of 3,105 windows
      - 26,896 top cells
+   * - cluster third pass
+     - cluster
+     - GDS, full sign-off (FAIL on levels alone, the partition's run stale)
+     - +29.8 ps (flat +22.3 ps, shift +140.3 ps)
+     - 0
+     - +14.2 ps (flat +9.7 ps)
+     - 0
+     - 0 router markers, LVS clean, DRC clean on 621 of 3,105 windows
+     - 27,763 top cells
 
-Records: sizing of the candidate list (``sizing_candidates.rst``), cluster
-drop estimate (``cluster_drop_estimate.rst``), partition first pass
-(``partition_first_pass.rst``), cluster first placement
-(``cluster_first_placement.rst``), mutation survivors
-(``mutation_survivors.rst``, both mutation rows), partition second pass
-(``partition_second_pass.rst``), cluster first pass
-(``cluster_first_pass.rst``), partition third pass
-(``partition_third_pass.rst``), cluster second pass
-(``cluster_second_pass.rst``). The sign-off command writes the recorded
-figures of the last whole run of each level to ``signoff.csv`` (``signoff run
---record``).
+Each run named in the table has a record of the same title in this folder,
+and the two mutation rows share one. The sign-off command writes the
+recorded figures of the last whole run of each level to ``signoff.csv``
+(``signoff run --record``).
