@@ -22,8 +22,10 @@ set die_width [expr {2.0 * $edge + 8.0 * $partition_width + 6.0 * $channel + $ce
 set die_width [expr {ceil($die_width / $site_width - 1e-6) * $site_width}]
 set die_height [expr {$halo + $partition_height + $north_channel}]
 set die_height [expr {ceil($die_height / $row_height - 1e-6) * $row_height}]
-initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height] \
-  -site [$site getName]
+# the core stands one row inside the die at the north and south edges, because the rails on the core's edge and the
+# grid's M3 and M5 ends reach up to 23 nm beyond it, which would put shapes outside the block's outline
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 $row_height $die_width [expr {$die_height - $row_height}]] -site [$site getName]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # partitions
