@@ -20,7 +20,9 @@ include flow/demapper_partition/partition.mk
 all: partition $(if $(CLUSTER),cluster)
 
 # each level to GDS and through the sign-off command, then the project's own checks, outside continuous integration;
-# every step runs, and the last line counts the failures
+# every step runs, and the last line counts the failures; SIGNOFF_ARGS=--record also writes each level's figures to
+# runs/signoff.csv
+SIGNOFF_ARGS ?=
 signoff:
 	@failed=0; \
 	for step in partition-signoff $(if $(CLUSTER),cluster-signoff) $(PROJECT_CHECKS); do \

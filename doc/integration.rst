@@ -30,8 +30,9 @@ File                              Content
                                   ``demapper_partition`` eight times
 ``demapper_partition.v``          the partition's routed netlist
 ``demapper_cluster.spef``         the top's extracted wires
-``demapper_partition_SS.spef``,   the partition's extracted wires at each corner
-``_TT.spef``, ``_FF.spef``
+``demapper_partition_SS.spef``,   the partition's extracted wires, written with
+``_TT.spef``, ``_FF.spef``        each corner's view from one set of extraction
+                                  rules
 ``demapper_cluster_MODE.sdc``     constraints of each mode (func, shift,
                                   capture, bist, tap)
 ``scan_chains.tsv``               each chain's ports, length, lockup latches
@@ -54,20 +55,17 @@ The cluster takes VDD and VSS from the chip's bumps on the 50 um grid, with
 16 um pads, through its M8 and M9 mesh. In the cluster's own coordinates the
 bump columns are at x = 24.055 + 50 i um (i = 0 to 26) and the rows at
 y = 36.78 + 50 j um (j = 0 to 3), VDD where i + j is even and VSS elsewhere.
-The chip must place the cluster in orientation R0 or MY at an x position
-that keeps these sites on its bump grid. MX and R180 swap the rows, so every
-site would take the other rail. The cluster uses M8 and M9 for the supplies
+The chip must place the cluster in orientation R0 or MY with these sites on
+its own bump sites in x and y, so that every site meets the rail named here.
+MX and R180 swap the rows, so every site would take the other rail. The cluster uses M8 and M9 for the supplies
 alone. Signals enter and leave on M4 to M6.
-
-The M1 and M2 rails and the threshold-voltage layers of the outermost rows
-reach 23 nm beyond the outline at the north and south edges, and the
-abstract's obstructions include them. A neighbouring block must keep at
-least that distance.
 
 The static drop was signed off with ideal supplies at the bumps: 1.72% on
 VDD and 1.73% on VSS in the top and 0.27% and 0.29% in a partition at the
-workload's power of 717 mW. The specification's limit of 3% per rail at 1.25
-times that power leaves no share for the package and the bumps themselves.
+workload's power of 717 mW. These figures taken 1.25 times, with the
+partition's drop added, give 2.49% and 2.52% against the specification's
+limit of 3% per rail. That limit covers the die alone, so
+the package and the bumps need a budget of the chip's own.
 
 Clocks and resets
 -----------------
@@ -82,12 +80,17 @@ tck         20 ns       the chip's test clock
 
 The three clocks are asynchronous to each other. In shift mode ``clk`` and
 ``ring_clk`` must come from one tester timing set, because the chains cross
-between them with lockup latches only. The clock trees of the cluster start
+between them with lockup latches only. In capture they are timed as
+unrelated, so a capture cycle must pulse only one of them, or the patterns
+must mask the flip-flops that take data from the other. The clock trees of the cluster start
 at its ports, and the timing views carry their insertion delay, so the chip
 balances only to the ports.
 
-The resets are asserted asynchronously and released through the cluster's
-own synchronizers. Each has a minimum length:
+``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released
+through the cluster's two-stage synchronizers, and ``trst_n`` resets the TAP
+directly. The flip-flops behind the synchronizers reset synchronously, so
+``clk`` and ``ring_clk`` must run at their functional periods while the
+resets are asserted. Each reset has a minimum length:
 
 ==============  ==========  ==============================================
 Reset           Minimum     Note
@@ -105,13 +108,15 @@ Bring-up
 
 After power-up all three resets are asserted together. Once they end, the
 priors of every pair are written into each partition's coefficient memory
-through the ring (node = partition, MEM_ROW, MEM_WDATA and MEM_CMD). The
+through the ring. Pair k's prior row is row 16 + k, written with MEM_ROW,
+the sixteen MEM_WDATA words and MEM_CMD = 1 at the partition's node. The
+next row may follow once MEM_CMD reads BUSY and ABORTED both 0. The
 diagonal loading (top node, LOADING) resets to 96. A new value may be
 written at any time, and the matrix pipeline uses it within four ``clk``
 cycles. The equalizer's stream may then start. The spine head aligns on the
-first beat whose lane tags are {0,0} and {4,0}, and ``llr_valid`` rises with
-each pair's 225th vector after that, once every window in use is complete.
-From then on ``llr_valid`` follows ``eq_valid`` 85 cycles later.
+first beat whose lane tags are {0,0} and {4,0}, which counts as beat 0.
+``llr_valid`` first rises 85 cycles after beat 7168, and from then on
+follows ``eq_valid`` 85 cycles later.
 
 Memory test
 -----------
@@ -124,13 +129,16 @@ which IDCODE returns in bits 11 to 1. A memory test runs as follows:
    every partition on Update-DR.
 2. Wait for one March C- run, 2,566 ``clk`` cycles (2.28 us at 1.125 GHz),
    or read BIST_STATUS until all eight done bits are 1.
-3. Load BIST_STATUS (1001) and shift out its 88 bits: done of partitions 0
-   to 7 in bits 7 to 0, and partition p's fail flag f in bit 8 + 10 p + f.
+3. Load BIST_STATUS (1001) and shift out its 88 bits, bit 0 first: done of
+   partition p in bit p, and partition p's fail flag f in bit 8 + 10 p + f.
    The flags are valid only where done is 1.
 4. Load BIST_CTRL and shift a 0 through it, then assert ``rst_n`` and
    reload the priors, because the test overwrites every memory.
 
-While ``bist_run`` is set the cluster ignores ``eq_valid`` and sends no LLR.
+Test-Logic-Reset, by ``trst_n`` or by five TCK edges with TMS high, clears
+BIST_CTRL and stops a run, so the TAP must stay out of it from step 1 to
+step 3. While ``bist_run`` is set the partitions take no vector but keep
+counting beats, and ``llr_valid`` stays low.
 
 Scan test
 ---------
@@ -142,8 +150,10 @@ flip-flops) and segments. Every stage feeds the next from an inverting
 output, so a chain of odd length returns its data inverted. Shift runs with
 ``test_mode`` and ``scan_en`` high at 10 ns. Every chain ends on a lockup
 latch that opens at the falling edge of ``clk``, so ``scan_out`` changes
-after each falling edge, and the shift constraints have it stable 4 ns
-before the next rising edge. Capture runs with ``test_mode`` high and
+after each falling edge and holds until the next one. The shift constraints
+have it stable 4 ns before the next rising edge of ``clk`` as it arrives at
+the cluster's registers, about 0.75 ns after the port at the slow corner and
+0.44 ns at the fast one. Capture runs with ``test_mode`` high and
 ``scan_en`` low at the functional periods.
 
 The TAP's flip-flops, the top's two reset synchronizers and the first

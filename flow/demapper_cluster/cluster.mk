@@ -170,7 +170,7 @@ cluster-clock-slew-fails: $(CLUSTER_DIR)/route.odb
 
 # every check of the sign-off command on the routed top, once the clock slew holds
 cluster-signoff: $(CLUSTER_DIR)/final.gds $(CLUSTER_DIR)/clock_slew.txt
-	signoff run -j $(THREADS) $(CLUSTER_SIGNOFF) -D cluster=$(CLUSTER_DIR) -D partition=$(patsubst %/,%,$(dir $(PARTITION_GDS)))
+	signoff run -j $(THREADS) $(CLUSTER_SIGNOFF) $(SIGNOFF_ARGS) -D cluster=$(CLUSTER_DIR) -D partition=$(patsubst %/,%,$(dir $(PARTITION_GDS)))
 
 # views for the chip: GDS, LEF, Liberty at each corner in a session of its own, netlist, SPEF, constraints of each
 # mode, the scan chains and the TAP's instructions, and the partition's netlist and SPEF for simulation and flat

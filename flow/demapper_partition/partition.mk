@@ -151,7 +151,7 @@ partition-equiv: $(PARTITION_DIR)/synth/netlist.v
 
 # every check of the sign-off command on the routed partition
 partition-signoff: $(PARTITION_DIR)/final.gds
-	signoff run -j $(THREADS) $(PARTITION_SIGNOFF)
+	signoff run -j $(THREADS) $(PARTITION_SIGNOFF) $(SIGNOFF_ARGS)
 
 # sources, lock and bench
 partition-sources:
