@@ -320,14 +320,14 @@ specification and the routed top after that change.
      - The comment gives 27.
      - the feed points written by the floorplan (432)
 
-Review of the chain order
--------------------------
+Review of the chain order and the hand-off views
+------------------------------------------------
 
 The cluster's chains used to pass P0 to P7 and return from P7 at the east
 end. They now pass P0 to P3, the top's share, then P7 back to P4, and
 return from P4 beside the center. The cases below were worked through the
 specification, the constraints, the flow and the routed top after that
-change.
+change, and through the hand-off views against the integration notes.
 
 .. list-table::
    :header-rows: 1
@@ -390,3 +390,12 @@ change.
      - The text describes the flow.
      - the partition's layout check (chain structure) and the scan shift
        simulation of the partition
+   * - 36
+     - The top's core was the whole die, so the rails on its edge, the
+       grid's M5 straps and its M3 fill reached up to 23 nm beyond the north
+       and south edges, and the abstract's obstructions with them, outside
+       the outline that its SIZE gives.
+     - minor
+     - The core stands one row inside the die at the north and south edges.
+     - the merged GDS, whose top cell ends on the outline (run record:
+       release run)

@@ -1187,7 +1187,9 @@ Cluster floorplan, grid and drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The cluster is a stripe of 1,348.11 x 223.56 um (6.03 to 1) with the eight
-partitions in one row, 2 um above the south edge. The core is the whole die.
+partitions in one row, 2 um above the south edge. The core spans the die's
+width and stands one row (0.27 um) inside its north and south edges, so that
+the rails and the grid's straps on the core's edge stay inside the outline.
 P0 to P3 stand west of the center region in R0, and P4 to P7 east of it,
 mirrored about the y axis (MY), so that every partition's inner edge faces the
 center and one set of pins serves both halves. The outline follows from the
@@ -1208,9 +1210,10 @@ Total, on the 0.054 um site grid             1,348.11
 ===========================================  =====================
 
 The height is 2.0 um below the partitions, 211.68 um of partition and a north
-channel of 9.88 um, 223.56 um in all (828 rows). Rows stop 2 um short of every
-partition, so the 4 um channels hold wires only. The top's logic is placed in
-the center region (40 x 223.56 um of rows). Soft placement blockages over the
+channel of 9.88 um, 223.56 um in all (828 rows, of which the core holds
+826). Rows stop 2 um short of every partition, so the 4 um channels hold
+wires only. The top's logic is placed in the center region (40 x 223.02 um of
+rows). Soft placement blockages over the
 north channel on either side of the center gap keep it there, because the
 matrix pipeline's local wires had filled the channel's horizontal tracks where
 it meets the center. The north channel holds the buffers of the long nets and
@@ -1221,7 +1224,7 @@ the middle of the north edge to each partition's clock pin. Taps stand every
 The center region is sized from the top's synthesis, which gave 20,762 cells
 and 3,122 um2. Scan flip-flops add 300 um2 (0.073 um2 for each of the 4,107
 flip-flops), and repair and the clock tree about 20% more, so the top's cells
-come to about 4,100 um2. The center's 40 x 223.56 um of rows (8,942 um2) hold
+come to about 4,100 um2. The center's 40 x 223.02 um of rows (8,921 um2) hold
 them at 46%. The routed top has 27,306 cells, which take 4,143 um2. Of
 these, 722 are clock buffers and 2,298 are hold buffers (run record: cluster
 second pass).
