@@ -57,15 +57,17 @@ bump columns are at x = 24.055 + 50 i um (i = 0 to 26) and the rows at
 y = 36.78 + 50 j um (j = 0 to 3), VDD where i + j is even and VSS elsewhere.
 The chip must place the cluster in orientation R0 or MY with these sites on
 its own bump sites in x and y, so that every site meets the rail named here.
-MX and R180 swap the rows, so every site would take the other rail. The cluster uses M8 and M9 for the supplies
-alone. Signals enter and leave on M4 to M6.
+MX and R180 swap the rows, so every site would take the other rail. The
+cluster uses M8 and M9 for the supplies alone. Signals enter and leave on M4
+to M6. Every shape of the layout lies inside the outline, and the abstract's
+obstructions cover the outline exactly.
 
-The static drop was signed off with ideal supplies at the bumps: 1.72% on
+The static drop was signed off with ideal supplies at the bumps: 1.73% on
 VDD and 1.73% on VSS in the top and 0.27% and 0.29% in a partition at the
 workload's power of 717 mW. These figures taken 1.25 times, with the
-partition's drop added, give 2.49% and 2.52% against the specification's
-limit of 3% per rail. That limit covers the die alone, so
-the package and the bumps need a budget of the chip's own.
+partition's drop added, give 2.50% and 2.53% against the specification's
+limit of 3% per rail. That limit covers the die alone, so the package and
+the bumps need a budget of the chip's own.
 
 Clocks and resets
 -----------------

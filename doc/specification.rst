@@ -1225,9 +1225,9 @@ The center region is sized from the top's synthesis, which gave 20,762 cells
 and 3,122 um2. Scan flip-flops add 300 um2 (0.073 um2 for each of the 4,107
 flip-flops), and repair and the clock tree about 20% more, so the top's cells
 come to about 4,100 um2. The center's 40 x 223.02 um of rows (8,921 um2) hold
-them at 46%. The routed top has 27,306 cells, which take 4,143 um2. Of
-these, 722 are clock buffers and 2,298 are hold buffers (run record: cluster
-second pass).
+them at 46%. The routed top has 28,756 cells, which take 4,218 um2. Of
+these, 770 are clock buffers and 2,681 are hold buffers (run record: release
+run).
 
 The top's 4,107 scan flip-flops form eight runs of 513 or 514 between chain
 i of P3 and chain i of P7. The domains are taken smallest first, so that
@@ -1333,9 +1333,9 @@ straps at its middle, where the drop is highest, so the estimate serves only
 to compare grids.
 
 At the workload's power of 717 mW for the cluster and 88.4 mW a partition,
-the sign-off's ir check finds 1.72% on VDD and 1.73% on VSS in
+the sign-off's ir check finds 1.73% on VDD and 1.73% on VSS in
 the top, worst at the middle of P6 and P1, and 0.27% and 0.29% in the
-partition (run records: cluster second pass, partition third pass). The grid
+partition (run record: release run). The grid
 of the first pass, with bands of three 1.6 um pairs on M8 and M9 under the
 bump rows and columns and M7 at a pair every 5.4 um over the partitions,
 gave 2.83% and 2.85% in the top.
@@ -1346,10 +1346,10 @@ shift is taken at 100 MHz with random fill, so that every register output,
 lockup latch and memory output toggles 0.5 times a cycle and the logic
 behind them follows. Functional power is the higher at both levels
 (88.7 mW against 38.7 mW for a partition, 719 mW against 315 mW for
-the cluster), and the analysis gives 1.34% on VDD and 1.45% on VSS. Its
+the cluster), and the analysis gives 1.34% on VDD and 1.46% on VSS. Its
 solver, like the estimate's, takes each partition's current over all of its
 pins; the sign-off's figures above, taken 1.25 times and with the
-partition's own drop added, give 2.49% and 2.52%, also within the limit.
+partition's own drop added, give 2.50% and 2.53%, also within the limit.
 Each memory counts with its Liberty view's power plus the specification's
 estimate (2.0 mW per 256x64, 1.2 mW per 64x64 and 2.5 mW per 64x256), as the
 sign-off's power check counts it.

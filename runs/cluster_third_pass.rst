@@ -62,7 +62,8 @@ changed:
                        rtl/top/demapper_cluster.sv
 
 Both levels were then rebuilt and signed off by ``make signoff`` from a
-clean checkout (run record: release run at 68faca0).
+clean checkout, with the top's core moved one row inside the die (run
+record: release run), so the layout of this pass was superseded.
 
 ==========================  ==================  ==================
 Figure                      Second pass         Third pass

@@ -117,6 +117,15 @@ hold at the fast corner.
      - 0
      - 0 router markers, LVS clean, DRC clean on 621 of 3,105 windows
      - 27,763 top cells
+   * - release run
+     - both
+     - GDS, full sign-off of both levels from a clean checkout (PASS, PASS)
+     - partition +1.1 ps, top +37.8 ps (flat +22.3 ps)
+     - 0
+     - partition +5.9 ps, top +10.5 ps (flat +9.7 ps)
+     - 0
+     - 0 router markers, LVS clean, DRC clean on the sampled windows
+     - 71,054 partition and 28,756 top cells
 
 Each run named in the table has a record of the same title in this folder,
 and the two mutation rows share one. The sign-off command writes the

@@ -3,19 +3,19 @@ demapper_cluster,bench_latency_cycles,85
 demapper_cluster,bench_llr_vectors_per_cycle,2
 demapper_cluster,bench_steady_end_ns,9734
 demapper_cluster,bench_steady_start_ns,7915
-demapper_cluster,cell_area_um2,4141.58
-demapper_cluster,core_area_um2,301383
+demapper_cluster,cell_area_um2,4218.23
+demapper_cluster,core_area_um2,300655
 demapper_cluster,die_area_um2,301383
 demapper_cluster,excepted_endpoints,2232
 demapper_cluster,exceptions,35
-demapper_cluster,hold_slack_ns,0.014224
+demapper_cluster,hold_slack_ns,0.010514
 demapper_cluster,max_delays_ns,40.7778
 demapper_cluster,period_ns,0.8889
-demapper_cluster,power_mw,716.762
-demapper_cluster,setup_slack_ns,0.02976
+demapper_cluster,power_mw,716.991
+demapper_cluster,setup_slack_ns,0.03777
 demapper_cluster,synth_cells,20882
 demapper_cluster,timed_endpoints,58355
-demapper_cluster,wire_length_um,290220
+demapper_cluster,wire_length_um,288382
 demapper_partition,bench_latency_cycles,85
 demapper_partition,bench_llr_vectors_per_cycle,2
 demapper_partition,bench_steady_end_ns,9734

@@ -11,65 +11,68 @@ hardened partition (`demapper_partition`) under a shared top
 (`demapper_cluster`), with 80 SRAM macros, March C- BIST on every macro, full
 scan, an IEEE 1149.1 TAP and a control ring.
 
-![routed cluster](runs/pictures/cluster_second_route.png)
+![routed cluster](runs/pictures/release_route.png)
 
-Both levels are routed to GDS and end **SIGNOFF PASS** in their last whole
-sign-off runs in all five modes: the partition at commit 40fe871 (27 checks)
-and the cluster at 0a5c5f5 (29 checks, its levels item included). Two of
-the project's own targets are still missed, so the hand-off is not yet
-complete. The flat timing across both levels misses setup in mode shift by
-8.0 ps on one scan output, where the sign-off with the partition's view
-finds +87.4 ps, and both levels hold more cells than the specification's
-estimates. Every miss stands in `signoff/pending` with its figure, and the
-runs are in `runs/index.rst`.
+Both levels are signed off. One `make signoff` from a clean checkout at
+commit 6b20deb rebuilt both levels to GDS and ended **SIGNOFF PASS** at each
+in all five modes, the partition with 27 checks and the cluster with 29
+(its levels item included), and every one of the project's own checks
+passed (run record: release run). The hand-off views come from the same
+layouts (`make cluster-handoff`, integration notes in the documents). Both
+levels hold more cells than the specification's estimates, which stand in
+`signoff/pending` with their figures. The DRC deck of the sign-off checks a
+sample of the windows at each level, and the memories have no layout.
 
 ## RTL freeze
 
 The RTL is frozen at commit b38067b. A later change to `rtl/` needs a reason
-from a report, a review or a failing test, and a record in `runs/`. One change
-has followed: the reset synchronizer's test-mode bypass gives the port's path
-a gate of its own (commit 6b898f7), because the cluster's crossing check
-found the raw ring reset at the top register node (run record: cluster
-second pass).
+from a report, a review or a failing test, and a record in `runs/`. Two
+changes have followed. The reset synchronizer's test-mode bypass gives the
+port's path a gate of its own (commit 6b898f7), because the cluster's
+crossing check found the raw ring reset at the top register node (run
+record: cluster second pass). The cluster's scan chains pass P7 back to P4
+after the top's share and end beside the center (commit 9a4be3e), because
+the flat timing missed the chains' return from P7 in shift by 8.0 ps (run
+record: cluster third pass).
 
 | Outline | Die (um) | Core (um) |
 |---|---|---|
 | Partition, routed | 158.76 x 211.68 | 156.60 x 209.52 |
-| Cluster, routed | 1,348.11 x 223.56 | 1,348.11 x 223.56 |
+| Cluster, routed | 1,348.11 x 223.56 | 1,348.11 x 223.02 |
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| LLR vectors per cycle, sustained | 2.0 | 2.000 | bench `workload` in the cluster's sign-off, 0a5c5f5 |
+| LLR vectors per cycle, sustained | 2.0 | 2.000 | bench `workload` in the cluster's sign-off, release run at 6b20deb |
 | Latency, eq_data to llr_data | fixed | 85 cycles in every run | same |
 | Window close to coefficient write | 96 cycles | within bound in every bench run (RTL assertion and LATE_COEFFICIENT) | same |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | partition third pass, 40fe871 |
-| Cluster sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | cluster second pass, 0a5c5f5 |
-| Partition setup at SS, 5% OCV, all five modes | 0 ps | +1.1 ps | partition third pass |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | release run, 6b20deb |
+| Cluster sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | same |
+| Partition setup at SS, 5% OCV, all five modes | 0 ps | +1.1 ps | same |
 | Partition hold at FF, all five modes | 0 ps | +5.9 ps | same |
-| Top setup at SS, all five modes | 0 ps | +16.6 ps | cluster second pass |
-| Top hold at FF, all five modes | 0 ps | +12.5 ps | same |
-| Flat timing of both levels, SS and FF, all modes | 0 ps | setup +16.6 ps, but -8.0 ps in shift on scan_out[1] (miss); hold +9.7 ps | same |
-| Clock-pin slew | 60 ps | partition 31.6 ps (TT), top 32.2 ps (TT) and 52.7 ps at SS (project check) | both runs |
-| Partition utilization | 52% | 51.5% | partition third pass |
-| Top channels | at most 10 um | 3.96 to 4.01 um, north channel 9.77 um | cluster second pass |
+| Top setup at SS, all five modes | 0 ps | +37.8 ps | same |
+| Top hold at FF, all five modes | 0 ps | +10.5 ps | same |
+| Flat timing of both levels, SS and FF, all modes | 0 ps | setup +22.3 ps (shift +194.5 ps), hold +9.7 ps | same |
+| Clock-pin slew | 60 ps | partition 31.6 ps (TT), top 32.6 ps (TT) and 50.6 ps at SS (project check) | same |
+| Partition utilization | 52% | 51.5% | same |
+| Top channels | at most 10 um | 3.96 to 4.01 um, north channel 9.77 um | same |
 | Outline | 6:1 | 6.030:1 (1,348.11 x 223.56 um) | same |
-| SLVT share | at most 25% per level | 0% at both levels | both runs |
-| Chain balance | within 2% per level | partition 1,687 to 1,694 (0.41%), cluster 14,010 to 14,065 (0.39%) | both runs |
-| Static drop, partition share at workload power | 0.4% | 0.27% VDD, 0.29% VSS | partition third pass |
-| Static drop, top share at workload power | 2.0% | 1.72% VDD, 1.73% VSS | cluster second pass |
-| Static drop at 1.25 x power, both levels added | 3% per rail | 1.34% VDD, 1.45% VSS by the project's solver; 2.49% and 2.52% from both levels' sign-off figures taken 1.25 times | same |
+| SLVT share | at most 25% per level | 0% at both levels | same |
+| Chain balance | within 2% per level | partition 1,687 to 1,694 (0.41%), cluster 14,010 to 14,065 (0.39%) | same |
+| Static drop, partition share at workload power | 0.4% | 0.27% VDD, 0.29% VSS | same |
+| Static drop, top share at workload power | 2.0% | 1.73% VDD, 1.73% VSS | same |
+| Static drop at 1.25 x power, both levels added | 3% per rail | 1.34% VDD, 1.46% VSS by the project's solver; 2.50% and 2.53% from both levels' sign-off figures taken 1.25 times | same |
 | Scan shift through every chain, routed netlists | all chains | 8 of 8 at each level | same |
 | BIST from the TAP on the routed cluster | all 80 macros | done 0xff, 0 of 80 failed, IDCODE and bypass length 1 read | same |
 | Control outputs after reset, four-state | never unknown | none unknown at either level | same |
-| Coverage of lines and branches | 90% | partition 99.5% and 99.1%, cluster 99.7% and 99.6% | both runs |
-| Mutants caught (all, control) | 85%, 70% | partition 86.7%, 95%; cluster 86.7%, 85% | both runs |
-| DRC and LVS | clean | LVS clean at both levels; DRC clean on the windows that the deck samples (71 of 352 in the partition, 621 of 3,105 in the cluster), stock markers only; the memories have no layout | both runs |
-| Partition cells | about 24,000 | 56,116 synthesized, 71,054 placed (miss) | partition third pass |
-| Top cells | about 14,000 | 20,736 synthesized, 27,306 placed (miss) | cluster second pass |
-| Partition power, workload | estimate | 88.4 mW (SRAMs at the specification's estimates on top of their views) | partition third pass |
-| Cluster power, workload | estimate | 717 mW | cluster second pass |
+| Coverage of lines and branches | 90% | partition 99.5% and 99.1%, cluster 99.7% and 99.6% | same |
+| Mutants caught (all, control) | 85%, 70% | partition 86.7%, 95%; cluster 86.7%, 85% | same |
+| DRC and LVS | clean | LVS clean at both levels; DRC clean on the windows that the deck samples (71 of 352 in the partition, 621 of 3,105 in the cluster), stock markers only; the memories have no layout | same |
+| Partition cells | about 24,000 | 56,116 synthesized, 71,054 placed (miss) | same |
+| Top cells | about 14,000 | 20,882 synthesized, 28,756 placed (miss) | same |
+| Partition power, workload | estimate | 88.4 mW (SRAMs at the specification's estimates on top of their views) | same |
+| Cluster power, workload | estimate | 717 mW | same |
 
 ## Repository
 
@@ -92,10 +95,13 @@ second pass).
     make ci          # the test command: the checks of continuous integration
     make             # both levels through the flow to GDS
     make signoff     # both levels to GDS, the sign-off command on each, then the project's own checks
+    make signoff SIGNOFF_ARGS=--record   # the same, writing each level's figures to runs/signoff.csv
     make cluster-handoff   # GDS, LEF, Liberty, netlist, SPEF, SDC, chain and instruction lists for the chip
 
 Every synthesis and layout run of both levels is pinned to four threads,
-so that a rebuild from a clean checkout repeats the signed-off layouts.
+so that a rebuild from a clean checkout repeats the signed-off layouts. The
+release run repeated the partition's layout and the top's layout of the
+same commit exactly.
 
 The sign-off command `signoff` is a tool that the project needs; it is
 installed on the build machine and is not part of this repository. CI runs
@@ -104,7 +110,7 @@ cluster (whose draw covers the partition's modules), line and branch
 coverage of both levels, the partition through placement with the floorplan
 check, the scan and four-state simulations of the placed partition and the
 equivalence proof of its placed netlist, and the early sign-off of the placed
-partition and of the synthesized top. From a clean clone it took 20 to 22
+partition and of the synthesized top. From a clean clone it took 19 to 22
 minutes on this machine, most of it in the mutation check.
 
 `make signoff` runs, after the sign-off command of each level, the project's
