@@ -84,9 +84,9 @@ The three clocks are asynchronous to each other. In shift mode ``clk`` and
 ``ring_clk`` must come from one tester timing set, because the chains cross
 between them with lockup latches only. In capture they are timed as
 unrelated, so a capture cycle must pulse only one of them, or the patterns
-must mask the flip-flops that take data from the other. The clock trees of the cluster start
-at its ports, and the timing views carry their insertion delay, so the chip
-balances only to the ports.
+must mask the flip-flops that take data from the other. The clock trees of
+the cluster start at its ports, and the timing views carry their insertion
+delay, so the chip balances only to the ports.
 
 ``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released
 through the cluster's two-stage synchronizers, and ``trst_n`` resets the TAP
