@@ -57,3 +57,7 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_llr_vectors_per_cycle"
 min = 2.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 301500
