@@ -96,8 +96,8 @@ mutated netlist, and all ten bench runs were made on it.
      - reasoned, run
    * - 100
      - target unit coefficient bit 4 stuck at 0, partition 4, layer 2
-     - changes a carried target by a small amount, which reaches an LLR only where the survivors part in that layer; no bench run shows it
-     - run, not analysed further
+     - the unit of layer 2 forms the imaginary target of sample 1, to which a survivor's own level adds nothing, so the search ties its chosen coefficient to 0 and the hold loads 0 at every coefficient load, two cycles before each finish; the bit is 1 only from power-up to the first load, before reset
+     - reasoned, run
    * - 101
      - slot schedule of partition 4 takes beats before the first marker
      - the spine head drops every beat before the aligning beat, which carries the marker, so no lane beat precedes it after a reset
@@ -107,6 +107,24 @@ mutated netlist, and all ten bench runs were made on it.
      - the value is 0 already
      - reasoned, run
 
-Mutants 10, 23, 24, 26, 101 and 108 are equivalent at the ports under the
-input rules of the specification. The check could not prove them, because
-its analysis does not finish on a design of this size.
+Mutants 10, 23, 24, 26, 100, 101 and 108 are equivalent at the ports under
+the input rules of the specification. The check could not prove them, because
+its analysis does not finish on a design of this size. Its proof of mutant
+100 ended at its CPU limit of 20 s with an empty log. From a start of zeros
+the hold stays 0 with or without the mutant.
+
+Mutant 100 was first listed as a change of a carried target that no bench
+run reached. No stimulus can reach it, because a survivor adds nothing of its
+own level to an imaginary target (specification, section K-best search). A
+monitor bound to all 48 target units, which is not kept in the repository,
+was run with the ten bench runs from the all-ones start of the check and with
+three workload runs from random starts. The units of layers 2, 4 and 6 took 0
+at every one of their 123,290 to 123,546 coefficient loads over the ten runs,
+and a nonzero hold met a finish only at the first clock edge (0.4 ns), before
+``rst_n`` first rises at 120.3 ns. The units of the odd layers took 116,599 to
+117,828 nonzero loads per layer. Partition 4, layer 2, in the workload run:
+
+::
+
+    WATCH ...gen_partition[4].u_partition.u_detector.u_search.gen_target[2].u_target.u_watch layer 2 loads 751 nonzero_loads 0 first_load 0.4 finishes 751 held_finishes 1 last_held 0.4 bit4_cycles 1 last_bit4 0.4
+    WATCH rst_n first rise after low at 120.3
