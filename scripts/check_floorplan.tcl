@@ -286,7 +286,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 set scan_flops 0
 foreach inst $cells {
-  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
   incr scan_flops
   if {![dict exists $on_chain [$inst getName]]} {
     lappend problems "[$inst getName] is on no chain"

@@ -1,7 +1,7 @@
 source flow/common/load.tcl
 source flow/common/checks.tcl
 
-read_db $::env(RESULT_DIR)/route.odb
+read_db $::env(RESULT_DIR)/final.odb
 
 # a damaged copy for the check's own failing case
 if {[info exists ::env(CHECK_EDIT)]} {

@@ -6,10 +6,11 @@ CLUSTER_SDC := constraints/$(CLUSTER)/flow.sdc
 CLUSTER_SDC_FILES := $(sort $(wildcard constraints/$(CLUSTER)/*.sdc))
 CLUSTER_SIGNOFF := signoff/$(CLUSTER).toml
 CLUSTER_VIEWS := $(CLUSTER_DIR)/views
+CLUSTER_FINAL_DB := $(CLUSTER_DIR)/final.odb
 TYPICAL_LIB_FILES := $(call LIB_VT,L,TT) $(call LIB_VT,R,TT)
 
 # the routed partition database that the top's views of it come from, and its GDS
-PARTITION_VIEW_DB ?= $(PARTITION_DIR)/route.odb
+PARTITION_VIEW_DB ?= $(PARTITION_DIR)/final.odb
 PARTITION_GDS ?= $(PARTITION_DIR)/final.gds
 PARTITION_CHAINS ?= $(PARTITION_DIR)/scan_chains.tsv
 
@@ -29,7 +30,8 @@ CLUSTER_ENV = DESIGN=$(CLUSTER) RESULT_DIR=$(CLUSTER_DIR) THREADS=$(THREADS) LIB
   FLOW_SDC=$(CLUSTER_SDC) SHIFT_SDC=constraints/$(CLUSTER)/shift.sdc SYNTH_NETLIST=$(CLUSTER_DIR)/synth/netlist.v
 
 .PHONY: cluster-sources cluster-early-synthesis cluster cluster-synth cluster-views cluster-floorplan cluster-place cluster-drop-estimate cluster-early \
-  cluster-picture cluster-route-picture cluster-grid-picture cluster-power-sources cluster-cts cluster-grt cluster-route cluster-gds cluster-clock-slew \
+  cluster-picture cluster-route-picture cluster-grid-picture cluster-power-sources cluster-cts cluster-grt cluster-route cluster-eco cluster-gds \
+  cluster-clock-slew \
   cluster-clock-slew-fails cluster-signoff cluster-handoff
 
 CI_CHECKS += cluster-sources cluster-early-synthesis
@@ -43,6 +45,7 @@ cluster-place: $(CLUSTER_DIR)/place.odb
 cluster-cts: $(CLUSTER_DIR)/cts.odb
 cluster-grt: $(CLUSTER_DIR)/grt.odb
 cluster-route: $(CLUSTER_DIR)/route.odb
+cluster-eco: $(CLUSTER_FINAL_DB)
 cluster-gds: $(CLUSTER_DIR)/final.gds
 
 $(CLUSTER_DIR) $(CLUSTER_VIEWS):
@@ -125,13 +128,22 @@ $(CLUSTER_DIR)/route.odb: $(CLUSTER_DIR)/route.stamp | $(CLUSTER_DIR)/grt.odb
 	@$(CLUSTER_ENV) $(call run_layout,flow/demapper_cluster/route.tcl,$(CLUSTER_DIR)/route.log)
 	@grep -E "^(tns|wns|worst slack|Design area)" $(CLUSTER_DIR)/route.log
 
+# repair of what the sign-off modes still miss on the routed wires, with incremental placement and routing
+$(CLUSTER_DIR)/eco.stamp: $(CLUSTER_DIR)/route.stamp FORCE
+	@flow/common/stamp.sh $@ $< flow/common/eco.tcl flow/demapper_cluster/eco.tcl -- '$(CLUSTER_MODE_SDCS)'
+
+$(CLUSTER_FINAL_DB): $(CLUSTER_DIR)/eco.stamp | $(CLUSTER_DIR)/route.odb
+	@echo "ECO of $(CLUSTER)"
+	@$(CLUSTER_ENV) MODE_SDCS="$(CLUSTER_MODE_SDCS)" $(call run_layout,flow/demapper_cluster/eco.tcl,$(CLUSTER_DIR)/eco.log)
+	@grep -E "^eco:" $(CLUSTER_DIR)/eco.log
+
 # the partition's GDS by content, since the top reads it as it stands and never rebuilds the partition
 $(CLUSTER_DIR)/partition_gds.stamp: FORCE | $(CLUSTER_DIR)
 	@test -f $(PARTITION_GDS) || { echo "$(PARTITION_GDS) is missing, the partition must be streamed first"; false; }
 	@flow/common/stamp.sh $@ $(PARTITION_GDS)
 
-# GDS of the routed DEF with the kit's cell layouts and the partition's GDS
-$(CLUSTER_DIR)/final.gds: $(CLUSTER_DIR)/route.odb $(CLUSTER_DIR)/partition_gds.stamp flow/demapper_cluster/merge_gds.py
+# GDS of the final DEF with the kit's cell layouts and the partition's GDS
+$(CLUSTER_DIR)/final.gds: $(CLUSTER_FINAL_DB) $(CLUSTER_DIR)/partition_gds.stamp flow/demapper_cluster/merge_gds.py
 	@echo "GDS of $(CLUSTER)"
 	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(CLUSTER_DIR)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(CLUSTER_VIEWS)/demapper_partition.lef \
@@ -143,7 +155,7 @@ $(CLUSTER_DIR)/final.gds: $(CLUSTER_DIR)/route.odb $(CLUSTER_DIR)/partition_gds.
 	@tail -n 1 $(CLUSTER_DIR)/gds.log
 
 # slew at every pin of the clock trees, against the limit that the constraints set, at each corner and mode
-$(CLUSTER_DIR)/clock_slew.txt: $(CLUSTER_DIR)/route.odb flow/demapper_cluster/clock_slew.tcl $(CLUSTER_SDC_FILES)
+$(CLUSTER_DIR)/clock_slew.txt: $(CLUSTER_FINAL_DB) flow/demapper_cluster/clock_slew.tcl $(CLUSTER_SDC_FILES)
 	@echo "clock slew of $(CLUSTER)"
 	@for corner in SS TT FF; do \
 	  case $$corner in SS) libs="$(SLOW_LIB_FILES)";; TT) libs="$(TYPICAL_LIB_FILES)";; FF) libs="$(FAST_LIB_FILES)";; esac; \
@@ -157,7 +169,7 @@ cluster-clock-slew: $(CLUSTER_DIR)/clock_slew.txt
 
 # the same check at the slow corner on a copy whose core clock leaves are the weakest buffer, which must fail on slew
 CLUSTER_SLEW_FAILS := $(CLUSTER_DIR)/clock_slew_fails
-cluster-clock-slew-fails: $(CLUSTER_DIR)/route.odb
+cluster-clock-slew-fails: $(CLUSTER_FINAL_DB)
 	@rm -rf $(CLUSTER_SLEW_FAILS) && mkdir -p $(CLUSTER_SLEW_FAILS)
 	@if RESULT_DIR=$(CLUSTER_DIR) CHECK_DIR=$(CLUSTER_SLEW_FAILS) CHECK_CORNER=SS LIB_FILES="$(SLOW_LIB_FILES)" \
 	  MODE_SDCS="$(CLUSTER_MODE_SDCS)" CHECK_EDIT=flow/demapper_cluster/weak_clock_leaves.tcl \
@@ -222,14 +234,14 @@ cluster-picture: $(CLUSTER_DIR)/place.odb
 	  openroad -exit -no_init -no_splash flow/demapper_cluster/picture.tcl > $(CLUSTER_DIR)/picture.log 2>&1
 
 # the routed top with its clock wires
-cluster-route-picture: $(CLUSTER_DIR)/route.odb
+cluster-route-picture: $(CLUSTER_FINAL_DB)
 	@TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS=$(CLUSTER_VIEWS)/demapper_partition.lef \
 	  PICTURE_DEF=$(CLUSTER_DIR)/final.def PICTURE=$(CLUSTER_DIR)/final.png PICTURE_RESOLUTION=1.0 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/common/picture.tcl \
 	  > $(CLUSTER_DIR)/route_picture.log 2>&1
 
 # the grid above M6 where P6 meets P7, with a bump column and its rows
-cluster-grid-picture: $(CLUSTER_DIR)/route.odb
+cluster-grid-picture: $(CLUSTER_FINAL_DB)
 	@TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS=$(CLUSTER_VIEWS)/demapper_partition.lef \
 	  PICTURE_DEF=$(CLUSTER_DIR)/final.def PICTURE=$(CLUSTER_DIR)/grid.png PICTURE_RESOLUTION=0.05 \
 	  PICTURE_AREA="1160 70 1210 120" QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash \

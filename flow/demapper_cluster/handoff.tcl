@@ -1,7 +1,7 @@
 source flow/common/load.tcl
 source flow/common/checks.tcl
 
-read_db $::env(RESULT_DIR)/route.odb
+read_db $::env(RESULT_DIR)/final.odb
 set corner $::env(VIEW_CORNER)
 set handoff $::env(HANDOFF_DIR)
 

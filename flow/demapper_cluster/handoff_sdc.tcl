@@ -1,7 +1,7 @@
 source flow/common/load.tcl
 source flow/common/checks.tcl
 
-read_db $::env(RESULT_DIR)/route.odb
+read_db $::env(RESULT_DIR)/final.odb
 
 # each mode's constraints as the layout resolves them, with the reference registers of the port budgets
 set ::clock_tree_built 1

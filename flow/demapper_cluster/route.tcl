@@ -34,13 +34,13 @@ check_antennas -report_file $::env(RESULT_DIR)/route_antenna.rpt
 
 # the database and DEF are written before extraction, which drops the router's patches
 write_db $::env(RESULT_DIR)/route.odb
-write_def $::env(RESULT_DIR)/final.def
-write_verilog $::env(RESULT_DIR)/final.v
+write_def $::env(RESULT_DIR)/route.def
+write_verilog $::env(RESULT_DIR)/route.v
 
 # timing on extracted wires, which reach the timer through the SPEF
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(RESULT_DIR)/final.spef
-read_spef $::env(RESULT_DIR)/final.spef
+write_spef $::env(RESULT_DIR)/route.spef
+read_spef $::env(RESULT_DIR)/route.spef
 report_clock_skew -digits 1
 report_tns -digits 1
 report_wns -digits 1

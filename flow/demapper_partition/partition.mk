@@ -33,7 +33,8 @@ PARTITION_ENV = DESIGN=$(PARTITION) RESULT_DIR=$(PARTITION_DIR) THREADS=$(THREAD
   SCAN_EXCLUDED="$(PARTITION_SCAN_EXCLUDED)" CORE_SITES=$(PARTITION_CORE_SITES) CORE_ROWS=$(PARTITION_CORE_ROWS)
 
 .PHONY: partition partition-synth partition-floorplan partition-place partition-check partition-check-fails \
-  partition-equiv partition-early partition-picture partition-route-picture partition-sources partition-cts partition-route partition-gds \
+  partition-equiv partition-early partition-picture partition-route-picture partition-sources partition-cts partition-route partition-eco \
+  partition-gds \
   partition-signoff
 
 CI_CHECKS += partition-sources partition-place partition-check partition-check-fails partition-equiv partition-early
@@ -44,6 +45,7 @@ partition-floorplan: $(PARTITION_DIR)/floorplan.odb
 partition-place: $(PARTITION_DIR)/place.odb
 partition-cts: $(PARTITION_DIR)/cts.odb
 partition-route: $(PARTITION_DIR)/route.odb
+partition-eco: $(PARTITION_DIR)/final.odb
 partition-gds: $(PARTITION_DIR)/final.gds
 
 $(PARTITION_DIR):
@@ -109,8 +111,21 @@ $(PARTITION_DIR)/route.odb: $(PARTITION_DIR)/route.stamp | $(PARTITION_DIR)/cts.
 	@$(PARTITION_ENV) FAST_LIB_FILES="$(FAST_LIB_FILES)" $(call run_layout,flow/demapper_partition/route.tcl,$(PARTITION_DIR)/route.log)
 	@grep -E "^(tns|wns|worst slack|Design area)" $(PARTITION_DIR)/route.log
 
-# GDS of the routed DEF with the kit's cell layouts; the memories have no layout of their own
-$(PARTITION_DIR)/final.gds: $(PARTITION_DIR)/route.odb
+# the sign-off modes, each with its constraints
+PARTITION_MODE_SDCS := $(foreach mode,func shift capture bist tap,$(mode) constraints/$(PARTITION)/$(mode).sdc)
+
+# repair of what the sign-off modes still miss on the routed wires, with incremental placement and routing
+$(PARTITION_DIR)/eco.stamp: $(PARTITION_DIR)/route.stamp FORCE
+	@flow/common/stamp.sh $@ $< flow/common/eco.tcl flow/demapper_partition/eco.tcl -- '$(PARTITION_MODE_SDCS)'
+
+$(PARTITION_DIR)/final.odb: $(PARTITION_DIR)/eco.stamp | $(PARTITION_DIR)/route.odb
+	@echo "ECO of $(PARTITION)"
+	@$(PARTITION_ENV) FAST_LIB_FILES="$(FAST_LIB_FILES)" MODE_SDCS="$(PARTITION_MODE_SDCS)" \
+	  $(call run_layout,flow/demapper_partition/eco.tcl,$(PARTITION_DIR)/eco.log)
+	@grep -E "^eco:" $(PARTITION_DIR)/eco.log
+
+# GDS of the final DEF with the kit's cell layouts; the memories have no layout of their own
+$(PARTITION_DIR)/final.gds: $(PARTITION_DIR)/final.odb
 	@echo "GDS of $(PARTITION)"
 	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(PARTITION_DIR)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \

@@ -1,6 +1,7 @@
 source flow/common/load.tcl
 source flow/common/checks.tcl
 source flow/common/scan.tcl
+source flow/common/spares.tcl
 
 read_db $::env(RESULT_DIR)/floorplan.odb
 read_constraints $::env(FLOW_SDC)
@@ -26,6 +27,9 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
 set_max_fanout 24 [current_design]
 estimate_parasitics -placement
 repair_design
+
+# spare cells, about 1% of the logic area, off the chains
+place_spare_cells 0.01 clk $::env(RESULT_DIR)/spares.tsv
 
 # detailed placement
 detailed_placement

@@ -41,17 +41,20 @@ if {[file size $markers] > 0} {
   error "the detailed route leaves markers, see $markers"
 }
 
-# timing on extracted wires
+# the database and DEF are written before extraction, which drops the router's patches
+check_macros
+check_supplies
+write_db $::env(RESULT_DIR)/route.odb
+write_def $::env(RESULT_DIR)/route.def
+write_verilog $::env(RESULT_DIR)/route.v
+
+# timing on extracted wires, which reach the timer through the SPEF
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(RESULT_DIR)/route.spef
+read_spef $::env(RESULT_DIR)/route.spef
 report_tns -digits 1
 report_wns -digits 1
 report_worst_slack -min -digits 1
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $::env(RESULT_DIR)/route_paths.txt
 report_checks -path_delay min -group_path_count 20 -digits 1 > $::env(RESULT_DIR)/route_hold_paths.txt
 report_design_area
-
-check_macros
-check_supplies
-write_db $::env(RESULT_DIR)/route.odb
-write_def $::env(RESULT_DIR)/final.def
-write_verilog $::env(RESULT_DIR)/final.v

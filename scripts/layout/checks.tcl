@@ -216,9 +216,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend own_lengths $own
 }
 
-# every scan flip-flop of the level is on exactly one chain
+# every scan flip-flop of the level but the spares is on exactly one chain
 set off_chain 0
 foreach inst $logic {
+  if {[string match spare_* [$inst getName]]} continue
   if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $on_chain [$inst getName]]} {
     incr off_chain
     if {$off_chain <= 5} {

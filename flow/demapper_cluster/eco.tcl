@@ -1,0 +1,79 @@
+source flow/common/load.tcl
+read_liberty $::env(PARTITION_FAST_LIB)
+source flow/common/checks.tcl
+source flow/common/eco.tcl
+
+read_db $::env(RESULT_DIR)/route.odb
+
+# every sign-off mode at the slow and the fast corner, on the routed wires
+set ::clock_tree_built 1
+read_signoff_scenes $::env(MODE_SDCS) [concat $::env(LIB_FILES) $::env(MACRO_LIB_FILES)] \
+  [concat $::env(FAST_LIB_FILES) $::env(PARTITION_FAST_LIB)]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+read_spef $::env(RESULT_DIR)/route.spef
+
+# the margins cover the difference between this extraction and the sign-off's on the release layout, where the
+# worst hold ends read 2.8 ps (fast corner) to 4.7 ps (slow corner) better here and the worst setup end 9.6 ps worse
+set setup_margin 10
+set hold_margin 5
+# units whose worst paths between their own registers the reports show beside the worst ends
+set units {
+  matrix_pipeline u_matrix.* u_matrix.*
+  spine_head u_head.* u_head.*
+  spine_hops gen_partition* gen_partition*
+  head_to_partitions u_head.* gen_partition*
+  tap u_tap.* u_tap.*
+}
+set scenes [lmap {mode sdc} $::env(MODE_SDCS) { list ${mode}_slow ${mode}_fast }]
+set scenes [concat {*}$scenes]
+set needing [report_eco_timing before $scenes $setup_margin $hold_margin $units $::env(RESULT_DIR)/eco_before.txt]
+
+report_design_area
+if {$needing == 0} {
+  puts "eco: every scene meets the margins, and the routed layout is kept unchanged"
+  foreach suffix {odb def v spef} {
+    file copy -force $::env(RESULT_DIR)/route.$suffix $::env(RESULT_DIR)/final.$suffix
+  }
+  file copy -force $::env(RESULT_DIR)/eco_before.txt $::env(RESULT_DIR)/eco_after.txt
+} else {
+  puts "eco: $needing scenes miss the margins"
+
+  # sizing and buffering on the extracted wires, then placement and routes of what changed
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_global_routing_layer_adjustment M2-M7 0.25
+  remove_fillers
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  set markers $::env(RESULT_DIR)/eco_drc.rpt
+  detailed_route -output_drc $markers -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+  if {[file size $markers] > 0} {
+    detailed_route -output_drc $markers -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+  }
+  if {[file size $markers] > 0} {
+    error "the detailed route leaves markers, see $markers"
+  }
+  check_antennas -report_file $::env(RESULT_DIR)/eco_antenna.rpt
+
+  check_macros
+  check_supplies
+  write_db $::env(RESULT_DIR)/final.odb
+  write_def $::env(RESULT_DIR)/final.def
+  write_verilog $::env(RESULT_DIR)/final.v
+
+  # timing again on the new extraction
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(RESULT_DIR)/final.spef
+  read_spef $::env(RESULT_DIR)/final.spef
+  set needing [report_eco_timing after $scenes 0 0 $units $::env(RESULT_DIR)/eco_after.txt]
+  report_design_area
+  puts "eco: $needing scenes miss sign-off after the repair"
+}
