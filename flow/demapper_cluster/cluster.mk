@@ -1,5 +1,9 @@
 CLUSTER := demapper_cluster
 CLUSTER_DIR := build/$(CLUSTER)
+
+# the routed top's last database, written with final.def, final.v and final.spef
+CLUSTER_FINAL_DB := $(CLUSTER_DIR)/route.odb
+
 CLUSTER_JSON := design.json
 CLUSTER_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CLUSTER_JSON))
 CLUSTER_SDC := constraints/$(CLUSTER)/flow.sdc
