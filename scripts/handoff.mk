@@ -1,11 +1,11 @@
 # abstract and constraints against the routed top
 HANDOFF_CHECKS_DIR := build/handoff_checks
 
-.PHONY: handoff-lef handoff-lef-fails
+.PHONY: handoff-lef handoff-lef-fails handoff-constraints handoff-constraints-fails
 
-PROJECT_CHECKS += handoff-lef handoff-lef-fails
+PROJECT_CHECKS += handoff-lef handoff-lef-fails handoff-constraints handoff-constraints-fails
 
-handoff-lef handoff-lef-fails: override THREADS = 2
+handoff-lef handoff-lef-fails handoff-constraints handoff-constraints-fails: override THREADS = 2
 
 $(HANDOFF_CHECKS_DIR)/fails:
 	@mkdir -p $@
@@ -40,3 +40,66 @@ handoff-lef-fails: $(HANDOFF_SET) | $(HANDOFF_CHECKS_DIR)/fails
 	@$(call handoff_lef_must_fail,pin_moved,pin shapes .*off: eq_data\[0\])
 	@python3 scripts/handoff/damage.py obstruction-removed $(HANDOFF_SET) $(HANDOFF_CHECKS_DIR)/fails/obstruction_removed.lef M5
 	@$(call handoff_lef_must_fail,obstruction_removed,cover M5)
+
+# the modes and their constraints as the sign-off configuration lists them
+HANDOFF_MODE_SDCS = $(shell python3 -c 'import sys, tomllib; modes = tomllib.load(open(sys.argv[1], "rb"))["mode"]; \
+  print(" ".join(m["name"] + " " + (m["sdc"][0] if len(m["sdc"]) == 1 else "unreadable") for m in modes))' $(CLUSTER_SIGNOFF))
+HANDOFF_CORNERS := SS FF
+HANDOFF_TOLERANCE := 0.1
+
+# the hand-off's constraints count the port budgets from the registers nearest the mean clock arrival at SS, where
+# they are written, and the sign-off's own constraints pick other registers at FF. That moved the worst setup slack at
+# FF by up to 0.63 ps on the release layout, so the worst slack is held to 1 ps where the registers differ, and every
+# endpoint to 0.1 ps once the hand-off's registers are replaced by the sign-off's
+HANDOFF_REFERENCE_TOLERANCE := 1.0
+
+# one session for each set of constraints, mode and corner: $(call handoff_timing,SDC,PROPAGATE,LIBRARIES,DIR)
+handoff_timing = TIMING_SDC=$(1) TIMING_PROPAGATE=$(2) TIMING_DIR=$(4) LIB_FILES="$(3)" \
+  CLUSTER_NETLIST=$(CLUSTER_DIR)/final.v CLUSTER_SPEF=$(CLUSTER_DIR)/final.spef \
+  $(call run_layout,scripts/handoff/sdc_timing.tcl,$(4).log)
+
+# the sign-off's constraints, the hand-off's and the hand-off's with the sign-off's registers:
+# $(call handoff_modes,MODE_SDC_PAIRS,CORNERS,HANDOFF_SDC_PATTERN,DIR)
+handoff_modes = set -- $(1); while [ -n "$$1" ]; do \
+    mode=$$1; signoff_sdc=$$2; shift 2; \
+    test -f $$signoff_sdc || { echo "$$mode has no constraints $$signoff_sdc"; exit 1; }; \
+    handoff_sdc=$(subst MODE,$$mode,$(3)); \
+    test -f $$handoff_sdc || { echo "the hand-off has no $$handoff_sdc"; exit 1; }; \
+    for corner in $(2); do \
+      case $$corner in SS) libs="$(SLOW_LIB_FILES)";; FF) libs="$(FAST_LIB_FILES)";; *) exit 1;; esac; \
+      libs="$$libs $(CLUSTER_VIEWS)/demapper_partition_$$corner.lib"; \
+      run=$(4)/$${mode}_$$corner; rm -rf $$run; mkdir -p $$run; \
+      $(call handoff_timing,$$signoff_sdc,1,$$libs,$$run/signoff) || exit 1; \
+      $(call handoff_timing,$$handoff_sdc,0,$$libs,$$run/handoff) || exit 1; \
+      python3 scripts/handoff/sdc_compare.py rereference --handoff $$handoff_sdc --reference $$run/signoff/result.txt \
+        --out $$run/rereferenced.sdc || exit 1; \
+      $(call handoff_timing,$$run/rereferenced.sdc,0,$$libs,$$run/rereferenced) || exit 1; \
+    done; \
+  done
+
+# $(call handoff_compare,MODES,CORNERS,DIR)
+handoff_compare = python3 scripts/handoff/sdc_compare.py compare --dir $(3) --modes $(1) --corners $(2) \
+  --tolerance $(HANDOFF_TOLERANCE) --reference-tolerance $(HANDOFF_REFERENCE_TOLERANCE) --out $(3)/result.txt
+
+handoff-constraints: $(HANDOFF_SET)
+	@case "$(HANDOFF_MODE_SDCS)" in ""|*unreadable*) echo "$(CLUSTER_SIGNOFF) gives no mode with one SDC each"; exit 1;; esac
+	@$(call handoff_modes,$(HANDOFF_MODE_SDCS),$(HANDOFF_CORNERS),$(CLUSTER_HANDOFF)/$(CLUSTER)_MODE.sdc,$(HANDOFF_CHECKS_DIR)/constraints)
+	@$(call handoff_compare,$(filter-out %.sdc,$(HANDOFF_MODE_SDCS)),$(HANDOFF_CORNERS),$(HANDOFF_CHECKS_DIR)/constraints)
+
+# the check of the functional mode at the slow corner on damaged hand-off constraints, which must fail on the figure
+# named: $(call handoff_constraints_must_fail,NAME,FIGURE)
+handoff_constraints_must_fail = dir=$(HANDOFF_CHECKS_DIR)/fails/$(1); \
+  $(call handoff_modes,func constraints/$(CLUSTER)/func.sdc,SS,$$dir.sdc,$$dir) || exit 1; \
+  if $(call handoff_compare,func,SS,$$dir) > /dev/null; then echo "the constraints check passed $(1)"; exit 1; fi; \
+  grep -qE "^handoff sdc: [0-9]+ of [0-9]+ figures failed" $$dir/result.txt \
+    || { echo "the constraints check did not finish on $(1)"; cat $$dir/result.txt; exit 1; }; \
+  grep -E "^handoff sdc func SS $(2) .*FAIL$$" $$dir/result.txt \
+    || { echo "the constraints check failed $(1) for another reason"; cat $$dir/result.txt; exit 1; }
+
+handoff-constraints-fails: $(HANDOFF_SET) | $(HANDOFF_CHECKS_DIR)/fails
+	@python3 scripts/handoff/damage.py clock-period $(CLUSTER_HANDOFF)/$(CLUSTER)_func.sdc \
+	  $(HANDOFF_CHECKS_DIR)/fails/clock_period.sdc clk 800.0
+	@$(call handoff_constraints_must_fail,clock_period,setup)
+	@python3 scripts/handoff/damage.py input-delay $(CLUSTER_HANDOFF)/$(CLUSTER)_func.sdc \
+	  $(HANDOFF_CHECKS_DIR)/fails/input_delay.sdc 'eq_data[0]' 450.0
+	@$(call handoff_constraints_must_fail,input_delay,endpoints)

@@ -26,7 +26,18 @@ def obstruction_removed(text, arguments):
     return text[:block.start()] + kept + text[block.end():], count
 
 
-EDITS = {"pin-moved": pin_moved, "obstruction-removed": obstruction_removed}
+def clock_period(text, arguments):
+    return re.subn(rf"^(create_clock -name {re.escape(arguments.name)} -period )[0-9.]+",
+                   lambda match: f"{match.group(1)}{arguments.amount:.4f}", text, flags=re.M)
+
+
+def input_delay(text, arguments):
+    return re.subn(rf"^(set_input_delay )[0-9.]+( .* -max .*\[get_ports \{{{re.escape(arguments.name)}\}}\])$",
+                   lambda match: f"{match.group(1)}{arguments.amount:.4f}{match.group(2)}", text, flags=re.M)
+
+
+EDITS = {"pin-moved": pin_moved, "obstruction-removed": obstruction_removed, "clock-period": clock_period,
+         "input-delay": input_delay}
 
 
 def main():
