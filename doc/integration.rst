@@ -44,6 +44,32 @@ The timing views cover the functional mode. The test modes are timed by the
 netlists, the SPEF and the mode's constraints, as the cluster's own sign-off
 times them.
 
+``make signoff`` builds the views and holds two of them to the routed top.
+The abstract check reads the abstract against the routed DEF, with the
+kit's cell LEFs and the partition's abstract. The macro's size must equal
+the die. Every port of the routed netlist must have exactly one pin, with
+the netlist's direction and the DEF's use, whose shapes lie inside the DEF's
+pin shape on the same layer. VDD and VSS must carry USE POWER and USE
+GROUND, exactly the DEF pins' shapes on M1, M2, M6, M8 and M9, and an M9
+strap under every bump feed point that the sign-off configuration lists for
+the rail. On every routing layer of the kit (M1 to M9 and Pad) the
+obstructions and pins together must cover all metal of the layout, the
+cells' and the partitions' abstracts included. Cut and implant layers are
+not compared, and the partitions are read from their abstracts, not from
+their own layout.
+
+The constraints check times each mode's hand-off constraints and the
+sign-off's constraints of the same mode on the routed netlist and SPEF, with
+the partition's Liberty, in one session for each file, mode and corner, at
+SS and FF. The worst setup and hold slack must agree within 0.1 ps, and the
+constrained endpoints must be the same, each with its worst slack within
+0.1 ps. The port budgets count from the register nearest the mean clock
+arrival. The hand-off's constraints name the registers found at SS, and at
+FF the sign-off's constraints pick others, so at FF the port budgets differ
+by up to 13 ps (``tdo``) and the worst setup slack by up to 0.63 ps. There
+the worst slack is held to 1 ps, and the endpoints are compared once the
+sign-off's registers replace the hand-off's.
+
 Placement and supplies
 ----------------------
 

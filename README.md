@@ -118,6 +118,7 @@ own checks (`PROJECT_CHECKS`): scan shift through every chain and the
 four-state reset check of each level's routed netlist, BIST on all 80 macros
 from the TAP on the routed cluster, utilization, channel widths, outline
 ratio, SLVT share and chain balance, flat timing across both levels at SS and
-FF in every mode, the top's clock-pin slew, and the static drop at 1.25 times
-the higher of functional and shift power with both levels' drops added. Each
-has a damaged input on which it must fail.
+FF in every mode, the top's clock-pin slew, the static drop at 1.25 times
+the higher of functional and shift power with both levels' drops added, and
+the hand-off's abstract and constraints against the routed top. Each has a
+damaged input on which it must fail.
