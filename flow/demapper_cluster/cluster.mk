@@ -1,8 +1,8 @@
 CLUSTER := demapper_cluster
 CLUSTER_DIR := build/$(CLUSTER)
 
-# the routed top's last database, written with final.def, final.v and final.spef
-CLUSTER_FINAL_DB := $(CLUSTER_DIR)/route.odb
+# the top's last database, which the ECO stage writes with final.def, final.v and final.spef
+CLUSTER_FINAL_DB := $(CLUSTER_DIR)/final.odb
 
 CLUSTER_JSON := design.json
 CLUSTER_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CLUSTER_JSON))
@@ -10,7 +10,6 @@ CLUSTER_SDC := constraints/$(CLUSTER)/flow.sdc
 CLUSTER_SDC_FILES := $(sort $(wildcard constraints/$(CLUSTER)/*.sdc))
 CLUSTER_SIGNOFF := signoff/$(CLUSTER).toml
 CLUSTER_VIEWS := $(CLUSTER_DIR)/views
-CLUSTER_FINAL_DB := $(CLUSTER_DIR)/final.odb
 TYPICAL_LIB_FILES := $(call LIB_VT,L,TT) $(call LIB_VT,R,TT)
 
 # the routed partition database that the top's views of it come from, and its GDS
