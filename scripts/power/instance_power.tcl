@@ -47,7 +47,7 @@ if {$mode eq "func" && $::env(POWER_ACTIVITY) ne ""} {
     }
   }
   set share [expr {100.0 * $annotated / ([llength $pins] + [llength [all_inputs]])}]
-  puts [format "activity: workload on %.1f %% of the pins and inputs" $share]
+  puts [format "activity: workload from %s on %.1f %% of the pins and inputs" $::env(POWER_ACTIVITY) $share]
 
   # a low share means an activity file written for another netlist
   if {$share < 95.0} {
@@ -58,8 +58,7 @@ if {$mode eq "func" && $::env(POWER_ACTIVITY) ne ""} {
 } else {
   # scan shift at the shift period
   # patterns with random fill give each chain bit a new value in half of the shift cycles, so every flip-flop,
-  # lockup latch and memory output toggles 0.5 times a cycle and the logic behind them follows; the clock gates
-  # pass the clock, because scan_en drives their test enables
+  # lockup latch and macro output toggles 0.5 times a cycle of clk, and the logic behind them follows
   set toggle $::env(POWER_SHIFT_ACTIVITY)
   set shifting {}
   foreach pin [all_registers -output_pins] {
@@ -69,8 +68,55 @@ if {$mode eq "func" && $::env(POWER_ACTIVITY) ne ""} {
   }
   set_power_activity -input -activity $toggle -duty 0.5 -clock clk
   set_power_activity -pins $shifting -activity $toggle -duty 0.5 -clock clk
-  puts [format "activity: %s a cycle of clk (%.0f ps) on %d register and memory outputs and on the inputs" \
-    $toggle [get_property [get_clocks clk] period] [llength $shifting]]
+
+  # what the shift activity covers
+  # the activity does not follow case analysis, so the ports that the mode holds (scan_en, test_mode) toggle
+  # like every other input; the clock gates' outputs take the activity that the analysis propagates from their
+  # enables, not the full clock
+  set macros {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if {[$master isBlock]} {
+        lappend macros [$master getName]
+      }
+    }
+  }
+  set latches [llength [all_registers -level_sensitive -output_pins]]
+  set macro_pins 0
+  foreach pin $shifting {
+    if {[get_property [get_cells -of_objects $pin] ref_name] in $macros} {
+      incr macro_pins
+    }
+  }
+  set held {}
+  foreach port [all_inputs] {
+    if {[sta::pin_case_logic_value [sta::get_port_pin $port]] in {0 1}} {
+      lappend held [get_full_name $port]
+    }
+  }
+  set inputs "[llength [all_inputs -no_clocks]] inputs"
+  if {[llength $held] > 0} {
+    set held [lsort $held]
+    if {[llength $held] > 1} {
+      set held "[join [lrange $held 0 end-1] {, }] and [lindex $held end]"
+    }
+    append inputs " ($held included, although the mode holds them)"
+  }
+  puts [format "activity: scan shift, %s transitions a cycle of clk (%g ps) on %d flip-flop, %d latch and %d macro\
+    outputs and on %s" $toggle [get_property [get_clocks clk] period] \
+    [expr {[llength $shifting] - $latches - $macro_pins}] $latches $macro_pins $inputs]
+}
+
+set periods {}
+foreach clock [all_clocks] {
+  lappend periods "[get_full_name $clock] [format %g [get_property $clock period]] ps"
+}
+if {$mode eq "shift"} {
+  set gates [llength [get_cells -hierarchical -filter "ref_name =~ ICG*"]]
+  puts "clocks: [join $periods {, }], every tree switching each period up to its $gates clock gates, whose outputs\
+    take the activity propagated from their enables"
+} else {
+  puts "clocks: [join $periods {, }]"
 }
 
 # parasitics

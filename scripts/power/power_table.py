@@ -16,10 +16,10 @@ def read_log(path):
     found = {}
     with open(path) as handle:
         for line in handle:
-            match = re.match(r"^(parasitics|activity): (.*)$", line.rstrip())
+            match = re.match(r"^(parasitics|activity|clocks): (.*)$", line.rstrip())
             if match:
                 found[match.group(1)] = match.group(2)
-    for key in ("parasitics", "activity"):
+    for key in ("parasitics", "activity", "clocks"):
         if key not in found:
             sys.exit(f"{path} has no '{key}:' line")
     return found
