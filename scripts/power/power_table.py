@@ -33,7 +33,8 @@ parser.add_argument("--block", action="append", default=[], metavar="MASTER=SUMM
                     help="hardened block whose instances draw the power of its own level in the same mode")
 parser.add_argument("--scale", type=float, required=True)
 parser.add_argument("--layout", required=True)
-parser.add_argument("--out", required=True, help="instance and watts of the higher mode, scaled")
+parser.add_argument("--func-out", required=True, help="instance and watts of the workload, scaled")
+parser.add_argument("--shift-out", required=True, help="instance and watts of scan shift, scaled")
 parser.add_argument("--summary", required=True)
 arguments = parser.parse_args()
 
@@ -94,18 +95,17 @@ for master in blocks:
     if master not in modes["func"]["block_masters"]:
         sys.exit(f"{arguments.layout} has no instance of {master}")
 
-chosen = max(modes, key=lambda mode: modes[mode]["total_w"])
-with open(arguments.out, "w") as handle:
-    for instance, watts in modes[chosen]["watts"].items():
-        if watts > 0:
-            handle.write(f"{instance}\t{watts * arguments.scale:.6e}\n")
+for mode, path in (("func", arguments.func_out), ("shift", arguments.shift_out)):
+    with open(path, "w") as handle:
+        for instance, watts in modes[mode]["watts"].items():
+            if watts > 0:
+                handle.write(f"{instance}\t{watts * arguments.scale:.6e}\n")
+    modes[mode]["analysed_w"] = modes[mode]["total_w"] * arguments.scale
 
 summary = {
     "layout": arguments.layout,
     "scale": arguments.scale,
-    "chosen": chosen,
-    "analysed_w": modes[chosen]["total_w"] * arguments.scale,
-    "block_instances": modes[chosen]["block_instances"],
+    "block_instances": modes["func"]["block_instances"],
     "blocks": {master: block["layout"] for master, block in blocks.items()},
     "modes": {mode: {key: value for key, value in entry.items() if key not in ("watts", "block_instances")}
               for mode, entry in modes.items()},
@@ -121,4 +121,5 @@ for mode, entry in modes.items():
     if blocks:
         parts.append(f"{entry['blocks_w'] * 1e3:.2f} mW in {len(entry['block_instances'])} hardened blocks")
     print(f"power {mode}: {entry['total_w'] * 1e3:.2f} mW, {' + '.join(parts)}")
-print(f"power analysed: {summary['analysed_w'] * 1e3:.2f} mW, {arguments.scale} times {chosen}")
+print(f"power analysed: {arguments.scale} times each mode, func {modes['func']['analysed_w'] * 1e3:.2f} mW, "
+      f"shift {modes['shift']['analysed_w'] * 1e3:.2f} mW")
