@@ -67,7 +67,9 @@ VDD and 1.73% on VSS in the top and 0.27% and 0.29% in a partition at the
 workload's power of 717 mW. These figures taken 1.25 times, with the
 partition's drop added, give 2.50% and 2.53% against the specification's
 limit of 3% per rail. That limit covers the die alone, so the package and
-the bumps need a budget of the chip's own.
+the bumps need a budget of the chip's own. In scan shift at 10 ns the
+project's analysis gives 0.71% on VDD and 0.76% on VSS at 1.25 times shift
+power with both levels added, on the same layouts.
 
 Clocks and resets
 -----------------

@@ -1340,19 +1340,64 @@ of the first pass, with bands of three 1.6 um pairs on M8 and M9 under the
 bump rows and columns and M7 at a pair every 5.4 um over the partitions,
 gave 2.83% and 2.85% in the top.
 
-The limit of 3% per rail applies at 1.25 times the higher of functional and
-shift power, with the drops of both levels added (``make ir-125``). Scan
-shift is taken at 100 MHz with random fill, so that every register output,
-lockup latch and memory output toggles 0.5 times a cycle and the logic
-behind them follows. Functional power is the higher at both levels
-(88.7 mW against 38.7 mW for a partition, 719 mW against 315 mW for
-the cluster), and the analysis gives 1.34% on VDD and 1.46% on VSS. Its
-solver, like the estimate's, takes each partition's current over all of its
-pins; the sign-off's figures above, taken 1.25 times and with the
-partition's own drop added, give 2.50% and 2.53%, also within the limit.
-Each memory counts with its Liberty view's power plus the specification's
-estimate (2.0 mW per 256x64, 1.2 mW per 64x64 and 2.5 mW per 64x256), as the
-sign-off's power check counts it.
+The limit of 3% per rail applies in two modes, at 1.25 times functional power
+and at 1.25 times shift power, with the drops of both levels added in each
+mode (``make ir-125``). Each level's drop is solved once for each mode, and
+the check fails if either mode exceeds the limit on either rail. Functional
+power takes the workload activity that each level's sign-off writes from the
+workload bench, which must cover at least 95% of the level's pins and inputs.
+Shift power is taken at the shift period of 10 ns on ``clk`` and
+``ring_clk`` with random fill, in which half of the chain bits change in each
+shift cycle (``SHIFT_ACTIVITY`` = 0.5). The analysis applies it as follows.
+
+==============================  ==============================================
+Object                          Activity in shift
+==============================  ==============================================
+Flip-flop, lockup latch and     0.5 transitions a cycle of ``clk``
+macro outputs
+Inputs other than the clocks    0.5 transitions a cycle of ``clk``, including
+                                ``scan_en`` and ``test_mode``
+Clock trees                     two transitions every period of their clock
+                                (``tck`` at 20 ns in the top) up to the
+                                clock gates
+Clock gate outputs              propagated from the gate's enable
+Combinational logic             propagated from the above
+Memories                        Liberty power with the clock at 10 ns, plus
+                                the full functional estimate
+Partitions, in the top          the partition's own shift power
+==============================  ==============================================
+
+The activity does not follow case analysis, so ``scan_en`` and
+``test_mode`` toggle although the mode holds them at 1. The gated clock
+branches then switch less often than a running clock, 0.75 to 1.25
+transitions a cycle on the gates sampled against 2. Holding both ports and
+running every gated branch at the full clock changed the partition's shift
+power by less than 2% (run record: release run), so the figures below stand.
+Each level's power log and the check's report state the activity of each
+mode as it was applied.
+
+The check, run on the layouts of the release run (run record: release run),
+gives these figures. Functional power is 88.66 mW a partition and 718.74 mW
+for the cluster, shift power 38.68 mW and 315.18 mW, and each drop is solved
+at 1.25 times that power. The top's worst node lies at a partition's pins in
+both modes. The next whole run of ``make signoff`` will give the figures of
+its own layouts.
+
+=====  ====  =========  ===========================  ==============
+Mode   Rail  Partition  Top at the partitions' pins  Sum (limit 3%)
+=====  ====  =========  ===========================  ==============
+func   VDD   0.298%     1.046%                       1.343%
+func   VSS   0.278%     1.182%                       1.460%
+shift  VDD   0.250%     0.456%                       0.706%
+shift  VSS   0.247%     0.516%                       0.762%
+=====  ====  =========  ===========================  ==============
+
+The check's solver, like the estimate's, takes each partition's current over
+all of its pins. The sign-off's figures above, taken 1.25 times and with the
+partition's own drop added, give 2.50% and 2.53% at functional power, also
+within the limit. Each memory counts with its Liberty view's power plus the
+specification's estimate (2.0 mW per 256x64, 1.2 mW per 64x64 and 2.5 mW per
+64x256), as the sign-off's power check counts it, in both modes.
 
 Verification
 ------------

@@ -93,3 +93,52 @@ Not run or not applicable: antenna (the kit has no rules), faults (none
 listed), rebuilt (no committed view). The DRC deck ran on a sample of the
 windows at both levels (71 of 352 in the partition, 621 of 3,105 in the
 cluster); the others were not checked, and the memories have no layout.
+
+Drop in both modes
+------------------
+
+The drop check later took shift as a figure of its own (commit 0692b8e).
+``make ir-125`` and ``make ir-125-fails`` then ran alone on this run's routed
+layouts and workload activity, at two threads, with nothing else rebuilt.
+The power analysis of both levels and the four solves took 53 s, and the
+damaged inputs 60 s. The functional figures repeat those of the run above.
+
+::
+
+    PASS func VDD: 1.343 % against 3.00 % (partition 0.298 % + cluster at its pins 1.046 %; cluster worst 1.046 %)
+    PASS func VSS: 1.460 % against 3.00 % (partition 0.278 % + cluster at its pins 1.182 %; cluster worst 1.182 %)
+    PASS shift VDD: 0.706 % against 3.00 % (partition 0.250 % + cluster at its pins 0.456 %; cluster worst 0.456 %)
+    PASS shift VSS: 0.762 % against 3.00 % (partition 0.247 % + cluster at its pins 0.516 %; cluster worst 0.516 %)
+    activity: scan shift, 0.5 transitions a cycle of clk (10000 ps) on 13530 flip-flop, 10 latch and 832 macro outputs and on 392 inputs (scan_en and test_mode included, although the mode holds them)
+    clocks: clk 10000 ps, ring_clk 10000 ps, every tree switching each period up to its 1480 clock gates, whose outputs take the activity propagated from their enables
+
+===============  ====================  ====================
+Figure           Before (higher mode)  Both modes
+===============  ====================  ====================
+func VDD, VSS    1.343%, 1.460%        1.343%, 1.460%
+shift VDD, VSS   not solved            0.706%, 0.762%
+partition power  88.66 mW (func)       88.66 mW, 38.68 mW
+cluster power    718.74 mW (func)      718.74 mW, 315.18 mW
+===============  ====================  ====================
+
+The partition's shift drop is highest in its logic (at 48.6, 58.6 um) and
+not at the memories, because shift power lies in the flip-flops and the
+logic behind them. Per milliwatt it is about twice the functional drop.
+
+Every damaged input failed. The partition fed on the southern tenth of its
+straps failed all four figures (86.9% and 86.7% in func, 31.1% and 31.1% in
+shift). The top without its three middle bump columns failed func (4.20% and
+4.22%) and passed shift (2.04% and 1.98%). Scan shift at the functional
+clock period (888.9 ps on ``clk`` and ``ring_clk``, 248.2 mW a partition
+and 2,049 mW for the cluster) failed shift alone, at 4.79% and 5.25%, while
+func passed at 1.343% and 1.460%. The top's power with the partition's
+activity covered only 5.9% of the top's pins and stopped.
+
+The activity does not follow the mode's case analysis, which the analysis
+of the partition in shift showed in a trial outside the check. The input
+buffer of ``scan_en`` switched, and three clock gates' outputs switched 0.75
+to 1.25 times a cycle where the full clock gives 2. Holding ``scan_en`` and
+``test_mode`` at 1 took the partition's shift power by Liberty from 22.2 mW
+to 21.2 mW, and every gated branch at the full clock then brought it to
+21.8 mW, 0.4 mW below the check's figure. The check keeps its activity and
+states it in its report. The trial did not cover the top.

@@ -62,7 +62,8 @@ record: cluster third pass).
 | Chain balance | within 2% per level | partition 1,687 to 1,694 (0.41%), cluster 14,010 to 14,065 (0.39%) | same |
 | Static drop, partition share at workload power | 0.4% | 0.27% VDD, 0.29% VSS | same |
 | Static drop, top share at workload power | 2.0% | 1.73% VDD, 1.73% VSS | same |
-| Static drop at 1.25 x power, both levels added | 3% per rail | 1.34% VDD, 1.46% VSS by the project's solver; 2.50% and 2.53% from both levels' sign-off figures taken 1.25 times | same |
+| Static drop at 1.25 x workload power, both levels added | 3% per rail | 1.34% VDD, 1.46% VSS by the project's solver; 2.50% and 2.53% from both levels' sign-off figures taken 1.25 times | same |
+| Static drop at 1.25 x shift power (10 ns, half of the chain bits changing each cycle), both levels added | 3% per rail | 0.71% VDD, 0.76% VSS by the project's solver | check alone at 0692b8e, run on the layouts of the release run |
 | Scan shift through every chain, routed netlists | all chains | 8 of 8 at each level | same |
 | BIST from the TAP on the routed cluster | all 80 macros | done 0xff, 0 of 80 failed, IDCODE and bypass length 1 read | same |
 | Control outputs after reset, four-state | never unknown | none unknown at either level | same |
@@ -119,5 +120,5 @@ four-state reset check of each level's routed netlist, BIST on all 80 macros
 from the TAP on the routed cluster, utilization, channel widths, outline
 ratio, SLVT share and chain balance, flat timing across both levels at SS and
 FF in every mode, the top's clock-pin slew, and the static drop at 1.25 times
-the higher of functional and shift power with both levels' drops added. Each
-has a damaged input on which it must fail.
+functional power and at 1.25 times shift power, with both levels' drops
+added in each mode. Each has a damaged input on which it must fail.
