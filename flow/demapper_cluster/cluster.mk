@@ -1,5 +1,9 @@
 CLUSTER := demapper_cluster
 CLUSTER_DIR := build/$(CLUSTER)
+
+# the routed top's final database, which the hand-off and its checks read
+CLUSTER_FINAL_DB := $(CLUSTER_DIR)/route.odb
+
 CLUSTER_JSON := design.json
 CLUSTER_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CLUSTER_JSON))
 CLUSTER_SDC := constraints/$(CLUSTER)/flow.sdc
@@ -19,9 +23,21 @@ CLUSTER_MODE_SDCS := $(foreach mode,$(CLUSTER_MODES),$(mode) constraints/$(CLUST
 CLUSTER_HANDOFF := $(CLUSTER_DIR)/handoff
 CLUSTER_HANDOFF_LOGS := $(CLUSTER_DIR)/handoff_logs
 
-# four threads for every tool run of the top, whatever the command line says
-$(CLUSTER_DIR)/% cluster-drop-estimate cluster-clock-slew cluster-clock-slew-fails cluster-handoff cluster-signoff cluster-early \
+# timing views of the top: one for each mode and corner is written, and bist and tap, whose views equal func's at
+# every corner, are handed off with func's
+CLUSTER_CORNERS := SS TT FF
+CLUSTER_VIEW_SHARES := bist=func tap=func
+CLUSTER_VIEW_MODES := $(filter-out $(foreach share,$(CLUSTER_VIEW_SHARES),$(firstword $(subst =, ,$(share)))),$(CLUSTER_MODES))
+CLUSTER_TIMING_VIEWS := $(CLUSTER_DIR)/timing_views
+CLUSTER_VIEW_JOBS ?= 3
+shared_view_mode = $(or $(patsubst $(1)=%,%,$(filter $(1)=%,$(CLUSTER_VIEW_SHARES))),$(1))
+corner_lib_files = $(if $(filter SS,$(1)),$(SLOW_LIB_FILES),$(if $(filter TT,$(1)),$(TYPICAL_LIB_FILES),$(FAST_LIB_FILES)))
+
+# four threads for every tool run of the top, whatever the command line says, and one for each session of the
+# hand-off
+$(CLUSTER_DIR)/% cluster-drop-estimate cluster-clock-slew cluster-clock-slew-fails cluster-signoff cluster-early \
   cluster-early-synthesis: override THREADS = 4
+cluster-handoff: override THREADS = 1
 
 CLUSTER_ENV = DESIGN=$(CLUSTER) RESULT_DIR=$(CLUSTER_DIR) THREADS=$(THREADS) LIB_FILES="$(SLOW_LIB_FILES)" \
   MACRO_LEFS=$(CLUSTER_VIEWS)/demapper_partition.lef MACRO_LIB_FILES=$(CLUSTER_VIEWS)/demapper_partition_SS.lib \
@@ -30,7 +46,7 @@ CLUSTER_ENV = DESIGN=$(CLUSTER) RESULT_DIR=$(CLUSTER_DIR) THREADS=$(THREADS) LIB
 
 .PHONY: cluster-sources cluster-early-synthesis cluster cluster-synth cluster-views cluster-floorplan cluster-place cluster-drop-estimate cluster-early \
   cluster-picture cluster-route-picture cluster-grid-picture cluster-power-sources cluster-cts cluster-grt cluster-route cluster-gds cluster-clock-slew \
-  cluster-clock-slew-fails cluster-signoff cluster-handoff
+  cluster-clock-slew-fails cluster-signoff cluster-handoff cluster-timing-views
 
 CI_CHECKS += cluster-sources cluster-early-synthesis
 PROJECT_CHECKS += cluster-clock-slew cluster-clock-slew-fails
@@ -172,33 +188,58 @@ cluster-clock-slew-fails: $(CLUSTER_DIR)/route.odb
 cluster-signoff: $(CLUSTER_DIR)/final.gds $(CLUSTER_DIR)/clock_slew.txt
 	signoff run -j $(THREADS) $(CLUSTER_SIGNOFF) $(SIGNOFF_ARGS) -D cluster=$(CLUSTER_DIR) -D partition=$(patsubst %/,%,$(dir $(PARTITION_GDS)))
 
-# views for the chip: GDS, LEF, Liberty at each corner in a session of its own, netlist, SPEF, constraints of each
-# mode, the scan chains and the TAP's instructions, and the partition's netlist and SPEF for simulation and flat
-# timing of the whole cluster
+# one session for each timing view, one thread each and three side by side; the slow functional one also writes
+# the abstract
+$(CLUSTER_TIMING_VIEWS):
+	@mkdir -p $@
+
+$(CLUSTER_TIMING_VIEWS)/%: override THREADS = 1
+
+timing_view_mode = $(word 1,$(subst _, ,$*))
+timing_view_corner = $(word 2,$(subst _, ,$*))
+
+$(CLUSTER_TIMING_VIEWS)/demapper_cluster_%.lib: $(CLUSTER_FINAL_DB) $(CLUSTER_DIR)/final.spef flow/demapper_cluster/handoff.tcl \
+  $(CLUSTER_SDC_FILES) $(CLUSTER_VIEWS)/views.stamp | $(CLUSTER_TIMING_VIEWS)
+	@FINAL_DB=$(CLUSTER_FINAL_DB) FINAL_SPEF=$(CLUSTER_DIR)/final.spef VIEW_DIR=$(@D) VIEW_MODE=$(timing_view_mode) \
+	  VIEW_CORNER=$(timing_view_corner) VIEW_SDC=constraints/$(CLUSTER)/$(timing_view_mode).sdc \
+	  $(if $(filter func_SS,$*),VIEW_LEF=$(@D)/demapper_cluster.lef) \
+	  LIB_FILES="$(call corner_lib_files,$(timing_view_corner))" MACRO_LEFS=$(CLUSTER_VIEWS)/demapper_partition.lef \
+	  MACRO_LIB_FILES=$(CLUSTER_VIEWS)/demapper_partition_$(timing_view_corner).lib \
+	  $(call run_layout,flow/demapper_cluster/handoff.tcl,$(@D)/$*.log)
+
+cluster-timing-views: $(foreach mode,$(CLUSTER_MODES),$(foreach corner,$(CLUSTER_CORNERS),\
+  $(CLUSTER_TIMING_VIEWS)/demapper_cluster_$(mode)_$(corner).lib))
+
+# views for the chip: GDS, LEF, Liberty of each mode at each corner, netlist, SPEF, constraints of each mode, the
+# scan chains and the TAP's instructions, and the partition's netlist and SPEF for simulation and flat timing of the
+# whole cluster; a mode that shares another's view gets none of its own, once its view is found equal
 cluster-handoff: $(CLUSTER_DIR)/final.gds
 	@echo "hand-off views of $(CLUSTER) in $(CLUSTER_HANDOFF)"
 	@rm -rf $(CLUSTER_HANDOFF) $(CLUSTER_HANDOFF_LOGS) && mkdir -p $(CLUSTER_HANDOFF) $(CLUSTER_HANDOFF_LOGS)
-	@for corner in SS TT FF; do \
-	  case $$corner in SS) libs="$(SLOW_LIB_FILES)";; TT) libs="$(TYPICAL_LIB_FILES)";; FF) libs="$(FAST_LIB_FILES)";; esac; \
-	  RESULT_DIR=$(CLUSTER_DIR) HANDOFF_DIR=$(CLUSTER_HANDOFF) VIEW_CORNER=$$corner VIEW_SDC=constraints/$(CLUSTER)/func.sdc \
-	    LIB_FILES="$$libs" MACRO_LEFS=$(CLUSTER_VIEWS)/demapper_partition.lef \
-	    MACRO_LIB_FILES=$(CLUSTER_VIEWS)/demapper_partition_$$corner.lib \
-	    $(call run_layout,flow/demapper_cluster/handoff.tcl,$(CLUSTER_HANDOFF_LOGS)/views_$$corner.log) || exit 1; \
+	@$(MAKE) --no-print-directory -j $(CLUSTER_VIEW_JOBS) cluster-timing-views
+	@python3 flow/demapper_cluster/view_shares.py $(CLUSTER_TIMING_VIEWS) --corners $(CLUSTER_CORNERS) \
+	  --shares $(CLUSTER_VIEW_SHARES)
+	@for mode in $(CLUSTER_VIEW_MODES); do \
+	  for corner in $(CLUSTER_CORNERS); do \
+	    cp $(CLUSTER_TIMING_VIEWS)/demapper_cluster_$${mode}_$$corner.lib $(CLUSTER_HANDOFF); \
+	    grep -H "^worst slack" $(CLUSTER_TIMING_VIEWS)/$${mode}_$$corner.log; \
+	  done; \
 	done
-	@RESULT_DIR=$(CLUSTER_DIR) HANDOFF_DIR=$(CLUSTER_HANDOFF) MODE_SDCS="$(CLUSTER_MODE_SDCS)" LIB_FILES="$(SLOW_LIB_FILES)" \
+	@cp $(CLUSTER_TIMING_VIEWS)/demapper_cluster.lef $(CLUSTER_HANDOFF)
+	@FINAL_DB=$(CLUSTER_FINAL_DB) FINAL_SPEF=$(CLUSTER_DIR)/final.spef HANDOFF_DIR=$(CLUSTER_HANDOFF) \
+	  MODE_SDCS="$(CLUSTER_MODE_SDCS)" LIB_FILES="$(SLOW_LIB_FILES)" \
 	  MACRO_LEFS=$(CLUSTER_VIEWS)/demapper_partition.lef MACRO_LIB_FILES=$(CLUSTER_VIEWS)/demapper_partition_SS.lib \
 	  $(call run_layout,flow/demapper_cluster/handoff_sdc.tcl,$(CLUSTER_HANDOFF_LOGS)/sdc.log)
 	@cp $(CLUSTER_DIR)/final.gds $(CLUSTER_HANDOFF)/demapper_cluster.gds
 	@cp $(CLUSTER_DIR)/final.v $(CLUSTER_HANDOFF)/demapper_cluster.v
 	@cp $(CLUSTER_DIR)/final.spef $(CLUSTER_HANDOFF)/demapper_cluster.spef
 	@cp $(PARTITION_DIR)/final.v $(CLUSTER_HANDOFF)/demapper_partition.v
-	@for corner in SS TT FF; do \
+	@for corner in $(CLUSTER_CORNERS); do \
 	  cp $(CLUSTER_VIEWS)/demapper_partition_$$corner.spef $(CLUSTER_HANDOFF)/demapper_partition_$$corner.spef; \
 	done
 	@python3 flow/demapper_cluster/scan_chains.py $(PARTITION_CHAINS) $(CLUSTER_DIR)/scan_chains.tsv \
 	  $(CLUSTER_HANDOFF)/scan_chains.tsv
 	@python3 flow/demapper_cluster/tap_instructions.py rtl/top $(CLUSTER_HANDOFF)/tap_instructions.txt
-	@grep -h "^worst slack" $(CLUSTER_HANDOFF_LOGS)/views_*.log
 	@ls $(CLUSTER_HANDOFF)
 
 # static drop of the top's grid with planned power, before any placement

@@ -1,11 +1,11 @@
 source flow/common/load.tcl
 source flow/common/checks.tcl
 
-read_db $::env(RESULT_DIR)/route.odb
+read_db $::env(FINAL_DB)
 
 # each mode's constraints as the layout resolves them, with the reference registers of the port budgets
 set ::clock_tree_built 1
-read_spef $::env(RESULT_DIR)/final.spef
+read_spef $::env(FINAL_SPEF)
 foreach {mode sdc} $::env(MODE_SDCS) {
   read_constraints $sdc $mode
   set_mode $mode
