@@ -15,6 +15,7 @@ include flow/demapper_partition/partition.mk
 -include scripts/layout.mk
 -include scripts/power.mk
 -include scripts/coverage.mk
+-include scripts/handoff.mk
 
 .PHONY: all ci signoff FORCE
 all: partition $(if $(CLUSTER),cluster)
