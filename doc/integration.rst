@@ -22,10 +22,8 @@ File                              Content
                                   the real macros' layouts
 ``demapper_cluster.lef``          abstract: outline, signal pins, the VDD and
                                   VSS pins, obstructions on every layer
-``demapper_cluster_SS.lib``,      timing views of the functional mode at the
-``_TT.lib``, ``_FF.lib``          slow, typical and fast corners, each written
-                                  in a session of its own, with no driving cell
-                                  on the ports
+``demapper_cluster_MODE_SS.lib``  timing views of func, shift and capture at the
+and ``_TT.lib``, ``_FF.lib``      slow, typical and fast corners (see below)
 ``demapper_cluster.v``            the top's routed netlist, which instantiates
                                   ``demapper_partition`` eight times
 ``demapper_partition.v``          the partition's routed netlist
@@ -40,9 +38,54 @@ File                              Content
 ``tap_instructions.txt``          the TAP's instructions, codes and registers
 ================================  ==============================================
 
-The timing views cover the functional mode. The test modes are timed by the
-netlists, the SPEF and the mode's constraints, as the cluster's own sign-off
-times them.
+Timing views
+------------
+
+A timing view is written for each mode at each corner, every one in a
+session of its own, from the routed top with its SPEF, the partition's view
+of that corner and the mode's constraints without the ports' driving cell.
+The library and the file have the same name. Three modes have views of
+their own, and the other two share func's:
+
+==========  ==================================  ================================
+Mode        Views                               Note
+==========  ==================================  ================================
+func        ``demapper_cluster_func_SS.lib``,   also used for bist and tap
+            ``_func_TT.lib``, ``_func_FF.lib``
+shift       ``demapper_cluster_shift_*.lib``    10 ns clocks, scan enabled
+capture     ``demapper_cluster_capture_*.lib``  functional clocks, test_mode high
+bist        func's views
+tap         func's views
+==========  ==================================  ================================
+
+The bist and tap views are written as well on every build and found equal
+to func's at every corner apart from the library name, so they are not
+handed off. The three modes differ only in the case analysis on the
+partitions' ``bist_run`` pins, which changes no port arc. Capture and shift
+hold ``test_mode`` high, which bypasses the reset synchronizers, so their
+arcs from ``rst_n`` and ``ring_rst_n`` differ from func's. Shift also
+differs from capture in the least period of ``clk``.
+
+The clock trees start at the ports, and every arc counts from the clock pin
+with the tree's insertion delay in it. The setup and hold values carry the
+cluster's own 5% on-chip variation. The clock-to-output delays do not, so
+the chip's derates must be applied to the cluster's instances as to any
+cell. The resets, ``trst_n`` and the IDCODE straps have arcs like any other
+input, although the cluster's own constraints bound them with the clock
+latency left out. They are asynchronous or tied, as described below.
+
+Every view is checked against the routed netlist in each mode that it
+serves (``make handoff-timing``). The netlist is timed with its SPEF and
+the partition's view, and a one-instance wrapper of the view is timed with
+the same constraints. Port delays count from the clock's edge at the port
+on both sides, and a bound that leaves the clock latency out gets it back
+on the netlist's side. For every port and every clock edge that captures
+an input or launches an output, the worst setup and hold slack of each
+input and the latest and earliest arrival at each output must agree within
+1% of the arc's value or 2 ps, whichever is larger. The view and the
+netlist must also have the same ports, clocks and arcs. The clock pins'
+pulse width, least period and insertion delay are not judged. Each mode
+and corner gets a report in ``build/handoff_timing``.
 
 Placement and supplies
 ----------------------

@@ -84,7 +84,7 @@ record: cluster third pass).
 | tests/ | generated cases, unit benches and check inputs |
 | constraints/ | SDC per level and mode |
 | flow/ | floorplan, grid, placement, clock, routing and hand-off scripts per level |
-| scripts/ | the project's own checks: netlist simulations, layout checks, flat timing, drop at 1.25 times power |
+| scripts/ | the project's own checks: netlist simulations, layout checks, flat timing, drop at 1.25 times power, hand-off timing views |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools, with their versions (tools/README.rst) |
 | signoff/ | sign-off configurations, the specification's limits and the pending list |
 | doc/ | specification, interface, integration notes, design review |
@@ -118,6 +118,9 @@ own checks (`PROJECT_CHECKS`): scan shift through every chain and the
 four-state reset check of each level's routed netlist, BIST on all 80 macros
 from the TAP on the routed cluster, utilization, channel widths, outline
 ratio, SLVT share and chain balance, flat timing across both levels at SS and
-FF in every mode, the top's clock-pin slew, and the static drop at 1.25 times
-the higher of functional and shift power with both levels' drops added. Each
-has a damaged input on which it must fail.
+FF in every mode, the top's clock-pin slew, the static drop at 1.25 times
+the higher of functional and shift power with both levels' drops added, and
+the hand-off's timing views against the routed top in every mode at SS, TT
+and FF. Each has a damaged input on which it must fail. The timing views'
+check came after the release run, and on that run's layouts all 15 modes and
+corners agree within 2.7 ps.
