@@ -85,7 +85,7 @@ record: cluster third pass).
 | tests/ | generated cases, unit benches and check inputs |
 | constraints/ | SDC per level and mode |
 | flow/ | floorplan, grid, placement, clock, routing and hand-off scripts per level |
-| scripts/ | the project's own checks: netlist simulations, layout checks, flat timing, drop at 1.25 times power |
+| scripts/ | the project's own checks: netlist simulations, layout checks, flat timing, drop at 1.25 times power, hand-off timing views |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools, with their versions (tools/README.rst) |
 | signoff/ | sign-off configurations, the specification's limits and the pending list |
 | doc/ | specification, interface, integration notes, design review |
@@ -121,5 +121,5 @@ from the TAP on the routed cluster, utilization, channel widths, outline
 ratio, SLVT share and chain balance, flat timing across both levels at SS and
 FF in every mode, the top's clock-pin slew, the static drop at 1.25 times
 functional power and at 1.25 times shift power, with both levels' drops added
-in each mode, and the hand-off's abstract and constraints against the routed
-top. Each has a damaged input on which it must fail.
+in each mode, and the hand-off's timing views, abstract and constraints against
+the routed top. Each has a damaged input on which it must fail.
