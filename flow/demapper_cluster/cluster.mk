@@ -198,8 +198,34 @@ cluster-handoff: $(CLUSTER_DIR)/final.gds
 	@python3 flow/demapper_cluster/scan_chains.py $(PARTITION_CHAINS) $(CLUSTER_DIR)/scan_chains.tsv \
 	  $(CLUSTER_HANDOFF)/scan_chains.tsv
 	@python3 flow/demapper_cluster/tap_instructions.py rtl/top $(CLUSTER_HANDOFF)/tap_instructions.txt
+# the instructions also as a BSDL fragment, checked against the text that the TAP simulation reads
+	@python3 flow/demapper_cluster/tap_instructions.py rtl/top --bsdl $(CLUSTER_HANDOFF)/demapper_cluster.bsd
+	@python3 scripts/check_bsdl.py $(CLUSTER_HANDOFF)/demapper_cluster.bsd --instructions $(CLUSTER_HANDOFF)/tap_instructions.txt
 	@grep -h "^worst slack" $(CLUSTER_HANDOFF_LOGS)/views_*.log
 	@ls $(CLUSTER_HANDOFF)
+
+# the TAP's descriptions from the RTL alone, with the BSDL fragment's own check, and that check on a copy whose
+# BIST_STATUS opcode is one bit short and whose BIST_STATUS register has no length, where it must fail on both
+TAP_DESCRIPTION := build/tap_description
+CI_CHECKS += tap-bsdl tap-bsdl-fails
+.PHONY: tap-bsdl tap-bsdl-fails
+
+tap-bsdl:
+	@mkdir -p $(TAP_DESCRIPTION)
+	@python3 flow/demapper_cluster/tap_instructions.py rtl/top $(TAP_DESCRIPTION)/tap_instructions.txt \
+	  --bsdl $(TAP_DESCRIPTION)/demapper_cluster.bsd
+	@python3 scripts/check_bsdl.py $(TAP_DESCRIPTION)/demapper_cluster.bsd --instructions $(TAP_DESCRIPTION)/tap_instructions.txt
+
+tap-bsdl-fails: tap-bsdl
+	@sed -E -e 's/^(  "BIST_STATUS +\()[01]([01]+\))/\1\2/' -e 's/(BIST_STATUS)\[[0-9]+\]/\1/' \
+	  $(TAP_DESCRIPTION)/demapper_cluster.bsd > $(TAP_DESCRIPTION)/damaged.bsd
+	@if python3 scripts/check_bsdl.py $(TAP_DESCRIPTION)/damaged.bsd > $(TAP_DESCRIPTION)/damaged.log; then \
+	  echo "FAIL $@: the check passed the damaged fragment"; false; fi
+	@grep -q "INSTRUCTION_OPCODE: BIST_STATUS has opcode [01]*," $(TAP_DESCRIPTION)/damaged.log \
+	  && grep -q "REGISTER_ACCESS: register BIST_STATUS has no length" $(TAP_DESCRIPTION)/damaged.log \
+	  && test "$$(grep -c ^FAIL $(TAP_DESCRIPTION)/damaged.log)" = 2 \
+	  || { cat $(TAP_DESCRIPTION)/damaged.log; echo "FAIL $@: not the failures expected"; false; }
+	@echo "PASS $@: the check failed on the damaged fragment"; sed "s/^/  /" $(TAP_DESCRIPTION)/damaged.log
 
 # static drop of the top's grid with planned power, before any placement
 cluster-drop-estimate: | $(CLUSTER_DIR)
