@@ -6,30 +6,36 @@ SIM_MODELS := tb/macros/fakeregfile_64x64.v tb/macros/fakeram_256x64.v tb/macros
 SIM_SCAN_BENCH := $(SIM_SCRIPTS)/scan_pattern_pkg.sv $(SIM_SCRIPTS)/scan_tap_monitor.sv
 SIM_TIME_LIMIT ?= 1800
 
-# the routed netlists and the chains that the flow recorded
+# the routed netlists, the partition's chains as the flow recorded them, and the cluster's chains and TAP as the
+# hand-off describes them, so that the descriptions that the chip takes are proven on the netlists
 SIM_PARTITION_NETLIST ?= build/demapper_partition/final.v
 SIM_PARTITION_CHAINS ?= build/demapper_partition/scan_chains.tsv
 SIM_CLUSTER_NETLIST ?= build/demapper_cluster/final.v
-SIM_CLUSTER_CHAINS ?= build/demapper_cluster/scan_chains.tsv
 SIM_CLUSTER_ON = $(SIM_CLUSTER_NETLIST) with 8 x $(SIM_PARTITION_NETLIST)
+SIM_HANDOFF ?= build/demapper_cluster/handoff
+SIM_CLUSTER_CHAINS ?= $(SIM_HANDOFF)/scan_chains.tsv
+SIM_TAP_INSTRUCTIONS ?= $(SIM_HANDOFF)/tap_instructions.txt
 
 SIM_CHECKS := scan-shift-partition scan-shift-cluster bist-tap four-state-partition four-state-cluster
 SIM_FAILS := $(addsuffix -fails,$(SIM_CHECKS))
+SIM_DESCRIPTION_FAILS := scan-shift-cluster-description-fails scan-shift-cluster-lockup-fails bist-tap-description-fails
 SIM_PARTITION_CHECKS := scan-shift-partition scan-shift-partition-fails four-state-partition four-state-partition-fails
 
-PROJECT_CHECKS += $(SIM_CHECKS) $(SIM_FAILS)
+PROJECT_CHECKS += $(SIM_CHECKS) $(SIM_FAILS) $(SIM_DESCRIPTION_FAILS)
 CI_CHECKS += simulation-placed-partition
 
-.PHONY: simulation-checks simulation-placed-partition $(SIM_CHECKS) $(SIM_FAILS)
+.PHONY: simulation-checks simulation-placed-partition $(SIM_CHECKS) $(SIM_FAILS) $(SIM_DESCRIPTION_FAILS)
 
 $(SIM_CELLS): $(SIM_SCRIPTS)/cell_models.py
 	@python3 $< --kit $(PLATFORM_DIR)/verilog/stdcell --flavours $(VT_TAGS) --out $(dir $@)
 
-# one run and its verdict, from the target's own SIM_BENCH, SIM_SOURCES, SIM_CHAINS, SIM_ON and, on a damaged
-# input, SIM_EXPECTED_FAILURE
+# one run and its verdict, from the target's own SIM_BENCH, SIM_SOURCES, SIM_CHAINS, SIM_CHAIN_TABLE with
+# SIM_CHAIN_NETLISTS, SIM_TAP_TABLE, SIM_ON and, on a damaged input, SIM_EXPECTED_FAILURE
 define simulate
 	@python3 $(SIM_SCRIPTS)/prepare.py --check $@ --out $(SIM_DIR)/$@/files.f --cells $(SIM_CELLS) \
-	  --sources $(SIM_SOURCES) $(if $(SIM_CHAINS),--chains $(SIM_CHAINS))
+	  --sources $(SIM_SOURCES) $(if $(SIM_CHAINS),--chains $(SIM_CHAINS)) \
+	  $(if $(SIM_CHAIN_TABLE),--chain-table $(SIM_CHAIN_TABLE) --chain-netlists $(SIM_CHAIN_NETLISTS)) \
+	  $(if $(SIM_TAP_TABLE),--tap-table $(SIM_TAP_TABLE))
 	@start=$$(date +%s); \
 	timeout $(SIM_TIME_LIMIT) $(call run_simulation,$(SIM_DIR)/$@/files.f,$(SIM_BENCH),$(SIM_DIR)/$@/simulation.log); \
 	status=$$?; \
@@ -55,19 +61,25 @@ scan-shift-partition: SIM_ON = $(SIM_PARTITION_NETLIST)
 scan-shift-partition: $(SIM_CELLS)
 	$(simulate)
 
-scan-shift-cluster scan-shift-cluster-fails: SIM_BENCH = scan_shift_cluster_tb
-scan-shift-cluster scan-shift-cluster-fails: SIM_CHAINS = partition_length=$(SIM_PARTITION_CHAINS) \
-  top_length=$(SIM_CLUSTER_CHAINS)
+# the cluster's chains, their ports, order and segment lengths from the hand-off's chain table, and its lockup latches
+# against those on the netlists' chains
+SIM_CLUSTER_SCAN := scan-shift-cluster scan-shift-cluster-fails scan-shift-cluster-description-fails \
+  scan-shift-cluster-lockup-fails
+$(SIM_CLUSTER_SCAN): SIM_BENCH = scan_shift_cluster_tb
+$(SIM_CLUSTER_SCAN): SIM_CHAIN_NETLISTS = $(SIM_CLUSTER_NETLIST) $(SIM_PARTITION_NETLIST)
+scan-shift-cluster scan-shift-cluster-fails: SIM_CHAIN_TABLE = $(SIM_CLUSTER_CHAINS)
 scan-shift-cluster: SIM_SOURCES = $(SIM_SCAN_BENCH) $(SIM_SCRIPTS)/scan_shift_cluster_tb.sv $(SIM_CLUSTER_NETLIST) \
   $(SIM_PARTITION_NETLIST) $(SIM_MODELS)
-scan-shift-cluster: SIM_ON = $(SIM_CLUSTER_ON)
+scan-shift-cluster: SIM_ON = $(SIM_CLUSTER_ON), chains of $(SIM_CLUSTER_CHAINS)
 scan-shift-cluster: $(SIM_CELLS)
 	$(simulate)
 
-# March C- on all 80 memories, IDCODE and bypass length, all through the TAP
-bist-tap bist-tap-fails: SIM_BENCH = bist_tap_tb
+# March C- on all 80 memories, IDCODE, the instruction capture and the length behind every code, all through the TAP,
+# with the codes and lengths of the hand-off's instruction description
+bist-tap bist-tap-fails bist-tap-description-fails: SIM_BENCH = bist_tap_tb
+bist-tap bist-tap-fails: SIM_TAP_TABLE = $(SIM_TAP_INSTRUCTIONS)
 bist-tap: SIM_SOURCES = $(SIM_SCRIPTS)/bist_tap_tb.sv $(SIM_CLUSTER_NETLIST) $(SIM_PARTITION_NETLIST) $(SIM_MODELS)
-bist-tap: SIM_ON = $(SIM_CLUSTER_ON)
+bist-tap: SIM_ON = $(SIM_CLUSTER_ON), instructions of $(SIM_TAP_INSTRUCTIONS)
 bist-tap: $(SIM_CELLS)
 	$(simulate)
 
@@ -97,6 +109,7 @@ scan-shift-partition-fails: $(SIM_CELLS)
 # the skipped flop is in the top's share, between partitions 3 and 7
 scan-shift-cluster-fails: SIM_SOURCES = $(SIM_SCAN_BENCH) $(SIM_SCRIPTS)/scan_shift_cluster_tb.sv $(SIM_DIR)/$@/cluster.v \
   $(SIM_PARTITION_NETLIST) $(SIM_MODELS)
+scan-shift-cluster-fails: SIM_CHAIN_NETLISTS = $(SIM_DIR)/$@/cluster.v $(SIM_PARTITION_NETLIST)
 scan-shift-cluster-fails: SIM_ON = a copy of $(SIM_CLUSTER_ON), with one flop of the top left out of chain 5
 scan-shift-cluster-fails: SIM_EXPECTED_FAILURE = ^chain 5 at (partition [4-7]|scan_out):
 scan-shift-cluster-fails: $(SIM_CELLS)
@@ -111,6 +124,36 @@ bist-tap-fails: SIM_EXPECTED_FAILURE = ^bist: done 0xff, status bits 65 failed$$
 bist-tap-fails: $(SIM_CELLS)
 	$(call damage,stuck-bit tb/macros/fakeram_256x64.v $(SIM_DIR)/$@/fakeram_256x64.v \
 	  --instance 'gen_partition[5].u_partition.u_window.u_bank[2].u_macro' --port rd_out --bit 37)
+	$(simulate)
+
+# the hand-off's descriptions damaged, with the netlists intact: chain 2 described one flop longer in P6, chain 4 with
+# one lockup latch more, and BIST_STATUS one bit shorter, which also leaves the last fail flag of P7 unread
+scan-shift-cluster-description-fails: SIM_CHAIN_TABLE = $(SIM_DIR)/$@/scan_chains.tsv
+scan-shift-cluster-description-fails: SIM_SOURCES = $(SIM_SCAN_BENCH) $(SIM_SCRIPTS)/scan_shift_cluster_tb.sv \
+  $(SIM_CLUSTER_NETLIST) $(SIM_PARTITION_NETLIST) $(SIM_MODELS)
+scan-shift-cluster-description-fails: SIM_ON = $(SIM_CLUSTER_ON), with chain 2 described one flop longer in partition 6
+scan-shift-cluster-description-fails: SIM_EXPECTED_FAILURE = ^chain 2 at (partition [4-6]|scan_out):
+scan-shift-cluster-description-fails: $(SIM_CELLS)
+	$(call damage,chain-table $(SIM_CLUSTER_CHAINS) $(SIM_DIR)/$@/scan_chains.tsv --chain 2 \
+	  --segment 'gen_partition[6].u_partition' --add 1)
+	$(simulate)
+
+scan-shift-cluster-lockup-fails: SIM_CHAIN_TABLE = $(SIM_DIR)/$@/scan_chains.tsv
+scan-shift-cluster-lockup-fails: SIM_SOURCES = $(SIM_SCAN_BENCH) $(SIM_SCRIPTS)/scan_shift_cluster_tb.sv \
+  $(SIM_CLUSTER_NETLIST) $(SIM_PARTITION_NETLIST) $(SIM_MODELS)
+scan-shift-cluster-lockup-fails: SIM_ON = $(SIM_CLUSTER_ON), with chain 4 described with one lockup latch more
+scan-shift-cluster-lockup-fails: SIM_EXPECTED_FAILURE = ^chain 4 lockup latches: 10 in the table, 9 on the chain
+scan-shift-cluster-lockup-fails: $(SIM_CELLS)
+	$(call damage,chain-table $(SIM_CLUSTER_CHAINS) $(SIM_DIR)/$@/scan_chains.tsv --chain 4 --lockups 1)
+	$(simulate)
+
+bist-tap-description-fails: SIM_TAP_TABLE = $(SIM_DIR)/$@/tap_instructions.txt
+bist-tap-description-fails: SIM_SOURCES = $(SIM_SCRIPTS)/bist_tap_tb.sv $(SIM_CLUSTER_NETLIST) $(SIM_PARTITION_NETLIST) \
+  $(SIM_MODELS)
+bist-tap-description-fails: SIM_ON = $(SIM_CLUSTER_ON), with BIST_STATUS described 87 bits long
+bist-tap-description-fails: SIM_EXPECTED_FAILURE = ^(length of BIST_STATUS: 88 measured, 87 described|status in the run: |bist: done 0xff, status bits 87 failed$$)
+bist-tap-description-fails: $(SIM_CELLS)
+	$(call damage,tap-table $(SIM_TAP_INSTRUCTIONS) $(SIM_DIR)/$@/tap_instructions.txt --register BIST_STATUS --length 87)
 	$(simulate)
 
 four-state-partition-fails: SIM_SOURCES = $(SIM_SCRIPTS)/four_state_partition_tb.sv $(SIM_DIR)/$@/partition.v $(SIM_MODELS)
@@ -140,7 +183,7 @@ simulation-checks:
 	echo "simulation: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-simulation-checks: SIM_RUNS = $(foreach check,$(SIM_CHECKS),$(check) $(check)-fails)
+simulation-checks: SIM_RUNS = $(foreach check,$(SIM_CHECKS),$(check) $(check)-fails) $(SIM_DESCRIPTION_FAILS)
 
 # continuous integration routes no layout, so there the partition's checks run on its placed netlist, whose chains
 # are stitched already

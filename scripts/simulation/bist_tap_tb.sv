@@ -2,6 +2,8 @@
 
 module bist_tap_tb;
 
+  import tap_description_pkg::*;
+
   localparam real CLK_NS = 0.8889;
   localparam real RING_NS = 5.0;
   localparam real TCK_NS = 20.0;
@@ -9,15 +11,9 @@ module bist_tap_tb;
   localparam real RING_RST_NS = 40.0;
   localparam real TRST_NS = 20.0;
 
-  localparam logic [3:0] IDCODE = 4'b0001;
-  localparam logic [3:0] BYPASS = 4'b1111;
-  localparam logic [3:0] UNLISTED = 4'b0110;
-  localparam logic [3:0] BIST_CTRL = 4'b1000;
-  localparam logic [3:0] BIST_STATUS = 4'b1001;
-  localparam logic [3:0] IR_CAPTURE = 4'b0101;
-  localparam logic [3:0] VERSION = 4'h1;
-  localparam logic [15:0] PART_NUMBER = 16'h5D31;
-  localparam int STATUS_BITS = 88;
+  localparam int SHIFT_BITS = 256;
+  localparam int MARK_BITS = 32;
+  localparam logic [MARK_BITS-1:0] MARK = 32'hB5E3_0D27;
 
   // the run ends 2,566 clk cycles after bist_run, and done takes three TCK edges to be seen
   localparam real BIST_WAIT_NS = 2566 * CLK_NS + 6 * TCK_NS;
@@ -88,20 +84,20 @@ module bist_tap_tb;
   endtask
 
   // from Run-Test/Idle through Shift-IR and back, returning the captured instruction bits
-  task automatic load_instruction(input logic [3:0] code, output logic [3:0] captured);
+  task automatic load_instruction(input logic [IR_LENGTH-1:0] code, output logic [IR_LENGTH-1:0] captured);
     tap_move(1'b1);
     tap_move(1'b1);
     tap_move(1'b0);
     tap_move(1'b0);
-    for (int bit_index = 0; bit_index < 4; bit_index++) begin
-      tap_clock(bit_index == 3, code[bit_index], 1'b1, captured[bit_index]);
+    for (int bit_index = 0; bit_index < IR_LENGTH; bit_index++) begin
+      tap_clock(bit_index == IR_LENGTH - 1, code[bit_index], 1'b1, captured[bit_index]);
     end
     tap_move(1'b1);
     tap_move(1'b0);
   endtask
 
   // from Run-Test/Idle through Shift-DR and back, or from Capture-DR with from_idle off
-  task automatic scan_data(input int length, input logic [127:0] data_in, output logic [127:0] data_out,
+  task automatic scan_data(input int length, input logic [SHIFT_BITS-1:0] data_in, output logic [SHIFT_BITS-1:0] data_out,
                            input bit from_idle = 1'b1);
     data_out = 'x;
     if (from_idle) begin
@@ -128,46 +124,84 @@ module bist_tap_tb;
     end
   endtask
 
-  // the bypass length is the shift between the bits sent and the bits seen, with the captured 0 first
-  task automatic check_bypass(input logic [3:0] code, output int length);
-    logic [3:0] captured;
-    logic [127:0] sent;
-    logic [127:0] seen;
+  // a register's length is the shift between a mark sent and the mark seen; the bits after the mark are 0, so that
+  // BIST_CTRL keeps bist_run low on Update-DR
+  task automatic measure_length(input logic [IR_LENGTH-1:0] code, output int length, output logic first_bit);
+    logic [IR_LENGTH-1:0] captured;
+    logic [SHIFT_BITS-1:0] sent;
+    logic [SHIFT_BITS-1:0] seen;
     load_instruction(code, captured);
-    sent = 128'h0;
-    sent[31:0] = 32'hB5E3_0D27;
-    scan_data(40, sent, seen);
+    sent = '0;
+    sent[MARK_BITS-1:0] = MARK;
+    scan_data(SHIFT_BITS, sent, seen);
     length = -1;
-    for (int shift = 0; shift < 8 && length < 0; shift++) begin
-      if (seen[shift +: 32] === sent[31:0]) begin
+    for (int shift = 0; shift <= SHIFT_BITS - MARK_BITS && length < 0; shift++) begin
+      if (seen[shift +: MARK_BITS] === MARK) begin
         length = shift;
       end
     end
-    $display("bypass length %0d for instruction %04b, first bit %b", length, code, seen[0]);
-    if (length != 1 || seen[0] !== 1'b0) begin
-      $display("FAIL bypass: length %0d and first bit %b for instruction %04b", length, seen[0], code);
-      failures++;
+    first_bit = seen[0];
+  endtask
+
+  // every code that the description lists, and every other code, which must select BYPASS
+  task automatic check_lengths(output string listed, output int unlisted, output int unlisted_bypass);
+    int length;
+    logic first_bit;
+    bit is_listed;
+    listed = "";
+    for (int index = 0; index < REGISTERS; index++) begin
+      measure_length(REGISTER_CODE[index], length, first_bit);
+      $display("length %0d for %s (%b), %0d described", length, REGISTER_NAME[index], REGISTER_CODE[index],
+               REGISTER_LENGTH[index]);
+      listed = {listed, $sformatf("%s%s %0d", index ? ", " : "", REGISTER_NAME[index], length)};
+      if (length != REGISTER_LENGTH[index]) begin
+        $display("FAIL length of %s: %0d measured, %0d described", REGISTER_NAME[index], length,
+                 REGISTER_LENGTH[index]);
+        failures++;
+      end
+    end
+    unlisted = 0;
+    unlisted_bypass = 0;
+    for (int code = 0; code < 2 ** IR_LENGTH; code++) begin
+      is_listed = 1'b0;
+      for (int index = 0; index < REGISTERS; index++) begin
+        is_listed |= REGISTER_CODE[index] == IR_LENGTH'(code);
+      end
+      if (is_listed) begin
+        continue;
+      end
+      measure_length(IR_LENGTH'(code), length, first_bit);
+      unlisted++;
+      if (length == BYPASS_LENGTH && first_bit === 1'b0) begin
+        unlisted_bypass++;
+      end else begin
+        $display("FAIL unlisted code %b: length %0d and first bit %b, where BYPASS has %0d and 0", IR_LENGTH'(code),
+                 length, first_bit, BYPASS_LENGTH);
+        failures++;
+      end
     end
   endtask
 
   // the register captures on the third rising TCK edge of the read
   task automatic read_status(output logic [7:0] done, output logic [79:0] flags, output real captured_at);
-    logic [127:0] seen;
+    logic [SHIFT_BITS-1:0] seen;
     captured_at = $realtime + 2.5 * TCK_NS;
-    scan_data(STATUS_BITS, 128'h0, seen);
+    scan_data(BIST_STATUS_LENGTH, '0, seen);
     done = seen[7:0];
     flags = seen[87:8];
   endtask
 
   initial begin
-    logic [3:0] captured;
-    logic [127:0] seen;
+    logic [IR_LENGTH-1:0] captured;
+    logic [SHIFT_BITS-1:0] seen;
+    logic [SHIFT_BITS-1:0] run;
     logic [7:0] done;
     logic [79:0] flags;
-    int bypass_length;
     logic [31:0] first_idcode;
     logic [31:0] second_idcode;
-    int unlisted_length;
+    string lengths;
+    int unlisted;
+    int unlisted_bypass;
     real run_start;
     real captured_at;
     string failed_flags;
@@ -185,31 +219,37 @@ module bist_tap_tb;
     join
     #(TCK_NS);
 
-    // IDCODE straight after reset, then by its code with a second strap value
+    // the description's reset instruction straight after reset, then IDCODE by its code with a second strap value
+    if (RESET_INSTRUCTION !== IDCODE) begin
+      $display("FAIL reset instruction: %b described, where the bench reads IDCODE (%b) after reset",
+               RESET_INSTRUCTION, IDCODE);
+      failures++;
+    end
     tap_move(1'b0);
     tap_move(1'b1);
     tap_move(1'b0);
-    scan_data(32, 128'h0, seen, 1'b0);
+    scan_data(IDCODE_LENGTH, '0, seen, 1'b0);
     check_idcode(seen[31:0], "after reset");
     first_idcode = seen[31:0];
 
     strap = 11'h2CE;
     load_instruction(IDCODE, captured);
-    $display("instruction capture %04b", captured);
+    $display("instruction capture %b, %b described", captured, IR_CAPTURE);
     if (captured !== IR_CAPTURE) begin
-      $display("FAIL instruction capture: %04b", captured);
+      $display("FAIL instruction capture: %b read, %b described", captured, IR_CAPTURE);
       failures++;
     end
-    scan_data(32, 128'h0, seen);
-    check_idcode(seen[31:0], "instruction 0001");
+    scan_data(IDCODE_LENGTH, '0, seen);
+    check_idcode(seen[31:0], $sformatf("instruction %b", IDCODE));
     second_idcode = seen[31:0];
 
-    check_bypass(BYPASS, bypass_length);
-    check_bypass(UNLISTED, unlisted_length);
+    check_lengths(lengths, unlisted, unlisted_bypass);
 
     // March C- on all 80 macros, with one read of the status near the middle of the run
     load_instruction(BIST_CTRL, captured);
-    scan_data(1, 128'h1, seen);
+    run = '0;
+    run[0] = 1'b1;
+    scan_data(BIST_CTRL_LENGTH, run, seen);
     run_start = $realtime;
     load_instruction(BIST_STATUS, captured);
     while ($realtime - run_start < BIST_WAIT_NS / 2) begin
@@ -247,9 +287,9 @@ module bist_tap_tb;
       $display("FAIL tdo_en: wrong in %0d TCK cycles", enable_errors);
       failures++;
     end
-    $display("RESULT %s IDCODE 0x%08h and 0x%08h, bypass length %0d (1111) and %0d (0110), BIST done 0x%02h, %0d of 80 %s",
-             failures ? "FAIL" : "PASS", first_idcode, second_idcode, bypass_length, unlisted_length, done, failed_count,
-             "macros failed");
+    $display("RESULT %s IDCODE 0x%08h and 0x%08h, lengths %s measured against the description, %0d of %0d unlisted codes select BYPASS, %s",
+             failures ? "FAIL" : "PASS", first_idcode, second_idcode, lengths, unlisted_bypass, unlisted,
+             $sformatf("BIST done 0x%02h, %0d of 80 macros failed", done, failed_count));
     $finish;
   end
 

@@ -3,8 +3,8 @@
 module scan_shift_cluster_tb;
 
   import scan_pattern_pkg::*;
+  import scan_chain_table_pkg::*;
 
-  localparam int CHAINS = 8;
   localparam int PARTITIONS = 8;
   localparam int TAPS = PARTITIONS + 1;
   localparam int WINDOW = 256;
@@ -23,8 +23,8 @@ module scan_shift_cluster_tb;
   logic [7:0] scan_in = '0;
   logic [7:0] scan_out;
   logic [7:0] tap [TAPS];
-  int partition_length [CHAINS];
-  int top_length [CHAINS];
+  int position [PARTITIONS];
+  int phase [PARTITIONS];
   int depth [TAPS][CHAINS];
   int seen [TAPS][CHAINS];
   logic inverted [TAPS][CHAINS];
@@ -32,16 +32,15 @@ module scan_shift_cluster_tb;
   int checked [TAPS][CHAINS];
   logic [PATTERN_BITS-1:0] pattern [CHAINS];
 
-  // every segment of a chain, in the order P0 to P3, top, P7 back to P4, takes the other of two clock phases than its
+  // every segment of a chain, in the order of the chain table, takes the other of two clock phases than its
   // neighbours, and ring_clk the other phase than clk, so that each crossing of a partition boundary or of the
   // clk/ring_clk change is shifted with a skew; the phases change places every cycle, so that both sides of every
   // crossing are late in turn
   assign clk = phase_clock[0];
   assign ring_clk = phase_clock[1];
   for (genvar partition = 0; partition < PARTITIONS; partition++) begin : gen_phase
-    localparam int POSITION = position(partition);
-    assign partition_clk[partition] = phase_clock[POSITION % 2];
-    assign partition_ring_clk[partition] = phase_clock[1 - POSITION % 2];
+    assign partition_clk[partition] = phase_clock[phase[partition]];
+    assign partition_ring_clk[partition] = phase_clock[1 - phase[partition]];
   end
 
   // the clock pins of the partitions are forced to their phases; each pin has a net of its own from the top's
@@ -123,7 +122,9 @@ module scan_shift_cluster_tb;
   assign tap[5] = dut.\gen_partition[5].u_partition .scan_out;
   assign tap[6] = dut.\gen_partition[6].u_partition .scan_out;
   assign tap[7] = dut.\gen_partition[7].u_partition .scan_out;
-  assign tap[8] = scan_out;
+  for (genvar chain = 0; chain < CHAINS; chain++) begin : gen_scan_out
+    assign tap[PARTITIONS][chain] = scan_out[SCAN_OUT_BIT[chain]];
+  end
 
   for (genvar point = 0; point < TAPS; point++) begin : gen_point
     for (genvar chain = 0; chain < CHAINS; chain++) begin : gen_chain
@@ -142,15 +143,6 @@ module scan_shift_cluster_tb;
     end
   end
 
-  // place of each partition in the chain order, the top's share taking place 4
-  function automatic int position(input int partition);
-    return partition < PARTITIONS / 2 ? partition : 3 * PARTITIONS / 2 - partition;
-  endfunction
-
-  function automatic int partition_at(input int step);
-    return step < PARTITIONS / 2 ? step : 3 * PARTITIONS / 2 - step;
-  endfunction
-
   function automatic string point_name(input int point);
     return point < PARTITIONS ? $sformatf("partition %0d", point) : "scan_out";
   endfunction
@@ -161,27 +153,51 @@ module scan_shift_cluster_tb;
     int total;
     int bad;
     int shared;
+    int top_step;
+    int inconsistent;
     string lengths;
 
-    // chain i runs through partitions 0 to 3, the top's own share, then partitions 7 back to 4
+    // the clock phases follow chain 0's order, counted from the top's share, which runs on clk itself; every chain
+    // must pass the partitions in that order, since a partition has one clock pin for all its chains
+    inconsistent = 0;
+    for (int step = 0; step < SEGMENTS; step++) begin
+      if (SEGMENT_PLACE[0][step] == TOP) begin
+        top_step = step;
+      end
+    end
+    for (int step = 0; step < SEGMENTS; step++) begin
+      if (SEGMENT_PLACE[0][step] != TOP) begin
+        position[SEGMENT_PLACE[0][step]] = step;
+        phase[SEGMENT_PLACE[0][step]] = (step + top_step) % 2;
+      end
+    end
+
+    // the depth of each partition's chain end and of scan_out, from the segments of the chain table
     cycles = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
-      if (!$value$plusargs($sformatf("partition_length%0d=%%d", chain), partition_length[chain])) begin
-        $fatal(1, "no +partition_length%0d", chain);
-      end
-      if (!$value$plusargs($sformatf("top_length%0d=%%d", chain), top_length[chain])) begin
-        $fatal(1, "no +top_length%0d", chain);
-      end
       total = 0;
-      for (int step = 0; step <= PARTITIONS; step++) begin
-        if (step == PARTITIONS / 2) begin
-          total += top_length[chain];
-          continue;
+      for (int step = 0; step < SEGMENTS; step++) begin
+        total += SEGMENT_LENGTH[chain][step];
+        if (SEGMENT_PLACE[chain][step] != TOP) begin
+          depth[SEGMENT_PLACE[chain][step]][chain] = total;
+          if (position[SEGMENT_PLACE[chain][step]] != step) begin
+            $display("FAIL chain %0d order: partition %0d at place %0d, where chain 0 has it at %0d", chain,
+                     SEGMENT_PLACE[chain][step], step, position[SEGMENT_PLACE[chain][step]]);
+            inconsistent++;
+          end
         end
-        total += partition_length[chain];
-        depth[partition_at(step)][chain] = total;
       end
       depth[PARTITIONS][chain] = total;
+      if (total != FLIP_FLOPS[chain]) begin
+        $display("FAIL chain %0d flip-flops: the segments add up to %0d, the table gives %0d", chain, total,
+                 FLIP_FLOPS[chain]);
+        inconsistent++;
+      end
+      if (LOCKUP_LATCHES[chain] != LOCKUP_LATCHES_FOUND[chain]) begin
+        $display("FAIL chain %0d lockup latches: %0d in the table, %0d on the chain in the netlists", chain,
+                 LOCKUP_LATCHES[chain], LOCKUP_LATCHES_FOUND[chain]);
+        inconsistent++;
+      end
       pattern[chain] = chain_pattern(chain);
       cycles = total + WINDOW > cycles ? total + WINDOW : cycles;
     end
@@ -195,7 +211,7 @@ module scan_shift_cluster_tb;
         #(PERIOD_NS * 0.05);
         strobe = 1'b0;
         for (int chain = 0; chain < CHAINS; chain++) begin
-          scan_in[chain] = pattern[chain][shift % PATTERN_BITS];
+          scan_in[SCAN_IN_BIT[chain]] = pattern[chain][shift % PATTERN_BITS];
         end
         #(PERIOD_NS * 0.7);
       end
@@ -239,9 +255,10 @@ module scan_shift_cluster_tb;
         shared++;
       end
     end
-    $display("RESULT %s chain lengths%s, %0d of %0d chains as described at all %0d points, %0d bits compared at each, %s",
-             failed || shared ? "FAIL" : "PASS", lengths, CHAINS - failed, CHAINS, TAPS, WINDOW,
-             $sformatf("%0d of %0d clock segments on their own phase", TAPS - shared, TAPS));
+    $display("RESULT %s chain lengths%s, %0d of %0d chains as described at all %0d points, %0d bits compared at each, %s, %s",
+             failed || shared || inconsistent ? "FAIL" : "PASS", lengths, CHAINS - failed, CHAINS, TAPS, WINDOW,
+             $sformatf("%0d of %0d clock segments on their own phase", TAPS - shared, TAPS),
+             $sformatf("%0d disagreements of the table with itself or the netlists' lockup latches", inconsistent));
     $finish;
   end
 

@@ -183,7 +183,45 @@ endmodule
     print(f"{module}: bit {arguments.bit} of {arguments.port} reads 1 in {target}")
 
 
-# damaged copies of a netlist or memory model, made at run time from the current ones
+def chain_table(arguments):
+    lines = open(arguments.table).read().split("\n")
+    header = lines[0].split("\t")
+    for number, line in enumerate(lines[1:], 1):
+        row = dict(zip(header, line.split("\t")))
+        if row.get("chain") != str(arguments.chain):
+            continue
+        if arguments.lockups:
+            row["lockup_latches"] = str(int(row["lockup_latches"]) + arguments.lockups)
+            change = f"{row['lockup_latches']} lockup latches"
+        else:
+            segments = row["segments"].split()
+            places = [segment.rsplit(":", 1)[0] for segment in segments]
+            if arguments.segment not in places:
+                break
+            index = places.index(arguments.segment)
+            length = int(segments[index].rsplit(":", 1)[1]) + arguments.add
+            segments[index] = f"{arguments.segment}:{length}"
+            row["segments"] = " ".join(segments)
+            row["flip_flops"] = str(int(row["flip_flops"]) + arguments.add)
+            change = f"{length} flip-flops in {arguments.segment}"
+        lines[number] = "\t".join(row[column] for column in header)
+        open(arguments.out, "w").write("\n".join(lines))
+        print(f"chain {arguments.chain}: described with {change}")
+        return
+    raise SystemExit(f"no chain {arguments.chain} or segment {arguments.segment} in {arguments.table}")
+
+
+def tap_table(arguments):
+    text = open(arguments.table).read()
+    row = re.compile(rf"^({arguments.register}\s+[01]+\s+)(\d+)$", re.M)
+    match = row.search(text)
+    if not match:
+        raise SystemExit(f"no row for {arguments.register} in {arguments.table}")
+    open(arguments.out, "w").write(row.sub(rf"\g<1>{arguments.length}", text, count=1))
+    print(f"{arguments.register}: described with length {arguments.length}, not {match.group(2)}")
+
+
+# damaged copies of a netlist, memory model or hand-off description, made at run time from the current ones
 parser = argparse.ArgumentParser()
 commands = parser.add_subparsers(dest="command", required=True)
 command = commands.add_parser("scan-skip", help="leave one flip-flop out of a chain")
@@ -208,8 +246,22 @@ command.add_argument("--instance", required=True)
 command.add_argument("--port", required=True)
 command.add_argument("--bit", type=int, required=True)
 command.set_defaults(run=stuck_bit)
+command = commands.add_parser("chain-table", help="a chain table with one segment longer than it is, or more lockup latches")
+command.add_argument("table")
+command.add_argument("out")
+command.add_argument("--chain", type=int, required=True)
+command.add_argument("--segment", help="the segment to lengthen")
+command.add_argument("--add", type=int, default=1)
+command.add_argument("--lockups", type=int, default=0, help="lockup latches to add instead")
+command.set_defaults(run=chain_table)
+command = commands.add_parser("tap-table", help="a TAP description with one wrong register length")
+command.add_argument("table")
+command.add_argument("out")
+command.add_argument("--register", required=True)
+command.add_argument("--length", type=int, required=True)
+command.set_defaults(run=tap_table)
 arguments = parser.parse_args()
-source = getattr(arguments, "netlist", None) or arguments.model
+source = getattr(arguments, "netlist", None) or getattr(arguments, "model", None) or arguments.table
 if not os.path.isfile(source):
     raise SystemExit(f"{source} is missing")
 arguments.run(arguments)
