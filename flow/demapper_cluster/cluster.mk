@@ -204,6 +204,28 @@ cluster-handoff: $(CLUSTER_DIR)/final.gds
 	@grep -h "^worst slack" $(CLUSTER_HANDOFF_LOGS)/views_*.log
 	@ls $(CLUSTER_HANDOFF)
 
+# size, SHA-256 and writer of every file of the hand-off set, into runs/; make signoff writes the hand-off and its
+# manifest before the simulations, which read the hand-off's chain and instruction descriptions
+CLUSTER_MANIFEST ?= runs/cluster_handoff_manifest.rst
+PROJECT_CHECKS += cluster-handoff cluster-manifest cluster-manifest-fails
+.PHONY: cluster-manifest cluster-manifest-fails
+
+cluster-manifest:
+	@python3 flow/demapper_cluster/manifest.py $(CLUSTER_HANDOFF) $(CLUSTER_MANIFEST)
+
+# the manifest of a set without its BSDL fragment, which must fail on that file alone
+CLUSTER_MANIFEST_FAILS := $(CLUSTER_DIR)/manifest_fails
+cluster-manifest-fails:
+	@rm -rf $(CLUSTER_MANIFEST_FAILS) && mkdir -p $(CLUSTER_MANIFEST_FAILS)/handoff
+	@test -f $(CLUSTER_HANDOFF)/demapper_cluster.bsd || { echo "FAIL $@: $(CLUSTER_HANDOFF) has no BSDL fragment to leave out"; false; }
+	@for file in $(CLUSTER_HANDOFF)/*; do ln -s $$(realpath $$file) $(CLUSTER_MANIFEST_FAILS)/handoff/; done
+	@rm $(CLUSTER_MANIFEST_FAILS)/handoff/demapper_cluster.bsd
+	@if python3 flow/demapper_cluster/manifest.py $(CLUSTER_MANIFEST_FAILS)/handoff $(CLUSTER_MANIFEST_FAILS)/manifest.rst \
+	  > $(CLUSTER_MANIFEST_FAILS)/manifest.log; then echo "FAIL $@: the manifest passed a set without its BSDL fragment"; false; fi
+	@test "$$(grep -c ^FAIL $(CLUSTER_MANIFEST_FAILS)/manifest.log)" = 1 && grep -q "demapper_cluster.bsd is missing" \
+	  $(CLUSTER_MANIFEST_FAILS)/manifest.log || { cat $(CLUSTER_MANIFEST_FAILS)/manifest.log; echo "FAIL $@: not the failure expected"; false; }
+	@echo "PASS $@: $$(cat $(CLUSTER_MANIFEST_FAILS)/manifest.log)"
+
 # the TAP's descriptions from the RTL alone, with the BSDL fragment's own check, and that check on a copy whose
 # BIST_STATUS opcode is one bit short and whose BIST_STATUS register has no length, where it must fail on both
 TAP_DESCRIPTION := build/tap_description
