@@ -38,11 +38,20 @@ File                              Content
 ``scan_chains.tsv``               each chain's ports, length, lockup latches
                                   and segments in order
 ``tap_instructions.txt``          the TAP's instructions, codes and registers
+``demapper_cluster.bsd``          the same instructions as a fragment of the
+                                  chip's BSDL
 ================================  ==============================================
 
 The timing views cover the functional mode. The test modes are timed by the
 netlists, the SPEF and the mode's constraints, as the cluster's own sign-off
 times them.
+
+The chain table and the instruction description are what the netlist
+simulations of the cluster read, so each release proves them on the routed
+netlists that go with them (see Scan test and Memory test). ``make
+cluster-manifest`` lists every file of the set with its size, SHA-256 and
+the command that wrote it, and fails when a file is missing. ``make
+signoff`` writes the set and its manifest before those simulations.
 
 Placement and supplies
 ----------------------
@@ -142,21 +151,69 @@ BIST_CTRL and stops a run, so the TAP must stay out of it from step 1 to
 step 3. While ``bist_run`` is set the partitions take no vector but keep
 counting beats, and ``llr_valid`` stays low.
 
+The TAP simulation of the cluster's netlist takes the instruction length,
+the capture value, every code and every register length from
+``tap_instructions.txt``. It measures the length behind each listed code
+and behind every other code, which must select BYPASS, by shifting a mark
+through the register, and runs the memory test with the listed codes.
+
+Boundary-scan description
+-------------------------
+
+``demapper_cluster.bsd`` is written with ``tap_instructions.txt`` by one
+script from the RTL. It is a fragment, not a whole boundary-scan
+description: it holds the IEEE 1149.1 attributes INSTRUCTION_LENGTH,
+INSTRUCTION_OPCODE, INSTRUCTION_CAPTURE, IDCODE_REGISTER and
+REGISTER_ACCESS for the chip's description to take. The entity, its ports,
+the package and the boundary register belong to the chip, whose entity name
+replaces ``demapper_cluster``. The cluster has no boundary register and no
+EXTEST, SAMPLE or PRELOAD of its own.
+
+============  ===============================  ======  ====================
+Instruction   Opcodes                          Length  Register
+============  ===============================  ======  ====================
+IDCODE        0001                             32      DEVICE_ID
+BIST_CTRL     1000                             1       BIST_CTRL
+BIST_STATUS   1001                             88      BIST_STATUS
+BYPASS        1111 and the twelve codes not    1       BYPASS
+              listed above
+============  ===============================  ======  ====================
+
+INSTRUCTION_CAPTURE is 0101. In IDCODE_REGISTER the manufacturer field,
+bits 11 to 1, is X, because the chip sets it through
+``idcode_manufacturer``. The version (0001) and part number (0x5D31) are
+given.
+
+The hand-off step checks the fragment as far as a short check of its own
+can: each of the five attributes stands once, every opcode has the
+instruction length and selects one instruction, BYPASS holds all ones, the
+capture value ends in 01, the IDCODE register has 32 bits and ends in 1,
+every register in REGISTER_ACCESS has a length (DEVICE_ID and BYPASS by the
+standard, the others by their own), and every instruction has an opcode
+and a register. It also checks that the fragment gives the same codes,
+lengths, capture value and identity fields as ``tap_instructions.txt``. The
+full BSDL grammar is not parsed, and no BSDL tool has read the fragment.
+
 Scan test
 ---------
 
 The cluster has eight chains from ``scan_in[i]`` to ``scan_out[i]`` on the
 west edge, each through chain i of P0 to P3, the top's own share, and P7
 back to P4. ``scan_chains.tsv`` gives each chain's length (14,010 to 14,065
-flip-flops) and segments. Every stage feeds the next from an inverting
-output, so a chain of odd length returns its data inverted. Shift runs with
-``test_mode`` and ``scan_en`` high at 10 ns. Every chain ends on a lockup
-latch that opens at the falling edge of ``clk``, so ``scan_out`` changes
-after each falling edge and holds until the next one. The shift constraints
-have it stable 4 ns before the next rising edge of ``clk`` as it arrives at
-the cluster's registers, about 0.75 ns after the port at the slow corner and
-0.44 ns at the fast one. Capture runs with ``test_mode`` high and
-``scan_en`` low at the functional periods.
+flip-flops), lockup latches and segments. The scan shift simulation of the
+cluster's netlist takes each chain's ports, order and segment lengths from
+it and checks the depth and inversion at every partition's chain end and at
+``scan_out``. A lockup latch adds no depth, so the latch counts are
+compared with the latches found on each chain in the netlists instead.
+Every stage feeds the next from an inverting output, so a chain of odd
+length returns its data inverted. Shift runs with ``test_mode`` and
+``scan_en`` high at 10 ns. Every chain ends on a lockup latch that opens at
+the falling edge of ``clk``, so ``scan_out`` changes after each falling
+edge and holds until the next one. The shift constraints have it stable 4
+ns before the next rising edge of ``clk`` as it arrives at the cluster's
+registers, about 0.75 ns after the port at the slow corner and 0.44 ns at
+the fast one. Capture runs with ``test_mode`` high and ``scan_en`` low at
+the functional periods.
 
 The TAP's flip-flops, the top's two reset synchronizers and the first
 stages of the other reset synchronizers are not on a chain.

@@ -96,7 +96,8 @@ record: cluster third pass).
     make             # both levels through the flow to GDS
     make signoff     # both levels to GDS, the sign-off command on each, then the project's own checks
     make signoff SIGNOFF_ARGS=--record   # the same, writing each level's figures to runs/signoff.csv
-    make cluster-handoff   # GDS, LEF, Liberty, netlist, SPEF, SDC, chain and instruction lists for the chip
+    make cluster-handoff   # GDS, LEF, Liberty, netlist, SPEF, SDC, chain and instruction lists and BSDL for the chip
+    make cluster-manifest  # size, SHA-256 and writer of every hand-off file, into runs/
 
 Every synthesis and layout run of both levels is pinned to four threads,
 so that a rebuild from a clean checkout repeats the signed-off layouts. The
@@ -109,15 +110,20 @@ the sources and bench checks of both levels, the mutation check of the
 cluster (whose draw covers the partition's modules), line and branch
 coverage of both levels, the partition through placement with the floorplan
 check, the scan and four-state simulations of the placed partition and the
-equivalence proof of its placed netlist, and the early sign-off of the placed
-partition and of the synthesized top. From a clean clone it took 19 to 22
-minutes on this machine, most of it in the mutation check.
+equivalence proof of its placed netlist, the early sign-off of the placed
+partition and of the synthesized top, and the check of the TAP's BSDL
+fragment. From a clean clone it took 19 to 22 minutes on this machine, most
+of it in the mutation check.
 
 `make signoff` runs, after the sign-off command of each level, the project's
-own checks (`PROJECT_CHECKS`): scan shift through every chain and the
-four-state reset check of each level's routed netlist, BIST on all 80 macros
-from the TAP on the routed cluster, utilization, channel widths, outline
-ratio, SLVT share and chain balance, flat timing across both levels at SS and
-FF in every mode, the top's clock-pin slew, and the static drop at 1.25 times
-the higher of functional and shift power with both levels' drops added. Each
-has a damaged input on which it must fail.
+own checks (`PROJECT_CHECKS`): the hand-off views with their manifest, scan
+shift through every chain and the four-state reset check of each level's
+routed netlist, the cluster's chains as the hand-off's chain table describes
+them, BIST on all 80 macros and the length behind every instruction code
+from the TAP on the routed cluster, with the hand-off's instruction
+description, utilization, channel widths, outline ratio, SLVT share and
+chain balance, flat timing across both levels at SS and FF in every mode,
+the top's clock-pin slew, and the static drop at 1.25 times the higher of
+functional and shift power with both levels' drops added. Each check has a
+damaged input on which it must fail. The BSDL check of the hand-off step
+fails on its damaged copy in continuous integration.
