@@ -159,6 +159,10 @@ module bist_tap_tb;
                  REGISTER_LENGTH[index]);
         failures++;
       end
+      if (REGISTER_CODE[index] == BYPASS && first_bit !== 1'b0) begin
+        $display("FAIL bypass: first bit %b for %b, where BYPASS captures 0", first_bit, BYPASS);
+        failures++;
+      end
     end
     unlisted = 0;
     unlisted_bypass = 0;
