@@ -130,4 +130,6 @@ hold at the fast corner.
 Each run named in the table has a record of the same title in this folder,
 and the two mutation rows share one. The sign-off command writes the
 recorded figures of the last whole run of each level to ``signoff.csv``
-(``signoff run --record``).
+(``signoff run --record``). The hand-off manifest lists the size, SHA-256
+and writer of every file of the last hand-off set, as ``make
+cluster-manifest`` writes it.
