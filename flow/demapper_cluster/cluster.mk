@@ -250,7 +250,56 @@ cluster-handoff: $(CLUSTER_DIR)/final.gds
 	@python3 flow/demapper_cluster/scan_chains.py $(PARTITION_CHAINS) $(CLUSTER_DIR)/scan_chains.tsv \
 	  $(CLUSTER_HANDOFF)/scan_chains.tsv
 	@python3 flow/demapper_cluster/tap_instructions.py rtl/top $(CLUSTER_HANDOFF)/tap_instructions.txt
+# the instructions also as a BSDL fragment, checked against the text that the TAP simulation reads
+	@python3 flow/demapper_cluster/tap_instructions.py rtl/top --bsdl $(CLUSTER_HANDOFF)/demapper_cluster.bsd
+	@python3 scripts/check_bsdl.py $(CLUSTER_HANDOFF)/demapper_cluster.bsd --instructions $(CLUSTER_HANDOFF)/tap_instructions.txt
 	@ls $(CLUSTER_HANDOFF)
+
+# size, SHA-256 and writer of every file of the hand-off set; make signoff writes the hand-off and its manifest
+# before the simulations, which read the hand-off's chain and instruction descriptions, and a release copies the
+# manifest into runs/
+CLUSTER_MANIFEST ?= $(CLUSTER_DIR)/handoff_manifest.rst
+PROJECT_CHECKS += cluster-handoff cluster-manifest cluster-manifest-fails
+.PHONY: cluster-manifest cluster-manifest-fails
+
+cluster-manifest:
+	@python3 flow/demapper_cluster/manifest.py $(CLUSTER_HANDOFF) $(CLUSTER_MANIFEST)
+
+# the manifest of a set without its BSDL fragment, which must fail on that file alone
+CLUSTER_MANIFEST_FAILS := $(CLUSTER_DIR)/manifest_fails
+cluster-manifest-fails:
+	@rm -rf $(CLUSTER_MANIFEST_FAILS) && mkdir -p $(CLUSTER_MANIFEST_FAILS)/handoff
+	@test -f $(CLUSTER_HANDOFF)/demapper_cluster.bsd || { echo "FAIL $@: $(CLUSTER_HANDOFF) has no BSDL fragment to leave out"; false; }
+	@for file in $(CLUSTER_HANDOFF)/*; do ln -s $$(realpath $$file) $(CLUSTER_MANIFEST_FAILS)/handoff/; done
+	@rm $(CLUSTER_MANIFEST_FAILS)/handoff/demapper_cluster.bsd
+	@if python3 flow/demapper_cluster/manifest.py $(CLUSTER_MANIFEST_FAILS)/handoff $(CLUSTER_MANIFEST_FAILS)/manifest.rst \
+	  > $(CLUSTER_MANIFEST_FAILS)/manifest.log; then echo "FAIL $@: the manifest passed a set without its BSDL fragment"; false; fi
+	@test "$$(grep -c ^FAIL $(CLUSTER_MANIFEST_FAILS)/manifest.log)" = 1 && grep -q "demapper_cluster.bsd is missing" \
+	  $(CLUSTER_MANIFEST_FAILS)/manifest.log || { cat $(CLUSTER_MANIFEST_FAILS)/manifest.log; echo "FAIL $@: not the failure expected"; false; }
+	@echo "PASS $@: $$(cat $(CLUSTER_MANIFEST_FAILS)/manifest.log)"
+
+# the TAP's descriptions from the RTL alone, with the BSDL fragment's own check, and that check on a copy whose
+# BIST_STATUS opcode is one bit short and whose BIST_STATUS register has no length, where it must fail on both
+TAP_DESCRIPTION := build/tap_description
+CI_CHECKS += tap-bsdl tap-bsdl-fails
+.PHONY: tap-bsdl tap-bsdl-fails
+
+tap-bsdl:
+	@mkdir -p $(TAP_DESCRIPTION)
+	@python3 flow/demapper_cluster/tap_instructions.py rtl/top $(TAP_DESCRIPTION)/tap_instructions.txt \
+	  --bsdl $(TAP_DESCRIPTION)/demapper_cluster.bsd
+	@python3 scripts/check_bsdl.py $(TAP_DESCRIPTION)/demapper_cluster.bsd --instructions $(TAP_DESCRIPTION)/tap_instructions.txt
+
+tap-bsdl-fails: tap-bsdl
+	@sed -E -e 's/^(  "BIST_STATUS +\()[01]([01]+\))/\1\2/' -e 's/(BIST_STATUS)\[[0-9]+\]/\1/' \
+	  $(TAP_DESCRIPTION)/demapper_cluster.bsd > $(TAP_DESCRIPTION)/damaged.bsd
+	@if python3 scripts/check_bsdl.py $(TAP_DESCRIPTION)/damaged.bsd > $(TAP_DESCRIPTION)/damaged.log; then \
+	  echo "FAIL $@: the check passed the damaged fragment"; false; fi
+	@grep -q "INSTRUCTION_OPCODE: BIST_STATUS has opcode [01]*," $(TAP_DESCRIPTION)/damaged.log \
+	  && grep -q "REGISTER_ACCESS: register BIST_STATUS has no length" $(TAP_DESCRIPTION)/damaged.log \
+	  && test "$$(grep -c ^FAIL $(TAP_DESCRIPTION)/damaged.log)" = 2 \
+	  || { cat $(TAP_DESCRIPTION)/damaged.log; echo "FAIL $@: not the failures expected"; false; }
+	@echo "PASS $@: the check failed on the damaged fragment"; sed "s/^/  /" $(TAP_DESCRIPTION)/damaged.log
 
 # static drop of the top's grid with planned power, before any placement
 cluster-drop-estimate: | $(CLUSTER_DIR)
