@@ -31,8 +31,8 @@ and ``_TT.lib``, ``_FF.lib``      slow, typical and fast corners (see below)
 ``demapper_partition_SS.spef``,   the partition's extracted wires, written with
 ``_TT.spef``, ``_FF.spef``        each corner's view from one set of extraction
                                   rules
-``demapper_cluster_MODE.sdc``     constraints of each mode (func, shift,
-                                  capture, bist, tap)
+``demapper_cluster_MODE_SS.sdc``  constraints of each mode (func, shift,
+and ``_TT.sdc``, ``_FF.sdc``      capture, bist, tap) at each corner
 ``scan_chains.tsv``               each chain's ports, length, lockup latches
                                   and segments in order
 ``tap_instructions.txt``          the TAP's instructions, codes and registers
@@ -106,14 +106,13 @@ their own layout.
 The constraints check times each mode's hand-off constraints and the
 sign-off's constraints of the same mode on the routed netlist and SPEF, with
 the partition's Liberty, in one session for each file, mode and corner, at
-SS and FF. The worst setup and hold slack must agree within 0.1 ps, and the
-constrained endpoints must be the same, each with its worst slack within
+SS, TT and FF. The worst setup and hold slack must agree within 0.1 ps, and
+the constrained endpoints must be the same, each with its worst slack within
 0.1 ps. The port budgets count from the register nearest the mean clock
-arrival. The hand-off's constraints name the registers found at SS, and at
-FF the sign-off's constraints pick others, so at FF the port budgets differ
-by up to 13 ps (``tdo``) and the worst setup slack by up to 0.63 ps. There
-the worst slack is held to 1 ps, and the endpoints are compared once the
-sign-off's registers replace the hand-off's.
+arrival, and that register differs between corners (at FF by up to 13 ps of
+budget on ``tdo``), so the hand-off writes each mode's constraints once for
+each corner, with the registers found at that corner. The chip must time
+each corner with that corner's constraints.
 
 The chain table and the instruction description are what the netlist
 simulations of the cluster read, so each release proves them on the routed

@@ -44,14 +44,12 @@ handoff-lef-fails: $(HANDOFF_SET) | $(HANDOFF_CHECKS_DIR)/fails
 # the modes and their constraints as the sign-off configuration lists them
 HANDOFF_MODE_SDCS = $(shell python3 -c 'import sys, tomllib; modes = tomllib.load(open(sys.argv[1], "rb"))["mode"]; \
   print(" ".join(m["name"] + " " + (m["sdc"][0] if len(m["sdc"]) == 1 else "unreadable") for m in modes))' $(CLUSTER_SIGNOFF))
-HANDOFF_CORNERS := SS FF
+HANDOFF_CORNERS := SS TT FF
 HANDOFF_TOLERANCE := 0.1
 
-# the hand-off's constraints count the port budgets from the registers nearest the mean clock arrival at SS, where
-# they are written, and the sign-off's own constraints pick other registers at FF. That moved the worst setup slack at
-# FF by up to 0.63 ps on the release layout, so the worst slack is held to 1 ps where the registers differ, and every
-# endpoint to 0.1 ps once the hand-off's registers are replaced by the sign-off's
-HANDOFF_REFERENCE_TOLERANCE := 1.0
+# the hand-off writes the constraints of each corner with that corner's reference registers of the port budgets,
+# so the worst slack is held to the same tolerance whichever registers the sign-off's constraints pick
+HANDOFF_REFERENCE_TOLERANCE := $(HANDOFF_TOLERANCE)
 
 # one session for each set of constraints, mode and corner: $(call handoff_timing,SDC,PROPAGATE,LIBRARIES,DIR)
 handoff_timing = TIMING_SDC=$(1) TIMING_PROPAGATE=$(2) TIMING_DIR=$(4) LIB_FILES="$(3)" \
@@ -63,10 +61,11 @@ handoff_timing = TIMING_SDC=$(1) TIMING_PROPAGATE=$(2) TIMING_DIR=$(4) LIB_FILES
 handoff_modes = set -- $(1); while [ -n "$$1" ]; do \
     mode=$$1; signoff_sdc=$$2; shift 2; \
     test -f $$signoff_sdc || { echo "$$mode has no constraints $$signoff_sdc"; exit 1; }; \
-    handoff_sdc=$(subst MODE,$$mode,$(3)); \
-    test -f $$handoff_sdc || { echo "the hand-off has no $$handoff_sdc"; exit 1; }; \
     for corner in $(2); do \
-      case $$corner in SS) libs="$(SLOW_LIB_FILES)";; FF) libs="$(FAST_LIB_FILES)";; *) exit 1;; esac; \
+      handoff_sdc=$(subst CORNER,$${corner},$(subst MODE,$${mode},$(3))); \
+      test -f $$handoff_sdc || { echo "the hand-off has no $$handoff_sdc"; exit 1; }; \
+      case $$corner in SS) libs="$(SLOW_LIB_FILES)";; TT) libs="$(TYPICAL_LIB_FILES)";; FF) libs="$(FAST_LIB_FILES)";; \
+        *) exit 1;; esac; \
       libs="$$libs $(CLUSTER_VIEWS)/demapper_partition_$$corner.lib"; \
       run=$(4)/$${mode}_$$corner; rm -rf $$run; mkdir -p $$run; \
       $(call handoff_timing,$$signoff_sdc,1,$$libs,$$run/signoff) || exit 1; \
@@ -83,7 +82,7 @@ handoff_compare = python3 scripts/handoff/sdc_compare.py compare --dir $(3) --mo
 
 handoff-constraints: $(HANDOFF_SET)
 	@case "$(HANDOFF_MODE_SDCS)" in ""|*unreadable*) echo "$(CLUSTER_SIGNOFF) gives no mode with one SDC each"; exit 1;; esac
-	@$(call handoff_modes,$(HANDOFF_MODE_SDCS),$(HANDOFF_CORNERS),$(CLUSTER_HANDOFF)/$(CLUSTER)_MODE.sdc,$(HANDOFF_CHECKS_DIR)/constraints)
+	@$(call handoff_modes,$(HANDOFF_MODE_SDCS),$(HANDOFF_CORNERS),$(CLUSTER_HANDOFF)/$(CLUSTER)_MODE_CORNER.sdc,$(HANDOFF_CHECKS_DIR)/constraints)
 	@$(call handoff_compare,$(filter-out %.sdc,$(HANDOFF_MODE_SDCS)),$(HANDOFF_CORNERS),$(HANDOFF_CHECKS_DIR)/constraints)
 
 # the check of the functional mode at the slow corner on damaged hand-off constraints, which must fail on the figure
@@ -97,10 +96,10 @@ handoff_constraints_must_fail = dir=$(HANDOFF_CHECKS_DIR)/fails/$(1); \
     || { echo "the constraints check failed $(1) for another reason"; cat $$dir/result.txt; exit 1; }
 
 handoff-constraints-fails: $(HANDOFF_SET) | $(HANDOFF_CHECKS_DIR)/fails
-	@python3 scripts/handoff/damage.py clock-period $(CLUSTER_HANDOFF)/$(CLUSTER)_func.sdc \
+	@python3 scripts/handoff/damage.py clock-period $(CLUSTER_HANDOFF)/$(CLUSTER)_func_SS.sdc \
 	  $(HANDOFF_CHECKS_DIR)/fails/clock_period.sdc clk 800.0
 	@$(call handoff_constraints_must_fail,clock_period,setup)
-	@python3 scripts/handoff/damage.py input-delay $(CLUSTER_HANDOFF)/$(CLUSTER)_func.sdc \
+	@python3 scripts/handoff/damage.py input-delay $(CLUSTER_HANDOFF)/$(CLUSTER)_func_SS.sdc \
 	  $(HANDOFF_CHECKS_DIR)/fails/input_delay.sdc 'eq_data[0]' 450.0
 	@$(call handoff_constraints_must_fail,input_delay,endpoints)
 

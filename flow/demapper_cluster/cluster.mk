@@ -236,10 +236,13 @@ cluster-handoff: $(CLUSTER_DIR)/final.gds
 	  done; \
 	done
 	@cp $(CLUSTER_TIMING_VIEWS)/demapper_cluster.lef $(CLUSTER_HANDOFF)
-	@FINAL_DB=$(CLUSTER_FINAL_DB) FINAL_SPEF=$(CLUSTER_DIR)/final.spef HANDOFF_DIR=$(CLUSTER_HANDOFF) \
-	  MODE_SDCS="$(CLUSTER_MODE_SDCS)" LIB_FILES="$(SLOW_LIB_FILES)" \
-	  MACRO_LEFS=$(CLUSTER_VIEWS)/demapper_partition.lef MACRO_LIB_FILES=$(CLUSTER_VIEWS)/demapper_partition_SS.lib \
-	  $(call run_layout,flow/demapper_cluster/handoff_sdc.tcl,$(CLUSTER_HANDOFF_LOGS)/sdc.log)
+	@for corner in $(CLUSTER_CORNERS); do \
+	  FINAL_DB=$(CLUSTER_FINAL_DB) FINAL_SPEF=$(CLUSTER_DIR)/final.spef HANDOFF_DIR=$(CLUSTER_HANDOFF) \
+	    MODE_SDCS="$(CLUSTER_MODE_SDCS)" VIEW_CORNER=$$corner LIB_FILES="$$(case $$corner in SS) echo "$(SLOW_LIB_FILES)";; \
+	    TT) echo "$(TYPICAL_LIB_FILES)";; FF) echo "$(FAST_LIB_FILES)";; esac)" \
+	    MACRO_LEFS=$(CLUSTER_VIEWS)/demapper_partition.lef MACRO_LIB_FILES=$(CLUSTER_VIEWS)/demapper_partition_$$corner.lib \
+	    $(call run_layout,flow/demapper_cluster/handoff_sdc.tcl,$(CLUSTER_HANDOFF_LOGS)/sdc_$$corner.log) || exit 1; \
+	done
 	@cp $(CLUSTER_DIR)/final.gds $(CLUSTER_HANDOFF)/demapper_cluster.gds
 	@cp $(CLUSTER_DIR)/final.v $(CLUSTER_HANDOFF)/demapper_cluster.v
 	@cp $(CLUSTER_DIR)/final.spef $(CLUSTER_HANDOFF)/demapper_cluster.spef

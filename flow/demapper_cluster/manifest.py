@@ -26,8 +26,8 @@ SET = [
      f"copy of the partition's {corner} extraction (make cluster-views, flow/demapper_cluster/views.tcl)")
     for corner in ("SS", "TT", "FF")
 ] + [
-    (f"demapper_cluster_{mode}.sdc", HANDOFF, "flow/demapper_cluster/handoff_sdc.tcl")
-    for mode in ("func", "shift", "capture", "bist", "tap")
+    (f"demapper_cluster_{mode}_{corner}.sdc", HANDOFF, f"flow/demapper_cluster/handoff_sdc.tcl at {corner}")
+    for mode in ("func", "shift", "capture", "bist", "tap") for corner in ("SS", "TT", "FF")
 ] + [
     ("scan_chains.tsv", HANDOFF, "flow/demapper_cluster/scan_chains.py from both levels' chain records"),
     ("tap_instructions.txt", HANDOFF, "flow/demapper_cluster/tap_instructions.py from rtl/top"),
