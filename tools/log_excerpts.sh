@@ -8,7 +8,7 @@ summary='^(tns max|wns max|worst slack min)'
 
 {
   echo "# placement of demapper_partition, laypnr $version"
-  grep -E 'GPL-1002|GPL-1003|GPL-1014|DPL-0009|^scan:' $partition/place.log
+  grep -E 'GPL-1002|GPL-1003|GPL-1014|DPL-0009|^scan:|^spares:' $partition/place.log
   grep -E "$summary" $partition/place.log
 } > tools/logs/place.txt
 
@@ -24,6 +24,11 @@ summary='^(tns max|wns max|worst slack min)'
   grep -E '^Total wire length =|^Total number of vias' $partition/route.log
   grep -E "$summary" $partition/route.log
 } > tools/logs/route.txt
+
+{
+  echo "# ECO stage of demapper_partition, laypnr $version"
+  grep -E '^eco:|RSZ-0032|RSZ-0038|RSZ-0039|RSZ-0040|RSZ-0051|RSZ-0132|DRT-0199|^Design area' $partition/eco.log
+} > tools/logs/eco.txt
 
 if [ -f $partition/equiv.log ]; then
   {
@@ -44,3 +49,8 @@ fi
   grep -E '^Total number of vias|ANT-0001|ANT-0002' $cluster/route.log
   grep -E "$summary" $cluster/route.log
 } > tools/logs/top_route.txt
+
+{
+  echo "# ECO stage of demapper_cluster, laypnr $version"
+  grep -E '^eco:|RSZ-0032|RSZ-0038|RSZ-0039|RSZ-0040|RSZ-0051|RSZ-0132|DRT-0199|^Design area' $cluster/eco.log
+} > tools/logs/top_eco.txt
