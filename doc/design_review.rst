@@ -399,3 +399,100 @@ change, and through the hand-off views against the integration notes.
      - The core stands one row inside the die at the north and south edges.
      - the merged GDS, whose top cell ends on the outline (run record:
        release run)
+
+Review of the spare cells, the ECO stage and the hand-off checks
+----------------------------------------------------------------
+
+Both levels gained spare cells and an ECO stage between routing and GDS, and
+the hand-off gained timing views for every mode and the checks that hold
+the set to the layout. The cases below were found while these were built
+and run, and each was worked through the flow and the routed layouts of the
+closure pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 37
+     - A spare flip-flop with its clock tied low is a register without a
+       clock, which the sign-off's constraint check refuses, and one marked
+       dont_touch on a clock net stops the tree builder.
+     - serious
+     - The spare flip-flops take ``clk`` and are the only spare cells
+       without dont_touch. Their data, scan input and scan enable are tied
+       low.
+     - the sign-off's structure, constrained and clocks checks at both
+       levels (run record: closure pass)
+   * - 38
+     - A spare scan flip-flop is on no chain, so the layout checks and the
+       floorplan check would count it as a scan flip-flop left off the
+       chains.
+     - minor
+     - The checks leave out cells named ``spare_*``, and the spares are
+       added after the chains are stitched.
+     - the project's layout checks of both levels and the floorplan check in
+       continuous integration
+   * - 39
+     - The partition's routing stage timed the layout after an extraction
+       that reaches the timer only through a SPEF file, so its report read a
+       hold slack of -14 ps where the sign-off read +5.9 ps.
+     - minor
+     - Both routing stages write their database before extraction, then
+       write and read the SPEF, which the ECO stage also reads.
+     - the ECO stage's report against the sign-off's slack (run record:
+       closure pass)
+   * - 40
+     - The ECO stage's extraction differs from the sign-off's by up to
+       4.3 ps of setup (optimistic, partition) and 4.7 ps of hold
+       (optimistic, top), so a stage that aims at zero slack leaves misses
+       that only the sign-off sees.
+     - serious
+     - The stage aims at 10 ps of setup and 5 ps of hold.
+     - the sign-off of both levels after the stage (run record: closure
+       pass)
+   * - 41
+     - With margins of 25 ps and 12 ps, the partition's repair added 1,364
+       hold buffers, took utilization to 52.2%, and cut the worst setup
+       slack from 11.0 to 3.5 ps on the at-speed scan inputs, where hold
+       buffers cost setup.
+     - minor
+     - The margins of row 40. At those margins the stage repairs nothing on
+       the present layouts of either level.
+     - a run of the stage on a copy of the routed partition with the raised
+       margins (run record: closure pass)
+   * - 42
+     - The hand-off's constraints named the port budgets' reference
+       registers found at SS, while the sign-off's constraints pick others at
+       FF, so the hand-off's worst setup slack at FF differed from the
+       sign-off's by 1.9 ps.
+     - serious
+     - The hand-off writes each mode's constraints at each corner with that
+       corner's registers.
+     - the hand-off constraints check, which now agrees to 0.1 ps in every
+       mode at SS, TT and FF
+   * - 43
+     - Mutant 100 of the cluster's draw (coefficient bit 4 of the target
+       unit of layer 2 stuck at 0, partition 4) was listed as a change that
+       no bench run reaches, and a directed case was planned for it.
+     - minor
+     - None. Layer 2 forms an imaginary target, to which a survivor adds
+       nothing of its own level, so the coefficient is tied to 0 and the
+       mutant is equivalent at the ports. No stimulus can catch it.
+     - a monitor on every target unit over the ten bench runs (run record:
+       mutation survivors)
+   * - 44
+     - The shift power analysis applies its activity without the mode's
+       case analysis, so ``scan_en`` and ``test_mode`` toggle, and the clock
+       gates' outputs take an activity from their enables instead of the
+       running clock.
+     - minor
+     - None. A trial with both corrected changed the partition's Liberty
+       shift power from 22.2 to 21.8 mW, and the shift drop is far below
+       the functional one.
+     - the project's drop check in shift, which prints the activity that it
+       applies

@@ -16,6 +16,14 @@ head, the matrix pipeline (Cholesky and triangular inverse for all 64 pairs),
 the TAP, the top node of the control ring and the clock and reset roots. It
 is built in ASAP7 at 1.125 GHz (888.9 ps).
 
+The planned size is the one measured with ``CANDIDATES`` at 2, the value in
+its accepted range nearest the first estimate. A partition holds about
+56,100 cells after synthesis and 71,000 after placement, and the top about
+20,900 and 28,800, so the cluster places about 597,000 cells. This replaces
+the first estimate of 24,000 cells a partition and 14,000 in the top, which
+the design misses by factors of 2.3 and 1.5 and which the sign-off's pending
+list keeps as open misses with their figures.
+
 Data formats
 ------------
 
@@ -1019,28 +1027,27 @@ Core size
 
 The utilization counts cells, taps and macros over the core, and must not
 exceed 52% on the routed partition. The first routed partition, whose core
-had been sized from the planned 24,000 cells, showed the real growth.
-Synthesis gives about 56,100 cells in 8,620 um2, and taps, scan
+had been sized from the first estimate of 24,000 cells, showed the real
+growth. Synthesis gives about 56,100 cells in 8,620 um2, and taps, scan
 replacement, the clock tree, repair and hold buffers add 32% to that area
-(run record: partition third pass).
+(run record: partition third pass). The spare cells add 100.6 um2
+(section Spare cells).
 
 ==========================================  ==========
 Item                                        Area (um2)
 ==========================================  ==========
 Macros (5 x 234.1, 4 x 702.2, 1 x 1,556.1)  5,535
 Cells after synthesis                       8,621
-Cells and taps after routing                11,374
-Cells, taps and macros after routing        16,909
-Core needed at 52%                          32,517
+Cells and taps after routing, spares too    11,490
+Cells, taps and macros after routing        17,025
+Core needed at 52%                          32,741
 Core, 156.60 x 209.52 um                    32,811
 ==========================================  ==========
 
-The core leaves about 1% of utilization for hold buffers added by an ECO.
-The height and width are set together with the cluster outline, whose 6:1
-ratio fixes the partition's aspect (section Cluster floorplan, grid and
-drop). The planned 24,000 cells and 3,400 um2 after synthesis are missed by
-a factor of 2.3 in cells and 2.5 in area, and the outline carries that
-difference. The routed partition fills 51.1% of its core.
+The routed partition fills 51.9% of its core, which leaves about 0.1% for
+cells that the ECO stage adds (run record: closure pass). The height and
+width are set together with the cluster outline, whose 6:1 ratio fixes the
+partition's aspect (section Cluster floorplan, grid and drop).
 
 Pins
 ~~~~
@@ -1291,9 +1298,9 @@ M6      horizontal  0.288 um, a pair every 4.32 um       the top's rows; over a
                                                          straps are the pins
 M7      vertical    0.544 um, a pair every 5.4 um        the top's rows and the
                                                          north channel
-M7      vertical    0.544 um, a pair every 1.8 um, three over each partition and
-                    to the pitch above and in line with  2 um around it, so no
-                    it                                   full-height M7 strap
+M7      vertical    0.544 um, a pair every 1.8 um,       over each partition and
+                    three to the pitch above and in      2 um around it, so no
+                    line with it                         full-height M7 strap
                                                          stands in a channel
 M8      horizontal  2 um, the rails alternating every    the whole cluster, and
                     5 um                                 a 0.5 um VDD strap at
@@ -1398,6 +1405,79 @@ partition's own drop added, give 2.50% and 2.53% at functional power, also
 within the limit. Each memory counts with its Liberty view's power plus the
 specification's estimate (2.0 mW per 256x64, 1.2 mW per 64x64 and 2.5 mW per
 64x256), as the sign-off's power check counts it, in both modes.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells for metal-only changes after release. They take
+1% of the logic area that placement finds after its first repair, about 0.9%
+of the routed cell area, in groups of 16 cells. A group stands in one row and
+holds these cells, all of regular threshold:
+
+========================  =====  ===========================================
+Cell                      Count  Use
+========================  =====  ===========================================
+INVx2, INVx4              2, 1   inversion, a strong inverter for a long wire
+NAND2x1, NOR2x1           2, 2   two-input gates
+AOI21x1, OAI21x1          1, 1   and-or and or-and gates
+AOI22x1, OAI22x1          1, 1   two-way multiplexing
+BUFx4                     2      buffering, hold delay
+SDFHx1                    1      a register, with its own scan input
+TIELOx1                   2      the group's constant 0
+========================  =====  ===========================================
+
+A group takes 1.735 um2. Every input is tied to one of the group's two tie
+cells, no more than 16 to either, and every output is left open. The
+flip-flop's clock pin is on ``clk``, so that the clock tree reaches it and
+the timer sees a clocked register whose data is a constant. All spare cells
+but the flip-flop are marked dont_touch, which the tree builder does not
+accept on a register it must connect. The names follow
+``spare_G_KIND_N`` (``spare_12_nand_0``), with ``spare_G_tie_0`` and
+``_1`` and the nets ``spare_G_low_0`` and ``_1``, so that an ECO script finds
+the spares with ``get_cells spare_*`` and a group by its number. The spare
+flip-flops are on no chain, and the layout checks count every other scan
+flip-flop on exactly one.
+
+The groups follow the logic. Placement reads the placed logic cells in bands
+across the core, about as tall as the spacing that the count of groups gives,
+sorts them by band and then by x, and puts group n at the place of the cell
+at the middle of the n-th equal share of that list. The groups are then
+legalized with the rest of the design. The flow writes their places to
+``spares.tsv`` beside the database.
+
+=========  ======  =====  ===========  ======================================
+Level      Groups  Cells  Area (um2)   Where
+=========  ======  =====  ===========  ======================================
+Partition  58      928    100.6        over the logic between the memory rows
+Top        21      336    36.4         in the center region
+=========  ======  =====  ===========  ======================================
+
+With the spares the partition's utilization is 51.9%, and the ECO stage may
+add about 0.1% before the 52% limit.
+
+ECO stage
+~~~~~~~~~
+
+A stage between routing and GDS (``make partition-eco``,
+``make cluster-eco``) reads the routed database and the parasitics that the
+routing stage extracted, and times every sign-off mode (func, shift, capture,
+bist and tap) at the slow and the fast corner. Its extraction reads the
+setup of the worst end 4.3 ps better than the sign-off's in the partition
+and 9.6 ps worse in the top, and the hold of the worst ends 4.2 ps worse in
+the partition and 2.8 to 4.7 ps better in the top, on the layouts of the
+release run. The stage therefore aims at 10 ps of setup and 5 ps of hold. If
+every scene meets these margins and no slew, capacitance or fanout limit is
+broken, it copies the routed database, netlist, DEF and parasitics to the
+final ones unchanged and says so in its log. Otherwise it removes the
+fillers, repairs limits, setup and then hold by sizing and buffering on the
+extracted wires, places the changed cells, updates the global routes, fills
+again, routes the changed nets in detail and checks antennas, then writes the
+final database, netlist and DEF, extracts again and times every scene once
+more. Both reports list, for each scene, the worst setup and hold slack, the
+worst setup slack between registers and the limit violations, and at the
+slow corner the worst path within each main unit (the search, whitener,
+covariance accumulator and spine of the partition, the matrix pipeline,
+spine head, spine hops and TAP of the top).
 
 Verification
 ------------

@@ -190,7 +190,7 @@ scan shift, partition                8 chains of 1,687 to 1,694 as described    
 scan shift, cluster                  8 chains of 14,010 to 14,065 at 9 points    pass
 BIST from the TAP, cluster netlist   IDCODE 0x15d31b47, bypass 1, done 0xff,     pass
                                      0 of 80 macros failed
-four-state after each reset          8 partition and 4 cluster control outputs  pass
+four-state after each reset          8 partition, 4 cluster control outputs      pass
                                      never unknown
 partition utilization                51.5%                                       pass
 channels, north channel              3.96 to 4.01 um, 9.77 um                    pass

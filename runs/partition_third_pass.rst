@@ -47,7 +47,7 @@ Setting                                Cells     Area um2   Slack ps  rtl check 
 =====================================  ========  =========  ========  =============================
 A: arrays named by one index over the  55,564    14,077.2   -252.2    254 of 13,773 registers differ
 whole array, as the RTL reader does
-A without keeping equal registers, or  51,980 to n/a        n/a       not routed: registers that the
+A without keeping equal registers, or  51,980,   n/a        n/a       not routed: registers that the
 with other power-up or name rules      52,753                         RTL keeps apart are joined
 A with the whole register list         70,731    15,190.7   n/a       not routed: clock gating lost
 F: A with the element names of five    56,126    14,155.7   -242.0    17 differ, all through
