@@ -496,3 +496,45 @@ closure pass.
        the functional one.
      - the project's drop check in shift, which prints the activity that it
        applies
+   * - 45
+     - The specification planned 24,000 cells a partition and 14,000 in the
+       top, where the design at ``CANDIDATES`` = 2 synthesizes to about
+       56,100 and 20,900 and places to about 71,000 and 28,800.
+     - minor
+     - The specification states the measured size as the planned one, with
+       the estimate that it replaces. The pending rows keep the misses of
+       the estimate with their figures.
+     - the sign-off's size check and the pending list (run record: release
+       1.0)
+   * - 46
+     - The outline was fixed at 52% utilization but held by no check of the
+       sign-off, so a later change could grow a die unseen.
+     - minor
+     - The limits carry each level's die area as a goal.
+     - the sign-off's goals check at both levels (run record: release 1.0)
+   * - 47
+     - The chip times the clusters in its own test modes, but the hand-off
+       had a timing view of the functional mode alone.
+     - serious
+     - Views of func, shift and capture at SS, TT and FF, each written in a
+       session of its own. bist and tap are written too and must equal
+       func's, or the hand-off stops.
+     - the hand-off timing check, each view against the routed netlist in
+       every mode at every corner
+   * - 48
+     - Nothing held the hand-off's abstract to the routed layout, so a pin
+       off its shape or metal outside the obstructions would reach the chip
+       unseen.
+     - serious
+     - A check of the abstract against the routed DEF: size, every pin once
+       inside its DEF shape, the supply pins and the cover of all metal.
+     - the hand-off abstract check and its damaged copies
+   * - 49
+     - The chain table and the instruction description were written beside
+       the simulations that prove the chains and the TAP, not read by them.
+     - minor
+     - The cluster's scan shift and TAP simulations take their chains, codes
+       and lengths from those two files, and a BSDL fragment is written from
+       the same source as the instruction description.
+     - the scan shift and TAP simulations of the routed cluster and their
+       damaged descriptions

@@ -119,7 +119,9 @@ simulations of the cluster read, so each release proves them on the routed
 netlists that go with them (see Scan test and Memory test). ``make
 cluster-manifest`` lists every file of the set with its size, SHA-256 and
 the command that wrote it, and fails when a file is missing. ``make
-signoff`` writes the set and its manifest before those simulations.
+signoff`` writes the set and its manifest before those simulations. The set
+of release 1.0 and its manifest come from the run of that name, at commit
+3280aaa.
 
 Placement and supplies
 ----------------------
@@ -139,14 +141,14 @@ cluster uses M8 and M9 for the supplies alone. Signals enter and leave on M4
 to M6. Every shape of the layout lies inside the outline, and the abstract's
 obstructions cover the outline exactly.
 
-The static drop was signed off with ideal supplies at the bumps: 1.73% on
-VDD and 1.73% on VSS in the top and 0.27% and 0.29% in a partition at the
-workload's power of 717 mW. These figures taken 1.25 times, with the
-partition's drop added, give 2.50% and 2.53% against the specification's
+The static drop was signed off with ideal supplies at the bumps: 1.74% on
+VDD and 1.74% on VSS in the top and 0.27% and 0.29% in a partition at the
+workload's power of 722 mW (run record: release 1.0). Both levels' figures
+added and taken 1.25 times give 2.51% and 2.54% against the specification's
 limit of 3% per rail. That limit covers the die alone, so the package and
-the bumps need a budget of the chip's own. In scan shift at 10 ns the
-project's analysis gives 0.71% on VDD and 0.76% on VSS at 1.25 times shift
-power with both levels added, on the same layouts.
+the bumps need a budget of the chip's own. The project's own analysis at
+1.25 times power, with both levels added, gives 1.35% on VDD and 1.47% on
+VSS at the workload's power, and 0.68% and 0.77% in scan shift at 10 ns.
 
 Clocks and resets
 -----------------
@@ -287,3 +289,73 @@ the functional periods.
 
 The TAP's flip-flops, the top's two reset synchronizers and the first
 stages of the other reset synchronizers are not on a chain.
+
+Port budgets
+------------
+
+The chip's side of every port may take the delay below, counted from the
+mean arrival of the port's clock at the cluster's registers. The minimum
+delay outside is 0 on every port. The cluster's own side was signed off with
+every input driven by a BUFx4_ASAP7_75t_R and every output loaded with
+10 fF.
+
+==================================  ==========  ==========  ===============
+Ports                               Clock       Outside     In shift
+==================================  ==========  ==========  ===============
+``eq_valid``, ``eq_data``           clk         400 ps      4,000 ps
+``llr_valid``, ``llr_data``,        clk         355 ps      4,000 ps
+``llr_tag``
+``ring_in_*``, ``ring_out_*``       ring_clk    2,000 ps    4,000 ps
+``tms``, ``tdi``, ``tdo``,          tck         8,000 ps    8,000 ps
+``tdo_en``
+``scan_en``, ``scan_in``,           clk         356 ps      4,000 ps
+``scan_out``
+==================================  ==========  ==========  ===============
+
+``tdo`` and ``tdo_en`` change after the falling edge of ``tck``, and their
+budget counts back from the next rising edge. ``rst_n``, ``ring_rst_n`` and
+``trst_n`` are asynchronous and have no hold check. ``rst_n`` and
+``ring_rst_n`` reach their synchronizers, and through the test-mode bypass
+the registers, within one period of ``clk`` and of ``ring_clk``, without
+clock latency. ``trst_n`` reaches the TAP, and the strap
+``idcode_manufacturer`` the IDCODE register, within 40% of the ``tck``
+period. ``test_mode`` is held by each mode's case
+analysis and must change only while ``rst_n`` and ``ring_rst_n`` are
+asserted.
+
+Spare cells
+-----------
+
+The cluster holds 21 groups of spare cells in its center region and 58 in
+each partition, 1% of each level's placed logic area. A group is two
+TIELOx1 cells and INVx2 (2), INVx4, NAND2x1 (2), NOR2x1 (2), AOI21x1,
+OAI21x1, AOI22x1, OAI22x1, BUFx4 (2) and one SDFHx1, whose clock is on
+``clk``. Every other input is tied low and every output is open. A change
+after release can reconnect them by metal alone, and ``get_cells spare_*``
+finds them in the top or in a partition. The spare flip-flops are on no
+scan chain.
+
+What was not checked
+--------------------
+
+- The kit's DRC deck ran on a sample of windows chosen by the sign-off
+  command, not on the whole layout: 71 of the partition's 352 windows and
+  621 of the cluster's 3,105 (run record: release 1.0).
+- The memories are abstracts without a layout, so the GDS holds empty
+  cells for them and no DRC or LVS covered their inside. Their timing is a
+  typical view only, which the sign-off applies at every corner with a 10%
+  derate, so every path into or out of a memory is an estimate.
+- The BSDL fragment was checked by the project's own short check, not by a
+  BSDL tool, and no chip description has read it.
+- The timing views carry no pulse width, least period or insertion delay
+  that the view check compares, and no bound that leaves the clock latency
+  out.
+
+Known misses
+------------
+
+The design is larger than its first estimate: about 56,100 cells after
+synthesis and 71,000 placed in each partition against 24,000, and about
+20,900 and 28,800 in the top against 14,000. These stay listed as open
+misses of the estimate, with their figures. Every sign-off limit and every
+project check is met.

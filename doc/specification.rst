@@ -1232,9 +1232,9 @@ The center region is sized from the top's synthesis, which gave 20,762 cells
 and 3,122 um2. Scan flip-flops add 300 um2 (0.073 um2 for each of the 4,107
 flip-flops), and repair and the clock tree about 20% more, so the top's cells
 come to about 4,100 um2. The center's 40 x 223.02 um of rows (8,921 um2) hold
-them at 46%. The routed top has 28,756 cells, which take 4,218 um2. Of
-these, 770 are clock buffers and 2,681 are hold buffers (run record: release
-run).
+them at 46%. The routed top has 28,179 cells, which take 4,177 um2. Of
+these, 801 are clock buffers, 2,191 are hold buffers and 336 are spare cells
+(run record: release 1.0).
 
 The top's 4,107 scan flip-flops form eight runs of 513 or 514 between chain
 i of P3 and chain i of P7. The domains are taken smallest first, so that
@@ -1339,10 +1339,10 @@ of its pins, whereas the sign-off's solver feeds each of a partition's M6
 straps at its middle, where the drop is highest, so the estimate serves only
 to compare grids.
 
-At the workload's power of 717 mW for the cluster and 88.4 mW a partition,
-the sign-off's ir check finds 1.73% on VDD and 1.73% on VSS in
+At the workload's power of 722 mW for the cluster and 89.1 mW a partition,
+the sign-off's ir check finds 1.74% on VDD and 1.74% on VSS in
 the top, worst at the middle of P6 and P1, and 0.27% and 0.29% in the
-partition (run record: release run). The grid
+partition (run record: release 1.0). The grid
 of the first pass, with bands of three 1.6 um pairs on M8 and M9 under the
 bump rows and columns and M7 at a pair every 5.4 um over the partitions,
 gave 2.83% and 2.85% in the top.
@@ -1383,25 +1383,24 @@ power by less than 2% (run record: release run), so the figures below stand.
 Each level's power log and the check's report state the activity of each
 mode as it was applied.
 
-The check, run on the layouts of the release run (run record: release run),
-gives these figures. Functional power is 88.66 mW a partition and 718.74 mW
-for the cluster, shift power 38.68 mW and 315.18 mW, and each drop is solved
-at 1.25 times that power. The top's worst node lies at a partition's pins in
-both modes. The next whole run of ``make signoff`` will give the figures of
-its own layouts.
+The check gives these figures on the layouts of release 1.0 (run record:
+release 1.0). Functional power is 89.29 mW a partition and 723.86 mW for the
+cluster, shift power 38.93 mW and 317.07 mW, and each drop is solved at 1.25
+times that power. The top's worst node lies at a partition's pins in both
+modes.
 
 =====  ====  =========  ===========================  ==============
 Mode   Rail  Partition  Top at the partitions' pins  Sum (limit 3%)
 =====  ====  =========  ===========================  ==============
-func   VDD   0.298%     1.046%                       1.343%
-func   VSS   0.278%     1.182%                       1.460%
-shift  VDD   0.250%     0.456%                       0.706%
-shift  VSS   0.247%     0.516%                       0.762%
+func   VDD   0.298%     1.053%                       1.351%
+func   VSS   0.278%     1.190%                       1.468%
+shift  VDD   0.218%     0.459%                       0.677%
+shift  VSS   0.250%     0.519%                       0.769%
 =====  ====  =========  ===========================  ==============
 
 The check's solver, like the estimate's, takes each partition's current over
 all of its pins. The sign-off's figures above, taken 1.25 times and with the
-partition's own drop added, give 2.50% and 2.53% at functional power, also
+partition's own drop added, give 2.51% and 2.54% at functional power, also
 within the limit. Each memory counts with its Liberty view's power plus the
 specification's estimate (2.0 mW per 256x64, 1.2 mW per 64x64 and 2.5 mW per
 64x256), as the sign-off's power check counts it, in both modes.

@@ -126,6 +126,26 @@ hold at the fast corner.
      - 0
      - 0 router markers, LVS clean, DRC clean on the sampled windows
      - 71,054 partition and 28,756 top cells
+   * - closure pass
+     - both
+     - GDS with spare cells and the ECO stage, full sign-off of both levels
+       (PASS, PASS)
+     - partition +13.2 ps, top +38.4 ps (flat +17.4 ps)
+     - 0
+     - partition +6.3 ps, top +14.0 ps (flat +7.2 ps)
+     - 0
+     - 0 router markers, LVS clean, DRC clean on the sampled windows
+     - 71,975 partition and 28,179 top cells, 51.9% utilization
+   * - release 1.0
+     - both
+     - GDS, full sign-off of both levels and the hand-off set from a clean
+       checkout at 3280aaa (PASS, PASS)
+     - partition +13.2 ps, top +38.4 ps (flat +17.4 ps, shift +158.3 ps)
+     - 0
+     - partition +6.3 ps, top +14.0 ps (flat +7.3 ps)
+     - 0
+     - 0 router markers, LVS clean, DRC clean on the sampled windows
+     - 71,975 partition and 28,179 top cells, 51.9% utilization
 
 Each run named in the table has a record of the same title in this folder,
 and the two mutation rows share one. The sign-off command writes the

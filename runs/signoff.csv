@@ -3,33 +3,33 @@ demapper_cluster,bench_latency_cycles,85
 demapper_cluster,bench_llr_vectors_per_cycle,2
 demapper_cluster,bench_steady_end_ns,9734
 demapper_cluster,bench_steady_start_ns,7915
-demapper_cluster,cell_area_um2,4218.23
+demapper_cluster,cell_area_um2,4176.59
 demapper_cluster,core_area_um2,300655
 demapper_cluster,die_area_um2,301383
 demapper_cluster,excepted_endpoints,2232
 demapper_cluster,exceptions,35
-demapper_cluster,hold_slack_ns,0.010514
+demapper_cluster,hold_slack_ns,0.014
 demapper_cluster,max_delays_ns,40.7778
 demapper_cluster,period_ns,0.8889
-demapper_cluster,power_mw,716.991
-demapper_cluster,setup_slack_ns,0.03777
+demapper_cluster,power_mw,722.038
+demapper_cluster,setup_slack_ns,0.038444
 demapper_cluster,synth_cells,20882
 demapper_cluster,timed_endpoints,58355
-demapper_cluster,wire_length_um,288382
+demapper_cluster,wire_length_um,290433
 demapper_partition,bench_latency_cycles,85
 demapper_partition,bench_llr_vectors_per_cycle,2
 demapper_partition,bench_steady_end_ns,9734
 demapper_partition,bench_steady_start_ns,7915
-demapper_partition,cell_area_um2,11231.7
+demapper_partition,cell_area_um2,11347.8
 demapper_partition,core_area_um2,32810.8
 demapper_partition,die_area_um2,33606.3
 demapper_partition,excepted_endpoints,5468
 demapper_partition,exceptions,21
-demapper_partition,hold_slack_ns,0.005861
+demapper_partition,hold_slack_ns,0.006323
 demapper_partition,max_delays_ns,13.7778
 demapper_partition,period_ns,0.8889
-demapper_partition,power_mw,88.4489
-demapper_partition,setup_slack_ns,0.001083
+demapper_partition,power_mw,89.0715
+demapper_partition,setup_slack_ns,0.013183
 demapper_partition,synth_cells,56116
 demapper_partition,timed_endpoints,148255
-demapper_partition,wire_length_um,465364
+demapper_partition,wire_length_um,472711

@@ -11,17 +11,24 @@ hardened partition (`demapper_partition`) under a shared top
 (`demapper_cluster`), with 80 SRAM macros, March C- BIST on every macro, full
 scan, an IEEE 1149.1 TAP and a control ring.
 
-![routed cluster](runs/pictures/release_route.png)
+![routed cluster](runs/pictures/release_1_0_route.png)
 
-Both levels are signed off. One `make signoff` from a clean checkout at
-commit 6b20deb rebuilt both levels to GDS and ended **SIGNOFF PASS** at each
-in all five modes, the partition with 27 checks and the cluster with 29
-(its levels item included), and every one of the project's own checks
-passed (run record: release run). The hand-off views come from the same
-layouts (`make cluster-handoff`, integration notes in the documents). Both
-levels hold more cells than the specification's estimates, which stand in
-`signoff/pending` with their figures. The DRC deck of the sign-off checks a
-sample of the windows at each level, and the memories have no layout.
+Release 1.0 is commit 3280aaa. One `make signoff` from a clean checkout at
+that commit, with an empty build folder, rebuilt both levels to GDS with
+their spare cells and ECO stage and ended **SIGNOFF PASS** at each in all
+five modes, the partition with 28 checks and the cluster with 29 (its
+levels and outline goals included). Every one of the project's own checks
+passed, and the hand-off set was built and held to the layout (run record:
+release 1.0, with the manifest of the set).
+
+Closed: both levels' sign-off, the outline goals, the flat timing across both
+levels, scan through every chain, BIST of all 80 memories from the TAP, the
+static drop at 1.25 times functional and shift power, and the hand-off's
+timing views, abstract and constraints against the routed top. Open: both
+levels hold more cells than the specification's first estimates, which
+stand in `signoff/pending` with their figures (below). The sign-off's DRC
+deck checks a sample of the windows at each level, and the memories have no
+layout, so the GDS needs the real macros' layouts merged in.
 
 ## RTL freeze
 
@@ -44,36 +51,42 @@ record: cluster third pass).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| LLR vectors per cycle, sustained | 2.0 | 2.000 | bench `workload` in the cluster's sign-off, release run at 6b20deb |
+| LLR vectors per cycle, sustained | 2.0 | 2.000 | bench `workload` in the cluster's sign-off, release 1.0 at 3280aaa |
 | Latency, eq_data to llr_data | fixed | 85 cycles in every run | same |
 | Window close to coefficient write | 96 cycles | within bound in every bench run (RTL assertion and LATE_COEFFICIENT) | same |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | release run, 6b20deb |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | same |
 | Cluster sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | same |
-| Partition setup at SS, 5% OCV, all five modes | 0 ps | +1.1 ps | same |
-| Partition hold at FF, all five modes | 0 ps | +5.9 ps | same |
-| Top setup at SS, all five modes | 0 ps | +37.8 ps | same |
-| Top hold at FF, all five modes | 0 ps | +10.5 ps | same |
-| Flat timing of both levels, SS and FF, all modes | 0 ps | setup +22.3 ps (shift +194.5 ps), hold +9.7 ps | same |
-| Clock-pin slew | 60 ps | partition 31.6 ps (TT), top 32.6 ps (TT) and 50.6 ps at SS (project check) | same |
-| Partition utilization | 52% | 51.5% | same |
+| Partition die area (outline goal) | at most 33,650 um2 | 33,606 um2 | same |
+| Cluster die area (outline goal) | at most 301,500 um2 | 301,383 um2 | same |
+| Partition setup at SS, 5% OCV, all five modes | 0 ps | +13.2 ps | same |
+| Partition hold at FF, all five modes | 0 ps | +6.3 ps | same |
+| Top setup at SS, all five modes | 0 ps | +38.4 ps | same |
+| Top hold at FF, all five modes | 0 ps | +14.0 ps | same |
+| Flat timing of both levels, SS and FF, all modes | 0 ps | setup +17.4 ps (shift +158.3 ps), hold +7.3 ps | same |
+| Clock-pin slew | 60 ps | partition 31.2 ps (TT), top 31.7 ps (TT) and 50.7 ps at SS (project check) | same |
+| Partition utilization | 52% | 51.9%, spare cells included | same |
+| Spare cells | about 1% of each level's cell area | 58 groups (928 cells, 100.6 um2) a partition, 21 groups (336 cells, 36.4 um2) in the top | same |
 | Top channels | at most 10 um | 3.96 to 4.01 um, north channel 9.77 um | same |
 | Outline | 6:1 | 6.030:1 (1,348.11 x 223.56 um) | same |
 | SLVT share | at most 25% per level | 0% at both levels | same |
 | Chain balance | within 2% per level | partition 1,687 to 1,694 (0.41%), cluster 14,010 to 14,065 (0.39%) | same |
 | Static drop, partition share at workload power | 0.4% | 0.27% VDD, 0.29% VSS | same |
-| Static drop, top share at workload power | 2.0% | 1.73% VDD, 1.73% VSS | same |
-| Static drop at 1.25 x workload power, both levels added | 3% per rail | 1.34% VDD, 1.46% VSS by the project's solver; 2.50% and 2.53% from both levels' sign-off figures taken 1.25 times | same |
-| Static drop at 1.25 x shift power (10 ns, half of the chain bits changing each cycle), both levels added | 3% per rail | 0.71% VDD, 0.76% VSS by the project's solver | check alone at 0692b8e, run on the layouts of the release run |
-| Scan shift through every chain, routed netlists | all chains | 8 of 8 at each level | same |
-| BIST from the TAP on the routed cluster | all 80 macros | done 0xff, 0 of 80 failed, IDCODE and bypass length 1 read | same |
+| Static drop, top share at workload power | 2.0% | 1.74% VDD, 1.74% VSS | same |
+| Static drop at 1.25 x workload power, both levels added | 3% per rail | 1.35% VDD, 1.47% VSS by the project's solver | same |
+| Static drop at 1.25 x shift power (10 ns, half of the chain bits changing each cycle), both levels added | 3% per rail | 0.68% VDD, 0.77% VSS by the project's solver | same |
+| Scan shift through every chain, routed netlists | all chains | 8 of 8 at each level, the cluster's as the hand-off's chain table gives them | same |
+| BIST from the TAP on the routed cluster | all 80 macros | done 0xff, 0 of 80 failed, every instruction's register length as described | same |
 | Control outputs after reset, four-state | never unknown | none unknown at either level | same |
+| Hand-off timing views against the routed netlist | 1% or 2 ps | 15 modes and corners, worst 2.8 ps at `ring_out_data[14]` within its 1% | same |
+| Hand-off constraints against the sign-off's | 0.1 ps | 0.000 ps in every mode at SS, TT and FF | same |
+| Hand-off abstract against the routed layout | exact | 467 of 467 pins inside their shapes, all metal covered | same |
 | Coverage of lines and branches | 90% | partition 99.5% and 99.1%, cluster 99.7% and 99.6% | same |
 | Mutants caught (all, control) | 85%, 70% | partition 86.7%, 95%; cluster 86.7%, 85% | same |
 | DRC and LVS | clean | LVS clean at both levels; DRC clean on the windows that the deck samples (71 of 352 in the partition, 621 of 3,105 in the cluster), stock markers only; the memories have no layout | same |
-| Partition cells | about 24,000 | 56,116 synthesized, 71,054 placed (miss) | same |
-| Top cells | about 14,000 | 20,882 synthesized, 28,756 placed (miss) | same |
-| Partition power, workload | estimate | 88.4 mW (SRAMs at the specification's estimates on top of their views) | same |
-| Cluster power, workload | estimate | 717 mW | same |
+| Partition cells | about 24,000 (first estimate; planned size now about 56,100 and 71,000) | 56,116 synthesized, 71,975 placed (miss of the estimate) | same |
+| Top cells | about 14,000 (first estimate; planned size now about 20,900 and 28,800) | 20,882 synthesized, 28,179 placed (miss of the estimate) | same |
+| Partition power, workload | estimate | 89.1 mW (SRAMs at the specification's estimates on top of their views) | same |
+| Cluster power, workload | estimate | 722 mW | same |
 
 ## Repository
 
@@ -102,8 +115,16 @@ record: cluster third pass).
 
 Every synthesis and layout run of both levels is pinned to four threads,
 so that a rebuild from a clean checkout repeats the signed-off layouts. The
-release run repeated the partition's layout and the top's layout of the
-same commit exactly.
+release 1.0 run repeated the layouts of both levels built from the working
+tree at the same commit, file for file.
+
+To rebuild the hand-off set of release 1.0, check out 3280aaa and run
+`make cluster-handoff cluster-manifest` (or the whole `make signoff`, which
+builds and checks it). The set lands in `build/demapper_cluster/handoff`,
+and its manifest must give the SHA-256 sums of the release's manifest in
+`runs/` for every file but the GDS, whose date records change with each
+stream-out (a stream compare finds the layouts equal). A second build from
+the working tree at the same commit gave exactly that.
 
 The sign-off command `signoff` is a tool that the project needs; it is
 installed on the build machine and is not part of this repository. CI runs
