@@ -145,8 +145,11 @@ The static drop was signed off with ideal supplies at the bumps: 1.74% on
 VDD and 1.74% on VSS in the top and 0.27% and 0.29% in a partition at the
 workload's power of 722 mW (run record: release 1.0). Both levels' figures
 added and taken 1.25 times give 2.51% and 2.54% against the specification's
-limit of 3% per rail. That limit covers the die alone, so the package and
-the bumps need a budget of the chip's own. The project's own analysis at
+limit of 3% per rail. That limit covers the die alone, from ideal supplies
+at the bump sites, so the package and the bumps need a budget of the chip's
+own on top of it. Where the chip holds 3% for the whole path, the supply at
+the cluster's bump sites must stay within 0.46% of nominal (3.2 mV at
+0.7 V) at 1.25 times the cluster's power. The project's own analysis at
 1.25 times power, with both levels added, gives 1.35% on VDD and 1.47% on
 VSS at the workload's power, and 0.68% and 0.77% in scan shift at 10 ns.
 

@@ -68,6 +68,17 @@ a scan input timed at speed, now with +13.2 ps against +1.1 ps.
 The record check is not applicable in a run that records. The figures went
 to ``runs/signoff.csv``.
 
+Worst paths
+-----------
+
+The worst ends of both sign-off runs are given above: a scan input timed at
+speed in the partition, a step of the matrix pipeline in the top for setup
+and a register of the top node for hold. The layouts are those of the
+closure pass, so the worst path inside each unit is that of its record: the
+search at +11.0 ps and the matrix pipeline at +30.9 ps at the slow corner,
+the whitener at +14.0 ps, the covariance accumulator at +31.1 ps, and the
+spine hops and head with 177 ps and more.
+
 Project checks
 --------------
 
