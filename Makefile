@@ -7,6 +7,17 @@ CI_CHECKS :=
 # the project's own checks that make signoff runs after the command; each include adds its own
 PROJECT_CHECKS :=
 
+# the release that make builds: 1.0 by default, or its derivative 1.1, whose own settings come first so that they
+# take the place of release 1.0's defaults in the includes below
+RELEASE ?= 1.0
+BUILD := build
+RELEASE_SUFFIX :=
+ifeq ($(RELEASE),1.1)
+include flow/release_1_1.mk
+else ifneq ($(RELEASE),1.0)
+$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
+endif
+
 include tools/tools.mk
 include flow/common/asap7.mk
 include flow/demapper_partition/partition.mk

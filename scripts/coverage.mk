@@ -1,4 +1,4 @@
-COVERAGE_DIR := build/coverage
+COVERAGE_DIR := $(BUILD)/coverage
 
 .PHONY: coverage coverage-partition coverage-cluster
 
@@ -11,7 +11,7 @@ coverage: coverage-partition coverage-cluster
 
 # lines and branches over every bench run, the partition through its first instance in the cluster
 coverage-partition:
-	signoff run -j $(THREADS) -v $(PARTITION_SIGNOFF) --only coverage --out $(COVERAGE_DIR)/$(PARTITION)
+	signoff run -j $(THREADS) -v $(PARTITION_SIGNOFF) $(PARTITION_SIGNOFF_VARS) --only coverage --out $(COVERAGE_DIR)/$(PARTITION)
 
 coverage-cluster:
-	signoff run -j $(THREADS) -v $(CLUSTER_SIGNOFF) --only coverage --out $(COVERAGE_DIR)/$(CLUSTER)
+	signoff run -j $(THREADS) -v $(CLUSTER_SIGNOFF) $(CLUSTER_SIGNOFF_VARS) --only coverage --out $(COVERAGE_DIR)/$(CLUSTER)

@@ -1,5 +1,5 @@
 # abstract and constraints against the routed top
-HANDOFF_CHECKS_DIR := build/handoff_checks
+HANDOFF_CHECKS_DIR := $(BUILD)/handoff_checks
 
 .PHONY: handoff-lef handoff-lef-fails handoff-constraints handoff-constraints-fails
 
@@ -19,7 +19,7 @@ $(HANDOFF_SET): $(CLUSTER_FINAL_DB) $(CLUSTER_DIR)/final.gds $(CLUSTER_SDC_FILES
 # the abstract against the routed DEF: $(call handoff_lef,LEF,RESULT)
 handoff_lef = $(PYTHON_EXE) scripts/handoff/lef_check.py --lef $(1) --def $(CLUSTER_DIR)/final.def \
   --netlist $(CLUSTER_DIR)/final.v --design $(CLUSTER) --tech-lef $(TECH_LEF) $(addprefix --cell-lef ,$(CELL_LEFS)) \
-  --macro-lef $(CLUSTER_VIEWS)/demapper_partition.lef --feeds $(CLUSTER_SIGNOFF) --out $(2)
+  --macro-lef $(CLUSTER_VIEWS)/demapper_partition.lef --feeds $(CLUSTER_POWER_SOURCES) --out $(2)
 
 handoff-lef: $(HANDOFF_SET)
 	@mkdir -p $(HANDOFF_CHECKS_DIR)
@@ -104,7 +104,7 @@ handoff-constraints-fails: $(HANDOFF_SET) | $(HANDOFF_CHECKS_DIR)/fails
 	@$(call handoff_constraints_must_fail,input_delay,endpoints)
 
 # timing views against the routed netlist
-HANDOFF_TIMING_DIR := build/handoff_timing
+HANDOFF_TIMING_DIR := $(BUILD)/handoff_timing
 HANDOFF_TIMING_JOBS ?= 3
 HANDOFF_TIMING_RUNS := $(foreach mode,$(CLUSTER_MODES),$(foreach corner,$(CLUSTER_CORNERS),$(mode)_$(corner)))
 HANDOFF_TIMING_SCRIPTS := scripts/handoff/port_timing.tcl scripts/handoff/compare_timing.py scripts/handoff/liberty.py

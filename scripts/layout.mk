@@ -1,4 +1,4 @@
-LAYOUT_CHECKS_DIR := build/layout_checks
+LAYOUT_CHECKS_DIR := $(BUILD)/layout_checks
 
 .PHONY: layout-checks layout-checks-partition layout-checks-cluster flat-timing layout-checks-fails \
   layout-utilization-fails layout-slvt-fails layout-chains-fails layout-cluster-chains-fails \
@@ -66,8 +66,8 @@ layout-checks-cluster: $(LAYOUT_CHECKS_DIR)/cluster/checks.log
 	@$(call layout_verdict,cluster,$<)
 
 # flat timing, on each level's final netlist and SPEF as the sign-off command writes them
-FLAT_PARTITION_DIR ?= build/signoff/$(PARTITION)
-FLAT_CLUSTER_DIR ?= build/signoff/$(CLUSTER)
+FLAT_PARTITION_DIR ?= build/signoff/$(PARTITION_RUN)
+FLAT_CLUSTER_DIR ?= build/signoff/$(CLUSTER_RUN)
 FLAT_PARTITION_NETLIST ?= $(FLAT_PARTITION_DIR)/layout/final.v
 FLAT_CLUSTER_NETLIST ?= $(FLAT_CLUSTER_DIR)/layout/final.v
 FLAT_PARTITION_SPEF_SS ?= $(FLAT_PARTITION_DIR)/parasitics/SS.spef

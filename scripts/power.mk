@@ -1,5 +1,5 @@
 # drop limit at 1.25 times workload power and at 1.25 times shift power, both levels added in each mode
-POWER_DIR := build/power_checks
+POWER_DIR := $(BUILD)/power_checks
 POWER_SCALE := 1.25
 IR_LIMIT_PCT := 3.0
 
@@ -12,9 +12,9 @@ POWER_LIB_FILES := $(call LIB_VT,L,TT) $(call LIB_VT,R,TT)
 
 # routed layouts and the workload activity that each level's sign-off run writes for them
 PARTITION_IR_DEF ?= $(PARTITION_DIR)/final.def
-PARTITION_ACTIVITY ?= build/signoff/$(PARTITION)/activity/activity.tcl
+PARTITION_ACTIVITY ?= build/signoff/$(PARTITION_RUN)/activity/activity.tcl
 CLUSTER_IR_DEF ?= $(CLUSTER_DIR)/final.def
-CLUSTER_ACTIVITY ?= build/signoff/$(CLUSTER)/activity/activity.tcl
+CLUSTER_ACTIVITY ?= build/signoff/$(CLUSTER_RUN)/activity/activity.tcl
 CLUSTER_IR_SOURCES ?= $(CLUSTER_DIR)/power_sources.tsv
 PARTITION_IR_LEF := $(CLUSTER_VIEWS)/demapper_partition.lef
 

@@ -1,4 +1,4 @@
-SIM_DIR ?= build/simulation_checks
+SIM_DIR ?= $(BUILD)/simulation_checks
 SIM_SCRIPTS := scripts/simulation
 SIM_CASES := tests/cases/simulation
 SIM_CELLS = $(SIM_DIR)/cells/cells.f
@@ -8,11 +8,11 @@ SIM_TIME_LIMIT ?= 1800
 
 # the routed netlists, the partition's chains as the flow recorded them, and the cluster's chains and TAP as the
 # hand-off describes them, so that the descriptions that the chip takes are proven on the netlists
-SIM_PARTITION_NETLIST ?= build/demapper_partition/final.v
-SIM_PARTITION_CHAINS ?= build/demapper_partition/scan_chains.tsv
-SIM_CLUSTER_NETLIST ?= build/demapper_cluster/final.v
+SIM_PARTITION_NETLIST ?= $(BUILD)/demapper_partition/final.v
+SIM_PARTITION_CHAINS ?= $(BUILD)/demapper_partition/scan_chains.tsv
+SIM_CLUSTER_NETLIST ?= $(BUILD)/demapper_cluster/final.v
 SIM_CLUSTER_ON = $(SIM_CLUSTER_NETLIST) with 8 x $(SIM_PARTITION_NETLIST)
-SIM_HANDOFF ?= build/demapper_cluster/handoff
+SIM_HANDOFF ?= $(BUILD)/demapper_cluster/handoff
 SIM_CLUSTER_CHAINS ?= $(SIM_HANDOFF)/scan_chains.tsv
 SIM_TAP_INSTRUCTIONS ?= $(SIM_HANDOFF)/tap_instructions.txt
 
@@ -189,4 +189,4 @@ simulation-checks: SIM_RUNS = $(foreach check,$(SIM_CHECKS),$(check) $(check)-fa
 # are stitched already
 simulation-placed-partition:
 	@$(MAKE) --no-print-directory simulation-checks SIM_RUNS="$(SIM_PARTITION_CHECKS)" SIM_DIR=$(SIM_DIR)/placed \
-	  SIM_PARTITION_NETLIST=build/demapper_partition/place.v
+	  SIM_PARTITION_NETLIST=$(BUILD)/demapper_partition/place.v

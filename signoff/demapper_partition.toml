@@ -1,10 +1,19 @@
-include = "signoff/demapper_partition.limits.toml"
+include = ["signoff/demapper_partition.limits.toml", "$release_settings"]
+name = "demapper_partition$release"
+design = "$design"
+
+# the release's name suffix, design description, settings of its own and build folder, which -D sets for a
+# derivative; the defaults are release 1.0's
+[vars]
+release = ""
+release_settings = "signoff/demapper_partition_1_0.toml"
 design = "designs/demapper_partition.json"
+partition = "build/demapper_partition"
 
 [files]
-synth = "build/demapper_partition/synth/netlist.v"
-def = "build/demapper_partition/final.def"
-gds = "build/demapper_partition/final.gds"
+synth = "$partition/synth/netlist.v"
+def = "$partition/final.def"
+gds = "$partition/final.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"

@@ -1,14 +1,22 @@
 CLUSTER := demapper_cluster
-CLUSTER_DIR := build/$(CLUSTER)
+CLUSTER_DIR := $(BUILD)/$(CLUSTER)
 
 # the top's last database, which the ECO stage writes with final.def, final.v and final.spef
 CLUSTER_FINAL_DB := $(CLUSTER_DIR)/final.odb
 
-CLUSTER_JSON := design.json
+CLUSTER_JSON ?= design.json
 CLUSTER_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CLUSTER_JSON))
 CLUSTER_SDC := constraints/$(CLUSTER)/flow.sdc
 CLUSTER_SDC_FILES := $(sort $(wildcard constraints/$(CLUSTER)/*.sdc))
 CLUSTER_SIGNOFF := signoff/$(CLUSTER).toml
+CLUSTER_POWER_SOURCES ?= signoff/$(CLUSTER)_1_0.toml
+CLUSTER_RUN := $(CLUSTER)$(RELEASE_SUFFIX)
+CLUSTER_DROP_ESTIMATE ?= flow/demapper_cluster/drop_estimate.tcl
+# the floorplan step's script, and the files of a release's own floorplan settings
+CLUSTER_INIT ?= flow/demapper_cluster/init.tcl
+CLUSTER_FLOORPLAN_SETTINGS ?=
+# files that a release adds to the hand-off set, given its folder
+handoff_extra ?=
 CLUSTER_VIEWS := $(CLUSTER_DIR)/views
 TYPICAL_LIB_FILES := $(call LIB_VT,L,TT) $(call LIB_VT,R,TT)
 
@@ -97,12 +105,12 @@ $(CLUSTER_VIEWS)/views.stamp: $(CLUSTER_VIEWS)/source.stamp
 # floorplan, grid, pins and scan flip-flops
 $(CLUSTER_DIR)/floorplan.stamp: $(CLUSTER_DIR)/synth.stamp $(CLUSTER_VIEWS)/source.stamp FORCE
 	@flow/common/stamp.sh $@ $< $(CLUSTER_VIEWS)/source.stamp flow/common/load.tcl flow/common/checks.tcl flow/common/scan.tcl \
-	  flow/demapper_cluster/init.tcl flow/demapper_cluster/floorplan.tcl flow/demapper_cluster/pdn.tcl \
-	  flow/demapper_cluster/pins.tcl
+	  $(CLUSTER_INIT) flow/demapper_cluster/floorplan.tcl flow/demapper_cluster/pdn.tcl \
+	  flow/demapper_cluster/pins.tcl $(CLUSTER_FLOORPLAN_SETTINGS)
 
 $(CLUSTER_DIR)/floorplan.odb: $(CLUSTER_DIR)/floorplan.stamp $(CLUSTER_VIEWS)/views.stamp | $(CLUSTER_DIR)/synth/netlist.v
 	@echo "floorplan of $(CLUSTER)"
-	@$(CLUSTER_ENV) $(call run_layout,flow/demapper_cluster/init.tcl,$(CLUSTER_DIR)/floorplan.log)
+	@$(CLUSTER_ENV) $(call run_layout,$(CLUSTER_INIT),$(CLUSTER_DIR)/floorplan.log)
 	@grep -E "^scan:" $(CLUSTER_DIR)/floorplan.log
 
 # global placement, the top's share of the scan chains, detailed placement
@@ -150,6 +158,7 @@ $(CLUSTER_FINAL_DB): $(CLUSTER_DIR)/eco.stamp | $(CLUSTER_DIR)/route.odb
 	@echo "ECO of $(CLUSTER)"
 	@$(CLUSTER_ENV) MODE_SDCS="$(CLUSTER_MODE_SDCS)" $(call run_layout,flow/demapper_cluster/eco.tcl,$(CLUSTER_DIR)/eco.log)
 	@grep -E "^eco:" $(CLUSTER_DIR)/eco.log
+	$(call eco_check,$(CLUSTER_DIR))
 
 # the partition's GDS by content, since the top reads it as it stands and never rebuilds the partition
 $(CLUSTER_DIR)/partition_gds.stamp: FORCE | $(CLUSTER_DIR)
@@ -196,7 +205,7 @@ cluster-clock-slew-fails: $(CLUSTER_FINAL_DB)
 
 # every check of the sign-off command on the routed top, once the clock slew holds
 cluster-signoff: $(CLUSTER_DIR)/final.gds $(CLUSTER_DIR)/clock_slew.txt
-	signoff run -j $(THREADS) $(CLUSTER_SIGNOFF) $(SIGNOFF_ARGS) -D cluster=$(CLUSTER_DIR) -D partition=$(patsubst %/,%,$(dir $(PARTITION_GDS)))
+	signoff run -j $(THREADS) $(CLUSTER_SIGNOFF) $(CLUSTER_SIGNOFF_VARS) $(SIGNOFF_ARGS) -D cluster=$(CLUSTER_DIR) -D partition=$(patsubst %/,%,$(dir $(PARTITION_GDS)))
 
 # one session for each timing view, one thread each and three side by side; the slow functional one also writes
 # the abstract
@@ -256,17 +265,19 @@ cluster-handoff: $(CLUSTER_DIR)/final.gds
 # the instructions also as a BSDL fragment, checked against the text that the TAP simulation reads
 	@python3 flow/demapper_cluster/tap_instructions.py rtl/top --bsdl $(CLUSTER_HANDOFF)/demapper_cluster.bsd
 	@python3 scripts/check_bsdl.py $(CLUSTER_HANDOFF)/demapper_cluster.bsd --instructions $(CLUSTER_HANDOFF)/tap_instructions.txt
+	$(call handoff_extra,$(CLUSTER_HANDOFF))
 	@ls $(CLUSTER_HANDOFF)
 
 # size, SHA-256 and writer of every file of the hand-off set; make signoff writes the hand-off and its manifest
 # before the simulations, which read the hand-off's chain and instruction descriptions, and a release copies the
 # manifest into runs/
 CLUSTER_MANIFEST ?= $(CLUSTER_DIR)/handoff_manifest.rst
+CLUSTER_MANIFEST_SCRIPT ?= flow/demapper_cluster/manifest.py
 PROJECT_CHECKS += cluster-handoff cluster-manifest cluster-manifest-fails
 .PHONY: cluster-manifest cluster-manifest-fails
 
 cluster-manifest:
-	@python3 flow/demapper_cluster/manifest.py $(CLUSTER_HANDOFF) $(CLUSTER_MANIFEST)
+	@python3 $(CLUSTER_MANIFEST_SCRIPT) $(CLUSTER_HANDOFF) $(CLUSTER_MANIFEST)
 
 # the manifest of a set without its BSDL fragment, which must fail on that file alone
 CLUSTER_MANIFEST_FAILS := $(CLUSTER_DIR)/manifest_fails
@@ -275,7 +286,7 @@ cluster-manifest-fails:
 	@test -f $(CLUSTER_HANDOFF)/demapper_cluster.bsd || { echo "FAIL $@: $(CLUSTER_HANDOFF) has no BSDL fragment to leave out"; false; }
 	@for file in $(CLUSTER_HANDOFF)/*; do ln -s $$(realpath $$file) $(CLUSTER_MANIFEST_FAILS)/handoff/; done
 	@rm $(CLUSTER_MANIFEST_FAILS)/handoff/demapper_cluster.bsd
-	@if python3 flow/demapper_cluster/manifest.py $(CLUSTER_MANIFEST_FAILS)/handoff $(CLUSTER_MANIFEST_FAILS)/manifest.rst \
+	@if python3 $(CLUSTER_MANIFEST_SCRIPT) $(CLUSTER_MANIFEST_FAILS)/handoff $(CLUSTER_MANIFEST_FAILS)/manifest.rst \
 	  > $(CLUSTER_MANIFEST_FAILS)/manifest.log; then echo "FAIL $@: the manifest passed a set without its BSDL fragment"; false; fi
 	@test "$$(grep -c ^FAIL $(CLUSTER_MANIFEST_FAILS)/manifest.log)" = 1 && grep -q "demapper_cluster.bsd is missing" \
 	  $(CLUSTER_MANIFEST_FAILS)/manifest.log || { cat $(CLUSTER_MANIFEST_FAILS)/manifest.log; echo "FAIL $@: not the failure expected"; false; }
@@ -283,7 +294,7 @@ cluster-manifest-fails:
 
 # the TAP's descriptions from the RTL alone, with the BSDL fragment's own check, and that check on a copy whose
 # BIST_STATUS opcode is one bit short and whose BIST_STATUS register has no length, where it must fail on both
-TAP_DESCRIPTION := build/tap_description
+TAP_DESCRIPTION := $(BUILD)/tap_description
 CI_CHECKS += tap-bsdl tap-bsdl-fails
 .PHONY: tap-bsdl tap-bsdl-fails
 
@@ -307,17 +318,17 @@ tap-bsdl-fails: tap-bsdl
 # static drop of the top's grid with planned power, before any placement
 cluster-drop-estimate: | $(CLUSTER_DIR)
 	@echo "drop estimate of $(CLUSTER)"
-	@ESTIMATE_DIR=$(CLUSTER_DIR)/estimate $(call run_layout,flow/demapper_cluster/drop_estimate.tcl,$(CLUSTER_DIR)/drop_estimate.log)
+	@ESTIMATE_DIR=$(CLUSTER_DIR)/estimate $(call run_layout,$(CLUSTER_DROP_ESTIMATE),$(CLUSTER_DIR)/drop_estimate.log)
 	@cat $(CLUSTER_DIR)/estimate/drop.txt
 
 # the grid's bump feed points into the sign-off configuration
 cluster-power-sources: $(CLUSTER_DIR)/floorplan.odb
-	@python3 flow/demapper_cluster/power_sources.py $(CLUSTER_DIR)/power_sources.tsv $(CLUSTER_SIGNOFF)
+	@python3 flow/demapper_cluster/power_sources.py $(CLUSTER_DIR)/power_sources.tsv $(CLUSTER_POWER_SOURCES)
 
 # constraints and taps before routing, on the placed top
 cluster-early: $(CLUSTER_DIR)/place.odb
-	@python3 flow/demapper_cluster/power_sources.py --check $(CLUSTER_DIR)/power_sources.tsv $(CLUSTER_SIGNOFF)
-	signoff run -j $(THREADS) $(CLUSTER_SIGNOFF) --early $(CLUSTER_DIR)/place.def
+	@python3 flow/demapper_cluster/power_sources.py --check $(CLUSTER_DIR)/power_sources.tsv $(CLUSTER_POWER_SOURCES)
+	signoff run -j $(THREADS) $(CLUSTER_SIGNOFF) $(CLUSTER_SIGNOFF_VARS) --early $(CLUSTER_DIR)/place.def
 
 cluster-picture: $(CLUSTER_DIR)/place.odb
 	@TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS=$(CLUSTER_VIEWS)/demapper_partition.lef \
@@ -340,8 +351,8 @@ cluster-grid-picture: $(CLUSTER_FINAL_DB)
 
 # sources, lock, bench and mutants; the partition's modules are drawn here too
 cluster-sources:
-	signoff run -j $(THREADS) $(CLUSTER_SIGNOFF) --only lock,design,bench,mutants
+	signoff run -j $(THREADS) $(CLUSTER_SIGNOFF) $(CLUSTER_SIGNOFF_VARS) --only lock,design,bench,mutants
 
 # constraints before the partition is routed: on the synthesized top, whose partitions have no views yet
 cluster-early-synthesis: $(CLUSTER_DIR)/synth/netlist.v
-	signoff run -j $(THREADS) $(CLUSTER_SIGNOFF) --early $(CLUSTER_DIR)/synth/netlist.v
+	signoff run -j $(THREADS) $(CLUSTER_SIGNOFF) $(CLUSTER_SIGNOFF_VARS) --early $(CLUSTER_DIR)/synth/netlist.v

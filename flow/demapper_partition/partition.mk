@@ -1,14 +1,15 @@
 PARTITION := demapper_partition
-PARTITION_DIR := build/$(PARTITION)
-PARTITION_JSON := designs/$(PARTITION).json
+PARTITION_DIR := $(BUILD)/$(PARTITION)
+PARTITION_JSON ?= designs/$(PARTITION).json
 PARTITION_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PARTITION_JSON))
 PARTITION_SDC := constraints/$(PARTITION)/flow.sdc
 PARTITION_SDC_FILES := $(sort $(wildcard constraints/$(PARTITION)/*.sdc))
 PARTITION_SIGNOFF := signoff/$(PARTITION).toml
+PARTITION_RUN := $(PARTITION)$(RELEASE_SUFFIX)
 
 # core outline in sites and rows, derived in the specification, section Floorplan and budgets
-PARTITION_CORE_SITES := 2900
-PARTITION_CORE_ROWS := 776
+PARTITION_CORE_SITES ?= 2900
+PARTITION_CORE_ROWS ?= 776
 
 # registers of unpacked arrays take the RTL reader's names, one index over the whole array (sorted_metric[33], not
 # sorted_metric[1][16]), so that the rtl check pairs the merge lists of the search by name
@@ -16,8 +17,8 @@ PARTITION_FLAT_ARRAYS := 1
 
 # arrays whose rows synthesis would join under those names while the RTL reader keeps them apart; the list keeps
 # their element names from a synthesis without flat names
-PARTITION_REGISTER_NAMES := flow/demapper_partition/register_names.txt
-PARTITION_APART_ARRAYS := u_covariance.term u_detector.u_whitener.product u_detector.u_search.u_z_2_imag.stored \
+PARTITION_REGISTER_NAMES ?= flow/demapper_partition/register_names.txt
+PARTITION_APART_ARRAYS ?= u_covariance.term u_detector.u_whitener.product u_detector.u_search.u_z_2_imag.stored \
   'u_detector.u_search.gen_target[*].u_target.value' u_detector.u_search.u_shared.cost u_detector.u_search.u_root.error
 
 # the first stages of the reset synchronizers stay off the chains
@@ -112,6 +113,8 @@ $(PARTITION_DIR)/route.odb: $(PARTITION_DIR)/route.stamp | $(PARTITION_DIR)/cts.
 	@grep -E "^(tns|wns|worst slack|Design area)" $(PARTITION_DIR)/route.log
 
 # the sign-off modes, each with its constraints
+# a check of the stage's report that a release may add, given the level's build folder
+eco_check ?=
 PARTITION_MODE_SDCS := $(foreach mode,func shift capture bist tap,$(mode) constraints/$(PARTITION)/$(mode).sdc)
 
 # repair of what the sign-off modes still miss on the routed wires, with incremental placement and routing
@@ -123,6 +126,7 @@ $(PARTITION_DIR)/final.odb: $(PARTITION_DIR)/eco.stamp | $(PARTITION_DIR)/route.
 	@$(PARTITION_ENV) FAST_LIB_FILES="$(FAST_LIB_FILES)" MODE_SDCS="$(PARTITION_MODE_SDCS)" \
 	  $(call run_layout,flow/demapper_partition/eco.tcl,$(PARTITION_DIR)/eco.log)
 	@grep -E "^eco:" $(PARTITION_DIR)/eco.log
+	$(call eco_check,$(PARTITION_DIR))
 
 # GDS of the final DEF with the kit's cell layouts; the memories have no layout of their own
 $(PARTITION_DIR)/final.gds: $(PARTITION_DIR)/final.odb
@@ -166,15 +170,15 @@ partition-equiv: $(PARTITION_DIR)/synth/netlist.v
 
 # every check of the sign-off command on the routed partition
 partition-signoff: $(PARTITION_DIR)/final.gds
-	signoff run -j $(THREADS) $(PARTITION_SIGNOFF) $(SIGNOFF_ARGS)
+	signoff run -j $(THREADS) $(PARTITION_SIGNOFF) $(PARTITION_SIGNOFF_VARS) $(SIGNOFF_ARGS)
 
 # sources, lock and bench
 partition-sources:
-	signoff run -j $(THREADS) $(PARTITION_SIGNOFF) --only lock,design,bench
+	signoff run -j $(THREADS) $(PARTITION_SIGNOFF) $(PARTITION_SIGNOFF_VARS) --only lock,design,bench
 
 # constraints and taps before routing, on the placed design, else on the synthesized netlist
 partition-early: $(PARTITION_DIR)/synth/netlist.v
-	signoff run -j $(THREADS) $(PARTITION_SIGNOFF) --early $(if $(PARTITION_PLACED),$(PARTITION_DIR)/place.def,$(PARTITION_DIR)/synth/netlist.v)
+	signoff run -j $(THREADS) $(PARTITION_SIGNOFF) $(PARTITION_SIGNOFF_VARS) --early $(if $(PARTITION_PLACED),$(PARTITION_DIR)/place.def,$(PARTITION_DIR)/synth/netlist.v)
 
 partition-picture: $(PARTITION_DIR)/place.odb
 	@TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" PICTURE_DEF=$(PARTITION_DIR)/place.def \

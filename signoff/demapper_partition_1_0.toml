@@ -1,0 +1,1 @@
+# release 1.0 adds nothing to the configuration shared with its derivative
