@@ -33,7 +33,7 @@ PARTITION_ENV = DESIGN=$(PARTITION) RESULT_DIR=$(PARTITION_DIR) THREADS=$(THREAD
   SYNTH_NETLIST=$(PARTITION_DIR)/synth/netlist.v \
   SCAN_EXCLUDED="$(PARTITION_SCAN_EXCLUDED)" CORE_SITES=$(PARTITION_CORE_SITES) CORE_ROWS=$(PARTITION_CORE_ROWS)
 
-.PHONY: partition partition-synth partition-floorplan partition-place partition-check partition-check-fails \
+.PHONY: partition partition-unit-sizes partition-synth partition-floorplan partition-place partition-check partition-check-fails \
   partition-equiv partition-early partition-picture partition-route-picture partition-sources partition-cts partition-route partition-eco \
   partition-gds \
   partition-signoff
@@ -189,3 +189,12 @@ partition-route-picture: $(PARTITION_DIR)/final.gds
 	@TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" PICTURE_DEF=$(PARTITION_DIR)/final.def \
 	  PICTURE=$(PARTITION_DIR)/final.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/common/picture.tcl \
 	  > $(PARTITION_DIR)/route_picture.log 2>&1
+
+# cells, registers and area of each unit, from a synthesis that keeps every module apart, for the run records
+partition-unit-sizes: | $(PARTITION_DIR)
+	@rm -rf $(PARTITION_DIR)/units && mkdir -p $(PARTITION_DIR)/units
+	@$(PARTITION_ENV) SYNTH_DIR=$(PARTITION_DIR)/units RTL_FILES="$(PARTITION_RTL)" SYNTH_SDC=$(PARTITION_SDC) \
+	  $(call run_unit_sizes,$(PARTITION_DIR)/units/synth.log)
+	@python3 scripts/area/unit_table.py $(PARTITION_DIR)/units/cells_by_module.txt \
+	  $(if $(UNIT_SIZES_BEFORE),--before $(UNIT_SIZES_BEFORE)) > $(PARTITION_DIR)/units/units.rst
+	@cat $(PARTITION_DIR)/units/units.rst
