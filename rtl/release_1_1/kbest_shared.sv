@@ -1,0 +1,150 @@
+module kbest_shared
+  import detector_pkg::*;
+#(
+  parameter int CANDIDATES = 4
+) (
+  input  logic                      clk,
+  input  logic                      batch_first,
+  input  logic                      merge_first,
+  input  logic                      finish,
+  input  logic [METRIC_WIDTH-1:0]   parent_metric [CANDIDATES],
+  input  logic [2:0]                parent_levels [CANDIDATES],
+  input  logic signed [Z_WIDTH-1:0] target,
+  input  logic signed [15:0]        diagonal,
+  input  logic [63:0]               priors,
+  output logic [2:0]                held_levels [CANDIDATES],
+  output logic [2:0]                chosen_parent [CANDIDATES],
+  output logic [2:0]                chosen_level [CANDIDATES],
+  output logic [METRIC_WIDTH-1:0]   survivor_metric [CANDIDATES],
+  output logic [5:0]                survivor_levels [CANDIDATES]
+);
+
+  localparam int BATCH = 2 * CANDIDATES;
+
+  // the target of this layer is the same for every parent, so the eight costs are formed once,
+  // one cycle ahead of the other layers, and only the parent metric is added per child.
+  logic [1:0] batch;
+  logic [1:0] batch_count;
+  logic [1:0] error_batch;
+  logic [1:0] cost_batch;
+  logic [1:0] select_batch;
+
+  assign batch = batch_first ? 2'd0 : batch_count + 2'd1;
+
+  always_ff @(posedge clk) begin
+    batch_count <= batch;
+    error_batch <= batch_count;
+    cost_batch <= error_batch;
+    select_batch <= cost_batch;
+  end
+
+  // level products, stepped by 4W per batch
+  logic signed [PRODUCT_WIDTH-1:0] diagonal_wide;
+  logic signed [PRODUCT_WIDTH-1:0] level_next [2];
+  logic signed [PRODUCT_WIDTH-1:0] level_product [2];
+  logic [7:0] level_prior [2];
+  logic [7:0] error_prior [2];
+
+  assign diagonal_wide = PRODUCT_WIDTH'(diagonal);
+  assign level_next[0] = batch_first ? diagonal_wide - (diagonal_wide <<< 3) : level_product[0] + (diagonal_wide <<< 2);
+  assign level_next[1] = batch_first ? -diagonal_wide - (diagonal_wide <<< 2) : level_product[1] + (diagonal_wide <<< 2);
+
+  for (genvar h = 0; h < 2; h++) begin : gen_level
+    always_ff @(posedge clk) begin
+      level_product[h] <= level_next[h];
+      level_prior[h] <= priors[8 * {batch, 1'(h)} +: 8];
+    end
+  end
+
+  // error
+  logic signed [ERROR_WIDTH-1:0] error [2];
+
+  for (genvar h = 0; h < 2; h++) begin : gen_error
+    always_ff @(posedge clk) begin
+      error[h] <= saturate_error(24'(target) - 24'(level_product[h]));
+      error_prior[h] <= level_prior[h];
+    end
+  end
+
+  // costs, with the prior added per child
+  logic signed [27:0] square [2];
+  logic [15:0] cost [2];
+  logic [7:0] cost_prior [2];
+  logic [METRIC_WIDTH-1:0] parent_base [CANDIDATES];
+
+  for (genvar h = 0; h < 2; h++) begin : gen_cost
+    assign square[h] = error[h] * error[h];
+    always_ff @(posedge clk) begin
+      cost[h] <= square[h][25:10];
+      cost_prior[h] <= error_prior[h];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    parent_base <= parent_metric;
+  end
+
+  // children
+  logic [METRIC_WIDTH:0] child_sum [BATCH];
+  logic [METRIC_WIDTH-1:0] child_metric [BATCH];
+
+  for (genvar p = 0; p < CANDIDATES; p++) begin : gen_parent
+    for (genvar h = 0; h < 2; h++) begin : gen_child
+      assign child_sum[2 * p + h] = {1'b0, parent_base[p]} + {2'b0, cost[h]} + {10'b0, cost_prior[h]};
+      always_ff @(posedge clk) begin
+        child_metric[2 * p + h] <= child_sum[2 * p + h][METRIC_WIDTH] ? '1 : child_sum[2 * p + h][METRIC_WIDTH-1:0];
+      end
+    end
+  end
+
+  // selection
+  logic [METRIC_WIDTH-1:0] list_metric [CANDIDATES];
+  logic [2:0] list_parent [CANDIDATES];
+  logic [2:0] list_level [CANDIDATES];
+
+  survivor_list #(
+    .CANDIDATES(CANDIDATES),
+    .PARENTS(CANDIDATES)
+  ) u_list (
+    .clk,
+    .batch(select_batch),
+    .first(merge_first),
+    .child_metric,
+    .list_metric,
+    .list_parent,
+    .list_level
+  );
+
+  always_ff @(posedge clk) begin
+    if (merge_first) begin
+      held_levels <= parent_levels;
+    end
+  end
+
+  assign chosen_parent = list_parent;
+  assign chosen_level = list_level;
+
+  // survivors
+  logic [2:0] survivor_parent_level [CANDIDATES];
+
+  always_comb begin
+    for (int k = 0; k < CANDIDATES; k++) begin
+      survivor_parent_level[k] = '0;
+      for (int p = 0; p < CANDIDATES; p++) begin
+        if (list_parent[k] == 3'(p)) begin
+          survivor_parent_level[k] = survivor_parent_level[k] | held_levels[p];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (finish) begin
+      for (int k = 0; k < CANDIDATES; k++) begin
+        survivor_metric[k] <= list_metric[k] - list_metric[0];
+        survivor_levels[k] <= {list_level[k], survivor_parent_level[k]};
+      end
+    end
+  end
+
+endmodule
