@@ -21,6 +21,10 @@ module kbest_layer
 );
 
   localparam int BATCH = 2 * CANDIDATES;
+  localparam int PARENT_BITS = $clog2(CANDIDATES);
+
+  localparam int LEVEL_WIDTH = PRODUCT_WIDTH;
+  localparam int DIFFERENCE_WIDTH = 24;
 
   // batch c holds levels 2c and 2c + 1 of every parent
   logic [1:0] batch;
@@ -37,13 +41,13 @@ module kbest_layer
   end
 
   // level products, stepped by 4W per batch
-  logic signed [PRODUCT_WIDTH-1:0] diagonal_wide;
-  logic signed [PRODUCT_WIDTH-1:0] level_next [2];
-  logic signed [PRODUCT_WIDTH-1:0] level_product [2];
+  logic signed [LEVEL_WIDTH-1:0] diagonal_wide;
+  logic signed [LEVEL_WIDTH-1:0] level_next [2];
+  logic signed [LEVEL_WIDTH-1:0] level_product [2];
   logic [7:0] level_prior [2];
   logic [7:0] error_prior [2];
 
-  assign diagonal_wide = PRODUCT_WIDTH'(diagonal);
+  assign diagonal_wide = LEVEL_WIDTH'(diagonal);
   assign level_next[0] = batch_first ? diagonal_wide - (diagonal_wide <<< 3) : level_product[0] + (diagonal_wide <<< 2);
   assign level_next[1] = batch_first ? -diagonal_wide - (diagonal_wide <<< 2) : level_product[1] + (diagonal_wide <<< 2);
 
@@ -61,17 +65,27 @@ module kbest_layer
 
   for (genvar p = 0; p < CANDIDATES; p++) begin : gen_error_parent
     for (genvar h = 0; h < 2; h++) begin : gen_error
+      logic signed [DIFFERENCE_WIDTH-1:0] difference;
+
+      assign difference = DIFFERENCE_WIDTH'(parent_target[p]) - DIFFERENCE_WIDTH'(level_product[h]);
+
       always_ff @(posedge clk) begin
-        error[2 * p + h] <= saturate_error(24'(parent_target[p]) - 24'(level_product[h]));
+        error[2 * p + h] <= saturate_error(24'(difference));
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    parent_base <= parent_metric;
+  // the best parent has metric 0, so only the others need a base
+  assign parent_base[0] = '0;
+
+  for (genvar p = 1; p < CANDIDATES; p++) begin : gen_base
+    always_ff @(posedge clk) begin
+      parent_base[p] <= parent_metric[p];
+    end
   end
 
   // parent metric plus cost plus prior
+  // a child of the best parent is at most 65,520 + 255 and needs no saturation.
   logic signed [27:0] square [BATCH];
   logic [27:0] metric_sum [BATCH];
   logic [METRIC_WIDTH-1:0] child_metric [BATCH];
@@ -79,9 +93,16 @@ module kbest_layer
   for (genvar p = 0; p < CANDIDATES; p++) begin : gen_child_parent
     for (genvar h = 0; h < 2; h++) begin : gen_child
       assign square[2 * p + h] = error[2 * p + h] * error[2 * p + h];
-      assign metric_sum[2 * p + h] = square[2 * p + h] + {1'b0, parent_base[p], 10'd0} + {10'd0, error_prior[h], 10'd0};
-      always_ff @(posedge clk) begin
-        child_metric[2 * p + h] <= metric_sum[2 * p + h][METRIC_WIDTH+10] ? '1 : metric_sum[2 * p + h][METRIC_WIDTH+9:10];
+      if (p == 0) begin : gen_best
+        assign metric_sum[h] = square[h] + {10'd0, error_prior[h], 10'd0};
+        always_ff @(posedge clk) begin
+          child_metric[h] <= metric_sum[h][METRIC_WIDTH+9:10];
+        end
+      end else begin : gen_other
+        assign metric_sum[2 * p + h] = square[2 * p + h] + {1'b0, parent_base[p], 10'd0} + {10'd0, error_prior[h], 10'd0};
+        always_ff @(posedge clk) begin
+          child_metric[2 * p + h] <= metric_sum[2 * p + h][METRIC_WIDTH+10] ? '1 : metric_sum[2 * p + h][METRIC_WIDTH+9:10];
+        end
       end
     end
   end
@@ -120,9 +141,20 @@ module kbest_layer
     for (int k = 0; k < CANDIDATES; k++) begin
       survivor_parent_levels[k] = '0;
       for (int p = 0; p < CANDIDATES; p++) begin
-        if (list_parent[k] == 3'(p)) begin
+        if (list_parent[k][PARENT_BITS-1:0] == PARENT_BITS'(p)) begin
           survivor_parent_levels[k] = survivor_parent_levels[k] | held_levels[p];
         end
+      end
+    end
+  end
+
+  // metrics relative to the best, whose own is therefore 0
+  assign survivor_metric[0] = '0;
+
+  for (genvar k = 1; k < CANDIDATES; k++) begin : gen_survivor_metric
+    always_ff @(posedge clk) begin
+      if (finish) begin
+        survivor_metric[k] <= list_metric[k] - list_metric[0];
       end
     end
   end
@@ -130,7 +162,6 @@ module kbest_layer
   always_ff @(posedge clk) begin
     if (finish) begin
       for (int k = 0; k < CANDIDATES; k++) begin
-        survivor_metric[k] <= list_metric[k] - list_metric[0];
         survivor_levels[k] <= {list_level[k], survivor_parent_levels[k]};
       end
     end

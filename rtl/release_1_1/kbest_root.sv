@@ -29,13 +29,16 @@ module kbest_root
   end
 
   // level products, stepped by 4W per batch
-  logic signed [PRODUCT_WIDTH-1:0] diagonal_wide;
-  logic signed [PRODUCT_WIDTH-1:0] level_next [2];
-  logic signed [PRODUCT_WIDTH-1:0] level_product [2];
+  localparam int LEVEL_WIDTH = PRODUCT_WIDTH;
+  localparam int DIFFERENCE_WIDTH = 24;
+
+  logic signed [LEVEL_WIDTH-1:0] diagonal_wide;
+  logic signed [LEVEL_WIDTH-1:0] level_next [2];
+  logic signed [LEVEL_WIDTH-1:0] level_product [2];
   logic [7:0] level_prior [2];
   logic [7:0] error_prior [2];
 
-  assign diagonal_wide = PRODUCT_WIDTH'(diagonal);
+  assign diagonal_wide = LEVEL_WIDTH'(diagonal);
   assign level_next[0] = batch_first ? diagonal_wide - (diagonal_wide <<< 3) : level_product[0] + (diagonal_wide <<< 2);
   assign level_next[1] = batch_first ? -diagonal_wide - (diagonal_wide <<< 2) : level_product[1] + (diagonal_wide <<< 2);
 
@@ -50,8 +53,12 @@ module kbest_root
   logic signed [ERROR_WIDTH-1:0] error [2];
 
   for (genvar h = 0; h < 2; h++) begin : gen_error
+    logic signed [DIFFERENCE_WIDTH-1:0] difference;
+
+    assign difference = DIFFERENCE_WIDTH'(target) - DIFFERENCE_WIDTH'(level_product[h]);
+
     always_ff @(posedge clk) begin
-      error[h] <= saturate_error(24'(target) - 24'(level_product[h]));
+      error[h] <= saturate_error(24'(difference));
       error_prior[h] <= level_prior[h];
     end
   end
@@ -87,11 +94,20 @@ module kbest_root
     .list_level
   );
 
-  // survivors, metrics relative to the best
+  // survivors, metrics relative to the best, whose own is therefore 0
+  assign survivor_metric[0] = '0;
+
+  for (genvar k = 1; k < CANDIDATES; k++) begin : gen_survivor_metric
+    always_ff @(posedge clk) begin
+      if (finish) begin
+        survivor_metric[k] <= list_metric[k] - list_metric[0];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (finish) begin
       for (int k = 0; k < CANDIDATES; k++) begin
-        survivor_metric[k] <= list_metric[k] - list_metric[0];
         survivor_levels[k] <= list_level[k];
       end
     end

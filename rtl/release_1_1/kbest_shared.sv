@@ -20,6 +20,10 @@ module kbest_shared
 );
 
   localparam int BATCH = 2 * CANDIDATES;
+  localparam int PARENT_BITS = $clog2(CANDIDATES);
+
+  localparam int LEVEL_WIDTH = PRODUCT_WIDTH;
+  localparam int DIFFERENCE_WIDTH = 24;
 
   // the target of this layer is the same for every parent, so the eight costs are formed once,
   // one cycle ahead of the other layers, and only the parent metric is added per child.
@@ -39,13 +43,13 @@ module kbest_shared
   end
 
   // level products, stepped by 4W per batch
-  logic signed [PRODUCT_WIDTH-1:0] diagonal_wide;
-  logic signed [PRODUCT_WIDTH-1:0] level_next [2];
-  logic signed [PRODUCT_WIDTH-1:0] level_product [2];
+  logic signed [LEVEL_WIDTH-1:0] diagonal_wide;
+  logic signed [LEVEL_WIDTH-1:0] level_next [2];
+  logic signed [LEVEL_WIDTH-1:0] level_product [2];
   logic [7:0] level_prior [2];
   logic [7:0] error_prior [2];
 
-  assign diagonal_wide = PRODUCT_WIDTH'(diagonal);
+  assign diagonal_wide = LEVEL_WIDTH'(diagonal);
   assign level_next[0] = batch_first ? diagonal_wide - (diagonal_wide <<< 3) : level_product[0] + (diagonal_wide <<< 2);
   assign level_next[1] = batch_first ? -diagonal_wide - (diagonal_wide <<< 2) : level_product[1] + (diagonal_wide <<< 2);
 
@@ -60,8 +64,12 @@ module kbest_shared
   logic signed [ERROR_WIDTH-1:0] error [2];
 
   for (genvar h = 0; h < 2; h++) begin : gen_error
+    logic signed [DIFFERENCE_WIDTH-1:0] difference;
+
+    assign difference = DIFFERENCE_WIDTH'(target) - DIFFERENCE_WIDTH'(level_product[h]);
+
     always_ff @(posedge clk) begin
-      error[h] <= saturate_error(24'(target) - 24'(level_product[h]));
+      error[h] <= saturate_error(24'(difference));
       error_prior[h] <= level_prior[h];
     end
   end
@@ -80,19 +88,32 @@ module kbest_shared
     end
   end
 
-  always_ff @(posedge clk) begin
-    parent_base <= parent_metric;
+  // the best parent has metric 0, so only the others need a base
+  assign parent_base[0] = '0;
+
+  for (genvar p = 1; p < CANDIDATES; p++) begin : gen_base
+    always_ff @(posedge clk) begin
+      parent_base[p] <= parent_metric[p];
+    end
   end
 
   // children
+  // a child of the best parent is at most 65,520 + 255 and needs no saturation.
   logic [METRIC_WIDTH:0] child_sum [BATCH];
   logic [METRIC_WIDTH-1:0] child_metric [BATCH];
 
   for (genvar p = 0; p < CANDIDATES; p++) begin : gen_parent
     for (genvar h = 0; h < 2; h++) begin : gen_child
-      assign child_sum[2 * p + h] = {1'b0, parent_base[p]} + {2'b0, cost[h]} + {10'b0, cost_prior[h]};
-      always_ff @(posedge clk) begin
-        child_metric[2 * p + h] <= child_sum[2 * p + h][METRIC_WIDTH] ? '1 : child_sum[2 * p + h][METRIC_WIDTH-1:0];
+      if (p == 0) begin : gen_best
+        assign child_sum[h] = {2'b0, cost[h]} + {10'b0, cost_prior[h]};
+        always_ff @(posedge clk) begin
+          child_metric[h] <= child_sum[h][METRIC_WIDTH-1:0];
+        end
+      end else begin : gen_other
+        assign child_sum[2 * p + h] = {1'b0, parent_base[p]} + {2'b0, cost[h]} + {10'b0, cost_prior[h]};
+        always_ff @(posedge clk) begin
+          child_metric[2 * p + h] <= child_sum[2 * p + h][METRIC_WIDTH] ? '1 : child_sum[2 * p + h][METRIC_WIDTH-1:0];
+        end
       end
     end
   end
@@ -131,9 +152,20 @@ module kbest_shared
     for (int k = 0; k < CANDIDATES; k++) begin
       survivor_parent_level[k] = '0;
       for (int p = 0; p < CANDIDATES; p++) begin
-        if (list_parent[k] == 3'(p)) begin
+        if (list_parent[k][PARENT_BITS-1:0] == PARENT_BITS'(p)) begin
           survivor_parent_level[k] = survivor_parent_level[k] | held_levels[p];
         end
+      end
+    end
+  end
+
+  // metrics relative to the best, whose own is therefore 0
+  assign survivor_metric[0] = '0;
+
+  for (genvar k = 1; k < CANDIDATES; k++) begin : gen_survivor_metric
+    always_ff @(posedge clk) begin
+      if (finish) begin
+        survivor_metric[k] <= list_metric[k] - list_metric[0];
       end
     end
   end
@@ -141,7 +173,6 @@ module kbest_shared
   always_ff @(posedge clk) begin
     if (finish) begin
       for (int k = 0; k < CANDIDATES; k++) begin
-        survivor_metric[k] <= list_metric[k] - list_metric[0];
         survivor_levels[k] <= {list_level[k], survivor_parent_level[k]};
       end
     end

@@ -15,10 +15,12 @@ module survivor_list
 
   localparam int BATCH = 2 * PARENTS;
   localparam int KEEP = (CANDIDATES < BATCH) ? CANDIDATES : BATCH;
+  localparam int RANK_BITS = $clog2(BATCH);
+  localparam int PARENT_BITS = (PARENTS > 1) ? $clog2(PARENTS) : 1;
 
   // slot 2p + h holds parent p at level 2 * batch + h, so the slot order is the tie order.
   logic later_wins [BATCH][BATCH];
-  logic [3:0] rank [BATCH];
+  logic [RANK_BITS-1:0] rank [BATCH];
 
   for (genvar q = 0; q < BATCH; q++) begin : gen_pair_row
     for (genvar r = q + 1; r < BATCH; r++) begin : gen_pair
@@ -28,22 +30,22 @@ module survivor_list
 
   always_comb begin
     for (int q = 0; q < BATCH; q++) begin
-      rank[q] = 4'd0;
+      rank[q] = '0;
       for (int r = 0; r < q; r++) begin
-        rank[q] = rank[q] + {3'd0, ~later_wins[r][q]};
+        rank[q] = rank[q] + RANK_BITS'(!later_wins[r][q]);
       end
       for (int r = q + 1; r < BATCH; r++) begin
-        rank[q] = rank[q] + {3'd0, later_wins[q][r]};
+        rank[q] = rank[q] + RANK_BITS'(later_wins[q][r]);
       end
     end
   end
 
   // batch sorted
   logic [METRIC_WIDTH-1:0] sorted_metric [KEEP];
-  logic [2:0] sorted_parent [KEEP];
+  logic [PARENT_BITS-1:0] sorted_parent [KEEP];
   logic [2:0] sorted_level [KEEP];
   logic [METRIC_WIDTH-1:0] pick_metric [KEEP];
-  logic [2:0] pick_parent [KEEP];
+  logic [PARENT_BITS-1:0] pick_parent [KEEP];
   logic [2:0] pick_level [KEEP];
 
   always_comb begin
@@ -52,9 +54,9 @@ module survivor_list
       pick_parent[k] = '0;
       pick_level[k] = '0;
       for (int q = 0; q < BATCH; q++) begin
-        if (rank[q] == 4'(k)) begin
+        if (rank[q] == RANK_BITS'(k)) begin
           pick_metric[k] = pick_metric[k] | child_metric[q];
-          pick_parent[k] = pick_parent[k] | 3'(q / 2);
+          pick_parent[k] = pick_parent[k] | PARENT_BITS'(q / 2);
           pick_level[k] = pick_level[k] | {batch, 1'(q % 2)};
         end
       end
@@ -63,8 +65,25 @@ module survivor_list
 
   always_ff @(posedge clk) begin
     sorted_metric <= pick_metric;
-    sorted_parent <= pick_parent;
     sorted_level <= pick_level;
+  end
+
+  // a single parent leaves every parent rank at 0
+  logic [PARENT_BITS-1:0] list_rank [CANDIDATES];
+  logic [PARENT_BITS-1:0] merge_rank [CANDIDATES];
+
+  if (PARENTS > 1) begin : gen_parents
+    always_ff @(posedge clk) begin
+      sorted_parent <= pick_parent;
+      list_rank <= merge_rank;
+    end
+  end else begin : gen_single_parent
+    assign sorted_parent = '{default: '0};
+    assign list_rank = '{default: '0};
+  end
+
+  for (genvar k = 0; k < CANDIDATES; k++) begin : gen_list_parent
+    assign list_parent[k] = 3'(list_rank[k]);
   end
 
   // merge into the running list
@@ -74,9 +93,14 @@ module survivor_list
   logic batch_wins [CANDIDATES][KEEP];
 
   for (genvar i = 0; i < CANDIDATES; i++) begin : gen_list_row
-    assign old_valid[i] = list_valid[i] & ~first;
+    if (KEEP < CANDIDATES) begin : gen_part
+      assign old_valid[i] = list_valid[i] & ~first;
+    end else begin : gen_full
+      // the first merge fills the list, and it stays full
+      assign old_valid[i] = ~first;
+    end
     for (genvar j = 0; j < KEEP; j++) begin : gen_list_pair
-      assign batch_wins[i][j] = ~old_valid[i] | (sorted_metric[j] < list_metric[i]) | ((sorted_metric[j] == list_metric[i]) & (sorted_parent[j] < list_parent[i]));
+      assign batch_wins[i][j] = ~old_valid[i] | (sorted_metric[j] < list_metric[i]) | ((sorted_metric[j] == list_metric[i]) & (sorted_parent[j] < list_rank[i]));
     end
   end
 
@@ -106,20 +130,19 @@ module survivor_list
   end
 
   logic [METRIC_WIDTH-1:0] merge_metric [CANDIDATES];
-  logic [2:0] merge_parent [CANDIDATES];
   logic [2:0] merge_level [CANDIDATES];
   logic merge_valid [CANDIDATES];
 
   always_comb begin
     for (int k = 0; k < CANDIDATES; k++) begin
       merge_metric[k] = '0;
-      merge_parent[k] = '0;
+      merge_rank[k] = '0;
       merge_level[k] = '0;
       merge_valid[k] = 1'b0;
       for (int i = 0; i <= k; i++) begin
         if (take_list[k][i]) begin
           merge_metric[k] = merge_metric[k] | list_metric[i];
-          merge_parent[k] = merge_parent[k] | list_parent[i];
+          merge_rank[k] = merge_rank[k] | list_rank[i];
           merge_level[k] = merge_level[k] | list_level[i];
           merge_valid[k] = merge_valid[k] | old_valid[i];
         end
@@ -127,7 +150,7 @@ module survivor_list
       for (int j = 0; j <= k && j < KEEP; j++) begin
         if (take_batch[k][j]) begin
           merge_metric[k] = merge_metric[k] | sorted_metric[j];
-          merge_parent[k] = merge_parent[k] | sorted_parent[j];
+          merge_rank[k] = merge_rank[k] | sorted_parent[j];
           merge_level[k] = merge_level[k] | sorted_level[j];
           merge_valid[k] = 1'b1;
         end
@@ -137,9 +160,13 @@ module survivor_list
 
   always_ff @(posedge clk) begin
     list_metric <= merge_metric;
-    list_parent <= merge_parent;
     list_level <= merge_level;
-    list_valid <= merge_valid;
+  end
+
+  if (KEEP < CANDIDATES) begin : gen_valid
+    always_ff @(posedge clk) begin
+      list_valid <= merge_valid;
+    end
   end
 
 endmodule

@@ -21,6 +21,8 @@ module target_unit
   // one parent per unit and cycle, so that every value is ready when the survivors are known
   localparam int UNITS = (CANDIDATES + 3) / 4;
   localparam int ROUNDS = (CANDIDATES + UNITS - 1) / UNITS;
+  localparam bit CHOSEN = LAYER % 2 == 1;
+  localparam int PARENT_BITS = $clog2(CANDIDATES);
 
   logic [1:0] round;
   logic [1:0] round_count;
@@ -31,9 +33,27 @@ module target_unit
     round_count <= round;
   end
 
+  // the value already holds -7 times the coefficient of this layer's level, so that a survivor
+  // adds only 2n times it.
+  logic signed [VALUE_WIDTH-1:0] value_base;
+
+  if (CHOSEN) begin : gen_chosen_base
+    assign value_base = VALUE_WIDTH'(base) + VALUE_WIDTH'(chosen_coefficient) - (VALUE_WIDTH'(chosen_coefficient) <<< 3);
+  end else begin : gen_plain_base
+    assign value_base = VALUE_WIDTH'(base);
+  end
+
+  function automatic logic signed [VALUE_WIDTH-1:0] term(input logic signed [15:0] coefficient, input logic [2:0] level);
+    return VALUE_WIDTH'(coefficient * level_value(level));
+  endfunction
+
+  // per-parent values
+  logic signed [VALUE_WIDTH-1:0] value [CANDIDATES];
+
   // parent levels of each round
   logic [3*LAYER-1:0] unit_levels [UNITS];
   logic [3*LAYER-1:0] sum_levels [UNITS];
+  logic signed [VALUE_WIDTH-1:0] unit_value [UNITS];
 
   for (genvar u = 0; u < UNITS; u++) begin : gen_unit
     always_comb begin
@@ -48,73 +68,71 @@ module target_unit
     always_ff @(posedge clk) begin
       sum_levels[u] <= unit_levels[u];
     end
-  end
 
-  // per-parent values
-  // the value already holds -7 times the coefficient of this layer's level, so that a survivor
-  // adds only 2n times it.
-  logic signed [VALUE_WIDTH-1:0] unit_value [UNITS];
-  logic signed [VALUE_WIDTH-1:0] value [CANDIDATES];
-
-  for (genvar u = 0; u < UNITS; u++) begin : gen_sum
     always_comb begin
-      unit_value[u] = VALUE_WIDTH'(base) + VALUE_WIDTH'(chosen_coefficient) - (VALUE_WIDTH'(chosen_coefficient) <<< 3);
+      unit_value[u] = value_base;
       for (int k = 0; k < LAYER; k++) begin
-        if ((LAYER % 2 == 1) && (k % 2 == 1)) begin
-          unit_value[u] = unit_value[u] + VALUE_WIDTH'(coefficients[k] * level_value(sum_levels[u][3 * k +: 3]));
+        if (CHOSEN && (k % 2 == 1)) begin
+          unit_value[u] = unit_value[u] + term(coefficients[k], sum_levels[u][3 * k +: 3]);
         end else begin
-          unit_value[u] = unit_value[u] - VALUE_WIDTH'(coefficients[k] * level_value(sum_levels[u][3 * k +: 3]));
+          unit_value[u] = unit_value[u] - term(coefficients[k], sum_levels[u][3 * k +: 3]);
         end
       end
     end
   end
 
-  logic [1:0] sum_round;
-
-  always_ff @(posedge clk) begin
-    sum_round <= round;
-  end
-
   for (genvar p = 0; p < CANDIDATES; p++) begin : gen_value
     always_ff @(posedge clk) begin
-      if (sum_round == 2'(p / UNITS)) begin
+      if (round_count == 2'(p / UNITS)) begin
         value[p] <= unit_value[p % UNITS];
       end
     end
   end
 
   // survivor targets
-  logic signed [15:0] coefficient_hold;
-  logic signed [TARGET_WIDTH:0] coefficient_double;
   logic signed [VALUE_WIDTH-1:0] chosen_value [CANDIDATES];
-  logic signed [VALUE_WIDTH:0] target_sum [CANDIDATES];
-
-  always_ff @(posedge clk) begin
-    if (coefficient_load) begin
-      coefficient_hold <= chosen_coefficient;
-    end
-  end
-
-  assign coefficient_double = (TARGET_WIDTH + 1)'(coefficient_hold) <<< 1;
+  logic signed [VALUE_WIDTH-1:0] target_sum [CANDIDATES];
 
   always_comb begin
     for (int k = 0; k < CANDIDATES; k++) begin
       chosen_value[k] = '0;
       for (int p = 0; p < CANDIDATES; p++) begin
-        if (chosen_parent[k] == 3'(p)) begin
+        if (chosen_parent[k][PARENT_BITS-1:0] == PARENT_BITS'(p)) begin
           chosen_value[k] = chosen_value[k] | value[p];
         end
       end
-      target_sum[k] = (VALUE_WIDTH + 1)'(chosen_value[k]) + (chosen_level[k][0] ? (VALUE_WIDTH + 1)'(coefficient_double) : '0) + (chosen_level[k][1] ? ((VALUE_WIDTH + 1)'(coefficient_double) <<< 1) : '0) + (chosen_level[k][2] ? ((VALUE_WIDTH + 1)'(coefficient_double) <<< 2) : '0);
     end
+  end
+
+  // the target of a sample's imaginary part has no term of this layer's level
+  logic signed [15:0] coefficient_hold;
+
+  if (CHOSEN) begin : gen_level_term
+    logic signed [VALUE_WIDTH-1:0] coefficient_double;
+
+    always_ff @(posedge clk) begin
+      if (coefficient_load) begin
+        coefficient_hold <= chosen_coefficient;
+      end
+    end
+
+    assign coefficient_double = VALUE_WIDTH'(coefficient_hold) <<< 1;
+
+    always_comb begin
+      for (int k = 0; k < CANDIDATES; k++) begin
+        target_sum[k] = chosen_value[k] + (chosen_level[k][0] ? coefficient_double : '0) + (chosen_level[k][1] ? (coefficient_double <<< 1) : '0) + (chosen_level[k][2] ? (coefficient_double <<< 2) : '0);
+      end
+    end
+  end else begin : gen_no_level_term
+    assign target_sum = chosen_value;
   end
 
   always_ff @(posedge clk) begin
     if (finish) begin
       for (int k = 0; k < CANDIDATES; k++) begin
-        if (target_sum[k] > (VALUE_WIDTH + 1)'(TARGET_LIMIT)) begin
+        if (target_sum[k] > VALUE_WIDTH'(TARGET_LIMIT)) begin
           target[k] <= TARGET_WIDTH'(TARGET_LIMIT);
-        end else if (target_sum[k] < -(VALUE_WIDTH + 1)'(TARGET_LIMIT)) begin
+        end else if (target_sum[k] < -VALUE_WIDTH'(TARGET_LIMIT)) begin
           target[k] <= -TARGET_WIDTH'(TARGET_LIMIT);
         end else begin
           target[k] <= target_sum[k][TARGET_WIDTH-1:0];
