@@ -34,34 +34,55 @@ module llr_former
 
   // the final list is sorted with metric 0 first, so the best candidate decides one side
   // of every bit and the first candidate with the other bit value decides the other side.
+  // a distance of 128 or more clamps on either side, so each candidate's two rounded
+  // magnitudes are formed once from its low seven bits and shared by the six bits.
+  logic beyond [1:CANDIDATES-1];
+  logic [4:0] raised [1:CANDIDATES-1];
+  logic [3:0] lowered [1:CANDIDATES-1];
+
+  for (genvar k = 1; k < CANDIDATES; k++) begin : gen_distance
+    assign beyond[k] = |metric[k][METRIC_WIDTH-1:7];
+    assign raised[k] = 5'((8'(metric[k][6:0]) + 8'd7) >> 3);
+    assign lowered[k] = metric[k][6:3];
+  end
+
   logic found [6];
-  logic [METRIC_WIDTH-1:0] distance [6];
-  logic [METRIC_WIDTH-3:0] magnitude [6];
+  logic pick_beyond [6];
+  logic [4:0] pick_raised [6];
+  logic [3:0] pick_lowered [6];
+  logic clamped [6];
+  logic [3:0] magnitude [6];
   logic [4:0] bit_llr [6];
 
   always_comb begin
     for (int m = 0; m < 6; m++) begin
       found[m] = 1'b0;
-      distance[m] = '0;
+      pick_beyond[m] = 1'b0;
+      pick_raised[m] = '0;
+      pick_lowered[m] = '0;
       for (int k = CANDIDATES - 1; k >= 1; k--) begin
         if (code[k][m] != code[0][m]) begin
           found[m] = 1'b1;
-          distance[m] = metric[k];
+          pick_beyond[m] = beyond[k];
+          pick_raised[m] = raised[k];
+          pick_lowered[m] = lowered[k];
         end
       end
 
       if (code[0][m]) begin
-        magnitude[m] = (METRIC_WIDTH - 2)'(((METRIC_WIDTH + 1)'(distance[m]) + (METRIC_WIDTH + 1)'(7)) >> 3);
+        clamped[m] = pick_beyond[m] | pick_raised[m][4];
+        magnitude[m] = pick_raised[m][3:0];
       end else begin
-        magnitude[m] = (METRIC_WIDTH - 2)'(distance[m] >> 3);
+        clamped[m] = pick_beyond[m];
+        magnitude[m] = pick_lowered[m];
       end
 
-      if (!found[m] || (magnitude[m] > (METRIC_WIDTH - 2)'(15))) begin
+      if (!found[m] || clamped[m]) begin
         bit_llr[m] = code[0][m] ? -5'sd15 : 5'sd15;
       end else if (code[0][m]) begin
-        bit_llr[m] = -magnitude[m][4:0];
+        bit_llr[m] = -{1'b0, magnitude[m]};
       end else begin
-        bit_llr[m] = magnitude[m][4:0];
+        bit_llr[m] = {1'b0, magnitude[m]};
       end
     end
   end

@@ -18,10 +18,15 @@ module target_unit
   output logic signed [TARGET_WIDTH-1:0] target [CANDIDATES]
 );
 
-  // one parent per unit and cycle, so that every value is ready when the survivors are known
+  // one parent per unit and cycle, so that every value is ready when the survivors are known.
+  // at K = 2 the four cycles of a vector give each parent two, and the target of an imaginary
+  // part, which has no term of this layer's level, takes half of its products in each. the
+  // target of a real part keeps one parent a cycle, because the split left it no smaller.
   localparam int UNITS = (CANDIDATES + 3) / 4;
   localparam int ROUNDS = (CANDIDATES + UNITS - 1) / UNITS;
   localparam bit CHOSEN = LAYER % 2 == 1;
+  localparam bit SPLIT = CANDIDATES == 2 && !CHOSEN;
+  localparam int SLOTS = SPLIT ? LAYER / 2 : LAYER;
   localparam int PARENT_BITS = $clog2(CANDIDATES);
 
   logic [1:0] round;
@@ -50,41 +55,71 @@ module target_unit
   // per-parent values
   logic signed [VALUE_WIDTH-1:0] value [CANDIDATES];
 
-  // parent levels of each round
-  logic [3*LAYER-1:0] unit_levels [UNITS];
-  logic [3*LAYER-1:0] sum_levels [UNITS];
-  logic signed [VALUE_WIDTH-1:0] unit_value [UNITS];
+  if (SPLIT) begin : gen_split
+    // parent 0 is read in its first cycle from the previous layer, and later from the levels
+    // that this layer holds, because the previous layer moves on to the next vector after it.
+    logic step_parent;
+    logic [3*LAYER-1:0] step_levels;
+    logic signed [VALUE_WIDTH-1:0] step_value;
 
-  for (genvar u = 0; u < UNITS; u++) begin : gen_unit
-    always_comb begin
-      unit_levels[u] = '0;
-      for (int x = 0; x < ROUNDS; x++) begin
-        if ((x * UNITS + u < CANDIDATES) && (round == 2'(x))) begin
-          unit_levels[u] = (x < 2) ? parent_levels[x * UNITS + u] : held_levels[x * UNITS + u];
-        end
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      sum_levels[u] <= unit_levels[u];
-    end
+    assign step_parent = round_count[1];
+    assign step_levels = (round_count == 2'd0) ? parent_levels[0] : held_levels[step_parent];
 
     always_comb begin
-      unit_value[u] = value_base;
-      for (int k = 0; k < LAYER; k++) begin
-        if (CHOSEN && (k % 2 == 1)) begin
-          unit_value[u] = unit_value[u] + term(coefficients[k], sum_levels[u][3 * k +: 3]);
+      step_value = round_count[0] ? value[step_parent] : value_base;
+      for (int j = 0; j < SLOTS; j++) begin
+        if (round_count[0]) begin
+          step_value = step_value - term(coefficients[SLOTS + j], step_levels[3 * (SLOTS + j) +: 3]);
         end else begin
-          unit_value[u] = unit_value[u] - term(coefficients[k], sum_levels[u][3 * k +: 3]);
+          step_value = step_value - term(coefficients[j], step_levels[3 * j +: 3]);
         end
       end
     end
-  end
 
-  for (genvar p = 0; p < CANDIDATES; p++) begin : gen_value
-    always_ff @(posedge clk) begin
-      if (round_count == 2'(p / UNITS)) begin
-        value[p] <= unit_value[p % UNITS];
+    for (genvar p = 0; p < 2; p++) begin : gen_value
+      always_ff @(posedge clk) begin
+        if (round_count[1] == 1'(p)) begin
+          value[p] <= step_value;
+        end
+      end
+    end
+  end else begin : gen_units
+    // parent levels of each round
+    logic [3*LAYER-1:0] unit_levels [UNITS];
+    logic [3*LAYER-1:0] sum_levels [UNITS];
+    logic signed [VALUE_WIDTH-1:0] unit_value [UNITS];
+
+    for (genvar u = 0; u < UNITS; u++) begin : gen_unit
+      always_comb begin
+        unit_levels[u] = '0;
+        for (int x = 0; x < ROUNDS; x++) begin
+          if ((x * UNITS + u < CANDIDATES) && (round == 2'(x))) begin
+            unit_levels[u] = (x < 2) ? parent_levels[x * UNITS + u] : held_levels[x * UNITS + u];
+          end
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        sum_levels[u] <= unit_levels[u];
+      end
+
+      always_comb begin
+        unit_value[u] = value_base;
+        for (int k = 0; k < LAYER; k++) begin
+          if (CHOSEN && (k % 2 == 1)) begin
+            unit_value[u] = unit_value[u] + term(coefficients[k], sum_levels[u][3 * k +: 3]);
+          end else begin
+            unit_value[u] = unit_value[u] - term(coefficients[k], sum_levels[u][3 * k +: 3]);
+          end
+        end
+      end
+    end
+
+    for (genvar p = 0; p < CANDIDATES; p++) begin : gen_value
+      always_ff @(posedge clk) begin
+        if (round_count == 2'(p / UNITS)) begin
+          value[p] <= unit_value[p % UNITS];
+        end
       end
     end
   end
