@@ -23,8 +23,10 @@ module kbest_layer
   localparam int BATCH = 2 * CANDIDATES;
   localparam int PARENT_BITS = $clog2(CANDIDATES);
 
-  localparam int LEVEL_WIDTH = PRODUCT_WIDTH;
-  localparam int DIFFERENCE_WIDTH = 24;
+  // |W_ii * a| is at most 229,376 and a carried target at most 262,143, so a level product takes
+  // 19 bits and an error before saturation 20.
+  localparam int LEVEL_WIDTH = 19;
+  localparam int DIFFERENCE_WIDTH = 20;
 
   // batch c holds levels 2c and 2c + 1 of every parent
   logic [1:0] batch;

@@ -29,8 +29,9 @@ module kbest_root
   end
 
   // level products, stepped by 4W per batch
-  localparam int LEVEL_WIDTH = PRODUCT_WIDTH;
-  localparam int DIFFERENCE_WIDTH = 24;
+  // |W_00 * a| is at most 229,376, so a level product takes 19 bits
+  localparam int LEVEL_WIDTH = 19;
+  localparam int DIFFERENCE_WIDTH = Z_WIDTH + 1;
 
   logic signed [LEVEL_WIDTH-1:0] diagonal_wide;
   logic signed [LEVEL_WIDTH-1:0] level_next [2];

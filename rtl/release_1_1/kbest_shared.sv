@@ -22,8 +22,9 @@ module kbest_shared
   localparam int BATCH = 2 * CANDIDATES;
   localparam int PARENT_BITS = $clog2(CANDIDATES);
 
-  localparam int LEVEL_WIDTH = PRODUCT_WIDTH;
-  localparam int DIFFERENCE_WIDTH = 24;
+  // |W_00 * a| is at most 229,376, so a level product takes 19 bits
+  localparam int LEVEL_WIDTH = 19;
+  localparam int DIFFERENCE_WIDTH = Z_WIDTH + 1;
 
   // the target of this layer is the same for every parent, so the eight costs are formed once,
   // one cycle ahead of the other layers, and only the parent metric is added per child.
