@@ -41,23 +41,26 @@ module survivor_list
   end
 
   // batch sorted
+  // every child of a batch has the batch's two upper level bits, which are held once
   logic [METRIC_WIDTH-1:0] sorted_metric [KEEP];
   logic [PARENT_BITS-1:0] sorted_parent [KEEP];
+  logic [1:0] sorted_batch;
+  logic sorted_half [KEEP];
   logic [2:0] sorted_level [KEEP];
   logic [METRIC_WIDTH-1:0] pick_metric [KEEP];
   logic [PARENT_BITS-1:0] pick_parent [KEEP];
-  logic [2:0] pick_level [KEEP];
+  logic pick_half [KEEP];
 
   always_comb begin
     for (int k = 0; k < KEEP; k++) begin
       pick_metric[k] = '0;
       pick_parent[k] = '0;
-      pick_level[k] = '0;
+      pick_half[k] = 1'b0;
       for (int q = 0; q < BATCH; q++) begin
         if (rank[q] == RANK_BITS'(k)) begin
           pick_metric[k] = pick_metric[k] | child_metric[q];
           pick_parent[k] = pick_parent[k] | PARENT_BITS'(q / 2);
-          pick_level[k] = pick_level[k] | {batch, 1'(q % 2)};
+          pick_half[k] = pick_half[k] | 1'(q % 2);
         end
       end
     end
@@ -65,7 +68,12 @@ module survivor_list
 
   always_ff @(posedge clk) begin
     sorted_metric <= pick_metric;
-    sorted_level <= pick_level;
+    sorted_batch <= batch;
+    sorted_half <= pick_half;
+  end
+
+  for (genvar k = 0; k < KEEP; k++) begin : gen_sorted_level
+    assign sorted_level[k] = {sorted_batch, sorted_half[k]};
   end
 
   // a single parent leaves every parent rank at 0
