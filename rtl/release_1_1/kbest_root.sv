@@ -29,9 +29,11 @@ module kbest_root
   end
 
   // level products, stepped by 4W per batch
-  // |W_00 * a| is at most 229,376, so a level product takes 19 bits
+  // |W_00 * a| is at most 229,376, so a level product takes 19 bits. z_0 is at most 262,144
+  // in magnitude, because it has one product of W_00 and y_0, so the error takes 20 bits before
+  // it saturates.
   localparam int LEVEL_WIDTH = 19;
-  localparam int DIFFERENCE_WIDTH = Z_WIDTH + 1;
+  localparam int DIFFERENCE_WIDTH = 20;
 
   logic signed [LEVEL_WIDTH-1:0] diagonal_wide;
   logic signed [LEVEL_WIDTH-1:0] level_next [2];

@@ -22,9 +22,11 @@ module kbest_shared
   localparam int BATCH = 2 * CANDIDATES;
   localparam int PARENT_BITS = $clog2(CANDIDATES);
 
-  // |W_00 * a| is at most 229,376, so a level product takes 19 bits
+  // |W_00 * a| is at most 229,376, so a level product takes 19 bits. z_0 is at most 262,144
+  // in magnitude, because it has one product of W_00 and y_0, so the error takes 20 bits before
+  // it saturates.
   localparam int LEVEL_WIDTH = 19;
-  localparam int DIFFERENCE_WIDTH = Z_WIDTH + 1;
+  localparam int DIFFERENCE_WIDTH = 20;
 
   // the target of this layer is the same for every parent, so the eight costs are formed once,
   // one cycle ahead of the other layers, and only the parent metric is added per child.
