@@ -18,7 +18,7 @@ import search  # noqa: E402
 
 BOUNDS = {
     "level product |W_ii a|": 229376,
-    "difference, layers 0 and 1": 2064384,
+    "difference, layers 0 and 1": 491520,
     "difference, layers 2 to 7": 491519,
     "value before the level term": 3670016,
     "target before the clamp": 3211264,
