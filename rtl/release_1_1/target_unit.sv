@@ -53,6 +53,9 @@ module target_unit
   endfunction
 
   // per-parent values
+  logic [3*LAYER-1:0] unit_levels [UNITS];
+  logic [3*LAYER-1:0] sum_levels [UNITS];
+  logic signed [VALUE_WIDTH-1:0] unit_value [UNITS];
   logic signed [VALUE_WIDTH-1:0] value [CANDIDATES];
 
   if (SPLIT) begin : gen_split
@@ -85,10 +88,6 @@ module target_unit
     end
   end else begin : gen_units
     // parent levels of each round
-    logic [3*LAYER-1:0] unit_levels [UNITS];
-    logic [3*LAYER-1:0] sum_levels [UNITS];
-    logic signed [VALUE_WIDTH-1:0] unit_value [UNITS];
-
     for (genvar u = 0; u < UNITS; u++) begin : gen_unit
       always_comb begin
         unit_levels[u] = '0;
