@@ -97,9 +97,10 @@ Widths
 
 Each width below is the smallest that holds its value over the full input
 range. The bench cases are those of the detector unit bench, 4,000 random
-vectors (seed 1) and the directed set, and the largest values in them come
-from ``tests/unit/detector/search_bounds.py``, which fails where a value
-exceeds its bound.
+vectors (seed 1) and the directed set. The largest values in them come from
+``tests/unit/detector/search_bounds.py``, which fails where a value exceeds
+its bound, and for the error, the cost and the carried target from its
+counts of saturated errors and clamped targets.
 
 ===========================  =====  =====  ==========  ==========  =========
 Value                        1.0    1.1    Bound       Bench       Argument
