@@ -30,6 +30,8 @@ module covariance_accumulator (
   // the row that is still being written.
   logic       read_valid;
   logic [5:0] read_row;
+  logic       slice_busy;
+  logic       accept;
 
   assign read_valid = accept & ~window_first;
   assign read_row = {2'b00, window_parity, window_pair};
@@ -40,11 +42,8 @@ module covariance_accumulator (
   // sum is never sent and whose row is rewritten by the first update of
   // window 2, so it is dropped rather than let into the slices of the one
   // still being summed.
-  logic        slice_busy;
-  logic        accept;
   logic        add_valid;
   logic [5:0]  add_row;
-  logic        add_first;
   logic        add_close;
   logic [39:0] residual_held;
 
@@ -59,7 +58,6 @@ module covariance_accumulator (
   always_ff @(posedge clk) begin
     if (accept) begin
       add_row <= read_row;
-      add_first <= window_first;
       add_close <= window_close;
       residual_held <= residual;
     end
@@ -86,9 +84,22 @@ module covariance_accumulator (
   assign slice_busy = slice_valid[0] | slice_valid[1] | slice_valid[2];
   assign accept = window_valid & ~slice_busy;
 
+  // the selects of the row slice and of the lane operands are registers of
+  // their own, because each of them drives 80 bits
+  logic [3:0] row_select;
   logic [1:0] slice;
 
-  assign slice = {slice_valid[2] | slice_valid[3], slice_valid[1] | slice_valid[3]};
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      row_select <= '0;
+    end else begin
+      row_select <= {row_select[2:0], accept & ~window_first};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slice <= accept ? 2'd0 : slice + 2'd1;
+  end
 
   // residual components
   logic signed [4:0] residual_i [4];
@@ -148,7 +159,7 @@ module covariance_accumulator (
   always_comb begin
     row_slice = '0;
     for (int t = 0; t < 4; t++) begin
-      if (slice_valid[t] && !add_first) begin
+      if (row_select[t]) begin
         row_slice = row_slice | row_data[80 * t +: 80];
       end
     end

@@ -9,7 +9,7 @@
 ../../../rtl/ring/partition_registers.sv
 ../../../rtl/detector/detector_pkg.sv
 ../../../rtl/detector/vector_delay.sv
-../../../rtl/detector/whitener.sv
+../../../rtl/release_1_1/whitener.sv
 ../../../rtl/detector/target_unit.sv
 ../../../rtl/detector/survivor_list.sv
 ../../../rtl/detector/kbest_shared.sv
@@ -24,7 +24,7 @@
 ../../../rtl/release_1_1/covariance_accumulator.sv
 ../../../rtl/partition/window_buffer.sv
 ../../../rtl/partition/coefficient_fetch.sv
-../../../rtl/partition/equalizing_delay.sv
+../../../rtl/release_1_1/equalizing_delay.sv
 ../../../rtl/partition/demapper_partition.sv
 ../../../tb/macros/fakeram_256x64.v
 ../../../tb/macros/fakeram7_64x256.v
