@@ -84,10 +84,9 @@ module covariance_accumulator (
   assign slice_busy = slice_valid[0] | slice_valid[1] | slice_valid[2];
   assign accept = window_valid & ~slice_busy;
 
-  // the selects of the row slice and of the lane operands are registers of
-  // their own, because each of them drives 80 bits
+  // the row slice has a select register of its own, and the lane operands
+  // are selected by slice_valid, because each select drives 80 bits
   logic [3:0] row_select;
-  logic [1:0] slice;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -95,10 +94,6 @@ module covariance_accumulator (
     end else begin
       row_select <= {row_select[2:0], accept & ~window_first};
     end
-  end
-
-  always_ff @(posedge clk) begin
-    slice <= accept ? 2'd0 : slice + 2'd1;
   end
 
   // residual components
@@ -132,20 +127,26 @@ module covariance_accumulator (
 
   always_comb begin
     for (int u = 0; u < 4; u++) begin
-      int term;
-      term = 4 * int'(slice) + u;
-      if (term < 4 || u % 2 == 0) begin
-        factor_a[u] = residual_i[term_row(term)];
-        factor_b[u] = residual_i[term_column(term)];
-        factor_c[u] = residual_q[term_row(term)];
-        factor_d[u] = residual_q[term_column(term)];
-        subtract[u] = 1'b0;
-      end else begin
-        factor_a[u] = residual_q[term_row(term)];
-        factor_b[u] = residual_i[term_column(term)];
-        factor_c[u] = residual_i[term_row(term)];
-        factor_d[u] = residual_q[term_column(term)];
-        subtract[u] = 1'b1;
+      factor_a[u] = '0;
+      factor_b[u] = '0;
+      factor_c[u] = '0;
+      factor_d[u] = '0;
+      subtract[u] = 1'b0;
+      for (int t = 0; t < 4; t++) begin
+        if (slice_valid[t]) begin
+          if (t == 0 || u % 2 == 0) begin
+            factor_a[u] = factor_a[u] | residual_i[term_row(4 * t + u)];
+            factor_b[u] = factor_b[u] | residual_i[term_column(4 * t + u)];
+            factor_c[u] = factor_c[u] | residual_q[term_row(4 * t + u)];
+            factor_d[u] = factor_d[u] | residual_q[term_column(4 * t + u)];
+          end else begin
+            factor_a[u] = factor_a[u] | residual_q[term_row(4 * t + u)];
+            factor_b[u] = factor_b[u] | residual_i[term_column(4 * t + u)];
+            factor_c[u] = factor_c[u] | residual_i[term_row(4 * t + u)];
+            factor_d[u] = factor_d[u] | residual_q[term_column(4 * t + u)];
+            subtract[u] = 1'b1;
+          end
+        end
       end
     end
   end

@@ -22,7 +22,7 @@
 ../../../rtl/partition/frame_schedule.sv
 ../../../rtl/partition/residual_former.sv
 ../../../rtl/release_1_1/covariance_accumulator.sv
-../../../rtl/partition/window_buffer.sv
+../../../rtl/release_1_1/window_buffer.sv
 ../../../rtl/partition/coefficient_fetch.sv
 ../../../rtl/release_1_1/equalizing_delay.sv
 ../../../rtl/partition/demapper_partition.sv

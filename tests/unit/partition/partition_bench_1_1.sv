@@ -230,6 +230,8 @@ module partition_bench_1_1 #(
   int count_takes;
   int count_dropped;
   longint last_update = -100;
+  longint last_take = -100;
+  int count_skipped;
   bit dead_row [64];
   int count_sums;
   int count_starts;
@@ -264,7 +266,13 @@ module partition_bench_1_1 #(
       expect_tag_error[arrival + 2] = 1;
     end
 
-    expect_buffer_read[arrival + 1] = '{bank: 2'(pair / 2), address: address, data: 64'd0};
+    // a vector two cycles after the one before reads nothing
+    if (arrival - last_take != 2) begin
+      expect_buffer_read[arrival + 1] = '{bank: 2'(pair / 2), address: address, data: 64'd0};
+    end else begin
+      count_skipped++;
+    end
+    last_take = arrival;
     expect_buffer_write[arrival + 2] = '{bank: 2'(pair / 2), address: address, data: vector};
 
     // an update that comes less than four cycles after the last one taken
@@ -675,6 +683,7 @@ module partition_bench_1_1 #(
     close_arrival.delete();
     late_since_reset = 0;
     last_update = -100;
+    last_take = -100;
   endfunction
 
   initial begin
@@ -799,7 +808,7 @@ module partition_bench_1_1 #(
              ID, count_takes, count_tag_errors, count_sums, count_starts, count_llrs);
     $display("partition %0d: coefficient writes %0d in time, %0d late; detector latency %0d, lane_in to llr_out %0d cycles",
              ID, count_in_time, count_late, detector_latency, lane_to_llr);
-    $display("partition %0d: %0d covariance updates dropped after a new marker", ID, count_dropped);
+    $display("partition %0d: %0d covariance updates dropped and %0d window reads skipped after a new marker", ID, count_dropped, count_skipped);
     finished = 1'b1;
   end
 
