@@ -35,24 +35,25 @@ module whitener
   // multiplier operands
   // each multiplier holds one coefficient in steps 0 and 1 and one in steps
   // 2 and 3, paired so that six of the eight see a single sample (real part
-  // in one step, imaginary in the other) and the imaginary parts that enter
-  // a real output with a minus sign all sit on multipliers 1, 4 and 7.
+  // in one step, imaginary in the other). The imaginary parts that enter a
+  // real output with a minus sign sit on multipliers 0, 3, 4 and 7, which
+  // always feed the same sum.
   logic signed [15:0] factor_w [8];
   logic signed [7:0] factor_y [8];
 
   always_comb begin
-    factor_w[0] = step[1] ? w[4] : w[0];
-    factor_w[1] = step[1] ? w[5] : w[11];
+    factor_w[0] = step[1] ? w[5] : w[0];
+    factor_w[1] = step[1] ? w[4] : w[10];
     factor_w[2] = step[1] ? w[1] : w[3];
-    factor_w[3] = step[1] ? w[6] : w[10];
+    factor_w[3] = step[1] ? w[7] : w[11];
     factor_w[4] = step[1] ? w[9] : w[13];
     factor_w[5] = step[1] ? w[8] : w[12];
     factor_w[6] = step[1] ? w[2] : w[14];
-    factor_w[7] = step[1] ? w[7] : w[15];
+    factor_w[7] = step[1] ? w[6] : w[15];
 
-    factor_y[0] = step[0] ? y_imag[0] : y_real[0];
-    factor_y[1] = step[0] ? y_real[0] : y_imag[0];
-    factor_y[3] = step[0] ? y_imag[0] : y_real[0];
+    factor_y[0] = (step[0] ^ step[1]) ? y_imag[0] : y_real[0];
+    factor_y[1] = step[0] ? y_imag[0] : y_real[0];
+    factor_y[3] = step[0] ? y_real[0] : y_imag[0];
     factor_y[4] = step[0] ? y_real[1] : y_imag[1];
     factor_y[5] = step[0] ? y_imag[1] : y_real[1];
     factor_y[6] = step[0] ? y_imag[2] : y_real[2];
@@ -67,11 +68,11 @@ module whitener
       end
       2'd2: begin
         factor_y[2] = y_real[1];
-        factor_y[7] = y_imag[0];
+        factor_y[7] = y_real[0];
       end
       default: begin
         factor_y[2] = y_imag[1];
-        factor_y[7] = y_real[0];
+        factor_y[7] = y_imag[0];
       end
     endcase
   end
@@ -104,9 +105,13 @@ module whitener
   logic [1:0] round_large;
 
   for (genvar m = 0; m < 8; m++) begin : gen_term_sign
-    if (m == 1 || m == 4 || m == 7) begin : gen_negated
+    if (m == 0 || m == 3 || m == 4 || m == 7) begin : gen_negated
       always_ff @(posedge clk) begin
-        product_negate[m] <= ~step[0];
+        case (m)
+          0: product_negate[m] <= step == 2'd2;
+          7: product_negate[m] <= step == 2'd0;
+          default: product_negate[m] <= ~step[0];
+        endcase
       end
 
       assign term[m] = 25'(product[m]) ^ {25{product_negate[m]}};
