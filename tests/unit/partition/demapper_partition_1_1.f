@@ -4,7 +4,7 @@
 ../../../rtl/memory/sram_window.sv
 ../../../rtl/memory/sram_coefficient.sv
 ../../../rtl/memory/coefficient_memory.sv
-../../../rtl/memory/bist_engine.sv
+../../../rtl/release_1_1/bist_engine.sv
 ../../../rtl/ring/ring_node.sv
 ../../../rtl/ring/partition_registers.sv
 ../../../rtl/detector/detector_pkg.sv
@@ -19,7 +19,7 @@
 ../../../rtl/detector/llr_former.sv
 ../../../rtl/detector/soft_detector.sv
 ../../../rtl/partition/spine_stage.sv
-../../../rtl/partition/frame_schedule.sv
+../../../rtl/release_1_1/frame_schedule.sv
 ../../../rtl/partition/residual_former.sv
 ../../../rtl/release_1_1/covariance_accumulator.sv
 ../../../rtl/release_1_1/window_buffer.sv
