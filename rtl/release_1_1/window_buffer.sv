@@ -56,11 +56,7 @@ module window_buffer (
   logic read_valid;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      write_previous <= 1'b0;
-    end else begin
-      write_previous <= write_valid;
-    end
+    write_previous <= write_valid;
   end
 
   assign read_valid = access_valid & ~write_previous;
