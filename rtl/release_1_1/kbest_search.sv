@@ -5,8 +5,13 @@ module kbest_search
 ) (
   input  logic                      clk,
   input  logic                      phase [PHASES],
+  // the held row gives the terms of samples 0 and 1, and the second read those of samples 2 and 3
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [255:0]              coefficients,
   input  logic [127:0]              priors,
+  input  logic                      late_load,
+  input  logic [255:0]              late_coefficients,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic signed [Z_WIDTH-1:0] z_real [4],
   input  logic signed [Z_WIDTH-1:0] z_imag [4],
   output logic [METRIC_WIDTH-1:0]   final_metric [CANDIDATES],
@@ -68,54 +73,90 @@ module kbest_search
     .taps(carrier_a_early)
   );
 
-  // W22 for layers 4 and 5
-  logic diagonal_2_load [11];
-  logic [15:0] diagonal_2 [11];
-
-  for (genvar j = 0; j < 11; j++) begin : gen_diagonal_2_load
-    assign diagonal_2_load[j] = phase[2 + 4 * j - 1];
-  end
-
-  vector_delay #(.WIDTH(16), .COUNT(11)) u_diagonal_2 (
-    .clk,
-    .load(diagonal_2_load),
-    .source(coefficients[47:32]),
-    .taps(diagonal_2)
-  );
-
-  // W33 and the priors of carrier b for layers 4 to 7
+  // priors of carrier b for layers 4 to 7
   logic carrier_b_load [15];
-  logic [79:0] carrier_b [15];
+  logic [63:0] carrier_b [15];
 
   for (genvar j = 0; j < 15; j++) begin : gen_carrier_b_load
     assign carrier_b_load[j] = phase[2 + 4 * j - 1];
   end
 
-  vector_delay #(.WIDTH(80), .COUNT(15)) u_carrier_b (
+  vector_delay #(.WIDTH(64), .COUNT(15)) u_carrier_b (
     .clk,
     .load(carrier_b_load),
-    .source({coefficients[63:48], priors[127:64]}),
+    .source(priors[127:64]),
     .taps(carrier_b)
   );
 
-  // off-diagonal W for the targets of samples 1, 2 and 3
+  // late W terms
+  // W22, W33 and the rows of samples 2 and 3 come from the second read of the W row, which lands
+  // in hop 6 in phase 25, 26 or 27, so that line j below is hop j + 6 of release 1.0's lines.
+  localparam int LATE_HOP = 6;
+
+  logic diagonal_2_load [5];
+  logic [15:0] diagonal_2 [5];
+  logic diagonal_3_load [9];
+  logic [15:0] diagonal_3 [9];
+  logic row_2_load [4];
+  logic [63:0] row_2 [4];
+  logic row_3_load [8];
+  logic [95:0] row_3 [8];
+
+  assign diagonal_2_load[0] = late_load;
+  assign diagonal_3_load[0] = late_load;
+  assign row_2_load[0] = late_load;
+  assign row_3_load[0] = late_load;
+
+  for (genvar j = 1; j < 5; j++) begin : gen_diagonal_2_load
+    assign diagonal_2_load[j] = phase[2 + 4 * (j + LATE_HOP) - 1];
+  end
+
+  for (genvar j = 1; j < 9; j++) begin : gen_diagonal_3_load
+    assign diagonal_3_load[j] = phase[2 + 4 * (j + LATE_HOP) - 1];
+  end
+
+  for (genvar j = 1; j < 4; j++) begin : gen_row_2_load
+    assign row_2_load[j] = phase[2 + 4 * (j + LATE_HOP) - 1];
+  end
+
+  for (genvar j = 1; j < 8; j++) begin : gen_row_3_load
+    assign row_3_load[j] = phase[2 + 4 * (j + LATE_HOP) - 1];
+  end
+
+  vector_delay #(.WIDTH(16), .COUNT(5)) u_diagonal_2_late (
+    .clk,
+    .load(diagonal_2_load),
+    .source(late_coefficients[47:32]),
+    .taps(diagonal_2)
+  );
+
+  vector_delay #(.WIDTH(16), .COUNT(9)) u_diagonal_3_late (
+    .clk,
+    .load(diagonal_3_load),
+    .source(late_coefficients[63:48]),
+    .taps(diagonal_3)
+  );
+
+  vector_delay #(.WIDTH(64), .COUNT(4)) u_row_2_late (
+    .clk,
+    .load(row_2_load),
+    .source(late_coefficients[159:96]),
+    .taps(row_2)
+  );
+
+  vector_delay #(.WIDTH(96), .COUNT(8)) u_row_3_late (
+    .clk,
+    .load(row_3_load),
+    .source(late_coefficients[255:160]),
+    .taps(row_3)
+  );
+
+  // off-diagonal W for the targets of sample 1
   logic row_1_load [6];
   logic [31:0] row_1 [6];
-  logic row_2_load [10];
-  logic [63:0] row_2 [10];
-  logic row_3_load [14];
-  logic [95:0] row_3 [14];
 
   for (genvar j = 0; j < 6; j++) begin : gen_row_1_load
     assign row_1_load[j] = phase[2 + 4 * j - 1];
-  end
-
-  for (genvar j = 0; j < 10; j++) begin : gen_row_2_load
-    assign row_2_load[j] = phase[2 + 4 * j - 1];
-  end
-
-  for (genvar j = 0; j < 14; j++) begin : gen_row_3_load
-    assign row_3_load[j] = phase[2 + 4 * j - 1];
   end
 
   vector_delay #(.WIDTH(32), .COUNT(6)) u_row_1 (
@@ -123,20 +164,6 @@ module kbest_search
     .load(row_1_load),
     .source(coefficients[95:64]),
     .taps(row_1)
-  );
-
-  vector_delay #(.WIDTH(64), .COUNT(10)) u_row_2 (
-    .clk,
-    .load(row_2_load),
-    .source(coefficients[159:96]),
-    .taps(row_2)
-  );
-
-  vector_delay #(.WIDTH(96), .COUNT(14)) u_row_3 (
-    .clk,
-    .load(row_3_load),
-    .source(coefficients[255:160]),
-    .taps(row_3)
   );
 
   // whitened samples
@@ -297,11 +324,11 @@ module kbest_search
       assign diagonal = carrier_a[2 * l][79:64];
       assign layer_priors = carrier_a[2 * l][63:0];
     end else if (l < 6) begin : gen_sample_2
-      assign diagonal = diagonal_2[2 * l];
-      assign layer_priors = carrier_b[2 * l][63:0];
+      assign diagonal = diagonal_2[2 * l - LATE_HOP];
+      assign layer_priors = carrier_b[2 * l];
     end else begin : gen_sample_3
-      assign diagonal = carrier_b[2 * l][79:64];
-      assign layer_priors = carrier_b[2 * l][63:0];
+      assign diagonal = diagonal_3[2 * l - LATE_HOP];
+      assign layer_priors = carrier_b[2 * l];
     end
 
     if (l < 7) begin : gen_inner
@@ -364,16 +391,16 @@ module kbest_search
       assign row = row_1[5];
       assign base = z_1_imag[3];
     end else if (l == 3) begin : gen_sample_2_real
-      assign row = row_2[7];
+      assign row = row_2[7 - LATE_HOP];
       assign base = z_2_real[6];
     end else if (l == 4) begin : gen_sample_2_imag
-      assign row = row_2[9];
+      assign row = row_2[9 - LATE_HOP];
       assign base = z_2_imag[7];
     end else if (l == 5) begin : gen_sample_3_real
-      assign row = row_3[11];
+      assign row = row_3[11 - LATE_HOP];
       assign base = z_3_real[10];
     end else begin : gen_sample_3_imag
-      assign row = row_3[13];
+      assign row = row_3[13 - LATE_HOP];
       assign base = z_3_imag[12];
     end
 

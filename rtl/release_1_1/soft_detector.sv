@@ -10,6 +10,9 @@ module soft_detector
   input  logic [255:0] coefficients,
   input  logic [127:0] priors,
   input  logic [5:0]   tag_in,
+  output logic         late_request,
+  output logic [5:0]   late_tag,
+  input  logic         late_valid,
   output logic         out_valid,
   output logic [119:0] llr,
   output logic [5:0]   tag_out
@@ -85,6 +88,20 @@ module soft_detector
 
   assign tag_out = tag_delay[17];
 
+  // second read of the W row
+  // the read is asked for in phase 24 and may wait two cycles behind the first reads of later
+  // vectors, so its data comes in phase 25, 26 or 27. Hop 5 of the tag holds the vector from
+  // phase 23 to 26, which covers every cycle of the read.
+  localparam int LATE_READ = 24;
+
+  assign late_request = phase[LATE_READ];
+  assign late_tag = tag_delay[5];
+
+`ifndef SYNTHESIS
+  late_in_time: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) phase[LATE_READ] |-> ##[1:3] late_valid);
+  late_owned: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) late_valid |-> (phase[LATE_READ + 1] || phase[LATE_READ + 2] || phase[LATE_READ + 3]));
+`endif
+
   // whitener, search and LLRs
   logic signed [Z_WIDTH-1:0] z_real [4];
   logic signed [Z_WIDTH-1:0] z_imag [4];
@@ -107,6 +124,8 @@ module soft_detector
     .phase,
     .coefficients(coefficients_hold),
     .priors(priors_hold),
+    .late_load(late_valid),
+    .late_coefficients(coefficients),
     .z_real,
     .z_imag,
     .final_metric,
