@@ -13,7 +13,12 @@ module coefficient_fetch (
   output logic         start,
   output logic [2:0]   pair,
   output logic [255:0] coefficients,
-  output logic [127:0] priors
+  output logic [127:0] priors,
+
+  input  logic         late_request,
+  input  logic [2:0]   late_pair,
+  output logic         late_valid,
+  output logic [15:0]  row_busy
 );
 
   // prior row, then W row on the next cycle
@@ -39,8 +44,67 @@ module coefficient_fetch (
     end
   end
 
-  assign read_enable = request_valid | w_read;
-  assign read_row = w_read ? {2'b00, pair, parity} : {3'b010, request_pair};
+  // second read of the W row
+  // it yields to the first reads, which come in pairs at least four cycles apart, so it waits at
+  // most two cycles.
+  logic late_waiting;
+  logic late_issue;
+  logic first_read;
+
+  assign first_read = request_valid | w_read;
+  assign late_issue = (late_request | late_waiting) & ~first_read;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      late_waiting <= 1'b0;
+      late_valid <= 1'b0;
+    end else begin
+      late_waiting <= (late_request | late_waiting) & first_read;
+      late_valid <= late_issue;
+    end
+  end
+
+  // rows between their two reads
+  // vectors of one pair come at least 32 cycles apart and the second read ends 28 cycles after
+  // the first, so one flag and one parity a pair cover every vector in flight.
+  logic [7:0] pair_busy;
+  logic [7:0] pair_parity;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pair_busy <= '0;
+    end else begin
+      for (int k = 0; k < 8; k++) begin
+        if (w_read && pair == 3'(k)) begin
+          pair_busy[k] <= 1'b1;
+        end else if (late_issue && late_pair == 3'(k)) begin
+          pair_busy[k] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (w_read) begin
+      pair_parity[pair] <= parity;
+    end
+  end
+
+  for (genvar r = 0; r < 16; r++) begin : gen_row_busy
+    assign row_busy[r] = pair_busy[r / 2] & (pair_parity[r / 2] == 1'(r % 2));
+  end
+
+  assign read_enable = first_read | late_issue;
+
+  always_comb begin
+    if (w_read) begin
+      read_row = {2'b00, pair, parity};
+    end else if (request_valid) begin
+      read_row = {3'b010, request_pair};
+    end else begin
+      read_row = {2'b00, late_pair, pair_parity[late_pair]};
+    end
+  end
 
   // capture
   always_ff @(posedge clk) begin
@@ -50,5 +114,20 @@ module coefficient_fetch (
   end
 
   assign coefficients = read_data;
+
+`ifndef SYNTHESIS
+  // the checks wait for the first reset, because no register holds a defined state at power-up
+  logic checks_armed = 1'b0;
+  always @(posedge clk) begin
+    if (reset === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  first_read_pairs: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) request_valid |-> !w_read);
+  late_for_busy_pair: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) late_issue |-> pair_busy[late_pair]);
+  one_vector_per_pair: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) w_read |-> !pair_busy[pair]);
+  late_wait_bound: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) late_request |-> ##[0:2] late_issue);
+`endif
 
 endmodule

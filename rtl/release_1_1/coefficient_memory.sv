@@ -7,6 +7,7 @@ module coefficient_memory (
   input  logic [63:0]  coef_data,
   input  logic         read_en,
   input  logic [5:0]   read_row,
+  input  logic [15:0]  row_busy,
   output logic [255:0] read_data,
   output logic         coef_written,
   output logic [5:0]   coef_written_row,
@@ -48,12 +49,16 @@ module coefficient_memory (
   end
 
   // port arbitration: reads, then the coefficient write, then the ring
+  // a ring write to a W row waits while a vector of that row is between its two reads, so that
+  // both reads of the vector see the same row.
   logic coef_write;
   logic ring_issue;
   logic ring_served;
+  logic ring_held;
 
   assign coef_write = pending && !read_en;
-  assign ring_issue = mem_request && !ring_served && !pending && !read_en && !bist_active && !reset;
+  assign ring_held = mem_write && mem_row[5:4] == 2'b00 && row_busy[mem_row[3:0]];
+  assign ring_issue = mem_request && !ring_served && !pending && !read_en && !ring_held && !bist_active && !reset;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -143,6 +148,25 @@ module coefficient_memory (
 
   // packets for one partition come at least 16 cycles apart
   assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) capture |-> !pending);
+
+  // no write to a row that a vector has read once and will read again
+  busy_row_coefficient_write: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) coef_write && !bist_active |-> !row_busy[pending_row]);
+  busy_row_ring_write: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) ring_issue && mem_write && mem_row[5:4] == 2'b00 |-> !row_busy[mem_row[3:0]]);
+
+  // a held ring write goes in before the next vector of its pair reads the row, within
+  // RING_WAIT_LIMIT cycles of its request
+  localparam int RING_WAIT_LIMIT = 37;
+  int ring_wait = 0;
+
+  always @(posedge clk) begin
+    if (reset !== 1'b0 || !mem_request || ring_served || ring_issue || bist_active) begin
+      ring_wait <= 0;
+    end else begin
+      ring_wait <= ring_wait + 1;
+    end
+  end
+
+  ring_wait_bound: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) ring_wait <= RING_WAIT_LIMIT);
 `endif
 
 endmodule

@@ -227,6 +227,12 @@ module demapper_partition
   logic [2:0]   detector_pair;
   logic [255:0] detector_coefficients;
   logic [127:0] detector_priors;
+  logic         late_request;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [5:0]   late_tag;
+  // verilator lint_on UNUSEDSIGNAL
+  logic         late_valid;
+  logic [15:0]  row_busy;
 
   coefficient_fetch u_fetch (
     .clk            (clk),
@@ -240,7 +246,11 @@ module demapper_partition
     .start          (detector_start),
     .pair           (detector_pair),
     .coefficients   (detector_coefficients),
-    .priors         (detector_priors)
+    .priors         (detector_priors),
+    .late_request   (late_request),
+    .late_pair      (late_tag[2:0]),
+    .late_valid     (late_valid),
+    .row_busy       (row_busy)
   );
 
   // coefficient memory
@@ -264,6 +274,7 @@ module demapper_partition
     .coef_data        (coef_out_data),
     .read_en          (read_enable),
     .read_row         (read_row),
+    .row_busy         (row_busy),
     .read_data        (read_data),
     .coef_written     (coef_written),
     .coef_written_row (coef_written_row),
@@ -343,6 +354,9 @@ module demapper_partition
     .coefficients (detector_coefficients),
     .priors       (detector_priors),
     .tag_in       ({strap_id, detector_pair}),
+    .late_request (late_request),
+    .late_tag     (late_tag),
+    .late_valid   (late_valid),
     .out_valid    (result_valid),
     .llr          (result_llr),
     .tag_out      (result_tag)
