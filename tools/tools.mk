@@ -26,3 +26,6 @@ tools-present:
 	@for tool in $(SYNTH_TOOL) $(LAYOUT_TOOL) $(SIM_TOOL) $(EQUIV_TOOL) openroad klayout signoff; do \
 	  command -v $$tool > /dev/null 2>&1 || { echo "$$tool is not installed"; exit 1; }; \
 	done
+
+# synthesis with every module kept apart, for the cells of each unit: $(call run_unit_sizes,LOG)
+run_unit_sizes = $(SYNTH_TOOL) tools/unit_sizes.tcl > $(1) 2>&1 || { tail -n 30 $(1); false; }
