@@ -89,65 +89,69 @@ module kbest_search
   );
 
   // late W terms
-  // W22, W33 and the rows of samples 2 and 3 come from the second read of the W row, which lands
-  // in hop 6 in phase 25, 26 or 27, so that line j below is hop j + 6 of release 1.0's lines.
-  localparam int LATE_HOP = 6;
+  // W22, W33 and the rows of samples 2 and 3 come from the second read of the W row in phase 25,
+  // 26 or 27 and wait in hop 6 until phase 29, where release 1.0's lines go on. Hop 6 holds the
+  // true value, because the memory gives no complement for free.
+  localparam int LATE_HOP = 7;
 
-  logic diagonal_2_load [5];
-  logic [15:0] diagonal_2 [5];
-  logic diagonal_3_load [9];
-  logic [15:0] diagonal_3 [9];
-  logic row_2_load [4];
-  logic [63:0] row_2 [4];
-  logic row_3_load [8];
-  logic [95:0] row_3 [8];
+  logic [191:0] late_terms;
 
-  assign diagonal_2_load[0] = late_load;
-  assign diagonal_3_load[0] = late_load;
-  assign row_2_load[0] = late_load;
-  assign row_3_load[0] = late_load;
+  always_ff @(posedge clk) begin
+    if (late_load) begin
+      late_terms <= {late_coefficients[255:96], late_coefficients[63:32]};
+    end
+  end
 
-  for (genvar j = 1; j < 5; j++) begin : gen_diagonal_2_load
+  logic diagonal_2_load [4];
+  logic [15:0] diagonal_2 [4];
+  logic diagonal_3_load [8];
+  logic [15:0] diagonal_3 [8];
+  logic row_2_load [3];
+  logic [63:0] row_2 [3];
+  logic row_3_load [7];
+  logic [95:0] row_3 [7];
+
+  for (genvar j = 0; j < 4; j++) begin : gen_diagonal_2_load
     assign diagonal_2_load[j] = phase[2 + 4 * (j + LATE_HOP) - 1];
   end
 
-  for (genvar j = 1; j < 9; j++) begin : gen_diagonal_3_load
+  for (genvar j = 0; j < 8; j++) begin : gen_diagonal_3_load
     assign diagonal_3_load[j] = phase[2 + 4 * (j + LATE_HOP) - 1];
   end
 
-  for (genvar j = 1; j < 4; j++) begin : gen_row_2_load
+  for (genvar j = 0; j < 3; j++) begin : gen_row_2_load
     assign row_2_load[j] = phase[2 + 4 * (j + LATE_HOP) - 1];
   end
 
-  for (genvar j = 1; j < 8; j++) begin : gen_row_3_load
+  for (genvar j = 0; j < 7; j++) begin : gen_row_3_load
     assign row_3_load[j] = phase[2 + 4 * (j + LATE_HOP) - 1];
   end
 
-  vector_delay #(.WIDTH(16), .COUNT(5)) u_diagonal_2_late (
+  vector_delay #(.WIDTH(16), .COUNT(4)) u_diagonal_2_late (
     .clk,
     .load(diagonal_2_load),
-    .source(late_coefficients[47:32]),
+    .source(late_terms[15:0]),
     .taps(diagonal_2)
   );
 
-  vector_delay #(.WIDTH(16), .COUNT(9)) u_diagonal_3_late (
+  vector_delay #(.WIDTH(16), .COUNT(8)) u_diagonal_3_late (
     .clk,
     .load(diagonal_3_load),
-    .source(late_coefficients[63:48]),
+    .source(late_terms[31:16]),
     .taps(diagonal_3)
   );
 
-  vector_delay #(.WIDTH(64), .COUNT(4)) u_row_2_late (
+  vector_delay #(.WIDTH(64), .COUNT(3)) u_row_2_late (
     .clk,
     .load(row_2_load),
-    .source(late_coefficients[159:96]),
+    .source(late_terms[95:32]),
     .taps(row_2)
   );
 
-  vector_delay #(.WIDTH(96), .COUNT(8)) u_row_3_late (
+  vector_delay #(.WIDTH(96), .COUNT(7)) u_row_3_late (
     .clk,
     .load(row_3_load),
-    .source(late_coefficients[255:160]),
+    .source(late_terms[191:96]),
     .taps(row_3)
   );
 
