@@ -127,7 +127,7 @@ module coefficient_fetch (
   first_read_pairs: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) request_valid |-> !w_read);
   late_for_busy_pair: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) late_issue |-> pair_busy[late_pair]);
   one_vector_per_pair: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) w_read |-> !pair_busy[pair]);
-  late_wait_bound: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) late_request |-> ##[0:2] late_issue);
+  late_wait_bound: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) late_waiting && $past(late_waiting) |-> late_issue);
 `endif
 
 endmodule

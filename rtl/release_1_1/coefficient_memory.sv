@@ -156,7 +156,7 @@ module coefficient_memory (
   // a held ring write goes in before the next vector of its pair reads the row, within
   // RING_WAIT_LIMIT cycles of its request
   localparam int RING_WAIT_LIMIT = 37;
-  int ring_wait = 0;
+  int ring_wait;
 
   always @(posedge clk) begin
     if (reset !== 1'b0 || !mem_request || ring_served || ring_issue || bist_active) begin

@@ -98,7 +98,7 @@ module soft_detector
   assign late_tag = tag_delay[5];
 
 `ifndef SYNTHESIS
-  late_in_time: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) phase[LATE_READ] |-> ##[1:3] late_valid);
+  late_in_time: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) phase[LATE_READ + 3] |-> late_valid || $past(late_valid) || $past(late_valid, 2));
   late_owned: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) late_valid |-> (phase[LATE_READ + 1] || phase[LATE_READ + 2] || phase[LATE_READ + 3]));
 `endif
 
