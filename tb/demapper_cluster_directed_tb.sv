@@ -394,6 +394,7 @@ module demapper_cluster_directed_tb;
   int seen_window [PARTITIONS][PAIRS][$];
   int held_cycles [PARTITIONS];
   int held_writes = 0;
+  int longest_hold = 0;
   int alternate_vectors = 0;
 
   for (genvar p = 0; p < PARTITIONS; p++) begin : gen_probe
@@ -415,6 +416,8 @@ module demapper_cluster_directed_tb;
           content_window[p][dut.gen_partition[p].u_partition.u_coefficient.mem_row[3:0]] = directed_window[p];
           if (held_cycles[p] > 0) begin
             held_writes++;
+            if (held_cycles[p] > longest_hold)
+              longest_hold = held_cycles[p];
           end
           held_cycles[p] = 0;
         end else if (dut.gen_partition[p].u_partition.u_coefficient.ring_held && dut.gen_partition[p].u_partition.u_coefficient.mem_request
@@ -1231,8 +1234,8 @@ module demapper_cluster_directed_tb;
       repeat (next_random() % 40) @(posedge clk);
     end
     wait_outputs(4 * ROTATION_BEATS * WINDOW_VECTORS / 4);
-    $display("w_row_write: %0d ring writes of a W row, %0d of them held behind a second read, %0d LLR lanes from the ring's row",
-             trials, held_writes, alternate_vectors);
+    $display("w_row_write: %0d ring writes of a W row, %0d of them held behind a second read (longest hold %0d cycles), %0d LLR lanes from the ring's row",
+             trials, held_writes, longest_hold, alternate_vectors);
     if (trials < 16 || held_writes == 0 || alternate_vectors == 0)
       fail("the directed run did not hold a ring write behind a second read");
     finish_data_run(0);

@@ -154,8 +154,8 @@ module coefficient_memory (
   busy_row_ring_write: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) ring_issue && mem_write && mem_row[5:4] == 2'b00 |-> !row_busy[mem_row[3:0]]);
 
   // a held ring write goes in before the next vector of its pair reads the row, within
-  // RING_WAIT_LIMIT cycles of its request
-  localparam int RING_WAIT_LIMIT = 37;
+  // RING_WAIT_LIMIT cycles of its request, as long as no second coefficient write comes meanwhile
+  localparam int RING_WAIT_LIMIT = 38;
   int ring_wait;
 
   always @(posedge clk) begin

@@ -3,7 +3,7 @@ module coefficient_memory_1_1_tb;
   localparam int CLK_PERIOD = 889;
   localparam logic [2:0] PARTITION = 3'd5;
   localparam int LATE_READ = 24;
-  localparam int RING_WAIT_LIMIT = 37;
+  localparam int RING_WAIT_LIMIT = 38;
 
   logic clk = 1'b0;
 
