@@ -125,22 +125,21 @@ of that window has read it.
 Assertions
 ----------
 
-=============================  ==================  ==============================================
-Assertion                      Module              Checks
-=============================  ==================  ==============================================
-``start_spacing``              soft_detector       starts at least four cycles apart
-``late_in_time``               soft_detector       second read data in phase 25, 26 or 27
-``late_owned``                 soft_detector       no second read data outside those phases
-``first_read_pairs``           coefficient_fetch   the two first reads of a vector never overlap
-                                                   the next vector's
-``late_wait_bound``            coefficient_fetch   second read waits at most two cycles
-``late_for_busy_pair``         coefficient_fetch   second read only for a pair between its reads
-``one_vector_per_pair``        coefficient_fetch   no first W read while its pair is busy
-``busy_row_coefficient_write`` coefficient_memory  no coefficient write to a busy row
-``busy_row_ring_write``        coefficient_memory  no ring write to a busy row
-``ring_wait_bound``            coefficient_memory  a ring access waits at most 38 cycles
-``coefficient_in_time``        frame_schedule      coefficient write within 96 cycles of the close
-=============================  ==================  ==============================================
+==============================  ==================  ======================================================
+Assertion                       Module              Checks
+==============================  ==================  ======================================================
+``start_spacing``               soft_detector       starts at least four cycles apart
+``late_in_time``                soft_detector       second read data in phase 25, 26 or 27
+``late_owned``                  soft_detector       no second read data outside those phases
+``first_read_pairs``            coefficient_fetch   no prior read in the W read cycle of the vector before
+``late_wait_bound``             coefficient_fetch   second read waits at most two cycles
+``late_for_busy_pair``          coefficient_fetch   second read only for a pair between its reads
+``one_vector_per_pair``         coefficient_fetch   no first W read while its pair is busy
+``busy_row_coefficient_write``  coefficient_memory  no coefficient write to a busy row
+``busy_row_ring_write``         coefficient_memory  no ring write to a busy row
+``ring_wait_bound``             coefficient_memory  a ring access waits at most 38 cycles
+``coefficient_in_time``         frame_schedule      coefficient write within 96 cycles of the close
+==============================  ==================  ======================================================
 
 Ports
 -----

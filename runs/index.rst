@@ -147,6 +147,17 @@ hold at the fast corner.
      - 0 router markers, LVS clean, DRC clean on the sampled windows
      - 71,975 partition and 28,179 top cells, 51.9% utilization
 
+   * - release 1.1 second W read
+     - partition
+     - RTL and synthesis (modules kept apart and flat)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 54,077 cells flat against 55,429 for release 1.0 (-1,352), 12,396
+       registers (-1,134)
+
 Each run named in the table has a record of the same title in this folder,
 and the two mutation rows share one. The sign-off command writes the
 recorded figures of the last whole run of each level to ``signoff.csv``

@@ -93,7 +93,8 @@ record: cluster third pass).
 | Folder | Content |
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
-| tb/ | the cluster testbench and the SRAM simulation models |
+| rtl/release_1_1/ | release 1.1's copies of the units that it changes, used through the file lists `designs/release_1_1_*.f` |
+| tb/ | the cluster testbench, a directed testbench of the same top and the SRAM simulation models |
 | model/ | the bit-exact reference model and the case generator |
 | tests/ | generated cases, unit benches and check inputs |
 | constraints/ | SDC per level and mode |
@@ -101,7 +102,7 @@ record: cluster third pass).
 | scripts/ | the project's own checks: netlist simulations, layout checks, flat timing, drop at 1.25 times power, hand-off timing views |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools, with their versions (tools/README.rst) |
 | signoff/ | sign-off configurations, the specification's limits and the pending list |
-| doc/ | specification, interface, integration notes, design review |
+| doc/ | specification, interface, integration notes, design review, the note on release 1.1's second W read |
 | runs/ | the table of runs and a record of each run that decided something |
 
 ## Use
