@@ -155,8 +155,8 @@ hold at the fast corner.
      - n/a
      - n/a
      - n/a
-     - 54,077 cells flat against 55,429 for release 1.0 (-1,352), 12,396
-       registers (-1,134)
+     - 55,307 cells (-819) and 13,803.7 um2 (-352) in the flow's synthesis,
+       12,396 registers (-1,134)
 
 Each run named in the table has a record of the same title in this folder,
 and the two mutation rows share one. The sign-off command writes the

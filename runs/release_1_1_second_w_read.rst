@@ -5,9 +5,10 @@ The detector of release 1.1 takes the W terms of samples 2 and 3 from a
 second read of the W row in phase 24 to 26 instead of carrying them through
 hops 0 to 5 of its delay lines (note: Second read of the W row). The RTL
 is in its own folder for release 1.1, beside release 1.0's, which is
-unchanged. The run measured the partition by synthesis with every module
-kept apart and by a flat synthesis of the same settings, and ran the unit
-testbenches, the cluster testbench and a directed cluster testbench on it.
+unchanged. The run measured the partition with the flow's synthesis and
+with the per-unit synthesis script, with and without its hierarchy, and ran
+the unit testbenches, the cluster testbench and a directed cluster
+testbench on it.
 
 Cells
 -----
@@ -36,21 +37,30 @@ registers                         13,530       12,396       -1,134
 
 The search's W lines are the lines of the sample 2 and 3 rows and of W_22,
 ``u_carrier_b`` and the search's own cells, where hop 6 now stands. The
-changes in modules whose RTL is unchanged (the whitener -210, the
-layers and targets between -93 and +35) come from synthesis itself. The
-flat synthesis, which the flow uses, gives the lever's own figure:
+changes in modules whose RTL is unchanged (the whitener -210, the layers
+and targets between -93 and +35) come from synthesis itself.
 
-================================  ===========  ===========  ========
-Partition, flat                   Release 1.0  Release 1.1  Change
-================================  ===========  ===========  ========
-cells                             55,429       54,077       -1,352
-registers                         13,530       12,396       -1,134
-area (um2)                        14,071.7     13,689.5     -382.2
-clock estimate, missed by         23 ps        19 ps
-================================  ===========  ===========  ========
+The flow's synthesis of the partition (flat, with its register names) and
+the per-unit script without its hierarchy give:
 
-Both estimates of the clock name the same worst path, from the spine's
-reset register to ``reset_out_n``.
+===============================  ===========  ===========  ========
+Partition, flat                  Release 1.0  Release 1.1  Change
+===============================  ===========  ===========  ========
+cells, flow's synthesis          56,126       55,307       -819
+cells, per-unit script           55,429       54,077       -1,352
+registers                        13,530       12,396       -1,134
+clock gates                      1,480        1,288        -192
+area (um2), flow's synthesis     14,155.7     13,803.7     -352.0
+clock missed, flow's estimate    21 ps        15 ps
+===============================  ===========  ===========  ========
+
+In the flow's synthesis the registers and clock gates go as counted, while
+the other cells grow by about 500 (AO +271, inverters +113, NAND +99), of
+which the fetch's muxes and flags take about 80. The rest moves from run to
+run of synthesis, as the modules kept apart show, so the register, clock
+gate and area figures are the ones to compare. Both estimates of the clock
+name the same worst path, from the spine's reset register to
+``reset_out_n``.
 
 Testbenches
 -----------
