@@ -8,6 +8,6 @@ rtl/release_1_1/kbest_shared.sv
 rtl/release_1_1/kbest_layer.sv
 rtl/release_1_1/target_unit.sv
 rtl/release_1_1/llr_former.sv
-rtl/detector/kbest_search.sv
-rtl/detector/soft_detector.sv
-tests/unit/detector/detector_tb.sv
+rtl/release_1_1/kbest_search.sv
+rtl/release_1_1/soft_detector.sv
+tests/unit/detector/detector_1_1_tb.sv
