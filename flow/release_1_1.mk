@@ -1,0 +1,53 @@
+# release 1.1: the partition's derivative with recovered area, with its own design descriptions, outline, build
+# folders and sign-off settings, and the same locked limits under sign-off names of its own
+BUILD := build/release_1_1
+RELEASE_SUFFIX := -1.1
+
+PARTITION_JSON := designs/demapper_partition_1_1.json
+CLUSTER_JSON := designs/demapper_cluster_1_1.json
+PARTITION_REGISTER_NAMES := flow/release_1_1/register_names.txt
+PARTITION_APART_ARRAYS := u_detector.u_whitener.product u_detector.u_search.u_z_2_imag.stored \
+  'u_detector.u_search.gen_target[*].u_target.value' \
+  u_detector.u_search.u_shared.cost u_detector.u_search.u_root.error
+
+# core outline in sites and rows, derived in the specification, section Area recovery (release 1.1)
+PARTITION_CORE_SITES := 2900
+PARTITION_CORE_ROWS := 776
+
+# sign-off settings of the derivative
+CLUSTER_POWER_SOURCES := signoff/demapper_cluster_1_1.toml
+PARTITION_SIGNOFF_VARS = -D release=$(RELEASE_SUFFIX) -D design=$(PARTITION_JSON) \
+  -D release_settings=signoff/demapper_partition_1_1.toml -D partition=$(BUILD)/demapper_partition
+CLUSTER_SIGNOFF_VARS = -D release=$(RELEASE_SUFFIX) -D design=$(CLUSTER_JSON) -D release_settings=$(CLUSTER_POWER_SOURCES) \
+  -D partition_report=build/signoff/demapper_partition$(RELEASE_SUFFIX)/report.json
+
+# the ECO stage fails where its report leaves a scene or unit untimed
+ECO_SCENES := $(foreach mode,func shift capture bist tap,$(mode)_slow $(mode)_fast)
+eco_check = @python3 flow/release_1_1/eco_scenes.py $(1)/eco.log "$(ECO_SCENES)"
+
+PROJECT_CHECKS += eco-report-fails
+.PHONY: eco-report-fails
+
+# the check on a copy of the partition's report with one scene's setup untimed, which must fail
+eco-report-fails:
+	@mkdir -p $(BUILD)/eco_report_fails
+	@sed -E '0,/^eco: before func_fast +setup +[-0-9.]+/s//eco: before func_fast     setup       none/' \
+	  $(BUILD)/demapper_partition/eco.log > $(BUILD)/eco_report_fails/eco.log
+	@if python3 flow/release_1_1/eco_scenes.py $(BUILD)/eco_report_fails/eco.log "$(ECO_SCENES)" \
+	  > $(BUILD)/eco_report_fails/check.log; then echo "the ECO report check passed an untimed scene"; false; \
+	else grep -E "^FAIL eco report untimed: eco: before func_fast" $(BUILD)/eco_report_fails/check.log; fi
+
+# the drop estimate of the top's grid on the derivative's partition outline, at 1.25 times the estimated
+# workload power of each level (specification, section Area recovery (release 1.1))
+CLUSTER_DROP_ESTIMATE := flow/release_1_1/drop_estimate.tcl
+export ESTIMATE_PARTITION_WIDTH := 158.76
+export ESTIMATE_PARTITION_HEIGHT := 211.68
+export ESTIMATE_PARTITION_POWER := 108.9
+export ESTIMATE_TOP_POWER := 11.9
+
+# the hand-off set also gives the pin positions and bump sites of the new outline, each in a table of its own
+CLUSTER_MANIFEST_SCRIPT := flow/release_1_1/manifest.py
+handoff_extra = @python3 flow/release_1_1/pin_bump_tables.py $(1)/demapper_cluster.lef $(CLUSTER_POWER_SOURCES) $(1)
+
+# unit benches of the units that the derivative changes
+-include flow/release_1_1/unit_benches.mk

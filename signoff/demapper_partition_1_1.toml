@@ -1,0 +1,1 @@
+# release 1.1's own part of the partition's configuration
