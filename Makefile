@@ -48,13 +48,21 @@ signoff:
 
 FORCE:
 
-# every check runs, and the last line counts them
+# release 1.0 is held to its lock, design and bench at both levels, and the derivative runs every check; each entry
+# is RELEASE:TARGET, every check runs, and the last line counts them
+CI_RUNS = 1.0:partition-sources 1.0:cluster-bench $(addprefix 1.1:,$(CI_CHECKS))
 ci:
 	@passed=0; failed=0; \
-	for check in $(CI_CHECKS); do \
-	  echo "== $$check"; \
-	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); echo "PASS $$check"; \
+	for run in $(CI_RUNS); do \
+	  release=$${run%%:*}; check=$${run#*:}; \
+	  echo "== $$check, release $$release"; \
+	  if $(MAKE) --no-print-directory RELEASE=$$release $$check; then passed=$$((passed + 1)); echo "PASS $$check"; \
 	  else failed=$$((failed + 1)); echo "FAIL $$check"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# the top's sources and bench alone
+.PHONY: cluster-bench
+cluster-bench:
+	signoff run -j $(THREADS) $(CLUSTER_SIGNOFF) $(CLUSTER_SIGNOFF_VARS) --only lock,design,bench
