@@ -538,3 +538,94 @@ closure pass.
        the same source as the instruction description.
      - the scan shift and TAP simulations of the routed cluster and their
        damaged descriptions
+
+Review of the area-recovery plan
+--------------------------------
+
+The plan of release 1.1 was reviewed against release 1.0's design and
+sign-off before the derivative was built. Each case was worked through the
+per-unit sizes of release 1.0 (run record: area of the partition at release
+1.0) and the specification. Layout rows are covered by runs of release 1.1
+that come with its floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 50
+     - A store of W and priors per pair, in place of the copies that travel
+       with each vector, would need 16 entries with 16:1 read muxes, about
+       9,000 cells more than it removes.
+     - serious
+     - The lever is dropped. The W terms of the late layers come from a
+       second read of the coefficient memory's row (specification, section
+       Area recovery (release 1.1)). Each lever's saving is counted with the
+       muxes and registers that it adds before it is built.
+     - the table of each lever's counted and measured saving per unit (run
+       records: release 1.1 partition units, sizes and tests, and release
+       1.1 second W read)
+   * - 51
+     - Priors captured once per window would miss the late prior rows of the
+       locked workload, and a ring write to a W row during traffic could
+       reach a vector between its two reads.
+     - serious
+     - The priors keep release 1.0's path, read in T + 2 and carried. A ring
+       write to a W row is held while a vector of that row is between its
+       reads, so every vector gets release 1.0's LLRs.
+     - bench runs ``workload`` and ``low_snr`` on the RTL of release 1.1,
+       the directed run ``w_row_write`` of the directed cluster testbench,
+       and the release 1.1 sign-off run on the netlists
+   * - 52
+     - A smaller outline moves the partition's pins and the bump sites.
+     - serious
+     - Release 1.1 keeps function, ports and their order, budgets and
+       latency. The hand-off gives pin positions and bump sites in tables
+       of their own.
+     - the hand-off abstract check and its pin and bump tables, in the
+       release 1.1 sign-off run
+   * - 53
+     - Release 1.0's configurations had no variables, so a derivative would
+       need copies of them.
+     - serious
+     - One edit of the configurations and make files, with defaults that
+       reproduce release 1.0. The derivative is built under a name of its
+       own with the same limits (``make RELEASE=1.1``).
+     - a sign-off of release 1.0 after the edit with its rows of the
+       sign-off record unchanged, and the release 1.1 sign-off run
+   * - 54
+     - The top's share of the static drop rises with power density on the
+       unchanged bump grid.
+     - serious (estimate)
+     - A drop estimate on the grid of the new floorplan at the derivative's
+       power, before the outline is fixed.
+     - the drop estimate of release 1.1, then the sign-off's ir check at
+       both levels and the project's drop check at 1.25 times functional
+       and shift power in the release 1.1 sign-off run
+   * - 55
+     - The sizing table's 41,805 cells were the detector's alone, so the
+       other units hold about 14,300 cells and the recovery cannot come
+       from the search only.
+     - minor
+     - The levers are counted from the per-unit table of release 1.0.
+     - the per-unit table of the derivative's first synthesis (run record:
+       release 1.1 partition units, sizes and tests)
+   * - 56
+     - The unchanged top needs about 52 um of center region, not 30.
+     - minor
+     - The cluster floorplan of release 1.1 is planned with about 52 um of
+       center region for the top.
+     - the project's outline and channel checks in the release 1.1 sign-off
+       run
+   * - 57
+     - The locked cluster testbench cannot gain a case, so a new survivor
+       among the derivative's mutants has no bench run to answer it.
+     - minor
+     - A new survivor is answered by a directed case in a further testbench
+       of the same top (``tb/demapper_cluster_directed_tb.sv``).
+     - the mutants check of release 1.1 with the directed testbench, in the
+       release 1.1 sign-off run

@@ -132,6 +132,9 @@ in which they become ready, the coefficient write first when both wait. A
 datapath read returns the old word of a row whose write still waits for the
 port.
 
+In release 1.1 the datapath's reads include a second read of each W row
+(section Release 1.1 below).
+
 Top node (node 8)
 
 ========  ============  =====  =====================================================
@@ -149,3 +152,28 @@ Address   Name          Type   Content
                                matrix pipeline. An overrun that reaches the ring
                                side in the cycle of a clear leaves the bit set.
 ========  ============  =====  =====================================================
+
+Release 1.1
+-----------
+
+Release 1.1 keeps every port and register of both levels. Its detector
+reads a vector's W row twice, in the cycle before the detector starts and
+24 to 26 cycles after the start (specification, section Area recovery
+(release 1.1)). The port then serves, in this order of priority: the first
+reads, the second read, a coefficient write and a MEM_CMD access.
+
+A MEM_CMD write to a W row (MEM_ROW 0 to 15) is held while a vector of that
+row is between its two reads. MEM_CMD reads and writes to rows 16 to 63 are
+never held. A held write is performed after the second read of the vector
+that holds it and before the first read of the next vector of that row, so
+every vector reads the same word twice and its LLRs follow the word of its
+first read. The write thus has the effect of the same write sent a few
+cycles later. Coefficient writes from the coefficient bus are never held,
+and the order of a coefficient write and a MEM_CMD write to one row is that
+of release 1.0.
+
+The ``clk`` side of a held write waits at most 38 ``clk`` cycles (33.8 ns)
+for the port. BUSY of a held write therefore lasts at most 15 ``ring_clk``
+cycles while BIST is idle, and every other access keeps the bound of
+eight. Software that waits for BUSY and ABORTED
+to read 0 before the next access needs no change.

@@ -200,7 +200,9 @@ status register in cycle T + 2. The sum beats appear only for a close that
 is sent, and the reads of the coefficient memory and the detector start
 only for a vector that leaves the window buffer with an index of 96 or
 more. A reset of the ``clk`` domain clears every step in flight, and the
-partition takes nothing until the next ``lane_start``.
+partition takes nothing until the next ``lane_start``. Release 1.1 sums the
+covariance row in slices, sends the sum beats one cycle earlier and reads
+the W row a second time (section Area recovery (release 1.1)).
 
 Residual former
 ~~~~~~~~~~~~~~~
@@ -239,7 +241,9 @@ another. The row read in T + 2 is registered before the addition, because
 the memory's clock-to-output and a 20-bit carry chain do not fit one cycle,
 so the row meets the terms in T + 4 and the sum is written in T + 5. The accesses of two vectors are at least four cycles
 apart, and the next update of the same row comes 32 beats later, so a read
-never meets a write of its own row.
+never meets a write of its own row. Release 1.1 has no row register and
+writes each macro as its slice is summed (section Area recovery (release 1.1), Covariance accumulator in
+slices).
 
 When the window's last vector has been added, the 320-bit sum is sent to the
 matrix pipeline on the sum bus as four beats of 80 bits, beat i carrying
@@ -255,6 +259,8 @@ Four ``fakeram_256x64`` banks delay each pair by 128 of its vectors. Bank
 ``{k[0], m[6:0]}``. The old word is read in T + 1 and the new vector is
 written at the same address in T + 2. The read word is vector ``m - 128``
 of the pair, which is whitened and searched. It is held from T + 3 to T + 6.
+Release 1.1 takes it from the bank outputs without a register of its own
+(section Area recovery (release 1.1), Window buffer read).
 A word that was never written since power-up is read as it stands, and the
 output rule above keeps it from reaching ``llr_valid``.
 
@@ -287,7 +293,10 @@ coefficient bus takes the first cycle that no read uses, and a ring access
 takes the first free cycle after any pending coefficient write. Since reads
 come in pairs at least four cycles apart, a coefficient write waits at most
 three cycles however the stream is gapped or stopped. The memory reports
-each coefficient write with its row one cycle after the write.
+each coefficient write with its row one cycle after the write. In release
+1.1 the detector reads the W row a second time, a coefficient write waits
+at most four cycles, and a ring write to a W row can be held (section Area recovery (release 1.1), Second
+read of the W row and Ring writes to W rows).
 
 Whitener
 ~~~~~~~~
@@ -366,8 +375,9 @@ A survivor of layers 1 to 6 carries the target of the next layer. The part
 of that target which the survivor's own level does not change is formed for
 each parent, one parent per cycle in each of ``ceil(K / 4)`` units, and each
 survivor adds the term of its level (``Im W_{i,i-1} * aQ_{i-1}`` for the real
-target of sample i, nothing for an imaginary target). A carried target is
-held to -262,143..262,143. Because ``|W_ii * a| <= 229,376``, a target
+target of sample i, nothing for an imaginary target). Release 1.1 forms the
+imaginary targets in two halves at K = 2 (section Area recovery (release 1.1), Target units). A carried
+target is held to -262,143..262,143. Because ``|W_ii * a| <= 229,376``, a target
 beyond that range gives every child the same saturated error as the limit,
 so the holding changes no result.
 
@@ -386,7 +396,8 @@ metrics for the batch and K^2 for the merge (layers 0 and 1 two squarers, and
 layer 0 fewer comparisons). The W row, the priors, z and the tag travel with
 their vector in registers that hop at most four cycles, because up to 18
 vectors are in flight. They take 5,388 register bits at every K, and the
-input registers another 454.
+input registers another 454. Release 1.1 removes 1,152 of these bits (section Area recovery (release 1.1),
+Second read of the W row).
 
 The flip-flops of the library have only an inverted output, so a plain delay
 stage would need an inverter between every two stages. Every other stage of
@@ -626,7 +637,8 @@ is in reset.
 The partition's own LLRs wait ``2 * (4 - h)`` cycles after the detector, so
 that every vector reaches ``llr_data`` after the same latency. Results come
 at least four cycles apart and wait at most six, so two holding registers
-serve the delay. While the memory test runs the partition leaves its LLR
+serve the delay (for the first two samples only in release 1.1, section Area recovery (release 1.1),
+Equalizing delay with steady bits). While the memory test runs the partition leaves its LLR
 slot empty. From ``lane_in_*`` to ``llr_out_*`` a vector takes:
 
 =========  ===  =====  ==========================
@@ -691,7 +703,8 @@ which reaches ``clk`` through a synchronizer. The ``clk`` side makes the
 access in the first cycle that no datapath read and no pending coefficient
 write uses, and flips an acknowledge toggle, which returns through a
 synchronizer. BUSY is read from the accepted MEM_CMD write until the
-acknowledge is seen, at most eight ``ring_clk`` cycles while BIST is idle.
+acknowledge is seen, at most eight ``ring_clk`` cycles while BIST is idle
+(15 for a held write in release 1.1, section Area recovery (release 1.1), Ring writes to W rows).
 While BIST owns the memories the access waits for the end of the run. While
 BUSY is set, writes to MEM_ROW, MEM_WDATA and MEM_CMD are ignored, so the
 ``clk`` side takes them as static values. The word read is held in ``clk``
@@ -877,7 +890,8 @@ Each partition's BIST engine runs March C- on its ten macros at core speed:
 ``up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)``
 
 with all-zero and all-one words. It compares each macro's own read data and
-keeps one fail flag per macro. ``bist_run`` comes from BIST_CTRL in the TAP
+keeps one fail flag per macro. Release 1.1 compares a word by its AND or OR
+(section Area recovery (release 1.1), Memory test compare). ``bist_run`` comes from BIST_CTRL in the TAP
 and crosses into ``clk`` through a synchronizer. A rising ``bist_run`` clears
 the fail flags and starts the run; ``bist_done`` rises at the end and stays
 high until ``bist_run`` falls. The fail flags are kept through ``rst_n`` and
@@ -1693,3 +1707,576 @@ builds it. The stored bit then flips in every cycle that the register holds,
 and the search takes Im z_2 in the fourth cycle after its write, after an
 even number of flips. The same bit inverted steadily changes the LLR word of at least
 317 of a partition's 2,304 vectors in one period of the shaped stream.
+
+Area recovery (release 1.1)
+---------------------------
+
+Release 1.1 is a derivative of release 1.0 whose partition holds fewer cells
+with the same function. Its changed units are copies of release 1.0's files
+in ``rtl/release_1_1``, under the same module names, and the design
+descriptions ``designs/demapper_partition_1_1.json`` and
+``designs/demapper_cluster_1_1.json`` list them in place of the originals.
+``make RELEASE=1.1`` builds and signs off the derivative in folders and
+under sign-off names of its own, with the limits of release 1.0. Without
+``RELEASE`` the make files build release 1.0 as before.
+
+Unchanged
+~~~~~~~~~
+
+Release 1.1 keeps every property below exactly as release 1.0 gives it, and
+verification holds it to the sections named.
+
+===============================================  ===============================
+Property                                         Section
+===============================================  ===============================
+function at every mode, LLRs bit for bit equal   Partition datapath to LLR
+to ``model/search.py`` and ``model/cluster.py``  former, Verification
+at ``CANDIDATES`` = 2
+ports of both levels, their widths and order     Interface document, Cluster
+                                                 ports and Partition ports
+85 cycles from ``eq_data`` to ``llr_data``,      Output order and latency,
+``DETECTOR_LATENCY`` 71                          LLR former
+window schedule, coefficient deadline of 96      Window schedule, Coefficient
+cycles, LATE_COEFFICIENT                         deadline
+clocks, resets, minimum reset lengths, modes     Clocks, resets and modes
+port budgets                                     Port budgets
+the 80 macros and their contents                 Partition datapath
+memory test (March C-, fail flags, 2,566         Memory BIST
+cycles), TAP and BIST status
+control ring, register maps                      Control ring, Interface
+                                                 document, Ring registers
+scan chains, lockup latches, test-mode bypass    Scan
+spare cells                                      Spare cells
+ECO stage and its margins                        ECO stage
+===============================================  ===============================
+
+Every unit not listed under Changed units is that of release 1.0, among
+them the whitener, the residual former, the spine stage, the partition
+registers, the ring node and the whole top. The residual former
+keeps its register, because the lane holds a vector for one cycle only. A
+regrouped whitener was built and not taken: the partition's flat synthesis
+was larger with it, and synthesis of the whitener alone left 5 ps of margin
+where release 1.0's keeps 15 ps.
+
+Changed units
+~~~~~~~~~~~~~
+
+=========================  =================================================
+Module                     Change
+=========================  =================================================
+covariance_accumulator     sums the row in four slices and writes each macro
+                           as soon as its bits are summed
+window_buffer              selects the old vector on the bank outputs
+equalizing_delay           one entry for the bits that hold still
+frame_schedule             keeps comparison outcomes in the slot stage
+bist_engine                checks a read word by its AND or OR, address
+                           copies hold their complement
+coefficient_fetch,         second read of the W row and the ring write
+coefficient_memory         interlock
+soft_detector,             W terms of samples 2 and 3 from the second read
+kbest_search
+kbest_root, kbest_shared,  best survivor at a constant metric, narrower
+kbest_layer,               lists and widths, target units of the imaginary
+survivor_list,             parts without a coefficient
+target_unit, llr_former
+demapper_partition         connects the ports of the second read
+=========================  =================================================
+
+Cycles count from T, the cycle in which a vector is on the partition's lane
+register, and the detector starts in S = T + 4, as in release 1.0. Release
+1.1 changes these steps of the table in section Partition datapath:
+
+================  ==============================================================
+Cycle             Step
+================  ==============================================================
+T + 2             residual and window position held in the accumulator,
+                  covariance row read, prior row read
+T + 3 to T + 6    covariance slice s summed and registered in T + 3 + s
+T + 4 to T + 7    covariance macros written, 0 to 2 in T + 4 to T + 6, 3 and 4
+                  in T + 7
+T + 4             detector start, old vector taken from the window buffer's
+                  bank outputs
+T + 5 to T + 8    sum beats 0 to 3 on ``sum_out_*``
+T + 28 to T + 30  second read of the W row (S + 24 to S + 26)
+================  ==============================================================
+
+Covariance accumulator in slices
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The accumulator adds the 16 terms of an update to the row in four slices,
+one per cycle, with four lanes. Slice s holds terms 4s to 4s + 3, which are
+bits ``[80 s + 79 : 80 s]`` of the row and beat s of the window sum. Each
+lane forms one term from two products of residual components and adds it to
+its 20 bits of the slice:
+
+=====  =================  =================  =================  =================
+Lane   Slice 0            Slice 1            Slice 2            Slice 3
+=====  =================  =================  =================  =================
+0      R_00               Re R_10            Re R_21            Re R_31
+1      R_11               Im R_10            Im R_21            Im R_31
+2      R_22               Re R_20            Re R_30            Re R_32
+3      R_33               Im R_20            Im R_30            Im R_32
+=====  =================  =================  =================  =================
+
+The residual is copied into the accumulator in T + 2, and the row read in
+T + 2 stays on the macro outputs until the next read. Reads of the
+accumulator come at least four cycles apart, so both hold from T + 3 to
+T + 6 and no row or term register is needed. A macro is written as soon as
+its 64 bits are summed. The upper 48 bits of each slice are kept for one
+cycle, so the word of macro m is made of the current slice and the one
+before it:
+
+=====  ==========================================
+Macro  Write data
+=====  ==========================================
+0      ``slice_data[63:0]``
+1      ``{slice_data[47:0], slice_carry[47:32]}``
+2      ``{slice_data[31:0], slice_carry[47:16]}``
+3      ``{slice_data[15:0], slice_carry[47:0]}``
+4      ``slice_data[79:16]``
+=====  ==========================================
+
+=================  ====  ============================================
+Register           Bits  Content
+=================  ====  ============================================
+``residual_held``  40    residual of the vector in its slices
+``add_row``        6     row of the vector in its slices
+``add_close``      1     the update closes its window
+``add_valid``      1     slice 0 in this cycle
+``slice_valid``    3     slices 1 to 3 in this cycle
+``row_select``     4     slice select of the row, 0 on a first update
+``write_last``     1     macros 3 and 4 written in this cycle
+``write_row``      6     row of the macro writes, tag of the sum beats
+``slice_data``     80    slice just summed, sum beat on ``sum_data``
+``slice_carry``    48    upper bits of the slice before
+``sum_valid``      1     sum beat on ``sum_data``
+=================  ====  ============================================
+
+The own sum beats reach the spine stage in T + 4 to T + 7 and leave on
+``sum_out_*`` in T + 5 to T + 8, one cycle earlier than in release 1.0.
+Every partition moves by the same cycle, so the beats keep the spacing of
+section Spacing at the matrix pipeline. The coefficient watch of the frame
+schedule still counts from the close, so the coefficient write comes one
+cycle earlier within the same limit of ``T + 95 - h``.
+
+A new marker can bring a vector less than four cycles after the vector
+before it. Such a vector is the first of its pair since the marker, so it is
+the first update of window 0, whose sum is never sent and whose row the
+first update of window 2 writes anew. The accumulator drops it. The later
+updates of window 0 of that pair then hold no defined sum, and none of them
+is sent.
+
+Window buffer read
+~~~~~~~~~~~~~~~~~~
+
+The old word stays on the outputs of its bank until that bank is read
+again, four cycles later at the earliest. The old vector is therefore
+selected from the bank outputs by the bank of the read (``read_bank``) and
+taken by the detector in T + 4, with no register of its own. A vector that
+comes two cycles after the one before it, which happens only after a new
+marker, reads nothing. It is the first of its pair since the marker and
+never starts the detector, and its read would replace the word that the
+detector takes in the next cycle. Its write is made as before. The register
+``write_previous``, which marks such a vector, has no reset, because the
+write that it follows is cleared by reset.
+
+Equalizing delay with steady bits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The LLR former writes its four samples in the four cycles before
+``out_valid``, and the next vector overwrites them in the same order. The
+last two samples (``llr[119:60]``) and the tag therefore stay on the
+detector outputs for at least two cycles after ``out_valid``. The delay
+takes these bits into a single entry two cycles after ``in_valid``, once the
+word before has left, and keeps its two entries for the first two samples
+only. The split is the parameter ``STEADY_LOW`` (60). At a delay of 2 the
+steady bits come from the detector outputs directly, and at 0 the whole
+word does.
+
+Frame schedule
+~~~~~~~~~~~~~~
+
+The slot stage keeps the outcomes of the window comparisons, made as the
+beat is taken, in place of the phases, epoch parities and offsets that they
+compare. ``slot_first``, ``slot_parity``, ``slot_close`` and
+``slot_old_parity`` give ``window_first``, ``window_parity``,
+``window_close`` and ``old_parity`` one cycle later, with the values of
+release 1.0.
+
+Memory test compare
+~~~~~~~~~~~~~~~~~~~
+
+Every word of the march is all zeros or all ones, so the engine checks a
+read word by its AND where ones are expected and by its OR where zeros are
+expected. The ten copies of the issue address hold its complement
+(``issue_address_inverted``), so that the inverted output of the library's
+flip-flop drives the macro ports directly. The flags, the order of
+``bist_fail`` and the run length are those of section Memory BIST.
+
+K-best search
+~~~~~~~~~~~~~
+
+The search keeps the layer schedule of section Layer schedule and accepts a
+vector every four cycles at every K.
+
+Best survivor
+^^^^^^^^^^^^^
+
+Metrics are relative to the best survivor, so survivor 0 of every layer has
+the metric 0. Each layer drives that metric as a constant in place of a
+register and a subtractor. The next layer has no base register for parent
+0, and the children of parent 0 have the metric ``cost + prior``, at most
+65,775, which needs no saturation. The children of the other parents keep
+the base register, the three-input sum and the saturation at 131,071.
+
+Survivor lists
+^^^^^^^^^^^^^^
+
+A list holds K entries and the sort stage KEEP = min(K, 2P) entries, where
+P is the number of parents (1 at the root, K elsewhere).
+
+============================  ===================  ========================
+Field                         Bits                 Held in
+============================  ===================  ========================
+metric                        17                   every sorted and listed
+                                                   entry
+parent rank                   log2(P), none at     every sorted and listed
+                              the root             entry
+batch (level index bits 2:1)  2                    once for the sorted
+                                                   entries, in every listed
+                                                   entry
+level index bit 0             1                    every sorted and listed
+                                                   entry
+valid flag                    1                    every listed entry, only
+                                                   where KEEP < K
+============================  ===================  ========================
+
+``list_parent`` keeps its three bits, with zeros above the rank. Where
+KEEP >= K the first merge of a vector fills the list, so an entry is valid
+in every merge but the first. The rank of a child within its batch takes
+log2(2P) bits.
+
+Target units
+^^^^^^^^^^^^
+
+A real target (formed in layers 1, 3 and 5) adds the term of the survivor's
+own level, so its unit holds that coefficient and adds ``2n`` times it per
+survivor. An imaginary target (formed in layers 2, 4 and 6) has no such
+term. Its unit holds no coefficient and ignores ``chosen_coefficient`` and
+``chosen_level``, and a survivor's target is the value of its parent,
+clamped.
+
+At K = 2 the four cycles of a vector give each parent two, so the units of
+the imaginary targets form each value in two halves, each with half of the
+products, and add the second half to the value that the first loaded.
+Cycles count from the start of the layer that forms the target:
+
+=====  ===================================  ===============================
+Cycle  Value register                       Levels of the parent from
+=====  ===================================  ===============================
++3     value 0 = z minus the first half     the previous layer's survivor 0
++4     value 0 minus the second half        the levels this layer holds
++5     value 1 = z minus the first half     the levels this layer holds
++6     value 1 minus the second half        the levels this layer holds
++7     targets of both survivors formed     (none)
+       and clamped
+=====  ===================================  ===============================
+
+The previous layer's survivor levels hold from +0 to +3, the levels of the
+layer itself from +4 to +7, and the coefficient and z delays from +3 to +6.
+A first half can wrap in 23 bits, which the second half undoes because the
+value itself fits. The units of the real targets keep one parent a cycle
+(parent 0 in +3, parent 1 in +4), because split units came out larger in
+synthesis. At K of 3 or more every unit keeps the
+schedule of release 1.0.
+
+LLR former
+^^^^^^^^^^
+
+A distance of 128 or more clamps the LLR on either side, so the former takes
+each candidate's metric as its seven low bits and a flag for the rest. Both
+rounded magnitudes, ``(d + 7) >> 3`` and ``d >> 3``, are formed once for
+each candidate and shared by the six bits of the sample.
+
+Widths
+~~~~~~
+
+Each width below is the smallest that holds its value over the full input
+range. The last column gives the largest value that the detector's unit
+testbench reaches, over 4,000 random vectors (seed 1) and the directed
+cases.
+
+===========================  =====  =====  ==========  ==========  ========
+Value                        1.0    1.1    Bound       Reached     Argument
+                             bits   bits
+===========================  =====  =====  ==========  ==========  ========
+level product ``W_ii a``     20     19     229,376     229,376     (a)
+error before saturation,     24     20     491,520     491,520     (b)
+layers 0 and 1
+error before saturation,     24     20     491,519     491,519     (c)
+layers 2 to 7
+error                        14     14     8,191       8,191       (d)
+cost                         16     16     65,520      65,520      (d)
+metric                       17     17     65,775      65,775      (e)
+value of a target unit       23     23     3,670,016   1,828,864   (f)
+target before the clamp      24     23     3,211,264   3,196,928   (f)
+carried target               19     19     262,143     262,143     (g)
+===========================  =====  =====  ==========  ==========  ========
+
+(a) ``|W_ii| <= 32,768`` and ``|a| <= 7``. The stepped products of a layer
+are exact in 19 bits for the four batches, and the register wraps only in
+cycles whose children no merge takes.
+
+(b) Layers 0 and 1 take Re z_0 and Im z_0, which the whitener rounds from
+the single product ``W_00 y_0`` of at most 2^22, so ``|z_0| <= 262,144`` and
+the difference is at most 262,144 + 229,376. The two upper bits of z_0 are
+then read by nothing, and synthesis removes them from the whitener's output
+registers and from the delay of Im z_0.
+
+(c) A carried target is clamped to 262,143, so the difference is at most
+262,143 + 229,376 and takes 20 bits.
+
+(d) The error is saturated to -8,191..8,191, and ``8,191^2 >> 10`` is
+65,520. Both widths stay at their bounds.
+
+(e) Every child of the best parent has a metric of at most 65,775 (section
+K-best search), which needs 17 bits, so the metric stays at its bound.
+
+(f) ``|z_i| <= 7 x 2^22 / 16 = 1,835,008`` and the interference of three
+earlier samples is at most ``3 x 2 x 32,768 x 7 = 1,376,256``, so a target
+is at most 3,211,264 and fits 23 bits. The value of a real target lacks the
+survivor's term of at most ``2 x 32,768 x 7 = 458,752`` and stays below
+2^22 as well, so the value stays at its bound of 23 bits.
+
+(g) The clamp must stay at or above 229,376 + 8,191 = 237,567, which needs
+19 bits, so the carried target stays at its bound.
+
+Second read of the W row
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The detector takes the W terms of samples 2 and 3 (W_22, W_33 and the real
+and imaginary parts of W_20, W_21, W_30, W_31 and W_32, 192 bits) from a
+second read of the vector's W row, where release 1.0 carried them from the
+start cycle through hops 0 to 5 of the vector delay lines. The second read
+lands in a register of its own, which stands for hop 6, and from phase 29
+on the terms travel through release 1.0's hops 7 to 14. The priors, the
+terms of samples 0 and 1, the whole row for the whitener and the tag keep
+release 1.0's path, with the prior row read in T + 2 and carried.
+
+For a vector that starts the detector in cycle S the coefficient memory's
+port is used as follows:
+
+==============  ==========================  ============================
+Cycle           Access                      Row
+==============  ==========================  ============================
+S - 2           prior row                   ``16 + k``
+S - 1           W row, first read           ``2 k + q``
+S + 24 to 26    W row, second read          ``2 k + q``
+==============  ==========================  ============================
+
+The detector asks for the second read in phase 24. The fetch makes it in
+the first of the cycles S + 24, S + 25 and S + 26 that carries no first
+read of a later vector, and the data is loaded into hop 6 in the cycle
+after the read (phase 25, 26 or 27). Hop 6 of release 1.0 is loaded in
+phase 25 and passes its value on in phase 29, and no layer reads it, so
+each of the three load cycles gives the same values from phase 29 on.
+
+The port serves, in this order of priority, the first reads, the second
+read, a pending coefficient write and a ring access. The row of the second
+read is ``{pair, parity}``. The pair comes from hop 5 of the tag line, which
+holds the vector from phase 23 to phase 26, and the parity from the fetch's
+register of that pair (section Ring writes to W rows). No row address
+travels with the vector.
+
+Starts are at least four cycles apart but not on a fixed frame of four
+cycles, because a partition takes every fourth valid beat and the stream
+may have gaps. A second read at a fixed phase would meet the first reads of
+a later vector whenever the two starts are 25 or 26 cycles apart. The three
+cycles always hold one without a first read, because the first reads of two
+vectors lie in two pairs of adjacent cycles at least four cycles apart.
+Second reads of two vectors are at least two cycles apart and never meet.
+
+The bounds below hold for every start pattern from 8 cycles before to 48
+cycles after a vector A, with the next vector of A's pair 32 to 44 cycles
+after A or later, which an enumeration of all 59,641,995 such patterns
+(``tests/unit/memory/port_schedule.py``) shows:
+
+==========================================================  ==========
+Bound                                                       Result
+==========================================================  ==========
+second read found within S + 24 to S + 26                    always
+longest run of consecutive read cycles                       3
+free cycles between A's second read and the W read of the    2 or more
+next vector of A's pair
+==========================================================  ==========
+
+No more than three reads follow each other, so a coefficient write waits at
+most four cycles after the last beat of its packet, one cycle more than in
+release 1.0. The coefficient deadline of 96 cycles is unchanged and keeps
+its assertion.
+
+A second read can land only in a hop that no layer reads before the latest
+load cycle. The target of layer 3 reads hop 7 of the sample 2 row from
+phase 30, so a read into hop 7 would have to come exactly in phase 28, which
+the gaps of the stream rule out. Hop 6 in phases 25 to 27 serves all four
+lines and removes 6 x 192 = 1,152 register bits. Hop 7 in phases 29 to 31
+would serve W_22, W_33 and the sample 3 row only (7 x 128 = 896 bits), and
+an earlier hop removes fewer.
+
+=========================================  ==========  =================================================
+Register (under ``u_detector.u_search``)   Bits        Release 1.0
+=========================================  ==========  =================================================
+``late_terms``                             192         new, hop 6 of the four late lines
+``u_diagonal_2_late.stored[0:3]``          4 x 16      ``u_diagonal_2.stored[7:10]``
+``u_diagonal_3_late.stored[0:7]``          8 x 16      bits [79:64] of ``u_carrier_b.stored[7:14]``
+``u_row_2_late.stored[0:2]``               3 x 64      ``u_row_2.stored[7:9]``
+``u_row_3_late.stored[0:6]``               7 x 96      ``u_row_3.stored[7:13]``
+``u_carrier_b.stored[0:14]``               15 x 64     bits [63:0] of the same registers
+=========================================  ==========  =================================================
+
+The fetch adds ``pair_busy[7:0]``, ``pair_parity[7:0]``, ``late_waiting``
+and ``late_valid``. The stored polarity of the moved lines changes by one
+hop, since hop 6 now holds the true value.
+
+Ring writes to W rows
+~~~~~~~~~~~~~~~~~~~~~
+
+A ring write to a W row between the two reads of a vector of that row would
+give the vector the old row in its first read and the new row in its
+second. The memory therefore holds a ring write to row r (r < 16) while
+``row_busy[r]`` is set. Ring reads, and ring writes of rows 16 to 63, are
+never held.
+
+The fetch keeps one busy flag and one parity per pair. The first W read of
+a vector sets the flag of its pair and stores its parity, and the second
+read clears the flag, so ``row_busy[2 k + q]`` is the flag of pair k while
+its parity is q. One flag per pair covers every vector in flight, because
+vectors of one pair come at least 32 cycles apart and a vector's second
+read comes at most 27 cycles after its first.
+
+A held write lands after the second read of the vector A that holds it, so
+both of A's reads see the old row, as release 1.0's vector saw it in its
+single read in S - 1. At least two cycles without a read lie between A's
+second read and the first read of the next vector of A's pair, so the write
+lands before that vector even if a coefficient write takes one of them, and
+that vector sees the new row in both reads. A held write thus acts exactly
+as the same write sent a few cycles later, and every vector gets the LLRs
+of the row that its first read saw.
+
+A write that is not held lands within seven cycles of its request (at most
+three reads in a row and one coefficient write). A write held by A was
+requested at most seven cycles before A's start, and A's second read and two
+further free cycles come by S + 31, so a ring access waits at most 38
+``clk`` cycles (33.8 ns) for the port. This needs no more than one
+coefficient write during the wait, which holds because the windows of a
+partition close at least 384 beats apart. The wait adds at most seven
+``ring_clk`` cycles to BUSY of a held write, which then lasts at most 15
+``ring_clk`` cycles instead of the eight of section Partition node. Every
+other access keeps the bound of eight.
+
+Coefficient writes never meet a busy row. The W row of window parity q is
+rewritten by the matrix pipeline about 2,000 cycles after the last vector
+of that window has read it.
+
+Ports inside the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's ports and the ports of every changed unit outside the
+second read are those of release 1.0. The second read adds these:
+
+==================  ======================  =========  ========================================
+Module              Port                    Direction  Use
+==================  ======================  =========  ========================================
+soft_detector       ``late_request``        out        phase 24 of a vector
+soft_detector       ``late_tag[5:0]``       out        tag of the vector in phases 23 to 26
+soft_detector       ``late_valid``          in         second read data on ``coefficients``
+kbest_search        ``late_load``           in         load of hop 6 of the late lines
+kbest_search        ``late_coefficients``   in         the memory's read data
+coefficient_fetch   ``late_request``        in         from the detector
+coefficient_fetch   ``late_pair[2:0]``      in         ``late_tag[2:0]``
+coefficient_fetch   ``late_valid``          out        to the detector
+coefficient_fetch   ``row_busy[15:0]``      out        W rows between two reads
+coefficient_memory  ``row_busy[15:0]``      in         from the fetch
+==================  ======================  =========  ========================================
+
+Assertions
+~~~~~~~~~~
+
+Release 1.1 adds these assertions to those of release 1.0, of which
+``start_spacing`` (starts at least four cycles apart) and
+``coefficient_in_time`` (coefficient write within 96 cycles of the close)
+carry the bounds above. They are active in the RTL simulations.
+
+==============================  ======================  ======================================================
+Assertion                       Module                  Fails if
+==============================  ======================  ======================================================
+``dropped_update``              covariance_accumulator  a dropped update is not the first of its window, or
+                                                        closes its window
+``skipped_read``                window_buffer           a vector that skips its read has an index other than 0
+``steady_input``                equalizing_delay        the steady bits change within two cycles of
+                                                        ``in_valid``
+``late_in_time``                soft_detector           second read data is missing in phases 25 to 27
+``late_owned``                  soft_detector           second read data comes outside those phases
+``first_read_pairs``            coefficient_fetch       a prior read meets the W read of the vector before
+``late_wait_bound``             coefficient_fetch       a second read waits more than two cycles
+``late_for_busy_pair``          coefficient_fetch       a second read comes for a pair that is not between
+                                                        its reads
+``one_vector_per_pair``         coefficient_fetch       a first W read comes while its pair is busy
+``busy_row_coefficient_write``  coefficient_memory      a coefficient write meets a busy row
+``busy_row_ring_write``         coefficient_memory      a ring write meets a busy row
+``ring_wait_bound``             coefficient_memory      a ring access waits more than 38 cycles
+==============================  ======================  ======================================================
+
+Verification of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cluster testbench runs its ten runs on release 1.1 with release 1.0's
+bench, cases and checks (section Runs). A directed testbench of the same top
+(``tb/demapper_cluster_directed_tb.sv``) adds the run ``w_row_write``, which
+writes, for 16 pairs of all eight partitions, the alternate loading's W row
+of the window in force into the row that the pair's outgoing vectors read,
+and checks every lane against the model for the row that the vector's first
+read saw. The unit testbenches below take the changed units from their own
+file lists.
+
+==================================================  ==============================
+Testbench (file list, top)                          Checks
+==================================================  ==============================
+``tests/unit/partition/demapper_partition_1_1.f``   slots, window buffer accesses,
+``demapper_partition_1_1_tb``                       covariance reads and macro
+                                                    writes, sum beats, detector
+                                                    starts and LLRs of partitions
+                                                    0, 3, 5 and 6 (one at each
+                                                    hop) against its own model of
+                                                    the schedule, with release
+                                                    1.0's detector, fetch and
+                                                    coefficient memory
+``tests/unit/detector/detector_1_1.f``              LLRs of the detector against
+``detector_1_1_tb``                                 the reference model, with the
+                                                    second read
+``tests/unit/detector/whitener.f``                  every z component in the cycle
+``whitener_tb``                                     the search takes it, against
+                                                    the reference model
+``tests/unit/memory/coefficient_memory_1_1.f``      the fetch and the memory: both
+``coefficient_memory_1_1_tb``                       reads of a vector equal, held
+                                                    ring writes, coefficient write
+                                                    waits
+``tests/unit/memory/bist_engine_1_1.f``             the memory test with injected
+``bist_engine_tb``                                  faults
+==================================================  ==============================
+
+The detector testbench runs random vectors at K = 2 to 6, 20,000 vectors
+each at K = 2 with seeds 2 and 3 and with a reset after vector 7,000, and the
+directed cases of ``tests/unit/detector/directed_cases.py``. These hold ties
+of every child, ties of level pairs and of equal errors, saturated errors
+and metrics above 131,071, targets beyond the clamp, rows and samples at the
+corners of their formats, each off-diagonal term of W alone, and final
+distances from 0 to 255 around the LLR clamp.
+``tests/unit/detector/search_bounds.py`` fails where a value of the bench
+exceeds its bound in section Widths.
+
+In the event simulator the cluster run ``reset_ring`` reports one error
+(``llr_valid`` 0 where 1 is expected) on release 1.0 and release 1.1 alike,
+and it passes in Verilator on both. It stays a listed miss (run records:
+release 1.1 second W read, and release 1.1 partition units, sizes and
+tests).
