@@ -3,7 +3,8 @@ Release 1.1 second W read
 
 The detector of release 1.1 takes the W terms of samples 2 and 3 from a
 second read of the W row in phase 24 to 26 instead of carrying them through
-hops 0 to 5 of its delay lines (note: Second read of the W row). The RTL
+hops 0 to 5 of its delay lines (specification, section Area recovery
+(release 1.1), Second read of the W row). The RTL
 is in its own folder for release 1.1, beside release 1.0's, which is
 unchanged. The run measured the partition with the flow's synthesis and
 with the per-unit synthesis script, with and without its hierarchy, and ran
@@ -75,8 +76,8 @@ coefficient memory unit, with the fetch       PASS, 410,975 checks, 13,558 vecto
                                               reads match, 675 ring writes held (longest
                                               wait 32 cycles), coefficient writes at most 4
                                               cycles after the last beat
-cluster, ten runs, simulator of the flow      PASS in all ten
-cluster, ten runs, Poppy                      PASS in nine, reset_ring FAIL (see below)
+cluster, ten runs, Verilator                  PASS in all ten
+cluster, ten runs, event simulator            PASS in nine, reset_ring FAIL (see below)
 directed cluster run ``w_row_write``          PASS at seeds 1 to 4, 11 to 15 of 16 ring writes
                                               held (longest hold 21 to 25 cycles), about 1,290
                                               LLR lanes from the written row
@@ -90,11 +91,11 @@ the row that the vector's first read saw. With the hold taken out of the
 memory the same run fails on nine lanes whose reads straddled a write, and
 the assertion ``busy_row_ring_write`` fails ten times.
 
-In Poppy, ``reset_ring`` fails on release 1.0 and on release 1.1 alike:
-``llr_valid 0, expected 1 (input beat 8595, latency 85)``, one beat
-fewer checked than under the flow's simulator, which passes the run on
-both releases. The miss is in the simulator's handling of that run and
-stays listed here.
+In the event simulator, ``reset_ring`` fails on release 1.0 and on
+release 1.1 alike: ``llr_valid 0, expected 1 (input beat 8595, latency
+85)``, one beat fewer checked than under Verilator, which passes the run on
+both releases. The miss is in the event simulator's handling of that run
+and stays listed here.
 
 Not checked
 -----------

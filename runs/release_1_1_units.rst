@@ -12,7 +12,9 @@ values in registers that their sources already hold, or held operands where
 only the outcome of a comparison is used. The whitener was already at the
 floor of eight multipliers for 32 real products in four cycles, and its
 operand selects and negations were regrouped. The design of each unit is
-given in the manual of the release 1.1 partition units.
+given in the specification, section Area recovery (release 1.1). The
+regrouped whitener was not taken into release 1.1, which keeps release
+1.0's whitener.
 
 Counted and measured savings
 ----------------------------
@@ -108,14 +110,13 @@ partition, release 1.1                 partitions 0, 3, 5, 6: 6,406 to 6,408    
                                        partitions 0 and 5
 whitener                               4,000 vectors, 44,000 components, 0        pass
                                        errors (release 1.0's whitener passes the
-                                       same cases, a rounding constant off by one
-                                       gives 203 errors)
+                                       same cases, a rounding constant off by
+                                       one gives 203 errors)
 detector, release 1.1                  4,000 vectors at CANDIDATES 2 and 4, and   pass
                                        3,999 with a reset at vector 1,500
 memory test, release 1.1               60 faults injected, 400 passed, 0 failed   pass
-cluster, simulator of the flow         10 runs, every run's LLRs                  10 pass
-(Verilator)
-cluster, the team's simulator          9 runs pass; ``reset_ring`` fails with     9 pass,
+cluster, Verilator                     10 runs, every run's LLRs                  10 pass
+cluster, event simulator               9 runs pass; ``reset_ring`` fails with     9 pass,
                                        ``llr_valid 0, expected 1 (input beat      1 miss
                                        8595, latency 85)``, as it does on
                                        release 1.0's RTL

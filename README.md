@@ -93,16 +93,17 @@ record: cluster third pass).
 | Folder | Content |
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
-| rtl/release_1_1/ | release 1.1's copies of the units that it changes, used through the file lists `designs/release_1_1_*.f` |
+| rtl/release_1_1/ | release 1.1's copies of the units that it changes, under release 1.0's module names |
+| designs/ | the partition's design description, and those of release 1.1 with its copies in place of release 1.0's files (the cluster's of release 1.0 is `design.json`) |
 | tb/ | the cluster testbench, a directed testbench of the same top and the SRAM simulation models |
 | model/ | the bit-exact reference model and the case generator |
 | tests/ | generated cases, unit benches and check inputs |
 | constraints/ | SDC per level and mode |
-| flow/ | floorplan, grid, placement, clock, routing and hand-off scripts per level |
+| flow/ | floorplan, grid, placement, clock, routing and hand-off scripts per level, and release 1.1's settings |
 | scripts/ | the project's own checks: netlist simulations, layout checks, flat timing, drop at 1.25 times power, hand-off timing views |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools, with their versions (tools/README.rst) |
 | signoff/ | sign-off configurations, the specification's limits and the pending list |
-| doc/ | specification, interface, integration notes, design review, the note on release 1.1's second W read |
+| doc/ | specification (release 1.1 in its section Area recovery), interface, integration notes, design review |
 | runs/ | the table of runs and a record of each run that decided something |
 
 ## Use
