@@ -159,8 +159,9 @@ Release 1.1
 Release 1.1 keeps every port and register of both levels. Its detector
 reads a vector's W row twice, in the cycle before the detector starts and
 24 to 26 cycles after the start (specification, section Area recovery
-(release 1.1)). The port then serves, in this order of priority: the first
-reads, the second read, a coefficient write and a MEM_CMD access.
+(release 1.1)). The coefficient memory's port then serves, in this order of
+priority: the first reads, the second read, a coefficient write and a
+MEM_CMD access.
 
 A MEM_CMD write to a W row (MEM_ROW 0 to 15) is held while a vector of that
 row is between its two reads. MEM_CMD reads and writes to rows 16 to 63 are
@@ -175,5 +176,5 @@ of release 1.0.
 The ``clk`` side of a held write waits at most 38 ``clk`` cycles (33.8 ns)
 for the port. BUSY of a held write therefore lasts at most 15 ``ring_clk``
 cycles while BIST is idle, and every other access keeps the bound of
-eight. Software that waits for BUSY and ABORTED
-to read 0 before the next access needs no change.
+eight. Software that waits for BUSY and ABORTED to read 0 before the next
+access needs no change.

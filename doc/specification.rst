@@ -1718,10 +1718,12 @@ descriptions ``designs/demapper_partition_1_1.json`` and
 ``designs/demapper_cluster_1_1.json`` list them in place of the originals.
 ``make RELEASE=1.1`` builds and signs off the derivative in folders and
 under sign-off names of its own, with the limits of release 1.0. Without
-``RELEASE`` the make files build release 1.0 as before.
+``RELEASE`` the make files build release 1.0 as before. Registers of
+unchanged logic keep their names of release 1.0, and the derivative's list
+of register names is ``flow/release_1_1/register_names.txt``.
 
-Unchanged
-~~~~~~~~~
+Unchanged properties
+~~~~~~~~~~~~~~~~~~~~
 
 Release 1.1 keeps every property below exactly as release 1.0 gives it, and
 verification holds it to the sections named.
@@ -1732,8 +1734,8 @@ Property                                         Section
 function at every mode, LLRs bit for bit equal   Partition datapath to LLR
 to ``model/search.py`` and ``model/cluster.py``  former, Verification
 at ``CANDIDATES`` = 2
-ports of both levels, their widths and order     Interface document, Cluster
-                                                 ports and Partition ports
+ports of both levels, their widths and order     Interface, Cluster ports and
+                                                 Partition ports
 85 cycles from ``eq_data`` to ``llr_data``,      Output order and latency,
 ``DETECTOR_LATENCY`` 71                          LLR former
 window schedule, coefficient deadline of 96      Window schedule, Coefficient
@@ -1743,8 +1745,8 @@ port budgets                                     Port budgets
 the 80 macros and their contents                 Partition datapath
 memory test (March C-, fail flags, 2,566         Memory BIST
 cycles), TAP and BIST status
-control ring, register maps                      Control ring, Interface
-                                                 document, Ring registers
+control ring, register maps                      Control ring, Interface,
+                                                 Ring registers
 scan chains, lockup latches, test-mode bypass    Scan
 spare cells                                      Spare cells
 ECO stage and its margins                        ECO stage
@@ -1752,10 +1754,10 @@ ECO stage and its margins                        ECO stage
 
 Every unit not listed under Changed units is that of release 1.0, among
 them the whitener, the residual former, the spine stage, the partition
-registers, the ring node and the whole top. The residual former
-keeps its register, because the lane holds a vector for one cycle only. A
-regrouped whitener was built and not taken: the partition's flat synthesis
-was larger with it, and synthesis of the whitener alone left 5 ps of margin
+registers, the ring node and the whole top. The residual former keeps its
+register, because the lane holds a vector for one cycle only. A regrouped
+whitener was built but not taken, because the partition's flat synthesis
+was larger with it and synthesis of the whitener alone left 5 ps of margin
 where release 1.0's keeps 15 ps.
 
 Changed units
@@ -1852,12 +1854,12 @@ Register           Bits  Content
 ``sum_valid``      1     sum beat on ``sum_data``
 =================  ====  ============================================
 
-The own sum beats reach the spine stage in T + 4 to T + 7 and leave on
-``sum_out_*`` in T + 5 to T + 8, one cycle earlier than in release 1.0.
-Every partition moves by the same cycle, so the beats keep the spacing of
-section Spacing at the matrix pipeline. The coefficient watch of the frame
-schedule still counts from the close, so the coefficient write comes one
-cycle earlier within the same limit of ``T + 95 - h``.
+The partition's own sum beats reach the spine stage in T + 4 to T + 7 and
+leave on ``sum_out_*`` in T + 5 to T + 8, one cycle earlier than in release
+1.0. Every partition moves by the same cycle, so the beats keep the spacing
+of section Spacing at the matrix pipeline. The coefficient watch of the
+frame schedule still counts from the close, so the coefficient write comes
+one cycle earlier within the same limit of ``T + 95 - h``.
 
 A new marker can bring a vector less than four cycles after the vector
 before it. Such a vector is the first of its pair since the marker, so it is
