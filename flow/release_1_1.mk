@@ -11,8 +11,8 @@ PARTITION_APART_ARRAYS := u_detector.u_whitener.product u_detector.u_search.u_z_
   u_detector.u_search.u_shared.cost u_detector.u_search.u_root.error
 
 # core outline in sites and rows, derived in the specification, section Area recovery (release 1.1)
-PARTITION_CORE_SITES := 2900
-PARTITION_CORE_ROWS := 776
+PARTITION_CORE_SITES := 2725
+PARTITION_CORE_ROWS := 740
 
 # sign-off settings of the derivative
 CLUSTER_POWER_SOURCES := signoff/demapper_cluster_1_1.toml
@@ -40,10 +40,14 @@ eco-report-fails:
 # the drop estimate of the top's grid on the derivative's partition outline, at 1.25 times the estimated
 # workload power of each level (specification, section Area recovery (release 1.1))
 CLUSTER_DROP_ESTIMATE := flow/release_1_1/drop_estimate.tcl
-export ESTIMATE_PARTITION_WIDTH := 158.76
-export ESTIMATE_PARTITION_HEIGHT := 211.68
-export ESTIMATE_PARTITION_POWER := 108.9
+export ESTIMATE_PARTITION_WIDTH := 149.31
+export ESTIMATE_PARTITION_HEIGHT := 201.96
+export ESTIMATE_PARTITION_POWER := 105.6
 export ESTIMATE_TOP_POWER := 11.9
+
+# the top's floorplan step with the bump grid aligned to the derivative's outline
+CLUSTER_INIT := flow/release_1_1/cluster_init.tcl
+CLUSTER_FLOORPLAN_SETTINGS := flow/release_1_1/cluster_pdn.tcl
 
 # the hand-off set also gives the pin positions and bump sites of the new outline, each in a table of its own
 CLUSTER_MANIFEST_SCRIPT := flow/release_1_1/manifest.py

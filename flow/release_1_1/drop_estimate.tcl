@@ -1,5 +1,5 @@
-# release 1.0's drop estimate on the derivative's partition outline and estimated power; every other line of that
-# script stands as it is, so that both estimates solve the same grid model
+# release 1.0's drop estimate on the derivative's partition outline, estimated power and grid; every other line of
+# that script stands as it is, so that both estimates solve the same grid model
 set script [open flow/demapper_cluster/drop_estimate.tcl]
 set estimate [read $script]
 close $script
@@ -12,4 +12,8 @@ foreach {name value} [list partition_width $::env(ESTIMATE_PARTITION_WIDTH) \
     error "the drop estimate sets no $name"
   }
 }
-eval $estimate
+set release_grid {source flow/demapper_cluster/pdn.tcl}
+if {[string first $release_grid $estimate] < 0} {
+  error "the drop estimate no longer sources the top's grid as this script expects"
+}
+eval [string map [list $release_grid {source flow/release_1_1/cluster_pdn.tcl}] $estimate]
