@@ -5,114 +5,110 @@
 # the lists are written by make cluster-power-sources from the points of the floorplan's grid script
 [power]
 sources.VDD = [
-  ["M9", 21.555, 34.280], ["M9", 21.555, 44.280], ["M9", 31.555, 34.280], ["M9", 31.555, 44.280],
-  ["M9", 21.555, 134.280], ["M9", 21.555, 144.280], ["M9", 31.555, 134.280], ["M9", 31.555, 144.280],
-  ["M9", 71.555, 84.280], ["M9", 71.555, 94.280], ["M9", 81.555, 84.280], ["M9", 81.555, 94.280],
-  ["M9", 71.555, 184.280], ["M9", 71.555, 194.280], ["M9", 81.555, 184.280], ["M9", 81.555, 194.280],
-  ["M9", 121.555, 34.280], ["M9", 121.555, 44.280], ["M9", 131.555, 34.280], ["M9", 131.555, 44.280],
-  ["M9", 121.555, 134.280], ["M9", 121.555, 144.280], ["M9", 131.555, 134.280], ["M9", 131.555, 144.280],
-  ["M9", 171.555, 84.280], ["M9", 171.555, 94.280], ["M9", 181.555, 84.280], ["M9", 181.555, 94.280],
-  ["M9", 171.555, 184.280], ["M9", 171.555, 194.280], ["M9", 181.555, 184.280], ["M9", 181.555, 194.280],
-  ["M9", 221.555, 34.280], ["M9", 221.555, 44.280], ["M9", 231.555, 34.280], ["M9", 231.555, 44.280],
-  ["M9", 221.555, 134.280], ["M9", 221.555, 144.280], ["M9", 231.555, 134.280], ["M9", 231.555, 144.280],
-  ["M9", 271.555, 84.280], ["M9", 271.555, 94.280], ["M9", 281.555, 84.280], ["M9", 281.555, 94.280],
-  ["M9", 271.555, 184.280], ["M9", 271.555, 194.280], ["M9", 281.555, 184.280], ["M9", 281.555, 194.280],
-  ["M9", 321.555, 34.280], ["M9", 321.555, 44.280], ["M9", 331.555, 34.280], ["M9", 331.555, 44.280],
-  ["M9", 321.555, 134.280], ["M9", 321.555, 144.280], ["M9", 331.555, 134.280], ["M9", 331.555, 144.280],
-  ["M9", 371.555, 84.280], ["M9", 371.555, 94.280], ["M9", 381.555, 84.280], ["M9", 381.555, 94.280],
-  ["M9", 371.555, 184.280], ["M9", 371.555, 194.280], ["M9", 381.555, 184.280], ["M9", 381.555, 194.280],
-  ["M9", 421.555, 34.280], ["M9", 421.555, 44.280], ["M9", 431.555, 34.280], ["M9", 431.555, 44.280],
-  ["M9", 421.555, 134.280], ["M9", 421.555, 144.280], ["M9", 431.555, 134.280], ["M9", 431.555, 144.280],
-  ["M9", 471.555, 84.280], ["M9", 471.555, 94.280], ["M9", 481.555, 84.280], ["M9", 481.555, 94.280],
-  ["M9", 471.555, 184.280], ["M9", 471.555, 194.280], ["M9", 481.555, 184.280], ["M9", 481.555, 194.280],
-  ["M9", 521.555, 34.280], ["M9", 521.555, 44.280], ["M9", 531.555, 34.280], ["M9", 531.555, 44.280],
-  ["M9", 521.555, 134.280], ["M9", 521.555, 144.280], ["M9", 531.555, 134.280], ["M9", 531.555, 144.280],
-  ["M9", 571.555, 84.280], ["M9", 571.555, 94.280], ["M9", 581.555, 84.280], ["M9", 581.555, 94.280],
-  ["M9", 571.555, 184.280], ["M9", 571.555, 194.280], ["M9", 581.555, 184.280], ["M9", 581.555, 194.280],
-  ["M9", 621.555, 34.280], ["M9", 621.555, 44.280], ["M9", 631.555, 34.280], ["M9", 631.555, 44.280],
-  ["M9", 621.555, 134.280], ["M9", 621.555, 144.280], ["M9", 631.555, 134.280], ["M9", 631.555, 144.280],
-  ["M9", 671.555, 84.280], ["M9", 671.555, 94.280], ["M9", 681.555, 84.280], ["M9", 681.555, 94.280],
-  ["M9", 671.555, 184.280], ["M9", 671.555, 194.280], ["M9", 681.555, 184.280], ["M9", 681.555, 194.280],
-  ["M9", 721.555, 34.280], ["M9", 721.555, 44.280], ["M9", 731.555, 34.280], ["M9", 731.555, 44.280],
-  ["M9", 721.555, 134.280], ["M9", 721.555, 144.280], ["M9", 731.555, 134.280], ["M9", 731.555, 144.280],
-  ["M9", 771.555, 84.280], ["M9", 771.555, 94.280], ["M9", 781.555, 84.280], ["M9", 781.555, 94.280],
-  ["M9", 771.555, 184.280], ["M9", 771.555, 194.280], ["M9", 781.555, 184.280], ["M9", 781.555, 194.280],
-  ["M9", 821.555, 34.280], ["M9", 821.555, 44.280], ["M9", 831.555, 34.280], ["M9", 831.555, 44.280],
-  ["M9", 821.555, 134.280], ["M9", 821.555, 144.280], ["M9", 831.555, 134.280], ["M9", 831.555, 144.280],
-  ["M9", 871.555, 84.280], ["M9", 871.555, 94.280], ["M9", 881.555, 84.280], ["M9", 881.555, 94.280],
-  ["M9", 871.555, 184.280], ["M9", 871.555, 194.280], ["M9", 881.555, 184.280], ["M9", 881.555, 194.280],
-  ["M9", 921.555, 34.280], ["M9", 921.555, 44.280], ["M9", 931.555, 34.280], ["M9", 931.555, 44.280],
-  ["M9", 921.555, 134.280], ["M9", 921.555, 144.280], ["M9", 931.555, 134.280], ["M9", 931.555, 144.280],
-  ["M9", 971.555, 84.280], ["M9", 971.555, 94.280], ["M9", 981.555, 84.280], ["M9", 981.555, 94.280],
-  ["M9", 971.555, 184.280], ["M9", 971.555, 194.280], ["M9", 981.555, 184.280], ["M9", 981.555, 194.280],
-  ["M9", 1021.555, 34.280], ["M9", 1021.555, 44.280], ["M9", 1031.555, 34.280], ["M9", 1031.555, 44.280],
-  ["M9", 1021.555, 134.280], ["M9", 1021.555, 144.280], ["M9", 1031.555, 134.280], ["M9", 1031.555, 144.280],
-  ["M9", 1071.555, 84.280], ["M9", 1071.555, 94.280], ["M9", 1081.555, 84.280], ["M9", 1081.555, 94.280],
-  ["M9", 1071.555, 184.280], ["M9", 1071.555, 194.280], ["M9", 1081.555, 184.280], ["M9", 1081.555, 194.280],
-  ["M9", 1121.555, 34.280], ["M9", 1121.555, 44.280], ["M9", 1131.555, 34.280], ["M9", 1131.555, 44.280],
-  ["M9", 1121.555, 134.280], ["M9", 1121.555, 144.280], ["M9", 1131.555, 134.280], ["M9", 1131.555, 144.280],
-  ["M9", 1171.555, 84.280], ["M9", 1171.555, 94.280], ["M9", 1181.555, 84.280], ["M9", 1181.555, 94.280],
-  ["M9", 1171.555, 184.280], ["M9", 1171.555, 194.280], ["M9", 1181.555, 184.280], ["M9", 1181.555, 194.280],
-  ["M9", 1221.555, 34.280], ["M9", 1221.555, 44.280], ["M9", 1231.555, 34.280], ["M9", 1231.555, 44.280],
-  ["M9", 1221.555, 134.280], ["M9", 1221.555, 144.280], ["M9", 1231.555, 134.280], ["M9", 1231.555, 144.280],
-  ["M9", 1271.555, 84.280], ["M9", 1271.555, 94.280], ["M9", 1281.555, 84.280], ["M9", 1281.555, 94.280],
-  ["M9", 1271.555, 184.280], ["M9", 1271.555, 194.280], ["M9", 1281.555, 184.280], ["M9", 1281.555, 194.280],
-  ["M9", 1321.555, 34.280], ["M9", 1321.555, 44.280], ["M9", 1331.555, 34.280], ["M9", 1331.555, 44.280],
-  ["M9", 1321.555, 134.280], ["M9", 1321.555, 144.280], ["M9", 1331.555, 134.280], ["M9", 1331.555, 144.280],
+  ["M9", 8.755, 29.420], ["M9", 8.755, 39.420], ["M9", 18.755, 29.420], ["M9", 18.755, 39.420],
+  ["M9", 8.755, 129.420], ["M9", 8.755, 139.420], ["M9", 18.755, 129.420], ["M9", 18.755, 139.420],
+  ["M9", 58.755, 79.420], ["M9", 58.755, 89.420], ["M9", 68.755, 79.420], ["M9", 68.755, 89.420],
+  ["M9", 58.755, 179.420], ["M9", 58.755, 189.420], ["M9", 68.755, 179.420], ["M9", 68.755, 189.420],
+  ["M9", 108.755, 29.420], ["M9", 108.755, 39.420], ["M9", 118.755, 29.420], ["M9", 118.755, 39.420],
+  ["M9", 108.755, 129.420], ["M9", 108.755, 139.420], ["M9", 118.755, 129.420], ["M9", 118.755, 139.420],
+  ["M9", 158.755, 79.420], ["M9", 158.755, 89.420], ["M9", 168.755, 79.420], ["M9", 168.755, 89.420],
+  ["M9", 158.755, 179.420], ["M9", 158.755, 189.420], ["M9", 168.755, 179.420], ["M9", 168.755, 189.420],
+  ["M9", 208.755, 29.420], ["M9", 208.755, 39.420], ["M9", 218.755, 29.420], ["M9", 218.755, 39.420],
+  ["M9", 208.755, 129.420], ["M9", 208.755, 139.420], ["M9", 218.755, 129.420], ["M9", 218.755, 139.420],
+  ["M9", 258.755, 79.420], ["M9", 258.755, 89.420], ["M9", 268.755, 79.420], ["M9", 268.755, 89.420],
+  ["M9", 258.755, 179.420], ["M9", 258.755, 189.420], ["M9", 268.755, 179.420], ["M9", 268.755, 189.420],
+  ["M9", 308.755, 29.420], ["M9", 308.755, 39.420], ["M9", 318.755, 29.420], ["M9", 318.755, 39.420],
+  ["M9", 308.755, 129.420], ["M9", 308.755, 139.420], ["M9", 318.755, 129.420], ["M9", 318.755, 139.420],
+  ["M9", 358.755, 79.420], ["M9", 358.755, 89.420], ["M9", 368.755, 79.420], ["M9", 368.755, 89.420],
+  ["M9", 358.755, 179.420], ["M9", 358.755, 189.420], ["M9", 368.755, 179.420], ["M9", 368.755, 189.420],
+  ["M9", 408.755, 29.420], ["M9", 408.755, 39.420], ["M9", 418.755, 29.420], ["M9", 418.755, 39.420],
+  ["M9", 408.755, 129.420], ["M9", 408.755, 139.420], ["M9", 418.755, 129.420], ["M9", 418.755, 139.420],
+  ["M9", 458.755, 79.420], ["M9", 458.755, 89.420], ["M9", 468.755, 79.420], ["M9", 468.755, 89.420],
+  ["M9", 458.755, 179.420], ["M9", 458.755, 189.420], ["M9", 468.755, 179.420], ["M9", 468.755, 189.420],
+  ["M9", 508.755, 29.420], ["M9", 508.755, 39.420], ["M9", 518.755, 29.420], ["M9", 518.755, 39.420],
+  ["M9", 508.755, 129.420], ["M9", 508.755, 139.420], ["M9", 518.755, 129.420], ["M9", 518.755, 139.420],
+  ["M9", 558.755, 79.420], ["M9", 558.755, 89.420], ["M9", 568.755, 79.420], ["M9", 568.755, 89.420],
+  ["M9", 558.755, 179.420], ["M9", 558.755, 189.420], ["M9", 568.755, 179.420], ["M9", 568.755, 189.420],
+  ["M9", 608.755, 29.420], ["M9", 608.755, 39.420], ["M9", 618.755, 29.420], ["M9", 618.755, 39.420],
+  ["M9", 608.755, 129.420], ["M9", 608.755, 139.420], ["M9", 618.755, 129.420], ["M9", 618.755, 139.420],
+  ["M9", 658.755, 79.420], ["M9", 658.755, 89.420], ["M9", 668.755, 79.420], ["M9", 668.755, 89.420],
+  ["M9", 658.755, 179.420], ["M9", 658.755, 189.420], ["M9", 668.755, 179.420], ["M9", 668.755, 189.420],
+  ["M9", 708.755, 29.420], ["M9", 708.755, 39.420], ["M9", 718.755, 29.420], ["M9", 718.755, 39.420],
+  ["M9", 708.755, 129.420], ["M9", 708.755, 139.420], ["M9", 718.755, 129.420], ["M9", 718.755, 139.420],
+  ["M9", 758.755, 79.420], ["M9", 758.755, 89.420], ["M9", 768.755, 79.420], ["M9", 768.755, 89.420],
+  ["M9", 758.755, 179.420], ["M9", 758.755, 189.420], ["M9", 768.755, 179.420], ["M9", 768.755, 189.420],
+  ["M9", 808.755, 29.420], ["M9", 808.755, 39.420], ["M9", 818.755, 29.420], ["M9", 818.755, 39.420],
+  ["M9", 808.755, 129.420], ["M9", 808.755, 139.420], ["M9", 818.755, 129.420], ["M9", 818.755, 139.420],
+  ["M9", 858.755, 79.420], ["M9", 858.755, 89.420], ["M9", 868.755, 79.420], ["M9", 868.755, 89.420],
+  ["M9", 858.755, 179.420], ["M9", 858.755, 189.420], ["M9", 868.755, 179.420], ["M9", 868.755, 189.420],
+  ["M9", 908.755, 29.420], ["M9", 908.755, 39.420], ["M9", 918.755, 29.420], ["M9", 918.755, 39.420],
+  ["M9", 908.755, 129.420], ["M9", 908.755, 139.420], ["M9", 918.755, 129.420], ["M9", 918.755, 139.420],
+  ["M9", 958.755, 79.420], ["M9", 958.755, 89.420], ["M9", 968.755, 79.420], ["M9", 968.755, 89.420],
+  ["M9", 958.755, 179.420], ["M9", 958.755, 189.420], ["M9", 968.755, 179.420], ["M9", 968.755, 189.420],
+  ["M9", 1008.755, 29.420], ["M9", 1008.755, 39.420], ["M9", 1018.755, 29.420], ["M9", 1018.755, 39.420],
+  ["M9", 1008.755, 129.420], ["M9", 1008.755, 139.420], ["M9", 1018.755, 129.420], ["M9", 1018.755, 139.420],
+  ["M9", 1058.755, 79.420], ["M9", 1058.755, 89.420], ["M9", 1068.755, 79.420], ["M9", 1068.755, 89.420],
+  ["M9", 1058.755, 179.420], ["M9", 1058.755, 189.420], ["M9", 1068.755, 179.420], ["M9", 1068.755, 189.420],
+  ["M9", 1108.755, 29.420], ["M9", 1108.755, 39.420], ["M9", 1118.755, 29.420], ["M9", 1118.755, 39.420],
+  ["M9", 1108.755, 129.420], ["M9", 1108.755, 139.420], ["M9", 1118.755, 129.420], ["M9", 1118.755, 139.420],
+  ["M9", 1158.755, 79.420], ["M9", 1158.755, 89.420], ["M9", 1168.755, 79.420], ["M9", 1168.755, 89.420],
+  ["M9", 1158.755, 179.420], ["M9", 1158.755, 189.420], ["M9", 1168.755, 179.420], ["M9", 1168.755, 189.420],
+  ["M9", 1208.755, 29.420], ["M9", 1208.755, 39.420], ["M9", 1218.755, 29.420], ["M9", 1218.755, 39.420],
+  ["M9", 1208.755, 129.420], ["M9", 1208.755, 139.420], ["M9", 1218.755, 129.420], ["M9", 1218.755, 139.420],
+  ["M9", 1258.755, 79.420], ["M9", 1258.755, 89.420], ["M9", 1268.755, 79.420], ["M9", 1268.755, 89.420],
+  ["M9", 1258.755, 179.420], ["M9", 1258.755, 189.420], ["M9", 1268.755, 179.420], ["M9", 1268.755, 189.420],
 ]
 sources.VSS = [
-  ["M9", 16.555, 79.280], ["M9", 16.555, 89.280], ["M9", 26.555, 79.280], ["M9", 26.555, 89.280],
-  ["M9", 16.555, 179.280], ["M9", 16.555, 189.280], ["M9", 26.555, 179.280], ["M9", 26.555, 189.280],
-  ["M9", 66.555, 29.280], ["M9", 66.555, 39.280], ["M9", 76.555, 29.280], ["M9", 76.555, 39.280],
-  ["M9", 66.555, 129.280], ["M9", 66.555, 139.280], ["M9", 76.555, 129.280], ["M9", 76.555, 139.280],
-  ["M9", 116.555, 79.280], ["M9", 116.555, 89.280], ["M9", 126.555, 79.280], ["M9", 126.555, 89.280],
-  ["M9", 116.555, 179.280], ["M9", 116.555, 189.280], ["M9", 126.555, 179.280], ["M9", 126.555, 189.280],
-  ["M9", 166.555, 29.280], ["M9", 166.555, 39.280], ["M9", 176.555, 29.280], ["M9", 176.555, 39.280],
-  ["M9", 166.555, 129.280], ["M9", 166.555, 139.280], ["M9", 176.555, 129.280], ["M9", 176.555, 139.280],
-  ["M9", 216.555, 79.280], ["M9", 216.555, 89.280], ["M9", 226.555, 79.280], ["M9", 226.555, 89.280],
-  ["M9", 216.555, 179.280], ["M9", 216.555, 189.280], ["M9", 226.555, 179.280], ["M9", 226.555, 189.280],
-  ["M9", 266.555, 29.280], ["M9", 266.555, 39.280], ["M9", 276.555, 29.280], ["M9", 276.555, 39.280],
-  ["M9", 266.555, 129.280], ["M9", 266.555, 139.280], ["M9", 276.555, 129.280], ["M9", 276.555, 139.280],
-  ["M9", 316.555, 79.280], ["M9", 316.555, 89.280], ["M9", 326.555, 79.280], ["M9", 326.555, 89.280],
-  ["M9", 316.555, 179.280], ["M9", 316.555, 189.280], ["M9", 326.555, 179.280], ["M9", 326.555, 189.280],
-  ["M9", 366.555, 29.280], ["M9", 366.555, 39.280], ["M9", 376.555, 29.280], ["M9", 376.555, 39.280],
-  ["M9", 366.555, 129.280], ["M9", 366.555, 139.280], ["M9", 376.555, 129.280], ["M9", 376.555, 139.280],
-  ["M9", 416.555, 79.280], ["M9", 416.555, 89.280], ["M9", 426.555, 79.280], ["M9", 426.555, 89.280],
-  ["M9", 416.555, 179.280], ["M9", 416.555, 189.280], ["M9", 426.555, 179.280], ["M9", 426.555, 189.280],
-  ["M9", 466.555, 29.280], ["M9", 466.555, 39.280], ["M9", 476.555, 29.280], ["M9", 476.555, 39.280],
-  ["M9", 466.555, 129.280], ["M9", 466.555, 139.280], ["M9", 476.555, 129.280], ["M9", 476.555, 139.280],
-  ["M9", 516.555, 79.280], ["M9", 516.555, 89.280], ["M9", 526.555, 79.280], ["M9", 526.555, 89.280],
-  ["M9", 516.555, 179.280], ["M9", 516.555, 189.280], ["M9", 526.555, 179.280], ["M9", 526.555, 189.280],
-  ["M9", 566.555, 29.280], ["M9", 566.555, 39.280], ["M9", 576.555, 29.280], ["M9", 576.555, 39.280],
-  ["M9", 566.555, 129.280], ["M9", 566.555, 139.280], ["M9", 576.555, 129.280], ["M9", 576.555, 139.280],
-  ["M9", 616.555, 79.280], ["M9", 616.555, 89.280], ["M9", 626.555, 79.280], ["M9", 626.555, 89.280],
-  ["M9", 616.555, 179.280], ["M9", 616.555, 189.280], ["M9", 626.555, 179.280], ["M9", 626.555, 189.280],
-  ["M9", 666.555, 29.280], ["M9", 666.555, 39.280], ["M9", 676.555, 29.280], ["M9", 676.555, 39.280],
-  ["M9", 666.555, 129.280], ["M9", 666.555, 139.280], ["M9", 676.555, 129.280], ["M9", 676.555, 139.280],
-  ["M9", 716.555, 79.280], ["M9", 716.555, 89.280], ["M9", 726.555, 79.280], ["M9", 726.555, 89.280],
-  ["M9", 716.555, 179.280], ["M9", 716.555, 189.280], ["M9", 726.555, 179.280], ["M9", 726.555, 189.280],
-  ["M9", 766.555, 29.280], ["M9", 766.555, 39.280], ["M9", 776.555, 29.280], ["M9", 776.555, 39.280],
-  ["M9", 766.555, 129.280], ["M9", 766.555, 139.280], ["M9", 776.555, 129.280], ["M9", 776.555, 139.280],
-  ["M9", 816.555, 79.280], ["M9", 816.555, 89.280], ["M9", 826.555, 79.280], ["M9", 826.555, 89.280],
-  ["M9", 816.555, 179.280], ["M9", 816.555, 189.280], ["M9", 826.555, 179.280], ["M9", 826.555, 189.280],
-  ["M9", 866.555, 29.280], ["M9", 866.555, 39.280], ["M9", 876.555, 29.280], ["M9", 876.555, 39.280],
-  ["M9", 866.555, 129.280], ["M9", 866.555, 139.280], ["M9", 876.555, 129.280], ["M9", 876.555, 139.280],
-  ["M9", 916.555, 79.280], ["M9", 916.555, 89.280], ["M9", 926.555, 79.280], ["M9", 926.555, 89.280],
-  ["M9", 916.555, 179.280], ["M9", 916.555, 189.280], ["M9", 926.555, 179.280], ["M9", 926.555, 189.280],
-  ["M9", 966.555, 29.280], ["M9", 966.555, 39.280], ["M9", 976.555, 29.280], ["M9", 976.555, 39.280],
-  ["M9", 966.555, 129.280], ["M9", 966.555, 139.280], ["M9", 976.555, 129.280], ["M9", 976.555, 139.280],
-  ["M9", 1016.555, 79.280], ["M9", 1016.555, 89.280], ["M9", 1026.555, 79.280], ["M9", 1026.555, 89.280],
-  ["M9", 1016.555, 179.280], ["M9", 1016.555, 189.280], ["M9", 1026.555, 179.280], ["M9", 1026.555, 189.280],
-  ["M9", 1066.555, 29.280], ["M9", 1066.555, 39.280], ["M9", 1076.555, 29.280], ["M9", 1076.555, 39.280],
-  ["M9", 1066.555, 129.280], ["M9", 1066.555, 139.280], ["M9", 1076.555, 129.280], ["M9", 1076.555, 139.280],
-  ["M9", 1116.555, 79.280], ["M9", 1116.555, 89.280], ["M9", 1126.555, 79.280], ["M9", 1126.555, 89.280],
-  ["M9", 1116.555, 179.280], ["M9", 1116.555, 189.280], ["M9", 1126.555, 179.280], ["M9", 1126.555, 189.280],
-  ["M9", 1166.555, 29.280], ["M9", 1166.555, 39.280], ["M9", 1176.555, 29.280], ["M9", 1176.555, 39.280],
-  ["M9", 1166.555, 129.280], ["M9", 1166.555, 139.280], ["M9", 1176.555, 129.280], ["M9", 1176.555, 139.280],
-  ["M9", 1216.555, 79.280], ["M9", 1216.555, 89.280], ["M9", 1226.555, 79.280], ["M9", 1226.555, 89.280],
-  ["M9", 1216.555, 179.280], ["M9", 1216.555, 189.280], ["M9", 1226.555, 179.280], ["M9", 1226.555, 189.280],
-  ["M9", 1266.555, 29.280], ["M9", 1266.555, 39.280], ["M9", 1276.555, 29.280], ["M9", 1276.555, 39.280],
-  ["M9", 1266.555, 129.280], ["M9", 1266.555, 139.280], ["M9", 1276.555, 129.280], ["M9", 1276.555, 139.280],
-  ["M9", 1316.555, 79.280], ["M9", 1316.555, 89.280], ["M9", 1326.555, 79.280], ["M9", 1326.555, 89.280],
-  ["M9", 1316.555, 179.280], ["M9", 1316.555, 189.280], ["M9", 1326.555, 179.280], ["M9", 1326.555, 189.280],
+  ["M9", 3.755, 74.420], ["M9", 3.755, 84.420], ["M9", 13.755, 74.420], ["M9", 13.755, 84.420],
+  ["M9", 3.755, 174.420], ["M9", 3.755, 184.420], ["M9", 13.755, 174.420], ["M9", 13.755, 184.420],
+  ["M9", 53.755, 24.420], ["M9", 53.755, 34.420], ["M9", 63.755, 24.420], ["M9", 63.755, 34.420],
+  ["M9", 53.755, 124.420], ["M9", 53.755, 134.420], ["M9", 63.755, 124.420], ["M9", 63.755, 134.420],
+  ["M9", 103.755, 74.420], ["M9", 103.755, 84.420], ["M9", 113.755, 74.420], ["M9", 113.755, 84.420],
+  ["M9", 103.755, 174.420], ["M9", 103.755, 184.420], ["M9", 113.755, 174.420], ["M9", 113.755, 184.420],
+  ["M9", 153.755, 24.420], ["M9", 153.755, 34.420], ["M9", 163.755, 24.420], ["M9", 163.755, 34.420],
+  ["M9", 153.755, 124.420], ["M9", 153.755, 134.420], ["M9", 163.755, 124.420], ["M9", 163.755, 134.420],
+  ["M9", 203.755, 74.420], ["M9", 203.755, 84.420], ["M9", 213.755, 74.420], ["M9", 213.755, 84.420],
+  ["M9", 203.755, 174.420], ["M9", 203.755, 184.420], ["M9", 213.755, 174.420], ["M9", 213.755, 184.420],
+  ["M9", 253.755, 24.420], ["M9", 253.755, 34.420], ["M9", 263.755, 24.420], ["M9", 263.755, 34.420],
+  ["M9", 253.755, 124.420], ["M9", 253.755, 134.420], ["M9", 263.755, 124.420], ["M9", 263.755, 134.420],
+  ["M9", 303.755, 74.420], ["M9", 303.755, 84.420], ["M9", 313.755, 74.420], ["M9", 313.755, 84.420],
+  ["M9", 303.755, 174.420], ["M9", 303.755, 184.420], ["M9", 313.755, 174.420], ["M9", 313.755, 184.420],
+  ["M9", 353.755, 24.420], ["M9", 353.755, 34.420], ["M9", 363.755, 24.420], ["M9", 363.755, 34.420],
+  ["M9", 353.755, 124.420], ["M9", 353.755, 134.420], ["M9", 363.755, 124.420], ["M9", 363.755, 134.420],
+  ["M9", 403.755, 74.420], ["M9", 403.755, 84.420], ["M9", 413.755, 74.420], ["M9", 413.755, 84.420],
+  ["M9", 403.755, 174.420], ["M9", 403.755, 184.420], ["M9", 413.755, 174.420], ["M9", 413.755, 184.420],
+  ["M9", 453.755, 24.420], ["M9", 453.755, 34.420], ["M9", 463.755, 24.420], ["M9", 463.755, 34.420],
+  ["M9", 453.755, 124.420], ["M9", 453.755, 134.420], ["M9", 463.755, 124.420], ["M9", 463.755, 134.420],
+  ["M9", 503.755, 74.420], ["M9", 503.755, 84.420], ["M9", 513.755, 74.420], ["M9", 513.755, 84.420],
+  ["M9", 503.755, 174.420], ["M9", 503.755, 184.420], ["M9", 513.755, 174.420], ["M9", 513.755, 184.420],
+  ["M9", 553.755, 24.420], ["M9", 553.755, 34.420], ["M9", 563.755, 24.420], ["M9", 563.755, 34.420],
+  ["M9", 553.755, 124.420], ["M9", 553.755, 134.420], ["M9", 563.755, 124.420], ["M9", 563.755, 134.420],
+  ["M9", 603.755, 74.420], ["M9", 603.755, 84.420], ["M9", 613.755, 74.420], ["M9", 613.755, 84.420],
+  ["M9", 603.755, 174.420], ["M9", 603.755, 184.420], ["M9", 613.755, 174.420], ["M9", 613.755, 184.420],
+  ["M9", 653.755, 24.420], ["M9", 653.755, 34.420], ["M9", 663.755, 24.420], ["M9", 663.755, 34.420],
+  ["M9", 653.755, 124.420], ["M9", 653.755, 134.420], ["M9", 663.755, 124.420], ["M9", 663.755, 134.420],
+  ["M9", 703.755, 74.420], ["M9", 703.755, 84.420], ["M9", 713.755, 74.420], ["M9", 713.755, 84.420],
+  ["M9", 703.755, 174.420], ["M9", 703.755, 184.420], ["M9", 713.755, 174.420], ["M9", 713.755, 184.420],
+  ["M9", 753.755, 24.420], ["M9", 753.755, 34.420], ["M9", 763.755, 24.420], ["M9", 763.755, 34.420],
+  ["M9", 753.755, 124.420], ["M9", 753.755, 134.420], ["M9", 763.755, 124.420], ["M9", 763.755, 134.420],
+  ["M9", 803.755, 74.420], ["M9", 803.755, 84.420], ["M9", 813.755, 74.420], ["M9", 813.755, 84.420],
+  ["M9", 803.755, 174.420], ["M9", 803.755, 184.420], ["M9", 813.755, 174.420], ["M9", 813.755, 184.420],
+  ["M9", 853.755, 24.420], ["M9", 853.755, 34.420], ["M9", 863.755, 24.420], ["M9", 863.755, 34.420],
+  ["M9", 853.755, 124.420], ["M9", 853.755, 134.420], ["M9", 863.755, 124.420], ["M9", 863.755, 134.420],
+  ["M9", 903.755, 74.420], ["M9", 903.755, 84.420], ["M9", 913.755, 74.420], ["M9", 913.755, 84.420],
+  ["M9", 903.755, 174.420], ["M9", 903.755, 184.420], ["M9", 913.755, 174.420], ["M9", 913.755, 184.420],
+  ["M9", 953.755, 24.420], ["M9", 953.755, 34.420], ["M9", 963.755, 24.420], ["M9", 963.755, 34.420],
+  ["M9", 953.755, 124.420], ["M9", 953.755, 134.420], ["M9", 963.755, 124.420], ["M9", 963.755, 134.420],
+  ["M9", 1003.755, 74.420], ["M9", 1003.755, 84.420], ["M9", 1013.755, 74.420], ["M9", 1013.755, 84.420],
+  ["M9", 1003.755, 174.420], ["M9", 1003.755, 184.420], ["M9", 1013.755, 174.420], ["M9", 1013.755, 184.420],
+  ["M9", 1053.755, 24.420], ["M9", 1053.755, 34.420], ["M9", 1063.755, 24.420], ["M9", 1063.755, 34.420],
+  ["M9", 1053.755, 124.420], ["M9", 1053.755, 134.420], ["M9", 1063.755, 124.420], ["M9", 1063.755, 134.420],
+  ["M9", 1103.755, 74.420], ["M9", 1103.755, 84.420], ["M9", 1113.755, 74.420], ["M9", 1113.755, 84.420],
+  ["M9", 1103.755, 174.420], ["M9", 1103.755, 184.420], ["M9", 1113.755, 174.420], ["M9", 1113.755, 184.420],
+  ["M9", 1153.755, 24.420], ["M9", 1153.755, 34.420], ["M9", 1163.755, 24.420], ["M9", 1163.755, 34.420],
+  ["M9", 1153.755, 124.420], ["M9", 1153.755, 134.420], ["M9", 1163.755, 124.420], ["M9", 1163.755, 134.420],
+  ["M9", 1203.755, 74.420], ["M9", 1203.755, 84.420], ["M9", 1213.755, 74.420], ["M9", 1213.755, 84.420],
+  ["M9", 1203.755, 174.420], ["M9", 1203.755, 184.420], ["M9", 1213.755, 174.420], ["M9", 1213.755, 184.420],
+  ["M9", 1253.755, 24.420], ["M9", 1253.755, 34.420], ["M9", 1263.755, 24.420], ["M9", 1263.755, 34.420],
+  ["M9", 1253.755, 124.420], ["M9", 1253.755, 134.420], ["M9", 1263.755, 124.420], ["M9", 1263.755, 134.420],
 ]
