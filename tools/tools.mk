@@ -29,3 +29,10 @@ tools-present:
 
 # synthesis with every module kept apart, for the cells of each unit: $(call run_unit_sizes,LOG)
 run_unit_sizes = $(SYNTH_TOOL) tools/unit_sizes.tcl > $(1) 2>&1 || { tail -n 30 $(1); false; }
+
+# an RTL testbench: $(call run_bench,FILE_LIST,BENCH,PARAMETERS,PLUSARGS,LOG), with the list's paths from the
+# project's root; run_bench_local takes them from the list's own folder
+run_bench = $(SIM_TOOL) sim -f $(1) --top $(2) $(addprefix -G ,$(3)) --timescale 1ns/1ps --threads $(SIM_THREADS) \
+  --build-threads $(SIM_THREADS) $(4) > $(5) 2>&1
+run_bench_local = $(SIM_TOOL) sim -F $(1) --top $(2) $(addprefix -G ,$(3)) --timescale 1ns/1ps --threads $(SIM_THREADS) \
+  --build-threads $(SIM_THREADS) $(4) > $(5) 2>&1
