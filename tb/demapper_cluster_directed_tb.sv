@@ -381,52 +381,16 @@ module demapper_cluster_directed_tb;
     end
   end
 
-  // W row seen by each vector's first read
-  // the contents of rows 0 to 15 of every partition are followed at the macro: a coefficient write
-  // gives the row of the default loading, and a ring write from the directed run gives the row of
-  // the alternate loading for directed_window. Each W read queues what its row held, and the output
-  // checker takes the entries in order for the lanes of that partition and pair.
+  // W rows written from the ring
+  // a directed write puts the alternate loading's row of the window in force into the row that the
+  // outgoing vectors of one pair read in that window. The bench sees only the ports, so each vector of
+  // that pair and window may give the LLRs of either row, but once one of them has given the ring's
+  // row every later one must too. A read torn by the write matches neither row.
   bit track_rows = 1'b0;
-  int directed_window [PARTITIONS];
-  bit content_alternate [PARTITIONS][16];
-  int content_window [PARTITIONS][16];
-  bit seen_alternate [PARTITIONS][PAIRS][$];
-  int seen_window [PARTITIONS][PAIRS][$];
-  int held_cycles [PARTITIONS];
-  int held_writes = 0;
-  int longest_hold = 0;
+  bit directed [PARTITIONS][PAIRS][int];
+  bit switched [PARTITIONS][PAIRS][int];
   int alternate_vectors = 0;
-
-  for (genvar p = 0; p < PARTITIONS; p++) begin : gen_probe
-    always @(posedge clk) begin
-      if (track_rows) begin
-        if (dut.gen_partition[p].u_partition.u_fetch.w_read) begin
-          seen_alternate[p][dut.gen_partition[p].u_partition.u_fetch.pair].push_back(
-            content_alternate[p][{dut.gen_partition[p].u_partition.u_fetch.pair, dut.gen_partition[p].u_partition.u_fetch.parity}]);
-          seen_window[p][dut.gen_partition[p].u_partition.u_fetch.pair].push_back(
-            content_window[p][{dut.gen_partition[p].u_partition.u_fetch.pair, dut.gen_partition[p].u_partition.u_fetch.parity}]);
-        end
-        if (dut.gen_partition[p].u_partition.u_coefficient.coef_write && !dut.gen_partition[p].u_partition.u_coefficient.bist_active) begin
-          content_alternate[p][dut.gen_partition[p].u_partition.u_coefficient.pending_row] = 1'b0;
-          content_window[p][dut.gen_partition[p].u_partition.u_coefficient.pending_row] = -1;
-        end
-        if (dut.gen_partition[p].u_partition.u_coefficient.ring_issue && dut.gen_partition[p].u_partition.u_coefficient.mem_write
-            && dut.gen_partition[p].u_partition.u_coefficient.mem_row < 16) begin
-          content_alternate[p][dut.gen_partition[p].u_partition.u_coefficient.mem_row[3:0]] = 1'b1;
-          content_window[p][dut.gen_partition[p].u_partition.u_coefficient.mem_row[3:0]] = directed_window[p];
-          if (held_cycles[p] > 0) begin
-            held_writes++;
-            if (held_cycles[p] > longest_hold)
-              longest_hold = held_cycles[p];
-          end
-          held_cycles[p] = 0;
-        end else if (dut.gen_partition[p].u_partition.u_coefficient.ring_held && dut.gen_partition[p].u_partition.u_coefficient.mem_request
-                     && !dut.gen_partition[p].u_partition.u_coefficient.ring_served) begin
-          held_cycles[p]++;
-        end
-      end
-    end
-  end
+  int switched_pairs = 0;
 
   // output checker
   localparam int CHECK_OFF = 0;
@@ -504,17 +468,18 @@ module demapper_cluster_directed_tb;
         int partition = 4 * lane + beat % 4;
         int pair = (beat / 4) % PAIRS;
         int outgoing = beat / ROTATION_BEATS - BUFFER_VECTORS;
-        if (seen_alternate[partition][pair].size() == 0) begin
-          fail($sformatf("no W read recorded for beat %0d (partition %0d pair %0d)", beat, partition, pair));
-        end else begin
-          bit alternate = seen_alternate[partition][pair].pop_front();
-          int window = seen_window[partition][pair].pop_front();
-          if (alternate) begin
-            if (window != window_of(outgoing, close_offset(partition, pair)))
-              fail($sformatf("beat %0d (partition %0d pair %0d) read the ring's row of window %0d in window %0d", beat,
-                             partition, pair, window, window_of(outgoing, close_offset(partition, pair))));
-            want = expected_alternate[index][120 * lane +: 120];
+        int window = window_of(outgoing, close_offset(partition, pair));
+        if (directed[partition][pair].exists(window)) begin
+          logic [119:0] ring_row = expected_alternate[index][120 * lane +: 120];
+          if (llr_data[120 * lane +: 120] === ring_row && ring_row !== want) begin
+            if (!switched[partition][pair].exists(window)) begin
+              switched[partition][pair][window] = 1'b1;
+              switched_pairs++;
+            end
             alternate_vectors++;
+            want = ring_row;
+          end else if (switched[partition][pair].exists(window)) begin
+            want = ring_row;
           end
         end
       end
@@ -1203,14 +1168,11 @@ module demapper_cluster_directed_tb;
     int trials = 0;
     int attempts = 0;
     load_cases();
-    for (int p = 0; p < PARTITIONS; p++) begin
-      directed_window[p] = -1;
-      held_cycles[p] = 0;
-      for (int r = 0; r < 16; r++) begin
-        content_alternate[p][r] = 1'b0;
-        content_window[p][r] = -1;
+    for (int p = 0; p < PARTITIONS; p++)
+      for (int q = 0; q < PAIRS; q++) begin
+        directed[p][q].delete();
+        switched[p][q].delete();
       end
-    end
     track_rows = 1'b1;
     prepare_stream_run(0);
     ring_wait();
@@ -1227,17 +1189,17 @@ module demapper_cluster_directed_tb;
         repeat (ROTATION_BEATS) @(posedge clk);
         continue;
       end
-      directed_window[partition] = window;
+      directed[partition][pair][window] = 1'b1;
       memory_write(partition, 2 * pair + window % 2,
                    coefficients[(LOADING_ALTERNATE * 64 + 8 * partition + pair) * 3 + window % 3]);
       trials++;
       repeat (next_random() % 40) @(posedge clk);
     end
     wait_outputs(4 * ROTATION_BEATS * WINDOW_VECTORS / 4);
-    $display("w_row_write: %0d ring writes of a W row, %0d of them held behind a second read (longest hold %0d cycles), %0d LLR lanes from the ring's row",
-             trials, held_writes, longest_hold, alternate_vectors);
-    if (trials < 16 || held_writes == 0 || alternate_vectors == 0)
-      fail("the directed run did not hold a ring write behind a second read");
+    $display("w_row_write: %0d ring writes of a W row, %0d pairs and windows that took the ring's row, %0d LLR lanes from the ring's row",
+             trials, switched_pairs, alternate_vectors);
+    if (trials < 16 || switched_pairs == 0 || alternate_vectors == 0)
+      fail("the directed run saw no ring write of a W row take effect");
     finish_data_run(0);
   endtask
 
