@@ -112,3 +112,9 @@ sources.VSS = [
   ["M9", 1253.755, 24.420], ["M9", 1253.755, 34.420], ["M9", 1263.755, 24.420], ["M9", 1263.755, 34.420],
   ["M9", 1253.755, 124.420], ["M9", 1253.755, 134.420], ["M9", 1263.755, 124.420], ["M9", 1263.755, 134.420],
 ]
+
+# the directed bench of the cluster top
+[[extra_bench]]
+top = "demapper_cluster_directed_tb"
+files = ["tb/demapper_cluster_directed_tb.sv"]
+plusargs = ["+test=w_row_write"]
