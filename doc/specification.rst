@@ -2277,6 +2277,13 @@ distances from 0 to 255 around the LLR clamp.
 ``tests/unit/detector/search_bounds.py`` fails where a value of the bench
 exceeds its bound in section Widths.
 
+``make RELEASE=1.1 unit-benches`` generates the cases of each testbench into
+``build/release_1_1/unit`` and runs every unit testbench, and the detector
+testbench a second time on the directed cases followed by 1,000 random
+vectors. ``unit-bench-fails`` runs the whitener testbench on cases with one
+expected word changed and passes only when that run fails. Both are among
+the project's checks of ``make RELEASE=1.1 signoff``.
+
 In the event simulator the cluster run ``reset_ring`` reports one error
 (``llr_valid`` 0 where 1 is expected) on release 1.0 and release 1.1 alike,
 and it passes in Verilator on both. It stays a listed miss (run records:
