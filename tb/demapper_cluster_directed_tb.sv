@@ -1203,6 +1203,53 @@ module demapper_cluster_directed_tb;
     finish_data_run(0);
   endtask
 
+  // ring writes into every W row of every partition
+  // each partition's 16 rows, both parities of every pair, take one ring write in a window of that
+  // parity, so that the hold of every row is asked for. The next row due is taken from whichever
+  // partition and pair are far enough into their window.
+  task automatic run_w_row_sweep();
+    bit done [PARTITIONS][16];
+    int writes = 0;
+    int attempts = 0;
+    load_cases();
+    for (int p = 0; p < PARTITIONS; p++)
+      for (int q = 0; q < PAIRS; q++) begin
+        directed[p][q].delete();
+        switched[p][q].delete();
+      end
+    foreach (done[p, r])
+      done[p][r] = 1'b0;
+    track_rows = 1'b1;
+    prepare_stream_run(0);
+    ring_wait();
+    wait_outputs(64);
+    while (writes < PARTITIONS * 16 && attempts < 20000) begin
+      int outgoing = file_index / ROTATION_BEATS - BUFFER_VECTORS;
+      bit found = 1'b0;
+      attempts++;
+      for (int p = 0; p < PARTITIONS && !found; p++)
+        for (int q = 0; q < PAIRS && !found; q++) begin
+          int window = window_of(outgoing, close_offset(p, q));
+          int position = outgoing - ((window - 1) * WINDOW_VECTORS + close_offset(p, q) + 1);
+          if (window >= 1 && position >= 8 && position <= 60 && !done[p][2 * q + window % 2]) begin
+            found = 1'b1;
+            done[p][2 * q + window % 2] = 1'b1;
+            directed[p][q][window] = 1'b1;
+            memory_write(p, 2 * q + window % 2, coefficients[(LOADING_ALTERNATE * 64 + 8 * p + q) * 3 + window % 3]);
+            writes++;
+          end
+        end
+      if (!found)
+        repeat (ROTATION_BEATS) @(posedge clk);
+    end
+    wait_outputs(4 * ROTATION_BEATS * WINDOW_VECTORS / 4);
+    $display("w_row_sweep: %0d ring writes of a W row, %0d pairs and windows that took the ring's row, %0d LLR lanes from the ring's row",
+             writes, switched_pairs, alternate_vectors);
+    if (writes < PARTITIONS * 16 || switched_pairs < PARTITIONS * 16)
+      fail("the sweep did not see a ring write take effect in every W row");
+    finish_data_run(0);
+  endtask
+
   task automatic run_workload();
     prepare_stream_run(0);
     ring_wait();
@@ -2022,6 +2069,7 @@ module demapper_cluster_directed_tb;
     case (test_name)
       "workload", "tags", "noiseless": watchdog_cycles = 20000;
       "bubbles", "align", "bist_traffic", "tap", "low_snr", "w_row_write": watchdog_cycles = 60000;
+      "w_row_sweep": watchdog_cycles = 400000;
       default: watchdog_cycles = 120000;
     endcase
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
@@ -2041,6 +2089,7 @@ module demapper_cluster_directed_tb;
       "bist_traffic": fork run_bist_traffic(); join
       "low_snr": fork run_low_snr(); join
       "w_row_write": fork run_w_row_write(); join
+      "w_row_sweep": fork run_w_row_sweep(); join
       default: fail($sformatf("no test named '%s'", test_name));
     endcase
     $display("%s: %0d LLR beats checked, %0d lanes compared, %0d lanes skipped for loading changes, %0d cycles",
