@@ -49,4 +49,4 @@ files = [
   "rtl/top/top_registers.sv",
   "tb/demapper_cluster_directed_tb.sv",
 ]
-plusargs = ["+test=w_row_write"]
+plusargs = ["+test=w_row_write", "+test=w_row_sweep"]
