@@ -1204,11 +1204,15 @@ module demapper_cluster_directed_tb;
   endtask
 
   // ring writes into every W row of every partition
-  // each partition's 16 rows, both parities of every pair, take one ring write in a window of that
-  // parity, so that the hold of every row is asked for. The next row due is taken from whichever
-  // partition and pair are far enough into their window.
+  // each partition's 16 rows, both parities of every pair, take a ring write in two windows of that
+  // parity, so that the hold of every row is asked for. A single write straddles a vector's two reads
+  // only about two times in three, so each row is written twice. The next row due is taken from
+  // whichever partition and pair are far enough into their window.
+  localparam int SWEEP_PASSES = 2;
+
   task automatic run_w_row_sweep();
-    bit done [PARTITIONS][16];
+    int done [PARTITIONS][16];
+    int last_window [PARTITIONS][16];
     int writes = 0;
     int attempts = 0;
     load_cases();
@@ -1217,13 +1221,15 @@ module demapper_cluster_directed_tb;
         directed[p][q].delete();
         switched[p][q].delete();
       end
-    foreach (done[p, r])
-      done[p][r] = 1'b0;
+    foreach (done[p, r]) begin
+      done[p][r] = 0;
+      last_window[p][r] = -1;
+    end
     track_rows = 1'b1;
     prepare_stream_run(0);
     ring_wait();
     wait_outputs(64);
-    while (writes < PARTITIONS * 16 && attempts < 20000) begin
+    while (writes < SWEEP_PASSES * PARTITIONS * 16 && attempts < 40000) begin
       int outgoing = file_index / ROTATION_BEATS - BUFFER_VECTORS;
       bit found = 1'b0;
       attempts++;
@@ -1231,11 +1237,14 @@ module demapper_cluster_directed_tb;
         for (int q = 0; q < PAIRS && !found; q++) begin
           int window = window_of(outgoing, close_offset(p, q));
           int position = outgoing - ((window - 1) * WINDOW_VECTORS + close_offset(p, q) + 1);
-          if (window >= 1 && position >= 8 && position <= 60 && !done[p][2 * q + window % 2]) begin
+          int row = 2 * q + window % 2;
+          if (window >= 1 && position >= 8 && position <= 60 && done[p][row] < SWEEP_PASSES
+              && last_window[p][row] != window) begin
             found = 1'b1;
-            done[p][2 * q + window % 2] = 1'b1;
+            done[p][row]++;
+            last_window[p][row] = window;
             directed[p][q][window] = 1'b1;
-            memory_write(p, 2 * q + window % 2, coefficients[(LOADING_ALTERNATE * 64 + 8 * p + q) * 3 + window % 3]);
+            memory_write(p, row, coefficients[(LOADING_ALTERNATE * 64 + 8 * p + q) * 3 + window % 3]);
             writes++;
           end
         end
@@ -1245,7 +1254,7 @@ module demapper_cluster_directed_tb;
     wait_outputs(4 * ROTATION_BEATS * WINDOW_VECTORS / 4);
     $display("w_row_sweep: %0d ring writes of a W row, %0d pairs and windows that took the ring's row, %0d LLR lanes from the ring's row",
              writes, switched_pairs, alternate_vectors);
-    if (writes < PARTITIONS * 16 || switched_pairs < PARTITIONS * 16)
+    if (writes < SWEEP_PASSES * PARTITIONS * 16 || switched_pairs < SWEEP_PASSES * PARTITIONS * 16)
       fail("the sweep did not see a ring write take effect in every W row");
     finish_data_run(0);
   endtask
