@@ -157,6 +157,18 @@ hold at the fast corner.
      - n/a
      - 55,307 cells (-819) and 13,803.7 um2 (-352) in the flow's synthesis,
        12,396 registers (-1,134)
+   * - release 1.1 mutants
+     - both
+     - RTL, the sign-off command's lock, design, bench, coverage and
+       mutants (partition PASS, cluster not finished), and the unit testbenches
+       under make
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mutants 26 of 30 and 19 of 20 (partition), 25 of 30 and 19 of 20 (top,
+       before ``w_row_sweep``)
 
 Each run named in the table has a record of the same title in this folder,
 and the two mutation rows share one. The sign-off command writes the
