@@ -2229,6 +2229,68 @@ Assertion                       Module                  Fails if
 ``ring_wait_bound``             coefficient_memory      a ring access waits more than 38 cycles
 ==============================  ======================  ======================================================
 
+Floorplan (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition keeps release 1.0's arrangement (section Partition floorplan)
+on a smaller core: the die is 149.31 x 201.96 um and the core 147.15 x
+199.80 um (2,725 sites by 740 rows), with the margin of 1.08 um. The north
+row of covariance banks and coefficient memory stays flush with the core's
+east edge and leaves 42.12 um of rows at the west end. The south row of
+window-buffer banks stays centred and leaves 30.13 um and 30.16 um at its
+ends. Pairs, pin channels, keep-outs and blockages are release 1.0's.
+
+The core comes from the routed area at 52%. Synthesis gives 7,070 um2 of
+cells, and taps, scan, the clock tree, repair, hold buffers and 48 groups of
+spare cells take it to 9,616 um2 after the ECO stage, 36% more (run record:
+release 1.1 first layout).
+
+==========================================  ==========
+Item                                        Area (um2)
+==========================================  ==========
+Macros (5 x 234.1, 4 x 702.2, 1 x 1,556.1)  5,535
+Cells after synthesis                       7,070
+Cells and taps after the ECO stage          9,616
+Cells, taps and macros after the ECO stage  15,151
+Core needed at 52%                          29,137
+Core, 147.15 x 199.80 um                    29,401
+==========================================  ==========
+
+The routed partition fills 51.53% of its core. A first core of 734 rows
+reached 52.15% once the ECO stage had repaired hold, so six rows were added.
+
+The cluster is built by release 1.0's floorplan (section Cluster floorplan,
+grid and drop) around the smaller partition, with the same 4 um channels,
+40 um center region, 5 um ends and 9.72 um north channel. Its die is
+1,272.51 x 213.84 um, 5.951:1. The center region holds the unchanged top at
+about the same density, because the partitions' channels and the north
+channel carry much of its logic and the height falls by 4%.
+
+The bump grid keeps its 50 um pitch, 16 um pads and checkerboard, and every
+strap of release 1.0's grid. Its columns stand either with the die's center
+on a column, as in release 1.0, or with the center midway between two
+columns, whichever brings the outermost columns nearer the die's edges. At
+release 1.0's outline this is the centred column. At the derivative's it is
+the midway one, which puts the outermost columns 11.3 um from the edges in
+place of 36.3 um: there the drop estimate at 1.25 times the estimated power
+falls from 1.59% to 1.17% on the worse rail, against 1.28% for release 1.0
+(run record: drop estimate of release 1.1 before its outline). The columns
+stand at x = 11.255 + 50 i um (i = 0 to 25) and the rows at y = 31.92 + 50 j
+um (j = 0 to 3), VDD where i + j is even.
+
+Size (release 1.1)
+~~~~~~~~~~~~~~~~~~
+
+The flow's synthesis gives 47,038 cells, 10,811 registers and 7,070 um2 of
+cells a partition, against 56,126, 13,530 and 8,621 for release 1.0 (run
+record: release 1.1 first synthesis, which counts each lever). The
+specification's estimate of 24,000 cells is not met, and the figure stands
+in the pending list. The K-best search scores 120 children a vector, 30 a
+cycle at one vector every four cycles, and its arithmetic alone holds about
+28,000 cells. Every level of every parent must be scored for the model's
+LLRs, because a prior can make a distant level win, so no exact design of
+the search at this rate comes near the estimate.
+
 Verification of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -147,6 +147,16 @@ hold at the fast corner.
      - 0 router markers, LVS clean, DRC clean on the sampled windows
      - 71,975 partition and 28,179 top cells, 51.9% utilization
 
+   * - area of the partition at release 1.0
+     - partition
+     - synthesis with modules kept apart
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 59,710 cells (56,126 flat), 13,530 registers, 5,388 delay-line bits
+
    * - release 1.1 second W read
      - partition
      - RTL and synthesis (modules kept apart and flat)
@@ -157,6 +167,24 @@ hold at the fast corner.
      - n/a
      - 55,307 cells (-819) and 13,803.7 um2 (-352) in the flow's synthesis,
        12,396 registers (-1,134)
+   * - release 1.1 partition units, sizes and tests
+     - partition
+     - RTL and synthesis (modules kept apart and flat)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 55,169 cells kept apart, 51,859 flat (the other units' levers)
+   * - release 1.1 first synthesis
+     - partition
+     - synthesis of the whole derivative
+     - -203 ps (estimate, port path as in release 1.0)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 47,038 cells, 10,811 registers, 7,070 um2 of cells
    * - release 1.1 mutants
      - both
      - RTL, the sign-off command's lock, design, bench, coverage and
@@ -169,6 +197,24 @@ hold at the fast corner.
      - n/a
      - mutants 26 of 30 and 19 of 20 (partition), 25 of 30 and 19 of 20 (top,
        before ``w_row_sweep``)
+   * - drop estimate of release 1.1 before its outline
+     - cluster
+     - floorplan
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - drop 1.17% at 1.25 times power (estimate), 1.59% on release 1.0's grid
+   * - release 1.1 first layout
+     - both
+     - ECO stage (partition three times, top once)
+     - partition +7.8 ps (ECO stage), +10.6 ps (sign-off timing), top +36.0 ps
+     - 0
+     - partition +11.0 ps, top +14.6 ps
+     - 0
+     - not run
+     - partition 51.53% (52.15% at 734 rows), die 30,155 and 272,113 um2
 
 Each run named in the table has a record of the same title in this folder,
 and the two mutation rows share one. The sign-off command writes the
