@@ -578,7 +578,8 @@ that come with its floorplan.
        write to a W row is held while a vector of that row is between its
        reads, so every vector gets release 1.0's LLRs.
      - bench runs ``workload`` and ``low_snr`` on the RTL of release 1.1,
-       the directed run ``w_row_write`` of the directed cluster testbench,
+       the directed runs ``w_row_write`` and ``w_row_sweep`` of the directed
+       cluster testbench,
        and the release 1.1 sign-off run on the netlists
    * - 52
      - A smaller outline moves the partition's pins and the bump sites.

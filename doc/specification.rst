@@ -2296,12 +2296,18 @@ Verification of release 1.1
 
 The cluster testbench runs its ten runs on release 1.1 with release 1.0's
 bench, cases and checks (section Runs). A directed testbench of the same top
-(``tb/demapper_cluster_directed_tb.sv``) adds the run ``w_row_write``, which
+(``tb/demapper_cluster_directed_tb.sv``) adds two runs. ``w_row_write``
 writes, for 16 pairs of all eight partitions, the alternate loading's W row
-of the window in force into the row that the pair's outgoing vectors read,
-and checks every lane against the model for the row that the vector's first
-read saw. The unit testbenches below take the changed units from their own
-file lists.
+of the window in force into the row that the pair's outgoing vectors read.
+``w_row_sweep`` writes every W row of every partition twice from the ring
+while vectors of that row are in their window (256 writes), so that the hold
+of each row is asked for. Both judge the LLRs at the ports alone: each
+vector of a written pair and window must give the model's LLRs for the old
+row or for the new one, and never the old row's once a vector has given the
+new row's. A vector whose two reads saw different rows gives neither. The
+sign-off takes the directed testbench as a further bench of both levels,
+for coverage and mutants (run record: release 1.1 mutants). The unit
+testbenches below take the changed units from their own file lists.
 
 ==================================================  ==============================
 Testbench (file list, top)                          Checks

@@ -185,18 +185,18 @@ hold at the fast corner.
      - n/a
      - n/a
      - 47,038 cells, 10,811 registers, 7,070 um2 of cells
-   * - release 1.1 mutants
+   * - release 1.1 mutants, coverage and unit testbenches
      - both
      - RTL, the sign-off command's lock, design, bench, coverage and
-       mutants (partition PASS, cluster not finished), and the unit testbenches
-       under make
+       mutants at both levels (PASS, PASS), and the unit testbenches under
+       make
      - n/a
      - n/a
      - n/a
      - n/a
      - n/a
-     - mutants 26 of 30 and 19 of 20 (partition), 25 of 30 and 19 of 20 (top,
-       before ``w_row_sweep``)
+     - mutants 26 of 30 and 19 of 20 at each level, lines 99.6% and 99.8%,
+       branches 99.2% and 99.6%
    * - drop estimate of release 1.1 before its outline
      - cluster
      - floorplan
