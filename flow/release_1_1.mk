@@ -7,8 +7,10 @@ PARTITION_JSON := designs/demapper_partition_1_1.json
 CLUSTER_JSON := designs/demapper_cluster_1_1.json
 PARTITION_REGISTER_NAMES := flow/release_1_1/register_names.txt
 PARTITION_APART_ARRAYS := u_detector.u_whitener.product u_detector.u_search.u_z_2_imag.stored \
-  'u_detector.u_search.gen_target[*].u_target.value' \
-  u_detector.u_search.u_shared.cost u_detector.u_search.u_root.error
+  'u_detector.u_search.gen_target[*].u_target.value' u_detector.u_search.u_shared.cost u_detector.u_search.u_shared.error \
+  u_detector.u_search.u_root.error u_detector.u_search.u_diagonal_3_late.stored \
+  'u_detector.u_search.gen_layer[*].gen_inner.u_layer.level_product' 'u_detector.u_search.gen_layer[*].gen_inner.u_layer.error' \
+  u_detector.u_search.gen_layer[7].gen_last.u_layer.level_product u_detector.u_search.gen_layer[7].gen_last.u_layer.error
 
 # core outline in sites and rows, derived in the specification, section Area recovery (release 1.1)
 PARTITION_CORE_SITES := 2725
