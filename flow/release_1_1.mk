@@ -57,3 +57,10 @@ handoff_extra = @python3 flow/release_1_1/pin_bump_tables.py $(1)/demapper_clust
 
 # unit benches of the units that the derivative changes
 -include flow/release_1_1/unit_benches.mk
+
+# the damaged partition netlist of the scan check: in the derivative's placement-ordered chains, chain 5 changes clock
+# tree where release 1.0's chain 6 did, so the ring_clk to clk lockup latch that the damage takes out is chain 5's
+scan-shift-partition-fails: override SIM_ON = a copy of $(SIM_PARTITION_NETLIST) without the ring_clk to clk lockup latch of chain 5
+scan-shift-partition-fails: override SIM_EXPECTED_FAILURE = ^chain 5:
+scan-shift-partition-fails: override damage = @mkdir -p $(SIM_DIR)/$@ && python3 $(SIM_CASES)/damage.py \
+  $(subst scan_lockup_6_1,scan_lockup_5_1,$(1)) || { echo "FAIL $@: no damaged input"; exit 1; }
