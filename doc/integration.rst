@@ -40,6 +40,37 @@ and ``_TT.sdc``, ``_FF.sdc``      capture, bist, tap) at each corner
                                   chip's BSDL
 ================================  ==============================================
 
+Release 1.1
+-----------
+
+Release 1.1 is a derivative with the same function, ports, port order along
+each edge, clocks, modes, port budgets and latency, a smaller partition and
+therefore a smaller outline. ``make RELEASE=1.1 cluster-handoff`` writes its
+set into ``build/release_1_1/demapper_cluster/handoff``, with the files of
+release 1.0's set and two tables for the stripe plan:
+
+=====================  =========================================================
+File                   Content
+=====================  =========================================================
+``pin_positions.tsv``  every signal pin of the abstract: name, direction, edge,
+                       layer and the center of its shape in the cluster's
+                       coordinates
+``bump_sites.tsv``     every bump pad: rail, center and the feed points under it
+=====================  =========================================================
+
+The outline is 1,272.51 x 213.84 um (5.951:1), and a partition 149.31 x
+201.96 um. The pins keep their edges and their order, at new positions.
+The bump grid keeps its 50 um pitch, 16 um pads and checkerboard, but its
+columns stand midway around the die's center rather than on it: in the
+cluster's coordinates the columns are at x = 11.255 + 50 i um (i = 0 to 25)
+and the rows at y = 31.92 + 50 j um (j = 0 to 3), VDD where i + j is even.
+The orientation rule of release 1.0 holds. Each partition holds 48 groups of
+spare cells.
+
+A ring write of MEM_CMD to a W row can be held while a vector of that row is
+between its two memory reads, so BUSY of such a write can last up to 15
+``ring_clk`` cycles (interface document, section Release 1.1).
+
 Timing views
 ------------
 

@@ -2240,23 +2240,23 @@ east edge and leaves 42.12 um of rows at the west end. The south row of
 window-buffer banks stays centred and leaves 30.13 um and 30.16 um at its
 ends. Pairs, pin channels, keep-outs and blockages are release 1.0's.
 
-The core comes from the routed area at 52%. Synthesis gives 7,070 um2 of
+The core comes from the routed area at 52%. Synthesis gives 7,136 um2 of
 cells, and taps, scan, the clock tree, repair, hold buffers and 48 groups of
-spare cells take it to 9,616 um2 after the ECO stage, 36% more (run record:
-release 1.1 first layout).
+spare cells take it to 9,554 um2 after the ECO stage, 34% more (run records:
+release 1.1 first layout, release 1.1).
 
 ==========================================  ==========
 Item                                        Area (um2)
 ==========================================  ==========
 Macros (5 x 234.1, 4 x 702.2, 1 x 1,556.1)  5,535
-Cells after synthesis                       7,070
-Cells and taps after the ECO stage          9,616
-Cells, taps and macros after the ECO stage  15,151
-Core needed at 52%                          29,137
+Cells after synthesis                       7,136
+Cells and taps after the ECO stage          9,554
+Cells, taps and macros after the ECO stage  15,089
+Core needed at 52%                          29,017
 Core, 147.15 x 199.80 um                    29,401
 ==========================================  ==========
 
-The routed partition fills 51.53% of its core. A first core of 734 rows
+The routed partition fills 51.3% of its core. A first core of 734 rows
 reached 52.15% once the ECO stage had repaired hold, so six rows were added.
 
 The cluster is built by release 1.0's floorplan (section Cluster floorplan,
@@ -2281,9 +2281,11 @@ um (j = 0 to 3), VDD where i + j is even.
 Size (release 1.1)
 ~~~~~~~~~~~~~~~~~~
 
-The flow's synthesis gives 47,038 cells, 10,811 registers and 7,070 um2 of
+The flow's synthesis gives 47,520 cells, 10,811 registers and 7,136 um2 of
 cells a partition, against 56,126, 13,530 and 8,621 for release 1.0 (run
-record: release 1.1 first synthesis, which counts each lever). The
+records: release 1.1 first synthesis, which counts each lever and gave
+47,038 cells before the register names of six arrays were fixed, and
+release 1.1). The
 specification's estimate of 24,000 cells is not met, and the figure stands
 in the pending list. The K-best search scores 120 children a vector, 30 a
 cycle at one vector every four cycles, and its arithmetic alone holds about

@@ -49,3 +49,20 @@ grid, is 1,272.51 x 213.84 um (272,113 um2 against 301,383), 5.951:1. Its
 ECO stage found +36.0 ps of setup and +14.6 ps of hold and repaired
 nothing. The drop estimate behind the top's grid is the run record "Drop
 estimate of release 1.1 before its outline".
+
+Register names
+--------------
+
+The sign-off's rtl check then failed on that layout: 126 of 10,697
+registers' next states differed from the RTL and 135 had no partner, all in
+six arrays (the shared layer's errors, the level products and errors of
+layers 6 and 7, and the late W33 line), whose rows synthesis had joined
+under one name while the RTL reader keeps them apart. The sign-off's own
+equivalence with the synthesized netlist passed, so the logic was right and
+the pairing wrong. The arrays of every layer were added to the derivative's
+list of arrays kept apart (flow/release_1_1.mk), the register list was
+generated again, and the partition was built again on the same outline.
+Synthesis then gave 47,520 cells, the ECO stage raised setup from +8.4 to
++14.6 ps and left hold at +6.6 ps, the core is 51.3% full, and the rtl check
+passes with 1,054 of 34,105 points resting on random runs. That layout is
+the release's (run record: release 1.1).
