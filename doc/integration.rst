@@ -67,6 +67,13 @@ and the rows at y = 31.92 + 50 j um (j = 0 to 3), VDD where i + j is even.
 The orientation rule of release 1.0 holds. Each partition holds 48 groups of
 spare cells.
 
+The static drop was signed off at 1.75% on VDD and 1.72% on VSS in the top
+and 0.27% and 0.29% in a partition at the workload's power of 696 mW (run
+record: release 1.1). The project's analysis at 1.25 times power, both
+levels added, gives 1.39% and 1.24% at the workload's power and 0.69% and
+0.63% in scan shift, against 3% per rail; the chip's budget for the package
+and bumps is as for release 1.0.
+
 A ring write of MEM_CMD to a W row can be held while a vector of that row is
 between its two memory reads, so BUSY of such a write can last up to 15
 ``ring_clk`` cycles (interface document, section Release 1.1).

@@ -215,6 +215,26 @@ hold at the fast corner.
      - 0
      - not run
      - partition 51.53% (52.15% at 734 rows), die 30,155 and 272,113 um2
+   * - release 1.0 after the release variables
+     - both
+     - GDS and the partition's full sign-off from a clean checkout at 852b910
+       (the cluster's stopped after mutants)
+     - partition +13.2 ps, as release 1.0
+     - 0
+     - partition +6.3 ps, as release 1.0
+     - 0
+     - partition as release 1.0
+     - 135 partition figures equal to release 1.0's
+   * - release 1.1
+     - both
+     - GDS, full sign-off of both levels and the hand-off set from a clean
+       checkout at 7fb0480 (PASS, PASS)
+     - partition +19.8 ps, top +35.2 ps (flat +27.6 ps, shift +205.7 ps)
+     - 0
+     - partition +1.9 ps, top +14.0 ps (flat +10.4 ps)
+     - 0
+     - 0 router markers, LVS clean, DRC clean on the sampled windows
+     - 61,455 partition and 29,755 top cells, 51.3% utilization
 
 Each run named in the table has a record of the same title in this folder,
 and the two mutation rows share one. The sign-off command writes the

@@ -16,6 +16,23 @@ demapper_cluster,setup_slack_ns,0.038444
 demapper_cluster,synth_cells,20882
 demapper_cluster,timed_endpoints,58355
 demapper_cluster,wire_length_um,290433
+demapper_cluster-1.1,bench_latency_cycles,85
+demapper_cluster-1.1,bench_llr_vectors_per_cycle,2
+demapper_cluster-1.1,bench_steady_end_ns,9734
+demapper_cluster-1.1,bench_steady_start_ns,7915
+demapper_cluster-1.1,cell_area_um2,4296.73
+demapper_cluster-1.1,core_area_um2,271426
+demapper_cluster-1.1,die_area_um2,272114
+demapper_cluster-1.1,excepted_endpoints,2232
+demapper_cluster-1.1,exceptions,35
+demapper_cluster-1.1,hold_slack_ns,0.014017
+demapper_cluster-1.1,max_delays_ns,40.7778
+demapper_cluster-1.1,period_ns,0.8889
+demapper_cluster-1.1,power_mw,695.787
+demapper_cluster-1.1,setup_slack_ns,0.035249
+demapper_cluster-1.1,synth_cells,20882
+demapper_cluster-1.1,timed_endpoints,58355
+demapper_cluster-1.1,wire_length_um,284546
 demapper_partition,bench_latency_cycles,85
 demapper_partition,bench_llr_vectors_per_cycle,2
 demapper_partition,bench_steady_end_ns,9734
@@ -33,3 +50,20 @@ demapper_partition,setup_slack_ns,0.013183
 demapper_partition,synth_cells,56116
 demapper_partition,timed_endpoints,148255
 demapper_partition,wire_length_um,472711
+demapper_partition-1.1,bench_latency_cycles,85
+demapper_partition-1.1,bench_llr_vectors_per_cycle,2
+demapper_partition-1.1,bench_steady_end_ns,9734
+demapper_partition-1.1,bench_steady_start_ns,7915
+demapper_partition-1.1,cell_area_um2,9422.59
+demapper_partition-1.1,core_area_um2,29400.6
+demapper_partition-1.1,die_area_um2,30154.6
+demapper_partition-1.1,excepted_endpoints,5484
+demapper_partition-1.1,exceptions,21
+demapper_partition-1.1,hold_slack_ns,0.001877
+demapper_partition-1.1,max_delays_ns,13.7778
+demapper_partition-1.1,period_ns,0.8889
+demapper_partition-1.1,power_mw,85.749
+demapper_partition-1.1,setup_slack_ns,0.019789
+demapper_partition-1.1,synth_cells,47510
+demapper_partition-1.1,timed_endpoints,120425
+demapper_partition-1.1,wire_length_um,408863

@@ -11,82 +11,89 @@ hardened partition (`demapper_partition`) under a shared top
 (`demapper_cluster`), with 80 SRAM macros, March C- BIST on every macro, full
 scan, an IEEE 1149.1 TAP and a control ring.
 
-![routed cluster](runs/pictures/release_1_0_route.png)
+![routed cluster, release 1.1](runs/pictures/release_1_1_route.png)
 
-Release 1.0 is commit 3280aaa. One `make signoff` from a clean checkout at
-that commit, with an empty build folder, rebuilt both levels to GDS with
-their spare cells and ECO stage and ended **SIGNOFF PASS** at each in all
-five modes, the partition with 28 checks and the cluster with 29 (its
-levels and outline goals included). Every one of the project's own checks
-passed, and the hand-off set was built and held to the layout (run record:
-release 1.0, with the manifest of the set).
+| Release | Commit | Build and sign-off | Partition cells, synthesized and placed | Die areas (partition, cluster) |
+|---|---|---|---|---|
+| 1.1 | 7fb0480 | `make RELEASE=1.1 signoff` | 47,510 and 61,455 | 30,155 and 272,113 um2 |
+| 1.0 | 3280aaa | `make signoff` | 56,116 and 71,975 | 33,606 and 301,383 um2 |
 
-Closed: both levels' sign-off, the outline goals, the flat timing across both
-levels, scan through every chain, BIST of all 80 memories from the TAP, the
-static drop at 1.25 times functional and shift power, and the hand-off's
-timing views, abstract and constraints against the routed top. Open: both
-levels hold more cells than the specification's first estimates, which
-stand in `signoff/pending` with their figures (below). The sign-off's DRC
-deck checks a sample of the windows at each level, and the memories have no
-layout, so the GDS needs the real macros' layouts merged in.
+Release 1.1 is a derivative of release 1.0 with the same function, ports,
+clocks, modes, budgets and latency, whose partition holds 15% fewer placed
+cells. One `make RELEASE=1.1 signoff SIGNOFF_ARGS=--record` from a clean
+checkout at 7fb0480, with an empty build folder, rebuilt both levels to GDS
+with their spare cells and ECO stage and ended **SIGNOFF PASS** at each in
+all five modes, the partition with 28 checks and the cluster with 29
+(its levels and outline goals included). Every one of the project's own
+checks passed, and the hand-off set, with its new pin and bump tables, was
+built and held to the layout (run record: release 1.1, with the manifest of
+the set). Release 1.0 builds from this checkout as before with `make
+signoff`: the make files and sign-off configurations take the release as a
+variable whose default is release 1.0 (specification, section Area recovery
+(release 1.1)).
+
+Open: both levels hold more cells than the specification's first
+estimates, which stand in `signoff/pending` with their figures and what
+limits them (below). The sign-off's DRC deck checks a sample of the windows
+at each level, and the memories have no layout, so the GDS needs the real
+macros' layouts merged in.
 
 ## RTL freeze
 
-The RTL is frozen at commit b38067b. A later change to `rtl/` needs a reason
-from a report, a review or a failing test, and a record in `runs/`. Two
-changes have followed. The reset synchronizer's test-mode bypass gives the
-port's path a gate of its own (commit 6b898f7), because the cluster's
-crossing check found the raw ring reset at the top register node (run
-record: cluster second pass). The cluster's scan chains pass P7 back to P4
-after the top's share and end beside the center (commit 9a4be3e), because
-the flat timing missed the chains' return from P7 in shift by 8.0 ps (run
-record: cluster third pass).
+Release 1.0's RTL is frozen at commit b38067b, with the two changes that
+its run records give (cluster second and third pass). Release 1.1 changes
+no file of release 1.0: its changed units are copies in `rtl/release_1_1`
+under the same module names, listed by its own design descriptions in
+`designs/`.
 
-| Outline | Die (um) | Core (um) |
+| Outline | Release 1.1 die (um) | Release 1.0 die (um) |
 |---|---|---|
-| Partition, routed | 158.76 x 211.68 | 156.60 x 209.52 |
-| Cluster, routed | 1,348.11 x 223.56 | 1,348.11 x 223.02 |
+| Partition, routed | 149.31 x 201.96 | 158.76 x 211.68 |
+| Cluster, routed | 1,272.51 x 213.84 | 1,348.11 x 223.56 |
 
 ## Targets and results
 
-| Target | Specification | Measured | Run, commit |
-|---|---|---|---|
-| LLR vectors per cycle, sustained | 2.0 | 2.000 | bench `workload` in the cluster's sign-off, release 1.0 at 3280aaa |
-| Latency, eq_data to llr_data | fixed | 85 cycles in every run | same |
-| Window close to coefficient write | 96 cycles | within bound in every bench run (RTL assertion and LATE_COEFFICIENT) | same |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | same |
-| Cluster sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | same |
-| Partition die area (outline goal) | at most 33,650 um2 | 33,606 um2 | same |
-| Cluster die area (outline goal) | at most 301,500 um2 | 301,383 um2 | same |
-| Partition setup at SS, 5% OCV, all five modes | 0 ps | +13.2 ps | same |
-| Partition hold at FF, all five modes | 0 ps | +6.3 ps | same |
-| Top setup at SS, all five modes | 0 ps | +38.4 ps | same |
-| Top hold at FF, all five modes | 0 ps | +14.0 ps | same |
-| Flat timing of both levels, SS and FF, all modes | 0 ps | setup +17.4 ps (shift +158.3 ps), hold +7.3 ps | same |
-| Clock-pin slew | 60 ps | partition 31.2 ps (TT), top 31.7 ps (TT) and 50.7 ps at SS (project check) | same |
-| Partition utilization | 52% | 51.9%, spare cells included | same |
-| Spare cells | about 1% of each level's cell area | 58 groups (928 cells, 100.6 um2) a partition, 21 groups (336 cells, 36.4 um2) in the top | same |
-| Top channels | at most 10 um | 3.96 to 4.01 um, north channel 9.77 um | same |
-| Outline | 6:1 | 6.030:1 (1,348.11 x 223.56 um) | same |
-| SLVT share | at most 25% per level | 0% at both levels | same |
-| Chain balance | within 2% per level | partition 1,687 to 1,694 (0.41%), cluster 14,010 to 14,065 (0.39%) | same |
-| Static drop, partition share at workload power | 0.4% | 0.27% VDD, 0.29% VSS | same |
-| Static drop, top share at workload power | 2.0% | 1.74% VDD, 1.74% VSS | same |
-| Static drop at 1.25 x workload power, both levels added | 3% per rail | 1.35% VDD, 1.47% VSS by the project's solver | same |
-| Static drop at 1.25 x shift power (10 ns, half of the chain bits changing each cycle), both levels added | 3% per rail | 0.68% VDD, 0.77% VSS by the project's solver | same |
-| Scan shift through every chain, routed netlists | all chains | 8 of 8 at each level, the cluster's as the hand-off's chain table gives them | same |
-| BIST from the TAP on the routed cluster | all 80 macros | done 0xff, 0 of 80 failed, every instruction's register length as described | same |
-| Control outputs after reset, four-state | never unknown | none unknown at either level | same |
-| Hand-off timing views against the routed netlist | 1% or 2 ps | 15 modes and corners, worst 2.8 ps at `ring_out_data[14]` within its 1% | same |
-| Hand-off constraints against the sign-off's | 0.1 ps | 0.000 ps in every mode at SS, TT and FF | same |
-| Hand-off abstract against the routed layout | exact | 467 of 467 pins inside their shapes, all metal covered | same |
-| Coverage of lines and branches | 90% | partition 99.5% and 99.1%, cluster 99.7% and 99.6% | same |
-| Mutants caught (all, control) | 85%, 70% | partition 86.7%, 95%; cluster 86.7%, 85% | same |
-| DRC and LVS | clean | LVS clean at both levels; DRC clean on the windows that the deck samples (71 of 352 in the partition, 621 of 3,105 in the cluster), stock markers only; the memories have no layout | same |
-| Partition cells | about 24,000 (first estimate; planned size now about 56,100 and 71,000) | 56,116 synthesized, 71,975 placed (miss of the estimate) | same |
-| Top cells | about 14,000 (first estimate; planned size now about 20,900 and 28,800) | 20,882 synthesized, 28,179 placed (miss of the estimate) | same |
-| Partition power, workload | estimate | 89.1 mW (SRAMs at the specification's estimates on top of their views) | same |
-| Cluster power, workload | estimate | 722 mW | same |
+Every figure is from the release 1.1 run at 7fb0480 (run record: release
+1.1), which also compares it with release 1.0.
+
+| Target | Specification | Measured |
+|---|---|---|
+| LLR vectors per cycle, sustained | 2.0 | 2.000 (bench `workload`) |
+| Latency, eq_data to llr_data | fixed | 85 cycles in every run |
+| Window close to coefficient write | 96 cycles | within bound in every bench run (RTL assertion and LATE_COEFFICIENT) |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks |
+| Cluster sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks |
+| Partition die area (outline goal) | at most 33,650 um2 | 30,155 um2 |
+| Cluster die area (outline goal) | at most 301,500 um2 | 272,113 um2 |
+| Partition setup at SS, 5% OCV, all five modes | 0 ps | +19.8 ps |
+| Partition hold at FF, all five modes | 0 ps | +1.9 ps |
+| Top setup at SS, all five modes | 0 ps | +35.2 ps |
+| Top hold at FF, all five modes | 0 ps | +14.0 ps |
+| Flat timing of both levels, SS and FF, all modes | 0 ps | setup +27.6 ps (shift +205.7 ps), hold +10.4 ps |
+| Clock-pin slew | 60 ps | partition 31.8 ps (TT), top 32.2 ps (TT) and 51.3 ps at SS (project check) |
+| Partition utilization | 52% | 51.3%, spare cells included |
+| Spare cells | about 1% of each level's cell area | 48 groups (768 cells) a partition, 21 groups (336 cells) in the top |
+| Top channels | at most 10 um | 4.00 um, north channel 9.77 um |
+| Outline | 6:1 | 5.951:1 (1,272.51 x 213.84 um) |
+| SLVT share | at most 25% per level | 0% at both levels |
+| Chain balance | within 2% per level | partition 1,346 to 1,357 (0.81%), cluster 11,281 to 11,369 (0.77%) |
+| Static drop, partition share at workload power | 0.4% | 0.27% VDD, 0.29% VSS |
+| Static drop, top share at workload power | 2.0% | 1.75% VDD, 1.72% VSS |
+| Static drop at 1.25 x workload power, both levels added | 3% per rail | 1.39% VDD, 1.24% VSS by the project's solver |
+| Static drop at 1.25 x shift power (10 ns, half of the chain bits changing each cycle), both levels added | 3% per rail | 0.69% VDD, 0.63% VSS by the project's solver |
+| Scan shift through every chain, routed netlists | all chains | 8 of 8 at each level, the cluster's as the hand-off's chain table gives them |
+| BIST from the TAP on the routed cluster | all 80 macros | done 0xff, 0 of 80 failed, every instruction's register length as described |
+| Control outputs after reset, four-state | never unknown | none unknown at either level |
+| Hand-off timing views against the routed netlist | 1% or 2 ps | 15 modes and corners, worst 2.7 ps at `ring_out_data[15]` within its 1% |
+| Hand-off constraints against the sign-off's | 0.1 ps | 0.000 ps in every mode at SS, TT and FF |
+| Hand-off abstract against the routed layout | exact | 467 of 467 pins inside their shapes, all metal covered |
+| Coverage of lines and branches | 90% | partition 99.6% and 99.2%, cluster 99.8% and 99.6% |
+| Mutants caught (all, control) | 85%, 70% | partition 86.7%, 95%; cluster 86.7%, 95% |
+| DRC and LVS | clean | LVS clean at both levels; DRC clean on the windows that the deck samples (63 of 315 in the partition, 564 of 2,816 in the cluster), stock markers only; the memories have no layout |
+| Partition cells | about 24,000 (first estimate) | 47,510 synthesized, 61,455 placed (miss of the estimate) |
+| Top cells | about 14,000 (first estimate) | 20,882 synthesized, 29,755 placed (miss of the estimate) |
+| Partition power, workload | estimate | 85.7 mW (SRAMs at the specification's estimates on top of their views) |
+| Cluster power, workload | estimate | 696 mW |
 
 ## Repository
 
@@ -109,18 +116,22 @@ record: cluster third pass).
 ## Use
 
     make ci          # the test command: the checks of continuous integration
-    make             # both levels through the flow to GDS
-    make signoff     # both levels to GDS, the sign-off command on each, then the project's own checks
+    make             # release 1.0, both levels through the flow to GDS
+    make signoff     # release 1.0, both levels to GDS, the sign-off command on each, then the project's own checks
     make signoff SIGNOFF_ARGS=--record   # the same, writing each level's figures to runs/signoff.csv
     make cluster-handoff   # GDS, LEF, Liberty, netlist, SPEF, SDC, chain and instruction lists and BSDL for the chip
     make cluster-manifest  # size, SHA-256 and writer of every hand-off file
+    make RELEASE=1.1 signoff   # any of the above for release 1.1, in build/release_1_1 and under its own sign-off names
 
 Every synthesis and layout run of both levels is pinned to four threads,
 so that a rebuild from a clean checkout repeats the signed-off layouts. The
 release 1.0 run repeated the layouts of both levels built from the working
 tree at the same commit, file for file.
 
-To rebuild the hand-off set of release 1.0, check out 3280aaa and run
+Release 1.1's hand-off set comes from `make RELEASE=1.1 cluster-handoff
+cluster-manifest` at 7fb0480 or later, in `build/release_1_1/demapper_cluster/handoff`,
+with the pin and bump tables of its outline (run record: release 1.1, with
+its manifest). To rebuild the hand-off set of release 1.0, check out 3280aaa and run
 `make cluster-handoff cluster-manifest` (or the whole `make signoff`, which
 builds and checks it). The set lands in `build/demapper_cluster/handoff`,
 and its manifest must give the SHA-256 sums of the release's manifest in
@@ -129,15 +140,17 @@ stream-out (a stream compare finds the layouts equal). A second build from
 the working tree at the same commit gave exactly that.
 
 The sign-off command `signoff` is a tool that the project needs; it is
-installed on the build machine and is not part of this repository. CI runs
-the sources and bench checks of both levels, the mutation check of the
-cluster (whose draw covers the partition's modules), line and branch
-coverage of both levels, the partition through placement with the floorplan
-check, the scan and four-state simulations of the placed partition and the
-equivalence proof of its placed netlist, the early sign-off of the placed
-partition and of the synthesized top, and the check of the TAP's BSDL
-fragment. From a clean clone it took 19 to 22 minutes on this machine, most
-of it in the mutation check.
+installed on the build machine and is not part of this repository. CI holds
+release 1.0 to its lock, design and bench at both levels, and runs every
+other check on release 1.1: the sources and bench checks of both levels, the
+mutation check of the cluster (whose draw covers the partition's modules),
+line and branch coverage of both levels, the partition through placement
+with the floorplan check, the scan and four-state simulations of the placed
+partition and the equivalence proof of its placed netlist, the early
+sign-off of the placed partition and of the synthesized top, and the check
+of the TAP's BSDL fragment. From a clean clone it took 35 minutes on this
+machine while two sign-off runs shared it, most of it in the mutation
+check; release 1.0's list alone had taken 18 to 22 minutes.
 
 `make signoff` runs, after the sign-off command of each level, the project's
 own checks (`PROJECT_CHECKS`): the hand-off views with their manifest, scan
@@ -150,5 +163,8 @@ chain balance, flat timing across both levels at SS and FF in every mode,
 the top's clock-pin slew, the static drop at 1.25 times functional power and
 at 1.25 times shift power, with both levels' drops added in each mode, and
 the hand-off's timing views, abstract and constraints against the routed
-top. Each check has a damaged input on which it must fail. The BSDL check of
-the hand-off step fails on its damaged copy in continuous integration.
+top. For release 1.1 they also take the unit testbenches of its changed
+units and the ECO stage's own check, which fails a stage whose report leaves
+a scene untimed. Each check has a damaged input on which it must fail. The
+BSDL check of the hand-off step fails on its damaged copy in continuous
+integration.
