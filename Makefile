@@ -7,15 +7,16 @@ CI_CHECKS :=
 # the project's own checks that make signoff runs after the command; each include adds its own
 PROJECT_CHECKS :=
 
-# the release that make builds: 1.0 by default, or its derivative 1.1, whose own settings come first so that they
-# take the place of release 1.0's defaults in the includes below
+# the release that make builds: 1.0 by default, or a derivative (1.1, 1.2), whose own settings come first so that
+# they take the place of release 1.0's defaults in the includes below
 RELEASE ?= 1.0
 BUILD := build
 RELEASE_SUFFIX :=
-ifeq ($(RELEASE),1.1)
-include flow/release_1_1.mk
+RELEASES := 1.0 1.1 1.2
+ifeq ($(filter $(RELEASE),$(RELEASES)),)
+$(error RELEASE is one of $(RELEASES), not $(RELEASE))
 else ifneq ($(RELEASE),1.0)
-$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
+include flow/release_$(subst .,_,$(RELEASE)).mk
 endif
 
 include tools/tools.mk
@@ -48,9 +49,9 @@ signoff:
 
 FORCE:
 
-# release 1.0 is held to its lock, design and bench at both levels, and the derivative runs every check; each entry
-# is RELEASE:TARGET, every check runs, and the last line counts them
-CI_RUNS = 1.0:partition-sources 1.0:cluster-bench $(addprefix 1.1:,$(CI_CHECKS))
+# the checks of continuous integration, each entry RELEASE:TARGET, stand in a list of their own; every check runs,
+# and the last line counts them
+include flow/ci_runs.mk
 ci:
 	@passed=0; failed=0; \
 	for run in $(CI_RUNS); do \
