@@ -1,0 +1,26 @@
+# release 1.2: the top's derivative with recovered area, on release 1.1's partition, with its own design description,
+# build folders and sign-off settings, and the same locked limits under sign-off names of its own
+
+# the partition is release 1.1's, built by release 1.1's settings from the same files
+include flow/release_1_1.mk
+
+BUILD := build/release_1_2
+RELEASE_SUFFIX := -1.2
+UNIT_BUILD := $(BUILD)/unit
+
+CLUSTER_JSON := designs/demapper_cluster_1_2.json
+
+# sign-off settings of the derivative
+CLUSTER_POWER_SOURCES := signoff/demapper_cluster_1_2.toml
+PARTITION_SIGNOFF_VARS = -D release=$(RELEASE_SUFFIX) -D design=$(PARTITION_JSON) \
+  -D release_settings=signoff/demapper_partition_1_2.toml -D partition=$(BUILD)/demapper_partition
+CLUSTER_SIGNOFF_VARS = -D release=$(RELEASE_SUFFIX) -D design=$(CLUSTER_JSON) -D release_settings=$(CLUSTER_POWER_SOURCES) \
+  -D partition_report=build/signoff/demapper_partition$(RELEASE_SUFFIX)/report.json
+
+# center region of the top, derived in the specification, section Area recovery of the top (release 1.2)
+export CENTER_WIDTH := 40.0
+
+# the top's floorplan step and drop estimate with that center region and release 1.1's grid
+CLUSTER_INIT := flow/release_1_2/cluster_init.tcl
+CLUSTER_FLOORPLAN_SETTINGS := flow/release_1_1/cluster_pdn.tcl flow/release_1_2/floorplan.tcl
+CLUSTER_DROP_ESTIMATE := flow/release_1_2/drop_estimate.tcl
