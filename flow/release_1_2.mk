@@ -24,3 +24,7 @@ export CENTER_WIDTH := 40.0
 CLUSTER_INIT := flow/release_1_2/cluster_init.tcl
 CLUSTER_FLOORPLAN_SETTINGS := flow/release_1_1/cluster_pdn.tcl flow/release_1_2/floorplan.tcl
 CLUSTER_DROP_ESTIMATE := flow/release_1_2/drop_estimate.tcl
+
+# per-unit sizes of the top, and unit testbenches of the units that the derivative changes
+-include flow/release_1_2/unit_sizes.mk
+-include flow/release_1_2/unit_benches.mk
