@@ -28,3 +28,6 @@ CLUSTER_DROP_ESTIMATE := flow/release_1_2/drop_estimate.tcl
 # per-unit sizes of the top, and unit testbenches of the units that the derivative changes
 -include flow/release_1_2/unit_sizes.mk
 -include flow/release_1_2/unit_benches.mk
+
+# the spacing of sums at the matrix pipeline and the coefficient deadline, by enumeration
+-include flow/release_1_2/checks.mk
