@@ -31,3 +31,6 @@ CLUSTER_DROP_ESTIMATE := flow/release_1_2/drop_estimate.tcl
 
 # the spacing of sums at the matrix pipeline and the coefficient deadline, by enumeration
 -include flow/release_1_2/checks.mk
+
+# the partition is release 1.1's, file for file
+include flow/release_1_2/partition_identity.mk
