@@ -1,0 +1,44 @@
+# the spacing of sums at the matrix pipeline, from the RTL that the top's design description lists (specification,
+# section Spacing at the matrix pipeline)
+SCHEDULE_DIR := $(BUILD)/schedule
+SUM_SPACING := python3 flow/release_1_2/sum_spacing.py --design $(CLUSTER_JSON) --threshold 31
+
+# runs of the cluster bench under the schedule monitor; tap streams no data
+SCHEDULE_TESTS := workload bubbles tags noiseless low_snr align reset_core reset_ring bist_traffic
+SCHEDULE_BENCH_FILES = $(shell python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+  print(" ".join(design["files"] + design["bench"]["files"]))' $(CLUSTER_JSON)) \
+  $(foreach macro,fakeram_256x64 fakeram7_64x256 fakeregfile_64x64,tb/macros/$(macro).v) tests/release_1_2/schedule_monitor.sv
+
+PROJECT_CHECKS += sum-spacing sum-spacing-fails schedule-runs
+.PHONY: sum-spacing sum-spacing-fails schedule-runs
+
+$(SCHEDULE_DIR):
+	@mkdir -p $@
+
+sum-spacing: | $(SCHEDULE_DIR)
+	@$(SUM_SPACING) > $(SCHEDULE_DIR)/sum_spacing.log || { cat $(SCHEDULE_DIR)/sum_spacing.log; false; }
+	@sed -n '/^gaps over/,$$p' $(SCHEDULE_DIR)/sum_spacing.log
+
+# partition 0's sums one cycle later come 30 cycles before partition 1's, which must fail
+sum-spacing-fails: | $(SCHEDULE_DIR)
+	@if $(SUM_SPACING) --shift 0=1 > $(SCHEDULE_DIR)/sum_spacing_fails.log; then \
+	  echo "FAIL $@: the spacing check passed sums 30 cycles apart"; false; fi
+	@grep -q "^FAIL sum spacing: minimum 30 cycles (partition 0 pair 0 to partition 1 pair 0)" \
+	  $(SCHEDULE_DIR)/sum_spacing_fails.log || { tail -n 5 $(SCHEDULE_DIR)/sum_spacing_fails.log; \
+	  echo "FAIL $@: not the failure expected"; false; }
+	@echo "PASS $@: $$(tail -n 1 $(SCHEDULE_DIR)/sum_spacing_fails.log)"
+
+# the bench's own verdict is printed, not judged: the sign-off command judges the bench, and reset_ring fails in
+# this simulator on releases 1.0 and 1.1 alike (run record: release 1.1 second W read)
+schedule-runs: | $(SCHEDULE_DIR)
+	@printf '%s\n' $(SCHEDULE_BENCH_FILES) > $(SCHEDULE_DIR)/files.f
+	@for test in $(SCHEDULE_TESTS); do \
+	  $(call run_bench,$(SCHEDULE_DIR)/files.f,schedule_monitor,,+test=$$test,$(SCHEDULE_DIR)/$$test.log) \
+	    || { tail -n 20 $(SCHEDULE_DIR)/$$test.log; echo "FAIL $@: $$test did not run to its end"; exit 1; }; \
+	  verdict=$$(grep -E "^BENCH (PASS|FAIL)" $(SCHEDULE_DIR)/$$test.log) \
+	    || { echo "FAIL $@: $$test has no bench verdict"; exit 1; }; \
+	  echo "$$test: $$(grep -c '^schedule: ' $(SCHEDULE_DIR)/$$test.log) monitor lines, $$verdict"; \
+	done
+	@$(SUM_SPACING) $(foreach test,$(SCHEDULE_TESTS),--monitor $(SCHEDULE_DIR)/$(test).log) \
+	  > $(SCHEDULE_DIR)/sum_spacing_runs.log || { grep -E "^(  |monitor|FAIL)" $(SCHEDULE_DIR)/sum_spacing_runs.log; false; }
+	@grep -E "^(monitor|PASS)" $(SCHEDULE_DIR)/sum_spacing_runs.log
