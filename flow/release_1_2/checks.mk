@@ -1,7 +1,11 @@
-# the spacing of sums at the matrix pipeline, from the RTL that the top's design description lists (specification,
-# section Spacing at the matrix pipeline)
+# the spacing of sums at the matrix pipeline and the margin of the coefficient deadline, from the RTL that the
+# top's design description lists (specification, sections Spacing at the matrix pipeline and Coefficient deadline)
 SCHEDULE_DIR := $(BUILD)/schedule
 SUM_SPACING := python3 flow/release_1_2/sum_spacing.py --design $(CLUSTER_JSON) --threshold 31
+# the matrix pipeline's latency is read from the RTL unless MATRIX_LATENCY gives it
+MATRIX_LATENCY ?=
+DEADLINE_MARGIN := python3 flow/release_1_2/deadline_margin.py --design $(CLUSTER_JSON) --minimum 2 \
+  $(if $(MATRIX_LATENCY),--latency $(MATRIX_LATENCY))
 
 # runs of the cluster bench under the schedule monitor; tap streams no data
 SCHEDULE_TESTS := workload bubbles tags noiseless low_snr align reset_core reset_ring bist_traffic
@@ -9,8 +13,8 @@ SCHEDULE_BENCH_FILES = $(shell python3 -c 'import json, sys; design = json.load(
   print(" ".join(design["files"] + design["bench"]["files"]))' $(CLUSTER_JSON)) \
   $(foreach macro,fakeram_256x64 fakeram7_64x256 fakeregfile_64x64,tb/macros/$(macro).v) tests/release_1_2/schedule_monitor.sv
 
-PROJECT_CHECKS += sum-spacing sum-spacing-fails schedule-runs
-.PHONY: sum-spacing sum-spacing-fails schedule-runs
+PROJECT_CHECKS += sum-spacing sum-spacing-fails deadline-margin deadline-margin-fails schedule-runs
+.PHONY: sum-spacing sum-spacing-fails deadline-margin deadline-margin-fails schedule-runs
 
 $(SCHEDULE_DIR):
 	@mkdir -p $@
@@ -28,6 +32,18 @@ sum-spacing-fails: | $(SCHEDULE_DIR)
 	  echo "FAIL $@: not the failure expected"; false; }
 	@echo "PASS $@: $$(tail -n 1 $(SCHEDULE_DIR)/sum_spacing_fails.log)"
 
+deadline-margin: | $(SCHEDULE_DIR)
+	@$(DEADLINE_MARGIN) > $(SCHEDULE_DIR)/deadline_margin.log || { cat $(SCHEDULE_DIR)/deadline_margin.log; false; }
+	@sed -n '/^path at/,$$p' $(SCHEDULE_DIR)/deadline_margin.log
+
+# a pipeline latency of 69 leaves one cycle at hop 4, which must fail
+deadline-margin-fails: | $(SCHEDULE_DIR)
+	@if python3 flow/release_1_2/deadline_margin.py --design $(CLUSTER_JSON) --minimum 2 --latency 69 \
+	  > $(SCHEDULE_DIR)/deadline_margin_fails.log; then echo "FAIL $@: the deadline check passed one cycle"; false; fi
+	@grep -q "^FAIL coefficient deadline: least margin 1 cycles at L = 69" $(SCHEDULE_DIR)/deadline_margin_fails.log \
+	  || { tail -n 5 $(SCHEDULE_DIR)/deadline_margin_fails.log; echo "FAIL $@: not the failure expected"; false; }
+	@echo "PASS $@: $$(tail -n 1 $(SCHEDULE_DIR)/deadline_margin_fails.log)"
+
 # the bench's own verdict is printed, not judged: the sign-off command judges the bench, and reset_ring fails in
 # this simulator on releases 1.0 and 1.1 alike (run record: release 1.1 second W read)
 schedule-runs: | $(SCHEDULE_DIR)
@@ -42,3 +58,6 @@ schedule-runs: | $(SCHEDULE_DIR)
 	@$(SUM_SPACING) $(foreach test,$(SCHEDULE_TESTS),--monitor $(SCHEDULE_DIR)/$(test).log) \
 	  > $(SCHEDULE_DIR)/sum_spacing_runs.log || { grep -E "^(  |monitor|FAIL)" $(SCHEDULE_DIR)/sum_spacing_runs.log; false; }
 	@grep -E "^(monitor|PASS)" $(SCHEDULE_DIR)/sum_spacing_runs.log
+	@$(DEADLINE_MARGIN) $(foreach test,$(SCHEDULE_TESTS),--monitor $(SCHEDULE_DIR)/$(test).log) \
+	  > $(SCHEDULE_DIR)/deadline_margin_runs.log || { grep -E "^(  |monitor|FAIL)" $(SCHEDULE_DIR)/deadline_margin_runs.log; false; }
+	@grep -E "^(monitor|PASS)" $(SCHEDULE_DIR)/deadline_margin_runs.log
