@@ -235,6 +235,16 @@ hold at the fast corner.
      - 0
      - 0 router markers, LVS clean, DRC clean on the sampled windows
      - 61,455 partition and 29,755 top cells, 51.3% utilization
+   * - top at release 1.1, per unit
+     - cluster
+     - synthesis with modules kept apart, partition a black box
+     - -70.9 ps (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 24,298 top cells, 21,763 of them the matrix pipeline; 3,829 hold
+       buffers in the routed release 1.1 top
 
 Each run named in the table has a record of the same title in this folder,
 and the two mutation rows share one. The sign-off command writes the
