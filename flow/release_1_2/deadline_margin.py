@@ -30,14 +30,18 @@ class Deadline:
         self.sum_fixed = schedule.sum_fixed - 1
         self.sum_hops = schedule.sum_hops - 1
 
-        # first coefficient beat: out_valid is registered from step[i], and step[i] is the start i cycles later
-        design.require("matrix_pipeline", r"assign step = \{step_delay, start\};", "step vector")
-        design.require("matrix_pipeline", r"step_delay <= step\[LAST_STEP-1:0\];", "step delay shift")
-        path, found = design.require("matrix_pipeline", r"out_valid <= step\[(\d+)\]", "coefficient packet valid")
-        derived = int(found.group(1)) + 1
-        self.sources.append((f"matrix_pipeline ({path})", f"first coefficient beat {derived} cycles after cycle 0"))
-        self.latency = derived if latency is None else latency
-        self.derived = derived
+        # first coefficient beat: out_valid is registered from step[i], and step[i] is the start i cycles later;
+        # a pipeline built otherwise needs its latency given
+        path, text = design.module_text("matrix_pipeline")
+        found = re.search(r"assign step = \{step_delay, start\};.*step_delay <= step\[LAST_STEP-1:0\];.*"
+                          r"out_valid <= step\[(\d+)\]", text, re.S)
+        self.derived = int(found.group(1)) + 1 if found else None
+        if self.derived is None and latency is None:
+            sys.exit(f"FAIL {path}: no step vector to read the latency from, give it with --latency")
+        if self.derived is not None:
+            self.sources.append((f"matrix_pipeline ({path})", f"first coefficient beat {self.derived} cycles after "
+                                 "cycle 0"))
+        self.latency = self.derived if latency is None else latency
 
         self.coefficient_stages = [
             self.stage(design, "spine_head", r"coef_west_valid <= matrix_coef_west_valid", 1,
@@ -163,7 +167,8 @@ def main():
 
     print(f"design {arguments.design}")
     print(f"matrix pipeline latency L = {deadline.latency}"
-          + (f" (given; the RTL gives {deadline.derived})" if arguments.latency is not None else " (from the RTL)"))
+          + (" (from the RTL)" if arguments.latency is None else f" (given; the RTL gives {deadline.derived})"
+             if deadline.derived is not None else " (given)"))
     print(f"sum's first beat at the matrix pipeline in T + {deadline.sum_fixed} + {deadline.sum_hops} h "
           "(stages of sum_spacing.py after the lane register)")
     for source, cycles, what in deadline.coefficient_stages:
