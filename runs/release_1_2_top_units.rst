@@ -35,7 +35,7 @@ Top                      24,298  4,262      3,345.3
 =======================  ======  =========  ==========
 
 The synchronizers are the two reset synchronizers of the top, the four
-``sync_cell`` instances of the top registers and the 16-bit one of the
+``sync_cell`` instances of the top registers and the 8-bit one of the
 BIST status register. The TAP row holds the controller with its IDCODE and
 BIST status registers, and BIST control is the BIST_CTRL register alone.
 
