@@ -245,6 +245,16 @@ hold at the fast corner.
      - n/a
      - 24,298 top cells, 21,763 of them the matrix pipeline; 3,829 hold
        buffers in the routed release 1.1 top
+   * - cluster run reset_ring in the event simulator
+     - cluster
+     - RTL, the cluster testbench's reset_ring in both simulators
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - a race of the testbench on a clk edge, passing with the reset's own
+       beat taken out; no RTL change
 
 Each run named in the table has a record of the same title in this folder,
 and the two mutation rows share one. The sign-off command writes the
