@@ -2356,6 +2356,10 @@ the project's checks of ``make RELEASE=1.1 signoff``.
 
 In the event simulator the cluster run ``reset_ring`` reports one error
 (``llr_valid`` 0 where 1 is expected) on release 1.0 and release 1.1 alike,
-and it passes in Verilator on both. It stays a listed miss (run records:
+and it passes in Verilator on both. The error comes from the testbench. Its
+last reset is asserted on a ``clk`` edge, in the time step in which the
+stream driver records the beat that it sends, and the event simulator runs
+the driver first, so a beat that the spine drops is expected. It stays a
+listed miss (run records: cluster run reset_ring in the event simulator,
 release 1.1 second W read, and release 1.1 partition units, sizes and
 tests).
