@@ -49,4 +49,4 @@ files = [
   "rtl/top/top_registers.sv",
   "tb/release_1_2/demapper_cluster_directed_tb.sv",
 ]
-plusargs = ["+test=w_row_write", "+test=w_row_sweep"]
+plusargs = ["+test=w_row_write", "+test=w_row_sweep", "+test=bist_fault", "+test=corner_rows"]

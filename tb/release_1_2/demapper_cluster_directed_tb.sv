@@ -192,6 +192,33 @@ module demapper_cluster_directed_tb;
   bit noiseless = 1'b0;
   bit low_snr = 1'b0;
 
+  // corner cases of the run corner_rows, one pair of every partition
+  localparam int CORNER_VECTORS = 512;
+  localparam int CORNER_WINDOWS = 4;
+  logic [63:0] corner_vectors [PARTITIONS * CORNER_VECTORS];
+  logic [119:0] corner_llr [PARTITIONS * CORNER_VECTORS];
+  logic [255:0] corner_rows [PARTITIONS * CORNER_WINDOWS];
+  logic [127:0] corner_priors [PARTITIONS];
+  bit corner_run = 1'b0;
+  int corner_lanes = 0;
+  int corner_skipped = 0;
+  int corner_unclamped = 0;
+  int corner_margin = 1 << 30;
+
+  function automatic int corner_pair(input int partition);
+    return partition;
+  endfunction
+
+  task automatic load_corner_cases();
+    $readmemh("tests/cases/release_1_2/corner_vectors.hex", corner_vectors);
+    $readmemh("tests/cases/release_1_2/corner_llr.hex", corner_llr);
+    $readmemh("tests/cases/release_1_2/corner_rows.hex", corner_rows);
+    $readmemh("tests/cases/release_1_2/corner_priors.hex", corner_priors);
+    if ($isunknown(corner_vectors[PARTITIONS * CORNER_VECTORS - 1]) || $isunknown(corner_llr[PARTITIONS * CORNER_VECTORS - 1])
+        || $isunknown(corner_rows[PARTITIONS * CORNER_WINDOWS - 1]) || $isunknown(corner_priors[PARTITIONS - 1]))
+      fail("corner cases missing or unreadable in tests/cases/release_1_2");
+  endtask
+
   // the loading at which expected_default was generated
   int case_loading = DEFAULT_LOADING;
 
@@ -335,6 +362,14 @@ module demapper_cluster_directed_tb;
     return word;
   endfunction
 
+  // the corner pair's vectors replace the shaped stream's
+  function automatic logic [139:0] corner_word(input logic [139:0] word, input int beat);
+    for (int lane = 0; lane < 2; lane++)
+      if ((beat / 4) % PAIRS == corner_pair(4 * lane + beat % 4) && beat / ROTATION_BEATS < CORNER_VECTORS)
+        word[70 * lane +: 64] = corner_vectors[CORNER_VECTORS * (4 * lane + beat % 4) + beat / ROTATION_BEATS];
+    return word;
+  endfunction
+
   always @(posedge clk) begin
     int label;
     bit send;
@@ -361,6 +396,8 @@ module demapper_cluster_directed_tb;
       logic [139:0] word;
       if (stream_from_file) begin
         word = noiseless ? noiseless_stream[file_index % STREAM_BEATS] : shaped_stream[file_index % STREAM_BEATS];
+        if (corner_run)
+          word = corner_word(word, file_index);
         if (corrupt_percent > 0 && file_index > 0)
           word = corrupt(word, next_position);
         present_beat[label % HISTORY] = file_index;
@@ -464,6 +501,20 @@ module demapper_cluster_directed_tb;
         continue;
       end
       want = code == LOADING_ALTERNATE ? expected_alternate[index][120 * lane +: 120] : expected[120 * lane +: 120];
+      if (corner_run && (beat / 4) % PAIRS == corner_pair(4 * lane + beat % 4)) begin
+        int partition = 4 * lane + beat % 4;
+        int outgoing = beat / ROTATION_BEATS - BUFFER_VECTORS;
+        int window = window_of(outgoing, close_offset(partition, corner_pair(partition)));
+        if (outgoing >= CORNER_VECTORS || window < 1 || window > CORNER_WINDOWS) begin
+          corner_skipped++;
+          continue;
+        end
+        want = corner_llr[CORNER_VECTORS * partition + outgoing];
+        corner_lanes++;
+        for (int position = 0; position < 24; position++)
+          if (!(want[5 * position +: 5] inside {5'd15, 5'd17}))
+            corner_unclamped++;
+      end
       if (track_rows) begin
         int partition = 4 * lane + beat % 4;
         int pair = (beat / 4) % PAIRS;
@@ -1119,6 +1170,33 @@ module demapper_cluster_directed_tb;
           fail($sformatf("BIST fail flag of partition %0d macro %0d set", partition, macro));
   endtask
 
+  // stuck cells in the macro models
+  // the fault modules bound into every macro model below read this table. Each takes its partition and
+  // flag number from its own instance path, which keeps the wrapper's element names when a partition is
+  // flattened, so no name inside the design is used.
+  localparam int FAULTS = 4;
+  int fault_count = 0;
+  int fault_partition [FAULTS];
+  int fault_flag [FAULTS];
+  int fault_address [FAULTS];
+  int fault_bit [FAULTS];
+  bit fault_value [FAULTS];
+  int stuck_cycles = 0;
+
+  bind fakeregfile_64x64 covariance_stuck_cell u_stuck (.clock(wclk));
+  bind fakeram_256x64 window_stuck_cell u_stuck (.clock(clk));
+  bind fakeram7_64x256 coefficient_stuck_cell u_stuck (.clock(clk));
+
+  function automatic void add_fault(input int partition, input int flag, input int address, input int bit_index,
+                                    input bit value);
+    fault_partition[fault_count] = partition;
+    fault_flag[fault_count] = flag;
+    fault_address[fault_count] = address;
+    fault_bit[fault_count] = bit_index;
+    fault_value[fault_count] = value;
+    fault_count++;
+  endfunction
+
   // a status capture well before the run's 2,566 cycles shows done low, one after it shows all done
   task automatic run_bist(input bit check_early = 1'b1);
     logic [87:0] status;
@@ -1257,6 +1335,85 @@ module demapper_cluster_directed_tb;
     if (writes < SWEEP_PASSES * PARTITIONS * 16 || switched_pairs < SWEEP_PASSES * PARTITIONS * 16)
       fail("the sweep did not see a ring write take effect in every W row");
     finish_data_run(0);
+  endtask
+
+  // corner rows and samples on one pair of every partition
+  // the pair's vectors come from the corner table, and its priors and the W row of each of windows 1 to 4
+  // are written over the ring. A W row is written after the window's coefficient write and before its
+  // first vector leaves the window buffer, 33 vectors after the close, so every vector of the window
+  // reads it. The pair's LLRs are then the model's for the corner inputs.
+  // A row write with its BUSY read-back takes about 500 clk cycles, longer than two closes can be apart,
+  // so the words of a row go out back to back, and a process of its own checks when the command is served.
+  task automatic check_corner_write(input int number, input int deadline, input int window, input int partition);
+    ring_wait(number);
+    // the access is done at most eight ring cycles after its command returns
+    if (file_index > deadline - 48)
+      fail($sformatf("corner W row of window %0d of partition %0d served at beat %0d, too late for beat %0d",
+                     window, partition, file_index, deadline));
+    if (deadline - file_index < corner_margin)
+      corner_margin = deadline - file_index;
+  endtask
+
+  task automatic run_corner_rows();
+    int order [PARTITIONS];
+    int last_beat = 0;
+    int expected_lanes = 0;
+    load_cases();
+    load_corner_cases();
+    corner_run = 1'b1;
+    reset_all();
+    send_priors();
+    for (int p = 0; p < PARTITIONS; p++)
+      memory_write(p, PRIOR_ROW + corner_pair(p), {128'b0, corner_priors[p]});
+    ring_wait();
+    repeat (1500) @(posedge clk);
+    start_file(0);
+
+    // partitions in the order of their corner pair's close
+    for (int p = 0; p < PARTITIONS; p++)
+      order[p] = p;
+    for (int i = 0; i < PARTITIONS; i++)
+      for (int j = i + 1; j < PARTITIONS; j++)
+        if (close_offset(order[j], corner_pair(order[j])) < close_offset(order[i], corner_pair(order[i]))) begin
+          int held = order[i];
+          order[i] = order[j];
+          order[j] = held;
+        end
+
+    for (int window = 1; window <= CORNER_WINDOWS; window++)
+      for (int i = 0; i < PARTITIONS; i++) begin
+        int p = order[i];
+        int k = corner_pair(p);
+        int close = close_beat(p, k, window);
+        int number;
+        wait_file_beat(close);
+        repeat (COEFFICIENT_WRITE_CYCLES + 24) @(posedge clk);
+        for (int word = 0; word < 16; word++)
+          ring_write(p, MEM_WDATA + 10'(word), corner_rows[CORNER_WINDOWS * p + window - 1][16 * word +: 16]);
+        ring_write(p, MEM_ROW, 16'(2 * k + window % 2));
+        number = ring_enqueue(p, 1'b1, MEM_CMD, 16'h0001, '0, '0, 1'b0);
+        fork
+          check_corner_write(number, close + ROTATION_BEATS * (BUFFER_VECTORS - WINDOW_VECTORS + 1), window, p);
+        join_none
+      end
+    ring_wait();
+    for (int p = 0; p < PARTITIONS; p++)
+      ring_check(p, MEM_CMD, 16'h0000, 16'h0003);
+
+    for (int p = 0; p < PARTITIONS; p++) begin
+      int last_vector = close_offset(p, corner_pair(p)) + WINDOW_VECTORS * CORNER_WINDOWS;
+      expected_lanes += last_vector - (FIRST_OUTPUT_BEAT / ROTATION_BEATS - BUFFER_VECTORS) + 1;
+      if (ROTATION_BEATS * (last_vector + BUFFER_VECTORS) + ROTATION_BEATS > last_beat)
+        last_beat = ROTATION_BEATS * (last_vector + BUFFER_VECTORS) + ROTATION_BEATS;
+    end
+    wait_file_beat(last_beat);
+    finish_data_run(0);
+    $display("corner_rows: %0d corner W rows, %0d corner prior rows, %0d corner LLR lanes, %0d of their LLRs inside -14..14",
+             PARTITIONS * CORNER_WINDOWS, PARTITIONS, corner_lanes, corner_unclamped);
+    $display("corner_rows: %0d corner lanes past window %0d not compared, every row served %0d beats or more before its first vector",
+             corner_skipped, CORNER_WINDOWS, corner_margin);
+    if (corner_lanes != expected_lanes)
+      fail($sformatf("%0d corner LLR lanes compared, expected %0d", corner_lanes, expected_lanes));
   endtask
 
   task automatic run_workload();
@@ -2042,6 +2199,66 @@ module demapper_cluster_directed_tb;
     finish_data_run(64);
   endtask
 
+  // BIST with stuck cells in chosen macros
+  // each run must show all eight partitions done and exactly the fail flags of the faulty macros
+  task automatic run_bist_with_faults(input string label);
+    logic [87:0] status;
+    logic [79:0] expected;
+    int started;
+    expected = '0;
+    for (int i = 0; i < fault_count; i++)
+      expected[10 * fault_partition[i] + fault_flag[i]] = 1'b1;
+    set_bist_run(1'b1);
+    started = cycle;
+    tap_instruction(IR_BIST_STATUS);
+    while (cycle < started + BIST_CYCLES + 100)
+      @(posedge clk);
+    read_bist_status(status);
+    if (status[7:0] !== 8'hFF)
+      fail($sformatf("%s: BIST done %b after %0d cycles", label, status[7:0], cycle - started));
+    for (int partition = 0; partition < PARTITIONS; partition++)
+      for (int macro = 0; macro < 10; macro++)
+        if (status[8 + 10 * partition + macro] !== expected[10 * partition + macro])
+          fail($sformatf("%s: fail flag of partition %0d macro %0d reads %b, expected %b", label, partition, macro,
+                         status[8 + 10 * partition + macro], expected[10 * partition + macro]));
+    set_bist_run(1'b0);
+    fault_count = 0;
+  endtask
+
+  // one macro of each kind at the ends of its address range, stuck at 0 and at 1, and two faults in two
+  // partitions at once
+  task automatic run_bist_fault();
+    logic [87:0] status;
+    int cycles_before;
+    reset_all();
+    check_bist_ctrl(1'b0);
+
+    add_fault(3, 6, 200, 37, 1'b1);
+    cycles_before = stuck_cycles;
+    run_bist_with_faults("window bank 1 of partition 3, address 200, bit 37 stuck at 1");
+    if (stuck_cycles == cycles_before)
+      fail("no macro model took the stuck cell of partition 3 flag 6");
+
+    add_fault(6, 4, 17, 63, 1'b0);
+    cycles_before = stuck_cycles;
+    run_bist_with_faults("covariance bank 4 of partition 6, address 17, bit 63 stuck at 0");
+    if (stuck_cycles == cycles_before)
+      fail("no macro model took the stuck cell of partition 6 flag 4");
+
+    add_fault(0, 9, 63, 200, 1'b1);
+    add_fault(5, 8, 0, 0, 1'b0);
+    cycles_before = stuck_cycles;
+    run_bist_with_faults("coefficient memory of partition 0 and window bank 3 of partition 5");
+    if (stuck_cycles == cycles_before)
+      fail("no macro model took the stuck cells of partitions 0 and 5");
+
+    tap_instruction(IR_BIST_STATUS);
+    read_bist_status(status);
+    if (status !== '0)
+      fail($sformatf("BIST_STATUS %h after BIST_CTRL cleared", status));
+    $display("bist_fault: 3 BIST runs over 4 stuck cells in 4 macros, %0d macro cycles with a stuck cell", stuck_cycles);
+  endtask
+
   // low-SNR stream over its whole period at LOADING 12000
   task automatic run_low_snr();
     low_snr = 1'b1;
@@ -2077,7 +2294,7 @@ module demapper_cluster_directed_tb;
       present_beat[i] = -1;
     case (test_name)
       "workload", "tags", "noiseless": watchdog_cycles = 20000;
-      "bubbles", "align", "bist_traffic", "tap", "low_snr", "w_row_write": watchdog_cycles = 60000;
+      "bubbles", "align", "bist_traffic", "tap", "low_snr", "w_row_write", "bist_fault", "corner_rows": watchdog_cycles = 60000;
       "w_row_sweep": watchdog_cycles = 400000;
       default: watchdog_cycles = 120000;
     endcase
@@ -2099,6 +2316,8 @@ module demapper_cluster_directed_tb;
       "low_snr": fork run_low_snr(); join
       "w_row_write": fork run_w_row_write(); join
       "w_row_sweep": fork run_w_row_sweep(); join
+      "bist_fault": fork run_bist_fault(); join
+      "corner_rows": fork run_corner_rows(); join
       default: fail($sformatf("no test named '%s'", test_name));
     endcase
     $display("%s: %0d LLR beats checked, %0d lanes compared, %0d lanes skipped for loading changes, %0d cycles",
@@ -2111,4 +2330,57 @@ module demapper_cluster_directed_tb;
     $finish;
   end
 
+endmodule
+
+// stuck cells of the macro models, one module for each model
+
+function automatic int index_after(input string path, input string key);
+  for (int i = 0; i + key.len() < path.len(); i++)
+    if (path.substr(i, i + key.len() - 1) == key)
+      return path.getc(i + key.len()) - "0";
+  return -1;
+endfunction
+
+module covariance_stuck_cell (input wire clock);
+  int partition;
+  int flag;
+  initial begin
+    partition = index_after($sformatf("%m"), "gen_partition[");
+    flag = index_after($sformatf("%m"), "u_covariance.u_bank[");
+  end
+  always @(negedge clock)
+    for (int i = 0; i < demapper_cluster_directed_tb.fault_count; i++)
+      if (demapper_cluster_directed_tb.fault_partition[i] == partition && demapper_cluster_directed_tb.fault_flag[i] == flag) begin
+        fakeregfile_64x64.mem[demapper_cluster_directed_tb.fault_address[i]][demapper_cluster_directed_tb.fault_bit[i]] =
+          demapper_cluster_directed_tb.fault_value[i];
+        demapper_cluster_directed_tb.stuck_cycles++;
+      end
+endmodule
+
+module window_stuck_cell (input wire clock);
+  int partition;
+  int flag;
+  initial begin
+    partition = index_after($sformatf("%m"), "gen_partition[");
+    flag = 5 + index_after($sformatf("%m"), "u_window.u_bank[");
+  end
+  always @(negedge clock)
+    for (int i = 0; i < demapper_cluster_directed_tb.fault_count; i++)
+      if (demapper_cluster_directed_tb.fault_partition[i] == partition && demapper_cluster_directed_tb.fault_flag[i] == flag) begin
+        fakeram_256x64.mem[demapper_cluster_directed_tb.fault_address[i]][demapper_cluster_directed_tb.fault_bit[i]] =
+          demapper_cluster_directed_tb.fault_value[i];
+        demapper_cluster_directed_tb.stuck_cycles++;
+      end
+endmodule
+
+module coefficient_stuck_cell (input wire clock);
+  int partition;
+  initial partition = index_after($sformatf("%m"), "gen_partition[");
+  always @(negedge clock)
+    for (int i = 0; i < demapper_cluster_directed_tb.fault_count; i++)
+      if (demapper_cluster_directed_tb.fault_partition[i] == partition && demapper_cluster_directed_tb.fault_flag[i] == 9) begin
+        fakeram7_64x256.mem[demapper_cluster_directed_tb.fault_address[i]][demapper_cluster_directed_tb.fault_bit[i]] =
+          demapper_cluster_directed_tb.fault_value[i];
+        demapper_cluster_directed_tb.stuck_cycles++;
+      end
 endmodule
