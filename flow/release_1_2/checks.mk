@@ -45,7 +45,7 @@ deadline-margin-fails: | $(SCHEDULE_DIR)
 	@echo "PASS $@: $$(tail -n 1 $(SCHEDULE_DIR)/deadline_margin_fails.log)"
 
 # the bench's own verdict is printed, not judged: the sign-off command judges the bench, and reset_ring fails in
-# this simulator on releases 1.0 and 1.1 alike (run record: release 1.1 second W read)
+# this simulator through the bench's race on a clk edge (run record: cluster run reset_ring in the event simulator)
 schedule-runs: | $(SCHEDULE_DIR)
 	@printf '%s\n' $(SCHEDULE_BENCH_FILES) > $(SCHEDULE_DIR)/files.f
 	@for test in $(SCHEDULE_TESTS); do \
@@ -61,3 +61,19 @@ schedule-runs: | $(SCHEDULE_DIR)
 	@$(DEADLINE_MARGIN) $(foreach test,$(SCHEDULE_TESTS),--monitor $(SCHEDULE_DIR)/$(test).log) \
 	  > $(SCHEDULE_DIR)/deadline_margin_runs.log || { grep -E "^(  |monitor|FAIL)" $(SCHEDULE_DIR)/deadline_margin_runs.log; false; }
 	@grep -E "^(monitor|PASS)" $(SCHEDULE_DIR)/deadline_margin_runs.log
+
+# the shared unit's survivor list never ranks the second parent's child first at CANDIDATES = 2, which makes the
+# partition's mutant 4 equivalent; the false claim of the second task must fail
+SHARED_ORDER_DIR := $(BUILD)/shared_order
+PROJECT_CHECKS += shared-order-proof
+.PHONY: shared-order-proof
+
+shared-order-proof:
+	@rm -rf $(SHARED_ORDER_DIR) && mkdir -p $(SHARED_ORDER_DIR)
+	@sby --prefix $(SHARED_ORDER_DIR)/run -f tests/unit/detector/release_1_2/shared_order.sby prove \
+	  > $(SHARED_ORDER_DIR)/prove.log 2>&1 || { tail -n 20 $(SHARED_ORDER_DIR)/prove.log; false; }
+	@grep -E "DONE \(PASS" $(SHARED_ORDER_DIR)/prove.log | tail -n 1
+	@if sby --prefix $(SHARED_ORDER_DIR)/run -f tests/unit/detector/release_1_2/shared_order.sby wrong_claim \
+	  > $(SHARED_ORDER_DIR)/wrong_claim.log 2>&1; then echo "FAIL $@: the false claim was proved"; false; fi
+	@grep -E "DONE \(FAIL" $(SHARED_ORDER_DIR)/wrong_claim.log | tail -n 1 \
+	  || { tail -n 20 $(SHARED_ORDER_DIR)/wrong_claim.log; echo "FAIL $@: the false claim did not fail"; false; }
