@@ -31,11 +31,11 @@
     "rtl/partition/residual_former.sv",
     "rtl/partition/spine_stage.sv",
     "rtl/release_1_1/window_buffer.sv",
-    "rtl/matrix/matrix_column0.sv",
-    "rtl/matrix/matrix_column1.sv",
-    "rtl/matrix/matrix_column2.sv",
+    "rtl/release_1_2/matrix_column0.sv",
+    "rtl/release_1_2/matrix_column1.sv",
+    "rtl/release_1_2/matrix_column2.sv",
     "rtl/matrix/matrix_multiplier.sv",
-    "rtl/matrix/matrix_pipeline.sv",
+    "rtl/release_1_2/matrix_pipeline.sv",
     "rtl/matrix/matrix_root.sv",
     "rtl/top/demapper_cluster.sv",
     "rtl/top/spine_head.sv",

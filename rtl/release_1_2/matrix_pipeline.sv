@@ -1,0 +1,331 @@
+module matrix_pipeline
+  import matrix_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    reset,
+  input  logic [LOADING_BITS-1:0] loading,
+  input  logic                    sum_west_valid,
+  input  logic [6:0]              sum_west_tag,
+  input  logic [79:0]             sum_west_data,
+  input  logic                    sum_east_valid,
+  input  logic [6:0]              sum_east_tag,
+  input  logic [79:0]             sum_east_data,
+  output logic                    coef_west_valid,
+  output logic [6:0]              coef_west_tag,
+  output logic [63:0]             coef_west_data,
+  output logic                    coef_east_valid,
+  output logic [6:0]              coef_east_tag,
+  output logic [63:0]             coef_east_data,
+  output logic                    overrun
+);
+
+  localparam int LAST_STEP = 49;
+
+  // packet start and schedule
+  logic [LAST_STEP:0] step;
+  logic [LAST_STEP:1] step_delay;
+  logic start;
+  logic receiving;
+  logic beat_valid;
+  logic [6:0] beat_tag;
+  logic [79:0] beat_data;
+
+  assign receiving = step_delay[1] || step_delay[2] || step_delay[3];
+  assign beat_valid = sum_west_valid || sum_east_valid;
+  assign beat_tag = sum_west_valid ? sum_west_tag : sum_east_tag;
+  assign beat_data = sum_west_valid ? sum_west_data : sum_east_data;
+  assign start = beat_valid && !receiving;
+  assign step = {step_delay, start};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      step_delay <= '0;
+    end else begin
+      step_delay <= step[LAST_STEP-1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      overrun <= 1'b0;
+    end else begin
+      overrun <= step[0] && (|step[15:1]);
+    end
+  end
+
+  // window sum beats
+  logic [79:0] beat [4];
+  logic [LOADING_BITS-1:0] loading_held;
+  logic [6:0] tag [3];
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      if (step[i]) begin
+        beat[i] <= beat_data;
+      end
+    end
+    if (step[0]) begin
+      loading_held <= loading;
+      tag[0] <= beat_tag;
+    end
+    if (step[16]) begin
+      tag[1] <= tag[0];
+    end
+    if (step[32]) begin
+      tag[2] <= tag[1];
+    end
+  end
+
+  function automatic logic signed [SUM_BITS-1:0] term(input logic [79:0] word, input int index);
+    return signed'(word[20*index +: 20]);
+  endfunction
+
+  function automatic schur_t entry(input logic [79:0] word, input int index);
+    schur_t value;
+    value.re = off_diagonal_term(term(word, index));
+    value.im = off_diagonal_term(term(word, index + 1));
+    return value;
+  endfunction
+
+  // diagonal with loading
+  logic signed [SCHUR_BITS-1:0] pivot0;
+  logic signed [SCHUR_BITS-1:0] diagonal1;
+  logic signed [SCHUR_BITS-1:0] diagonal2_in;
+  logic signed [SCHUR_BITS-1:0] diagonal3_in;
+
+  always_ff @(posedge clk) begin
+    if (step[1]) begin
+      pivot0 <= diagonal_term(term(beat[0], 0), loading_held);
+      diagonal1 <= diagonal_term(term(beat[0], 1), loading_held);
+    end
+    if (step[16]) begin
+      diagonal2_in <= diagonal_term(term(beat[0], 2), loading_held);
+      diagonal3_in <= diagonal_term(term(beat[0], 3), loading_held);
+    end
+  end
+
+  // reciprocal roots, one unit for pivots 0 and 1 and one for 2 and 3
+  logic signed [SCHUR_BITS-1:0] pivot1;
+  logic signed [SCHUR_BITS-1:0] pivot2;
+  logic signed [SCHUR_BITS-1:0] pivot3;
+  logic [SHIFT_BITS-1:0] shift_first;
+  logic [SHIFT_BITS-1:0] shift_second;
+  logic [ROOT_BITS-1:0] root_first;
+  logic [ROOT_BITS-1:0] root_second;
+  logic [SHIFT_BITS-1:0] shift [4];
+
+  logic second_of_first;
+  logic second_of_second;
+
+  // the root units run freely, so their inputs are held until the next pivot
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      second_of_first <= 1'b0;
+      second_of_second <= 1'b0;
+    end else begin
+      if (step[13]) begin
+        second_of_first <= 1'b1;
+      end else if (step[1]) begin
+        second_of_first <= 1'b0;
+      end
+      if (step[37]) begin
+        second_of_second <= 1'b1;
+      end else if (step[25]) begin
+        second_of_second <= 1'b0;
+      end
+    end
+  end
+
+  matrix_root u_root_first (
+    .clk  (clk),
+    .pivot(second_of_first ? pivot1 : pivot0),
+    .shift(shift_first),
+    .root (root_first)
+  );
+
+  matrix_root u_root_second (
+    .clk  (clk),
+    .pivot(second_of_second ? pivot3 : pivot2),
+    .shift(shift_second),
+    .root (root_second)
+  );
+
+  always_ff @(posedge clk) begin
+    if (step[2]) begin
+      shift[0] <= shift_first;
+    end
+    if (step[14]) begin
+      shift[1] <= shift_first;
+    end
+    if (step[26]) begin
+      shift[2] <= shift_second;
+    end
+    if (step[38]) begin
+      shift[3] <= shift_second;
+    end
+  end
+
+  // factor and inverse, one column at a time
+  logic signed [SCHUR_BITS-1:0] diagonal2;
+  logic signed [SCHUR_BITS-1:0] diagonal3_first;
+  logic signed [SCHUR_BITS-1:0] diagonal3_second;
+  schur_t schur21;
+  schur_t schur31;
+  schur_t schur32_first;
+  schur_t schur32_second;
+  logic signed [INVERSE_BITS-1:0] inverse00;
+  logic signed [INVERSE_BITS-1:0] inverse11;
+  logic signed [INVERSE_BITS-1:0] inverse22;
+  logic signed [INVERSE_BITS-1:0] inverse33;
+  schur_t inverse10;
+  schur_t inverse20;
+  schur_t inverse21;
+  schur_t inverse30;
+  schur_t inverse31;
+  schur_t inverse32;
+  partial_t partial10;
+  partial_t partial21;
+  accumulator_t accumulator20;
+  accumulator_t accumulator30_first;
+  accumulator_t accumulator30_second;
+  accumulator_t accumulator31;
+  accumulator_t sum20;
+
+  matrix_column0 u_column0 (
+    .clk          (clk),
+    .step         (step[24:6]),
+    .root         (root_first),
+    .shift0       (shift[0]),
+    .shift1       (shift[1]),
+    .sum10        (entry(beat[1], 0)),
+    .sum20        (entry(beat[1], 2)),
+    .sum30        (entry(beat[2], 2)),
+    .sum21        (entry(beat[2], 0)),
+    .sum31        (entry(beat[3], 0)),
+    .sum32        (entry(beat[3], 2)),
+    .diagonal1_in (diagonal1),
+    .diagonal2_in (diagonal2_in),
+    .diagonal3_in (diagonal3_in),
+    .pivot1       (pivot1),
+    .diagonal2    (diagonal2),
+    .diagonal3    (diagonal3_first),
+    .schur21      (schur21),
+    .schur31      (schur31),
+    .schur32      (schur32_first),
+    .inverse00    (inverse00),
+    .partial10    (partial10),
+    .accumulator20(accumulator20),
+    .accumulator30(accumulator30_first)
+  );
+
+  matrix_column1 u_column1 (
+    .clk             (clk),
+    .step            (step[34:18]),
+    .root            (root_first),
+    .shift1          (shift[1]),
+    .shift2          (shift[2]),
+    .schur21         (schur21),
+    .schur31         (schur31),
+    .schur32_in      (schur32_first),
+    .diagonal2       (diagonal2),
+    .diagonal3_in    (diagonal3_first),
+    .partial10       (partial10),
+    .accumulator20   (accumulator20),
+    .accumulator30_in(accumulator30_first),
+    .pivot2          (pivot2),
+    .diagonal3       (diagonal3_second),
+    .schur32         (schur32_second),
+    .inverse11       (inverse11),
+    .inverse10       (inverse10),
+    .sum20           (sum20),
+    .partial21       (partial21),
+    .accumulator30   (accumulator30_second),
+    .accumulator31   (accumulator31)
+  );
+
+  matrix_column2 u_column2 (
+    .clk          (clk),
+    .step         (step[48:29]),
+    .root         (root_second),
+    .shift2       (shift[2]),
+    .shift3       (shift[3]),
+    .schur32      (schur32_second),
+    .diagonal3    (diagonal3_second),
+    .sum20        (sum20),
+    .partial21    (partial21),
+    .accumulator30(accumulator30_second),
+    .accumulator31(accumulator31),
+    .pivot3       (pivot3),
+    .inverse22    (inverse22),
+    .inverse33    (inverse33),
+    .inverse20    (inverse20),
+    .inverse21    (inverse21),
+    .inverse30    (inverse30),
+    .inverse31    (inverse31),
+    .inverse32    (inverse32)
+  );
+
+  // early coefficients held until their beat
+  logic [COEFFICIENT_BITS-1:0] held00_first;
+  logic [COEFFICIENT_BITS-1:0] held00_second;
+  logic [COEFFICIENT_BITS-1:0] held11;
+  logic [2*COEFFICIENT_BITS-1:0] held10;
+
+  always_ff @(posedge clk) begin
+    if (step[28]) begin
+      held00_first <= coefficient(inverse00);
+    end
+    if (step[44]) begin
+      held00_second <= held00_first;
+    end
+    if (step[39]) begin
+      held11 <= coefficient(inverse11);
+    end
+    if (step[40]) begin
+      held10 <= {coefficient(inverse10.im), coefficient(inverse10.re)};
+    end
+  end
+
+  // coefficient packet
+  logic out_valid;
+  logic [6:0] out_tag;
+  logic [63:0] out_data;
+  logic [63:0] next_data;
+
+  always_comb begin
+    next_data = {coefficient(inverse32.im), coefficient(inverse32.re), coefficient(inverse31.im), coefficient(inverse31.re)};
+    if (step[46]) begin
+      next_data = {coefficient(inverse33), coefficient(inverse22), held11, held00_second};
+    end
+    if (step[47]) begin
+      next_data = {coefficient(inverse20.im), coefficient(inverse20.re), held10};
+    end
+    if (step[48]) begin
+      next_data = {coefficient(inverse30.im), coefficient(inverse30.re), coefficient(inverse21.im), coefficient(inverse21.re)};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      out_valid <= 1'b0;
+      out_tag <= '0;
+      out_data <= '0;
+    end else begin
+      out_valid <= step[46] || step[47] || step[48] || step[49];
+      if (step[46]) begin
+        out_tag <= tag[2];
+      end
+      if (step[46] || step[47] || step[48] || step[49]) begin
+        out_data <= next_data;
+      end
+    end
+  end
+
+  assign coef_west_valid = out_valid && !out_tag[6];
+  assign coef_east_valid = out_valid && out_tag[6];
+  assign coef_west_tag = out_tag;
+  assign coef_east_tag = out_tag;
+  assign coef_west_data = out_data;
+  assign coef_east_data = out_data;
+
+endmodule
