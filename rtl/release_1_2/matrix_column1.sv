@@ -2,7 +2,7 @@ module matrix_column1
   import matrix_pkg::*;
 (
   input  logic                           clk,
-  input  logic [34:18]                   step,
+  input  logic [39:18]                   step,
   input  logic [ROOT_BITS-1:0]           root,
   input  logic [SHIFT_BITS-1:0]          shift1,
   input  logic [SHIFT_BITS-1:0]          shift2,
@@ -14,6 +14,14 @@ module matrix_column1
   input  partial_t                       partial10,
   input  accumulator_t                   accumulator20,
   input  accumulator_t                   accumulator30_in,
+  input  logic signed [OPERAND_A_BITS-1:0] other_operand_a0,
+  input  logic signed [OPERAND_A_BITS-1:0] other_operand_a1,
+  input  logic signed [OPERAND_B_BITS-1:0] other_operand_b0,
+  input  logic signed [OPERAND_B_BITS-1:0] other_operand_b1,
+  input  addend_t                        other_addend0,
+  input  addend_t                        other_addend1,
+  output logic signed [PRODUCT_BITS-1:0] product0,
+  output logic signed [PRODUCT_BITS-1:0] product1,
   output logic signed [SCHUR_BITS-1:0]   pivot2,
   output logic signed [SCHUR_BITS-1:0]   diagonal3,
   output schur_t                         schur32,
@@ -132,7 +140,7 @@ module matrix_column1
       operand_b0 = factor31.im;
       operand_b1 = factor31.re;
     end
-    if (step[27] || step[31]) begin
+    if (step[27] || step[36]) begin
       operand_a0 = negated11;
       operand_a1 = negated11;
     end
@@ -142,28 +150,26 @@ module matrix_column1
       addend0 = round_bit(5'd16 - 5'(shift2));
       addend1 = round_bit(5'd16 - 5'(shift2));
     end
-    if (step[31]) begin
+    if (step[36]) begin
       operand_b0 = factor31.re;
       operand_b1 = factor31.im;
     end
   end
 
-  logic signed [PRODUCT_BITS-1:0] product0;
-  logic signed [PRODUCT_BITS-1:0] product1;
-
+  // the pair serves column 2 as well, whose operands are zero while this column uses it
   matrix_multiplier u_multiplier0 (
     .clk      (clk),
-    .operand_a(operand_a0),
-    .operand_b(operand_b0),
-    .addend   (addend0),
+    .operand_a(operand_a0 | other_operand_a0),
+    .operand_b(operand_b0 | other_operand_b0),
+    .addend   (addend0 | other_addend0),
     .product  (product0)
   );
 
   matrix_multiplier u_multiplier1 (
     .clk      (clk),
-    .operand_a(operand_a1),
-    .operand_b(operand_b1),
-    .addend   (addend1),
+    .operand_a(operand_a1 | other_operand_a1),
+    .operand_b(operand_b1 | other_operand_b1),
+    .addend   (addend1 | other_addend1),
     .product  (product1)
   );
 
@@ -271,7 +277,7 @@ module matrix_column1
     if (step[33]) begin
       accumulator30.im <= combined;
     end
-    if (step[34]) begin
+    if (step[39]) begin
       accumulator31.re <= extend(product0);
       accumulator31.im <= extend(product1);
     end

@@ -2,7 +2,7 @@ module matrix_column2
   import matrix_pkg::*;
 (
   input  logic                           clk,
-  input  logic [48:29]                   step,
+  input  logic [49:29]                   step,
   input  logic [ROOT_BITS-1:0]           root,
   input  logic [SHIFT_BITS-1:0]          shift2,
   input  logic [SHIFT_BITS-1:0]          shift3,
@@ -12,6 +12,14 @@ module matrix_column2
   input  partial_t                       partial21,
   input  accumulator_t                   accumulator30,
   input  accumulator_t                   accumulator31,
+  input  logic signed [PRODUCT_BITS-1:0] product0,
+  input  logic signed [PRODUCT_BITS-1:0] product1,
+  output logic signed [OPERAND_A_BITS-1:0] operand_a0,
+  output logic signed [OPERAND_A_BITS-1:0] operand_a1,
+  output logic signed [OPERAND_B_BITS-1:0] operand_b0,
+  output logic signed [OPERAND_B_BITS-1:0] operand_b1,
+  output addend_t                        addend0,
+  output addend_t                        addend1,
   output logic signed [SCHUR_BITS-1:0]   pivot3,
   output logic signed [INVERSE_BITS-1:0] inverse22,
   output logic signed [INVERSE_BITS-1:0] inverse33,
@@ -26,6 +34,7 @@ module matrix_column2
   accumulator_t sum;
   partial_t partial_a;
   partial_t partial_b;
+  partial_t partial32;
 
   logic signed [OPERAND_B_BITS-1:0] root_operand;
   logic signed [OPERAND_A_BITS-1:0] negated22;
@@ -33,14 +42,7 @@ module matrix_column2
   assign root_operand = signed'({1'b0, root});
   assign negated22 = -inverse22;
 
-  // operands
-  logic signed [OPERAND_A_BITS-1:0] operand_a0;
-  logic signed [OPERAND_A_BITS-1:0] operand_a1;
-  logic signed [OPERAND_B_BITS-1:0] operand_b0;
-  logic signed [OPERAND_B_BITS-1:0] operand_b1;
-  addend_t                          addend0;
-  addend_t                          addend1;
-
+  // operands of the shared pair, zero in every other step
   always_comb begin
     operand_a0 = '0;
     operand_a1 = '0;
@@ -50,47 +52,51 @@ module matrix_column2
     addend1 = NO_ADDEND;
 
     // last column of the factor and the diagonal terms of the inverse
-    if (step[30] || step[32] || step[33] || step[43] || step[44] || step[45]) begin
+    if (step[31] || step[32] || step[34] || step[44] || step[45] || step[46]) begin
       operand_b0 = root_operand;
       operand_b1 = root_operand;
     end
-    if (step[30]) begin
+    if (step[31]) begin
       operand_a0 = schur32.re;
       operand_a1 = schur32.im;
       addend0 = round_bit(5'd17 - 5'(shift2));
       addend1 = round_bit(5'd17 - 5'(shift2));
     end
-    if (step[31] || step[42]) begin
+    if (step[33] || step[43]) begin
       operand_a0 = SQRT96;
       operand_b0 = root_operand;
     end
-    if (step[31]) begin
+    if (step[33]) begin
       addend0 = round_bit(5'd19 - 5'(shift2));
     end
-    if (step[42]) begin
+    if (step[43]) begin
       addend0 = round_bit(5'd19 - 5'(shift3));
     end
 
     // rows scaled by their reciprocal roots
-    if (step[32] || step[33] || step[43] || step[44] || step[45]) begin
+    if (step[32] || step[34] || step[44] || step[45] || step[46]) begin
       addend0 = ADD_INVERSE_HALF;
       addend1 = ADD_INVERSE_HALF;
     end
-    if (step[32] || step[45]) begin
+    if (step[32]) begin
       operand_a0 = OPERAND_A_BITS'(partial_a.re);
       operand_a1 = OPERAND_A_BITS'(partial_a.im);
     end
-    if (step[33]) begin
+    if (step[34]) begin
       operand_a0 = OPERAND_A_BITS'(partial21.re);
       operand_a1 = OPERAND_A_BITS'(partial21.im);
     end
-    if (step[43] || step[44]) begin
+    if (step[44] || step[46]) begin
       operand_a0 = OPERAND_A_BITS'(partial_b.re);
       operand_a1 = OPERAND_A_BITS'(partial_b.im);
     end
+    if (step[45]) begin
+      operand_a0 = OPERAND_A_BITS'(partial32.re);
+      operand_a1 = OPERAND_A_BITS'(partial32.im);
+    end
 
     // last square
-    if (step[34]) begin
+    if (step[35]) begin
       operand_a0 = OPERAND_A_BITS'(factor32.re);
       operand_a1 = OPERAND_A_BITS'(factor32.im);
       operand_b0 = factor32.re;
@@ -98,47 +104,30 @@ module matrix_column2
       addend0 = SUBTRACT_HALF;
     end
 
-    // accumulation of the last row of the inverse
-    if (step[35]) begin
-      operand_a0 = negated22;
-      operand_a1 = negated22;
-    end
-    if (step[36] || step[37]) begin
+    // accumulation of the last row of the inverse; the single product of N_32 is rounded by its addend
+    if (step[37] || step[38]) begin
       operand_a0 = inverse20.re;
       operand_a1 = inverse20.im;
     end
-    if (step[38] || step[39]) begin
+    if (step[39] || step[41]) begin
       operand_a0 = inverse21.re;
       operand_a1 = inverse21.im;
     end
-    if (step[35] || step[36] || step[38]) begin
+    if (step[40]) begin
+      operand_a0 = negated22;
+      operand_a1 = negated22;
+      addend0 = round_bit(5'd16 - 5'(shift3));
+      addend1 = round_bit(5'd16 - 5'(shift3));
+    end
+    if (step[37] || step[39] || step[40]) begin
       operand_b0 = factor32.re;
       operand_b1 = factor32.im;
     end
-    if (step[37] || step[39]) begin
+    if (step[38] || step[41]) begin
       operand_b0 = factor32.im;
       operand_b1 = factor32.re;
     end
   end
-
-  logic signed [PRODUCT_BITS-1:0] product0;
-  logic signed [PRODUCT_BITS-1:0] product1;
-
-  matrix_multiplier u_multiplier0 (
-    .clk      (clk),
-    .operand_a(operand_a0),
-    .operand_b(operand_b0),
-    .addend   (addend0),
-    .product  (product0)
-  );
-
-  matrix_multiplier u_multiplier1 (
-    .clk      (clk),
-    .operand_a(operand_a1),
-    .operand_b(operand_b1),
-    .addend   (addend1),
-    .product  (product1)
-  );
 
   // scaling of single products
   logic [4:0] amount;
@@ -148,13 +137,16 @@ module matrix_column2
   // chosen a cycle ahead, because the amount fans out to every stage of both shifters
   always_ff @(posedge clk) begin
     amount <= 5'd13;
-    if (step[32]) begin
+    if (step[33]) begin
       amount <= 5'd18 - 5'(shift2);
     end
-    if (step[33]) begin
+    if (step[35]) begin
       amount <= 5'd20 - 5'(shift2);
     end
-    if (step[44]) begin
+    if (step[42]) begin
+      amount <= 5'd17 - 5'(shift3);
+    end
+    if (step[45]) begin
       amount <= 5'd20 - 5'(shift3);
     end
   end
@@ -169,21 +161,21 @@ module matrix_column2
 
   always_comb begin
     base = widen(diagonal3);
-    if (step[39]) begin
+    if (step[40]) begin
       base = accumulator30.re;
     end
-    if (step[40]) begin
+    if (step[41]) begin
       base = accumulator30.im;
     end
-    if (step[41]) begin
+    if (step[42]) begin
       base = accumulator31.re;
     end
-    if (step[42]) begin
+    if (step[44]) begin
       base = accumulator31.im;
     end
   end
 
-  assign add_second = step[39] || step[41];
+  assign add_second = step[40] || step[42];
   assign combined = base - extend(product0) + (add_second ? extend(product1) : -extend(product1));
 
   // rounding of finished sums
@@ -217,54 +209,54 @@ module matrix_column2
 
   // results
   always_ff @(posedge clk) begin
-    if (step[30] || step[39]) begin
+    if (step[30]) begin
       partial_a <= rounded;
     end
-    if (step[41] || step[43]) begin
+    if (step[42] || step[45]) begin
       partial_b <= rounded;
     end
-    if (step[33]) begin
+    if (step[34]) begin
       factor32.re <= FACTOR_BITS'(saturate(40'(scaled0), FACTOR_BITS));
       factor32.im <= FACTOR_BITS'(saturate(40'(scaled1), FACTOR_BITS));
-    end
-    if (step[34]) begin
-      inverse22 <= INVERSE_BITS'(saturate(40'(scaled0), INVERSE_BITS));
     end
     if (step[35]) begin
       inverse20.re <= INVERSE_BITS'(saturate(40'(scaled0), INVERSE_BITS));
       inverse20.im <= INVERSE_BITS'(saturate(40'(scaled1), INVERSE_BITS));
     end
     if (step[36]) begin
+      inverse22 <= INVERSE_BITS'(saturate(40'(scaled0), INVERSE_BITS));
+    end
+    if (step[37]) begin
       inverse21.re <= INVERSE_BITS'(saturate(40'(scaled0), INVERSE_BITS));
       inverse21.im <= INVERSE_BITS'(saturate(40'(scaled1), INVERSE_BITS));
     end
-    if (step[37]) begin
+    if (step[38]) begin
       pivot3 <= SCHUR_BITS'(saturate(40'(combined >>> 12), SCHUR_BITS));
     end
-    if (step[38]) begin
-      sum.re <= extend(product0);
-      sum.im <= extend(product1);
-    end
-    if (step[39] || step[41]) begin
+    if (step[40] || step[42]) begin
       sum.re <= combined;
     end
-    if (step[40] || step[42]) begin
+    if (step[41] || step[44]) begin
       sum.im <= combined;
     end
-    if (step[45]) begin
-      inverse33 <= INVERSE_BITS'(saturate(40'(scaled0), INVERSE_BITS));
+    if (step[43]) begin
+      partial32.re <= PARTIAL_BITS'(saturate(40'(scaled0), PARTIAL_BITS));
+      partial32.im <= PARTIAL_BITS'(saturate(40'(scaled1), PARTIAL_BITS));
     end
     if (step[46]) begin
-      inverse30.re <= INVERSE_BITS'(saturate(40'(scaled0), INVERSE_BITS));
-      inverse30.im <= INVERSE_BITS'(saturate(40'(scaled1), INVERSE_BITS));
+      inverse33 <= INVERSE_BITS'(saturate(40'(scaled0), INVERSE_BITS));
     end
     if (step[47]) begin
-      inverse31.re <= INVERSE_BITS'(saturate(40'(scaled0), INVERSE_BITS));
-      inverse31.im <= INVERSE_BITS'(saturate(40'(scaled1), INVERSE_BITS));
+      inverse30.re <= INVERSE_BITS'(saturate(40'(scaled0), INVERSE_BITS));
+      inverse30.im <= INVERSE_BITS'(saturate(40'(scaled1), INVERSE_BITS));
     end
     if (step[48]) begin
       inverse32.re <= INVERSE_BITS'(saturate(40'(scaled0), INVERSE_BITS));
       inverse32.im <= INVERSE_BITS'(saturate(40'(scaled1), INVERSE_BITS));
+    end
+    if (step[49]) begin
+      inverse31.re <= INVERSE_BITS'(saturate(40'(scaled0), INVERSE_BITS));
+      inverse31.im <= INVERSE_BITS'(saturate(40'(scaled1), INVERSE_BITS));
     end
   end
 

@@ -19,7 +19,7 @@ module matrix_pipeline
   output logic                    overrun
 );
 
-  localparam int LAST_STEP = 49;
+  localparam int LAST_STEP = 50;
 
   // packet start and schedule
   logic [LAST_STEP:0] step;
@@ -49,7 +49,7 @@ module matrix_pipeline
     if (reset) begin
       overrun <= 1'b0;
     end else begin
-      overrun <= step[0] && (|step[15:1]);
+      overrun <= step[0] && (|step[30:1]);
     end
   end
 
@@ -128,7 +128,7 @@ module matrix_pipeline
       end else if (step[1]) begin
         second_of_first <= 1'b0;
       end
-      if (step[37]) begin
+      if (step[38]) begin
         second_of_second <= 1'b1;
       end else if (step[25]) begin
         second_of_second <= 1'b0;
@@ -160,7 +160,7 @@ module matrix_pipeline
     if (step[26]) begin
       shift[2] <= shift_second;
     end
-    if (step[38]) begin
+    if (step[39]) begin
       shift[3] <= shift_second;
     end
   end
@@ -190,6 +190,14 @@ module matrix_pipeline
   accumulator_t accumulator30_second;
   accumulator_t accumulator31;
   accumulator_t sum20;
+  logic signed [OPERAND_A_BITS-1:0] operand_a0;
+  logic signed [OPERAND_A_BITS-1:0] operand_a1;
+  logic signed [OPERAND_B_BITS-1:0] operand_b0;
+  logic signed [OPERAND_B_BITS-1:0] operand_b1;
+  addend_t addend0;
+  addend_t addend1;
+  logic signed [PRODUCT_BITS-1:0] product0;
+  logic signed [PRODUCT_BITS-1:0] product1;
 
   matrix_column0 u_column0 (
     .clk          (clk),
@@ -220,7 +228,7 @@ module matrix_pipeline
 
   matrix_column1 u_column1 (
     .clk             (clk),
-    .step            (step[34:18]),
+    .step            (step[39:18]),
     .root            (root_first),
     .shift1          (shift[1]),
     .shift2          (shift[2]),
@@ -232,6 +240,14 @@ module matrix_pipeline
     .partial10       (partial10),
     .accumulator20   (accumulator20),
     .accumulator30_in(accumulator30_first),
+    .other_operand_a0(operand_a0),
+    .other_operand_a1(operand_a1),
+    .other_operand_b0(operand_b0),
+    .other_operand_b1(operand_b1),
+    .other_addend0   (addend0),
+    .other_addend1   (addend1),
+    .product0        (product0),
+    .product1        (product1),
     .pivot2          (pivot2),
     .diagonal3       (diagonal3_second),
     .schur32         (schur32_second),
@@ -245,7 +261,7 @@ module matrix_pipeline
 
   matrix_column2 u_column2 (
     .clk          (clk),
-    .step         (step[48:29]),
+    .step         (step[49:29]),
     .root         (root_second),
     .shift2       (shift[2]),
     .shift3       (shift[3]),
@@ -255,6 +271,14 @@ module matrix_pipeline
     .partial21    (partial21),
     .accumulator30(accumulator30_second),
     .accumulator31(accumulator31),
+    .product0     (product0),
+    .product1     (product1),
+    .operand_a0   (operand_a0),
+    .operand_a1   (operand_a1),
+    .operand_b0   (operand_b0),
+    .operand_b1   (operand_b1),
+    .addend0      (addend0),
+    .addend1      (addend1),
     .pivot3       (pivot3),
     .inverse22    (inverse22),
     .inverse33    (inverse33),
@@ -294,13 +318,13 @@ module matrix_pipeline
 
   always_comb begin
     next_data = {coefficient(inverse32.im), coefficient(inverse32.re), coefficient(inverse31.im), coefficient(inverse31.re)};
-    if (step[46]) begin
+    if (step[47]) begin
       next_data = {coefficient(inverse33), coefficient(inverse22), held11, held00_second};
     end
-    if (step[47]) begin
+    if (step[48]) begin
       next_data = {coefficient(inverse20.im), coefficient(inverse20.re), held10};
     end
-    if (step[48]) begin
+    if (step[49]) begin
       next_data = {coefficient(inverse30.im), coefficient(inverse30.re), coefficient(inverse21.im), coefficient(inverse21.re)};
     end
   end
@@ -311,11 +335,11 @@ module matrix_pipeline
       out_tag <= '0;
       out_data <= '0;
     end else begin
-      out_valid <= step[46] || step[47] || step[48] || step[49];
-      if (step[46]) begin
+      out_valid <= step[47] || step[48] || step[49] || step[50];
+      if (step[47]) begin
         out_tag <= tag[2];
       end
-      if (step[46] || step[47] || step[48] || step[49]) begin
+      if (step[47] || step[48] || step[49] || step[50]) begin
         out_data <= next_data;
       end
     end
