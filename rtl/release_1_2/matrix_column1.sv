@@ -2,10 +2,11 @@ module matrix_column1
   import matrix_pkg::*;
 (
   input  logic                           clk,
-  input  logic [39:18]                   step,
+  input  logic [45:18]                   step,
   input  logic [ROOT_BITS-1:0]           root,
   input  logic [SHIFT_BITS-1:0]          shift1,
   input  logic [SHIFT_BITS-1:0]          shift2,
+  input  logic [SHIFT_BITS-1:0]          shift3,
   input  schur_t                         schur21,
   input  schur_t                         schur31,
   input  schur_t                         schur32_in,
@@ -20,8 +21,10 @@ module matrix_column1
   input  logic signed [OPERAND_B_BITS-1:0] other_operand_b1,
   input  addend_t                        other_addend0,
   input  addend_t                        other_addend1,
-  output logic signed [PRODUCT_BITS-1:0] product0,
-  output logic signed [PRODUCT_BITS-1:0] product1,
+  output logic signed [PRODUCT_BITS-1:0] scaled0,
+  output logic signed [PRODUCT_BITS-1:0] scaled1,
+  output logic signed [ACCUMULATOR_BITS-1:0] combined,
+  output logic signed [SCHUR_BITS-1:0]   updated,
   output logic signed [SCHUR_BITS-1:0]   pivot2,
   output logic signed [SCHUR_BITS-1:0]   diagonal3,
   output schur_t                         schur32,
@@ -157,6 +160,9 @@ module matrix_column1
   end
 
   // the pair serves column 2 as well, whose operands are zero while this column uses it
+  logic signed [PRODUCT_BITS-1:0] product0;
+  logic signed [PRODUCT_BITS-1:0] product1;
+
   matrix_multiplier u_multiplier0 (
     .clk      (clk),
     .operand_a(operand_a0 | other_operand_a0),
@@ -173,62 +179,88 @@ module matrix_column1
     .product  (product1)
   );
 
-  // scaling of single products
+  // scaling of single products, for both columns
   logic [4:0] amount;
-  logic signed [PRODUCT_BITS-1:0] scaled0;
-  logic signed [PRODUCT_BITS-1:0] scaled1;
 
   // chosen a cycle ahead, because the amount fans out to every stage of both shifters
   always_ff @(posedge clk) begin
-    amount <= 5'd18 - 5'(shift1);
+    amount <= 5'd13;
+    if (step[20] || step[21]) begin
+      amount <= 5'd18 - 5'(shift1);
+    end
     if (step[22]) begin
       amount <= 5'd20 - 5'(shift1);
     end
-    if (step[23]) begin
-      amount <= 5'd13;
-    end
     if (step[29]) begin
       amount <= 5'd17 - 5'(shift2);
+    end
+    if (step[33]) begin
+      amount <= 5'd18 - 5'(shift2);
+    end
+    if (step[35]) begin
+      amount <= 5'd20 - 5'(shift2);
+    end
+    if (step[42]) begin
+      amount <= 5'd17 - 5'(shift3);
+    end
+    if (step[45]) begin
+      amount <= 5'd20 - 5'(shift3);
     end
   end
 
   assign scaled0 = product0 >>> amount;
   assign scaled1 = product1 >>> amount;
 
-  // updates and accumulations
+  // updates and accumulations of both columns, each base selected by its own step
   logic signed [ACCUMULATOR_BITS-1:0] base;
   logic add_first;
   logic add_second;
-  logic signed [ACCUMULATOR_BITS-1:0] combined;
-  logic signed [SCHUR_BITS-1:0] updated;
 
   always_comb begin
-    base = widen(diagonal2);
+    base = '0;
+    if (step[25]) begin
+      base |= widen(diagonal2);
+    end
     if (step[26]) begin
-      base = widen(schur32_in.re);
+      base |= widen(schur32_in.re);
     end
     if (step[27]) begin
-      base = widen(schur32_in.im);
+      base |= widen(schur32_in.im);
     end
     if (step[28]) begin
-      base = accumulator20.re;
+      base |= accumulator20.re;
     end
     if (step[29]) begin
-      base = accumulator20.im;
+      base |= accumulator20.im;
     end
     if (step[31]) begin
-      base = widen(diagonal3_in);
+      base |= widen(diagonal3_in);
     end
     if (step[32]) begin
-      base = accumulator30_in.re;
+      base |= accumulator30_in.re;
     end
     if (step[33]) begin
-      base = accumulator30_in.im;
+      base |= accumulator30_in.im;
+    end
+    if (step[38]) begin
+      base |= widen(diagonal3);
+    end
+    if (step[40]) begin
+      base |= accumulator30.re;
+    end
+    if (step[41]) begin
+      base |= accumulator30.im;
+    end
+    if (step[42]) begin
+      base |= accumulator31.re;
+    end
+    if (step[44]) begin
+      base |= accumulator31.im;
     end
   end
 
   assign add_first = step[27];
-  assign add_second = step[28] || step[32];
+  assign add_second = step[28] || step[32] || step[40] || step[42];
   assign combined = base + (add_first ? extend(product0) : -extend(product0)) + (add_second ? extend(product1) : -extend(product1));
   assign updated = SCHUR_BITS'(saturate(40'(combined >>> 12), SCHUR_BITS));
 

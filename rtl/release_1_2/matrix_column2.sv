@@ -7,13 +7,12 @@ module matrix_column2
   input  logic [SHIFT_BITS-1:0]          shift2,
   input  logic [SHIFT_BITS-1:0]          shift3,
   input  schur_t                         schur32,
-  input  logic signed [SCHUR_BITS-1:0]   diagonal3,
   input  accumulator_t                   sum20,
   input  partial_t                       partial21,
-  input  accumulator_t                   accumulator30,
-  input  accumulator_t                   accumulator31,
-  input  logic signed [PRODUCT_BITS-1:0] product0,
-  input  logic signed [PRODUCT_BITS-1:0] product1,
+  input  logic signed [PRODUCT_BITS-1:0] scaled0,
+  input  logic signed [PRODUCT_BITS-1:0] scaled1,
+  input  logic signed [ACCUMULATOR_BITS-1:0] combined,
+  input  logic signed [SCHUR_BITS-1:0]   updated,
   output logic signed [OPERAND_A_BITS-1:0] operand_a0,
   output logic signed [OPERAND_A_BITS-1:0] operand_a1,
   output logic signed [OPERAND_B_BITS-1:0] operand_b0,
@@ -129,55 +128,6 @@ module matrix_column2
     end
   end
 
-  // scaling of single products
-  logic [4:0] amount;
-  logic signed [PRODUCT_BITS-1:0] scaled0;
-  logic signed [PRODUCT_BITS-1:0] scaled1;
-
-  // chosen a cycle ahead, because the amount fans out to every stage of both shifters
-  always_ff @(posedge clk) begin
-    amount <= 5'd13;
-    if (step[33]) begin
-      amount <= 5'd18 - 5'(shift2);
-    end
-    if (step[35]) begin
-      amount <= 5'd20 - 5'(shift2);
-    end
-    if (step[42]) begin
-      amount <= 5'd17 - 5'(shift3);
-    end
-    if (step[45]) begin
-      amount <= 5'd20 - 5'(shift3);
-    end
-  end
-
-  assign scaled0 = product0 >>> amount;
-  assign scaled1 = product1 >>> amount;
-
-  // updates and accumulations
-  logic signed [ACCUMULATOR_BITS-1:0] base;
-  logic add_second;
-  logic signed [ACCUMULATOR_BITS-1:0] combined;
-
-  always_comb begin
-    base = widen(diagonal3);
-    if (step[40]) begin
-      base = accumulator30.re;
-    end
-    if (step[41]) begin
-      base = accumulator30.im;
-    end
-    if (step[42]) begin
-      base = accumulator31.re;
-    end
-    if (step[44]) begin
-      base = accumulator31.im;
-    end
-  end
-
-  assign add_second = step[40] || step[42];
-  assign combined = base - extend(product0) + (add_second ? extend(product1) : -extend(product1));
-
   // rounding of finished sums
   logic signed [ACCUMULATOR_BITS-1:0] finished_re;
   logic signed [ACCUMULATOR_BITS-1:0] finished_im;
@@ -231,7 +181,7 @@ module matrix_column2
       inverse21.im <= INVERSE_BITS'(saturate(40'(scaled1), INVERSE_BITS));
     end
     if (step[38]) begin
-      pivot3 <= SCHUR_BITS'(saturate(40'(combined >>> 12), SCHUR_BITS));
+      pivot3 <= updated;
     end
     if (step[40] || step[42]) begin
       sum.re <= combined;

@@ -196,8 +196,10 @@ module matrix_pipeline
   logic signed [OPERAND_B_BITS-1:0] operand_b1;
   addend_t addend0;
   addend_t addend1;
-  logic signed [PRODUCT_BITS-1:0] product0;
-  logic signed [PRODUCT_BITS-1:0] product1;
+  logic signed [PRODUCT_BITS-1:0] scaled0;
+  logic signed [PRODUCT_BITS-1:0] scaled1;
+  logic signed [ACCUMULATOR_BITS-1:0] combined;
+  logic signed [SCHUR_BITS-1:0] updated;
 
   matrix_column0 u_column0 (
     .clk          (clk),
@@ -228,10 +230,11 @@ module matrix_pipeline
 
   matrix_column1 u_column1 (
     .clk             (clk),
-    .step            (step[39:18]),
+    .step            (step[45:18]),
     .root            (root_first),
     .shift1          (shift[1]),
     .shift2          (shift[2]),
+    .shift3          (shift[3]),
     .schur21         (schur21),
     .schur31         (schur31),
     .schur32_in      (schur32_first),
@@ -246,8 +249,10 @@ module matrix_pipeline
     .other_operand_b1(operand_b1),
     .other_addend0   (addend0),
     .other_addend1   (addend1),
-    .product0        (product0),
-    .product1        (product1),
+    .scaled0         (scaled0),
+    .scaled1         (scaled1),
+    .combined        (combined),
+    .updated         (updated),
     .pivot2          (pivot2),
     .diagonal3       (diagonal3_second),
     .schur32         (schur32_second),
@@ -266,13 +271,12 @@ module matrix_pipeline
     .shift2       (shift[2]),
     .shift3       (shift[3]),
     .schur32      (schur32_second),
-    .diagonal3    (diagonal3_second),
     .sum20        (sum20),
     .partial21    (partial21),
-    .accumulator30(accumulator30_second),
-    .accumulator31(accumulator31),
-    .product0     (product0),
-    .product1     (product1),
+    .scaled0      (scaled0),
+    .scaled1      (scaled1),
+    .combined     (combined),
+    .updated      (updated),
     .operand_a0   (operand_a0),
     .operand_a1   (operand_a1),
     .operand_b0   (operand_b0),
