@@ -25,13 +25,11 @@ module matrix_column1
   output logic signed [PRODUCT_BITS-1:0] scaled1,
   output logic signed [ACCUMULATOR_BITS-1:0] combined,
   output logic signed [SCHUR_BITS-1:0]   updated,
-  output logic signed [SCHUR_BITS-1:0]   pivot2,
-  output logic signed [SCHUR_BITS-1:0]   diagonal3,
+  output logic signed [SCHUR_BITS-1:0]   pivot_second,
   output schur_t                         schur32,
   output logic signed [INVERSE_BITS-1:0] inverse11,
   output schur_t                         inverse10,
-  output accumulator_t                   sum20,
-  output partial_t                       partial21,
+  output partial_t                       single_partial,
   output accumulator_t                   accumulator30,
   output accumulator_t                   accumulator31
 );
@@ -243,7 +241,7 @@ module matrix_column1
       base |= accumulator30_in.im;
     end
     if (step[38]) begin
-      base |= widen(diagonal3);
+      base |= widen(pivot_second);
     end
     if (step[40]) begin
       base |= accumulator30.re;
@@ -264,7 +262,7 @@ module matrix_column1
   assign combined = base + (add_first ? extend(product0) : -extend(product0)) + (add_second ? extend(product1) : -extend(product1));
   assign updated = SCHUR_BITS'(saturate(40'(combined >>> 12), SCHUR_BITS));
 
-  // results
+  // results; a register takes a later value of the same sum once its earlier value is no longer read
   always_ff @(posedge clk) begin
     if (step[21]) begin
       factor21.re <= FACTOR_BITS'(saturate(40'(scaled0), FACTOR_BITS));
@@ -281,37 +279,43 @@ module matrix_column1
       inverse10.re <= INVERSE_BITS'(saturate(40'(scaled0), INVERSE_BITS));
       inverse10.im <= INVERSE_BITS'(saturate(40'(scaled1), INVERSE_BITS));
     end
-    if (step[25]) begin
-      pivot2 <= updated;
+
+    // pivot 2, the diagonal term 3 after column 1, then pivot 3
+    if (step[25] || step[31] || step[38]) begin
+      pivot_second <= updated;
     end
+
     if (step[26]) begin
       schur32.re <= updated;
     end
     if (step[27]) begin
       schur32.im <= updated;
     end
-    if (step[28]) begin
-      sum20.re <= combined;
+
+    // N_21 and N_32, each a single product rounded by its addend
+    if (step[30] || step[43]) begin
+      single_partial.re <= PARTIAL_BITS'(saturate(40'(scaled0), PARTIAL_BITS));
+      single_partial.im <= PARTIAL_BITS'(saturate(40'(scaled1), PARTIAL_BITS));
     end
-    if (step[29]) begin
-      sum20.im <= combined;
-    end
-    if (step[30]) begin
-      partial21.re <= PARTIAL_BITS'(saturate(40'(scaled0), PARTIAL_BITS));
-      partial21.im <= PARTIAL_BITS'(saturate(40'(scaled1), PARTIAL_BITS));
-    end
-    if (step[31]) begin
-      diagonal3 <= updated;
-    end
-    if (step[32]) begin
+
+    // N_20, then N_30
+    if (step[28] || step[32] || step[40]) begin
       accumulator30.re <= combined;
     end
-    if (step[33]) begin
+    if (step[29] || step[33] || step[41]) begin
       accumulator30.im <= combined;
     end
+
+    // N_31
     if (step[39]) begin
       accumulator31.re <= extend(product0);
       accumulator31.im <= extend(product1);
+    end
+    if (step[42]) begin
+      accumulator31.re <= combined;
+    end
+    if (step[44]) begin
+      accumulator31.im <= combined;
     end
   end
 

@@ -7,8 +7,9 @@ module matrix_column2
   input  logic [SHIFT_BITS-1:0]          shift2,
   input  logic [SHIFT_BITS-1:0]          shift3,
   input  schur_t                         schur32,
-  input  accumulator_t                   sum20,
-  input  partial_t                       partial21,
+  input  accumulator_t                   accumulator30,
+  input  accumulator_t                   accumulator31,
+  input  partial_t                       single_partial,
   input  logic signed [PRODUCT_BITS-1:0] scaled0,
   input  logic signed [PRODUCT_BITS-1:0] scaled1,
   input  logic signed [ACCUMULATOR_BITS-1:0] combined,
@@ -19,21 +20,15 @@ module matrix_column2
   output logic signed [OPERAND_B_BITS-1:0] operand_b1,
   output addend_t                        addend0,
   output addend_t                        addend1,
-  output logic signed [SCHUR_BITS-1:0]   pivot3,
   output logic signed [INVERSE_BITS-1:0] inverse22,
   output logic signed [INVERSE_BITS-1:0] inverse33,
   output schur_t                         inverse20,
   output schur_t                         inverse21,
-  output schur_t                         inverse30,
-  output schur_t                         inverse31,
-  output schur_t                         inverse32
+  output schur_t                         inverse30
 );
 
   factor_t factor32;
-  accumulator_t sum;
-  partial_t partial_a;
-  partial_t partial_b;
-  partial_t partial32;
+  partial_t partial;
 
   logic signed [OPERAND_B_BITS-1:0] root_operand;
   logic signed [OPERAND_A_BITS-1:0] negated22;
@@ -77,21 +72,13 @@ module matrix_column2
       addend0 = ADD_INVERSE_HALF;
       addend1 = ADD_INVERSE_HALF;
     end
-    if (step[32]) begin
-      operand_a0 = OPERAND_A_BITS'(partial_a.re);
-      operand_a1 = OPERAND_A_BITS'(partial_a.im);
+    if (step[32] || step[44] || step[46]) begin
+      operand_a0 = OPERAND_A_BITS'(partial.re);
+      operand_a1 = OPERAND_A_BITS'(partial.im);
     end
-    if (step[34]) begin
-      operand_a0 = OPERAND_A_BITS'(partial21.re);
-      operand_a1 = OPERAND_A_BITS'(partial21.im);
-    end
-    if (step[44] || step[46]) begin
-      operand_a0 = OPERAND_A_BITS'(partial_b.re);
-      operand_a1 = OPERAND_A_BITS'(partial_b.im);
-    end
-    if (step[45]) begin
-      operand_a0 = OPERAND_A_BITS'(partial32.re);
-      operand_a1 = OPERAND_A_BITS'(partial32.im);
+    if (step[34] || step[45]) begin
+      operand_a0 = OPERAND_A_BITS'(single_partial.re);
+      operand_a1 = OPERAND_A_BITS'(single_partial.im);
     end
 
     // last square
@@ -128,27 +115,31 @@ module matrix_column2
     end
   end
 
-  // rounding of finished sums
+  // rounding of finished sums: N_20 and N_30 in one accumulator, N_31 in the other
   logic signed [ACCUMULATOR_BITS-1:0] finished_re;
   logic signed [ACCUMULATOR_BITS-1:0] finished_im;
   logic [4:0] sum_amount;
   logic scaling_first;
+  logic scaling_last;
   logic signed [ACCUMULATOR_BITS-1:0] halved_re;
   logic signed [ACCUMULATOR_BITS-1:0] halved_im;
   partial_t rounded;
 
   always_ff @(posedge clk) begin
     scaling_first <= step[29];
+    scaling_last <= step[44];
   end
 
   always_comb begin
-    finished_re = sum.re;
-    finished_im = sum.im;
+    finished_re = accumulator30.re;
+    finished_im = accumulator30.im;
     sum_amount = 5'd16 - 5'(shift3);
     if (scaling_first) begin
-      finished_re = sum20.re;
-      finished_im = sum20.im;
       sum_amount = 5'd16 - 5'(shift2);
+    end
+    if (scaling_last) begin
+      finished_re = accumulator31.re;
+      finished_im = accumulator31.im;
     end
   end
 
@@ -157,41 +148,25 @@ module matrix_column2
   assign rounded.re = PARTIAL_BITS'(saturate(40'(halved_re >>> 1), PARTIAL_BITS));
   assign rounded.im = PARTIAL_BITS'(saturate(40'(halved_im >>> 1), PARTIAL_BITS));
 
-  // results
+  // results; W_32 and W_31 take the registers of W_20 and W_21 after their last reads
   always_ff @(posedge clk) begin
-    if (step[30]) begin
-      partial_a <= rounded;
-    end
-    if (step[42] || step[45]) begin
-      partial_b <= rounded;
+    if (step[30] || step[42] || step[45]) begin
+      partial <= rounded;
     end
     if (step[34]) begin
       factor32.re <= FACTOR_BITS'(saturate(40'(scaled0), FACTOR_BITS));
       factor32.im <= FACTOR_BITS'(saturate(40'(scaled1), FACTOR_BITS));
     end
-    if (step[35]) begin
+    if (step[35] || step[48]) begin
       inverse20.re <= INVERSE_BITS'(saturate(40'(scaled0), INVERSE_BITS));
       inverse20.im <= INVERSE_BITS'(saturate(40'(scaled1), INVERSE_BITS));
     end
     if (step[36]) begin
       inverse22 <= INVERSE_BITS'(saturate(40'(scaled0), INVERSE_BITS));
     end
-    if (step[37]) begin
+    if (step[37] || step[49]) begin
       inverse21.re <= INVERSE_BITS'(saturate(40'(scaled0), INVERSE_BITS));
       inverse21.im <= INVERSE_BITS'(saturate(40'(scaled1), INVERSE_BITS));
-    end
-    if (step[38]) begin
-      pivot3 <= updated;
-    end
-    if (step[40] || step[42]) begin
-      sum.re <= combined;
-    end
-    if (step[41] || step[44]) begin
-      sum.im <= combined;
-    end
-    if (step[43]) begin
-      partial32.re <= PARTIAL_BITS'(saturate(40'(scaled0), PARTIAL_BITS));
-      partial32.im <= PARTIAL_BITS'(saturate(40'(scaled1), PARTIAL_BITS));
     end
     if (step[46]) begin
       inverse33 <= INVERSE_BITS'(saturate(40'(scaled0), INVERSE_BITS));
@@ -199,14 +174,6 @@ module matrix_column2
     if (step[47]) begin
       inverse30.re <= INVERSE_BITS'(saturate(40'(scaled0), INVERSE_BITS));
       inverse30.im <= INVERSE_BITS'(saturate(40'(scaled1), INVERSE_BITS));
-    end
-    if (step[48]) begin
-      inverse32.re <= INVERSE_BITS'(saturate(40'(scaled0), INVERSE_BITS));
-      inverse32.im <= INVERSE_BITS'(saturate(40'(scaled1), INVERSE_BITS));
-    end
-    if (step[49]) begin
-      inverse31.re <= INVERSE_BITS'(saturate(40'(scaled0), INVERSE_BITS));
-      inverse31.im <= INVERSE_BITS'(saturate(40'(scaled1), INVERSE_BITS));
     end
   end
 

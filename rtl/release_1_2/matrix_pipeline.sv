@@ -56,7 +56,7 @@ module matrix_pipeline
   // window sum beats
   logic [79:0] beat [4];
   logic [LOADING_BITS-1:0] loading_held;
-  logic [6:0] tag [3];
+  logic [6:0] tag [2];
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
@@ -70,9 +70,6 @@ module matrix_pipeline
     end
     if (step[16]) begin
       tag[1] <= tag[0];
-    end
-    if (step[32]) begin
-      tag[2] <= tag[1];
     end
   end
 
@@ -106,8 +103,7 @@ module matrix_pipeline
 
   // reciprocal roots, one unit for pivots 0 and 1 and one for 2 and 3
   logic signed [SCHUR_BITS-1:0] pivot1;
-  logic signed [SCHUR_BITS-1:0] pivot2;
-  logic signed [SCHUR_BITS-1:0] pivot3;
+  logic signed [SCHUR_BITS-1:0] pivot_second;
   logic [SHIFT_BITS-1:0] shift_first;
   logic [SHIFT_BITS-1:0] shift_second;
   logic [ROOT_BITS-1:0] root_first;
@@ -115,23 +111,16 @@ module matrix_pipeline
   logic [SHIFT_BITS-1:0] shift [4];
 
   logic second_of_first;
-  logic second_of_second;
 
-  // the root units run freely, so their inputs are held until the next pivot
+  // the root units run freely, so their inputs are held while their roots are read
   always_ff @(posedge clk) begin
     if (reset) begin
       second_of_first <= 1'b0;
-      second_of_second <= 1'b0;
     end else begin
       if (step[13]) begin
         second_of_first <= 1'b1;
       end else if (step[1]) begin
         second_of_first <= 1'b0;
-      end
-      if (step[38]) begin
-        second_of_second <= 1'b1;
-      end else if (step[25]) begin
-        second_of_second <= 1'b0;
       end
     end
   end
@@ -145,7 +134,7 @@ module matrix_pipeline
 
   matrix_root u_root_second (
     .clk  (clk),
-    .pivot(second_of_second ? pivot3 : pivot2),
+    .pivot(pivot_second),
     .shift(shift_second),
     .root (root_second)
   );
@@ -167,8 +156,7 @@ module matrix_pipeline
 
   // factor and inverse, one column at a time
   logic signed [SCHUR_BITS-1:0] diagonal2;
-  logic signed [SCHUR_BITS-1:0] diagonal3_first;
-  logic signed [SCHUR_BITS-1:0] diagonal3_second;
+  logic signed [SCHUR_BITS-1:0] diagonal3;
   schur_t schur21;
   schur_t schur31;
   schur_t schur32_first;
@@ -181,15 +169,12 @@ module matrix_pipeline
   schur_t inverse20;
   schur_t inverse21;
   schur_t inverse30;
-  schur_t inverse31;
-  schur_t inverse32;
   partial_t partial10;
-  partial_t partial21;
+  partial_t single_partial;
   accumulator_t accumulator20;
   accumulator_t accumulator30_first;
   accumulator_t accumulator30_second;
   accumulator_t accumulator31;
-  accumulator_t sum20;
   logic signed [OPERAND_A_BITS-1:0] operand_a0;
   logic signed [OPERAND_A_BITS-1:0] operand_a1;
   logic signed [OPERAND_B_BITS-1:0] operand_b0;
@@ -218,7 +203,7 @@ module matrix_pipeline
     .diagonal3_in (diagonal3_in),
     .pivot1       (pivot1),
     .diagonal2    (diagonal2),
-    .diagonal3    (diagonal3_first),
+    .diagonal3    (diagonal3),
     .schur21      (schur21),
     .schur31      (schur31),
     .schur32      (schur32_first),
@@ -239,7 +224,7 @@ module matrix_pipeline
     .schur31         (schur31),
     .schur32_in      (schur32_first),
     .diagonal2       (diagonal2),
-    .diagonal3_in    (diagonal3_first),
+    .diagonal3_in    (diagonal3),
     .partial10       (partial10),
     .accumulator20   (accumulator20),
     .accumulator30_in(accumulator30_first),
@@ -253,13 +238,11 @@ module matrix_pipeline
     .scaled1         (scaled1),
     .combined        (combined),
     .updated         (updated),
-    .pivot2          (pivot2),
-    .diagonal3       (diagonal3_second),
+    .pivot_second    (pivot_second),
     .schur32         (schur32_second),
     .inverse11       (inverse11),
     .inverse10       (inverse10),
-    .sum20           (sum20),
-    .partial21       (partial21),
+    .single_partial  (single_partial),
     .accumulator30   (accumulator30_second),
     .accumulator31   (accumulator31)
   );
@@ -271,8 +254,9 @@ module matrix_pipeline
     .shift2       (shift[2]),
     .shift3       (shift[3]),
     .schur32      (schur32_second),
-    .sum20        (sum20),
-    .partial21    (partial21),
+    .accumulator30(accumulator30_second),
+    .accumulator31(accumulator31),
+    .single_partial(single_partial),
     .scaled0      (scaled0),
     .scaled1      (scaled1),
     .combined     (combined),
@@ -283,34 +267,19 @@ module matrix_pipeline
     .operand_b1   (operand_b1),
     .addend0      (addend0),
     .addend1      (addend1),
-    .pivot3       (pivot3),
     .inverse22    (inverse22),
     .inverse33    (inverse33),
     .inverse20    (inverse20),
     .inverse21    (inverse21),
-    .inverse30    (inverse30),
-    .inverse31    (inverse31),
-    .inverse32    (inverse32)
+    .inverse30    (inverse30)
   );
 
-  // early coefficients held until their beat
-  logic [COEFFICIENT_BITS-1:0] held00_first;
-  logic [COEFFICIENT_BITS-1:0] held00_second;
-  logic [COEFFICIENT_BITS-1:0] held11;
-  logic [2*COEFFICIENT_BITS-1:0] held10;
+  // W_00 is held until its beat, because column 0 writes the next sum's inverse00 in step 43
+  logic [COEFFICIENT_BITS-1:0] held00;
 
   always_ff @(posedge clk) begin
     if (step[28]) begin
-      held00_first <= coefficient(inverse00);
-    end
-    if (step[44]) begin
-      held00_second <= held00_first;
-    end
-    if (step[39]) begin
-      held11 <= coefficient(inverse11);
-    end
-    if (step[40]) begin
-      held10 <= {coefficient(inverse10.im), coefficient(inverse10.re)};
+      held00 <= coefficient(inverse00);
     end
   end
 
@@ -321,12 +290,12 @@ module matrix_pipeline
   logic [63:0] next_data;
 
   always_comb begin
-    next_data = {coefficient(inverse32.im), coefficient(inverse32.re), coefficient(inverse31.im), coefficient(inverse31.re)};
+    next_data = {coefficient(inverse20.im), coefficient(inverse20.re), coefficient(inverse21.im), coefficient(inverse21.re)};
     if (step[47]) begin
-      next_data = {coefficient(inverse33), coefficient(inverse22), held11, held00_second};
+      next_data = {coefficient(inverse33), coefficient(inverse22), coefficient(inverse11), held00};
     end
     if (step[48]) begin
-      next_data = {coefficient(inverse20.im), coefficient(inverse20.re), held10};
+      next_data = {coefficient(inverse20.im), coefficient(inverse20.re), coefficient(inverse10.im), coefficient(inverse10.re)};
     end
     if (step[49]) begin
       next_data = {coefficient(inverse30.im), coefficient(inverse30.re), coefficient(inverse21.im), coefficient(inverse21.re)};
@@ -341,7 +310,7 @@ module matrix_pipeline
     end else begin
       out_valid <= step[47] || step[48] || step[49] || step[50];
       if (step[47]) begin
-        out_tag <= tag[2];
+        out_tag <= tag[1];
       end
       if (step[47] || step[48] || step[49] || step[50]) begin
         out_data <= next_data;
