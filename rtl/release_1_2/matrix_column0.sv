@@ -4,8 +4,7 @@ module matrix_column0
   input  logic                         clk,
   input  logic [24:6]                  step,
   input  logic [ROOT_BITS-1:0]         root,
-  input  logic [SHIFT_BITS-1:0]        shift0,
-  input  logic [SHIFT_BITS-1:0]        shift1,
+  input  logic [SHIFT_BITS-1:0]        shift,
   input  schur_t                       sum10,
   input  schur_t                       sum20,
   input  schur_t                       sum30,
@@ -16,7 +15,6 @@ module matrix_column0
   input  logic signed [SCHUR_BITS-1:0] diagonal2_in,
   input  logic signed [SCHUR_BITS-1:0] diagonal3_in,
   output logic signed [SCHUR_BITS-1:0] pivot1,
-  output logic signed [SCHUR_BITS-1:0] diagonal2,
   output logic signed [SCHUR_BITS-1:0] diagonal3,
   output schur_t                       schur21,
   output schur_t                       schur31,
@@ -36,6 +34,8 @@ module matrix_column0
 
   assign root_operand = signed'({1'b0, root});
   assign negated00 = -inverse00;
+
+  // shift holds shift 0 up to step 14 and shift 1 after it
 
   // operands
   logic signed [OPERAND_A_BITS-1:0] operand_a0;
@@ -57,8 +57,8 @@ module matrix_column0
     if (step[6] || step[7] || step[8]) begin
       operand_b0 = root_operand;
       operand_b1 = root_operand;
-      addend0 = round_bit(5'd17 - 5'(shift0));
-      addend1 = round_bit(5'd17 - 5'(shift0));
+      addend0 = round_bit(5'd17 - 5'(shift));
+      addend1 = round_bit(5'd17 - 5'(shift));
     end
     if (step[6]) begin
       operand_a0 = sum10.re;
@@ -77,7 +77,7 @@ module matrix_column0
     if (step[9]) begin
       operand_a0 = SQRT96;
       operand_b0 = root_operand;
-      addend0 = round_bit(5'd19 - 5'(shift0));
+      addend0 = round_bit(5'd19 - 5'(shift));
     end
 
     // squares and cross terms; the rounding half is carried by the first product
@@ -134,8 +134,8 @@ module matrix_column0
     if (step[17]) begin
       operand_b0 = factor10.re;
       operand_b1 = factor10.im;
-      addend0 = round_bit(5'd16 - 5'(shift1));
-      addend1 = round_bit(5'd16 - 5'(shift1));
+      addend0 = round_bit(5'd16 - 5'(shift));
+      addend1 = round_bit(5'd16 - 5'(shift));
     end
     if (step[20]) begin
       operand_b0 = factor20.re;
@@ -173,12 +173,12 @@ module matrix_column0
 
   // chosen a cycle ahead, because the amount fans out to every stage of both shifters
   always_ff @(posedge clk) begin
-    amount <= 5'd18 - 5'(shift0);
+    amount <= 5'd18 - 5'(shift);
     if (step[11]) begin
-      amount <= 5'd20 - 5'(shift0);
+      amount <= 5'd20 - 5'(shift);
     end
     if (step[19]) begin
-      amount <= 5'd17 - 5'(shift1);
+      amount <= 5'd17 - 5'(shift);
     end
   end
 
@@ -240,7 +240,8 @@ module matrix_column0
     if (step[12]) begin
       inverse00 <= INVERSE_BITS'(saturate(40'(scaled0), INVERSE_BITS));
     end
-    if (step[13]) begin
+    // pivot 1, then the diagonal term 2 after this column
+    if (step[13] || step[21]) begin
       pivot1 <= updated;
     end
     if (step[14]) begin
@@ -264,9 +265,6 @@ module matrix_column0
     if (step[20]) begin
       partial10.re <= PARTIAL_BITS'(saturate(40'(scaled0), PARTIAL_BITS));
       partial10.im <= PARTIAL_BITS'(saturate(40'(scaled1), PARTIAL_BITS));
-    end
-    if (step[21]) begin
-      diagonal2 <= updated;
     end
     if (step[22]) begin
       diagonal3 <= updated;

@@ -5,8 +5,7 @@ module matrix_column1
   input  logic [45:18]                   step,
   input  logic [ROOT_BITS-1:0]           root,
   input  logic [SHIFT_BITS-1:0]          shift1,
-  input  logic [SHIFT_BITS-1:0]          shift2,
-  input  logic [SHIFT_BITS-1:0]          shift3,
+  input  logic [SHIFT_BITS-1:0]          shift23,
   input  schur_t                         schur21,
   input  schur_t                         schur31,
   input  schur_t                         schur32_in,
@@ -148,8 +147,8 @@ module matrix_column1
     if (step[27]) begin
       operand_b0 = factor21.re;
       operand_b1 = factor21.im;
-      addend0 = round_bit(5'd16 - 5'(shift2));
-      addend1 = round_bit(5'd16 - 5'(shift2));
+      addend0 = round_bit(5'd16 - 5'(shift23));
+      addend1 = round_bit(5'd16 - 5'(shift23));
     end
     if (step[36]) begin
       operand_b0 = factor31.re;
@@ -189,20 +188,14 @@ module matrix_column1
     if (step[22]) begin
       amount <= 5'd20 - 5'(shift1);
     end
-    if (step[29]) begin
-      amount <= 5'd17 - 5'(shift2);
+    if (step[29] || step[42]) begin
+      amount <= 5'd17 - 5'(shift23);
     end
     if (step[33]) begin
-      amount <= 5'd18 - 5'(shift2);
+      amount <= 5'd18 - 5'(shift23);
     end
-    if (step[35]) begin
-      amount <= 5'd20 - 5'(shift2);
-    end
-    if (step[42]) begin
-      amount <= 5'd17 - 5'(shift3);
-    end
-    if (step[45]) begin
-      amount <= 5'd20 - 5'(shift3);
+    if (step[35] || step[45]) begin
+      amount <= 5'd20 - 5'(shift23);
     end
   end
 

@@ -4,8 +4,7 @@ module matrix_column2
   input  logic                           clk,
   input  logic [49:29]                   step,
   input  logic [ROOT_BITS-1:0]           root,
-  input  logic [SHIFT_BITS-1:0]          shift2,
-  input  logic [SHIFT_BITS-1:0]          shift3,
+  input  logic [SHIFT_BITS-1:0]          shift23,
   input  schur_t                         schur32,
   input  accumulator_t                   accumulator30,
   input  accumulator_t                   accumulator31,
@@ -53,18 +52,15 @@ module matrix_column2
     if (step[31]) begin
       operand_a0 = schur32.re;
       operand_a1 = schur32.im;
-      addend0 = round_bit(5'd17 - 5'(shift2));
-      addend1 = round_bit(5'd17 - 5'(shift2));
+      addend0 = round_bit(5'd17 - 5'(shift23));
+      addend1 = round_bit(5'd17 - 5'(shift23));
     end
     if (step[33] || step[43]) begin
       operand_a0 = SQRT96;
       operand_b0 = root_operand;
     end
-    if (step[33]) begin
-      addend0 = round_bit(5'd19 - 5'(shift2));
-    end
-    if (step[43]) begin
-      addend0 = round_bit(5'd19 - 5'(shift3));
+    if (step[33] || step[43]) begin
+      addend0 = round_bit(5'd19 - 5'(shift23));
     end
 
     // rows scaled by their reciprocal roots
@@ -102,8 +98,8 @@ module matrix_column2
     if (step[40]) begin
       operand_a0 = negated22;
       operand_a1 = negated22;
-      addend0 = round_bit(5'd16 - 5'(shift3));
-      addend1 = round_bit(5'd16 - 5'(shift3));
+      addend0 = round_bit(5'd16 - 5'(shift23));
+      addend1 = round_bit(5'd16 - 5'(shift23));
     end
     if (step[37] || step[39] || step[40]) begin
       operand_b0 = factor32.re;
@@ -119,24 +115,19 @@ module matrix_column2
   logic signed [ACCUMULATOR_BITS-1:0] finished_re;
   logic signed [ACCUMULATOR_BITS-1:0] finished_im;
   logic [4:0] sum_amount;
-  logic scaling_first;
   logic scaling_last;
   logic signed [ACCUMULATOR_BITS-1:0] halved_re;
   logic signed [ACCUMULATOR_BITS-1:0] halved_im;
   partial_t rounded;
 
   always_ff @(posedge clk) begin
-    scaling_first <= step[29];
     scaling_last <= step[44];
   end
 
   always_comb begin
     finished_re = accumulator30.re;
     finished_im = accumulator30.im;
-    sum_amount = 5'd16 - 5'(shift3);
-    if (scaling_first) begin
-      sum_amount = 5'd16 - 5'(shift2);
-    end
+    sum_amount = 5'd16 - 5'(shift23);
     if (scaling_last) begin
       finished_re = accumulator31.re;
       finished_im = accumulator31.im;

@@ -53,35 +53,55 @@ module matrix_pipeline
     end
   end
 
-  // window sum beats
-  logic [79:0] beat [4];
-  logic [LOADING_BITS-1:0] loading_held;
-  logic [6:0] tag [2];
+  // window sum beats, each term clamped to its range on arrival
+  localparam int CLAMPED_BITS = 18;
 
+  function automatic logic signed [CLAMPED_BITS-1:0] clamp_term(input logic signed [SUM_BITS-1:0] term);
+    if (term > 20'sd65535) begin
+      return 18'sd65535;
+    end else if (term < -20'sd65535) begin
+      return -18'sd65535;
+    end
+    return CLAMPED_BITS'(term);
+  endfunction
+
+  logic signed [CLAMPED_BITS-1:0] arriving [4];
+  logic signed [CLAMPED_BITS-1:0] beat [1:3][4];
+  logic [LOADING_BITS-1:0] loading_held;
+  logic [6:0] tag;
+
+  for (genvar i = 0; i < 4; i++) begin : gen_arriving
+    assign arriving[i] = clamp_term(signed'(beat_data[20*i +: 20]));
+  end
+
+  // beat 0 is converted in step 1, so beat 1 takes its register
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      if (step[i]) begin
-        beat[i] <= beat_data;
-      end
+    if (step[0] || step[1]) begin
+      beat[1] <= arriving;
+    end
+    if (step[2]) begin
+      beat[2] <= arriving;
+    end
+    if (step[3]) begin
+      beat[3] <= arriving;
     end
     if (step[0]) begin
       loading_held <= loading;
-      tag[0] <= beat_tag;
-    end
-    if (step[16]) begin
-      tag[1] <= tag[0];
+      tag <= beat_tag;
     end
   end
 
-  function automatic logic signed [SUM_BITS-1:0] term(input logic [79:0] word, input int index);
-    return signed'(word[20*index +: 20]);
+  function automatic schur_t entry(input logic signed [CLAMPED_BITS-1:0] terms [4], input int index);
+    schur_t value;
+    value.re = {terms[index], 2'b00};
+    value.im = {terms[index+1], 2'b00};
+    return value;
   endfunction
 
-  function automatic schur_t entry(input logic [79:0] word, input int index);
-    schur_t value;
-    value.re = off_diagonal_term(term(word, index));
-    value.im = off_diagonal_term(term(word, index + 1));
-    return value;
+  function automatic logic signed [SCHUR_BITS-1:0] diagonal(input logic signed [CLAMPED_BITS-1:0] term);
+    logic [16:0] positive;
+    positive = term < 0 ? 17'd0 : 17'(term[15:0]);
+    return signed'({1'b0, positive + 17'(loading_held), 2'b00});
   endfunction
 
   // diagonal with loading
@@ -92,12 +112,10 @@ module matrix_pipeline
 
   always_ff @(posedge clk) begin
     if (step[1]) begin
-      pivot0 <= diagonal_term(term(beat[0], 0), loading_held);
-      diagonal1 <= diagonal_term(term(beat[0], 1), loading_held);
-    end
-    if (step[16]) begin
-      diagonal2_in <= diagonal_term(term(beat[0], 2), loading_held);
-      diagonal3_in <= diagonal_term(term(beat[0], 3), loading_held);
+      pivot0 <= diagonal(beat[1][0]);
+      diagonal1 <= diagonal(beat[1][1]);
+      diagonal2_in <= diagonal(beat[1][2]);
+      diagonal3_in <= diagonal(beat[1][3]);
     end
   end
 
@@ -108,7 +126,8 @@ module matrix_pipeline
   logic [SHIFT_BITS-1:0] shift_second;
   logic [ROOT_BITS-1:0] root_first;
   logic [ROOT_BITS-1:0] root_second;
-  logic [SHIFT_BITS-1:0] shift [4];
+  logic [SHIFT_BITS-1:0] shift01;
+  logic [SHIFT_BITS-1:0] shift23;
 
   logic second_of_first;
 
@@ -139,23 +158,17 @@ module matrix_pipeline
     .root (root_second)
   );
 
+  // shift 0 is last read in step 11 and shift 2 in step 35
   always_ff @(posedge clk) begin
-    if (step[2]) begin
-      shift[0] <= shift_first;
+    if (step[2] || step[14]) begin
+      shift01 <= shift_first;
     end
-    if (step[14]) begin
-      shift[1] <= shift_first;
-    end
-    if (step[26]) begin
-      shift[2] <= shift_second;
-    end
-    if (step[39]) begin
-      shift[3] <= shift_second;
+    if (step[26] || step[39]) begin
+      shift23 <= shift_second;
     end
   end
 
   // factor and inverse, one column at a time
-  logic signed [SCHUR_BITS-1:0] diagonal2;
   logic signed [SCHUR_BITS-1:0] diagonal3;
   schur_t schur21;
   schur_t schur31;
@@ -190,8 +203,7 @@ module matrix_pipeline
     .clk          (clk),
     .step         (step[24:6]),
     .root         (root_first),
-    .shift0       (shift[0]),
-    .shift1       (shift[1]),
+    .shift        (shift01),
     .sum10        (entry(beat[1], 0)),
     .sum20        (entry(beat[1], 2)),
     .sum30        (entry(beat[2], 2)),
@@ -202,7 +214,6 @@ module matrix_pipeline
     .diagonal2_in (diagonal2_in),
     .diagonal3_in (diagonal3_in),
     .pivot1       (pivot1),
-    .diagonal2    (diagonal2),
     .diagonal3    (diagonal3),
     .schur21      (schur21),
     .schur31      (schur31),
@@ -217,13 +228,12 @@ module matrix_pipeline
     .clk             (clk),
     .step            (step[45:18]),
     .root            (root_first),
-    .shift1          (shift[1]),
-    .shift2          (shift[2]),
-    .shift3          (shift[3]),
+    .shift1          (shift01),
+    .shift23         (shift23),
     .schur21         (schur21),
     .schur31         (schur31),
     .schur32_in      (schur32_first),
-    .diagonal2       (diagonal2),
+    .diagonal2       (pivot1),
     .diagonal3_in    (diagonal3),
     .partial10       (partial10),
     .accumulator20   (accumulator20),
@@ -251,8 +261,7 @@ module matrix_pipeline
     .clk          (clk),
     .step         (step[49:29]),
     .root         (root_second),
-    .shift2       (shift[2]),
-    .shift3       (shift[3]),
+    .shift23      (shift23),
     .schur32      (schur32_second),
     .accumulator30(accumulator30_second),
     .accumulator31(accumulator31),
@@ -309,8 +318,9 @@ module matrix_pipeline
       out_data <= '0;
     end else begin
       out_valid <= step[47] || step[48] || step[49] || step[50];
-      if (step[47]) begin
-        out_tag <= tag[1];
+      // taken while the packet of the sum before has left, because sums start at least 31 cycles apart
+      if (step[30]) begin
+        out_tag <= tag;
       end
       if (step[47] || step[48] || step[49] || step[50]) begin
         out_data <= next_data;
