@@ -2,7 +2,7 @@ module matrix_column0
   import matrix_pkg::*;
 (
   input  logic                         clk,
-  input  logic [24:6]                  step,
+  input  logic [22:6]                  step,
   input  logic [ROOT_BITS-1:0]         root,
   input  logic [SHIFT_BITS-1:0]        shift,
   input  schur_t                       sum10,
@@ -21,8 +21,8 @@ module matrix_column0
   output schur_t                       schur32,
   output logic signed [INVERSE_BITS-1:0] inverse00,
   output partial_t                     partial10,
-  output accumulator_t                 accumulator20,
-  output accumulator_t                 accumulator30
+  output logic signed [PRODUCT_BITS-1:0] product0,
+  output logic signed [PRODUCT_BITS-1:0] product1
 );
 
   factor_t factor10;
@@ -147,9 +147,6 @@ module matrix_column0
     end
   end
 
-  logic signed [PRODUCT_BITS-1:0] product0;
-  logic signed [PRODUCT_BITS-1:0] product1;
-
   matrix_multiplier u_multiplier0 (
     .clk      (clk),
     .operand_a(operand_a0),
@@ -268,14 +265,6 @@ module matrix_column0
     end
     if (step[22]) begin
       diagonal3 <= updated;
-    end
-    if (step[23]) begin
-      accumulator20.re <= extend(product0);
-      accumulator20.im <= extend(product1);
-    end
-    if (step[24]) begin
-      accumulator30.re <= extend(product0);
-      accumulator30.im <= extend(product1);
     end
   end
 

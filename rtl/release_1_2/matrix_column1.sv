@@ -12,8 +12,8 @@ module matrix_column1
   input  logic signed [SCHUR_BITS-1:0]   diagonal2,
   input  logic signed [SCHUR_BITS-1:0]   diagonal3_in,
   input  partial_t                       partial10,
-  input  accumulator_t                   accumulator20,
-  input  accumulator_t                   accumulator30_in,
+  input  logic signed [PRODUCT_BITS-1:0] column0_product0,
+  input  logic signed [PRODUCT_BITS-1:0] column0_product1,
   input  logic signed [OPERAND_A_BITS-1:0] other_operand_a0,
   input  logic signed [OPERAND_A_BITS-1:0] other_operand_a1,
   input  logic signed [OPERAND_B_BITS-1:0] other_operand_b0,
@@ -218,35 +218,23 @@ module matrix_column1
     if (step[27]) begin
       base |= widen(schur32_in.im);
     end
-    if (step[28]) begin
-      base |= accumulator20.re;
+    if (step[28] || step[42]) begin
+      base |= accumulator31.re;
     end
-    if (step[29]) begin
-      base |= accumulator20.im;
+    if (step[29] || step[44]) begin
+      base |= accumulator31.im;
     end
     if (step[31]) begin
       base |= widen(diagonal3_in);
     end
-    if (step[32]) begin
-      base |= accumulator30_in.re;
+    if (step[32] || step[40]) begin
+      base |= accumulator30.re;
     end
-    if (step[33]) begin
-      base |= accumulator30_in.im;
+    if (step[33] || step[41]) begin
+      base |= accumulator30.im;
     end
     if (step[38]) begin
       base |= widen(pivot_second);
-    end
-    if (step[40]) begin
-      base |= accumulator30.re;
-    end
-    if (step[41]) begin
-      base |= accumulator30.im;
-    end
-    if (step[42]) begin
-      base |= accumulator31.re;
-    end
-    if (step[44]) begin
-      base |= accumulator31.im;
     end
   end
 
@@ -291,23 +279,31 @@ module matrix_column1
       single_partial.im <= PARTIAL_BITS'(saturate(40'(scaled1), PARTIAL_BITS));
     end
 
-    // N_20, then N_30
-    if (step[28] || step[32] || step[40]) begin
+    // N_30, from column 0's last product
+    if (step[24]) begin
+      accumulator30.re <= extend(column0_product0);
+      accumulator30.im <= extend(column0_product1);
+    end
+    if (step[32] || step[40]) begin
       accumulator30.re <= combined;
     end
-    if (step[29] || step[33] || step[41]) begin
+    if (step[33] || step[41]) begin
       accumulator30.im <= combined;
     end
 
-    // N_31
+    // N_20 from column 0's product before, then N_31
+    if (step[23]) begin
+      accumulator31.re <= extend(column0_product0);
+      accumulator31.im <= extend(column0_product1);
+    end
     if (step[39]) begin
       accumulator31.re <= extend(product0);
       accumulator31.im <= extend(product1);
     end
-    if (step[42]) begin
+    if (step[28] || step[42]) begin
       accumulator31.re <= combined;
     end
-    if (step[44]) begin
+    if (step[29] || step[44]) begin
       accumulator31.im <= combined;
     end
   end

@@ -111,26 +111,26 @@ module matrix_column2
     end
   end
 
-  // rounding of finished sums: N_20 and N_30 in one accumulator, N_31 in the other
+  // rounding of finished sums: N_30 in one accumulator, N_20 and N_31 in the other
   logic signed [ACCUMULATOR_BITS-1:0] finished_re;
   logic signed [ACCUMULATOR_BITS-1:0] finished_im;
   logic [4:0] sum_amount;
-  logic scaling_last;
+  logic finished30;
   logic signed [ACCUMULATOR_BITS-1:0] halved_re;
   logic signed [ACCUMULATOR_BITS-1:0] halved_im;
   partial_t rounded;
 
   always_ff @(posedge clk) begin
-    scaling_last <= step[44];
+    finished30 <= step[41];
   end
 
   always_comb begin
-    finished_re = accumulator30.re;
-    finished_im = accumulator30.im;
+    finished_re = accumulator31.re;
+    finished_im = accumulator31.im;
     sum_amount = 5'd16 - 5'(shift23);
-    if (scaling_last) begin
-      finished_re = accumulator31.re;
-      finished_im = accumulator31.im;
+    if (finished30) begin
+      finished_re = accumulator30.re;
+      finished_im = accumulator30.im;
     end
   end
 

@@ -184,9 +184,9 @@ module matrix_pipeline
   schur_t inverse30;
   partial_t partial10;
   partial_t single_partial;
-  accumulator_t accumulator20;
-  accumulator_t accumulator30_first;
-  accumulator_t accumulator30_second;
+  logic signed [PRODUCT_BITS-1:0] column0_product0;
+  logic signed [PRODUCT_BITS-1:0] column0_product1;
+  accumulator_t accumulator30;
   accumulator_t accumulator31;
   logic signed [OPERAND_A_BITS-1:0] operand_a0;
   logic signed [OPERAND_A_BITS-1:0] operand_a1;
@@ -201,7 +201,7 @@ module matrix_pipeline
 
   matrix_column0 u_column0 (
     .clk          (clk),
-    .step         (step[24:6]),
+    .step         (step[22:6]),
     .root         (root_first),
     .shift        (shift01),
     .sum10        (entry(beat[1], 0)),
@@ -220,8 +220,8 @@ module matrix_pipeline
     .schur32      (schur32_first),
     .inverse00    (inverse00),
     .partial10    (partial10),
-    .accumulator20(accumulator20),
-    .accumulator30(accumulator30_first)
+    .product0     (column0_product0),
+    .product1     (column0_product1)
   );
 
   matrix_column1 u_column1 (
@@ -236,8 +236,8 @@ module matrix_pipeline
     .diagonal2       (pivot1),
     .diagonal3_in    (diagonal3),
     .partial10       (partial10),
-    .accumulator20   (accumulator20),
-    .accumulator30_in(accumulator30_first),
+    .column0_product0(column0_product0),
+    .column0_product1(column0_product1),
     .other_operand_a0(operand_a0),
     .other_operand_a1(operand_a1),
     .other_operand_b0(operand_b0),
@@ -253,7 +253,7 @@ module matrix_pipeline
     .inverse11       (inverse11),
     .inverse10       (inverse10),
     .single_partial  (single_partial),
-    .accumulator30   (accumulator30_second),
+    .accumulator30   (accumulator30),
     .accumulator31   (accumulator31)
   );
 
@@ -263,7 +263,7 @@ module matrix_pipeline
     .root         (root_second),
     .shift23      (shift23),
     .schur32      (schur32_second),
-    .accumulator30(accumulator30_second),
+    .accumulator30(accumulator30),
     .accumulator31(accumulator31),
     .single_partial(single_partial),
     .scaled0      (scaled0),
