@@ -2,7 +2,7 @@ module matrix_column0
   import matrix_pkg::*;
 (
   input  logic                         clk,
-  input  logic [22:6]                  step,
+  input  logic [26:6]                  step,
   input  logic [ROOT_BITS-1:0]         root,
   input  logic [SHIFT_BITS-1:0]        shift,
   input  schur_t                       sum10,
@@ -14,6 +14,7 @@ module matrix_column0
   input  logic signed [SCHUR_BITS-1:0] diagonal1_in,
   input  logic signed [SCHUR_BITS-1:0] diagonal2_in,
   input  logic signed [SCHUR_BITS-1:0] diagonal3_in,
+  input  factor_t                      factor31,
   output logic signed [SCHUR_BITS-1:0] pivot1,
   output logic signed [SCHUR_BITS-1:0] diagonal3,
   output schur_t                       schur21,
@@ -145,6 +146,15 @@ module matrix_column0
       operand_b0 = factor30.re;
       operand_b1 = factor30.im;
     end
+
+    // the square of L_31 for column 1, in a step where this pair is free
+    if (step[23]) begin
+      operand_a0 = OPERAND_A_BITS'(factor31.re);
+      operand_a1 = OPERAND_A_BITS'(factor31.im);
+      operand_b0 = factor31.re;
+      operand_b1 = factor31.im;
+      addend0 = SUBTRACT_HALF;
+    end
   end
 
   matrix_multiplier u_multiplier0 (
@@ -188,31 +198,38 @@ module matrix_column0
   logic signed [ACCUMULATOR_BITS-1:0] combined;
   logic signed [SCHUR_BITS-1:0] updated;
 
+  // each base selected by its own step
   always_comb begin
-    update_base = diagonal1_in;
+    update_base = '0;
+    if (step[13]) begin
+      update_base |= diagonal1_in;
+    end
     if (step[14]) begin
-      update_base = sum21.re;
+      update_base |= sum21.re;
     end
     if (step[15]) begin
-      update_base = sum21.im;
+      update_base |= sum21.im;
     end
     if (step[16]) begin
-      update_base = sum31.re;
+      update_base |= sum31.re;
     end
     if (step[17]) begin
-      update_base = sum31.im;
+      update_base |= sum31.im;
     end
     if (step[18]) begin
-      update_base = sum32.re;
+      update_base |= sum32.re;
     end
     if (step[19]) begin
-      update_base = sum32.im;
+      update_base |= sum32.im;
     end
     if (step[21]) begin
-      update_base = diagonal2_in;
+      update_base |= diagonal2_in;
     end
     if (step[22]) begin
-      update_base = diagonal3_in;
+      update_base |= diagonal3_in;
+    end
+    if (step[26]) begin
+      update_base |= diagonal3;
     end
   end
 
@@ -263,7 +280,8 @@ module matrix_column0
       partial10.re <= PARTIAL_BITS'(saturate(40'(scaled0), PARTIAL_BITS));
       partial10.im <= PARTIAL_BITS'(saturate(40'(scaled1), PARTIAL_BITS));
     end
-    if (step[22]) begin
+    // the diagonal term 3 after this column, then after column 1
+    if (step[22] || step[26]) begin
       diagonal3 <= updated;
     end
   end

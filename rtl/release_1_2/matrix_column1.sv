@@ -2,7 +2,8 @@ module matrix_column1
   import matrix_pkg::*;
 (
   input  logic                           clk,
-  input  logic [45:18]                   step,
+  input  logic                           reset,
+  input  logic [44:18]                   step,
   input  logic [ROOT_BITS-1:0]           root,
   input  logic [SHIFT_BITS-1:0]          shift1,
   input  logic [SHIFT_BITS-1:0]          shift23,
@@ -10,7 +11,7 @@ module matrix_column1
   input  schur_t                         schur31,
   input  schur_t                         schur32_in,
   input  logic signed [SCHUR_BITS-1:0]   diagonal2,
-  input  logic signed [SCHUR_BITS-1:0]   diagonal3_in,
+  input  logic signed [SCHUR_BITS-1:0]   diagonal3,
   input  partial_t                       partial10,
   input  logic signed [PRODUCT_BITS-1:0] column0_product0,
   input  logic signed [PRODUCT_BITS-1:0] column0_product1,
@@ -22,8 +23,7 @@ module matrix_column1
   input  addend_t                        other_addend1,
   output logic signed [PRODUCT_BITS-1:0] scaled0,
   output logic signed [PRODUCT_BITS-1:0] scaled1,
-  output logic signed [ACCUMULATOR_BITS-1:0] combined,
-  output logic signed [SCHUR_BITS-1:0]   updated,
+  output factor_t                        factor31,
   output logic signed [SCHUR_BITS-1:0]   pivot_second,
   output schur_t                         schur32,
   output logic signed [INVERSE_BITS-1:0] inverse11,
@@ -34,7 +34,6 @@ module matrix_column1
 );
 
   factor_t factor21;
-  factor_t factor31;
 
   logic signed [OPERAND_B_BITS-1:0] root_operand;
   logic signed [OPERAND_A_BITS-1:0] negated11;
@@ -89,14 +88,14 @@ module matrix_column1
       addend1 = ADD_INVERSE_HALF;
     end
 
-    // squares and cross terms
+    // square and cross terms; column 0's pair forms the square of L_31
     if (step[22]) begin
       operand_a0 = OPERAND_A_BITS'(factor21.re);
       operand_a1 = OPERAND_A_BITS'(factor21.im);
       operand_b0 = factor21.re;
       operand_b1 = factor21.im;
     end
-    if (step[23] || step[24] || step[28]) begin
+    if (step[23] || step[24]) begin
       operand_a0 = OPERAND_A_BITS'(factor31.re);
       operand_a1 = OPERAND_A_BITS'(factor31.im);
     end
@@ -108,11 +107,7 @@ module matrix_column1
       operand_b0 = factor21.im;
       operand_b1 = factor21.re;
     end
-    if (step[28]) begin
-      operand_b0 = factor31.re;
-      operand_b1 = factor31.im;
-    end
-    if (step[22] || step[23] || step[28]) begin
+    if (step[22] || step[23]) begin
       addend0 = SUBTRACT_HALF;
     end
     if (step[24]) begin
@@ -120,7 +115,7 @@ module matrix_column1
     end
 
     // accumulation of the inverse
-    if (step[25] || step[26] || step[29] || step[30]) begin
+    if (step[25] || step[26] || step[28] || step[29]) begin
       operand_a0 = inverse10.re;
       operand_a1 = inverse10.im;
     end
@@ -132,15 +127,15 @@ module matrix_column1
       operand_b0 = factor21.im;
       operand_b1 = factor21.re;
     end
-    if (step[29]) begin
+    if (step[28]) begin
       operand_b0 = factor31.re;
       operand_b1 = factor31.im;
     end
-    if (step[30]) begin
+    if (step[29]) begin
       operand_b0 = factor31.im;
       operand_b1 = factor31.re;
     end
-    if (step[27] || step[36]) begin
+    if (step[27] || step[35]) begin
       operand_a0 = negated11;
       operand_a1 = negated11;
     end
@@ -150,7 +145,7 @@ module matrix_column1
       addend0 = round_bit(5'd16 - 5'(shift23));
       addend1 = round_bit(5'd16 - 5'(shift23));
     end
-    if (step[36]) begin
+    if (step[35]) begin
       operand_b0 = factor31.re;
       operand_b1 = factor31.im;
     end
@@ -176,6 +171,21 @@ module matrix_column1
     .product  (product1)
   );
 
+`ifndef SYNTHESIS
+  // the checks wait for the first reset, because no register holds a defined state at power-up
+  logic checks_armed = 1'b0;
+  always @(posedge clk) begin
+    if (reset === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  // the OR of the two columns' operands needs the idle column at zero
+  pair_owned: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
+    !((|{operand_a0, operand_a1, operand_b0, operand_b1, addend0, addend1}) &&
+      (|{other_operand_a0, other_operand_a1, other_operand_b0, other_operand_b1, other_addend0, other_addend1})));
+`endif
+
   // scaling of single products, for both columns
   logic [4:0] amount;
 
@@ -188,13 +198,13 @@ module matrix_column1
     if (step[22]) begin
       amount <= 5'd20 - 5'(shift1);
     end
-    if (step[29] || step[42]) begin
+    if (step[29] || step[41]) begin
       amount <= 5'd17 - 5'(shift23);
     end
-    if (step[33]) begin
+    if (step[32]) begin
       amount <= 5'd18 - 5'(shift23);
     end
-    if (step[35] || step[45]) begin
+    if (step[33] || step[44]) begin
       amount <= 5'd20 - 5'(shift23);
     end
   end
@@ -206,6 +216,8 @@ module matrix_column1
   logic signed [ACCUMULATOR_BITS-1:0] base;
   logic add_first;
   logic add_second;
+  logic signed [ACCUMULATOR_BITS-1:0] combined;
+  logic signed [SCHUR_BITS-1:0] updated;
 
   always_comb begin
     base = '0;
@@ -218,28 +230,25 @@ module matrix_column1
     if (step[27]) begin
       base |= widen(schur32_in.im);
     end
-    if (step[28] || step[42]) begin
+    if (step[28] || step[41]) begin
       base |= accumulator31.re;
     end
-    if (step[29] || step[44]) begin
+    if (step[29] || step[43]) begin
       base |= accumulator31.im;
     end
-    if (step[31]) begin
-      base |= widen(diagonal3_in);
-    end
-    if (step[32] || step[40]) begin
+    if (step[31] || step[39]) begin
       base |= accumulator30.re;
     end
-    if (step[33] || step[41]) begin
+    if (step[32] || step[40]) begin
       base |= accumulator30.im;
     end
-    if (step[38]) begin
-      base |= widen(pivot_second);
+    if (step[37]) begin
+      base |= widen(diagonal3);
     end
   end
 
   assign add_first = step[27];
-  assign add_second = step[28] || step[32] || step[40] || step[42];
+  assign add_second = step[28] || step[31] || step[39] || step[41];
   assign combined = base + (add_first ? extend(product0) : -extend(product0)) + (add_second ? extend(product1) : -extend(product1));
   assign updated = SCHUR_BITS'(saturate(40'(combined >>> 12), SCHUR_BITS));
 
@@ -261,8 +270,8 @@ module matrix_column1
       inverse10.im <= INVERSE_BITS'(saturate(40'(scaled1), INVERSE_BITS));
     end
 
-    // pivot 2, the diagonal term 3 after column 1, then pivot 3
-    if (step[25] || step[31] || step[38]) begin
+    // pivot 2, then pivot 3
+    if (step[25] || step[37]) begin
       pivot_second <= updated;
     end
 
@@ -274,7 +283,7 @@ module matrix_column1
     end
 
     // N_21 and N_32, each a single product rounded by its addend
-    if (step[30] || step[43]) begin
+    if (step[30] || step[42]) begin
       single_partial.re <= PARTIAL_BITS'(saturate(40'(scaled0), PARTIAL_BITS));
       single_partial.im <= PARTIAL_BITS'(saturate(40'(scaled1), PARTIAL_BITS));
     end
@@ -284,10 +293,10 @@ module matrix_column1
       accumulator30.re <= extend(column0_product0);
       accumulator30.im <= extend(column0_product1);
     end
-    if (step[32] || step[40]) begin
+    if (step[31] || step[39]) begin
       accumulator30.re <= combined;
     end
-    if (step[33] || step[41]) begin
+    if (step[32] || step[40]) begin
       accumulator30.im <= combined;
     end
 
@@ -296,14 +305,14 @@ module matrix_column1
       accumulator31.re <= extend(column0_product0);
       accumulator31.im <= extend(column0_product1);
     end
-    if (step[39]) begin
+    if (step[38]) begin
       accumulator31.re <= extend(product0);
       accumulator31.im <= extend(product1);
     end
-    if (step[28] || step[42]) begin
+    if (step[28] || step[41]) begin
       accumulator31.re <= combined;
     end
-    if (step[29] || step[44]) begin
+    if (step[29] || step[43]) begin
       accumulator31.im <= combined;
     end
   end

@@ -2,7 +2,7 @@ module matrix_column2
   import matrix_pkg::*;
 (
   input  logic                           clk,
-  input  logic [49:29]                   step,
+  input  logic [48:30]                   step,
   input  logic [ROOT_BITS-1:0]           root,
   input  logic [SHIFT_BITS-1:0]          shift23,
   input  schur_t                         schur32,
@@ -11,8 +11,6 @@ module matrix_column2
   input  partial_t                       single_partial,
   input  logic signed [PRODUCT_BITS-1:0] scaled0,
   input  logic signed [PRODUCT_BITS-1:0] scaled1,
-  input  logic signed [ACCUMULATOR_BITS-1:0] combined,
-  input  logic signed [SCHUR_BITS-1:0]   updated,
   output logic signed [OPERAND_A_BITS-1:0] operand_a0,
   output logic signed [OPERAND_A_BITS-1:0] operand_a1,
   output logic signed [OPERAND_B_BITS-1:0] operand_b0,
@@ -45,40 +43,38 @@ module matrix_column2
     addend1 = NO_ADDEND;
 
     // last column of the factor and the diagonal terms of the inverse
-    if (step[31] || step[32] || step[34] || step[44] || step[45] || step[46]) begin
+    if (step[30] || step[32] || step[33] || step[43] || step[44] || step[45]) begin
       operand_b0 = root_operand;
       operand_b1 = root_operand;
     end
-    if (step[31]) begin
+    if (step[30]) begin
       operand_a0 = schur32.re;
       operand_a1 = schur32.im;
       addend0 = round_bit(5'd17 - 5'(shift23));
       addend1 = round_bit(5'd17 - 5'(shift23));
     end
-    if (step[33] || step[43]) begin
+    if (step[31] || step[42]) begin
       operand_a0 = SQRT96;
       operand_b0 = root_operand;
-    end
-    if (step[33] || step[43]) begin
       addend0 = round_bit(5'd19 - 5'(shift23));
     end
 
     // rows scaled by their reciprocal roots
-    if (step[32] || step[34] || step[44] || step[45] || step[46]) begin
+    if (step[32] || step[33] || step[43] || step[44] || step[45]) begin
       addend0 = ADD_INVERSE_HALF;
       addend1 = ADD_INVERSE_HALF;
     end
-    if (step[32] || step[44] || step[46]) begin
+    if (step[32] || step[43] || step[45]) begin
       operand_a0 = OPERAND_A_BITS'(partial.re);
       operand_a1 = OPERAND_A_BITS'(partial.im);
     end
-    if (step[34] || step[45]) begin
+    if (step[33] || step[44]) begin
       operand_a0 = OPERAND_A_BITS'(single_partial.re);
       operand_a1 = OPERAND_A_BITS'(single_partial.im);
     end
 
     // last square
-    if (step[35]) begin
+    if (step[34]) begin
       operand_a0 = OPERAND_A_BITS'(factor32.re);
       operand_a1 = OPERAND_A_BITS'(factor32.im);
       operand_b0 = factor32.re;
@@ -87,25 +83,25 @@ module matrix_column2
     end
 
     // accumulation of the last row of the inverse; the single product of N_32 is rounded by its addend
-    if (step[37] || step[38]) begin
+    if (step[36] || step[37]) begin
       operand_a0 = inverse20.re;
       operand_a1 = inverse20.im;
     end
-    if (step[39] || step[41]) begin
+    if (step[38] || step[40]) begin
       operand_a0 = inverse21.re;
       operand_a1 = inverse21.im;
     end
-    if (step[40]) begin
+    if (step[39]) begin
       operand_a0 = negated22;
       operand_a1 = negated22;
       addend0 = round_bit(5'd16 - 5'(shift23));
       addend1 = round_bit(5'd16 - 5'(shift23));
     end
-    if (step[37] || step[39] || step[40]) begin
+    if (step[36] || step[38] || step[39]) begin
       operand_b0 = factor32.re;
       operand_b1 = factor32.im;
     end
-    if (step[38] || step[41]) begin
+    if (step[37] || step[40]) begin
       operand_b0 = factor32.im;
       operand_b1 = factor32.re;
     end
@@ -121,19 +117,12 @@ module matrix_column2
   partial_t rounded;
 
   always_ff @(posedge clk) begin
-    finished30 <= step[41];
+    finished30 <= step[40];
   end
 
-  always_comb begin
-    finished_re = accumulator31.re;
-    finished_im = accumulator31.im;
-    sum_amount = 5'd16 - 5'(shift23);
-    if (finished30) begin
-      finished_re = accumulator30.re;
-      finished_im = accumulator30.im;
-    end
-  end
-
+  assign finished_re = finished30 ? accumulator30.re : accumulator31.re;
+  assign finished_im = finished30 ? accumulator30.im : accumulator31.im;
+  assign sum_amount = 5'd16 - 5'(shift23);
   assign halved_re = (finished_re >>> sum_amount) + 39'sd1;
   assign halved_im = (finished_im >>> sum_amount) + 39'sd1;
   assign rounded.re = PARTIAL_BITS'(saturate(40'(halved_re >>> 1), PARTIAL_BITS));
@@ -141,28 +130,28 @@ module matrix_column2
 
   // results; W_32 and W_31 take the registers of W_20 and W_21 after their last reads
   always_ff @(posedge clk) begin
-    if (step[30] || step[42] || step[45]) begin
+    if (step[30] || step[41] || step[44]) begin
       partial <= rounded;
     end
-    if (step[34]) begin
+    if (step[33]) begin
       factor32.re <= FACTOR_BITS'(saturate(40'(scaled0), FACTOR_BITS));
       factor32.im <= FACTOR_BITS'(saturate(40'(scaled1), FACTOR_BITS));
     end
-    if (step[35] || step[48]) begin
+    if (step[34]) begin
+      inverse22 <= INVERSE_BITS'(saturate(40'(scaled0), INVERSE_BITS));
+    end
+    if (step[35] || step[47]) begin
       inverse20.re <= INVERSE_BITS'(saturate(40'(scaled0), INVERSE_BITS));
       inverse20.im <= INVERSE_BITS'(saturate(40'(scaled1), INVERSE_BITS));
     end
-    if (step[36]) begin
-      inverse22 <= INVERSE_BITS'(saturate(40'(scaled0), INVERSE_BITS));
-    end
-    if (step[37] || step[49]) begin
+    if (step[36] || step[48]) begin
       inverse21.re <= INVERSE_BITS'(saturate(40'(scaled0), INVERSE_BITS));
       inverse21.im <= INVERSE_BITS'(saturate(40'(scaled1), INVERSE_BITS));
     end
-    if (step[46]) begin
+    if (step[45]) begin
       inverse33 <= INVERSE_BITS'(saturate(40'(scaled0), INVERSE_BITS));
     end
-    if (step[47]) begin
+    if (step[46]) begin
       inverse30.re <= INVERSE_BITS'(saturate(40'(scaled0), INVERSE_BITS));
       inverse30.im <= INVERSE_BITS'(saturate(40'(scaled1), INVERSE_BITS));
     end

@@ -19,7 +19,7 @@ module matrix_pipeline
   output logic                    overrun
 );
 
-  localparam int LAST_STEP = 50;
+  localparam int LAST_STEP = 49;
 
   // packet start and schedule
   logic [LAST_STEP:0] step;
@@ -163,7 +163,7 @@ module matrix_pipeline
     if (step[2] || step[14]) begin
       shift01 <= shift_first;
     end
-    if (step[26] || step[39]) begin
+    if (step[26] || step[38]) begin
       shift23 <= shift_second;
     end
   end
@@ -196,12 +196,11 @@ module matrix_pipeline
   addend_t addend1;
   logic signed [PRODUCT_BITS-1:0] scaled0;
   logic signed [PRODUCT_BITS-1:0] scaled1;
-  logic signed [ACCUMULATOR_BITS-1:0] combined;
-  logic signed [SCHUR_BITS-1:0] updated;
+  factor_t factor31;
 
   matrix_column0 u_column0 (
     .clk          (clk),
-    .step         (step[22:6]),
+    .step         (step[26:6]),
     .root         (root_first),
     .shift        (shift01),
     .sum10        (entry(beat[1], 0)),
@@ -213,6 +212,7 @@ module matrix_pipeline
     .diagonal1_in (diagonal1),
     .diagonal2_in (diagonal2_in),
     .diagonal3_in (diagonal3_in),
+    .factor31     (factor31),
     .pivot1       (pivot1),
     .diagonal3    (diagonal3),
     .schur21      (schur21),
@@ -226,7 +226,8 @@ module matrix_pipeline
 
   matrix_column1 u_column1 (
     .clk             (clk),
-    .step            (step[45:18]),
+    .reset           (reset),
+    .step            (step[44:18]),
     .root            (root_first),
     .shift1          (shift01),
     .shift23         (shift23),
@@ -234,7 +235,7 @@ module matrix_pipeline
     .schur31         (schur31),
     .schur32_in      (schur32_first),
     .diagonal2       (pivot1),
-    .diagonal3_in    (diagonal3),
+    .diagonal3       (diagonal3),
     .partial10       (partial10),
     .column0_product0(column0_product0),
     .column0_product1(column0_product1),
@@ -246,8 +247,7 @@ module matrix_pipeline
     .other_addend1   (addend1),
     .scaled0         (scaled0),
     .scaled1         (scaled1),
-    .combined        (combined),
-    .updated         (updated),
+    .factor31        (factor31),
     .pivot_second    (pivot_second),
     .schur32         (schur32_second),
     .inverse11       (inverse11),
@@ -259,7 +259,7 @@ module matrix_pipeline
 
   matrix_column2 u_column2 (
     .clk          (clk),
-    .step         (step[49:29]),
+    .step         (step[48:30]),
     .root         (root_second),
     .shift23      (shift23),
     .schur32      (schur32_second),
@@ -268,8 +268,6 @@ module matrix_pipeline
     .single_partial(single_partial),
     .scaled0      (scaled0),
     .scaled1      (scaled1),
-    .combined     (combined),
-    .updated      (updated),
     .operand_a0   (operand_a0),
     .operand_a1   (operand_a1),
     .operand_b0   (operand_b0),
@@ -300,13 +298,13 @@ module matrix_pipeline
 
   always_comb begin
     next_data = {coefficient(inverse20.im), coefficient(inverse20.re), coefficient(inverse21.im), coefficient(inverse21.re)};
-    if (step[47]) begin
+    if (step[46]) begin
       next_data = {coefficient(inverse33), coefficient(inverse22), coefficient(inverse11), held00};
     end
-    if (step[48]) begin
+    if (step[47]) begin
       next_data = {coefficient(inverse20.im), coefficient(inverse20.re), coefficient(inverse10.im), coefficient(inverse10.re)};
     end
-    if (step[49]) begin
+    if (step[48]) begin
       next_data = {coefficient(inverse30.im), coefficient(inverse30.re), coefficient(inverse21.im), coefficient(inverse21.re)};
     end
   end
@@ -317,12 +315,12 @@ module matrix_pipeline
       out_tag <= '0;
       out_data <= '0;
     end else begin
-      out_valid <= step[47] || step[48] || step[49] || step[50];
+      out_valid <= step[46] || step[47] || step[48] || step[49];
       // taken while the packet of the sum before has left, because sums start at least 31 cycles apart
       if (step[30]) begin
         out_tag <= tag;
       end
-      if (step[47] || step[48] || step[49] || step[50]) begin
+      if (step[46] || step[47] || step[48] || step[49]) begin
         out_data <= next_data;
       end
     end
