@@ -229,7 +229,7 @@ module matrix_column0
       update_base |= diagonal3_in;
     end
     if (step[26]) begin
-      update_base |= diagonal3;
+      update_base |= schur31.re;
     end
   end
 
@@ -258,32 +258,27 @@ module matrix_column0
     if (step[13] || step[21]) begin
       pivot1 <= updated;
     end
-    if (step[14]) begin
+    if (step[14] || step[18]) begin
       schur21.re <= updated;
     end
-    if (step[15]) begin
+    if (step[15] || step[19]) begin
       schur21.im <= updated;
     end
-    if (step[16]) begin
+    if (step[16] || step[22] || step[26]) begin
       schur31.re <= updated;
     end
     if (step[17]) begin
       schur31.im <= updated;
     end
-    if (step[18]) begin
-      schur32.re <= updated;
-    end
-    if (step[19]) begin
-      schur32.im <= updated;
-    end
     if (step[20]) begin
       partial10.re <= PARTIAL_BITS'(saturate(40'(scaled0), PARTIAL_BITS));
       partial10.im <= PARTIAL_BITS'(saturate(40'(scaled1), PARTIAL_BITS));
     end
-    // the diagonal term 3 after this column, then after column 1
-    if (step[22] || step[26]) begin
-      diagonal3 <= updated;
-    end
   end
+
+  // V_32 takes the register of V_21 after column 1 reads V_21 in step 18, and the diagonal term 3, after this
+  // column and then after column 1, takes the real part of V_31 after step 19
+  assign schur32 = schur21;
+  assign diagonal3 = schur31.re;
 
 endmodule

@@ -24,6 +24,7 @@ module matrix_column1
   output logic signed [PRODUCT_BITS-1:0] scaled0,
   output logic signed [PRODUCT_BITS-1:0] scaled1,
   output factor_t                        factor31,
+  output factor_t                        factor32,
   output logic signed [SCHUR_BITS-1:0]   pivot_second,
   output schur_t                         schur32,
   output logic signed [INVERSE_BITS-1:0] inverse11,
@@ -40,6 +41,7 @@ module matrix_column1
 
   assign root_operand = signed'({1'b0, root});
   assign negated11 = -inverse11;
+  assign factor32 = factor21;
 
   // operands
   logic signed [OPERAND_A_BITS-1:0] operand_a0;
@@ -254,7 +256,8 @@ module matrix_column1
 
   // results; a register takes a later value of the same sum once its earlier value is no longer read
   always_ff @(posedge clk) begin
-    if (step[21]) begin
+    // L_21, then L_32 of column 2
+    if (step[21] || step[33]) begin
       factor21.re <= FACTOR_BITS'(saturate(40'(scaled0), FACTOR_BITS));
       factor21.im <= FACTOR_BITS'(saturate(40'(scaled1), FACTOR_BITS));
     end

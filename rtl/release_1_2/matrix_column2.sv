@@ -6,6 +6,7 @@ module matrix_column2
   input  logic [ROOT_BITS-1:0]           root,
   input  logic [SHIFT_BITS-1:0]          shift23,
   input  schur_t                         schur32,
+  input  factor_t                        factor32,
   input  accumulator_t                   accumulator30,
   input  accumulator_t                   accumulator31,
   input  partial_t                       single_partial,
@@ -24,7 +25,6 @@ module matrix_column2
   output schur_t                         inverse30
 );
 
-  factor_t factor32;
   partial_t partial;
 
   logic signed [OPERAND_B_BITS-1:0] root_operand;
@@ -132,10 +132,6 @@ module matrix_column2
   always_ff @(posedge clk) begin
     if (step[30] || step[41] || step[44]) begin
       partial <= rounded;
-    end
-    if (step[33]) begin
-      factor32.re <= FACTOR_BITS'(saturate(40'(scaled0), FACTOR_BITS));
-      factor32.im <= FACTOR_BITS'(saturate(40'(scaled1), FACTOR_BITS));
     end
     if (step[34]) begin
       inverse22 <= INVERSE_BITS'(saturate(40'(scaled0), INVERSE_BITS));

@@ -197,6 +197,7 @@ module matrix_pipeline
   logic signed [PRODUCT_BITS-1:0] scaled0;
   logic signed [PRODUCT_BITS-1:0] scaled1;
   factor_t factor31;
+  factor_t factor32;
 
   matrix_column0 u_column0 (
     .clk          (clk),
@@ -248,6 +249,7 @@ module matrix_pipeline
     .scaled0         (scaled0),
     .scaled1         (scaled1),
     .factor31        (factor31),
+    .factor32        (factor32),
     .pivot_second    (pivot_second),
     .schur32         (schur32_second),
     .inverse11       (inverse11),
@@ -263,6 +265,7 @@ module matrix_pipeline
     .root         (root_second),
     .shift23      (shift23),
     .schur32      (schur32_second),
+    .factor32     (factor32),
     .accumulator30(accumulator30),
     .accumulator31(accumulator31),
     .single_partial(single_partial),
