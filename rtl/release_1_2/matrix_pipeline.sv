@@ -53,37 +53,20 @@ module matrix_pipeline
     end
   end
 
-  // window sum beats, each term clamped to its range on arrival
-  localparam int CLAMPED_BITS = 18;
-
-  function automatic logic signed [CLAMPED_BITS-1:0] clamp_term(input logic signed [SUM_BITS-1:0] term);
-    if (term > 20'sd65535) begin
-      return 18'sd65535;
-    end else if (term < -20'sd65535) begin
-      return -18'sd65535;
-    end
-    return CLAMPED_BITS'(term);
-  endfunction
-
-  logic signed [CLAMPED_BITS-1:0] arriving [4];
-  logic signed [CLAMPED_BITS-1:0] beat [1:3][4];
+  // window sum beats; beat 0 is converted in step 1, so beat 1 takes its register
+  logic [79:0] beat [1:3];
   logic [LOADING_BITS-1:0] loading_held;
   logic [6:0] tag;
 
-  for (genvar i = 0; i < 4; i++) begin : gen_arriving
-    assign arriving[i] = clamp_term(signed'(beat_data[20*i +: 20]));
-  end
-
-  // beat 0 is converted in step 1, so beat 1 takes its register
   always_ff @(posedge clk) begin
     if (step[0] || step[1]) begin
-      beat[1] <= arriving;
+      beat[1] <= beat_data;
     end
     if (step[2]) begin
-      beat[2] <= arriving;
+      beat[2] <= beat_data;
     end
     if (step[3]) begin
-      beat[3] <= arriving;
+      beat[3] <= beat_data;
     end
     if (step[0]) begin
       loading_held <= loading;
@@ -91,17 +74,15 @@ module matrix_pipeline
     end
   end
 
-  function automatic schur_t entry(input logic signed [CLAMPED_BITS-1:0] terms [4], input int index);
-    schur_t value;
-    value.re = {terms[index], 2'b00};
-    value.im = {terms[index+1], 2'b00};
-    return value;
+  function automatic logic signed [SUM_BITS-1:0] term(input logic [79:0] word, input int index);
+    return signed'(word[20*index +: 20]);
   endfunction
 
-  function automatic logic signed [SCHUR_BITS-1:0] diagonal(input logic signed [CLAMPED_BITS-1:0] term);
-    logic [16:0] positive;
-    positive = term < 0 ? 17'd0 : 17'(term[15:0]);
-    return signed'({1'b0, positive + 17'(loading_held), 2'b00});
+  function automatic schur_t entry(input logic [79:0] word, input int index);
+    schur_t value;
+    value.re = off_diagonal_term(term(word, index));
+    value.im = off_diagonal_term(term(word, index + 1));
+    return value;
   endfunction
 
   // diagonal with loading
@@ -112,10 +93,10 @@ module matrix_pipeline
 
   always_ff @(posedge clk) begin
     if (step[1]) begin
-      pivot0 <= diagonal(beat[1][0]);
-      diagonal1 <= diagonal(beat[1][1]);
-      diagonal2_in <= diagonal(beat[1][2]);
-      diagonal3_in <= diagonal(beat[1][3]);
+      pivot0 <= diagonal_term(term(beat[1], 0), loading_held);
+      diagonal1 <= diagonal_term(term(beat[1], 1), loading_held);
+      diagonal2_in <= diagonal_term(term(beat[1], 2), loading_held);
+      diagonal3_in <= diagonal_term(term(beat[1], 3), loading_held);
     end
   end
 
