@@ -2,7 +2,10 @@ module matrix_column0
   import matrix_pkg::*;
 (
   input  logic                         clk,
+  // steps 24 and 25 have no work in this column
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [26:6]                  step,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic [ROOT_BITS-1:0]         root,
   input  logic [SHIFT_BITS-1:0]        shift,
   input  schur_t                       sum10,
@@ -36,9 +39,7 @@ module matrix_column0
   assign root_operand = signed'({1'b0, root});
   assign negated00 = -inverse00;
 
-  // shift holds shift 0 up to step 14 and shift 1 after it
-
-  // operands
+  // operands; shift holds shift 0 up to step 14 and shift 1 after it
   logic signed [OPERAND_A_BITS-1:0] operand_a0;
   logic signed [OPERAND_A_BITS-1:0] operand_a1;
   logic signed [OPERAND_B_BITS-1:0] operand_b0;
@@ -192,13 +193,12 @@ module matrix_column0
   assign scaled0 = product0 >>> amount;
   assign scaled1 = product1 >>> amount;
 
-  // updates of the remaining terms
+  // updates of the remaining terms, each base selected by its own step
   logic signed [SCHUR_BITS-1:0] update_base;
   logic add_first;
   logic signed [ACCUMULATOR_BITS-1:0] combined;
   logic signed [SCHUR_BITS-1:0] updated;
 
-  // each base selected by its own step
   always_comb begin
     update_base = '0;
     if (step[13]) begin
@@ -254,10 +254,12 @@ module matrix_column0
     if (step[12]) begin
       inverse00 <= INVERSE_BITS'(saturate(40'(scaled0), INVERSE_BITS));
     end
+
     // pivot 1, then the diagonal term 2 after this column
     if (step[13] || step[21]) begin
       pivot1 <= updated;
     end
+
     if (step[14] || step[18]) begin
       schur21.re <= updated;
     end

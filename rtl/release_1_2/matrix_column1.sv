@@ -3,7 +3,10 @@ module matrix_column1
 (
   input  logic                           clk,
   input  logic                           reset,
+  // steps 34 and 36 have no work in this column
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [44:18]                   step,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic [ROOT_BITS-1:0]           root,
   input  logic [SHIFT_BITS-1:0]          shift1,
   input  logic [SHIFT_BITS-1:0]          shift23,
