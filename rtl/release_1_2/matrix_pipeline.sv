@@ -139,7 +139,7 @@ module matrix_pipeline
     .root (root_second)
   );
 
-  // shift 0 is last read in step 11 and shift 2 in step 35
+  // shift 0 is last read in step 11 and shift 2 in step 33
   always_ff @(posedge clk) begin
     if (step[2] || step[14]) begin
       shift01 <= shift_first;
