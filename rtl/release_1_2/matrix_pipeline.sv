@@ -85,20 +85,22 @@ module matrix_pipeline
     return value;
   endfunction
 
-  // diagonal with loading
-  logic signed [SCHUR_BITS-1:0] pivot0;
-  logic signed [SCHUR_BITS-1:0] diagonal1;
-  logic signed [SCHUR_BITS-1:0] diagonal2_in;
-  logic signed [SCHUR_BITS-1:0] diagonal3_in;
+  // diagonal with loading, held without its zero sign bit and its two zero fraction bits
+  localparam int DIAGONAL_BITS = SCHUR_BITS - 3;
+
+  logic [DIAGONAL_BITS-1:0] diagonal [4];
 
   always_ff @(posedge clk) begin
     if (step[1]) begin
-      pivot0 <= diagonal_term(term(beat[1], 0), loading_held);
-      diagonal1 <= diagonal_term(term(beat[1], 1), loading_held);
-      diagonal2_in <= diagonal_term(term(beat[1], 2), loading_held);
-      diagonal3_in <= diagonal_term(term(beat[1], 3), loading_held);
+      for (int i = 0; i < 4; i++) begin
+        diagonal[i] <= DIAGONAL_BITS'(diagonal_term(term(beat[1], i), loading_held) >>> 2);
+      end
     end
   end
+
+  function automatic logic signed [SCHUR_BITS-1:0] widened(input logic [DIAGONAL_BITS-1:0] value);
+    return signed'({1'b0, value, 2'b00});
+  endfunction
 
   // reciprocal roots, one unit for pivots 0 and 1 and one for 2 and 3
   logic signed [SCHUR_BITS-1:0] pivot1;
@@ -127,7 +129,7 @@ module matrix_pipeline
 
   matrix_root u_root_first (
     .clk  (clk),
-    .pivot(second_of_first ? pivot1 : pivot0),
+    .pivot(second_of_first ? pivot1 : widened(diagonal[0])),
     .shift(shift_first),
     .root (root_first)
   );
@@ -191,9 +193,9 @@ module matrix_pipeline
     .sum21        (entry(beat[2], 0)),
     .sum31        (entry(beat[3], 0)),
     .sum32        (entry(beat[3], 2)),
-    .diagonal1_in (diagonal1),
-    .diagonal2_in (diagonal2_in),
-    .diagonal3_in (diagonal3_in),
+    .diagonal1_in (widened(diagonal[1])),
+    .diagonal2_in (widened(diagonal[2])),
+    .diagonal3_in (widened(diagonal[3])),
     .factor31     (factor31),
     .pivot1       (pivot1),
     .diagonal3    (diagonal3),
