@@ -88,13 +88,21 @@ module matrix_pipeline
   // diagonal with loading, held without its zero sign bit and its two zero fraction bits
   localparam int DIAGONAL_BITS = SCHUR_BITS - 3;
 
-  logic [DIAGONAL_BITS-1:0] diagonal [4];
+  logic [DIAGONAL_BITS-1:0] pivot0;
+  logic [DIAGONAL_BITS-1:0] diagonal1;
+  logic [DIAGONAL_BITS-1:0] diagonal2_in;
+  logic [DIAGONAL_BITS-1:0] diagonal3_in;
+
+  function automatic logic [DIAGONAL_BITS-1:0] diagonal(input int index);
+    return DIAGONAL_BITS'(diagonal_term(term(beat[1], index), loading_held) >>> 2);
+  endfunction
 
   always_ff @(posedge clk) begin
     if (step[1]) begin
-      for (int i = 0; i < 4; i++) begin
-        diagonal[i] <= DIAGONAL_BITS'(diagonal_term(term(beat[1], i), loading_held) >>> 2);
-      end
+      pivot0 <= diagonal(0);
+      diagonal1 <= diagonal(1);
+      diagonal2_in <= diagonal(2);
+      diagonal3_in <= diagonal(3);
     end
   end
 
@@ -129,7 +137,7 @@ module matrix_pipeline
 
   matrix_root u_root_first (
     .clk  (clk),
-    .pivot(second_of_first ? pivot1 : widened(diagonal[0])),
+    .pivot(second_of_first ? pivot1 : widened(pivot0)),
     .shift(shift_first),
     .root (root_first)
   );
@@ -193,9 +201,9 @@ module matrix_pipeline
     .sum21        (entry(beat[2], 0)),
     .sum31        (entry(beat[3], 0)),
     .sum32        (entry(beat[3], 2)),
-    .diagonal1_in (widened(diagonal[1])),
-    .diagonal2_in (widened(diagonal[2])),
-    .diagonal3_in (widened(diagonal[3])),
+    .diagonal1_in (widened(diagonal1)),
+    .diagonal2_in (widened(diagonal2_in)),
+    .diagonal3_in (widened(diagonal3_in)),
     .factor31     (factor31),
     .pivot1       (pivot1),
     .diagonal3    (diagonal3),
