@@ -17,8 +17,14 @@ PARTITION_SIGNOFF_VARS = -D release=$(RELEASE_SUFFIX) -D design=$(PARTITION_JSON
 CLUSTER_SIGNOFF_VARS = -D release=$(RELEASE_SUFFIX) -D design=$(CLUSTER_JSON) -D release_settings=$(CLUSTER_POWER_SOURCES) \
   -D partition_report=build/signoff/demapper_partition$(RELEASE_SUFFIX)/report.json
 
-# center region of the top, derived in the specification, section Area recovery of the top (release 1.2)
-export CENTER_WIDTH := 40.0
+# center region of the top, derived in the specification, section Floorplan (release 1.2): the bump grid needs a
+# die of 1,266.0 um, and 34.6 um, one M7 pitch less than release 1.1's 40 um, keeps the partitions on its grid's phase
+export CENTER_WIDTH := 34.6
+
+# the drop estimate at 1.25 times release 1.1's measured workload power, 85.7 mW a partition and 10.4 mW for its
+# top, which bounds release 1.2's smaller top
+export ESTIMATE_PARTITION_POWER := 107.1
+export ESTIMATE_TOP_POWER := 13.0
 
 # the top's floorplan step and drop estimate with that center region and release 1.1's grid
 CLUSTER_INIT := flow/release_1_2/cluster_init.tcl
