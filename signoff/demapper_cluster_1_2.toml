@@ -5,112 +5,112 @@
 # the lists are written by make cluster-power-sources from the points of the floorplan's grid script
 [power]
 sources.VDD = [
-  ["M9", 8.755, 29.420], ["M9", 8.755, 39.420], ["M9", 18.755, 29.420], ["M9", 18.755, 39.420],
-  ["M9", 8.755, 129.420], ["M9", 8.755, 139.420], ["M9", 18.755, 129.420], ["M9", 18.755, 139.420],
-  ["M9", 58.755, 79.420], ["M9", 58.755, 89.420], ["M9", 68.755, 79.420], ["M9", 68.755, 89.420],
-  ["M9", 58.755, 179.420], ["M9", 58.755, 189.420], ["M9", 68.755, 179.420], ["M9", 68.755, 189.420],
-  ["M9", 108.755, 29.420], ["M9", 108.755, 39.420], ["M9", 118.755, 29.420], ["M9", 118.755, 39.420],
-  ["M9", 108.755, 129.420], ["M9", 108.755, 139.420], ["M9", 118.755, 129.420], ["M9", 118.755, 139.420],
-  ["M9", 158.755, 79.420], ["M9", 158.755, 89.420], ["M9", 168.755, 79.420], ["M9", 168.755, 89.420],
-  ["M9", 158.755, 179.420], ["M9", 158.755, 189.420], ["M9", 168.755, 179.420], ["M9", 168.755, 189.420],
-  ["M9", 208.755, 29.420], ["M9", 208.755, 39.420], ["M9", 218.755, 29.420], ["M9", 218.755, 39.420],
-  ["M9", 208.755, 129.420], ["M9", 208.755, 139.420], ["M9", 218.755, 129.420], ["M9", 218.755, 139.420],
-  ["M9", 258.755, 79.420], ["M9", 258.755, 89.420], ["M9", 268.755, 79.420], ["M9", 268.755, 89.420],
-  ["M9", 258.755, 179.420], ["M9", 258.755, 189.420], ["M9", 268.755, 179.420], ["M9", 268.755, 189.420],
-  ["M9", 308.755, 29.420], ["M9", 308.755, 39.420], ["M9", 318.755, 29.420], ["M9", 318.755, 39.420],
-  ["M9", 308.755, 129.420], ["M9", 308.755, 139.420], ["M9", 318.755, 129.420], ["M9", 318.755, 139.420],
-  ["M9", 358.755, 79.420], ["M9", 358.755, 89.420], ["M9", 368.755, 79.420], ["M9", 368.755, 89.420],
-  ["M9", 358.755, 179.420], ["M9", 358.755, 189.420], ["M9", 368.755, 179.420], ["M9", 368.755, 189.420],
-  ["M9", 408.755, 29.420], ["M9", 408.755, 39.420], ["M9", 418.755, 29.420], ["M9", 418.755, 39.420],
-  ["M9", 408.755, 129.420], ["M9", 408.755, 139.420], ["M9", 418.755, 129.420], ["M9", 418.755, 139.420],
-  ["M9", 458.755, 79.420], ["M9", 458.755, 89.420], ["M9", 468.755, 79.420], ["M9", 468.755, 89.420],
-  ["M9", 458.755, 179.420], ["M9", 458.755, 189.420], ["M9", 468.755, 179.420], ["M9", 468.755, 189.420],
-  ["M9", 508.755, 29.420], ["M9", 508.755, 39.420], ["M9", 518.755, 29.420], ["M9", 518.755, 39.420],
-  ["M9", 508.755, 129.420], ["M9", 508.755, 139.420], ["M9", 518.755, 129.420], ["M9", 518.755, 139.420],
-  ["M9", 558.755, 79.420], ["M9", 558.755, 89.420], ["M9", 568.755, 79.420], ["M9", 568.755, 89.420],
-  ["M9", 558.755, 179.420], ["M9", 558.755, 189.420], ["M9", 568.755, 179.420], ["M9", 568.755, 189.420],
-  ["M9", 608.755, 29.420], ["M9", 608.755, 39.420], ["M9", 618.755, 29.420], ["M9", 618.755, 39.420],
-  ["M9", 608.755, 129.420], ["M9", 608.755, 139.420], ["M9", 618.755, 129.420], ["M9", 618.755, 139.420],
-  ["M9", 658.755, 79.420], ["M9", 658.755, 89.420], ["M9", 668.755, 79.420], ["M9", 668.755, 89.420],
-  ["M9", 658.755, 179.420], ["M9", 658.755, 189.420], ["M9", 668.755, 179.420], ["M9", 668.755, 189.420],
-  ["M9", 708.755, 29.420], ["M9", 708.755, 39.420], ["M9", 718.755, 29.420], ["M9", 718.755, 39.420],
-  ["M9", 708.755, 129.420], ["M9", 708.755, 139.420], ["M9", 718.755, 129.420], ["M9", 718.755, 139.420],
-  ["M9", 758.755, 79.420], ["M9", 758.755, 89.420], ["M9", 768.755, 79.420], ["M9", 768.755, 89.420],
-  ["M9", 758.755, 179.420], ["M9", 758.755, 189.420], ["M9", 768.755, 179.420], ["M9", 768.755, 189.420],
-  ["M9", 808.755, 29.420], ["M9", 808.755, 39.420], ["M9", 818.755, 29.420], ["M9", 818.755, 39.420],
-  ["M9", 808.755, 129.420], ["M9", 808.755, 139.420], ["M9", 818.755, 129.420], ["M9", 818.755, 139.420],
-  ["M9", 858.755, 79.420], ["M9", 858.755, 89.420], ["M9", 868.755, 79.420], ["M9", 868.755, 89.420],
-  ["M9", 858.755, 179.420], ["M9", 858.755, 189.420], ["M9", 868.755, 179.420], ["M9", 868.755, 189.420],
-  ["M9", 908.755, 29.420], ["M9", 908.755, 39.420], ["M9", 918.755, 29.420], ["M9", 918.755, 39.420],
-  ["M9", 908.755, 129.420], ["M9", 908.755, 139.420], ["M9", 918.755, 129.420], ["M9", 918.755, 139.420],
-  ["M9", 958.755, 79.420], ["M9", 958.755, 89.420], ["M9", 968.755, 79.420], ["M9", 968.755, 89.420],
-  ["M9", 958.755, 179.420], ["M9", 958.755, 189.420], ["M9", 968.755, 179.420], ["M9", 968.755, 189.420],
-  ["M9", 1008.755, 29.420], ["M9", 1008.755, 39.420], ["M9", 1018.755, 29.420], ["M9", 1018.755, 39.420],
-  ["M9", 1008.755, 129.420], ["M9", 1008.755, 139.420], ["M9", 1018.755, 129.420], ["M9", 1018.755, 139.420],
-  ["M9", 1058.755, 79.420], ["M9", 1058.755, 89.420], ["M9", 1068.755, 79.420], ["M9", 1068.755, 89.420],
-  ["M9", 1058.755, 179.420], ["M9", 1058.755, 189.420], ["M9", 1068.755, 179.420], ["M9", 1068.755, 189.420],
-  ["M9", 1108.755, 29.420], ["M9", 1108.755, 39.420], ["M9", 1118.755, 29.420], ["M9", 1118.755, 39.420],
-  ["M9", 1108.755, 129.420], ["M9", 1108.755, 139.420], ["M9", 1118.755, 129.420], ["M9", 1118.755, 139.420],
-  ["M9", 1158.755, 79.420], ["M9", 1158.755, 89.420], ["M9", 1168.755, 79.420], ["M9", 1168.755, 89.420],
-  ["M9", 1158.755, 179.420], ["M9", 1158.755, 189.420], ["M9", 1168.755, 179.420], ["M9", 1168.755, 189.420],
-  ["M9", 1208.755, 29.420], ["M9", 1208.755, 39.420], ["M9", 1218.755, 29.420], ["M9", 1218.755, 39.420],
-  ["M9", 1208.755, 129.420], ["M9", 1208.755, 139.420], ["M9", 1218.755, 129.420], ["M9", 1218.755, 139.420],
-  ["M9", 1258.755, 79.420], ["M9", 1258.755, 89.420], ["M9", 1268.755, 79.420], ["M9", 1268.755, 89.420],
-  ["M9", 1258.755, 179.420], ["M9", 1258.755, 189.420], ["M9", 1268.755, 179.420], ["M9", 1268.755, 189.420],
+  ["M9", 6.055, 29.420], ["M9", 6.055, 39.420], ["M9", 16.055, 29.420], ["M9", 16.055, 39.420],
+  ["M9", 6.055, 129.420], ["M9", 6.055, 139.420], ["M9", 16.055, 129.420], ["M9", 16.055, 139.420],
+  ["M9", 56.055, 79.420], ["M9", 56.055, 89.420], ["M9", 66.055, 79.420], ["M9", 66.055, 89.420],
+  ["M9", 56.055, 179.420], ["M9", 56.055, 189.420], ["M9", 66.055, 179.420], ["M9", 66.055, 189.420],
+  ["M9", 106.055, 29.420], ["M9", 106.055, 39.420], ["M9", 116.055, 29.420], ["M9", 116.055, 39.420],
+  ["M9", 106.055, 129.420], ["M9", 106.055, 139.420], ["M9", 116.055, 129.420], ["M9", 116.055, 139.420],
+  ["M9", 156.055, 79.420], ["M9", 156.055, 89.420], ["M9", 166.055, 79.420], ["M9", 166.055, 89.420],
+  ["M9", 156.055, 179.420], ["M9", 156.055, 189.420], ["M9", 166.055, 179.420], ["M9", 166.055, 189.420],
+  ["M9", 206.055, 29.420], ["M9", 206.055, 39.420], ["M9", 216.055, 29.420], ["M9", 216.055, 39.420],
+  ["M9", 206.055, 129.420], ["M9", 206.055, 139.420], ["M9", 216.055, 129.420], ["M9", 216.055, 139.420],
+  ["M9", 256.055, 79.420], ["M9", 256.055, 89.420], ["M9", 266.055, 79.420], ["M9", 266.055, 89.420],
+  ["M9", 256.055, 179.420], ["M9", 256.055, 189.420], ["M9", 266.055, 179.420], ["M9", 266.055, 189.420],
+  ["M9", 306.055, 29.420], ["M9", 306.055, 39.420], ["M9", 316.055, 29.420], ["M9", 316.055, 39.420],
+  ["M9", 306.055, 129.420], ["M9", 306.055, 139.420], ["M9", 316.055, 129.420], ["M9", 316.055, 139.420],
+  ["M9", 356.055, 79.420], ["M9", 356.055, 89.420], ["M9", 366.055, 79.420], ["M9", 366.055, 89.420],
+  ["M9", 356.055, 179.420], ["M9", 356.055, 189.420], ["M9", 366.055, 179.420], ["M9", 366.055, 189.420],
+  ["M9", 406.055, 29.420], ["M9", 406.055, 39.420], ["M9", 416.055, 29.420], ["M9", 416.055, 39.420],
+  ["M9", 406.055, 129.420], ["M9", 406.055, 139.420], ["M9", 416.055, 129.420], ["M9", 416.055, 139.420],
+  ["M9", 456.055, 79.420], ["M9", 456.055, 89.420], ["M9", 466.055, 79.420], ["M9", 466.055, 89.420],
+  ["M9", 456.055, 179.420], ["M9", 456.055, 189.420], ["M9", 466.055, 179.420], ["M9", 466.055, 189.420],
+  ["M9", 506.055, 29.420], ["M9", 506.055, 39.420], ["M9", 516.055, 29.420], ["M9", 516.055, 39.420],
+  ["M9", 506.055, 129.420], ["M9", 506.055, 139.420], ["M9", 516.055, 129.420], ["M9", 516.055, 139.420],
+  ["M9", 556.055, 79.420], ["M9", 556.055, 89.420], ["M9", 566.055, 79.420], ["M9", 566.055, 89.420],
+  ["M9", 556.055, 179.420], ["M9", 556.055, 189.420], ["M9", 566.055, 179.420], ["M9", 566.055, 189.420],
+  ["M9", 606.055, 29.420], ["M9", 606.055, 39.420], ["M9", 616.055, 29.420], ["M9", 616.055, 39.420],
+  ["M9", 606.055, 129.420], ["M9", 606.055, 139.420], ["M9", 616.055, 129.420], ["M9", 616.055, 139.420],
+  ["M9", 656.055, 79.420], ["M9", 656.055, 89.420], ["M9", 666.055, 79.420], ["M9", 666.055, 89.420],
+  ["M9", 656.055, 179.420], ["M9", 656.055, 189.420], ["M9", 666.055, 179.420], ["M9", 666.055, 189.420],
+  ["M9", 706.055, 29.420], ["M9", 706.055, 39.420], ["M9", 716.055, 29.420], ["M9", 716.055, 39.420],
+  ["M9", 706.055, 129.420], ["M9", 706.055, 139.420], ["M9", 716.055, 129.420], ["M9", 716.055, 139.420],
+  ["M9", 756.055, 79.420], ["M9", 756.055, 89.420], ["M9", 766.055, 79.420], ["M9", 766.055, 89.420],
+  ["M9", 756.055, 179.420], ["M9", 756.055, 189.420], ["M9", 766.055, 179.420], ["M9", 766.055, 189.420],
+  ["M9", 806.055, 29.420], ["M9", 806.055, 39.420], ["M9", 816.055, 29.420], ["M9", 816.055, 39.420],
+  ["M9", 806.055, 129.420], ["M9", 806.055, 139.420], ["M9", 816.055, 129.420], ["M9", 816.055, 139.420],
+  ["M9", 856.055, 79.420], ["M9", 856.055, 89.420], ["M9", 866.055, 79.420], ["M9", 866.055, 89.420],
+  ["M9", 856.055, 179.420], ["M9", 856.055, 189.420], ["M9", 866.055, 179.420], ["M9", 866.055, 189.420],
+  ["M9", 906.055, 29.420], ["M9", 906.055, 39.420], ["M9", 916.055, 29.420], ["M9", 916.055, 39.420],
+  ["M9", 906.055, 129.420], ["M9", 906.055, 139.420], ["M9", 916.055, 129.420], ["M9", 916.055, 139.420],
+  ["M9", 956.055, 79.420], ["M9", 956.055, 89.420], ["M9", 966.055, 79.420], ["M9", 966.055, 89.420],
+  ["M9", 956.055, 179.420], ["M9", 956.055, 189.420], ["M9", 966.055, 179.420], ["M9", 966.055, 189.420],
+  ["M9", 1006.055, 29.420], ["M9", 1006.055, 39.420], ["M9", 1016.055, 29.420], ["M9", 1016.055, 39.420],
+  ["M9", 1006.055, 129.420], ["M9", 1006.055, 139.420], ["M9", 1016.055, 129.420], ["M9", 1016.055, 139.420],
+  ["M9", 1056.055, 79.420], ["M9", 1056.055, 89.420], ["M9", 1066.055, 79.420], ["M9", 1066.055, 89.420],
+  ["M9", 1056.055, 179.420], ["M9", 1056.055, 189.420], ["M9", 1066.055, 179.420], ["M9", 1066.055, 189.420],
+  ["M9", 1106.055, 29.420], ["M9", 1106.055, 39.420], ["M9", 1116.055, 29.420], ["M9", 1116.055, 39.420],
+  ["M9", 1106.055, 129.420], ["M9", 1106.055, 139.420], ["M9", 1116.055, 129.420], ["M9", 1116.055, 139.420],
+  ["M9", 1156.055, 79.420], ["M9", 1156.055, 89.420], ["M9", 1166.055, 79.420], ["M9", 1166.055, 89.420],
+  ["M9", 1156.055, 179.420], ["M9", 1156.055, 189.420], ["M9", 1166.055, 179.420], ["M9", 1166.055, 189.420],
+  ["M9", 1206.055, 29.420], ["M9", 1206.055, 39.420], ["M9", 1216.055, 29.420], ["M9", 1216.055, 39.420],
+  ["M9", 1206.055, 129.420], ["M9", 1206.055, 139.420], ["M9", 1216.055, 129.420], ["M9", 1216.055, 139.420],
+  ["M9", 1256.055, 79.420], ["M9", 1256.055, 89.420], ["M9", 1266.055, 79.420], ["M9", 1266.055, 89.420],
+  ["M9", 1256.055, 179.420], ["M9", 1256.055, 189.420], ["M9", 1266.055, 179.420], ["M9", 1266.055, 189.420],
 ]
 sources.VSS = [
-  ["M9", 3.755, 74.420], ["M9", 3.755, 84.420], ["M9", 13.755, 74.420], ["M9", 13.755, 84.420],
-  ["M9", 3.755, 174.420], ["M9", 3.755, 184.420], ["M9", 13.755, 174.420], ["M9", 13.755, 184.420],
-  ["M9", 53.755, 24.420], ["M9", 53.755, 34.420], ["M9", 63.755, 24.420], ["M9", 63.755, 34.420],
-  ["M9", 53.755, 124.420], ["M9", 53.755, 134.420], ["M9", 63.755, 124.420], ["M9", 63.755, 134.420],
-  ["M9", 103.755, 74.420], ["M9", 103.755, 84.420], ["M9", 113.755, 74.420], ["M9", 113.755, 84.420],
-  ["M9", 103.755, 174.420], ["M9", 103.755, 184.420], ["M9", 113.755, 174.420], ["M9", 113.755, 184.420],
-  ["M9", 153.755, 24.420], ["M9", 153.755, 34.420], ["M9", 163.755, 24.420], ["M9", 163.755, 34.420],
-  ["M9", 153.755, 124.420], ["M9", 153.755, 134.420], ["M9", 163.755, 124.420], ["M9", 163.755, 134.420],
-  ["M9", 203.755, 74.420], ["M9", 203.755, 84.420], ["M9", 213.755, 74.420], ["M9", 213.755, 84.420],
-  ["M9", 203.755, 174.420], ["M9", 203.755, 184.420], ["M9", 213.755, 174.420], ["M9", 213.755, 184.420],
-  ["M9", 253.755, 24.420], ["M9", 253.755, 34.420], ["M9", 263.755, 24.420], ["M9", 263.755, 34.420],
-  ["M9", 253.755, 124.420], ["M9", 253.755, 134.420], ["M9", 263.755, 124.420], ["M9", 263.755, 134.420],
-  ["M9", 303.755, 74.420], ["M9", 303.755, 84.420], ["M9", 313.755, 74.420], ["M9", 313.755, 84.420],
-  ["M9", 303.755, 174.420], ["M9", 303.755, 184.420], ["M9", 313.755, 174.420], ["M9", 313.755, 184.420],
-  ["M9", 353.755, 24.420], ["M9", 353.755, 34.420], ["M9", 363.755, 24.420], ["M9", 363.755, 34.420],
-  ["M9", 353.755, 124.420], ["M9", 353.755, 134.420], ["M9", 363.755, 124.420], ["M9", 363.755, 134.420],
-  ["M9", 403.755, 74.420], ["M9", 403.755, 84.420], ["M9", 413.755, 74.420], ["M9", 413.755, 84.420],
-  ["M9", 403.755, 174.420], ["M9", 403.755, 184.420], ["M9", 413.755, 174.420], ["M9", 413.755, 184.420],
-  ["M9", 453.755, 24.420], ["M9", 453.755, 34.420], ["M9", 463.755, 24.420], ["M9", 463.755, 34.420],
-  ["M9", 453.755, 124.420], ["M9", 453.755, 134.420], ["M9", 463.755, 124.420], ["M9", 463.755, 134.420],
-  ["M9", 503.755, 74.420], ["M9", 503.755, 84.420], ["M9", 513.755, 74.420], ["M9", 513.755, 84.420],
-  ["M9", 503.755, 174.420], ["M9", 503.755, 184.420], ["M9", 513.755, 174.420], ["M9", 513.755, 184.420],
-  ["M9", 553.755, 24.420], ["M9", 553.755, 34.420], ["M9", 563.755, 24.420], ["M9", 563.755, 34.420],
-  ["M9", 553.755, 124.420], ["M9", 553.755, 134.420], ["M9", 563.755, 124.420], ["M9", 563.755, 134.420],
-  ["M9", 603.755, 74.420], ["M9", 603.755, 84.420], ["M9", 613.755, 74.420], ["M9", 613.755, 84.420],
-  ["M9", 603.755, 174.420], ["M9", 603.755, 184.420], ["M9", 613.755, 174.420], ["M9", 613.755, 184.420],
-  ["M9", 653.755, 24.420], ["M9", 653.755, 34.420], ["M9", 663.755, 24.420], ["M9", 663.755, 34.420],
-  ["M9", 653.755, 124.420], ["M9", 653.755, 134.420], ["M9", 663.755, 124.420], ["M9", 663.755, 134.420],
-  ["M9", 703.755, 74.420], ["M9", 703.755, 84.420], ["M9", 713.755, 74.420], ["M9", 713.755, 84.420],
-  ["M9", 703.755, 174.420], ["M9", 703.755, 184.420], ["M9", 713.755, 174.420], ["M9", 713.755, 184.420],
-  ["M9", 753.755, 24.420], ["M9", 753.755, 34.420], ["M9", 763.755, 24.420], ["M9", 763.755, 34.420],
-  ["M9", 753.755, 124.420], ["M9", 753.755, 134.420], ["M9", 763.755, 124.420], ["M9", 763.755, 134.420],
-  ["M9", 803.755, 74.420], ["M9", 803.755, 84.420], ["M9", 813.755, 74.420], ["M9", 813.755, 84.420],
-  ["M9", 803.755, 174.420], ["M9", 803.755, 184.420], ["M9", 813.755, 174.420], ["M9", 813.755, 184.420],
-  ["M9", 853.755, 24.420], ["M9", 853.755, 34.420], ["M9", 863.755, 24.420], ["M9", 863.755, 34.420],
-  ["M9", 853.755, 124.420], ["M9", 853.755, 134.420], ["M9", 863.755, 124.420], ["M9", 863.755, 134.420],
-  ["M9", 903.755, 74.420], ["M9", 903.755, 84.420], ["M9", 913.755, 74.420], ["M9", 913.755, 84.420],
-  ["M9", 903.755, 174.420], ["M9", 903.755, 184.420], ["M9", 913.755, 174.420], ["M9", 913.755, 184.420],
-  ["M9", 953.755, 24.420], ["M9", 953.755, 34.420], ["M9", 963.755, 24.420], ["M9", 963.755, 34.420],
-  ["M9", 953.755, 124.420], ["M9", 953.755, 134.420], ["M9", 963.755, 124.420], ["M9", 963.755, 134.420],
-  ["M9", 1003.755, 74.420], ["M9", 1003.755, 84.420], ["M9", 1013.755, 74.420], ["M9", 1013.755, 84.420],
-  ["M9", 1003.755, 174.420], ["M9", 1003.755, 184.420], ["M9", 1013.755, 174.420], ["M9", 1013.755, 184.420],
-  ["M9", 1053.755, 24.420], ["M9", 1053.755, 34.420], ["M9", 1063.755, 24.420], ["M9", 1063.755, 34.420],
-  ["M9", 1053.755, 124.420], ["M9", 1053.755, 134.420], ["M9", 1063.755, 124.420], ["M9", 1063.755, 134.420],
-  ["M9", 1103.755, 74.420], ["M9", 1103.755, 84.420], ["M9", 1113.755, 74.420], ["M9", 1113.755, 84.420],
-  ["M9", 1103.755, 174.420], ["M9", 1103.755, 184.420], ["M9", 1113.755, 174.420], ["M9", 1113.755, 184.420],
-  ["M9", 1153.755, 24.420], ["M9", 1153.755, 34.420], ["M9", 1163.755, 24.420], ["M9", 1163.755, 34.420],
-  ["M9", 1153.755, 124.420], ["M9", 1153.755, 134.420], ["M9", 1163.755, 124.420], ["M9", 1163.755, 134.420],
-  ["M9", 1203.755, 74.420], ["M9", 1203.755, 84.420], ["M9", 1213.755, 74.420], ["M9", 1213.755, 84.420],
-  ["M9", 1203.755, 174.420], ["M9", 1203.755, 184.420], ["M9", 1213.755, 174.420], ["M9", 1213.755, 184.420],
-  ["M9", 1253.755, 24.420], ["M9", 1253.755, 34.420], ["M9", 1263.755, 24.420], ["M9", 1263.755, 34.420],
-  ["M9", 1253.755, 124.420], ["M9", 1253.755, 134.420], ["M9", 1263.755, 124.420], ["M9", 1263.755, 134.420],
+  ["M9", 1.055, 74.420], ["M9", 1.055, 84.420], ["M9", 11.055, 74.420], ["M9", 11.055, 84.420],
+  ["M9", 1.055, 174.420], ["M9", 1.055, 184.420], ["M9", 11.055, 174.420], ["M9", 11.055, 184.420],
+  ["M9", 51.055, 24.420], ["M9", 51.055, 34.420], ["M9", 61.055, 24.420], ["M9", 61.055, 34.420],
+  ["M9", 51.055, 124.420], ["M9", 51.055, 134.420], ["M9", 61.055, 124.420], ["M9", 61.055, 134.420],
+  ["M9", 101.055, 74.420], ["M9", 101.055, 84.420], ["M9", 111.055, 74.420], ["M9", 111.055, 84.420],
+  ["M9", 101.055, 174.420], ["M9", 101.055, 184.420], ["M9", 111.055, 174.420], ["M9", 111.055, 184.420],
+  ["M9", 151.055, 24.420], ["M9", 151.055, 34.420], ["M9", 161.055, 24.420], ["M9", 161.055, 34.420],
+  ["M9", 151.055, 124.420], ["M9", 151.055, 134.420], ["M9", 161.055, 124.420], ["M9", 161.055, 134.420],
+  ["M9", 201.055, 74.420], ["M9", 201.055, 84.420], ["M9", 211.055, 74.420], ["M9", 211.055, 84.420],
+  ["M9", 201.055, 174.420], ["M9", 201.055, 184.420], ["M9", 211.055, 174.420], ["M9", 211.055, 184.420],
+  ["M9", 251.055, 24.420], ["M9", 251.055, 34.420], ["M9", 261.055, 24.420], ["M9", 261.055, 34.420],
+  ["M9", 251.055, 124.420], ["M9", 251.055, 134.420], ["M9", 261.055, 124.420], ["M9", 261.055, 134.420],
+  ["M9", 301.055, 74.420], ["M9", 301.055, 84.420], ["M9", 311.055, 74.420], ["M9", 311.055, 84.420],
+  ["M9", 301.055, 174.420], ["M9", 301.055, 184.420], ["M9", 311.055, 174.420], ["M9", 311.055, 184.420],
+  ["M9", 351.055, 24.420], ["M9", 351.055, 34.420], ["M9", 361.055, 24.420], ["M9", 361.055, 34.420],
+  ["M9", 351.055, 124.420], ["M9", 351.055, 134.420], ["M9", 361.055, 124.420], ["M9", 361.055, 134.420],
+  ["M9", 401.055, 74.420], ["M9", 401.055, 84.420], ["M9", 411.055, 74.420], ["M9", 411.055, 84.420],
+  ["M9", 401.055, 174.420], ["M9", 401.055, 184.420], ["M9", 411.055, 174.420], ["M9", 411.055, 184.420],
+  ["M9", 451.055, 24.420], ["M9", 451.055, 34.420], ["M9", 461.055, 24.420], ["M9", 461.055, 34.420],
+  ["M9", 451.055, 124.420], ["M9", 451.055, 134.420], ["M9", 461.055, 124.420], ["M9", 461.055, 134.420],
+  ["M9", 501.055, 74.420], ["M9", 501.055, 84.420], ["M9", 511.055, 74.420], ["M9", 511.055, 84.420],
+  ["M9", 501.055, 174.420], ["M9", 501.055, 184.420], ["M9", 511.055, 174.420], ["M9", 511.055, 184.420],
+  ["M9", 551.055, 24.420], ["M9", 551.055, 34.420], ["M9", 561.055, 24.420], ["M9", 561.055, 34.420],
+  ["M9", 551.055, 124.420], ["M9", 551.055, 134.420], ["M9", 561.055, 124.420], ["M9", 561.055, 134.420],
+  ["M9", 601.055, 74.420], ["M9", 601.055, 84.420], ["M9", 611.055, 74.420], ["M9", 611.055, 84.420],
+  ["M9", 601.055, 174.420], ["M9", 601.055, 184.420], ["M9", 611.055, 174.420], ["M9", 611.055, 184.420],
+  ["M9", 651.055, 24.420], ["M9", 651.055, 34.420], ["M9", 661.055, 24.420], ["M9", 661.055, 34.420],
+  ["M9", 651.055, 124.420], ["M9", 651.055, 134.420], ["M9", 661.055, 124.420], ["M9", 661.055, 134.420],
+  ["M9", 701.055, 74.420], ["M9", 701.055, 84.420], ["M9", 711.055, 74.420], ["M9", 711.055, 84.420],
+  ["M9", 701.055, 174.420], ["M9", 701.055, 184.420], ["M9", 711.055, 174.420], ["M9", 711.055, 184.420],
+  ["M9", 751.055, 24.420], ["M9", 751.055, 34.420], ["M9", 761.055, 24.420], ["M9", 761.055, 34.420],
+  ["M9", 751.055, 124.420], ["M9", 751.055, 134.420], ["M9", 761.055, 124.420], ["M9", 761.055, 134.420],
+  ["M9", 801.055, 74.420], ["M9", 801.055, 84.420], ["M9", 811.055, 74.420], ["M9", 811.055, 84.420],
+  ["M9", 801.055, 174.420], ["M9", 801.055, 184.420], ["M9", 811.055, 174.420], ["M9", 811.055, 184.420],
+  ["M9", 851.055, 24.420], ["M9", 851.055, 34.420], ["M9", 861.055, 24.420], ["M9", 861.055, 34.420],
+  ["M9", 851.055, 124.420], ["M9", 851.055, 134.420], ["M9", 861.055, 124.420], ["M9", 861.055, 134.420],
+  ["M9", 901.055, 74.420], ["M9", 901.055, 84.420], ["M9", 911.055, 74.420], ["M9", 911.055, 84.420],
+  ["M9", 901.055, 174.420], ["M9", 901.055, 184.420], ["M9", 911.055, 174.420], ["M9", 911.055, 184.420],
+  ["M9", 951.055, 24.420], ["M9", 951.055, 34.420], ["M9", 961.055, 24.420], ["M9", 961.055, 34.420],
+  ["M9", 951.055, 124.420], ["M9", 951.055, 134.420], ["M9", 961.055, 124.420], ["M9", 961.055, 134.420],
+  ["M9", 1001.055, 74.420], ["M9", 1001.055, 84.420], ["M9", 1011.055, 74.420], ["M9", 1011.055, 84.420],
+  ["M9", 1001.055, 174.420], ["M9", 1001.055, 184.420], ["M9", 1011.055, 174.420], ["M9", 1011.055, 184.420],
+  ["M9", 1051.055, 24.420], ["M9", 1051.055, 34.420], ["M9", 1061.055, 24.420], ["M9", 1061.055, 34.420],
+  ["M9", 1051.055, 124.420], ["M9", 1051.055, 134.420], ["M9", 1061.055, 124.420], ["M9", 1061.055, 134.420],
+  ["M9", 1101.055, 74.420], ["M9", 1101.055, 84.420], ["M9", 1111.055, 74.420], ["M9", 1111.055, 84.420],
+  ["M9", 1101.055, 174.420], ["M9", 1101.055, 184.420], ["M9", 1111.055, 174.420], ["M9", 1111.055, 184.420],
+  ["M9", 1151.055, 24.420], ["M9", 1151.055, 34.420], ["M9", 1161.055, 24.420], ["M9", 1161.055, 34.420],
+  ["M9", 1151.055, 124.420], ["M9", 1151.055, 134.420], ["M9", 1161.055, 124.420], ["M9", 1161.055, 134.420],
+  ["M9", 1201.055, 74.420], ["M9", 1201.055, 84.420], ["M9", 1211.055, 74.420], ["M9", 1211.055, 84.420],
+  ["M9", 1201.055, 174.420], ["M9", 1201.055, 184.420], ["M9", 1211.055, 174.420], ["M9", 1211.055, 184.420],
+  ["M9", 1251.055, 24.420], ["M9", 1251.055, 34.420], ["M9", 1261.055, 24.420], ["M9", 1261.055, 34.420],
+  ["M9", 1251.055, 124.420], ["M9", 1251.055, 134.420], ["M9", 1261.055, 124.420], ["M9", 1261.055, 134.420],
 ]
 
 # the directed bench of the cluster top

@@ -34,11 +34,11 @@ files = [
   "rtl/release_1_1/window_buffer.sv",
   "rtl/matrix/matrix_pkg.sv",
   "rtl/cells/reset_sync.sv",
-  "rtl/matrix/matrix_column0.sv",
-  "rtl/matrix/matrix_column1.sv",
-  "rtl/matrix/matrix_column2.sv",
+  "rtl/release_1_2/matrix_column0.sv",
+  "rtl/release_1_2/matrix_column1.sv",
+  "rtl/release_1_2/matrix_column2.sv",
   "rtl/matrix/matrix_multiplier.sv",
-  "rtl/matrix/matrix_pipeline.sv",
+  "rtl/release_1_2/matrix_pipeline.sv",
   "rtl/matrix/matrix_root.sv",
   "rtl/top/demapper_cluster.sv",
   "rtl/top/spine_head.sv",
