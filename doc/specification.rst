@@ -138,23 +138,84 @@ comparison with d. The first update of a window is the vector with
 Spacing at the matrix pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Partition p sits at hop ``h(p)`` from the spine head: 4 - p for partitions 0
-to 3 and p - 3 for partitions 4 to 7. The close of pair k of partition p is in
-beat ``32 d + 4 k + c`` (mod 3072, where ``c = p mod 4``), and its sum reaches
-the matrix pipeline a fixed number of cycles plus ``2 h`` later. Modulo 3072
-the arrival is
+Partition p sits at hop h(p) from the spine head: 4 - p for partitions 0 to
+3 and p - 3 for partitions 4 to 7. It takes the beats whose count modulo 4
+is ``c = p mod 4``, so the close of window j (j = 1, 2, ...) of its pair k
+is in beat ``32 (d + 96 j) + 4 k + c``, counted from beat 0 of the
+alignment. A beat on ``eq_data`` in cycle t brings its window's sum to the
+matrix pipeline, as the sum's first beat, in cycle ``t + 6 + 2 h``:
 
-``a(p, k) = 388 k + 32 * (p + floor(p / 2)) + c + 2 h``.
+=====================================  ======  ==========================
+Register                               Cycles  Module
+=====================================  ======  ==========================
+input register of the head             1       ``spine_head``
+lane register of each partition        h       ``spine_stage``
+slot register                          1       ``frame_schedule``
+window register                        1       ``frame_schedule``
+held residual (``add_valid``)          1       ``covariance_accumulator``
+slice register, first beat of the sum  1       ``covariance_accumulator``
+sum register of each partition         h       ``spine_stage``
+sum register of the head               1       ``spine_head``
+=====================================  ======  ==========================
 
-The term ``c + 2 h`` lies between 2 and 11. Between two partitions of one
-pair index the first term differs by at least 32, so arrivals are at least
-23 cycles apart. Between pair indices the gap is at least 59 cycles, and the
-wrap from pair 7 of partition 7 (3047) to pair 0 of partition 0 (3080) is 33
-cycles. Every two sums therefore reach the matrix pipeline at least 23
-cycles apart at full rate. Bubbles only add cycles between beats, so the
-spacing holds for any stream. The matrix pipeline accepts a matrix every 16
-cycles, the sum and coefficient buses carry one 4-beat packet per matrix,
-and no two packets meet on either bus.
+At full rate, with beat 0 in cycle 0, the sum of pair k of partition p in
+window j therefore arrives in cycle
+
+``a = 3072 j + 388 k + 32 (p + floor(p / 2)) + c + 2 h + 6``
+
+where ``c + 2 h + 6`` is 14, 13, 12, 11, 8, 11, 14 and 17 for partitions 0
+to 7. The sums of a window come in the order of the pair index and, within
+it, of the partition. The gaps between consecutive arrivals are:
+
+===================================================  ============  =========
+Between                                              Gap (cycles)  Per frame
+===================================================  ============  =========
+partitions 0 and 1, and 2 and 3, of one pair index   31            16
+partitions 4 and 5, and 6 and 7                      35            16
+partitions 3 and 4                                   61            8
+partitions 1 and 2                                   63            8
+partitions 5 and 6                                   67            8
+partition 7 of pair k and partition 0 of pair k + 1  65            7
+partition 7 of pair 7 and partition 0 of pair 0 of   33            1
+the next window
+===================================================  ============  =========
+
+Every two sums therefore reach the matrix pipeline at least 31 cycles apart
+at full rate. ``flow/release_1_2/sum_spacing.py`` enumerates the arrival of
+every sum of three frames after an alignment from the terms and registers
+of the RTL and finds exactly these gaps, and ``make RELEASE=1.2
+sum-spacing`` fails if any is below 31 cycles.
+
+Window 0 of each pair sends no sum, so the first sum after an alignment is
+that of partition 0, pair 0, window 1 in cycle 3086, and the first frame
+already follows the table. A core reset clears the pipeline's schedule, and
+the next alignment again leaves at least 3,086 cycles before the first sum.
+A partition in the memory test takes no beat and closes no window, which
+only removes sums.
+
+Invalid beats only widen the gaps. Two closes in beats b1 < b2 of
+partitions at hops h1 and h2 arrive ``(t(b2) - t(b1)) + 2 (h2 - h1)``
+cycles apart, where t(b) is the cycle of beat b on ``eq_data``. Every
+register on the path is loaded in every cycle, so a gapped or stopped
+stream makes ``t(b2) - t(b1)`` larger than ``b2 - b1`` and leaves the hop
+term unchanged. Each difference is thus at least its full-rate value.
+Closes lie at least 33 beats apart and the hop terms of two partitions
+differ by at most 6 cycles, so no sum overtakes another, and the order and
+the minimum of 31 cycles hold for any stream.
+
+Two sums keep their spacing at every spine stage that both pass, because
+both take the same registers from there to the head, and their coefficient
+packets leave the pipeline a fixed number of cycles after them. The matrix
+pipeline of releases 1.0 and 1.1 accepts a sum every 16 cycles and that of
+release 1.2 every 31 (section Area recovery of the top (release 1.2)). The
+sum and coefficient buses carry one 4-beat packet per matrix, and no two
+packets meet on either bus.
+
+In nine runs of the cluster testbench under a monitor that reads it through
+hierarchical names (``make RELEASE=1.2 schedule-runs``), each of 2,421 sums
+reached the matrix pipeline ``6 + 2 h`` cycles after its close beat, in the
+order of the beats. The least gap was 31 cycles at full rate and 37 cycles
+in the run with bubbles (run record: release 1.2 schedule).
 
 Coefficient deadline
 ~~~~~~~~~~~~~~~~~~~~
@@ -169,6 +230,52 @@ that cycle, the partition sets the sticky bit ``LATE_COEFFICIENT`` of its
 status register in cycle ``T + 97 - h``, whether the write comes later or
 not at all, and an assertion in the RTL fails. Windows of a partition close
 at least 384 beats apart, so one watch covers all eight pairs.
+
+The write of the row follows the close by a fixed number of cycles but for
+its wait behind the coefficient memory's reads. With L the latency of the
+matrix pipeline (its first coefficient beat L cycles after the sum's first
+beat, 47 in every release), the steps are:
+
+==================================================  ================  ==================================
+Step                                                Cycle             Register
+==================================================  ================  ==================================
+close seen                                          T + 2             window register, ``frame_schedule``
+sum's first beat at the matrix pipeline             T + 5 + h         sum register of the head
+first coefficient beat leaves the pipeline          T + 5 + h + L     ``out_valid``, ``matrix_pipeline``
+first beat in the head's coefficient register       T + 6 + h + L     ``spine_head``
+first beat in the partition's coefficient register  T + 6 + 2 h + L   ``spine_stage``, h hops
+last beat captured, write pending                   T + 9 + 2 h + L   ``coefficient_memory``
+write, earliest                                     T + 10 + 2 h + L  ``coefficient_memory``
+write, latest                                       T + 13 + 2 h + L  after three reads in a row
+==================================================  ================  ==================================
+
+A pending write takes the first cycle without a read, and no more than
+three reads follow each other (section Second read of the W row), so the
+write comes at most four cycles after the packet's last beat. Against the
+deadline of ``T + 95 - h`` this leaves a margin of ``82 - 3 h - L`` cycles,
+which is smallest at hop 4:
+
+===  ==========  ======  ======  ======  ======  ======
+Hop  Partitions  L = 47  L = 48  L = 49  L = 50  L = 51
+===  ==========  ======  ======  ======  ======  ======
+1    3, 4        32      31      30      29      28
+2    2, 5        29      28      27      26      25
+3    1, 6        26      25      24      23      22
+4    0, 7        23      22      21      20      19
+===  ==========  ======  ======  ======  ======  ======
+
+Both sides of the head have the same registers, so partitions at the same
+hop have the same margin. A pipeline latency of up to 68 cycles leaves at
+least two cycles at hop 4. ``flow/release_1_2/deadline_margin.py`` derives
+the table from the RTL for any L (``make RELEASE=1.2 deadline-margin``,
+with ``MATRIX_LATENCY`` for a latency that the RTL does not give) and fails
+below two cycles at any hop.
+
+In nine monitored runs of the cluster testbench every coefficient packet
+and write came at its derived cycle. The run with bubbles made writes wait
+the full three cycles at every hop and gave the watch a least slack of 23
+cycles at hop 4, the derived margin at L = 47. The other runs waited at most
+two cycles (run record: release 1.2 schedule).
 
 Partition datapath
 ------------------
@@ -488,7 +595,7 @@ same data and tag, and only the valids tell them apart.
 Sums must start at least 16 cycles apart across both buses. ``overrun`` is
 high for one cycle, one cycle after a sum starts less than 16 cycles after the
 previous one, and the coefficients of both sums are then undefined. The
-window schedule keeps every two sums at least 23 cycles apart.
+window schedule keeps every two sums at least 31 cycles apart.
 
 ``reset`` clears the schedule in one cycle, so a sum in flight is dropped and
 no coefficient packet leaves until a new sum has passed. A sum whose first
@@ -2363,3 +2470,144 @@ the driver first, so a beat that the spine drops is expected. It stays a
 listed miss (run records: cluster run reset_ring in the event simulator,
 release 1.1 second W read, and release 1.1 partition units, sizes and
 tests).
+
+Area recovery of the top (release 1.2)
+--------------------------------------
+
+Release 1.2 is a derivative of release 1.1 whose top holds fewer cells. Its
+function and interface are release 1.1's: the same ports and their order
+along each edge, clocks, modes, port budgets, 85 cycles from ``eq_data`` to
+``llr_data``, the same LLRs bit for bit at ``CANDIDATES`` = 2, the same W
+bit for bit from the matrix pipeline (whose model is unchanged), the same 80
+macros, BIST, TAP, ring, full scan with placement-ordered, balanced chains
+and lockup latches, spare cells and ECO stage. Its changed units are copies
+in ``rtl/release_1_2`` under the same module names, listed by
+``designs/demapper_cluster_1_2.json``, and ``make RELEASE=1.2`` builds it
+in ``build/release_1_2`` and signs it off under the names
+``demapper_partition-1.2`` and ``demapper_cluster-1.2`` with the same
+limits.
+
+The partition is release 1.1's, reused as a hard block. Release 1.2 builds
+it with release 1.1's settings from the same files, and ``make RELEASE=1.2
+partition-identity`` compares the 13 files that the top reads (netlist,
+DEF, database, extraction, GDS, chain table, abstract, and the three timing
+views and extractions) with the hashes of release 1.1's signed-off block in
+``flow/release_1_2/partition_1_1_hashes.tsv``. The GDS is compared with its
+date records cleared, because each stream-out writes its own date.
+
+Matrix pipeline at 31 cycles
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sums reach the matrix pipeline at least 31 cycles apart (section Spacing at
+the matrix pipeline), where the pipeline of release 1.1 accepts one every 16
+cycles. Release 1.2's pipeline accepts every sum in the cycle in which it
+arrives, at any spacing of 31 cycles or more, and has no input queue,
+because stream gaps give every spacing from 31 upward. Every shared unit
+therefore serves one sum within 31 consecutive cycles, and a register
+written in step a for a sum is last read for it by step a + 31. The longest
+life of a register is 23 cycles (W_10 and W_11, from steps 24 and 23 to
+steps 47 and 46). ``overrun`` pulses one cycle after a sum starts less than
+31 cycles after the previous one, and ``MATRIX_OVERRUN`` reports it as
+before. The latency stays at 47 cycles.
+
+==============================================  ==============  ======
+Unit                                            Steps of a sum  Cycles
+==============================================  ==============  ======
+first multiplier pair (column 0)                6 to 23         18
+shared multiplier pair (columns 1 and 2)        18 to 45        28
+shared scaling shifter and its amount register  20 to 48        29
+shared update adder                             25 to 43        19
+rounding of the partial rows                    30 to 44        15
+first root unit (pivots 0 and 1)                2 to 21         20
+second root unit (pivots 2 and 3)               26 to 45        20
+==============================================  ==============  ======
+
+=======  ===========================================================
+Cycle    Step (cycle 0 holds the sum's first beat)
+=======  ===========================================================
+0..3     sum beats (beat 1 takes beat 0's register)
+1        the four diagonal terms with loading
+2        root of pivot 0
+6..21    column 0 and the first column of the inverse, first pair
+14       root of pivot 1
+18..29   column 1, W_11, W_10 and the second row of the inverse,
+         shared pair
+23       square of L_31 on the first pair, diagonal term 3 updated
+         in step 26
+26       root of pivot 2
+30..45   column 2, W_22, W_20, W_21 and the last row of the inverse,
+         shared pair (step 41 idle)
+38       root of pivot 3
+46..49   coefficient packet
+=======  ===========================================================
+
+The two columns that share a pair drive its operands at zero while idle, and
+the pair takes the OR of both columns' operands. The assertion
+``pair_owned`` fails when an idle column drives one.
+
+One root unit for all four pivots would have to take them within 31
+cycles, a cadence of about 10 cycles. Each column costs 12 register stages
+on the pivot's path: four in the root unit, three for the product of L and
+one for its rounding, three for the square and one for the update. The
+pivots thus stand at steps 2, 14, 26 and 38, and one unit would serve a sum
+over 44 cycles. A cadence of 10 needs two of these stages folded into
+others, each then deeper than the clock allows, so the two root units stay.
+
+Each lever was counted before it was built and then measured by synthesis
+of the pipeline with its modules kept apart (run record: release 1.2 first
+synthesis):
+
+=================================================  =========================  ======================
+Lever                                              Counted                    Measured, cells /
+                                                                              registers
+=================================================  =========================  ======================
+one multiplier pair fewer, columns 1 and 2         about -2,477 cells,        -2,136 / -291
+sharing the other                                  -330 registers, plus 88
+                                                   OR bits and 38 registers
+one scaling shifter, update adder and saturation   -500 to -700 cells         -1,275 / -5
+for both columns of the shared pair
+registers merged under the 31-cycle rule           423 registers              -835 / -411
+beat, shift and tag registers, pivot 1 with        140 registers              -488 / -140
+diagonal term 2
+column 0's last products straight into the         156 registers              -422 / -156
+shared pair's row accumulators
+latency back to 47 cycles (L_31 squared on the     +70 select bits            +16 / -1
+first pair)
+registers reused after their last read             94 registers               -287 / -94
+(V_32, diagonal term 3, L_32)
+=================================================  =========================  ======================
+
+Clamping each term as it arrives would save 181 cells more but deepens the
+input stage by 34 ps at synthesis, so the terms are clamped where they are
+read. A counter with decoders in place of the step delay would sit on the
+select paths of the update adders, which are the critical stage, so the
+one-hot step delay stays. The spine head's 714 port registers take a beat
+every cycle, and the TAP and the ring node take a bit or a word as it
+passes, so no rate argument applies to them.
+
+Floorplan (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The cluster keeps release 1.1's floorplan, partition and grid, with a
+narrower center region. In release 1.1 the top's cells in the center gap
+take 4,030 um2 of the 40 x 213.3 um of rows, 47%. Release 1.2's top
+synthesizes to 76% of release 1.1's area, so its routed cells need about
+3,050 um2, which at the same density is a center of 30.3 um. The bump grid
+binds first: below a die width of 1,266.0 um the outermost pads of the
+edge-aligned columns leave the die, the grid falls back to 25 columns (100
+pads in place of 104), and the drop estimate gives 1.36 to 1.55% in place
+of 1.17%. Scaled by the ratio of sign-off to estimate in release 1.1 (1.50
+on VDD and 1.65 on VSS) that is 2.0 to 2.6%, over the top's 2.0% share,
+and at the 15 um narrower die of 1,257.4 um still 1.85 and 2.28% (run
+record: drop estimate of release 1.2 before its outline). The center
+therefore stays at 33.52 um or wider.
+
+At 33.52 um the east partitions stand 6.48 um west of release 1.1's, and the
+core grid's M7 pair next to P4 then crosses the edge of P4's halo, where
+its V6 arrays came 188 times too close to those of P4's own grid in the
+first routed layout. A center of 34.6 um, one M7 pitch (5.4 um) narrower
+than release 1.1's, keeps every partition on release 1.1's phase to the M7
+pitch, and the same layout then routes with no marker. The die is
+1,267.11 x 213.84 um (5.925:1), 5.40 um narrower than release 1.1's, with
+26 bump columns, the outermost 8.55 um from the edges, and the estimate
+gives 1.18% on VDD and 1.04% on VSS, as release 1.1's.
