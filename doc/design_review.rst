@@ -630,3 +630,124 @@ that come with its floorplan.
        of the same top (``tb/demapper_cluster_directed_tb.sv``).
      - the mutants check of release 1.1 with the directed testbench, in the
        release 1.1 sign-off run
+
+Review of the top's area-recovery plan
+--------------------------------------
+
+The plan of release 1.2 was reviewed against release 1.1's top and its
+sign-off before the derivative was built, and the records of release 1.1
+were read against their runs. Each case was worked through the per-unit
+sizes of release 1.1's top (run record: top at release 1.1, per unit) and
+the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 58
+     - One root unit for all four pivots, at roots in cycles 2, 14, 26 and
+       38 of a sum: P0 and P1 of one pair index arrive 31 cycles apart at
+       full rate, and five invalid beats make it 36, so P1's pivot 0 would
+       need the unit in P0's pivot 3 cycle. The full-rate enumeration never
+       sees 36, and an overrun check at 31 would stay silent while both W
+       are wrong.
+     - serious
+     - Every shared unit and register serves one sum within 31 consecutive
+       cycles, so any spacing of 31 or more is accepted. The pivot's path
+       costs 12 register stages a column, so one root unit cannot hold, and
+       two stay (specification, section Matrix pipeline at 31 cycles).
+     - the matrix pipeline's testbench sweeping every spacing from 31 to 59
+       cycles against the model, and 30, where the overrun must fire
+       (``make RELEASE=1.2 unit-matrix-pipeline``)
+   * - 59
+     - A 32-cycle interval behind a one-sum input register: P1's sum waits
+       one cycle behind P0's, and P3's behind P2's, for 16 of the 64 sums of
+       every frame. The requirements bound the matrix path without
+       contention.
+     - serious
+     - The variant is dropped. Every sum is accepted in the cycle in which
+       it arrives, and the latency stays at 47 cycles.
+     - the same testbench at a spacing of exactly 31, the deadline's
+       assertion and the schedule monitor in every run (run record: release
+       1.2 schedule)
+   * - 60
+     - The cell target: the top must lose 6,882 of 20,882 cells. W's
+       arithmetic needs 84 real 20 by 17 products a sum, which at one sum
+       every 31 cycles keep at least three multipliers busy, and the spine
+       head's 714 port registers, the TAP and the ring node have no rate to
+       share.
+     - serious (estimate)
+     - The plan expects 16,000 to 17,500 cells, and the count before
+       building set it. A miss of 14,000 stays in the pending list with the
+       best figure and what limits it.
+     - the per-unit table of the top before and after, with each lever's
+       counted and measured saving (run record: release 1.2 first
+       synthesis)
+   * - 61
+     - Narrowing the die by 15 um to 1,257.4 um (5.88:1): the edge-aligned
+       bump grid's outermost pads would leave the die, the grid falls back
+       to 100 pads, and scaling release 1.1's estimate gives about 2.2% in
+       the top against its 2.0%.
+     - serious (estimate)
+     - The die stays at 1,266.0 um or wider unless a drop estimate of the
+       narrower grid meets 2.0% first. It does not, and the center of 34.6
+       um gives 1,267.11 um.
+     - the drop estimate on the chosen and the narrower grids (run record:
+       drop estimate of release 1.2 before its outline), then the
+       sign-off's ir check and the drop at 1.25 times functional and shift
+       power in the release 1.2 run
+   * - 62
+     - The cluster run ``reset_ring`` fails in the event simulator with one
+       ``llr_valid`` missing at input beat 8595, on releases 1.0 and 1.1.
+       The records gave the simulator as the cause, but no run showed it,
+       and an unknown value from the ring's reset that a two-state
+       simulator hides would be a design fault.
+     - serious
+     - The first diverging signal is the spine head's reset, at a reset
+       that the testbench asserts on a ``clk`` edge in the time step in
+       which its stream driver records that edge's beat. The event
+       simulator runs the driver first, so the bench expects a beat that
+       the spine drops. No unknown value takes part, and no RTL change is
+       needed. The locked testbench keeps the race, and the run stays a
+       listed miss in that simulator.
+     - the race probe with the reset's own beat taken out, which passes in
+       both simulators, and a small testbench of the race (run record:
+       cluster run reset_ring in the event simulator)
+   * - 63
+     - Partition mutants 4 and 107 survive: a metric bit of the shared
+       unit's survivor list, and the memory test's ``operation_write``
+       taken as 1. The locked testbench has only fault-free macros and no
+       extreme rows at the shared unit.
+     - serious
+     - Directed runs of the further testbench: ``bist_fault`` forces stuck
+       cells in four macros during the march and wants exactly their fail
+       flags, and ``corner_rows`` drives rows and samples at the corners of
+       their formats. Mutant 4 turns out to be equivalent: both parents of
+       the shared unit have one target, so the second parent's child never
+       ranks first, which a proof shows.
+     - the partition's mutants check of the release 1.2 sign-off, where
+       ``bist_fault`` kills mutant 107, and the shared unit's order proof
+       (``make RELEASE=1.2 shared-order-proof``)
+   * - 64
+     - Release 1.0's cluster sign-off after the release variables was
+       stopped after its mutants check, so its drop, power, DRC, levels,
+       goals and record after the edit were never seen.
+     - serious
+     - Release 1.0 and release 1.1 were each signed off again from a clean
+       checkout after release 1.2's one edit of a shared file (the release
+       variable), and their figures compared with their release runs.
+     - the runs of releases 1.0 and 1.1 after release 1.2's edit (run
+       record: releases 1.0 and 1.1 after release 1.2's edit)
+   * - 65
+     - Continuous integration took 35 minutes on a loaded machine, mostly in
+       the mutation check, and was never timed alone.
+     - minor
+     - The list holds release 1.2's lock, design, bench, mutants, coverage,
+       flow through placement and equivalence, and releases 1.0 and 1.1's
+       lock, design and bench, and it is timed alone.
+     - the timed run of continuous integration (run record: release 1.2)

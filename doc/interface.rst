@@ -178,3 +178,17 @@ for the port. BUSY of a held write therefore lasts at most 15 ``ring_clk``
 cycles while BIST is idle, and every other access keeps the bound of
 eight. Software that waits for BUSY and ABORTED to read 0 before the next
 access needs no change.
+
+Release 1.2
+-----------
+
+Release 1.2 keeps every port, pin and register of both levels, and its
+partition is release 1.1's. Its matrix pipeline accepts a window sum every
+31 cycles where release 1.1's accepts one every 16 (specification, section
+Area recovery of the top (release 1.2)). Sums reach the pipeline at least
+31 cycles apart under any stream (section Spacing at the matrix pipeline of
+the specification), so MATRIX_OVERRUN stays clear in operation, as before.
+It is set by an overrun of the pipeline, which release 1.2 detects at a
+spacing of 30 cycles or less. The coefficients of both sums are then
+undefined. The pipeline's latency and the coefficient deadline's margin are
+those of release 1.1.

@@ -595,7 +595,9 @@ same data and tag, and only the valids tell them apart.
 Sums must start at least 16 cycles apart across both buses. ``overrun`` is
 high for one cycle, one cycle after a sum starts less than 16 cycles after the
 previous one, and the coefficients of both sums are then undefined. The
-window schedule keeps every two sums at least 31 cycles apart.
+window schedule keeps every two sums at least 31 cycles apart. In release 1.2
+the bound is 31 cycles in place of 16 (section Matrix pipeline at 31
+cycles).
 
 ``reset`` clears the schedule in one cycle, so a sum in flight is dropped and
 no coefficient packet leaves until a new sum has passed. A sum whose first
