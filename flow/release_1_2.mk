@@ -40,3 +40,6 @@ CLUSTER_DROP_ESTIMATE := flow/release_1_2/drop_estimate.tcl
 
 # the partition is release 1.1's, file for file
 include flow/release_1_2/partition_identity.mk
+
+# the top's equivalence with its RTL, with the partitions as boxes
+-include flow/release_1_2/cluster_equiv.mk
