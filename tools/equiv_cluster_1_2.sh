@@ -1,6 +1,6 @@
 #!/bin/sh
-# The top's netlist against its RTL, with the partitions as boxes of their timing view, scan held off and the scan
-# outputs taken off both sides.
+# The top's netlist against its RTL, with the partitions as boxes of their timing view (MACRO_LIB_FILES) or of a
+# ports-only module among RTL_FILES, scan held off and the scan outputs taken off both sides.
 # Reads DESIGN, RTL_FILES, NETLIST, HINTS, WORK, LIB_FILES, MACRO_LIB_FILES, CLOCKS, SCAN_ENABLE, SCAN_OUTPUTS,
 # OPEN_PINS, BOXES, THREADS and BUDGET.
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the real folder with the
@@ -20,10 +20,14 @@ removed=""
 for port in $SCAN_OUTPUTS; do
   removed="$removed --remove-port $port"
 done
+# a box that a library cell describes loses its empty module in the stages (below); a box declared in the RTL
+# keeps it, because eqcheck reads each stage without the reference's boxes file
 dropped=""
-for box in $BOXES; do
-  dropped="$dropped --drop-module $box"
-done
+if [ -n "$MACRO_LIB_FILES" ]; then
+  for box in $BOXES; do
+    dropped="$dropped --drop-module $box"
+  done
+fi
 
 # the reference, the netlist and every stage of the hints with the same box pins open
 gatesyn ref --top "$DESIGN" $libraries $removed -o "$work/in/ref.v" --findings "$work/in/findings.txt" $RTL_FILES \
