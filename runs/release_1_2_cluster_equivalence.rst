@@ -73,6 +73,61 @@ data pin of P3, after about 110 cycles. The bit changes from run to run
 data pin of P3 or P4, which are the only partition pins that the matrix
 pipeline's data reaches.
 
+Proof without the partition's views
+-----------------------------------
+
+The slow view exists only once the partition is routed, so
+``make RELEASE=1.2 cluster-equiv-synthesis`` runs the same proof on the
+synthesized netlist with boxes taken from the partition's RTL header. The
+header is written on every run as a ports-only module with the blackbox
+attribute, by the script that serves the per-unit synthesis, and is read
+with the top's RTL. The reference's boxes file then carries the ports to
+the netlist side. scan_en is held at 0 and P7's scan_in is left open, as
+in ``cluster-equiv``. From an empty build folder the target synthesizes
+the top and proves it in 14 s, with no partition build and 0.8 GB of
+memory in the checker.
+
+The header and the slow view declare the same 41 ports (790 bits) with the
+same directions, so the boxes are compared at the same pins. The header
+says nothing of the partition's timing.
+
+The stages needed one change. With a library cell for the box, the empty
+partition module is dropped from the stages. With the header, eqcheck reads
+each stage without the reference's boxes file, and a first run that dropped
+the module left every stage out::
+
+  in/hints/read.v:4546: instance gen_partition[0].u_partition (demapper_partition)
+  in module demapper_cluster: demapper_partition is defined nowhere
+
+That proof still ended equivalent, without guidance. The module is now
+dropped only where a library cell describes the box, and the stages serve.
+
+On the synthesized netlist P7's scan_in would agree without being opened,
+because the lockup latch is added at placement. It stays open so that both
+targets make one claim. With it open, a separate run of the same script
+with header boxes also proved the routed netlist, where the latch drives
+the pin.
+
+=================================  =======  ======  ============  ==================================  ====
+Run                                Netlist  Box     Build folder  Result                              Time
+=================================  =======  ======  ============  ==================================  ====
+``cluster-equiv-synthesis``        synth    header  empty         equivalent                          14 s
+``cluster-equiv-synthesis-fails``  synth    header  synthesized   not equivalent, exit 1, frame 107,  35 s
+                                                                  P3 coef_in_data[36]
+``cluster-equiv-synthesis-fails``  synth    header  empty         the same                            41 s
+first run, module dropped          synth    header  synthesized   equivalent, every stage left out    10 s
+P7 scan_in compared                synth    header  synthesized   equivalent                          8 s
+routed netlist                     routed   header  routed        equivalent                          10 s
+``cluster-equiv``                  synth    view    routed        equivalent                          12 s
+``cluster-equiv``                  routed   view    routed        equivalent                          13 s
+``cluster-equiv-fails``            routed   view    routed        not equivalent, exit 1,             30 s
+                                                                  P3 coef_in_data[63]
+=================================  =======  ======  ============  ==================================  ====
+
+The damaged run names the changed half adder as the suspect cell. The
+synthesis alone takes about 5 s. Continuous integration does not run the
+target yet, because its list of checks does not name it.
+
 Not checked
 -----------
 
@@ -82,3 +137,5 @@ Not checked
 - Shift, with scan_en high, and the wiring of the top's share of the chains
   into P7.
 - The inside of the partitions, which the partition's own proof covers.
+- That the header and the slow view agree. They were compared once, and
+  neither target checks it.
