@@ -92,14 +92,10 @@ same directions, so the boxes are compared at the same pins. The header
 says nothing of the partition's timing.
 
 The stages needed one change. With a library cell for the box, the empty
-partition module is dropped from the stages. With the header, eqcheck reads
-each stage without the reference's boxes file, and a first run that dropped
-the module left every stage out::
-
-  in/hints/read.v:4546: instance gen_partition[0].u_partition (demapper_partition)
-  in module demapper_cluster: demapper_partition is defined nowhere
-
-That proof still ended equivalent, without guidance. The module is now
+partition module is dropped from the stages. With the header, the checker reads
+each stage without the reference's boxes file, so a first run that dropped
+the module left every stage out, each for an instance of a module defined
+nowhere (the excerpt is in tools/logs). That proof still ended equivalent, without guidance. The module is now
 dropped only where a library cell describes the box, and the stages serve.
 
 On the synthesized netlist P7's scan_in would agree without being opened,
