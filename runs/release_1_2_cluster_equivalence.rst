@@ -84,7 +84,7 @@ attribute, by the script that serves the per-unit synthesis, and is read
 with the top's RTL. The reference's boxes file then carries the ports to
 the netlist side. scan_en is held at 0 and P7's scan_in is left open, as
 in ``cluster-equiv``. From an empty build folder the target synthesizes
-the top and proves it in 14 s, with no partition build and 0.8 GB of
+the top and proves it in 14 to 16 s over two runs, with no partition build and 0.8 GB of
 memory in the checker.
 
 The header and the slow view declare the same 41 ports (790 bits) with the
@@ -107,8 +107,8 @@ the pin.
 =================================  =======  ======  ============  ==================================  ====
 Run                                Netlist  Box     Build folder  Result                              Time
 =================================  =======  ======  ============  ==================================  ====
-``cluster-equiv-synthesis``        synth    header  empty         equivalent                          14 s
-``cluster-equiv-synthesis-fails``  synth    header  synthesized   not equivalent, exit 1, frame 107,  35 s
+``cluster-equiv-synthesis``        synth    header  empty         equivalent                          16 s
+``cluster-equiv-synthesis-fails``  synth    header  synthesized   not equivalent, exit 1, frame 107,  39 s
                                                                   P3 coef_in_data[36]
 ``cluster-equiv-synthesis-fails``  synth    header  empty         the same                            41 s
 first run, module dropped          synth    header  synthesized   equivalent, every stage left out    10 s
