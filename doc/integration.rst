@@ -59,7 +59,9 @@ File                   Content
 =====================  =========================================================
 
 The outline is 1,272.51 x 213.84 um (5.951:1), and a partition 149.31 x
-201.96 um. The pins keep their edges and their order, at new positions.
+201.96 um. Every pin keeps its edge and its region, at a new position.
+Within a region the pin placer sets each position, so the bits of a bus
+need not keep their order; the pin table gives every position.
 The bump grid keeps its 50 um pitch, 16 um pads and checkerboard, but its
 columns stand midway around the die's center rather than on it: in the
 cluster's coordinates the columns are at x = 11.255 + 50 i um (i = 0 to 25)
@@ -77,6 +79,36 @@ and bumps is as for release 1.0.
 A ring write of MEM_CMD to a W row can be held while a vector of that row is
 between its two memory reads, so BUSY of such a write can last up to 15
 ``ring_clk`` cycles (interface document, section Release 1.1).
+
+Release 1.2
+-----------
+
+Release 1.2 has release 1.1's function, ports, port order along each edge,
+clocks, modes, port budgets and latency, and release 1.1's partition as a
+hard block. Its top is smaller and its center region narrower, so the
+outline is 1,267.11 x 213.84 um (5.926:1), 5.40 um narrower than release
+1.1's. ``make RELEASE=1.2 cluster-handoff`` writes its set into
+``build/release_1_2/demapper_cluster/handoff``, with the same files and
+tables as release 1.1's. Every pin keeps its edge and its region (the
+equalizer's bus on the north edge and the FEC's on the south edge over the
+center gap, ring, TAP and scan on the west edge beside the north channel,
+clock and reset at the middle of the north edge), at a new position, and
+within a region the pin placer sets each position as before. The bump grid
+keeps its pitch, pads, checkerboard and release 1.1's alignment: in the
+cluster's coordinates the columns are at x = 8.555 + 50 i um (i = 0 to 25)
+and the rows at y = 31.92 + 50 j um (j = 0 to 3), VDD where i + j is even.
+The orientation rule of release 1.0 holds. The top holds 16 groups of spare
+cells (256 cells), about 1% of its logic area.
+
+The static drop was signed off at 1.75% on VDD and 1.70% on VSS in the top
+and 0.27% on VDD and 0.29% on VSS in a partition at the workload's power of
+694 mW (run record: release 1.2). The project's analysis at 1.25 times
+power, both levels added, gives 1.38% and 1.25% at the workload's power and
+0.69% and 0.63% in scan shift, against 3% per rail.
+
+The matrix pipeline accepts a window sum every 31 cycles. MATRIX_OVERRUN
+stays clear in operation, as in release 1.1 (interface document, section
+Release 1.2).
 
 Timing views
 ------------

@@ -2605,11 +2605,59 @@ record: drop estimate of release 1.2 before its outline). The center
 therefore stays at 33.52 um or wider.
 
 At 33.52 um the east partitions stand 6.48 um west of release 1.1's, and the
-core grid's M7 pair next to P4 then crosses the edge of P4's halo, where
-its V6 arrays came 188 times too close to those of P4's own grid in the
-first routed layout. A center of 34.6 um, one M7 pitch (5.4 um) narrower
-than release 1.1's, keeps every partition on release 1.1's phase to the M7
-pitch, and the same layout then routes with no marker. The die is
-1,267.11 x 213.84 um (5.925:1), 5.40 um narrower than release 1.1's, with
-26 bump columns, the outermost 8.55 um from the edges, and the estimate
-gives 1.18% on VDD and 1.04% on VSS, as release 1.1's.
+core grid's M7 pair next to P4 then crosses the edge of P4's halo, where its
+V6 arrays came 188 times too close to those of P4's own grid in the first
+routed layout. A center of 34.6 um, one M7 pitch (5.4 um) narrower than
+release 1.1's, keeps every partition on release 1.1's phase to the M7 pitch,
+and the same layout then routes with no marker. The die is 1,267.11 x 213.84
+um (5.926:1), 5.40 um narrower than release 1.1's, with 26 bump columns, the
+outermost centered 8.555 um from the edges, and the estimate gives 1.18% on
+VDD and 1.04% on VSS, as release 1.1's.
+
+Size (release 1.2)
+~~~~~~~~~~~~~~~~~~
+
+The flow's synthesis gives 16,205 cells, 3,178 registers and 2,379 um2 in
+the top, against 20,882, 4,264 and 3,127 for release 1.1 (run records:
+release 1.2 first synthesis and release 1.2). The routed top has 23,002
+cells (256 of them spares, 2,409 hold buffers) and 3,268 um2, against
+29,755 and 4,297. The specification's estimate of 14,000 cells is not met,
+and the figure stands in the pending list. W's exactness needs 84 real 20
+by 17 products a sum, which keep the four remaining multipliers (about
+1,250 cells each) and the two root units (about 1,080 each), and the spine
+head (1,702 cells, 716 port registers), the TAP and the ring node take a
+beat, a bit or a word every cycle, so no rate argument applies to them.
+
+Verification of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The locked cluster testbench passes its ten runs on release 1.2's RTL and
+netlists in the sign-off's bench and gate-level checks. The matrix
+pipeline's testbench (``tests/unit/matrix/matrix_pipeline_1_2_tb.sv``, ``make
+RELEASE=1.2 unit-matrix-pipeline``) checks every packet's W, tag and bus
+valids against the model at its cycle for every spacing from 31 to 59
+cycles over every ordered pair of sum kinds and bus routes, 500 sums at
+mixed spacings, loading changes within and between sums, resets at 19
+steps of the schedule and one sum at a spacing of 30, whose overrun pulse
+and MATRIX_OVERRUN in the top's STATUS register, read over the ring, it
+requires. The same testbench on release 1.0's pipeline fails at the
+spacing of 30 only, which ``unit-matrix-pipeline-fails`` requires.
+
+The further testbench of the top (``tb/release_1_2/demapper_cluster_directed_tb.sv``)
+adds two runs to release 1.1's ``w_row_write`` and ``w_row_sweep``:
+``bist_fault`` runs BIST through the TAP three times with stuck cells in
+four macros of all three kinds and wants exactly their fail flags, and
+``corner_rows`` drives one pair of every partition with vectors, W rows and
+priors at the corners of their formats and judges their LLRs at the ports
+against the model. Both levels run it as a further bench. The shared unit
+of the K-best search never ranks the second parent's child first, because
+both its parents have one target, so the partition's mutant 4 is
+equivalent (``make RELEASE=1.2 shared-order-proof``, which also requires
+a false claim to fail).
+
+The top's netlists are proved equal to release 1.2's RTL with the
+partitions as boxes, by the sign-off's equivalence check and by ``make
+RELEASE=1.2 cluster-equiv`` (placed or routed netlist, boxes from the
+partition's view) and ``cluster-equiv-synthesis`` (synthesized netlist,
+boxes from the partition's RTL header), each with a damaged netlist that
+must fail (run record: release 1.2 top equivalence).

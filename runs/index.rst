@@ -255,6 +255,62 @@ hold at the fast corner.
      - n/a
      - a race of the testbench on a clk edge, passing with the reset's own
        beat taken out; no RTL change
+   * - release 1.2 first synthesis
+     - cluster
+     - synthesis, levers one at a time
+     - -41.1 ps (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 16,205 top cells against 20,882, matrix pipeline 15,671 cells alone
+   * - drop estimate of release 1.2 before its outline
+     - cluster
+     - floorplan, five center widths
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1.18% on VDD at a 1,267.11 um die, 1.23 to 1.55% below 1,266.0 um
+       (estimate)
+   * - release 1.2 schedule
+     - cluster
+     - RTL, enumeration and nine monitored bench runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - least spacing of sums 31 cycles, deadline margin 23 cycles at hop 4
+   * - release 1.2 top equivalence
+     - cluster
+     - placed, routed and synthesized top against its RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - equivalent, with the partitions as boxes
+   * - releases 1.0 and 1.1 after release 1.2's edit
+     - both
+     - GDS, full sign-off of both levels from clean checkouts at 3bba8e5
+     - partition +13.2 and +19.8 ps, top +38.4 ps (1.0)
+     - 0
+     - partition +6.3 and +1.9 ps, top +14.0 ps (1.0)
+     - 0
+     - 0 router markers, LVS clean, DRC clean on the sampled windows
+     - recorded figures equal to releases 1.0 and 1.1
+   * - release 1.2
+     - both
+     - GDS, full sign-off of both levels and the hand-off set from a clean
+       checkout at ecccbff (PASS, PASS)
+     - partition +19.8 ps, top +33.3 ps (flat +27.6 ps, shift +295.0 ps)
+     - 0
+     - partition +1.9 ps, top +13.9 ps (flat +10.4 ps)
+     - 0
+     - 0 router markers, LVS clean, DRC clean on the sampled windows
+     - 61,455 partition and 23,002 top cells, die 270,959 um2
 
 Each run named in the table has a record of the same title in this folder,
 and the two mutation rows share one. The sign-off command writes the
