@@ -1,8 +1,35 @@
-# checks of continuous integration, each entry RELEASE:TARGET: releases 1.0 and 1.1 are held to their lock, design and
-# bench at both levels; release 1.2 runs its lock, design and bench at both levels, the mutation check and coverage,
-# the matrix pipeline's testbench and the spacing of sums, the partition through placement with its equivalence
-# proof, and the top's synthesis with its early sign-off and equivalence proof
-CI_RUNS_1_2 := partition-sources cluster-sources coverage-partition coverage-cluster unit-matrix-pipeline \
-  unit-matrix-pipeline-fails sum-spacing partition-place partition-equiv cluster-early-synthesis cluster-equiv-synthesis \
-  cluster-equiv-synthesis-fails
-CI_RUNS = 1.0:partition-sources 1.0:cluster-bench 1.1:partition-sources 1.1:cluster-bench $(addprefix 1.2:,$(CI_RUNS_1_2))
+# checks of continuous integration: releases 1.0 and 1.1 are held to their lock, design and bench at both levels;
+# release 1.2 runs its lock, design and bench at both levels, the mutation check and coverage, the matrix pipeline's
+# testbench and the spacing of sums, the partition through placement with its equivalence proof, and the top's
+# synthesis with its early sign-off and equivalence proof
+# the checks run in lanes side by side, each lane's entries (RELEASE:TARGET) in order, because entries of one lane
+# share a build folder or a sign-off folder; the lanes together keep the machine's cores busy
+CI_LANE_MUTANTS := 1.2:cluster-sources
+CI_LANE_COVERAGE := 1.2:coverage-partition 1.2:coverage-cluster 1.2:unit-matrix-pipeline 1.2:unit-matrix-pipeline-fails \
+  1.2:sum-spacing
+CI_LANE_PARTITION := 1.2:partition-place 1.2:partition-equiv
+CI_LANE_TOP := 1.2:cluster-early-synthesis 1.2:cluster-equiv-synthesis 1.2:cluster-equiv-synthesis-fails
+CI_LANE_SOURCES := 1.0:partition-sources 1.0:cluster-bench 1.1:partition-sources 1.1:cluster-bench 1.2:partition-sources
+CI_LANES := MUTANTS COVERAGE PARTITION TOP SOURCES
+CI_RUNS = 1.2:ci-lanes
+
+CI_LANE_DIR := build/ci_lanes
+.PHONY: ci-lanes
+
+# each lane writes one log and one status file an entry; the lanes' verdicts follow in the order of the lists
+ci-lanes:
+	@rm -rf $(CI_LANE_DIR) && mkdir -p $(CI_LANE_DIR)
+	@$(foreach lane,$(CI_LANES),( for run in $(CI_LANE_$(lane)); do \
+	  release=$${run%%:*}; check=$${run#*:}; \
+	  $(MAKE) --no-print-directory RELEASE=$$release $$check > $(CI_LANE_DIR)/$$release-$$check.log 2>&1; \
+	  echo $$? > $(CI_LANE_DIR)/$$release-$$check.status; \
+	done ) & ) wait
+	@passed=0; failed=0; \
+	for run in $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane))); do \
+	  release=$${run%%:*}; check=$${run#*:}; \
+	  echo "== $$check, release $$release"; cat $(CI_LANE_DIR)/$$release-$$check.log; \
+	  if [ "$$(cat $(CI_LANE_DIR)/$$release-$$check.status 2>/dev/null)" = 0 ]; then \
+	    passed=$$((passed + 1)); echo "PASS $$check"; else failed=$$((failed + 1)); echo "FAIL $$check"; fi; \
+	done; \
+	echo "checks of the lanes: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
