@@ -750,4 +750,5 @@ the specification.
      - The list holds release 1.2's lock, design, bench, mutants, coverage,
        flow through placement and equivalence, and releases 1.0 and 1.1's
        lock, design and bench, and it is timed alone.
-     - the timed run of continuous integration (run record: release 1.2)
+     - the timed run of continuous integration alone, 17 minutes in five
+       lanes (run record: release 1.2)

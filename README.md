@@ -11,12 +11,28 @@ hardened partition (`demapper_partition`) under a shared top
 (`demapper_cluster`), with 80 SRAM macros, March C- BIST on every macro, full
 scan, an IEEE 1149.1 TAP and a control ring.
 
-![routed cluster, release 1.1](runs/pictures/release_1_1_route.png)
+![routed cluster, release 1.2](runs/pictures/release_1_2_route.png)
 
-| Release | Commit | Build and sign-off | Partition cells, synthesized and placed | Die areas (partition, cluster) |
-|---|---|---|---|---|
-| 1.1 | 7fb0480 | `make RELEASE=1.1 signoff` | 47,510 and 61,455 | 30,155 and 272,113 um2 |
-| 1.0 | 3280aaa | `make signoff` | 56,116 and 71,975 | 33,606 and 301,383 um2 |
+| Release | Commit | Build and sign-off | Partition cells, synthesized and placed | Top cells, synthesized and placed | Die areas (partition, cluster) |
+|---|---|---|---|---|---|
+| 1.2 | ecccbff | `make RELEASE=1.2 signoff` | 47,510 and 61,455 (release 1.1's block) | 16,205 and 23,002 | 30,155 and 270,959 um2 |
+| 1.1 | 7fb0480 | `make RELEASE=1.1 signoff` | 47,510 and 61,455 | 20,882 and 29,755 | 30,155 and 272,113 um2 |
+| 1.0 | 3280aaa | `make signoff` | 56,116 and 71,975 | 20,882 and 28,179 | 33,606 and 301,383 um2 |
+
+Release 1.2 is a derivative of release 1.1 with the same function, ports,
+clocks, modes, budgets, latency, W and LLRs, whose top holds 22% fewer
+cells after synthesis: its matrix pipeline accepts a sum every 31 cycles,
+which the window schedule never beats, with one multiplier pair fewer and
+registers that serve two stages. Its partition is release 1.1's signed-off
+block, file for file. One `make RELEASE=1.2 signoff SIGNOFF_ARGS=--record`
+from a clean checkout at ecccbff, with an empty build folder, rebuilt both
+levels to GDS and ended **SIGNOFF PASS** at each in all five modes, the
+partition with 28 checks and the cluster with 29 (its
+levels and outline goals included), and every one of the project's own
+checks passed (run record: release 1.2, with the manifest of its hand-off
+set). Releases 1.0 and 1.1 were signed off again from a clean checkout
+after release 1.2's one edit of a shared file, with their recorded figures
+unchanged (run record: releases 1.0 and 1.1 after release 1.2's edit).
 
 Release 1.1 is a derivative of release 1.0 with the same function, ports,
 clocks, modes, budgets and latency, whose partition holds 15% fewer placed
@@ -44,56 +60,58 @@ Release 1.0's RTL is frozen at commit b38067b, with the two changes that
 its run records give (cluster second and third pass). Release 1.1 changes
 no file of release 1.0: its changed units are copies in `rtl/release_1_1`
 under the same module names, listed by its own design descriptions in
-`designs/`.
+`designs/`. Release 1.2 changes no file of either: its matrix pipeline is
+a set of copies in `rtl/release_1_2`, listed by
+`designs/demapper_cluster_1_2.json`, and its partition is release 1.1's.
 
-| Outline | Release 1.1 die (um) | Release 1.0 die (um) |
-|---|---|---|
-| Partition, routed | 149.31 x 201.96 | 158.76 x 211.68 |
-| Cluster, routed | 1,272.51 x 213.84 | 1,348.11 x 223.56 |
+| Outline | Release 1.2 die (um) | Release 1.1 die (um) | Release 1.0 die (um) |
+|---|---|---|---|
+| Partition, routed | 149.31 x 201.96 | 149.31 x 201.96 | 158.76 x 211.68 |
+| Cluster, routed | 1,267.11 x 213.84 | 1,272.51 x 213.84 | 1,348.11 x 223.56 |
 
 ## Targets and results
 
-Every figure is from the release 1.1 run at 7fb0480 (run record: release
-1.1), which also compares it with release 1.0.
+Every figure is from the release 1.2 run at ecccbff (run record: release
+1.2), which also compares it with release 1.1.
 
 | Target | Specification | Measured |
 |---|---|---|
 | LLR vectors per cycle, sustained | 2.0 | 2.000 (bench `workload`) |
 | Latency, eq_data to llr_data | fixed | 85 cycles in every run |
 | Window close to coefficient write | 96 cycles | within bound in every bench run (RTL assertion and LATE_COEFFICIENT) |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (release 1.1's block, file for file) |
 | Cluster sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks |
 | Partition die area (outline goal) | at most 33,650 um2 | 30,155 um2 |
-| Cluster die area (outline goal) | at most 301,500 um2 | 272,113 um2 |
+| Cluster die area (outline goal) | at most 301,500 um2 | 270,959 um2 |
 | Partition setup at SS, 5% OCV, all five modes | 0 ps | +19.8 ps |
 | Partition hold at FF, all five modes | 0 ps | +1.9 ps |
-| Top setup at SS, all five modes | 0 ps | +35.2 ps |
-| Top hold at FF, all five modes | 0 ps | +14.0 ps |
-| Flat timing of both levels, SS and FF, all modes | 0 ps | setup +27.6 ps (shift +205.7 ps), hold +10.4 ps |
-| Clock-pin slew | 60 ps | partition 31.8 ps (TT), top 32.2 ps (TT) and 51.3 ps at SS (project check) |
+| Top setup at SS, all five modes | 0 ps | +33.3 ps (shift +353.0 ps) |
+| Top hold at FF, all five modes | 0 ps | +13.9 ps |
+| Flat timing of both levels, SS and FF, all modes | 0 ps | setup +27.6 ps (shift +295.0 ps), hold +10.4 ps |
+| Clock-pin slew | 60 ps | partition 31.8 ps (TT), top 33.5 ps (TT) and 53.1 ps at SS (project check) |
 | Partition utilization | 52% | 51.3%, spare cells included |
-| Spare cells | about 1% of each level's cell area | 48 groups (768 cells) a partition, 21 groups (336 cells) in the top |
+| Spare cells | about 1% of each level's cell area | 48 groups (768 cells) a partition, 16 groups (256 cells) in the top |
 | Top channels | at most 10 um | 4.00 um, north channel 9.77 um |
-| Outline | 6:1 | 5.951:1 (1,272.51 x 213.84 um) |
+| Outline | 6:1 | 5.926:1 (1,267.11 x 213.84 um) |
 | SLVT share | at most 25% per level | 0% at both levels |
-| Chain balance | within 2% per level | partition 1,346 to 1,357 (0.81%), cluster 11,281 to 11,369 (0.77%) |
+| Chain balance | within 2% per level | partition 1,346 to 1,357 (0.81%), cluster 11,146 to 11,234 (0.78%) |
 | Static drop, partition share at workload power | 0.4% | 0.27% VDD, 0.29% VSS |
-| Static drop, top share at workload power | 2.0% | 1.75% VDD, 1.72% VSS |
-| Static drop at 1.25 x workload power, both levels added | 3% per rail | 1.39% VDD, 1.24% VSS by the project's solver |
+| Static drop, top share at workload power | 2.0% | 1.75% VDD, 1.70% VSS |
+| Static drop at 1.25 x workload power, both levels added | 3% per rail | 1.38% VDD, 1.25% VSS by the project's solver |
 | Static drop at 1.25 x shift power (10 ns, half of the chain bits changing each cycle), both levels added | 3% per rail | 0.69% VDD, 0.63% VSS by the project's solver |
 | Scan shift through every chain, routed netlists | all chains | 8 of 8 at each level, the cluster's as the hand-off's chain table gives them |
 | BIST from the TAP on the routed cluster | all 80 macros | done 0xff, 0 of 80 failed, every instruction's register length as described |
 | Control outputs after reset, four-state | never unknown | none unknown at either level |
-| Hand-off timing views against the routed netlist | 1% or 2 ps | 15 modes and corners, worst 2.7 ps at `ring_out_data[15]` within its 1% |
+| Hand-off timing views against the routed netlist | 1% or 2 ps | 15 modes and corners, worst 2.2 ps at `ring_out_valid` within its 1% |
 | Hand-off constraints against the sign-off's | 0.1 ps | 0.000 ps in every mode at SS, TT and FF |
 | Hand-off abstract against the routed layout | exact | 467 of 467 pins inside their shapes, all metal covered |
-| Coverage of lines and branches | 90% | partition 99.6% and 99.2%, cluster 99.8% and 99.6% |
-| Mutants caught (all, control) | 85%, 70% | partition 86.7%, 95%; cluster 86.7%, 95% |
-| DRC and LVS | clean | LVS clean at both levels; DRC clean on the windows that the deck samples (63 of 315 in the partition, 564 of 2,816 in the cluster), stock markers only; the memories have no layout |
+| Coverage of lines and branches | 90% | 100% and 100% at both levels |
+| Mutants caught (all, control) | 85%, 70% | partition 86.7%, 100%; cluster 90.0%, 95% |
+| DRC and LVS | clean | LVS clean at both levels; DRC clean on the windows that the deck samples (63 of 315 in the partition, 559 of 2,794 in the cluster), stock markers only; the memories have no layout |
 | Partition cells | about 24,000 (first estimate) | 47,510 synthesized, 61,455 placed (miss of the estimate) |
-| Top cells | about 14,000 (first estimate) | 20,882 synthesized, 29,755 placed (miss of the estimate) |
+| Top cells | about 14,000 (first estimate) | 16,205 synthesized, 23,002 placed (miss of the estimate) |
 | Partition power, workload | estimate | 85.7 mW (SRAMs at the specification's estimates on top of their views) |
-| Cluster power, workload | estimate | 696 mW |
+| Cluster power, workload | estimate | 694 mW |
 
 ## Repository
 
@@ -101,16 +119,17 @@ Every figure is from the release 1.1 run at 7fb0480 (run record: release
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
 | rtl/release_1_1/ | release 1.1's copies of the units that it changes, under release 1.0's module names |
-| designs/ | the partition's design description, and those of release 1.1 with its copies in place of release 1.0's files (the cluster's of release 1.0 is `design.json`) |
-| tb/ | the cluster testbench, a directed testbench of the same top and the SRAM simulation models |
+| rtl/release_1_2/ | release 1.2's copies of the matrix pipeline's modules, under the same names |
+| designs/ | the partition's design description, and those of releases 1.1 and 1.2 with their copies in place of release 1.0's files (the cluster's of release 1.0 is `design.json`) |
+| tb/ | the cluster testbench, the directed testbenches of the same top (release 1.2's in `tb/release_1_2`) and the SRAM simulation models |
 | model/ | the bit-exact reference model and the case generator |
 | tests/ | generated cases, unit benches and check inputs |
 | constraints/ | SDC per level and mode |
-| flow/ | floorplan, grid, placement, clock, routing and hand-off scripts per level, and release 1.1's settings |
+| flow/ | floorplan, grid, placement, clock, routing and hand-off scripts per level, the settings of releases 1.1 and 1.2, and the list of continuous integration (`flow/ci_runs.mk`) |
 | scripts/ | the project's own checks: netlist simulations, layout checks, flat timing, drop at 1.25 times power, hand-off timing views |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools, with their versions (tools/README.rst) |
 | signoff/ | sign-off configurations, the specification's limits and the pending list |
-| doc/ | specification (release 1.1 in its section Area recovery), interface, integration notes, design review |
+| doc/ | specification (releases 1.1 and 1.2 in their sections Area recovery), interface, integration notes, design review |
 | runs/ | the table of runs and a record of each run that decided something |
 
 ## Use
@@ -122,16 +141,20 @@ Every figure is from the release 1.1 run at 7fb0480 (run record: release
     make cluster-handoff   # GDS, LEF, Liberty, netlist, SPEF, SDC, chain and instruction lists and BSDL for the chip
     make cluster-manifest  # size, SHA-256 and writer of every hand-off file
     make RELEASE=1.1 signoff   # any of the above for release 1.1, in build/release_1_1 and under its own sign-off names
+    make RELEASE=1.2 signoff   # the same for release 1.2, in build/release_1_2; its partition is built by release 1.1's settings
 
 Every synthesis and layout run of both levels is pinned to four threads,
 so that a rebuild from a clean checkout repeats the signed-off layouts. The
 release 1.0 run repeated the layouts of both levels built from the working
 tree at the same commit, file for file.
 
-Release 1.1's hand-off set comes from `make RELEASE=1.1 cluster-handoff
-cluster-manifest` at 7fb0480 or later, in `build/release_1_1/demapper_cluster/handoff`,
-with the pin and bump tables of its outline (run record: release 1.1, with
-its manifest). To rebuild the hand-off set of release 1.0, check out 3280aaa and run
+Release 1.2's hand-off set comes from `make RELEASE=1.2 cluster-handoff
+cluster-manifest` at ecccbff or later, in
+`build/release_1_2/demapper_cluster/handoff`, with the pin and bump tables
+of its outline (run record: release 1.2, with its manifest), and release
+1.1's from `make RELEASE=1.1 cluster-handoff cluster-manifest` at 7fb0480
+or later, in `build/release_1_1/demapper_cluster/handoff` (run record:
+release 1.1, with its manifest). To rebuild the hand-off set of release 1.0, check out 3280aaa and run
 `make cluster-handoff cluster-manifest` (or the whole `make signoff`, which
 builds and checks it). The set lands in `build/demapper_cluster/handoff`,
 and its manifest must give the SHA-256 sums of the release's manifest in
@@ -141,16 +164,16 @@ the working tree at the same commit gave exactly that.
 
 The sign-off command `signoff` is a tool that the project needs; it is
 installed on the build machine and is not part of this repository. CI holds
-release 1.0 to its lock, design and bench at both levels, and runs every
-other check on release 1.1: the sources and bench checks of both levels, the
+releases 1.0 and 1.1 to their lock, design and bench at both levels, and
+runs on release 1.2 the sources and bench checks of both levels, the
 mutation check of the cluster (whose draw covers the partition's modules),
-line and branch coverage of both levels, the partition through placement
-with the floorplan check, the scan and four-state simulations of the placed
-partition and the equivalence proof of its placed netlist, the early
-sign-off of the placed partition and of the synthesized top, and the check
-of the TAP's BSDL fragment. From a clean clone it took 35 minutes on this
-machine while two sign-off runs shared it, most of it in the mutation
-check; release 1.0's list alone had taken 18 to 22 minutes.
+line and branch coverage of both levels, the matrix pipeline's testbench
+with its damaged case, the spacing of sums, the partition through placement
+with the equivalence proof of its placed netlist, and the top's synthesis
+with its early sign-off and the equivalence proof of its synthesized
+netlist with the partitions as boxes (`flow/ci_runs.mk`). The checks run in
+five lanes side by side, and a clean run alone on this machine took 17
+minutes, most of it in the mutation check (run record: release 1.2).
 
 `make signoff` runs, after the sign-off command of each level, the project's
 own checks (`PROJECT_CHECKS`): the hand-off views with their manifest, scan
@@ -165,6 +188,9 @@ at 1.25 times shift power, with both levels' drops added in each mode, and
 the hand-off's timing views, abstract and constraints against the routed
 top. For release 1.1 they also take the unit testbenches of its changed
 units and the ECO stage's own check, which fails a stage whose report leaves
-a scene untimed. Each check has a damaged input on which it must fail. The
+a scene untimed. Release 1.2 adds the matrix pipeline's testbench, the
+spacing of sums and the coefficient deadline's margin with their monitored
+bench runs, the shared unit's order proof, the partition's identity with
+release 1.1's block, and the top's equivalence proofs. Each check has a damaged input on which it must fail. The
 BSDL check of the hand-off step fails on its damaged copy in continuous
 integration.
