@@ -75,3 +75,12 @@ Its 17 recorded figures equal release 1.1's (setup +35.2 ps, hold +14.0
 ps, 695.79 mW, 20,882 cells, die 272,114 um2), and the rows written into
 the clone's ``runs/signoff.csv`` by both levels' runs equal the committed
 rows character for character.
+
+The 33 project checks of release 1.1 then ran on the same build and ended
+with "0 failed", each damaged input seen to fail. The drops at 1.25 times
+power equal release 1.1's (run record: release 1.1)::
+
+    PASS func VDD: 1.386 % against 3.00 % (partition 0.314 % + cluster at its pins 1.072 %; cluster worst 1.072 %)
+    PASS func VSS: 1.239 % against 3.00 % (partition 0.286 % + cluster at its pins 0.953 %; cluster worst 0.994 %)
+    PASS shift VDD: 0.689 % against 3.00 % (partition 0.223 % + cluster at its pins 0.466 %; cluster worst 0.466 %)
+    PASS shift VSS: 0.627 % against 3.00 % (partition 0.213 % + cluster at its pins 0.415 %; cluster worst 0.415 %)
