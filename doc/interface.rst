@@ -192,3 +192,39 @@ It is set by an overrun of the pipeline, which release 1.2 detects at a
 spacing of 30 cycles or less. The coefficients of both sums are then
 undefined. The pipeline's latency and the coefficient deadline's margin are
 those of release 1.1.
+
+Release 1.3
+-----------
+
+Release 1.3 is a revision of release 1.2 by metal alone (specification,
+section Metal revision (release 1.3)). Its ports, pins and their order,
+clocks, modes, timing and function are release 1.2's, with one addition: the
+layout's revision number R = 2 is readable.
+
+- IDCODE reads version 2 in [31:28], so the whole code reads 0x25D3 in
+  [31:16]. Releases 1.0 to 1.2 read version 1.
+- STATUS [11:8] of every partition node and of the top node reads R, read
+  only; a write leaves it. Releases 1.0 to 1.2 read 0 there.
+
+Partition node, release 1.3
+
+========  ============  =====  ====================================================
+Address   Name          Type   Content
+========  ============  =====  ====================================================
+0x000     STATUS        R/W1C  [0] TAG_ERROR, [1] LATE_COEFFICIENT (both sticky,
+                               write 1 to clear), [6:4] partition number (read
+                               only), [11:8] revision R = 2 (read only)
+========  ============  =====  ====================================================
+
+Top node, release 1.3
+
+========  ============  =====  =====================================================
+Address   Name          Type   Content
+========  ============  =====  =====================================================
+0x002     STATUS        R/W1C  [0] ALIGNED (read only), [1] MATRIX_OVERRUN (sticky,
+                               write 1 to clear), [11:8] revision R = 2 (read only)
+========  ============  =====  =====================================================
+
+Every other register and bit is release 1.2's. Software that must run on
+every release reads STATUS [11:8]: 0 is a layout of releases 1.0 to 1.2, and
+2 is release 1.3.

@@ -2661,3 +2661,121 @@ RELEASE=1.2 cluster-equiv`` (placed or routed netlist, boxes from the
 partition's view) and ``cluster-equiv-synthesis`` (synthesized netlist,
 boxes from the partition's RTL header), each with a damaged netlist that
 must fail (run record: release 1.2 top equivalence).
+
+Metal revision (release 1.3)
+----------------------------
+
+Release 1.3 is a revision of release 1.2 by metal alone. At both levels
+every instance keeps its master, place and orientation, the fill and filler
+cells stay, and only metal and via shapes change; spare cells take the new
+logic. Its function is release 1.2's with one addition, the layout's
+revision number R, so that a test program and software can tell a metal
+revision from the layout it was made from.
+
+The change
+~~~~~~~~~~
+
+R is 2. Releases 1.0 to 1.2 carry IDCODE version 1.
+
+- IDCODE version [31:28] reads 2 (``0010``), so bit 28 captures 0 and bit
+  29 captures 1. Part number, manufacturer and bit 0 are unchanged.
+- STATUS [11:8] of every partition node (address 0x000) and of the top node
+  (address 0x002) reads R. The field is read only: a write leaves it, and
+  writes to the other bits of STATUS act as before. Releases 1.0 to 1.2 read
+  0 there.
+
+Nothing else changes: every other bit and register, the ports, pins and
+their order along each edge, clocks, modes, port budgets, the 85 cycles from
+``eq_data`` to ``llr_data``, the LLRs bit for bit, W, BIST, the scan chains
+with their order and lengths, and the outline are release 1.2's. R = 2 is
+bit 9 of STATUS, and version 2 flips IDCODE bits 28 and 29.
+
+The netlist change
+~~~~~~~~~~~~~~~~~~
+
+Both changed paths stay in one clock domain.
+
+- In the top's TAP (``tck``) synthesis has folded the IDCODE capture
+  constants into the next state of the register's bits. The revision forces
+  bit 28's next state to 0 and bit 29's to 1 whenever the register captures,
+  from a net of the routed netlist that selects the IDCODE capture where
+  there is one, else from a select rebuilt out of the TAP's state and
+  instruction registers with spare gates.
+- In the ring node of the partition and of the top (``ring_clk``), bit 9 of
+  the word that the node returns on a read becomes 1 when the read is of the
+  STATUS address: the next state of the output register's bit 9 is ORed with
+  the node's read select and the STATUS address decode.
+
+A constant 1 is a spare inverter on a spare tie cell. Only spare cells of
+the groups nearest the changed logic are used, and a buffer that timing
+needs is a spare BUFx4. The spare flip-flops stay unused and off the chains.
+
+How the revision is made
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's RTL, benches and scripts stay as they are, so that make still
+rebuilds release 1.2. The RTL change and the change of every bench that
+holds the old values (the locked cluster bench, release 1.2's directed
+bench, the TAP's unit bench, and the top's modules that the partition's
+bench reads, which the patched RTL copies cover) are patches in ``eco/``.
+Make applies them to copies in the build folder, and fails if a patch does
+not apply cleanly. Release 1.3's design descriptions list those copies.
+
+The revision is a scripted stage at each level, after the level's own ECO
+stage, on the final database that release 1.2 signed off (for the
+partition, release 1.1's block), rebuilt from committed files at four
+threads. The stage stops unless that database's netlist and DEF equal the
+hashes recorded from release 1.2's run. It keeps that database, netlist,
+DEF and extraction as the revision's start, and then:
+
+1. reads the committed connection list of the level, in which every line is
+   one pin of a spare cell and the net that it joins;
+2. clears ``dont_touch`` on exactly the spares and tie nets that the list
+   uses, and on no other instance or net;
+3. disconnects each listed pin from its tie net and connects it to its new
+   net, and connects each listed output;
+4. routes the changed nets and the tie nets that lost a pin incrementally:
+   their old wires are removed, global routing runs incrementally, and the
+   detailed router routes them, with no placement step, so no instance moves
+   and no filler cell is removed;
+5. writes the database, netlist, DEF and extraction, times every sign-off
+   mode at both corners, and reports each connection with its spare group,
+   cell and routed wire length.
+
+The partition is one layout used eight times, so its revision changes all
+eight instances. The top's revision reads the revised partition's views,
+written from its routed database one corner a session.
+
+Sign-off of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each level signs off under a name of its own (``demapper_partition-1.3``,
+``demapper_cluster-1.3``) with the same locked limits. Each configuration
+has a frozen table whose start is the revision's start at that level, and
+which keeps the base layers, the pins and their order, the outline, the
+ports and the clock tree. The router moves neighbouring wires and clock
+trunks while it routes the changed nets, so the partition freezes no metal
+layer, since a signal may run on every layer up to M6, and the top freezes
+M8 and M9, which carry only its supply grid. Each configuration bounds the
+figures ``cells_added``, ``cells_removed``, ``cells_resized`` and
+``cells_moved`` at 0 and records ``nets_rerouted``. The sign-off's
+equivalence checks take the patched RTL as the design and its new
+synthesis as the reference netlist.
+
+A project check compares each level's revised netlist with its start and
+fails unless the difference is exactly the connection list: no instance
+added, removed or changed in master, and no pin connection changed but the
+listed ones. Release 1.2's check that the partition equals release 1.1's
+block becomes a check that the revision's start equals it. Every other
+project check of release 1.2 runs on release 1.3's layouts and netlists.
+
+Release 1.3's benches are the patched copies, whose only changes are the
+revision's expected values; their cases, the model and every other check
+are release 1.2's. A further directed bench tests the new field: STATUS of
+each node after ``ring_rst_n``, during ``rst_n`` and after a write of ones
+to [11:8], and IDCODE after ``trst_n``, after Test-Logic-Reset by TMS and in
+a shift paused in Pause-DR.
+
+The hand-off set is rebuilt for release 1.3, with the BSDL and the TAP's
+instruction description written from the patched RTL, and a table of the
+spares used and left in each group.
