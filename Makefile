@@ -7,12 +7,12 @@ CI_CHECKS :=
 # the project's own checks that make signoff runs after the command; each include adds its own
 PROJECT_CHECKS :=
 
-# the release that make builds: 1.0 by default, or a derivative (1.1, 1.2), whose own settings come first so that
+# the release that make builds: 1.0 by default, or a derivative (1.1, 1.2, 1.3), whose own settings come first so that
 # they take the place of release 1.0's defaults in the includes below
 RELEASE ?= 1.0
 BUILD := build
 RELEASE_SUFFIX :=
-RELEASES := 1.0 1.1 1.2
+RELEASES := 1.0 1.1 1.2 1.3
 ifeq ($(filter $(RELEASE),$(RELEASES)),)
 $(error RELEASE is one of $(RELEASES), not $(RELEASE))
 else ifneq ($(RELEASE),1.0)
