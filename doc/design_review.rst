@@ -752,3 +752,99 @@ the specification.
        lock, design and bench, and it is timed alone.
      - the timed run of continuous integration alone, 17 minutes in five
        lanes (run record: release 1.2)
+
+Review of the metal-revision plan
+---------------------------------
+
+The plan of release 1.3 was reviewed against release 1.2's flow, benches,
+hand-off and sign-off before any netlist edit. Each case was worked through
+the specification (section Metal revision (release 1.3)) and the files that
+release 1.2's run builds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 66
+     - The revision ran on the routed database, ahead of the level's own
+       ECO stage, so its start and the base layers that the frozen
+       sign-off keeps would not be those of release 1.2's signed-off
+       layout.
+     - serious
+     - The revision's input and the frozen start are release 1.2's final
+       database of each level, and the stage stops unless its netlist and
+       DEF match the hashes recorded from release 1.2's run.
+     - the revision stage's start check, which a damaged start must stop
+       (``make RELEASE=1.3 revision-start-fails``), and the sign-off's
+       frozen check at both levels in the release run
+   * - 67
+     - The benches hold the old values: the locked cluster testbench,
+       release 1.2's directed testbench and the TAP's unit testbench expect
+       IDCODE version 1 and STATUS [11:8] at 0, and the partition's bench
+       reads unpatched copies of the top's modules. Release 1.2's check
+       that the partition equals release 1.1's block fails as soon as the
+       revision changes the partition.
+     - serious
+     - The patch in ``eco/`` covers every bench that holds the old values,
+       and the partition's bench reads the patched copies. The identity
+       check becomes a check that the revision's start equals release
+       1.1's block.
+     - the bench, gate-level and unit-bench checks of release 1.3, and the
+       start identity check with its damaged copy (``start-identity``,
+       ``start-identity-fails``) in the release run
+   * - 68
+     - The hand-off's BSDL fragment and instruction description are
+       written from release 1.0's TAP source, so they would give version
+       0001 for a TAP that returns 0010.
+     - serious
+     - Both are written from the patched RTL, and the manifest names that
+       source and the spare table.
+     - the hand-off's BSDL check, the TAP simulation of the routed cluster
+       (``bist-tap``) and the manifest of release 1.3
+   * - 69
+     - Metal layers were frozen where the change need not touch them, but
+       the router moves neighbouring wires and clock trunks while it routes
+       the changed nets, so a correct revision would fail the frozen check.
+     - serious
+     - Layers are frozen only where no signal is routed: M8 and M9 in the
+       top, which carry only its supply grid, and none in the partition.
+     - the frozen check of each level in the release run
+   * - 70
+     - The spares and their tie nets are dont_touch, so the first
+       connection of the revision raises an error.
+     - minor
+     - The revision script clears dont_touch only on the spares and tie
+       nets that it uses, and its log lists them.
+     - the revision stage of the release run
+   * - 71
+     - The pin placer orders the bits of a bus within their region, so the
+       bus order changed at every all-layer release.
+     - minor
+     - Release 1.3 keeps release 1.2's pins. The integration notes say that
+       the order belongs to the release and is given by its pin table, and
+       a fixed order stays open for the next all-layer release.
+     - the frozen check's ``pins`` and ``pin_order`` items
+   * - 72
+     - The coverage exclusion of MATRIX_OVERRUN gives release 1.0's rate as
+       its reason (sums 23 cycles apart, a pipeline that needs 16), which is
+       not the argument for a pipeline that needs 31.
+     - minor
+     - Release 1.3's coverage configuration gives the reason at the proved
+       spacing of 31 cycles. The older releases' configuration is left
+       unedited.
+     - the coverage check of release 1.3
+   * - 73
+     - The shared pair's assertion ``pair_owned`` is not built into the
+       sign-off's bench, which runs without assertions, so nothing shows
+       that it can fire.
+     - minor
+     - Continuous integration runs the pipeline's unit testbench in the
+       simulator, which evaluates the assertion, on release 1.2's pipeline
+       and on a copy that breaks the pair's ownership, where it must fire
+       (``pair-owned``, ``pair-owned-fails``).
+     - continuous integration
