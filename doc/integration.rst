@@ -66,8 +66,7 @@ The bump grid keeps its 50 um pitch, 16 um pads and checkerboard, but its
 columns stand midway around the die's center rather than on it: in the
 cluster's coordinates the columns are at x = 11.255 + 50 i um (i = 0 to 25)
 and the rows at y = 31.92 + 50 j um (j = 0 to 3), VDD where i + j is even.
-The orientation rule of release 1.0 holds. Each partition holds 48 groups of
-spare cells.
+The orientation rule of release 1.0 holds.
 
 The static drop was signed off at 1.75% on VDD and 1.72% on VSS in the top
 and 0.27% and 0.29% in a partition at the workload's power of 696 mW (run
@@ -97,8 +96,7 @@ within a region the pin placer sets each position as before. The bump grid
 keeps its pitch, pads, checkerboard and release 1.1's alignment: in the
 cluster's coordinates the columns are at x = 8.555 + 50 i um (i = 0 to 25)
 and the rows at y = 31.92 + 50 j um (j = 0 to 3), VDD where i + j is even.
-The orientation rule of release 1.0 holds. The top holds 16 groups of spare
-cells (256 cells), about 1% of its logic area.
+The orientation rule of release 1.0 holds.
 
 The static drop was signed off at 1.75% on VDD and 1.70% on VSS in the top
 and 0.27% on VDD and 0.29% on VSS in a partition at the workload's power of
@@ -399,8 +397,9 @@ asserted.
 Spare cells
 -----------
 
-The cluster holds 21 groups of spare cells in its center region and 58 in
-each partition, 1% of each level's placed logic area. A group is two
+Both levels hold groups of spare cells, 1% of each level's placed logic
+area at its all-layer release: the top's in its center region and the
+partition's over the logic between the memory rows. A group is two
 TIELOx1 cells and INVx2 (2), INVx4, NAND2x1 (2), NOR2x1 (2), AOI21x1,
 OAI21x1, AOI22x1, OAI22x1, BUFx4 (2) and one SDFHx1, whose clock is on
 ``clk``. Every other input is tied low and every output is open. A change
@@ -408,12 +407,39 @@ after release can reconnect them by metal alone, and ``get_cells spare_*``
 finds them in the top or in a partition. The spare flip-flops are on no
 scan chain.
 
+=======  ===================================  ===================================
+Release  Partition, groups (cells)            Top, groups (cells)
+=======  ===================================  ===================================
+1.3      48 (768), of which                   16 (256), of which
+         [[R13: partition spare cells used]]  [[R13: top spare cells used]]
+         used by the revision                 used by the revision
+1.2      48 (768), release 1.1's block        16 (256)
+1.1      48 (768)                             21 (336)
+1.0      58 (928)                             21 (336)
+=======  ===================================  ===================================
+
+Release 1.3 uses release 1.2's layouts, so its groups are release 1.2's, less
+the spares that the revision connects. Its spare flip-flops stay unused, and
+its hand-off set gives each group's used and remaining cells.
+
 What was not checked
 --------------------
 
-- The kit's DRC deck ran on a sample of windows chosen by the sign-off
-  command, not on the whole layout: 71 of the partition's 352 windows and
-  621 of the cluster's 3,105 (run record: release 1.0).
+The kit's DRC deck ran on a sample of windows chosen by the sign-off
+command, not on the whole layout:
+
+=======  ======================================  ======================================
+Release  Partition, windows checked              Cluster, windows checked
+=======  ======================================  ======================================
+1.3      [[R13: partition DRC windows, sampled   [[R13: cluster DRC windows, sampled
+         of total]]                              of total]]
+1.2      not recorded (release 1.1's block)      559 of 2,794
+1.1      63 of 315                               564 of 2,816
+1.0      71 of 352                               621 of 3,105
+=======  ======================================  ======================================
+
+The other windows were not checked. Also not checked:
+
 - The memories are abstracts without a layout, so the GDS holds empty
   cells for them and no DRC or LVS covered their inside. Their timing is a
   typical view only, which the sign-off applies at every corner with a 10%
@@ -423,12 +449,37 @@ What was not checked
 - The timing views carry no pulse width, least period or insertion delay
   that the view check compares, and no bound that leaves the clock latency
   out.
+- From release 1.1 on, the bound of 15 ``ring_clk`` cycles on BUSY of a
+  held W-row write is derived, not measured.
 
 Known misses
 ------------
 
-The design is larger than its first estimate: about 56,100 cells after
-synthesis and 71,000 placed in each partition against 24,000, and about
-20,900 and 28,800 in the top against 14,000. These stay listed as open
-misses of the estimate, with their figures. Every sign-off limit and every
-project check is met.
+The design is larger than the specification's first estimate of 24,000
+cells a partition and 14,000 in the top. The cells of each release, as the
+sign-off counts them:
+
+=======  ==========  ==========  ==========  ==========
+Release  Partition,  Partition,  Top,        Top,
+         synthesis   placed      synthesis   placed
+=======  ==========  ==========  ==========  ==========
+1.3      as 1.2      61,455      as 1.2      23,002
+1.2      47,510      61,455      16,205      23,002
+1.1      47,510      61,455      20,882      29,755
+1.0      56,116      71,975      20,882      28,179
+=======  ==========  ==========  ==========  ==========
+
+Release 1.3 is not synthesized for layout. Its placed cells are release
+1.2's, because the revision adds, removes and resizes none, and the
+synthesis of its patched RTL serves only as the reference of the
+equivalence checks. The placed counts include the spares. These stay
+listed as open misses of the estimate, with their figures. Releases 1.0,
+1.1 and 1.2 met every sign-off limit and passed every project check.
+[[R13: sign-off result of both levels and the project checks of release
+1.3]]
+
+Open for the next all-layer release:
+
+- A fixed bit order of every bus within its pin region, set by the flow
+  rather than by the pin placer, so that the chip's routing to the cluster
+  can stay from one release to the next.
