@@ -59,9 +59,8 @@ File                   Content
 =====================  =========================================================
 
 The outline is 1,272.51 x 213.84 um (5.951:1), and a partition 149.31 x
-201.96 um. Every pin keeps its edge and its region, at a new position.
-Within a region the pin placer sets each position, so the bits of a bus
-need not keep their order; the pin table gives every position.
+201.96 um. Every pin keeps its edge and its region, at a new position
+(section Pin order).
 The bump grid keeps its 50 um pitch, 16 um pads and checkerboard, but its
 columns stand midway around the die's center rather than on it: in the
 cluster's coordinates the columns are at x = 11.255 + 50 i um (i = 0 to 25)
@@ -91,8 +90,8 @@ outline is 1,267.11 x 213.84 um (5.926:1), 5.40 um narrower than release
 tables as release 1.1's. Every pin keeps its edge and its region (the
 equalizer's bus on the north edge and the FEC's on the south edge over the
 center gap, ring, TAP and scan on the west edge beside the north channel,
-clock and reset at the middle of the north edge), at a new position, and
-within a region the pin placer sets each position as before. The bump grid
+clock and reset at the middle of the north edge), at a new position
+(section Pin order). The bump grid
 keeps its pitch, pads, checkerboard and release 1.1's alignment: in the
 cluster's coordinates the columns are at x = 8.555 + 50 i um (i = 0 to 25)
 and the rows at y = 31.92 + 50 j um (j = 0 to 3), VDD where i + j is even.
@@ -107,6 +106,120 @@ power, both levels added, gives 1.38% and 1.25% at the workload's power and
 The matrix pipeline accepts a window sum every 31 cycles. MATRIX_OVERRUN
 stays clear in operation, as in release 1.1 (interface document, section
 Release 1.2).
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 revised by metal alone. At both levels every
+instance keeps its master, place and orientation, the fill and filler cells
+stay, and only metal and via shapes change, with spare cells taking the new
+logic. The partition is one layout, so its revision is in all eight
+instances, and its files are no longer those of release 1.1's block. The
+function, ports, pins and their positions, clocks, modes, port budgets,
+latency, scan chains, outline and bump grid are release 1.2's, and the chip
+places, supplies and connects the cluster as it does release 1.2, with the
+views of release 1.3's own set.
+
+The chip sees one change, the layout's revision number R = 2 (interface
+document, section Release 1.3). IDCODE returns version 0010 in bits 31 to
+28, where releases 1.0 to 1.2 return 0001, and STATUS [11:8] of every
+partition node and of the top node reads 2, where the older releases read
+0. A test program that compares the whole IDCODE must expect the version of
+the release that it tests.
+
+``make RELEASE=1.3 cluster-handoff`` writes the set into
+``build/release_1_3/demapper_cluster/handoff``. Every file of release 1.2's
+set is written again from the revised layouts, because the GDS, netlists
+and extractions change with the metal, and the timing views and
+constraints are derived from them. The BSDL fragment and the instruction
+description are written from the patched RTL, and the manifest names that
+source. The pin table gives release 1.2's positions. One table is added:
+
+=============================================  =============================
+File                                           Content
+=============================================  =============================
+``[[R13: file name of the spare table]]``      the spares of both levels by
+                                               group, with the cells that
+                                               the revision uses and those
+                                               left
+=============================================  =============================
+
+[[R13: setup and hold of both levels, their static drop and the workload's
+power, against release 1.2's, from the run record of release 1.3]]
+
+Making a metal revision
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A later metal revision is made as release 1.3 was, from the final databases
+that its base release signed off. Its change is written twice, as an RTL
+change and as a list of connections, and the checks hold the two together.
+
+The RTL change, with the change of every bench that holds an old value, is
+a set of patches in ``eco/``. Make applies them to copies in the build
+folder and fails if a patch does not apply cleanly. The release's design
+descriptions list the copies, so the base release's own files stay
+unedited and it still builds. The connection list is a file in ``eco/`` for
+each level, with one line for each spare pin that the revision connects:
+
+=========  ==========================================================
+Field      Content
+=========  ==========================================================
+group      number of the spare group
+instance   spare cell, for example ``spare_12_nand_0``
+pin        pin of that cell
+old net    the pin's net in the start, the tie net for an input
+new net    net that the pin joins
+=========  ==========================================================
+
+Spares are taken from the groups nearest the changed logic. ``spares.tsv``
+beside each level's database gives the groups' places, and the spare table
+of a revision's hand-off set gives the cells already used. A constant 1 is
+a spare inverter on a spare tie cell, and a buffer that timing needs is a
+spare BUFx4.
+
+The revision stage of each level runs after the level's own ECO stage, on
+the base release's final database rebuilt from committed files:
+
+1. It stops unless that database's netlist and DEF match the hashes
+   recorded from the base release's run. A damaged start must stop it
+   (``make RELEASE=1.3 revision-start-fails``). The database, netlist, DEF
+   and extraction are kept as the revision's start.
+2. It clears dont_touch on the spares and tie nets that the list uses and
+   on nothing else, and its log lists them.
+3. It disconnects each listed input from its tie net and connects every
+   listed pin to its new net.
+4. It routes the changed nets, and the tie nets that lost a pin,
+   incrementally: their old wires are removed, and global and detailed
+   routing run on them alone. No placement step runs, so no instance moves
+   and no filler cell is removed.
+5. It writes the database, netlist, DEF and extraction, times every
+   sign-off mode at the slow and the fast corner, and reports each
+   connection with its group, cell and routed wire length.
+
+The partition is revised first, and the top's revision reads the revised
+partition's views. A project check then compares each level's revised
+netlist with its start and fails unless they differ by the connection list
+alone: no instance added, removed or changed in master, and no pin
+connection changed but the listed ones. Release 1.3 also checks that the partition's start
+equals release 1.1's block (``start-identity``, which must fail on a
+damaged copy as ``start-identity-fails``).
+
+Each level signs off under a name of its own with the locked limits, in a
+frozen sign-off whose start is the revision's start. Its frozen table keeps
+the base layers, the pins and their order, the outline, the ports and the
+clock tree. Metal layers are frozen only where no signal is routed, because
+the router moves neighbouring wires and clock trunks while it routes the
+changed nets: M8 and M9 in the top, which carry only its supply grid, and
+none in the partition. The goals allow no cell to be added, removed,
+resized or moved (``cells_added``, ``cells_removed``, ``cells_resized`` and
+``cells_moved`` at 0), and ``nets_rerouted`` is recorded. The equivalence
+checks take the patched RTL as the design and its synthesis as the
+reference netlist. The patched benches run every check of the base
+release, and a further directed bench tests the change itself.
+
+The hand-off set is then rebuilt as above, with the BSDL fragment and the
+instruction description from the patched RTL and the spare table of the
+revision, and the manifest names both.
 
 Timing views
 ------------
@@ -221,6 +334,20 @@ the cluster's bump sites must stay within 0.46% of nominal (3.2 mV at
 1.25 times power, with both levels added, gives 1.35% on VDD and 1.47% on
 VSS at the workload's power, and 0.68% and 0.77% in scan shift at 10 ns.
 
+Pin order
+---------
+
+The ports keep their edge, their region and their order along the edge in
+every release. Within a region the pin placer sets each pin's position at
+every all-layer release, so the bits of a bus need not stand in index
+order or keep the order of the release before, and releases 1.0, 1.1 and
+1.2 each have an order of their own. The order belongs to the release and
+is given by its pin table in the hand-off set (``pin_positions.tsv``).
+Release 1.0's set has no pin table, and its abstract gives the positions.
+A metal revision keeps the pins of the layout that it was made from, so
+release 1.3's pins are release 1.2's, position for position. The chip takes
+the bus order from the pin table of the release that it integrates.
+
 Clocks and resets
 -----------------
 
@@ -324,8 +451,8 @@ BYPASS        1111 and the twelve codes not    1       BYPASS
 
 INSTRUCTION_CAPTURE is 0101. In IDCODE_REGISTER the manufacturer field,
 bits 11 to 1, is X, because the chip sets it through
-``idcode_manufacturer``. The version (0001) and part number (0x5D31) are
-given.
+``idcode_manufacturer``. The version and the part number (0x5D31) are
+given. The version is 0001 in releases 1.0 to 1.2 and 0010 in release 1.3.
 
 The hand-off step checks the fragment as far as a short check of its own
 can: each of the five attributes stands once, every opcode has the
