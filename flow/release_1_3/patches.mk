@@ -1,0 +1,75 @@
+# release 1.3's patched RTL and benches (specification, section Metal revision (release 1.3)): every patch of eco/
+# applies to copies of the committed files in $(ECO_SOURCES), at the same relative paths, so that release 1.2's RTL,
+# benches and scripts stay as they are; a patch that does not apply cleanly stops make
+#   rtl                             IDCODE version 2, R = 2 in STATUS [11:8] of the partition and top nodes
+#   cluster_bench                   the locked cluster bench's IDCODE and STATUS values
+#   directed_bench                  release 1.2's directed bench's IDCODE and STATUS values
+#   tap_unit_bench                  the TAP unit bench's IDCODE value
+#   top_registers_unit_bench        the top register node's unit bench's STATUS values
+#   partition_registers_unit_bench  the partition register node's unit bench's STATUS values
+#   matrix_pipeline_unit_bench      release 1.2's matrix pipeline bench's STATUS values
+ECO_PATCHES := rtl cluster_bench directed_bench tap_unit_bench top_registers_unit_bench partition_registers_unit_bench \
+  matrix_pipeline_unit_bench
+ECO_APPLY := flow/release_1_3/eco_apply.sh
+ECO_STAMPS := $(ECO_SOURCES)/stamps
+
+# the committed files that a patch changes, from its own +++ lines
+eco_files = $(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' eco/$(1).patch)
+
+# each patch's copies are made together, again whenever the content of the patch, of a file that it changes or of
+# the script that applies it changes, or a copy is missing
+ECO_COPIES :=
+define eco_patch_rules
+ECO_FILES_$(1) := $$(call eco_files,$(1))
+ECO_COPIES += $$(addprefix $$(ECO_SOURCES)/,$$(ECO_FILES_$(1)))
+
+$$(ECO_STAMPS)/$(1).stamp: FORCE
+	@mkdir -p $$(@D)
+	@flow/common/stamp.sh $$@ eco/$(1).patch $$(ECO_FILES_$(1)) $$(ECO_APPLY)
+
+$$(addprefix $$(ECO_SOURCES)/,$$(ECO_FILES_$(1))) &: $$(ECO_STAMPS)/$(1).stamp
+	@$$(ECO_APPLY) eco/$(1).patch $$(ECO_SOURCES)
+endef
+$(foreach patch,$(ECO_PATCHES),$(eval $(call eco_patch_rules,$(patch))))
+
+# a committed file or its patched copy, by path: $(call eco_path,rtl/top/top_registers.sv)
+eco_path = $(if $(filter $(ECO_SOURCES)/$(1),$(ECO_COPIES)),$(ECO_SOURCES)/$(1),$(1))
+
+CI_CHECKS += eco-sources eco-sources-fails
+.PHONY: eco-sources eco-sources-fails
+
+eco-sources: $(ECO_COPIES)
+	@echo "PASS $@: $(words $(ECO_PATCHES)) patches, $(words $(ECO_COPIES)) patched copies in $(ECO_SOURCES)"
+
+# the RTL patch on damaged copies of the committed RTL, where it must be refused and leave no copy: the line that it
+# changes altered (a failed hunk), the first context line of its hunk altered (which patch's default fuzz would pass),
+# and a line added at the file's top (which an offset would pass)
+ECO_FAILS := $(BUILD)/eco_sources_fails
+ECO_DAMAGES := changed_line context_line offset
+ECO_DAMAGED_FILE := rtl/top/tap_idcode_register.sv
+eco_damage_changed_line := sed "s/VERSION = 4'h1;/VERSION = 4'h3;/"
+eco_damage_context_line := sed "s|^  output logic        serial_out$$|&  // a comment added|"
+eco_damage_offset := sed "1i // a line added above the module"
+
+eco-sources-fails:
+	@rm -rf $(ECO_FAILS) && mkdir -p $(ECO_FAILS)
+	@for damage in $(ECO_DAMAGES); do \
+	  tree=$(ECO_FAILS)/$$damage/source; \
+	  for file in $(ECO_FILES_rtl); do mkdir -p $$tree/$$(dirname $$file) && cp $$file $$tree/$$file || exit 1; done; \
+	  case $$damage in \
+	    changed_line) $(eco_damage_changed_line) $(ECO_DAMAGED_FILE) > $$tree/$(ECO_DAMAGED_FILE);; \
+	    context_line) $(eco_damage_context_line) $(ECO_DAMAGED_FILE) > $$tree/$(ECO_DAMAGED_FILE);; \
+	    offset) $(eco_damage_offset) $(ECO_DAMAGED_FILE) > $$tree/$(ECO_DAMAGED_FILE);; \
+	  esac; \
+	  if cmp -s $(ECO_DAMAGED_FILE) $$tree/$(ECO_DAMAGED_FILE); then echo "FAIL $@: no damage made for $$damage"; exit 1; fi; \
+	  log=$(ECO_FAILS)/$$damage/apply.log; \
+	  if $(ECO_APPLY) eco/rtl.patch $(ECO_FAILS)/$$damage/out $$tree > $$log 2>&1; then \
+	    cat $$log; echo "FAIL $@: the RTL patch applied to a copy damaged at its $$damage"; exit 1; fi; \
+	  grep -q "^FAIL eco: eco/rtl.patch does not apply cleanly to $$tree: patch re" $$log \
+	    && grep -Eq "Hunk #1 (FAILED at|succeeded at [0-9]+ \(offset)" $$log \
+	    || { cat $$log; echo "FAIL $@: not the refusal expected for $$damage"; exit 1; }; \
+	  if [ -n "$$(find $(ECO_FAILS)/$$damage/out -name '*.sv')" ]; then \
+	    echo "FAIL $@: a refused patch left copies for $$damage"; exit 1; fi; \
+	  echo "refused for a damaged $$damage: $$(grep -E '^  Hunk' $$log | head -n 1 | sed 's/^ *//')"; \
+	done
+	@echo "PASS $@: the RTL patch was refused on every damaged copy"
