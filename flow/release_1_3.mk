@@ -210,3 +210,8 @@ revision-tap-bsdl: eco-sources
 # connections, the patched benches and the shared pair's assertion
 -include flow/release_1_3/connection_check.mk
 -include flow/release_1_3/pair_owned.mk
+
+# patched sources and benches
+# release 1.3's directed bench of the revision number and the patched unit benches, on the copies that
+# flow/release_1_3/patches.mk makes
+include flow/release_1_3/revision_bench.mk
