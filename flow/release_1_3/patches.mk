@@ -73,3 +73,31 @@ eco-sources-fails:
 	  echo "refused for a damaged $$damage: $$(grep -E '^  Hunk' $$log | head -n 1 | sed 's/^ *//')"; \
 	done
 	@echo "PASS $@: the RTL patch was refused on every damaged copy"
+
+# release 1.2's matrix pipeline bench, a project check of release 1.2, reads the top register node's STATUS: on
+# release 1.3 it runs its patched copy on release 1.3's description; its run that must fail stays release 1.2's, the
+# committed bench on release 1.0's pipeline and register node
+unit-matrix-pipeline: MATRIX_DESIGN = designs/demapper_cluster_1_3.json
+unit-matrix-pipeline: MATRIX_BENCH = $(ECO_SOURCES)/tests/unit/matrix/matrix_pipeline_1_2_tb.sv
+unit-matrix-pipeline: $(ECO_COPIES)
+
+# the TAP's instruction description and BSDL fragment written from the patched TAP RTL, as the hand-off of release 1.3
+# must be (the hand-off's and tap-bsdl's are written from rtl/top, version 1): a folder with the TAP's three files,
+# the patched IDCODE register among them, and the description's IDCODE version and the fragment's version field read 2
+ECO_TAP_RTL := $(BUILD)/eco_tap_rtl
+ECO_TAP_DESCRIPTION := $(BUILD)/eco_tap_description
+CI_CHECKS += eco-tap-description
+.PHONY: eco-tap-description
+
+eco-tap-description: $(ECO_COPIES)
+	@rm -rf $(ECO_TAP_RTL) && mkdir -p $(ECO_TAP_RTL) $(ECO_TAP_DESCRIPTION)
+	@cp $(foreach file,tap_controller tap_idcode_register tap_bist_status_register,$(call eco_path,rtl/top/$(file).sv)) \
+	  $(ECO_TAP_RTL)/
+	@python3 flow/demapper_cluster/tap_instructions.py $(ECO_TAP_RTL) $(ECO_TAP_DESCRIPTION)/tap_instructions.txt \
+	  --bsdl $(ECO_TAP_DESCRIPTION)/demapper_cluster.bsd
+	@python3 scripts/check_bsdl.py $(ECO_TAP_DESCRIPTION)/demapper_cluster.bsd \
+	  --instructions $(ECO_TAP_DESCRIPTION)/tap_instructions.txt
+	@grep -q "^IDCODE: version 2 \[31:28\], part 0x5D31 " $(ECO_TAP_DESCRIPTION)/tap_instructions.txt \
+	  && grep -qE '^  "0010" &  +-- version$$' $(ECO_TAP_DESCRIPTION)/demapper_cluster.bsd \
+	  || { echo "FAIL $@: the descriptions do not read IDCODE version 2"; false; }
+	@echo "PASS $@: $$(grep '^IDCODE:' $(ECO_TAP_DESCRIPTION)/tap_instructions.txt)"
