@@ -146,13 +146,33 @@ module demapper_cluster_revision_tb;
     cycle <= cycle + 1;
 
   // ring: one access at a time, a command word and its data word on consecutive ring_clk cycles, and the pair back
-  // with the acknowledge bit set; between accesses ring_in_data carries random words with ring_in_valid low
+  // with the acknowledge bit set. The inputs change on the falling edge of ring_clk alone, from one process, and the
+  // outputs are read there, so that no edge of the nodes' registers races the bench; between accesses ring_in_data
+  // carries random words with ring_in_valid low
   bit ring_ready = 1'b0;
-  bit ring_busy = 1'b0;
+  bit send_request = 1'b0;
+  int send_stage = 0;
+  logic [15:0] send_command = '0;
+  logic [15:0] send_data = '0;
 
-  always @(posedge ring_clk)
-    if (!ring_busy)
-      ring_in_data <= 16'(next_random());
+  always @(negedge ring_clk) begin
+    if (send_stage == 0 && send_request) begin
+      ring_in_valid = 1'b1;
+      ring_in_data = send_command;
+      send_stage = 1;
+    end else if (send_stage == 1) begin
+      ring_in_valid = 1'b1;
+      ring_in_data = send_data;
+      send_stage = 2;
+    end else begin
+      ring_in_valid = 1'b0;
+      ring_in_data = 16'(next_random());
+      if (send_stage == 2) begin
+        send_stage = 0;
+        send_request = 1'b0;
+      end
+    end
+  end
 
   function automatic logic [15:0] command_word(input int node, input bit write, input logic [9:0] address);
     return {4'(node), write, 1'b0, address};
@@ -167,18 +187,11 @@ module demapper_cluster_revision_tb;
     data_out = 'x;
     if (!ring_ready)
       fail("ring access before the ring is out of reset");
-    ring_busy = 1'b1;
-    @(posedge ring_clk);
-    ring_in_valid <= 1'b1;
-    ring_in_data <= command;
-    @(posedge ring_clk);
-    ring_in_data <= data;
-    @(posedge ring_clk);
-    ring_in_valid <= 1'b0;
-    ring_busy = 1'b0;
+    send_command = command;
+    send_data = data;
+    send_request = 1'b1;
     while (limit > 0) begin
-      @(posedge ring_clk);
-      #0.1;
+      @(negedge ring_clk);
       limit--;
       if ($isunknown(ring_out_valid))
         fail("ring_out_valid unknown");
@@ -194,7 +207,8 @@ module demapper_cluster_revision_tb;
     end
     if (limit == 0)
       fail($sformatf("ring access %h never came back", command));
-    @(posedge ring_clk);
+    while (send_request)
+      @(negedge ring_clk);
   endtask
 
   task automatic ring_write(input int node, input logic [9:0] address, input logic [15:0] data);
