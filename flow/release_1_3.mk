@@ -29,11 +29,11 @@ START_HASHES := flow/release_1_3/start_hashes.tsv
 REVISION_SCRIPTS := flow/release_1_3/revision.tcl flow/common/eco.tcl $(START_HASHES) flow/release_1_3/start_hashes.py
 
 $(REVISION_PARTITION)/revision.stamp: FORCE | $(REVISION_PARTITION)
-@flow/common/stamp.sh $@ eco/demapper_partition_connections.tsv $(REVISION_SCRIPTS)
+	@flow/common/stamp.sh $@ eco/demapper_partition_connections.tsv $(REVISION_SCRIPTS)
 $(REVISION_PARTITION)/final.odb: $(REVISION_PARTITION)/revision.stamp
 
 $(REVISION_CLUSTER)/revision.stamp: $(REVISION_PARTITION)/final.odb FORCE | $(REVISION_CLUSTER)
-@flow/common/stamp.sh $@ eco/demapper_cluster_connections.tsv $(REVISION_SCRIPTS) flow/demapper_cluster/views.tcl \
+	@flow/common/stamp.sh $@ eco/demapper_cluster_connections.tsv $(REVISION_SCRIPTS) flow/demapper_cluster/views.tcl \
 	  $(REVISION_PARTITION)/final.odb
 $(REVISION_CLUSTER)/final.odb: $(REVISION_CLUSTER)/revision.stamp
 
@@ -50,9 +50,9 @@ override CLUSTER_ENV = DESIGN=$(CLUSTER) RESULT_DIR=$(CLUSTER_DIR) THREADS=$(THR
   FLOW_SDC=$(CLUSTER_SDC) SHIFT_SDC=constraints/$(CLUSTER)/shift.sdc SYNTH_NETLIST=$(CLUSTER_DIR)/synth/netlist.v
 
 $(REVISION_START_VIEWS)/views.stamp: $(REVISION_CLUSTER)/views/views.stamp
-@rm -rf $(@D) && mkdir -p $(@D)
-@cp $(REVISION_CLUSTER)/views/demapper_partition* $(@D)/
-@touch $@
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@cp $(REVISION_CLUSTER)/views/demapper_partition* $(@D)/
+	@touch $@
 $(REVISION_CLUSTER)/floorplan.odb: $(REVISION_START_VIEWS)/views.stamp
 
 # the revised partition's views, one corner a session
