@@ -22,7 +22,7 @@ gds = "$cluster/final.gds"
 # neighbouring signal wires up to M7, so only M8 and M9 with the vias between them, which carry the grid alone,
 # are frozen
 [frozen]
-start = "$cluster/start.odb"
+start = "$cluster/start.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
 layers = ["M8", "V8", "M9"]
 

@@ -17,7 +17,7 @@ gds = "$partition/final.gds"
 # a change by metal alone: the revision's start is release 1.2's final database, and every layer up to M6 may
 # carry a signal, so the router may move neighbouring wires on any metal layer and none is frozen
 [frozen]
-start = "$partition/start.odb"
+start = "$partition/start.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
 
 [[goal]]
