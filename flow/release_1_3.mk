@@ -215,3 +215,15 @@ revision-tap-bsdl: eco-sources
 # release 1.3's directed bench of the revision number and the patched unit benches, on the copies that
 # flow/release_1_3/patches.mk makes
 include flow/release_1_3/revision_bench.mk
+
+# pictures of each changed region, with the revision's nets drawn bright over the dimmed layout
+.PHONY: revision-pictures
+revision_picture = klayout -b -r flow/release_1_3/revision_picture.py -rd def_file=$(1)/final.def -rd tech=$(1)/klayout.lyt \
+  -rd nets="$$(awk -F'\t' '$$1 ~ /^([0-9]+|-)$$/ { print $$5 }' $(4) | sort -u | tr '\n' ' ')" -rd area="$(3)" \
+  -rd out=$(1)/revision_$(2).png > $(1)/revision_$(2)_picture.log 2>&1 || { tail -n 20 $(1)/revision_$(2)_picture.log; false; }
+
+revision-pictures:
+	@$(call revision_picture,$(REVISION_PARTITION),ring_node,92 144 108 160,eco/demapper_partition_connections.tsv)
+	@$(call revision_picture,$(REVISION_CLUSTER),ring_node,614 184 650 214,eco/demapper_cluster_connections.tsv)
+	@$(call revision_picture,$(REVISION_CLUSTER),tap,0 160 6 175,eco/demapper_cluster_connections.tsv)
+	@ls $(REVISION_PARTITION)/revision_*.png $(REVISION_CLUSTER)/revision_*.png
