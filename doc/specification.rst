@@ -2779,3 +2779,75 @@ a shift paused in Pause-DR.
 The hand-off set is rebuilt for release 1.3, with the BSDL and the TAP's
 instruction description written from the patched RTL, and a table of the
 spares used and left in each group.
+
+Connections of the revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed netlists already hold every select that the change needs, so the
+revision takes no gate of its own logic apart from the spares. The nets were
+found by simulating each routed netlist from random register values, with
+the STATUS address and the TAP's state biased so that the rare decodes occur
+often, and comparing every net with the wanted function
+(``flow/release_1_3/net_signatures.py``). The equivalence checks of the
+sign-off then prove the result.
+
+=========  =====  =============================================  ==============================
+Level      Group  Spare cells                                    Function
+=========  =====  =============================================  ==============================
+Partition  43     AOI21x1, INVx2                                 ``out_data[9]`` of the node
+                                                                 ORed with read select and
+                                                                 ring reset released, and
+                                                                 address 0x000
+Top        14     AOI21x1, INVx2                                 the same at address 0x002
+Top        12     NAND2x1, NOR2x1, INVx2 (2)                     IDCODE bit 28 with the
+                                                                 capture select's complement,
+                                                                 bit 29 with the select
+=========  =====  =============================================  ==============================
+
+In each ring node the AOI21 takes the read select, the address decode and the
+old next state of bit 9, and the inverter after it drives the flip-flop's D
+pin, so that the old next-state net keeps only the AOI21 as its load. In the
+TAP, the old next state of bit 28 and the complement of the capture select
+meet in the NAND2, the old next state of bit 29 and the select in the NOR2,
+and an inverter after each drives its flip-flop. Group 43 stands about 5 um
+from the partition's node flip-flop, group 14 about 12 um from the top node's
+drivers, and group 12 beside the TAP's IDCODE register. The connection lists
+are ``eco/demapper_partition_connections.tsv`` and
+``eco/demapper_cluster_connections.tsv``.
+
+Verification of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The locked cluster testbench and release 1.2's directed testbench pass on the
+patched RTL and on both revised netlists, with only their expected revision
+values changed. The revision testbench
+(``tb/release_1_3/demapper_cluster_revision_tb.sv``) has six runs:
+
+========================  ===============================================================
+Run                       Checks
+========================  ===============================================================
+status_after_ring_reset   STATUS of the eight partition nodes and the top node after
+                          ``ring_rst_n``: [11:8] = 2, every other bit as specified
+status_during_reset       the same reads while ``rst_n`` is held asserted
+status_write_ones         a write of 0x0F00 to every STATUS, then a read: [11:8] still 2,
+                          and the sticky bits, set beforehand, not cleared
+idcode_after_trst         IDCODE after a ``trst_n`` pulse: version 2, part 0x5D31,
+                          manufacturer strap, bit 0 = 1
+idcode_after_tms_reset    IDCODE after Test-Logic-Reset by five TCK with TMS high
+idcode_paused_shift       an IDCODE shift paused in Pause-DR and resumed, the same 32 bits
+========================  ===============================================================
+
+``make RELEASE=1.3 revision-bench`` runs it on the patched RTL, where every
+run must pass, and ``revision-bench-fails`` on release 1.2's RTL, where every
+run must fail on the revision's values alone. The unit testbenches of the
+TAP and of both register nodes likewise pass on the patched RTL and fail on
+release 1.2's (``revision-unit-benches``, ``revision-unit-benches-fails``).
+
+``connection-list`` compares each level's revised netlist with its start and
+fails unless the difference is exactly the connection list, and
+``connection-list-fails`` requires a list without its last line to fail.
+``start-identity`` compares the partition's start (netlist, DEF, database,
+extraction, chain table and the start's views) with release 1.1's block,
+and ``revision-start-fails`` requires the start check to fail on a changed
+DEF. The top's equivalence proofs of release 1.2 run on the revised routed
+netlist and on the new synthesis, both against the patched RTL.
