@@ -158,6 +158,15 @@ PROJECT_CHECKS := $(filter-out partition-identity partition-identity-fails clust
 CLUSTER_EQUIV_RTL = $(filter %_pkg.sv rtl/cells/% rtl/ring/ring_node.sv rtl/matrix/% rtl/release_1_2/% rtl/top/% \
   $(ECO_SOURCES)/rtl/top/%,$(call revision_files,$(REVISION_CLUSTER_JSON)))
 CLUSTER_EQUIV_NETLIST = $(REVISION_CLUSTER)/final.v
+
+# the proof follows the stages of the synthesis of the RTL it proves against, so the revised netlist is proved with
+# those of the new synthesis; the flow's synthesis is of release 1.2's RTL, whose stages pair no register with the
+# patched RTL's
+cluster_equivalence = DESIGN=$(CLUSTER) RTL_FILES="$(CLUSTER_EQUIV_RTL) $(4)" NETLIST=$(1) \
+  HINTS=$(REVISION_SYNTH)/demapper_cluster/hints WORK=$(2) LIB_FILES="$(SLOW_LIB_FILES)" MACRO_LIB_FILES="$(5)" \
+  CLOCKS="clk ring_clk tck" SCAN_ENABLE=scan_en SCAN_OUTPUTS=scan_out OPEN_PINS="$(CLUSTER_EQUIV_OPEN_PINS)" \
+  BOXES=$(PARTITION) THREADS=$(THREADS) BUDGET=600 tools/equiv_cluster_1_2.sh > $(3) 2>&1
+cluster-equiv cluster-equiv-fails: $(REVISION_SYNTH)/demapper_cluster/netlist.v
 PROJECT_CHECKS += revision-equiv-synthesis revision-equiv-synthesis-fails
 .PHONY: revision-equiv-synthesis revision-equiv-synthesis-fails
 revision-equiv-synthesis revision-equiv-synthesis-fails: override THREADS = 4
