@@ -236,3 +236,17 @@ revision-pictures:
 	@$(call revision_picture,$(REVISION_CLUSTER),ring_node,614 184 650 214,eco/demapper_cluster_connections.tsv)
 	@$(call revision_picture,$(REVISION_CLUSTER),tap,0 160 6 175,eco/demapper_cluster_connections.tsv)
 	@ls $(REVISION_PARTITION)/revision_*.png $(REVISION_CLUSTER)/revision_*.png
+
+# the sign-off's sampled DRC windows that hold the revision's changed nets, checked or not, at each level
+PROJECT_CHECKS += revision-drc-windows
+.PHONY: revision-drc-windows
+revision_nets = $$(awk -F'\t' '$$1 ~ /^([0-9]+|-)$$/ { print $$5 }' $(1) | sort -u | tr '\n' ' ')
+
+revision-drc-windows:
+	@for level in partition cluster; do \
+	  klayout -b -r flow/release_1_3/drc_windows.py -rd def_file=$(BUILD)/demapper_$$level/final.def \
+	    -rd tech=$(BUILD)/demapper_$$level/klayout.lyt -rd drc=build/signoff/demapper_$$level$(RELEASE_SUFFIX)/drc \
+	    -rd nets="$(call revision_nets,eco/demapper_$${level}_connections.tsv)" -rd out=$(BUILD)/drc_windows_$$level.tsv \
+	    > $(BUILD)/drc_windows_$$level.log 2>&1 || { cat $(BUILD)/drc_windows_$$level.log; exit 1; }; \
+	  grep "^drc windows:" $(BUILD)/drc_windows_$$level.log; \
+	done
