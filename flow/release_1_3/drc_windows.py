@@ -36,7 +36,7 @@ def cell_of(x, y):
 checked = set()
 clips = sorted(glob.glob(os.path.join(drc, "window*.gds")))
 if not clips:
-    raise SystemExit(f"drc windows: no window clip in {drc}")
+    raise RuntimeError(f"drc windows: no window clip in {drc}")
 for clip in clips:
     window = db.Layout()
     window.read(clip)
@@ -46,7 +46,7 @@ for clip in clips:
         if not extent.empty():
             box = extent if box is None else box & extent
     if box is None or box.empty():
-        raise SystemExit(f"drc windows: {clip} holds no shape common to its layers")
+        raise RuntimeError(f"drc windows: {clip} holds no shape common to its layers")
     checked.add(cell_of(box.center().x, box.center().y))
 
 changed = set(nets.split())
@@ -65,7 +65,7 @@ for index in layout.layer_indexes():
 
 missing = changed - set().union(*touched.values()) if touched else changed
 if missing:
-    raise SystemExit(f"drc windows: no shape of {' '.join(sorted(missing))} in {def_file}")
+    raise RuntimeError(f"drc windows: no shape of {' '.join(sorted(missing))} in {def_file}")
 
 with open(out, "w") as stream:
     stream.write("column\trow\tx_um\ty_um\tchecked\tnets\n")
@@ -74,6 +74,6 @@ with open(out, "w") as stream:
                      f"{'yes' if (column, row) in checked else 'no'}\t{' '.join(sorted(names))}\n")
 hits = sum(1 for key in touched if key in checked)
 if len(checked) != len(clips):
-    raise SystemExit(f"drc windows: {len(clips)} clips map to {len(checked)} windows")
+    raise RuntimeError(f"drc windows: {len(clips)} clips map to {len(checked)} windows")
 print(f"drc windows: {len(clips)} of {columns * rows} windows checked ({columns} x {rows} of "
       f"{pitch_x:.3f} x {pitch_y:.3f} um); the changed nets touch {len(touched)}, of which {hits} were checked, in {out}")

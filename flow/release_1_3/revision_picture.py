@@ -35,7 +35,7 @@ for index in layout.layer_indexes():
 
 missing = changed - found
 if missing:
-    raise SystemExit(f"revision picture: no shape of {' '.join(sorted(missing))} in {def_file}")
+    raise RuntimeError(f"revision picture: no shape of {' '.join(sorted(missing))} in {def_file}")
 
 view.add_missing_layers()
 for layer in view.each_layer():
