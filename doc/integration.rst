@@ -133,16 +133,20 @@ set is written again from the revised layouts, because the GDS, netlists
 and extractions change with the metal, and the timing views and
 constraints are derived from them. The BSDL fragment and the instruction
 description are written from the patched RTL, and the manifest names that
-source. The pin table gives release 1.2's positions. One table is added:
+source. The pin table gives release 1.2's positions. Four tables are added:
 
-=============================================  =============================
-File                                           Content
-=============================================  =============================
-``[[R13: file name of the spare table]]``      the spares of both levels by
-                                               group, with the cells that
-                                               the revision uses and those
-                                               left
-=============================================  =============================
+========================================  =========================================
+File                                      Content
+========================================  =========================================
+``spares_demapper_partition.tsv``         the partition's spare groups, each with
+                                          its place, the cells that the revision
+                                          uses and those left
+``spares_demapper_cluster.tsv``           the same for the top
+``connections_demapper_partition.tsv``    the partition's connections of the
+                                          revision, with each one's spare cell
+                                          and routed wire length
+``connections_demapper_cluster.tsv``      the same for the top
+========================================  =========================================
 
 [[R13: setup and hold of both levels, their static drop and the workload's
 power, against release 1.2's, from the run record of release 1.3]]
@@ -189,9 +193,10 @@ the base release's final database rebuilt from committed files:
 3. It disconnects each listed input from its tie net and connects every
    listed pin to its new net.
 4. It routes the changed nets, and the tie nets that lost a pin,
-   incrementally: their old wires are removed, and global and detailed
-   routing run on them alone. No placement step runs, so no instance moves
-   and no filler cell is removed.
+   incrementally: their old wires are removed, global routing runs on them
+   alone, and the detailed router routes them, moving neighbouring wires
+   where it must. No placement step runs, so no instance moves and no
+   filler cell is removed.
 5. It writes the database, netlist, DEF and extraction, times every
    sign-off mode at the slow and the fast corner, and reports each
    connection with its group, cell and routed wire length.
