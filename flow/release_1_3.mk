@@ -250,3 +250,29 @@ revision-drc-windows:
 	    > $(BUILD)/drc_windows_$$level.log 2>&1 || { cat $(BUILD)/drc_windows_$$level.log; exit 1; }; \
 	  grep "^drc windows:" $(BUILD)/drc_windows_$$level.log; \
 	done
+
+# worst setup and hold into each flip-flop pin that the revision moves, on the start and on the revision
+.PHONY: revision-paths
+revision-paths: override THREADS = 4
+revision_sinks = $$(awk -F'\t' '$$1 == "-" { print $$2 "/" $$3 }' $(1) | tr '\n' ' ')
+revision_paths_files = PATHS_DB=$(1)/$$side.odb PATHS_SPEF=$(1)/$$side.spef PATHS_REPORT=$(1)/revision_paths_$$side.tsv \
+  PATHS_SINKS="$(call revision_sinks,$(2))"
+
+revision-paths:
+	@for side in start final; do \
+	  $(PARTITION_ENV) FAST_LIB_FILES="$(FAST_LIB_FILES)" MODE_SDCS="$(PARTITION_MODE_SDCS)" \
+	    $(call revision_paths_files,$(REVISION_PARTITION),eco/demapper_partition_connections.tsv) \
+	    $(call run_layout,flow/release_1_3/changed_paths.tcl,$(REVISION_PARTITION)/revision_paths_$$side.log) || exit 1; \
+	done
+	@for side in start final; do \
+	  views=$(CLUSTER_VIEWS); test $$side = start && views=$(REVISION_START_VIEWS); \
+	  $(CLUSTER_ENV) MACRO_LEFS=$$views/demapper_partition.lef MACRO_LIB_FILES=$$views/demapper_partition_SS.lib \
+	    PARTITION_FAST_LIB=$$views/demapper_partition_FF.lib MODE_SDCS="$(CLUSTER_MODE_SDCS)" \
+	    $(call revision_paths_files,$(REVISION_CLUSTER),eco/demapper_cluster_connections.tsv) \
+	    $(call run_layout,flow/release_1_3/changed_paths.tcl,$(REVISION_CLUSTER)/revision_paths_$$side.log) || exit 1; \
+	done
+	@for level in $(REVISION_PARTITION) $(REVISION_CLUSTER); do \
+	  paste $$level/revision_paths_start.tsv $$level/revision_paths_final.tsv \
+	    | awk -F'\t' '{ printf "%s\t%s\tsetup %s -> %s\thold %s -> %s\n", $$1, $$2, $$3, $$7, $$4, $$8 }' \
+	    > $$level/revision_paths.tsv && grep -E "func_(slow|fast)" $$level/revision_paths.tsv; \
+	done

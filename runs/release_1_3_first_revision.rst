@@ -80,6 +80,6 @@ synthesis of the patched RTL, and the same proof then ended equivalent in
     equivalence: equivalent, exit 0, the stages of synthesis served
 
 The new synthesis of the patched RTL holds 47,864 partition cells and
-16,298 top cells against release 1.2's 47,510 and 16,205 (the sign-off's counts), because synthesis
+16,300 top cells against release 1.2's 47,510 and 16,205 (the sign-off's counts), because synthesis
 maps the changed read words afresh. It is only the equivalence checks'
 reference, and the layouts keep release 1.2's cells.
