@@ -158,6 +158,7 @@ PROJECT_CHECKS := $(filter-out partition-identity partition-identity-fails clust
 CLUSTER_EQUIV_RTL = $(filter %_pkg.sv rtl/cells/% rtl/ring/ring_node.sv rtl/matrix/% rtl/release_1_2/% rtl/top/% \
   $(ECO_SOURCES)/rtl/top/%,$(call revision_files,$(REVISION_CLUSTER_JSON)))
 CLUSTER_EQUIV_NETLIST = $(REVISION_CLUSTER)/final.v
+REVISION_EQUIV := $(BUILD)/revision_equiv
 
 # the proof follows the stages of the synthesis of the RTL it proves against, so the revised netlist is proved with
 # those of the new synthesis; the flow's synthesis is of release 1.2's RTL, whose stages pair no register with the
@@ -166,11 +167,26 @@ cluster_equivalence = DESIGN=$(CLUSTER) RTL_FILES="$(CLUSTER_EQUIV_RTL) $(4)" NE
   HINTS=$(REVISION_SYNTH)/demapper_cluster/hints WORK=$(2) LIB_FILES="$(SLOW_LIB_FILES)" MACRO_LIB_FILES="$(5)" \
   CLOCKS="clk ring_clk tck" SCAN_ENABLE=scan_en SCAN_OUTPUTS=scan_out OPEN_PINS="$(CLUSTER_EQUIV_OPEN_PINS)" \
   BOXES=$(PARTITION) THREADS=$(THREADS) BUDGET=600 tools/equiv_cluster_1_2.sh > $(3) 2>&1
-cluster-equiv cluster-equiv-fails: $(REVISION_SYNTH)/demapper_cluster/netlist.v
+
+# release 1.2's targets of this proof name release 1.2's folders in their prerequisites, which a release 1.3 build
+# never makes, so release 1.3 proves the revised routed netlist under targets of its own
+PROJECT_CHECKS := $(filter-out cluster-equiv cluster-equiv-fails,$(PROJECT_CHECKS))
+PROJECT_CHECKS += revision-equiv revision-equiv-fails
+.PHONY: revision-equiv revision-equiv-fails
+revision-equiv revision-equiv-fails: override THREADS = 4
+
+revision-equiv: $(REVISION_SYNTH)/demapper_cluster/netlist.v
+	@test -f $(CLUSTER_EQUIV_VIEW) || { echo "FAIL $@: $(CLUSTER_EQUIV_VIEW) is missing"; false; }
+	@rm -rf $(REVISION_EQUIV)/routed && mkdir -p $(REVISION_EQUIV)/routed
+	@$(call cluster_equiv_passes,$(CLUSTER_EQUIV_NETLIST),$(REVISION_EQUIV)/routed/work,$(REVISION_EQUIV)/routed/equiv.log,,$(cluster_equiv_view))
+
+revision-equiv-fails: $(REVISION_SYNTH)/demapper_cluster/netlist.v
+	@test -f $(CLUSTER_EQUIV_VIEW) || { echo "FAIL $@: $(CLUSTER_EQUIV_VIEW) is missing"; false; }
+	@rm -rf $(REVISION_EQUIV)/routed_fails && mkdir -p $(REVISION_EQUIV)/routed_fails
+	@$(call cluster_equiv_fails,$(CLUSTER_EQUIV_NETLIST),$(REVISION_EQUIV)/routed_fails,,$(cluster_equiv_view))
 PROJECT_CHECKS += revision-equiv-synthesis revision-equiv-synthesis-fails
 .PHONY: revision-equiv-synthesis revision-equiv-synthesis-fails
 revision-equiv-synthesis revision-equiv-synthesis-fails: override THREADS = 4
-REVISION_EQUIV := $(BUILD)/revision_equiv
 
 revision-equiv-synthesis: $(REVISION_SYNTH)/demapper_cluster/netlist.v
 	@rm -rf $(REVISION_EQUIV)/synthesis && mkdir -p $(REVISION_EQUIV)/synthesis

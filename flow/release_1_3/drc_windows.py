@@ -3,8 +3,10 @@
 klayout -b -r drc_windows.py -rd def_file=DEF -rd tech=LYT -rd nets="N ..." -rd drc=SIGNOFF_DRC_FOLDER -rd out=TSV
 
 The sign-off cuts the die into windows of about 10 um (the die's width and height each divided into whole
-windows no wider than 10 um) and checks a sample of them, one GDS clip each. A clip's window is the grid cell
-under the centre of the box common to its layers, since supply rails and straps run past the window on some. Every grid cell that a shape of a changed net touches is listed with the
+windows no wider than 10 um) and checks a sample of them, one GDS clip each. A clip holds every shape that
+touches its window, so rails, straps and wires run past it. Its window is taken as
+the grid cell that, widened by a margin, holds all of its vias, and of two such cells the one that holds more
+of them and that no other clip takes. Every grid cell that a shape of a changed net touches is listed with the
 nets in it and whether it was checked.
 """
 
@@ -33,21 +35,47 @@ def cell_of(x, y):
     return (min(columns - 1, max(0, int((x - die.left) / pitch_x))), min(rows - 1, max(0, int((y - die.bottom) / pitch_y))))
 
 
-checked = set()
+# the via layers V1 to V8, whose shapes are small enough that they lie inside their window or its margin; a
+# clip's vias must lie within a window widened by HALO on every side
+VIA_LAYERS = (21, 25, 35, 45, 55, 65, 75, 85)
+HALO = 2.5
+
 clips = sorted(glob.glob(os.path.join(drc, "window*.gds")))
 if not clips:
     raise RuntimeError(f"drc windows: no window clip in {drc}")
+choices = []
 for clip in clips:
     window = db.Layout()
     window.read(clip)
-    box = None
-    for index in window.layer_indexes():
-        extent = window.top_cell().dbbox_per_layer(index)
-        if not extent.empty():
-            box = extent if box is None else box & extent
-    if box is None or box.empty():
-        raise RuntimeError(f"drc windows: {clip} holds no shape common to its layers")
-    checked.add(cell_of(box.center().x, box.center().y))
+    votes = {}
+    extent = db.DBox()
+    for number in VIA_LAYERS:
+        index = window.find_layer(db.LayerInfo(number, 0))
+        if index is None:
+            continue
+        for shape in window.top_cell().shapes(index).each():
+            box = shape.dbbox()
+            extent += box
+            key = cell_of(box.center().x, box.center().y)
+            votes[key] = votes.get(key, 0) + 1
+    if not votes:
+        raise RuntimeError(f"drc windows: {clip} holds no via")
+    first = cell_of(extent.right - pitch_x - HALO, extent.top - pitch_y - HALO)
+    last = cell_of(extent.left + HALO, extent.bottom + HALO)
+    fitting = [(column, row) for column in range(first[0], last[0] + 1) for row in range(first[1], last[1] + 1)
+               if die.left + column * pitch_x - HALO <= extent.left and extent.right <= die.left + (column + 1) * pitch_x + HALO
+               and die.bottom + row * pitch_y - HALO <= extent.bottom and extent.top <= die.bottom + (row + 1) * pitch_y + HALO]
+    if not fitting:
+        raise RuntimeError(f"drc windows: the vias of {clip} fit no window")
+    choices.append((clip, sorted(fitting, key=lambda key: -votes.get(key, 0))))
+
+# each window is checked once, so a clip whose vias fit two windows takes the one that no other clip needs
+checked = set()
+for clip, fitting in sorted(choices, key=lambda choice: len(choice[1])):
+    free = [key for key in fitting if key not in checked]
+    if not free:
+        raise RuntimeError(f"drc windows: every window that {clip} fits is taken by another clip")
+    checked.add(free[0])
 
 changed = set(nets.split())
 touched = {}
