@@ -2,6 +2,7 @@ source flow/common/load.tcl
 if {[info exists ::env(PARTITION_FAST_LIB)]} {
   read_liberty $::env(PARTITION_FAST_LIB)
 }
+source flow/common/checks.tcl
 source flow/common/eco.tcl
 
 read_db $::env(PATHS_DB)
