@@ -148,8 +148,10 @@ File                                      Content
 ``connections_demapper_cluster.tsv``      the same for the top
 ========================================  =========================================
 
-[[R13: setup and hold of both levels, their static drop and the workload's
-power, against release 1.2's, from the run record of release 1.3]]
+The revised layouts keep release 1.2's timing, drop and power: setup
++19.8 ps and hold +2.0 ps in the partition, setup +33.3 ps and hold +13.9 ps
+in the top, 0.27% and 0.29% of drop in a partition and 1.75% and 1.70% in
+the top at the workload's power of 694 mW (run record: release 1.3).
 
 Making a metal revision
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -542,9 +544,8 @@ scan chain.
 =======  ===================================  ===================================
 Release  Partition, groups (cells)            Top, groups (cells)
 =======  ===================================  ===================================
-1.3      48 (768), of which                   16 (256), of which
-         [[R13: partition spare cells used]]  [[R13: top spare cells used]]
-         used by the revision                 used by the revision
+1.3      48 (768), of which 2 cells           16 (256), of which 6 cells
+         are used by the revision             are used by the revision
 1.2      48 (768), release 1.1's block        16 (256)
 1.1      48 (768)                             21 (336)
 1.0      58 (928)                             21 (336)
@@ -563,8 +564,7 @@ command, not on the whole layout:
 =======  ======================================  ======================================
 Release  Partition, windows checked              Cluster, windows checked
 =======  ======================================  ======================================
-1.3      [[R13: partition DRC windows, sampled   [[R13: cluster DRC windows, sampled
-         of total]]                              of total]]
+1.3      63 of 315                               559 of 2,794
 1.2      not recorded (release 1.1's block)      559 of 2,794
 1.1      63 of 315                               564 of 2,816
 1.0      71 of 352                               621 of 3,105
@@ -595,7 +595,7 @@ sign-off counts them:
 Release  Partition,  Partition,  Top,        Top,
          synthesis   placed      synthesis   placed
 =======  ==========  ==========  ==========  ==========
-1.3      as 1.2      61,455      as 1.2      23,002
+1.3      47,864      61,455      16,300      23,002
 1.2      47,510      61,455      16,205      23,002
 1.1      47,510      61,455      20,882      29,755
 1.0      56,116      71,975      20,882      28,179
@@ -607,8 +607,11 @@ synthesis of its patched RTL serves only as the reference of the
 equivalence checks. The placed counts include the spares. These stay
 listed as open misses of the estimate, with their figures. Releases 1.0,
 1.1 and 1.2 met every sign-off limit and passed every project check.
-[[R13: sign-off result of both levels and the project checks of release
-1.3]]
+Release 1.3's release run passed the sign-off at both levels, and 56 of
+its 59 project checks. The other three failed on faults of their own make
+rules and scripts and passed on the same layouts after the fix, so a whole
+run in which every check passes is still to be made (run record: release
+1.3).
 
 Open for the next all-layer release:
 

@@ -311,6 +311,28 @@ hold at the fast corner.
      - 0
      - 0 router markers, LVS clean, DRC clean on the sampled windows
      - 61,455 partition and 23,002 top cells, die 270,959 um2
+   * - release 1.3 first revision
+     - both
+     - revision stage on copies of release 1.2's databases, the
+       partition's whole sign-off (PASS)
+     - partition +19.8 ps (sign-off), top +22.7 ps (stage's extraction)
+     - 0
+     - partition +2.0 ps (sign-off), top +14.0 ps (stage's extraction)
+     - 0
+     - 0 router markers
+     - 2 and 6 spares connected, no cell added, removed, resized or moved
+   * - release 1.3
+     - both
+     - GDS, full sign-off of both levels and the hand-off set from a clean
+       checkout at f71b02e (PASS, PASS); 56 of 59 project checks, the other
+       3 passed after their fix
+     - partition +19.8 ps, top +33.3 ps (flat +27.6 ps, shift +295.0 ps)
+     - 0
+     - partition +2.0 ps, top +13.9 ps (flat +10.4 ps)
+     - 0
+     - 0 router markers, LVS clean, DRC clean on the sampled windows
+     - 61,455 partition and 23,002 top cells, 8 spares connected, 8 and 15
+       nets rerouted
 
 Each run named in the table has a record of the same title in this folder,
 and the two mutation rows share one. The sign-off command writes the

@@ -50,6 +50,23 @@ demapper_cluster-1.2,setup_slack_ns,0.033254
 demapper_cluster-1.2,synth_cells,16205
 demapper_cluster-1.2,timed_endpoints,46950
 demapper_cluster-1.2,wire_length_um,263475
+demapper_cluster-1.3,bench_latency_cycles,85
+demapper_cluster-1.3,bench_llr_vectors_per_cycle,2
+demapper_cluster-1.3,bench_steady_end_ns,9734
+demapper_cluster-1.3,bench_steady_start_ns,7915
+demapper_cluster-1.3,cell_area_um2,3268.28
+demapper_cluster-1.3,core_area_um2,270275
+demapper_cluster-1.3,die_area_um2,270959
+demapper_cluster-1.3,excepted_endpoints,2232
+demapper_cluster-1.3,exceptions,35
+demapper_cluster-1.3,hold_slack_ns,0.013885
+demapper_cluster-1.3,max_delays_ns,40.7778
+demapper_cluster-1.3,period_ns,0.8889
+demapper_cluster-1.3,power_mw,694.108
+demapper_cluster-1.3,setup_slack_ns,0.033254
+demapper_cluster-1.3,synth_cells,16300
+demapper_cluster-1.3,timed_endpoints,46950
+demapper_cluster-1.3,wire_length_um,263556
 demapper_partition,bench_latency_cycles,85
 demapper_partition,bench_llr_vectors_per_cycle,2
 demapper_partition,bench_steady_end_ns,9734
@@ -101,3 +118,20 @@ demapper_partition-1.2,setup_slack_ns,0.019789
 demapper_partition-1.2,synth_cells,47510
 demapper_partition-1.2,timed_endpoints,120425
 demapper_partition-1.2,wire_length_um,408863
+demapper_partition-1.3,bench_latency_cycles,85
+demapper_partition-1.3,bench_llr_vectors_per_cycle,2
+demapper_partition-1.3,bench_steady_end_ns,9734
+demapper_partition-1.3,bench_steady_start_ns,7915
+demapper_partition-1.3,cell_area_um2,9422.59
+demapper_partition-1.3,core_area_um2,29400.6
+demapper_partition-1.3,die_area_um2,30154.6
+demapper_partition-1.3,excepted_endpoints,5484
+demapper_partition-1.3,exceptions,21
+demapper_partition-1.3,hold_slack_ns,0.002021
+demapper_partition-1.3,max_delays_ns,13.7778
+demapper_partition-1.3,period_ns,0.8889
+demapper_partition-1.3,power_mw,85.7492
+demapper_partition-1.3,setup_slack_ns,0.019789
+demapper_partition-1.3,synth_cells,47864
+demapper_partition-1.3,timed_endpoints,120425
+demapper_partition-1.3,wire_length_um,408911

@@ -13,11 +13,35 @@ scan, an IEEE 1149.1 TAP and a control ring.
 
 ![routed cluster, release 1.2](runs/pictures/release_1_2_route.png)
 
+![the top's ring node in release 1.3, the revision's nets bright](runs/pictures/release_1_3_top_ring_node.png)
+
 | Release | Commit | Build and sign-off | Partition cells, synthesized and placed | Top cells, synthesized and placed | Die areas (partition, cluster) |
 |---|---|---|---|---|---|
+| 1.3 | f71b02e (checks fixed at cf52cc3) | `make RELEASE=1.3 signoff` | 61,455 placed (release 1.2's, revised by metal) | 23,002 placed (release 1.2's, revised by metal) | 30,155 and 270,959 um2 |
 | 1.2 | ecccbff | `make RELEASE=1.2 signoff` | 47,510 and 61,455 (release 1.1's block) | 16,205 and 23,002 | 30,155 and 270,959 um2 |
 | 1.1 | 7fb0480 | `make RELEASE=1.1 signoff` | 47,510 and 61,455 | 20,882 and 29,755 | 30,155 and 272,113 um2 |
 | 1.0 | 3280aaa | `make signoff` | 56,116 and 71,975 | 20,882 and 28,179 | 33,606 and 301,383 um2 |
+
+Release 1.3 is a revision of release 1.2 by metal alone that makes the
+layout's revision number readable: IDCODE version 2 and STATUS [11:8] = 2 in
+every ring node. No instance is added, removed, moved or resized at either
+level, and eight spare cells take the new logic (two in each partition, six
+in the top), connected by a committed list in `eco/` on release 1.2's final
+databases, which make rebuilds and holds to their recorded hashes first. The
+RTL and bench changes are patches in `eco/` that make applies to copies in
+the build folder. One `make RELEASE=1.3 signoff SIGNOFF_ARGS=--record` from
+a clean checkout at f71b02e, with an empty build folder, ended **SIGNOFF
+PASS** at both levels in all five modes, the partition with 28 checks and
+the cluster with 29, the frozen check judged and passing at each, with no
+cell added, removed, resized or moved and 8 and 15 nets rerouted. Of its 59
+project checks, 56 passed. The other three (the top's proof on its routed
+netlist with its damaged copy, and the list of the sampled DRC windows of
+the changed nets) failed on faults of their own make rules and script, and
+passed on the same layouts after the fix at cf52cc3. Release 1.3 is
+therefore not yet signed off: a whole run in which every check passes is
+still owed (run record: release 1.3, with the manifest of its hand-off
+set). The sign-off's lock check printed N/A in that clone, which had no lock
+folder beside it, and passed in the working tree.
 
 Release 1.2 is a derivative of release 1.1 with the same function, ports,
 clocks, modes, budgets, latency, W and LLRs, whose top holds 22% fewer
@@ -63,34 +87,38 @@ under the same module names, listed by its own design descriptions in
 `designs/`. Release 1.2 changes no file of either: its matrix pipeline is
 a set of copies in `rtl/release_1_2`, listed by
 `designs/demapper_cluster_1_2.json`, and its partition is release 1.1's.
+Release 1.3 changes no file of any of them: its RTL change is
+`eco/rtl.patch`, applied to copies in `build/release_1_3/eco_sources` that
+`designs/*_1_3.json` list.
 
-| Outline | Release 1.2 die (um) | Release 1.1 die (um) | Release 1.0 die (um) |
-|---|---|---|---|
-| Partition, routed | 149.31 x 201.96 | 149.31 x 201.96 | 158.76 x 211.68 |
-| Cluster, routed | 1,267.11 x 213.84 | 1,272.51 x 213.84 | 1,348.11 x 223.56 |
+| Outline | Release 1.3 die (um) | Release 1.2 die (um) | Release 1.1 die (um) | Release 1.0 die (um) |
+|---|---|---|---|---|
+| Partition, routed | 149.31 x 201.96 | 149.31 x 201.96 | 149.31 x 201.96 | 158.76 x 211.68 |
+| Cluster, routed | 1,267.11 x 213.84 | 1,267.11 x 213.84 | 1,272.51 x 213.84 | 1,348.11 x 223.56 |
 
 ## Targets and results
 
-Every figure is from the release 1.2 run at ecccbff (run record: release
-1.2), which also compares it with release 1.1.
+Every figure is from the release 1.3 run at f71b02e (run record: release
+1.3), which also compares it with release 1.2. The figures that the
+revision leaves alone equal release 1.2's.
 
 | Target | Specification | Measured |
 |---|---|---|
 | LLR vectors per cycle, sustained | 2.0 | 2.000 (bench `workload`) |
 | Latency, eq_data to llr_data | fixed | 85 cycles in every run |
 | Window close to coefficient write | 96 cycles | within bound in every bench run (RTL assertion and LATE_COEFFICIENT) |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (release 1.1's block, file for file) |
-| Cluster sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, frozen on release 1.2's final database (lock N/A in the release clone) |
+| Cluster sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, frozen on release 1.2's final database with M8 to M9 (lock N/A in the release clone) |
 | Partition die area (outline goal) | at most 33,650 um2 | 30,155 um2 |
 | Cluster die area (outline goal) | at most 301,500 um2 | 270,959 um2 |
 | Partition setup at SS, 5% OCV, all five modes | 0 ps | +19.8 ps |
-| Partition hold at FF, all five modes | 0 ps | +1.9 ps |
+| Partition hold at FF, all five modes | 0 ps | +2.0 ps |
 | Top setup at SS, all five modes | 0 ps | +33.3 ps (shift +353.0 ps) |
 | Top hold at FF, all five modes | 0 ps | +13.9 ps |
 | Flat timing of both levels, SS and FF, all modes | 0 ps | setup +27.6 ps (shift +295.0 ps), hold +10.4 ps |
 | Clock-pin slew | 60 ps | partition 31.8 ps (TT), top 33.5 ps (TT) and 53.1 ps at SS (project check) |
 | Partition utilization | 52% | 51.3%, spare cells included |
-| Spare cells | about 1% of each level's cell area | 48 groups (768 cells) a partition, 16 groups (256 cells) in the top |
+| Spare cells | about 1% of each level's cell area | 48 groups (768 cells) a partition, 2 used; 16 groups (256 cells) in the top, 6 used |
 | Top channels | at most 10 um | 4.00 um, north channel 9.77 um |
 | Outline | 6:1 | 5.926:1 (1,267.11 x 213.84 um) |
 | SLVT share | at most 25% per level | 0% at both levels |
@@ -108,8 +136,9 @@ Every figure is from the release 1.2 run at ecccbff (run record: release
 | Coverage of lines and branches | 90% | 100% and 100% at both levels |
 | Mutants caught (all, control) | 85%, 70% | partition 86.7%, 100%; cluster 90.0%, 95% |
 | DRC and LVS | clean | LVS clean at both levels; DRC clean on the windows that the deck samples (63 of 315 in the partition, 559 of 2,794 in the cluster), stock markers only; the memories have no layout |
-| Partition cells | about 24,000 (first estimate) | 47,510 synthesized, 61,455 placed (miss of the estimate) |
-| Top cells | about 14,000 (first estimate) | 16,205 synthesized, 23,002 placed (miss of the estimate) |
+| Metal revision | no cell added, removed, resized or moved | 0, 0, 0 and 0 at both levels; 8 and 15 nets rerouted |
+| Partition cells | about 24,000 (first estimate) | 61,455 placed (release 1.2's), 47,864 in the reference synthesis of the patched RTL (miss of the estimate) |
+| Top cells | about 14,000 (first estimate) | 23,002 placed (release 1.2's), 16,300 in the reference synthesis of the patched RTL (miss of the estimate) |
 | Partition power, workload | estimate | 85.7 mW (SRAMs at the specification's estimates on top of their views) |
 | Cluster power, workload | estimate | 694 mW |
 
@@ -120,16 +149,17 @@ Every figure is from the release 1.2 run at ecccbff (run record: release
 | rtl/ | SystemVerilog, one module per file |
 | rtl/release_1_1/ | release 1.1's copies of the units that it changes, under release 1.0's module names |
 | rtl/release_1_2/ | release 1.2's copies of the matrix pipeline's modules, under the same names |
-| designs/ | the partition's design description, and those of releases 1.1 and 1.2 with their copies in place of release 1.0's files (the cluster's of release 1.0 is `design.json`) |
-| tb/ | the cluster testbench, the directed testbenches of the same top (release 1.2's in `tb/release_1_2`) and the SRAM simulation models |
+| eco/ | release 1.3's patches of the RTL and benches, and its connection list of each level |
+| designs/ | the partition's design description, and those of releases 1.1 to 1.3 with their copies in place of release 1.0's files (the cluster's of release 1.0 is `design.json`) |
+| tb/ | the cluster testbench, the directed testbenches of the same top (release 1.2's in `tb/release_1_2`, release 1.3's revision testbench in `tb/release_1_3`) and the SRAM simulation models |
 | model/ | the bit-exact reference model and the case generator |
 | tests/ | generated cases, unit benches and check inputs |
 | constraints/ | SDC per level and mode |
-| flow/ | floorplan, grid, placement, clock, routing and hand-off scripts per level, the settings of releases 1.1 and 1.2, and the list of continuous integration (`flow/ci_runs.mk`) |
+| flow/ | floorplan, grid, placement, clock, routing and hand-off scripts per level, the settings of releases 1.1 to 1.3 with release 1.3's revision stage, and the list of continuous integration (`flow/ci_runs.mk`) |
 | scripts/ | the project's own checks: netlist simulations, layout checks, flat timing, drop at 1.25 times power, hand-off timing views |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools, with their versions (tools/README.rst) |
 | signoff/ | sign-off configurations, the specification's limits and the pending list |
-| doc/ | specification (releases 1.1 and 1.2 in their sections Area recovery), interface, integration notes, design review |
+| doc/ | specification (releases 1.1 and 1.2 in their sections Area recovery, release 1.3 in Metal revision), interface, integration notes, design review |
 | runs/ | the table of runs and a record of each run that decided something |
 
 ## Use
@@ -142,6 +172,7 @@ Every figure is from the release 1.2 run at ecccbff (run record: release
     make cluster-manifest  # size, SHA-256 and writer of every hand-off file
     make RELEASE=1.1 signoff   # any of the above for release 1.1, in build/release_1_1 and under its own sign-off names
     make RELEASE=1.2 signoff   # the same for release 1.2, in build/release_1_2; its partition is built by release 1.1's settings
+    make RELEASE=1.3 signoff   # release 1.2's databases rebuilt and revised by metal, in build/release_1_3, with the frozen sign-off
 
 Every synthesis and layout run of both levels is pinned to four threads,
 so that a rebuild from a clean checkout repeats the signed-off layouts. The
