@@ -247,6 +247,23 @@ release 1.3 manifest). The timing views agreed with the routed netlist
 within 2.2 ps (``ring_out_valid``), the constraints within 0.000 ps in all 45
 figures, and the abstract covered every pin and all metal, as in release 1.2.
 
+Continuous integration
+----------------------
+
+``.ci/run`` from a clean clone at accd423, with an empty build folder and
+alone on the machine, ran release 1.3's patches first and then the five
+lanes, in 18 min 20 s::
+
+    checks of the lanes: 26 passed, 0 failed
+    2 passed, 0 failed
+
+The lanes held the lock (``PASS lock 2 of 2 items``), release 1.3's design
+and bench at both levels, its mutation check and coverage on the patched
+RTL, the patched benches and revision testbench with their failing
+counterparts, the refused patches, the TAP's descriptions from the patched
+RTL, the shared pair's assertion with its broken copy, and release 1.2's
+matrix pipeline, spacing, placement and top synthesis checks.
+
 Releases 1.0 to 1.2
 -------------------
 

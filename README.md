@@ -179,7 +179,11 @@ so that a rebuild from a clean checkout repeats the signed-off layouts. The
 release 1.0 run repeated the layouts of both levels built from the working
 tree at the same commit, file for file.
 
-Release 1.2's hand-off set comes from `make RELEASE=1.2 cluster-handoff
+Release 1.3's hand-off set comes from `make RELEASE=1.3 cluster-handoff
+cluster-manifest`, in `build/release_1_3/demapper_cluster/handoff`, with the
+BSDL fragment and instruction description from the patched RTL and the
+spare and connection tables of both levels (run record: release 1.3, with
+its manifest). Release 1.2's hand-off set comes from `make RELEASE=1.2 cluster-handoff
 cluster-manifest` at ecccbff or later, in
 `build/release_1_2/demapper_cluster/handoff`, with the pin and bump tables
 of its outline (run record: release 1.2, with its manifest), and release
@@ -194,17 +198,21 @@ stream-out (a stream compare finds the layouts equal). A second build from
 the working tree at the same commit gave exactly that.
 
 The sign-off command `signoff` is a tool that the project needs; it is
-installed on the build machine and is not part of this repository. CI holds
-releases 1.0 and 1.1 to their lock, design and bench at both levels, and
-runs on release 1.2 the sources and bench checks of both levels, the
-mutation check of the cluster (whose draw covers the partition's modules),
-line and branch coverage of both levels, the matrix pipeline's testbench
-with its damaged case, the spacing of sums, the partition through placement
-with the equivalence proof of its placed netlist, and the top's synthesis
-with its early sign-off and the equivalence proof of its synthesized
-netlist with the partitions as boxes (`flow/ci_runs.mk`). The checks run in
-five lanes side by side, and a clean run alone on this machine took 17
-minutes, most of it in the mutation check (run record: release 1.2).
+installed on the build machine and is not part of this repository. CI first
+applies release 1.3's patches, then holds releases 1.0 to 1.2 to their lock,
+design and bench at both levels and runs, in five lanes side by side, release
+1.3's sources and bench checks, the mutation check of its cluster on the
+patched RTL (whose draw covers the partition's modules), line and branch
+coverage of both levels, its patched benches and revision testbench with
+their failing counterparts on release 1.2's RTL, the refused patch on
+damaged copies, the TAP's descriptions from the patched RTL, the shared
+pair's assertion, release 1.2's matrix pipeline testbench and spacing of
+sums, the partition through placement with the equivalence proof of its
+placed netlist, and the top's synthesis with its early sign-off and the
+equivalence proof of its synthesized netlist with the partitions as boxes
+(`flow/ci_runs.mk`). A clean run alone on this machine at accd423 passed
+26 of 26 lane checks in 18 minutes, most of it in the mutation check (run
+record: release 1.3).
 
 `make signoff` runs, after the sign-off command of each level, the project's
 own checks (`PROJECT_CHECKS`): the hand-off views with their manifest, scan
@@ -222,6 +230,12 @@ units and the ECO stage's own check, which fails a stage whose report leaves
 a scene untimed. Release 1.2 adds the matrix pipeline's testbench, the
 spacing of sums and the coefficient deadline's margin with their monitored
 bench runs, the shared unit's order proof, the partition's identity with
-release 1.1's block, and the top's equivalence proofs. Each check has a damaged input on which it must fail. The
+release 1.1's block, and the top's equivalence proofs. Release 1.3 puts its
+start's hash check (on a damaged start), the start's identity with release
+1.1's block, the connection-list check, the revision testbench and the
+patched unit testbenches (each also on release 1.2's RTL, where it must
+fail), the top's proofs against the patched RTL, the shared pair's
+assertion and the list of the sampled DRC windows of the changed nets in
+place of release 1.2's identity check and proofs. Each check has a damaged input on which it must fail. The
 BSDL check of the hand-off step fails on its damaged copy in continuous
 integration.
