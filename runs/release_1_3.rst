@@ -21,7 +21,7 @@ limits, then every project check::
     exit 2
 
 Both levels passed in all five modes, with the frozen check judged and
-passing. Of the 59 project checks, 56 passed and 3 failed, so this run does
+passing. Of the 57 project checks, 54 passed and 3 failed, so this run does
 not yet sign release 1.3 off: one whole run in which every check passes is
 still to be made. The three failures were faults of the checks' own make
 rules and scripts, not of the design:

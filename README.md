@@ -33,8 +33,8 @@ the build folder. One `make RELEASE=1.3 signoff SIGNOFF_ARGS=--record` from
 a clean checkout at f71b02e, with an empty build folder, ended **SIGNOFF
 PASS** at both levels in all five modes, the partition with 28 checks and
 the cluster with 29, the frozen check judged and passing at each, with no
-cell added, removed, resized or moved and 8 and 15 nets rerouted. Of its 59
-project checks, 56 passed. The other three (the top's proof on its routed
+cell added, removed, resized or moved and 8 and 15 nets rerouted. Of its 57
+project checks, 54 passed. The other three (the top's proof on its routed
 netlist with its damaged copy, and the list of the sampled DRC windows of
 the changed nets) failed on faults of their own make rules and script, and
 passed on the same layouts after the fix at cf52cc3. Release 1.3 is
