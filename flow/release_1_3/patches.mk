@@ -1,13 +1,5 @@
-# release 1.3's patched RTL and benches (specification, section Metal revision (release 1.3)): every patch of eco/
-# applies to copies of the committed files in $(ECO_SOURCES), at the same relative paths, so that release 1.2's RTL,
-# benches and scripts stay as they are; a patch that does not apply cleanly stops make
-#   rtl                             IDCODE version 2, R = 2 in STATUS [11:8] of the partition and top nodes
-#   cluster_bench                   the locked cluster bench's IDCODE and STATUS values
-#   directed_bench                  release 1.2's directed bench's IDCODE and STATUS values
-#   tap_unit_bench                  the TAP unit bench's IDCODE value
-#   top_registers_unit_bench        the top register node's unit bench's STATUS values
-#   partition_registers_unit_bench  the partition register node's unit bench's STATUS values
-#   matrix_pipeline_unit_bench      release 1.2's matrix pipeline bench's STATUS values
+# patched copies of the RTL and benches, at the committed files' paths under ECO_SOURCES; a patch that does not
+# apply cleanly stops make
 ECO_PATCHES := rtl cluster_bench directed_bench tap_unit_bench top_registers_unit_bench partition_registers_unit_bench \
   matrix_pipeline_unit_bench
 ECO_APPLY := flow/release_1_3/eco_apply.sh

@@ -1,6 +1,4 @@
-# release 1.3's directed bench of the revision number R = 2 (specification, section Metal revision (release 1.3)), and
-# the patched unit benches of the TAP and of both register nodes; each passes on the patched RTL and fails on release
-# 1.2's, there on the revision's values alone
+# revision testbench and patched unit testbenches, each on the patched RTL and on release 1.2's
 REVISION_BENCH := tb/release_1_3/demapper_cluster_revision_tb.sv
 REVISION_TOP := demapper_cluster_revision_tb
 REVISION_RUNS := status_after_ring_reset status_during_reset status_write_ones idcode_after_trst idcode_after_tms_reset \

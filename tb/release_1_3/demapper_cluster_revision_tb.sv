@@ -1,16 +1,6 @@
 `timescale 1ns/1ps
 
-// Directed bench of release 1.3's one addition, the layout's revision number R = 2 (specification, section Metal
-// revision (release 1.3); interface, section Release 1.3): STATUS [11:8] of every partition node and of the top node,
-// read only, and IDCODE version [31:28]. One run a plusarg +test=NAME:
-//   status_after_ring_reset  STATUS of nodes 0 to 8 after a ring_rst_n pulse
-//   status_during_reset      the same reads while rst_n is held asserted
-//   status_write_ones        a write of 0x0F00 to every node's STATUS, then a read: R stays, no sticky bit clears
-//   idcode_after_trst        IDCODE shifted straight after a trst_n pulse
-//   idcode_after_tms_reset   IDCODE after Test-Logic-Reset by five TCK with TMS high
-//   idcode_paused_shift      IDCODE shifts paused in Pause-DR part way and resumed
-// The ring, TAP and reset conventions are those of tb/demapper_cluster_tb.sv and of release 1.2's directed bench; the
-// last line is BENCH PASS or BENCH FAIL, as the sign-off bench reads it.
+// the last line is BENCH PASS or BENCH FAIL, which the sign-off's bench check reads
 module demapper_cluster_revision_tb;
 
   localparam int PARTITIONS = 8;
