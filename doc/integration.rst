@@ -609,7 +609,8 @@ listed as open misses of the estimate, with their figures. Releases 1.0,
 1.1 and 1.2 met every sign-off limit and passed every project check.
 Release 1.3's release run passed the sign-off at both levels, and 54 of
 its 57 project checks. The other three failed on faults of their own make
-rules and scripts and passed on the same layouts after the fix, so a whole
+rules and scripts, and all 57 passed in one pass on the same layouts after
+the fix, so a whole
 run in which every check passes is still to be made (run record: release
 1.3).
 

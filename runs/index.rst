@@ -324,8 +324,8 @@ hold at the fast corner.
    * - release 1.3
      - both
      - GDS, full sign-off of both levels and the hand-off set from a clean
-       checkout at f71b02e (PASS, PASS); 54 of 57 project checks, the other
-       3 passed after their fix
+       checkout at f71b02e (PASS, PASS); 54 of 57 project checks, all 57 in
+       one pass after the fix of 3
      - partition +19.8 ps, top +33.3 ps (flat +27.6 ps, shift +295.0 ps)
      - 0
      - partition +2.0 ps, top +13.9 ps (flat +10.4 ps)

@@ -49,6 +49,11 @@ release run's layouts, and passed::
     drc windows: 63 of 315 windows checked (15 x 21 of 9.954 x 9.617 um); the changed nets touch 5, of which 3 were checked
     drc windows: 559 of 2794 windows checked (127 x 22 of 9.977 x 9.720 um); the changed nets touch 7, of which 4 were checked
 
+At 04a0b5e the whole list of release 1.3's 57 project checks then ran once
+more in one pass, in the release clone on the release run's layouts and
+databases, from 02:35 to 02:47 UTC, and every one passed (57 of 57), the
+three fixed checks among them. The sign-off steps were not run again.
+
 The clone had no lock folder beside it, so the sign-off's lock check found
 nothing to compare and printed N/A at both levels. The same check passed on
 the working tree (``PASS lock 2 of 2 items``), where the locked files are.

@@ -37,7 +37,8 @@ cell added, removed, resized or moved and 8 and 15 nets rerouted. Of its 57
 project checks, 54 passed. The other three (the top's proof on its routed
 netlist with its damaged copy, and the list of the sampled DRC windows of
 the changed nets) failed on faults of their own make rules and script, and
-passed on the same layouts after the fix at cf52cc3. Release 1.3 is
+passed on the same layouts after the fix at cf52cc3, and all 57 then passed
+in one pass on the release run's layouts at 04a0b5e. Release 1.3 is
 therefore not yet signed off: a whole run in which every check passes is
 still owed (run record: release 1.3, with the manifest of its hand-off
 set). The sign-off's lock check printed N/A in that clone, which had no lock
