@@ -102,12 +102,29 @@ module partition_registers (
   logic command_read;
   logic aborted;
   logic read_valid;
+  logic reset_previous;
+  logic reset_ended;
+  logic read_command;
+
+  assign read_command = reg_wdata == 16'd2;
+
+  // the clk side may still issue an access from the row, data and direction words until it sees the ring reset,
+  // so they keep their values through the reset and take their defaults in the first cycle after it
+  always_ff @(posedge ring_clk) begin
+    reset_previous <= ring_reset;
+  end
+
+  assign reset_ended = reset_previous && !ring_reset;
 
   always_ff @(posedge ring_clk) begin
-    if (ring_reset) begin
+    if (reset_ended) begin
       mem_row <= 6'd0;
       mem_wdata <= '0;
+      command_read <= 1'b0;
     end else if (!waiting) begin
+      if (write_command && command_valid && !clk_reset_seen) begin
+        command_read <= read_command;
+      end
       if (write_row) begin
         mem_row <= reg_wdata[5:0];
       end
@@ -119,11 +136,11 @@ module partition_registers (
     end
   end
 
+  // MEM_RDATA keeps the last word read through writes, since the clk side changes its word only on reads
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
       waiting <= 1'b0;
       request_toggle <= 1'b0;
-      command_read <= 1'b0;
       aborted <= 1'b0;
       read_valid <= 1'b0;
     end else if (clk_reset_seen) begin
@@ -131,19 +148,24 @@ module partition_registers (
       request_toggle <= 1'b0;
       if (waiting || (write_command && command_valid)) begin
         aborted <= 1'b1;
+      end
+      if (waiting ? command_read : write_command && read_command) begin
         read_valid <= 1'b0;
       end
     end else if (waiting) begin
       if (acknowledge_seen == request_toggle) begin
         waiting <= 1'b0;
-        read_valid <= command_read;
+        if (command_read) begin
+          read_valid <= 1'b1;
+        end
       end
     end else if (write_command && command_valid) begin
       waiting <= 1'b1;
       request_toggle <= !request_toggle;
-      command_read <= reg_wdata == 16'd2;
       aborted <= 1'b0;
-      read_valid <= 1'b0;
+      if (read_command) begin
+        read_valid <= 1'b0;
+      end
     end
   end
 

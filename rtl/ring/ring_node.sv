@@ -13,6 +13,7 @@ module ring_node (
 );
 
   logic data_word;
+  logic dropped;
   logic selected;
   logic write_access;
   logic command_word;
@@ -22,12 +23,17 @@ module ring_node (
   assign command_word = in_valid && !data_word;
   assign hit = command_word && in_data[15:12] == node_id && !in_data[10];
 
+  // the word position is kept through the ring reset, and the data word of a command word dropped in reset is
+  // dropped too, so that it is never framed as a command once the reset ends
+  always_ff @(posedge ring_clk) begin
+    data_word <= command_word;
+    dropped <= ring_reset && command_word;
+  end
+
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
-      data_word <= 1'b0;
       selected <= 1'b0;
     end else begin
-      data_word <= command_word;
       selected <= hit;
     end
   end
@@ -50,7 +56,7 @@ module ring_node (
       out_valid <= 1'b0;
       out_data <= 16'h0000;
     end else begin
-      out_valid <= in_valid;
+      out_valid <= in_valid && !dropped;
       if (hit) begin
         out_data <= in_data | 16'h0400;
       end else if (data_word && selected && !write_access) begin
