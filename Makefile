@@ -7,17 +7,17 @@ CI_CHECKS :=
 # the project's own checks that make signoff runs after the command; each include adds its own
 PROJECT_CHECKS :=
 
-# the release that make builds: 1.0 by default, or a derivative (1.1, 1.2, 1.3), whose own settings come first so that
-# they take the place of release 1.0's defaults in the includes below
-RELEASE ?= 1.0
+# the release that make builds: 1.4, release 1.2's partition and top laid out anew with the control ring's reset
+# behaviour mended; its settings come first, so that they take the place of release 1.0's defaults in the includes
+# below, and releases 1.0 to 1.3 build at the commits that the README gives
+RELEASE ?= 1.4
 BUILD := build
 RELEASE_SUFFIX :=
-RELEASES := 1.0 1.1 1.2 1.3
+RELEASES := 1.4
 ifeq ($(filter $(RELEASE),$(RELEASES)),)
 $(error RELEASE is one of $(RELEASES), not $(RELEASE))
-else ifneq ($(RELEASE),1.0)
-include flow/release_$(subst .,_,$(RELEASE)).mk
 endif
+include flow/release_$(subst .,_,$(RELEASE)).mk
 
 include tools/tools.mk
 include flow/common/asap7.mk

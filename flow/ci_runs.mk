@@ -1,21 +1,20 @@
-# checks of continuous integration: releases 1.0 to 1.2 are held to their lock, design and bench at both levels;
-# release 1.3 applies its patches first, then runs the mutation check and coverage on the patched RTL, its patched
-# benches and the directed bench of the revision number, the TAP's descriptions from the patched RTL and the shared
-# pair's assertion, beside release 1.2's matrix pipeline testbench and spacing of sums, the partition through
-# placement with its equivalence proof, and the top's synthesis with its early sign-off and equivalence proof
+# checks of continuous integration on release 1.4: the partition's and the top's sources and benches, the mutation
+# check of the cluster (whose draw covers the partition's modules), line and branch coverage of both levels, the
+# matrix pipeline's testbench with the spacing of sums and the shared pair's assertion, the partition through
+# placement with its early sign-off, the floorplan and scan check on the placed design and on a damaged copy, and
+# the equivalence proof of its placed netlist, the top's synthesis with its early sign-off and equivalence proof, and
+# the TAP's descriptions
 # the checks run in lanes side by side, each lane's entries (RELEASE:TARGET) in order, because entries of one lane
-# share a build folder or a sign-off folder; the lanes together keep the machine's cores busy, and every entry that
-# makes the patched copies stands in one lane
-CI_LANE_MUTANTS := 1.3:cluster-sources
-CI_LANE_COVERAGE := 1.3:coverage-partition 1.3:coverage-cluster 1.2:unit-matrix-pipeline 1.2:unit-matrix-pipeline-fails \
-  1.2:sum-spacing 1.3:pair-owned 1.3:pair-owned-fails
-CI_LANE_PARTITION := 1.3:partition-place 1.3:partition-equiv
-CI_LANE_TOP := 1.2:cluster-early-synthesis 1.2:cluster-equiv-synthesis 1.2:cluster-equiv-synthesis-fails
-CI_LANE_SOURCES := 1.0:partition-sources 1.0:cluster-bench 1.1:partition-sources 1.1:cluster-bench 1.2:partition-sources \
-  1.2:cluster-bench 1.3:partition-sources 1.3:eco-sources-fails 1.3:revision-bench 1.3:revision-bench-fails \
-  1.3:revision-unit-benches 1.3:revision-unit-benches-fails 1.3:revision-tap-bsdl
+# share a build folder or a sign-off folder; the lanes together keep the machine's cores busy
+CI_LANE_MUTANTS := 1.4:cluster-sources
+CI_LANE_COVERAGE := 1.4:coverage-partition 1.4:coverage-cluster 1.4:unit-matrix-pipeline 1.4:unit-matrix-pipeline-fails \
+  1.4:sum-spacing 1.4:pair-owned 1.4:pair-owned-fails
+CI_LANE_PARTITION := 1.4:partition-place 1.4:partition-early 1.4:partition-check 1.4:partition-check-fails \
+  1.4:partition-equiv
+CI_LANE_TOP := 1.4:cluster-early-synthesis 1.4:cluster-equiv-synthesis 1.4:cluster-equiv-synthesis-fails
+CI_LANE_SOURCES := 1.4:partition-sources 1.4:tap-bsdl 1.4:tap-bsdl-fails
 CI_LANES := MUTANTS COVERAGE PARTITION TOP SOURCES
-CI_RUNS = 1.3:eco-sources 1.3:ci-lanes
+CI_RUNS = 1.4:ci-lanes
 
 CI_LANE_DIR := build/ci_lanes
 .PHONY: ci-lanes

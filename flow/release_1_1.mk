@@ -1,7 +1,7 @@
 # release 1.1: the partition's derivative with recovered area, with its own design descriptions, outline, build
 # folders and sign-off settings, and the same locked limits under sign-off names of its own
-BUILD := build/release_1_1
-RELEASE_SUFFIX := -1.1
+BUILD := build/release_$(subst .,_,$(RELEASE))
+RELEASE_SUFFIX := -$(RELEASE)
 
 PARTITION_JSON := designs/demapper_partition_1_1.json
 CLUSTER_JSON := designs/demapper_cluster_1_1.json

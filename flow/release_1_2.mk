@@ -4,8 +4,6 @@
 # the partition is release 1.1's, built by release 1.1's settings from the same files
 include flow/release_1_1.mk
 
-BUILD := build/release_1_2
-RELEASE_SUFFIX := -1.2
 UNIT_BUILD := $(BUILD)/unit
 
 CLUSTER_JSON := designs/demapper_cluster_1_2.json

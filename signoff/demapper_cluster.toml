@@ -1,13 +1,14 @@
-include = ["signoff/demapper_cluster.limits.toml", "signoff/demapper_cluster_coverage.toml", "$release_settings"]
+include = ["signoff/demapper_cluster.limits.toml", "$coverage_settings", "$release_settings"]
 name = "demapper_cluster$release"
 design = "$design"
 
-# the release's name suffix, design description, settings of its own (the bump feed points among them), build
-# folders of the two levels and the partition's own whole run, which -D sets for a derivative; the defaults are
-# release 1.0's
+# the release's name suffix, design description, coverage exclusions, settings of its own (the bump feed points
+# among them), build folders of the two levels and the partition's own whole run, which -D sets for a derivative;
+# the defaults are release 1.0's
 [vars]
 release = ""
 design = "design.json"
+coverage_settings = "signoff/demapper_cluster_coverage.toml"
 release_settings = "signoff/demapper_cluster_1_0.toml"
 cluster = "build/demapper_cluster"
 partition = "build/demapper_partition"

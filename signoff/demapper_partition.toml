@@ -128,9 +128,9 @@ reason = "the core reset, which the ring side sees through its own synchronizer"
 [[crossing]]
 scheme = "qualified"
 from = ["u_registers.mem_wdata", "u_registers.mem_row", "u_registers.command_read"]
-reason = "ring-side words of a memory access, held from the request toggle until the acknowledge returns; the core side uses them only after the synchronized request"
+reason = "ring-side words of a memory access, held from the request toggle until the acknowledge returns; a ring reset clears them only in the first ring_clk cycle after it ends, by which time the core side has dropped the request, three clk cycles after the reset began on its synchronized copy, and the core side uses them only behind the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_coefficient.mem_rdata"]
-reason = "read data of a memory access, held on the core side; the ring side takes it only after the synchronized acknowledge"
+reason = "read data of a memory access, held on the core side, which changes it only on a read; the ring side clears its valid bit when it starts a read and takes the word only after that read's synchronized acknowledge"
