@@ -109,7 +109,9 @@ module partition_registers (
   assign read_command = reg_wdata == 16'd2;
 
   // the clk side may still issue an access from the row, data and direction words until it sees the ring reset,
-  // so they keep their values through the reset and take their defaults in the first cycle after it
+  // so they keep their values through the reset and take their defaults in the first cycle after it; the request
+  // toggle is cleared only from the reset's second cycle, when the clk side masks its request, so that the clear
+  // never reaches the clk side as a new request
   always_ff @(posedge ring_clk) begin
     reset_previous <= ring_reset;
   end
@@ -121,7 +123,7 @@ module partition_registers (
       mem_row <= 6'd0;
       mem_wdata <= '0;
       command_read <= 1'b0;
-    end else if (!waiting) begin
+    end else if (!ring_reset && !waiting) begin
       if (write_command && command_valid && !clk_reset_seen) begin
         command_read <= read_command;
       end
@@ -140,7 +142,9 @@ module partition_registers (
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
       waiting <= 1'b0;
-      request_toggle <= 1'b0;
+      if (reset_previous) begin
+        request_toggle <= 1'b0;
+      end
       aborted <= 1'b0;
       read_valid <= 1'b0;
     end else if (clk_reset_seen) begin
