@@ -71,10 +71,15 @@ visits its eight pairs in turn. The vector index of a pair is ``m``, the
 number of complete 32-beat rotations before its beat.
 
 After ``rst_n`` is released the spine head drops beats until one arrives with
-the lane 0 tag {0,0} and the lane 1 tag {4,0}. That beat is beat 0 of every
-pair of every partition. It travels down each lane with the frame-start
-marker ``lane_start``, so that every partition counts beats from the same
-origin.
+the lane 0 tag {0,0} and the lane 1 tag {4,0}. The first beat that the head
+can take is the one sampled by the fourth rising edge of ``clk`` after
+``rst_n`` rises, and earlier beats are dropped. An edge that meets the
+release counts as the first, and the synchronizer may then take the release
+only at the next edge, which makes it the fifth.
+
+The aligning beat is beat 0 of every pair of every partition. It travels
+down each lane with the frame-start marker ``lane_start``, so that every
+partition counts beats from the same origin.
 
 A partition counts the valid beats of its lane from the marker. The count
 restarts at 0 on every beat that carries the marker, and until the first
@@ -1787,9 +1792,6 @@ Every run prints how many of the LLRs it compared lie inside -14..14.
 Assumptions
 ~~~~~~~~~~~
 
-The testbench sends the aligning beat no earlier than eight ``clk`` cycles
-after ``rst_n`` rises and withholds an earlier beat 0, because this
-specification does not say in which cycle the spine head first takes a beat.
 An LLR lane is not compared when its window closed between 64 beats before a
 change of the loading in force (a LOADING write, or ``ring_rst_n`` with
 LOADING not at 96) and 100 ``clk`` cycles after the change. A W row read over
