@@ -794,10 +794,11 @@ acknowledge bit already set is passed unchanged. A node in reset drives
 
 A valid word that follows a command word in the next cycle is that command's
 data word, and every other valid word is a command word. An access whose data
-word does not follow in the next cycle is not performed. A node writes the
-register while the data word passes it, and a read takes the register's value
-in that same cycle. The ring has no flow control, so a node must answer every
-access in the word itself.
+word does not follow in the next cycle is not performed, although the
+addressed node sets the acknowledge bit of its command word. A node writes
+the register while the data word passes it, and a read takes the register's
+value in that same cycle. The ring has no flow control, so a node must answer
+every access in the word itself.
 
 Register maps are in the interface document.
 
