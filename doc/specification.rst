@@ -789,8 +789,7 @@ data     write data, or any value for a read
 The addressed node performs the access, sets the acknowledge bit of the
 command word and, for a read, replaces the data word with the register's
 value. Other nodes pass both words unchanged. A command word with the
-acknowledge bit already set is passed unchanged. A node in reset drives
-``valid`` low and performs nothing.
+acknowledge bit already set is passed unchanged.
 
 A valid word that follows a command word in the next cycle is that command's
 data word, and every other valid word is a command word. An access whose data
@@ -799,6 +798,21 @@ addressed node sets the acknowledge bit of its command word. A node writes
 the register while the data word passes it, and a read takes the register's
 value in that same cycle. The ring has no flow control, so a node must answer
 every access in the word itself.
+
+A node in reset drives ``valid`` low and performs no access whose command word
+it samples in reset. It keeps its word position through the reset and also
+drops the data word that follows a command word dropped in reset, so such an
+access is lost whole. Neither of its words is performed or travels on as a
+word of its own.
+
+The ring reset is released through a two-stage synchronizer in the top and
+reaches every node in the same cycle. Counting the rising edges of
+``ring_clk`` from the first after ``ring_rst_n`` rises, partition 0 is still
+in reset at edges 1 and 2, and an access whose command word it samples there
+is lost. Every access whose command word it samples from edge 3 on is
+performed. An edge that meets the release counts as the first, and the
+synchronizer may then take the release only at the next edge, in which case
+an access at edge 3 is lost as well.
 
 Register maps are in the interface document.
 
@@ -1797,11 +1811,11 @@ An LLR lane is not compared when its window closed between 64 beats before a
 change of the loading in force (a LOADING write, or ``ring_rst_n`` with
 LOADING not at 96) and 100 ``clk`` cycles after the change. A W row read over
 the ring is compared 120 cycles after its window closes. A ring access sent
-in the first cycle after ``ring_rst_n`` may be lost whole, or lose its
-command word, in which case its data word (0xF000, no node) comes back alone
-and an idle cycle follows it. The access after it, sent four cycles after
-``ring_rst_n`` rises, must be performed. A memory read that ends with
-ABORTED set, whether refused or cut short, must leave MEM_RDATA at 0.
+in the first cycle after ``ring_rst_n`` rises meets partition 0 in reset and
+is lost whole (section Control ring), and the testbench takes its response
+as optional. The access after it, sent four cycles after ``ring_rst_n``
+rises, must be performed. A memory read that ends with ABORTED set, whether
+refused or cut short, must leave MEM_RDATA at 0.
 
 Not covered
 ~~~~~~~~~~~
