@@ -1020,13 +1020,14 @@ Each partition's BIST engine runs March C- on its ten macros at core speed:
 
 with all-zero and all-one words. It compares each macro's own read data and
 keeps one fail flag per macro. Release 1.1 compares a word by its AND or OR
-(section Area recovery (release 1.1), Memory test compare). ``bist_run`` comes from BIST_CTRL in the TAP
-and crosses into ``clk`` through a synchronizer. A rising ``bist_run`` clears
-the fail flags and starts the run; ``bist_done`` rises at the end and stays
-high until ``bist_run`` falls. The fail flags are kept through ``rst_n`` and
-cleared only when a new run starts. While ``bist_run`` is high the partition
-takes no vector and sends no LLR. March C- overwrites coefficients and
-priors, so ``rst_n`` and a prior reload follow a run.
+(section Area recovery (release 1.1), Memory test compare). ``bist_run`` comes
+from BIST_CTRL in the TAP and crosses into ``clk`` through a synchronizer. A
+rising ``bist_run`` clears the fail flags and starts the run. ``bist_done``
+rises at the end and stays high until ``bist_run`` falls or ``rst_n`` is
+asserted. The fail flags are kept through ``rst_n`` and cleared only when a
+new run starts. While ``bist_run`` is high the partition takes no vector and
+sends no LLR. March C- overwrites coefficients and priors, so ``rst_n`` and a
+prior reload follow a run.
 
 Fail flag order in ``bist_fail[9:0]``: 0 to 4 covariance macros, 5 to 8
 window-buffer banks 0 to 3, 9 coefficient memory.
@@ -1041,14 +1042,13 @@ rises 2,566 ``clk`` cycles (2.28 us) after ``bist_run``, give or take one
 cycle of synchronizer phase.
 
 ``bist_mode``, the synchronized ``bist_run``, switches the wrapper muxes to
-the engine and holds the partition's input and LLR slot whatever the state
-of ``rst_n``. If ``bist_run`` falls during a run, the run stops and the
-memories return to the datapath one cycle after the synchronizer shows it.
-An ``rst_n`` during a run stops it and clears ``bist_done`` but keeps the
-flags. The engine then waits for ``bist_run`` to fall and rise again. A
-coefficient packet that arrives during a run is lost, and a ring memory
-access waits for the end of the run. The fail flags have no reset, so they
-are unknown after power-up until the first run, which is why BIST_STATUS
+the engine and holds the partition's input and LLR slot whatever the state of
+``rst_n``. If ``bist_run`` falls during a run, the run stops and the memories
+return to the datapath one cycle after the synchronizer shows it. An ``rst_n``
+during a run stops it, and the engine then waits for ``bist_run`` to fall and
+rise again. A coefficient packet that arrives during a run is lost, and a ring
+memory access waits for the end of the run. The fail flags have no reset, so
+they are unknown after power-up until the first run, which is why BIST_STATUS
 reads them only after done.
 
 TAP
