@@ -234,7 +234,9 @@ watches every close that it sends. If the write of the row has not come by
 that cycle, the partition sets the sticky bit ``LATE_COEFFICIENT`` of its
 status register in cycle ``T + 97 - h``, whether the write comes later or
 not at all, and an assertion in the RTL fails. Windows of a partition close
-at least 384 beats apart, so one watch covers all eight pairs.
+at least 384 beats apart, so one watch covers all eight pairs. The watch is
+off while ``bist_run`` is high, so a window whose coefficient packet the
+memory test loses sets no LATE_COEFFICIENT.
 
 The write of the row follows the close by a fixed number of cycles but for
 its wait behind the coefficient memory's reads. With L the latency of the
