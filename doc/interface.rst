@@ -93,7 +93,9 @@ Ring registers
 --------------
 
 Addresses are word addresses within a node. Writes to read-only bits are
-ignored. Reads of unlisted addresses return 0 and are acknowledged.
+ignored, and bits that a map does not list read 0. Reads of unlisted
+addresses return 0 and writes to them change nothing, and both are
+acknowledged.
 
 Partition node (node number = partition)
 
