@@ -146,7 +146,8 @@ Address   Name          Type   Content
 0x001     LOADING       R/W    diagonal loading added to each diagonal term of a
                                window sum, reset 96. The matrix pipeline uses a
                                written value at most four clk cycles after the
-                               ring_clk edge that ends the data word.
+                               ring_clk edge at which the top node takes the
+                               data word.
 0x002     STATUS        R/W1C  [0] ALIGNED (read only), the spine head's
                                alignment, seen within three ring_clk cycles.
                                [1] MATRIX_OVERRUN (sticky, write 1 to clear), set
