@@ -118,7 +118,9 @@ Address   Name          Type   Content
 TAG_ERROR is set when a vector's tag differs from its slot. LATE_COEFFICIENT
 is set when a window's coefficients are written into the coefficient memory
 more than 96 cycles after the window's last vector. Both are cleared by
-``rst_n`` and by ``ring_rst_n``.
+``rst_n`` and by ``ring_rst_n``. An event up to three ``ring_clk`` and three
+``clk`` cycles after ``ring_rst_n`` rises may be lost, because the ``clk``
+side holds the bits clear until it sees the ring reset end.
 
 Writes to MEM_ROW, MEM_WDATA and MEM_CMD are ignored while BUSY is set. A
 MEM_CMD write while the partition's ``clk`` domain is in reset is refused and
