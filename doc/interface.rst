@@ -126,8 +126,20 @@ Writes to MEM_ROW, MEM_WDATA and MEM_CMD are ignored while BUSY is set. A
 MEM_CMD write while the partition's ``clk`` domain is in reset is refused and
 sets ABORTED. ABORTED is also set when such a reset ends a busy access, and is
 cleared by the next accepted command. An aborted write may or may not have
-reached the memory. MEM_RDATA reads 0 from the start of a read until BUSY
-clears, after an aborted read and after ``ring_rst_n``.
+reached the memory.
+
+MEM_RDATA holds the word of the last read. It reads 0 from the start of a
+read until BUSY clears, and from an aborted read or ``ring_rst_n`` until the
+next read completes. A read is aborted when it is refused or cut short by the
+``clk`` domain's reset. Writes, refused writes and cut writes leave MEM_RDATA.
+
+``ring_rst_n`` clears BUSY and ABORTED. MEM_ROW, MEM_WDATA and the direction
+of the last MEM_CMD keep their values through the reset, because the ``clk``
+side may still issue an access from them until it sees the reset (within three
+``clk`` cycles). They take their defaults in the first ``ring_clk`` cycle
+after the reset ends, so MEM_ROW and MEM_WDATA read their defaults once the
+reset is over. A MEM_CMD access cut by ``ring_rst_n`` leaves the accessed row
+with its old or its new word, and no other row changes.
 
 The memory port serves, in this order of priority: the datapath's reads, a
 coefficient write from the coefficient bus, and a MEM_CMD access. A
