@@ -838,8 +838,14 @@ acknowledge is seen, at most eight ``ring_clk`` cycles while BIST is idle
 (15 for a held write in release 1.1, section Area recovery (release 1.1), Ring writes to W rows).
 While BIST owns the memories the access waits for the end of the run. While
 BUSY is set, writes to MEM_ROW, MEM_WDATA and MEM_CMD are ignored, so the
-``clk`` side takes them as static values. The word read is held in ``clk``
-and reaches MEM_RDATA only after the acknowledge has been seen.
+``clk`` side takes them as static values. The word read is held in ``clk``,
+which changes it only on a read, and reaches MEM_RDATA only after the
+acknowledge has been seen.
+
+MEM_RDATA holds the word of the last read. It reads 0 from the start of a
+read until BUSY clears, and from an aborted read or ``ring_rst_n`` until the
+next read completes. A read is aborted when it is refused or cut short by the
+``clk`` reset. Writes, refused writes and cut writes leave MEM_RDATA.
 
 Each side sees the other's reset through a synchronizer and returns to idle:
 
@@ -850,18 +856,23 @@ Reset           Ring side                                   ``clk`` side
 alone           ends a busy access with ABORTED set, and    acknowledge toggle and the sticky bits
                 refuses MEM_CMD writes with ABORTED set
                 until it sees the reset end
-``ring_rst_n``  all registers to their defaults, BUSY and   sees it within three ``clk`` cycles, drops
-alone           ABORTED clear                               the request and clears the acknowledge
-                                                            toggle and the sticky bits
+``ring_rst_n``  BUSY and ABORTED clear and MEM_RDATA        sees it within three ``clk`` cycles, drops
+alone           reads 0. MEM_ROW, MEM_WDATA and the         the request and clears the acknowledge
+                access direction keep their values and      toggle and the sticky bits
+                take their defaults in the first
+                ``ring_clk`` cycle after the reset
 ==============  ==========================================  ==========================================
 
 An access cut short by either reset may or may not have been performed. The
-macro writes a row in one cycle, so a cut write leaves either the old or the
-new word in the row. The ring side forces its request toggle to 0 while it
-sees the ``clk`` reset, and that value must reach ``clk`` before the reset
-ends, so the partition's ``clk`` reset must last at least four ``ring_clk``
-and three ``clk`` cycles (23 ns). The minimum length of ``rst_n`` covers
-this.
+macro writes a row in one cycle, and the row, data and direction words stay as
+they are until the ``clk`` side has dropped the request, so a cut write leaves
+the accessed row with its old or its new word, and no other row changes. The
+ring reset keeps these words to the end of the reset because the ``clk`` side
+may still issue an access from them until it sees the reset. The ring side
+forces its request toggle to 0 while it sees the ``clk`` reset, and that value
+must reach ``clk`` before the reset ends, so the partition's ``clk`` reset
+must last at least four ``ring_clk`` and three ``clk`` cycles (23 ns). The
+minimum length of ``rst_n`` covers this.
 
 Clocks, resets and modes
 ------------------------
