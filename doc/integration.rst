@@ -476,12 +476,24 @@ Scan test
 
 The cluster has eight chains from ``scan_in[i]`` to ``scan_out[i]`` on the
 west edge, each through chain i of P0 to P3, the top's own share, and P7
-back to P4. ``scan_chains.tsv`` gives each chain's length (14,010 to 14,065
-flip-flops), lockup latches and segments. The scan shift simulation of the
-cluster's netlist takes each chain's ports, order and segment lengths from
-it and checks the depth and inversion at every partition's chain end and at
-``scan_out``. A lockup latch adds no depth, so the latch counts are
-compared with the latches found on each chain in the netlists instead.
+back to P4. ``scan_chains.tsv`` gives each chain's length, lockup latches
+and segments. The lengths belong to the release's layout:
+
+=======  ==========================================
+Release  Flip-flops a chain
+=======  ==========================================
+1.4      not yet measured
+1.3      11,146 to 11,234 (release 1.2's chains)
+1.2      11,146 to 11,234
+1.1      11,281 to 11,369
+1.0      14,010 to 14,065
+=======  ==========================================
+
+The scan shift simulation of the cluster's netlist takes each chain's ports,
+order and segment lengths from ``scan_chains.tsv`` and checks the depth and
+inversion at every partition's chain end and at ``scan_out``. A lockup latch
+adds no depth, so the latch counts are compared with the latches found on
+each chain in the netlists instead.
 Every stage feeds the next from an inverting output, so a chain of odd
 length returns its data inverted. Shift runs with ``test_mode`` and
 ``scan_en`` high at 10 ns. Every chain ends on a lockup latch that opens at
