@@ -394,17 +394,27 @@ asserted, because it switches the reset synchronizers' bypass.
 Bring-up
 --------
 
-After power-up all three resets are asserted together. Once they end, the
-priors of every pair are written into each partition's coefficient memory
-through the ring. Pair k's prior row is row 16 + k, written with MEM_ROW,
-the sixteen MEM_WDATA words and MEM_CMD = 1 at the partition's node. The
-next row may follow once MEM_CMD reads BUSY and ABORTED both 0. The
-diagonal loading (top node, LOADING) resets to 96. A new value may be
-written at any time, and the matrix pipeline uses it within four ``clk``
-cycles. The equalizer's stream may then start. The spine head aligns on the
-first beat whose lane tags are {0,0} and {4,0}, which counts as beat 0.
-``llr_valid`` first rises 85 cycles after beat 7168, and from then on
-follows ``eq_valid`` 85 cycles later.
+After power-up all three resets are asserted together. ``ring_in_valid`` is
+held low while ``ring_rst_n`` is asserted, because the ring nodes keep their
+word position through the ring reset and, after power-up, take it from an
+idle cycle.
+
+Ring traffic may start as soon as ``ring_rst_n`` rises. The first access that
+the cluster performs is one whose command word ``ring_in_*`` carries at the
+third rising edge of ``ring_clk`` after the rise, or at the fourth when the
+rise meets an edge, which then counts as the first. An access sent earlier is
+lost whole and returns nothing (specification, section Control ring).
+
+Once the resets end, the priors of every pair are written into each
+partition's coefficient memory through the ring. Pair k's prior row is row
+16 + k, written with MEM_ROW, the sixteen MEM_WDATA words and MEM_CMD = 1 at
+the partition's node. The next row may follow once MEM_CMD reads BUSY and
+ABORTED both 0. The diagonal loading (top node, LOADING) resets to 96. A new
+value may be written at any time, and the matrix pipeline uses it within four
+``clk`` cycles. The equalizer's stream may then start. The spine head
+aligns on the first beat whose lane tags are {0,0} and {4,0}, which counts
+as beat 0. ``llr_valid`` first rises 85 cycles after beat 7168, and from
+then on follows ``eq_valid`` 85 cycles later.
 
 Memory test
 -----------
