@@ -75,7 +75,8 @@ the lane 0 tag {0,0} and the lane 1 tag {4,0}. The first beat that the head
 can take is the one sampled by the fourth rising edge of ``clk`` after
 ``rst_n`` rises, and earlier beats are dropped. An edge that meets the
 release counts as the first, and the synchronizer may then take the release
-only at the next edge, which makes it the fifth.
+only at the next edge, in which case the first beat is the one sampled by the
+fifth.
 
 The aligning beat is beat 0 of every pair of every partition. It travels
 down each lane with the frame-start marker ``lane_start``, so that every
