@@ -394,17 +394,27 @@ asserted, because it switches the reset synchronizers' bypass.
 Bring-up
 --------
 
-After power-up all three resets are asserted together. Once they end, the
-priors of every pair are written into each partition's coefficient memory
-through the ring. Pair k's prior row is row 16 + k, written with MEM_ROW,
-the sixteen MEM_WDATA words and MEM_CMD = 1 at the partition's node. The
-next row may follow once MEM_CMD reads BUSY and ABORTED both 0. The
-diagonal loading (top node, LOADING) resets to 96. A new value may be
-written at any time, and the matrix pipeline uses it within four ``clk``
-cycles. The equalizer's stream may then start. The spine head aligns on the
-first beat whose lane tags are {0,0} and {4,0}, which counts as beat 0.
-``llr_valid`` first rises 85 cycles after beat 7168, and from then on
-follows ``eq_valid`` 85 cycles later.
+After power-up all three resets are asserted together. ``ring_in_valid`` is
+held low while ``ring_rst_n`` is asserted, because the ring nodes keep their
+word position through the ring reset and, after power-up, take it from an
+idle cycle.
+
+Ring traffic may start as soon as ``ring_rst_n`` rises. The first access that
+the cluster performs is one whose command word ``ring_in_*`` carries at the
+third rising edge of ``ring_clk`` after the rise, or at the fourth when the
+rise meets an edge, which then counts as the first. An access sent earlier is
+lost whole and returns nothing (specification, section Control ring).
+
+Once the resets end, the priors of every pair are written into each
+partition's coefficient memory through the ring. Pair k's prior row is row
+16 + k, written with MEM_ROW, the sixteen MEM_WDATA words and MEM_CMD = 1 at
+the partition's node. The next row may follow once MEM_CMD reads BUSY and
+ABORTED both 0. The diagonal loading (top node, LOADING) resets to 96. A new
+value may be written at any time, and the matrix pipeline uses it within four
+``clk`` cycles. The equalizer's stream may then start. The spine head
+aligns on the first beat whose lane tags are {0,0} and {4,0}, which counts
+as beat 0. ``llr_valid`` first rises 85 cycles after beat 7168, and from
+then on follows ``eq_valid`` 85 cycles later.
 
 Memory test
 -----------
@@ -476,12 +486,24 @@ Scan test
 
 The cluster has eight chains from ``scan_in[i]`` to ``scan_out[i]`` on the
 west edge, each through chain i of P0 to P3, the top's own share, and P7
-back to P4. ``scan_chains.tsv`` gives each chain's length (14,010 to 14,065
-flip-flops), lockup latches and segments. The scan shift simulation of the
-cluster's netlist takes each chain's ports, order and segment lengths from
-it and checks the depth and inversion at every partition's chain end and at
-``scan_out``. A lockup latch adds no depth, so the latch counts are
-compared with the latches found on each chain in the netlists instead.
+back to P4. ``scan_chains.tsv`` gives each chain's length, lockup latches
+and segments. The lengths belong to the release's layout:
+
+=======  ==========================================
+Release  Flip-flops a chain
+=======  ==========================================
+1.4      not yet measured
+1.3      11,146 to 11,234 (release 1.2's chains)
+1.2      11,146 to 11,234
+1.1      11,281 to 11,369
+1.0      14,010 to 14,065
+=======  ==========================================
+
+The scan shift simulation of the cluster's netlist takes each chain's ports,
+order and segment lengths from ``scan_chains.tsv`` and checks the depth and
+inversion at every partition's chain end and at ``scan_out``. A lockup latch
+adds no depth, so the latch counts are compared with the latches found on
+each chain in the netlists instead.
 Every stage feeds the next from an inverting output, so a chain of odd
 length returns its data inverted. Shift runs with ``test_mode`` and
 ``scan_en`` high at 10 ns. Every chain ends on a lockup latch that opens at

@@ -93,7 +93,9 @@ Ring registers
 --------------
 
 Addresses are word addresses within a node. Writes to read-only bits are
-ignored. Reads of unlisted addresses return 0 and are acknowledged.
+ignored, and bits that a map does not list read 0. Reads of unlisted
+addresses return 0 and writes to them change nothing, and both are
+acknowledged.
 
 Partition node (node number = partition)
 
@@ -116,14 +118,28 @@ Address   Name          Type   Content
 TAG_ERROR is set when a vector's tag differs from its slot. LATE_COEFFICIENT
 is set when a window's coefficients are written into the coefficient memory
 more than 96 cycles after the window's last vector. Both are cleared by
-``rst_n`` and by ``ring_rst_n``.
+``rst_n`` and by ``ring_rst_n``. An event up to three ``ring_clk`` and three
+``clk`` cycles after ``ring_rst_n`` rises may be lost, because the ``clk``
+side holds the bits clear until it sees the ring reset end.
 
 Writes to MEM_ROW, MEM_WDATA and MEM_CMD are ignored while BUSY is set. A
 MEM_CMD write while the partition's ``clk`` domain is in reset is refused and
 sets ABORTED. ABORTED is also set when such a reset ends a busy access, and is
 cleared by the next accepted command. An aborted write may or may not have
-reached the memory. MEM_RDATA reads 0 from the start of a read until BUSY
-clears, after an aborted read and after ``ring_rst_n``.
+reached the memory.
+
+MEM_RDATA holds the word of the last read. It reads 0 from the start of a
+read until BUSY clears, and from an aborted read or ``ring_rst_n`` until the
+next read completes. A read is aborted when it is refused or cut short by the
+``clk`` domain's reset. Writes, refused writes and cut writes leave MEM_RDATA.
+
+``ring_rst_n`` clears BUSY and ABORTED. MEM_ROW, MEM_WDATA and the direction
+of the last MEM_CMD keep their values through the reset, because the ``clk``
+side may still issue an access from them until it sees the reset (within three
+``clk`` cycles). They take their defaults in the first ``ring_clk`` cycle
+after the reset ends, so MEM_ROW and MEM_WDATA read their defaults once the
+reset is over. A MEM_CMD access cut by ``ring_rst_n`` leaves the accessed row
+with its old or its new word, and no other row changes.
 
 The memory port serves, in this order of priority: the datapath's reads, a
 coefficient write from the coefficient bus, and a MEM_CMD access. A
@@ -144,7 +160,8 @@ Address   Name          Type   Content
 0x001     LOADING       R/W    diagonal loading added to each diagonal term of a
                                window sum, reset 96. The matrix pipeline uses a
                                written value at most four clk cycles after the
-                               ring_clk edge that ends the data word.
+                               ring_clk edge at which the top node takes the
+                               data word.
 0x002     STATUS        R/W1C  [0] ALIGNED (read only), the spine head's
                                alignment, seen within three ring_clk cycles.
                                [1] MATRIX_OVERRUN (sticky, write 1 to clear), set

@@ -71,10 +71,16 @@ visits its eight pairs in turn. The vector index of a pair is ``m``, the
 number of complete 32-beat rotations before its beat.
 
 After ``rst_n`` is released the spine head drops beats until one arrives with
-the lane 0 tag {0,0} and the lane 1 tag {4,0}. That beat is beat 0 of every
-pair of every partition. It travels down each lane with the frame-start
-marker ``lane_start``, so that every partition counts beats from the same
-origin.
+the lane 0 tag {0,0} and the lane 1 tag {4,0}. The first beat that the head
+can take is the one sampled by the fourth rising edge of ``clk`` after
+``rst_n`` rises, and earlier beats are dropped. An edge that meets the
+release counts as the first, and the synchronizer may then take the release
+only at the next edge, in which case the first beat is the one sampled by the
+fifth.
+
+The aligning beat is beat 0 of every pair of every partition. It travels
+down each lane with the frame-start marker ``lane_start``, so that every
+partition counts beats from the same origin.
 
 A partition counts the valid beats of its lane from the marker. The count
 restarts at 0 on every beat that carries the marker, and until the first
@@ -229,7 +235,9 @@ watches every close that it sends. If the write of the row has not come by
 that cycle, the partition sets the sticky bit ``LATE_COEFFICIENT`` of its
 status register in cycle ``T + 97 - h``, whether the write comes later or
 not at all, and an assertion in the RTL fails. Windows of a partition close
-at least 384 beats apart, so one watch covers all eight pairs.
+at least 384 beats apart, so one watch covers all eight pairs. The watch is
+off while ``bist_run`` is high, so a window whose coefficient packet the
+memory test loses sets no LATE_COEFFICIENT.
 
 The write of the row follows the close by a fixed number of cycles but for
 its wait behind the coefficient memory's reads. With L the latency of the
@@ -784,15 +792,30 @@ data     write data, or any value for a read
 The addressed node performs the access, sets the acknowledge bit of the
 command word and, for a read, replaces the data word with the register's
 value. Other nodes pass both words unchanged. A command word with the
-acknowledge bit already set is passed unchanged. A node in reset drives
-``valid`` low and performs nothing.
+acknowledge bit already set is passed unchanged.
 
 A valid word that follows a command word in the next cycle is that command's
 data word, and every other valid word is a command word. An access whose data
-word does not follow in the next cycle is not performed. A node writes the
-register while the data word passes it, and a read takes the register's value
-in that same cycle. The ring has no flow control, so a node must answer every
-access in the word itself.
+word does not follow in the next cycle is not performed, although the
+addressed node sets the acknowledge bit of its command word. A node writes
+the register while the data word passes it, and a read takes the register's
+value in that same cycle. The ring has no flow control, so a node must answer
+every access in the word itself.
+
+A node in reset drives ``valid`` low and performs no access whose command word
+it samples in reset. It keeps its word position through the reset and also
+drops the data word that follows a command word dropped in reset, so such an
+access is lost whole. Neither of its words is performed or travels on as a
+word of its own.
+
+The ring reset is released through a two-stage synchronizer in the top and
+reaches every node in the same cycle. Counting the rising edges of
+``ring_clk`` from the first after ``ring_rst_n`` rises, partition 0 is still
+in reset at edges 1 and 2, and an access whose command word it samples there
+is lost. Every access whose command word it samples from edge 3 on is
+performed. An edge that meets the release counts as the first, and the
+synchronizer may then take the release only at the next edge, in which case
+an access at edge 3 is lost as well.
 
 Register maps are in the interface document.
 
@@ -816,8 +839,14 @@ acknowledge is seen, at most eight ``ring_clk`` cycles while BIST is idle
 (15 for a held write in release 1.1, section Area recovery (release 1.1), Ring writes to W rows).
 While BIST owns the memories the access waits for the end of the run. While
 BUSY is set, writes to MEM_ROW, MEM_WDATA and MEM_CMD are ignored, so the
-``clk`` side takes them as static values. The word read is held in ``clk``
-and reaches MEM_RDATA only after the acknowledge has been seen.
+``clk`` side takes them as static values. The word read is held in ``clk``,
+which changes it only on a read, and reaches MEM_RDATA only after the
+acknowledge has been seen.
+
+MEM_RDATA holds the word of the last read. It reads 0 from the start of a
+read until BUSY clears, and from an aborted read or ``ring_rst_n`` until the
+next read completes. A read is aborted when it is refused or cut short by the
+``clk`` reset. Writes, refused writes and cut writes leave MEM_RDATA.
 
 Each side sees the other's reset through a synchronizer and returns to idle:
 
@@ -828,18 +857,23 @@ Reset           Ring side                                   ``clk`` side
 alone           ends a busy access with ABORTED set, and    acknowledge toggle and the sticky bits
                 refuses MEM_CMD writes with ABORTED set
                 until it sees the reset end
-``ring_rst_n``  all registers to their defaults, BUSY and   sees it within three ``clk`` cycles, drops
-alone           ABORTED clear                               the request and clears the acknowledge
-                                                            toggle and the sticky bits
+``ring_rst_n``  BUSY and ABORTED clear and MEM_RDATA        sees it within three ``clk`` cycles, drops
+alone           reads 0. MEM_ROW, MEM_WDATA and the         the request and clears the acknowledge
+                access direction keep their values and      toggle and the sticky bits
+                take their defaults in the first
+                ``ring_clk`` cycle after the reset
 ==============  ==========================================  ==========================================
 
 An access cut short by either reset may or may not have been performed. The
-macro writes a row in one cycle, so a cut write leaves either the old or the
-new word in the row. The ring side forces its request toggle to 0 while it
-sees the ``clk`` reset, and that value must reach ``clk`` before the reset
-ends, so the partition's ``clk`` reset must last at least four ``ring_clk``
-and three ``clk`` cycles (23 ns). The minimum length of ``rst_n`` covers
-this.
+macro writes a row in one cycle, and the row, data and direction words stay as
+they are until the ``clk`` side has dropped the request, so a cut write leaves
+the accessed row with its old or its new word, and no other row changes. The
+ring reset keeps these words to the end of the reset because the ``clk`` side
+may still issue an access from them until it sees the reset. The ring side
+forces its request toggle to 0 while it sees the ``clk`` reset, and that value
+must reach ``clk`` before the reset ends, so the partition's ``clk`` reset
+must last at least four ``ring_clk`` and three ``clk`` cycles (23 ns). The
+minimum length of ``rst_n`` covers this.
 
 Clocks, resets and modes
 ------------------------
@@ -1000,13 +1034,14 @@ Each partition's BIST engine runs March C- on its ten macros at core speed:
 
 with all-zero and all-one words. It compares each macro's own read data and
 keeps one fail flag per macro. Release 1.1 compares a word by its AND or OR
-(section Area recovery (release 1.1), Memory test compare). ``bist_run`` comes from BIST_CTRL in the TAP
-and crosses into ``clk`` through a synchronizer. A rising ``bist_run`` clears
-the fail flags and starts the run; ``bist_done`` rises at the end and stays
-high until ``bist_run`` falls. The fail flags are kept through ``rst_n`` and
-cleared only when a new run starts. While ``bist_run`` is high the partition
-takes no vector and sends no LLR. March C- overwrites coefficients and
-priors, so ``rst_n`` and a prior reload follow a run.
+(section Area recovery (release 1.1), Memory test compare). ``bist_run`` comes
+from BIST_CTRL in the TAP and crosses into ``clk`` through a synchronizer. A
+rising ``bist_run`` clears the fail flags and starts the run. ``bist_done``
+rises at the end and stays high until ``bist_run`` falls or ``rst_n`` is
+asserted. The fail flags are kept through ``rst_n`` and cleared only when a
+new run starts. While ``bist_run`` is high the partition takes no vector and
+sends no LLR. March C- overwrites coefficients and priors, so ``rst_n`` and a
+prior reload follow a run.
 
 Fail flag order in ``bist_fail[9:0]``: 0 to 4 covariance macros, 5 to 8
 window-buffer banks 0 to 3, 9 coefficient memory.
@@ -1021,14 +1056,13 @@ rises 2,566 ``clk`` cycles (2.28 us) after ``bist_run``, give or take one
 cycle of synchronizer phase.
 
 ``bist_mode``, the synchronized ``bist_run``, switches the wrapper muxes to
-the engine and holds the partition's input and LLR slot whatever the state
-of ``rst_n``. If ``bist_run`` falls during a run, the run stops and the
-memories return to the datapath one cycle after the synchronizer shows it.
-An ``rst_n`` during a run stops it and clears ``bist_done`` but keeps the
-flags. The engine then waits for ``bist_run`` to fall and rise again. A
-coefficient packet that arrives during a run is lost, and a ring memory
-access waits for the end of the run. The fail flags have no reset, so they
-are unknown after power-up until the first run, which is why BIST_STATUS
+the engine and holds the partition's input and LLR slot whatever the state of
+``rst_n``. If ``bist_run`` falls during a run, the run stops and the memories
+return to the datapath one cycle after the synchronizer shows it. An ``rst_n``
+during a run stops it, and the engine then waits for ``bist_run`` to fall and
+rise again. A coefficient packet that arrives during a run is lost, and a ring
+memory access waits for the end of the run. The fail flags have no reset, so
+they are unknown after power-up until the first run, which is why BIST_STATUS
 reads them only after done.
 
 TAP
@@ -1787,18 +1821,15 @@ Every run prints how many of the LLRs it compared lie inside -14..14.
 Assumptions
 ~~~~~~~~~~~
 
-The testbench sends the aligning beat no earlier than eight ``clk`` cycles
-after ``rst_n`` rises and withholds an earlier beat 0, because this
-specification does not say in which cycle the spine head first takes a beat.
 An LLR lane is not compared when its window closed between 64 beats before a
 change of the loading in force (a LOADING write, or ``ring_rst_n`` with
 LOADING not at 96) and 100 ``clk`` cycles after the change. A W row read over
 the ring is compared 120 cycles after its window closes. A ring access sent
-in the first cycle after ``ring_rst_n`` may be lost whole, or lose its
-command word, in which case its data word (0xF000, no node) comes back alone
-and an idle cycle follows it. The access after it, sent four cycles after
-``ring_rst_n`` rises, must be performed. A memory read that ends with
-ABORTED set, whether refused or cut short, must leave MEM_RDATA at 0.
+in the first cycle after ``ring_rst_n`` rises meets partition 0 in reset and
+is lost whole (section Control ring), and the testbench takes its response
+as optional. The access after it, sent four cycles after ``ring_rst_n``
+rises, must be performed. A memory read that ends with ABORTED set, whether
+refused or cut short, must leave MEM_RDATA at 0.
 
 Not covered
 ~~~~~~~~~~~
