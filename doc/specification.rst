@@ -869,7 +869,12 @@ macro writes a row in one cycle, and the row, data and direction words stay as
 they are until the ``clk`` side has dropped the request, so a cut write leaves
 the accessed row with its old or its new word, and no other row changes. The
 ring reset keeps these words to the end of the reset because the ``clk`` side
-may still issue an access from them until it sees the reset. The ring side
+may still issue an access from them until it sees the reset. The ring reset
+clears the request toggle only from its second ``ring_clk`` cycle. By then the
+``clk`` side, which sees the reset within three ``clk`` cycles (2.7 ns, less
+than one ``ring_clk`` period), masks its request, so the cleared toggle is
+never taken as a new request. Ring writes are ignored in every cycle of the
+reset, the first included. The ring side
 forces its request toggle to 0 while it sees the ``clk`` reset, and that value
 must reach ``clk`` before the reset ends, so the partition's ``clk`` reset
 must last at least four ``ring_clk`` and three ``clk`` cycles (23 ns). The
