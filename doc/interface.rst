@@ -245,3 +245,33 @@ Address   Name          Type   Content
 Every other register and bit is release 1.2's. Software that must run on
 every release reads STATUS [11:8]: 0 is a layout of releases 1.0 to 1.2, and
 2 is release 1.3.
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.2's design laid out anew at both levels. Its ports,
+registers, clocks, modes and function are release 1.2's, and its IDCODE and
+STATUS read as release 1.2's (version 1 in IDCODE [31:28], 0 in STATUS
+[11:8]), so these registers do not tell it from releases 1.0 to 1.2. Its
+ring and partition nodes take the ring reset as sections Ring registers and
+Partition node of this document and section Control ring of the
+specification describe.
+
+Releases 1.0 to 1.3 differ in three ways, and software that runs on them
+avoids each as listed:
+
+==========================================  ==========================================
+Releases 1.0 to 1.3                         Software on those releases
+==========================================  ==========================================
+A node keeps no word position through the   sends its first word at the fourth
+ring reset, so the data word of a command   ``ring_clk`` edge after ``ring_rst_n``
+dropped in reset is taken as a command      rises or later
+word once the reset ends
+``ring_rst_n`` during a MEM_CMD access can  asserts ``ring_rst_n`` only while BUSY
+write zeros into W row 0 of the partition,  reads 0 and after an even number of
+and so can a race of the reset with the     accepted MEM_CMD writes since the last
+synchronizer after an odd number of         reset of either domain
+accesses
+MEM_RDATA reads 0 after any MEM_CMD write   reads MEM_RDATA before the next MEM_CMD
+                                            write
+==========================================  ==========================================
