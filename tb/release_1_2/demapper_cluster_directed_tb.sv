@@ -562,6 +562,7 @@ module demapper_cluster_directed_tb;
   logic [15:0] send_data [RING_QUEUE];
   bit send_gap [RING_QUEUE];
   bit send_idle = 1'b0;
+  real sent_ns [RING_QUEUE];
   int send_head = 0;
   int send_tail = 0;
   bit send_second = 1'b0;
@@ -575,6 +576,7 @@ module demapper_cluster_directed_tb;
   bit previous_command = 1'b0;
   logic [15:0] received_command = '0;
   bit ring_ready = 1'b0;
+  bit ring_direct = 1'b0;
 
   function automatic logic [15:0] command_word(input int node, input bit write, input logic [9:0] address);
     return {4'(node), write, 1'b0, address};
@@ -649,13 +651,16 @@ module demapper_cluster_directed_tb;
   endfunction
 
   always @(posedge ring_clk) begin
-    if (!ring_rst_n || !ring_ready) begin
+    if (ring_direct) begin
+      // the run drives the ring's inputs itself
+    end else if (!ring_rst_n || !ring_ready) begin
       ring_in_valid <= 1'b0;
       send_second = 1'b0;
     end else if (send_second) begin
       ring_in_valid <= 1'b1;
       ring_in_data <= send_data[send_head % RING_QUEUE];
       send_idle = send_gap[send_head % RING_QUEUE];
+      sent_ns[send_head % RING_QUEUE] = $realtime;
       send_head++;
       send_second = 1'b0;
     end else if (send_idle) begin
@@ -700,7 +705,7 @@ module demapper_cluster_directed_tb;
 
   // framing as the ring defines it: a word right after a command word is its data word
   always @(posedge ring_clk) begin
-    if (!ring_rst_n || !ring_ready) begin
+    if (!ring_rst_n || !ring_ready || ring_direct) begin
       previous_command = 1'b0;
     end else if ($isunknown(ring_out_valid)) begin
       fail("ring_out_valid unknown after ring reset");
@@ -2275,6 +2280,624 @@ module demapper_cluster_directed_tb;
     finish_data_run(0);
   endtask
 
+  // control ring after ring_rst_n
+
+  // the top's two-stage synchronizer keeps every node in reset through the first two ring_clk edges after the port
+  // rises, and a word that partition 0 takes at edge c leaves the last of the nine nodes at edge c + 8
+  localparam int RELEASE_RESET_EDGES = 2;
+  localparam int RING_NODES = 9;
+  localparam int RELEASE_ACCESSES = 6;
+  localparam int RELEASE_EDGES = 40;
+
+  function automatic int ring_hop(input int partition);
+    return partition < 4 ? partition : partition + 1;
+  endfunction
+
+  // registers as the ring accesses of a run leave them after ring_rst_n
+  logic [5:0] model_row [PARTITIONS];
+  logic [15:0] model_wdata [PARTITIONS][16];
+  logic [15:0] model_loading = 16'(DEFAULT_LOADING);
+
+  function automatic void model_defaults();
+    for (int p = 0; p < PARTITIONS; p++) begin
+      model_row[p] = '0;
+      for (int i = 0; i < 16; i++)
+        model_wdata[p][i] = '0;
+    end
+    model_loading = 16'(DEFAULT_LOADING);
+  endfunction
+
+  function automatic void model_write(input int node, input logic [9:0] address, input logic [15:0] data);
+    if (node == TOP_NODE && address == TOP_LOADING)
+      model_loading = data;
+    else if (node < PARTITIONS && address == MEM_ROW)
+      model_row[node] = data[5:0];
+    else if (node < PARTITIONS && address[9:4] == MEM_WDATA[9:4])
+      model_wdata[node][address[3:0]] = data;
+  endfunction
+
+  function automatic logic [15:0] model_read(input int node, input logic [9:0] address);
+    if (node == TOP_NODE)
+      return address == TOP_ID ? TOP_ID_VALUE : address == TOP_LOADING ? model_loading : 16'h0000;
+    if (address == STATUS)
+      return {9'b0, 3'(node), 4'b0000};
+    if (address == MEM_ROW)
+      return {10'b0, model_row[node]};
+    if (address[9:4] == MEM_WDATA[9:4])
+      return model_wdata[node][address[3:0]];
+    return 16'h0000;
+  endfunction
+
+  // writes go to MEM_ROW, MEM_WDATA and LOADING, which start nothing, and reads to any register but the top's STATUS,
+  // whose ALIGNED bit follows the stream
+  function automatic void pick_register(output int node, output bit write, output logic [9:0] address);
+    node = next_random() % (PARTITIONS + 1);
+    write = chance(50);
+    if (node == TOP_NODE) begin
+      address = write || chance(40) ? TOP_LOADING : chance(70) ? TOP_ID : 10'h003;
+    end else if (write) begin
+      address = chance(30) ? MEM_ROW : MEM_WDATA + 10'(next_random() % 16);
+    end else begin
+      case (next_random() % 6)
+        0: address = STATUS;
+        1: address = MEM_ROW;
+        2: address = MEM_CMD;
+        3: address = MEM_WDATA + 10'(next_random() % 16);
+        4: address = MEM_RDATA + 10'(next_random() % 16);
+        default: address = 10'h030;
+      endcase
+    end
+  endfunction
+
+  // a data word that a node would take for an access of its own if it were framed as a command word
+  function automatic logic [15:0] command_like();
+    int node;
+    bit write;
+    logic [9:0] address;
+    pick_register(node, write, address);
+    return command_word(node, write, address);
+  endfunction
+
+  int release_trials = 0;
+  int release_lost = 0;
+  int release_performed = 0;
+  int release_word_errors = 0;
+  int release_register_errors = 0;
+
+  // accesses back to back with their first command word on edge first_edge, edge 1 being the first ring_clk edge
+  // after ring_rst_n rises lead_ns before it; the inputs change on the falling edge and the outputs are read there
+  task automatic release_with_accesses(input int first_edge, input real lead_ns, input bit example);
+    int count;
+    int node [RELEASE_ACCESSES];
+    bit write [RELEASE_ACCESSES];
+    logic [9:0] address [RELEASE_ACCESSES];
+    logic [15:0] data [RELEASE_ACCESSES];
+    bit in_valid [RELEASE_EDGES];
+    logic [15:0] in_data [RELEASE_EDGES];
+    bit out_valid [RELEASE_EDGES];
+    logic [15:0] out_data [RELEASE_EDGES];
+    bit want_valid [RELEASE_EDGES];
+    logic [15:0] want_data [RELEASE_EDGES];
+    int edges;
+    int wrong = 0;
+    int first_wrong = -1;
+    int first;
+    int reads = 0;
+    logic [9:0] register;
+    logic [15:0] value;
+    real edge_zero;
+    real release_at;
+
+    @(negedge ring_clk);
+    ring_direct = 1'b1;
+    ring_in_valid = 1'b0;
+    ring_rst_n = 1'b0;
+    ring_flush();
+    model_defaults();
+
+    // the accesses and the words that must come back
+    if (example) begin
+      count = 4;
+      node = '{TOP_NODE, 1, 1, 0, 0, 0};
+      write = '{1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0};
+      address = '{TOP_ID, MEM_WDATA, MEM_WDATA, MEM_ROW, 10'h000, 10'h000};
+      data = '{16'h0801, 16'h1234, 16'h0000, 16'h0000, 16'h0000, 16'h0000};
+    end else begin
+      count = RELEASE_ACCESSES;
+      for (int i = 0; i < count; i++) begin
+        pick_register(node[i], write[i], address[i]);
+        data[i] = chance(60) ? command_like() : 16'(next_random());
+      end
+    end
+    for (int k = 0; k < RELEASE_EDGES; k++) begin
+      in_valid[k] = 1'b0;
+      in_data[k] = 16'(next_random());
+      want_valid[k] = 1'b0;
+      want_data[k] = 16'h0000;
+    end
+    for (int i = 0; i < count; i++) begin
+      int edge_index = first_edge + 2 * i;
+      in_valid[edge_index] = 1'b1;
+      in_data[edge_index] = command_word(node[i], write[i], address[i]);
+      in_valid[edge_index + 1] = 1'b1;
+      in_data[edge_index + 1] = data[i];
+      if (edge_index <= RELEASE_RESET_EDGES) begin
+        release_lost++;
+        continue;
+      end
+      release_performed++;
+      want_valid[edge_index + RING_NODES - 1] = 1'b1;
+      want_data[edge_index + RING_NODES - 1] = in_data[edge_index] | 16'h0400;
+      want_valid[edge_index + RING_NODES] = 1'b1;
+      want_data[edge_index + RING_NODES] = write[i] ? data[i] : model_read(node[i], address[i]);
+      if (write[i])
+        model_write(node[i], address[i], data[i]);
+    end
+    edges = first_edge + 2 * count + RING_NODES + 3;
+
+    // ring_rst_n for at least 45 ns, then the words from edge 0, the last edge in which the port is low
+    repeat (9) @(negedge ring_clk);
+    edge_zero = ring_edge_ns + RING_PERIOD_NS;
+    release_at = edge_zero + RING_PERIOD_NS - lead_ns;
+    for (int k = 0; k <= edges; k++) begin
+      if (k > 0) begin
+        @(negedge ring_clk);
+        if ($isunknown(ring_out_valid))
+          fail("ring_out_valid unknown after ring_rst_n");
+        out_valid[k - 1] = ring_out_valid === 1'b1;
+        out_data[k - 1] = ring_out_data;
+      end
+      ring_in_valid = k < edges && in_valid[k];
+      ring_in_data = in_data[k % RELEASE_EDGES];
+      if (!ring_rst_n && release_at < $realtime + RING_PERIOD_NS) begin
+        #(release_at - $realtime);
+        ring_rst_n = 1'b1;
+      end
+    end
+    ring_in_valid = 1'b0;
+    ring_direct = 1'b0;
+    ring_loading = DEFAULT_LOADING;
+    release_trials++;
+
+    for (int k = 0; k < edges; k++)
+      if (out_valid[k] != want_valid[k] || (want_valid[k] && out_data[k] !== want_data[k])) begin
+        wrong++;
+        if (first_wrong < 0)
+          first_wrong = k;
+      end
+    if (wrong > 0) begin
+      release_word_errors++;
+      fail($sformatf("ring words after ring_rst_n (first command on edge %0d, rise %0.1f ns before edge 1): %0d of %0d edges wrong, first edge %0d with valid %b word %h, expected valid %b word %h",
+                     first_edge, lead_ns, wrong, edges, first_wrong, out_valid[first_wrong], out_data[first_wrong],
+                     want_valid[first_wrong], want_data[first_wrong]));
+    end
+
+    // every register of every node: what the performed accesses wrote, else its default
+    first = expect_tail;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      void'(ring_enqueue(p, 1'b0, STATUS, 16'(next_random()), '0, '0, 1'b0));
+      void'(ring_enqueue(p, 1'b0, MEM_ROW, 16'(next_random()), '0, '0, 1'b0));
+      void'(ring_enqueue(p, 1'b0, MEM_CMD, 16'(next_random()), '0, '0, 1'b0));
+      void'(ring_enqueue(p, 1'b0, MEM_RDATA, 16'(next_random()), '0, '0, 1'b0));
+      for (int i = 0; i < 16; i++)
+        void'(ring_enqueue(p, 1'b0, MEM_WDATA + 10'(i), 16'(next_random()), '0, '0, 1'b0));
+    end
+    void'(ring_enqueue(TOP_NODE, 1'b0, TOP_ID, 16'(next_random()), '0, '0, 1'b0));
+    void'(ring_enqueue(TOP_NODE, 1'b0, TOP_LOADING, 16'(next_random()), '0, '0, 1'b0));
+    ring_wait();
+    for (int p = 0; p <= PARTITIONS; p++)
+      for (int i = 0; i < (p == TOP_NODE ? 2 : 20); i++) begin
+        if (p == TOP_NODE)
+          register = i == 0 ? TOP_ID : TOP_LOADING;
+        else if (i < 4)
+          register = i == 0 ? STATUS : i == 1 ? MEM_ROW : i == 2 ? MEM_CMD : MEM_RDATA;
+        else
+          register = MEM_WDATA + 10'(i - 4);
+        value = response[(first + reads) % RING_QUEUE];
+        reads++;
+        if (value !== model_read(p, register)) begin
+          release_register_errors++;
+          fail($sformatf("node %0d register %h reads %h after the accesses from the release of ring_rst_n (first command on edge %0d), expected %h",
+                         p, register, value, first_edge, model_read(p, register)));
+        end
+      end
+  endtask
+
+  task automatic run_ring_reset_release();
+    real leads [5] = '{0.2, 1.4, 2.6, 3.8, 4.9};
+    reset_all();
+    release_with_accesses(2, 1.3, 1'b1);
+    for (int round = 0; round < 2; round++)
+      for (int first_edge = 0; first_edge <= RELEASE_RESET_EDGES + 1; first_edge++)
+        foreach (leads[i])
+          release_with_accesses(first_edge, leads[i], 1'b0);
+    $display("ring_reset_release: %0d releases, %0d accesses lost whole in reset, %0d performed, %0d releases with wrong ring words, %0d registers wrong after them",
+             release_trials, release_lost, release_performed, release_word_errors, release_register_errors);
+  endtask
+
+  // ring_rst_n across a MEM_CMD access, with the stream at full rate
+  // in each clk cycle from 0 to 32 after the partition takes the data word, five accesses are cut: a write of a W
+  // row that vectors of its pair are reading, sent so that a vector holds it, with ring_rst_n at two phases of clk,
+  // a read of such a row, and a write and a read of a spare row, which are never held. W row 0 is never accessed,
+  // so that its word is the coefficient write's.
+  localparam int CUT_OFFSETS = 33;
+  localparam int CUT_KINDS = 5;
+  // a ring read of a row is served within about 150 cycles of its start
+  localparam int W_ROW_READ_BEATS = 250;
+  int cut_count = 0;
+  int cut_row_errors = 0;
+  int cut_row_zero_errors = 0;
+  logic [255:0] spare_word [PARTITIONS];
+  int touched_window [PARTITIONS][PAIRS];
+
+  function automatic logic [255:0] w_row_word(input int partition, input int pair, input int window, input int code);
+    return coefficients[(code * 64 + 8 * partition + pair) * 3 + window % 3];
+  endfunction
+
+  // vectors of pair 0 read W row 0 in even windows, and the coefficient write of the next even window comes 63
+  // vectors into an odd one; a held write cut early in an odd window thus leaves W row 0 idle until well after the
+  // read-back, so that a stray write into it would stay there
+  function automatic bit w_row_zero_idle(input int partition);
+    int outgoing = file_index / ROTATION_BEATS - BUFFER_VECTORS;
+    int window = window_of(outgoing, close_offset(partition, 0));
+    int position = outgoing - ((window - 1) * WINDOW_VECTORS + close_offset(partition, 0) + 1);
+    return window % 2 == 1 && position >= 0 && position <= 24;
+  endfunction
+
+  // a partition, and for a W row access a pair whose vectors are reading its row
+  task automatic find_cut_target(input int start, input bit w_row, input bit idle_row_zero, output int partition,
+                                 output int pair, output int window);
+    bit found = 1'b0;
+    partition = start % PARTITIONS;
+    pair = 1;
+    window = 1;
+    for (int attempt = 0; attempt < 400 && !found; attempt++) begin
+      int outgoing = file_index / ROTATION_BEATS - BUFFER_VECTORS;
+      for (int i = 0; i < PARTITIONS && !found; i++) begin
+        int p = (start + i) % PARTITIONS;
+        if (idle_row_zero && !w_row_zero_idle(p))
+          continue;
+        if (!w_row) begin
+          found = 1'b1;
+          partition = p;
+        end
+        for (int j = 0; j < PAIRS - 1 && w_row && !found; j++) begin
+          int k = 1 + (start + j) % (PAIRS - 1);
+          int w = window_of(outgoing, close_offset(p, k));
+          int position = outgoing - ((w - 1) * WINDOW_VECTORS + close_offset(p, k) + 1);
+          if (w >= 1 && position >= 8 && position <= 50 && touched_window[p][k] != w) begin
+            found = 1'b1;
+            partition = p;
+            pair = k;
+            window = w;
+          end
+        end
+      end
+      if (!found)
+        repeat (ROTATION_BEATS) @(posedge clk);
+    end
+    if (!found)
+      fail("no partition and pair found for a cut access");
+    if (w_row)
+      touched_window[partition][pair] = window;
+  endtask
+
+  // W row 0 holds the coefficients of pair 0's last even window; the read waits while the next one could land in it
+  task automatic check_w_row_zero(input int partition, input string label);
+    int latest = -1;
+    int next = 2;
+    bit clear = 1'b0;
+    logic [255:0] word;
+    logic [255:0] expected;
+    while (!clear) begin
+      latest = -1;
+      next = 2;
+      while (close_beat(partition, 0, next) + COEFFICIENT_WRITE_CYCLES + 24 <= file_index) begin
+        latest = next;
+        next += 2;
+      end
+      clear = close_beat(partition, 0, next) > file_index + W_ROW_READ_BEATS;
+      if (!clear)
+        wait_file_beat(close_beat(partition, 0, next) + COEFFICIENT_WRITE_CYCLES + 24);
+    end
+    if (latest < 2) begin
+      fail($sformatf("no coefficient write of W row 0 of partition %0d before a cut access", partition));
+      return;
+    end
+    expected = w_row_word(partition, 0, latest, loading_at(close_beat(partition, 0, latest)));
+    memory_read(partition, 0, word);
+    if (word !== expected) begin
+      cut_row_zero_errors++;
+      fail($sformatf("W row 0 of partition %0d reads %h after a %s, expected %h", partition, word, label, expected));
+    end
+  endtask
+
+  // hop of a partition on the lanes, from the spine head
+  function automatic int lane_hop(input int partition);
+    return partition < 4 ? 4 - partition : partition - 3;
+  endfunction
+
+  // a vector of a pair makes its first W read three cycles after it reaches the lane register, and the second some
+  // 25 cycles later; the clk side sees a request two cycles after the ring edge that takes the data word, so a
+  // data word taken two to seven cycles after the vector arrives gives a write held for about 20 cycles
+  function automatic bit vector_before(input int partition, input int pair, input int take_cycle);
+    for (int arrival = take_cycle - 7; arrival <= take_cycle - 2; arrival++) begin
+      int beat = file_index - 1 + arrival - 1 - lane_hop(partition) - cycle;
+      if (beat % 4 == partition % 4 && (beat / 4) % PAIRS == pair)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic cut_memory_access(input int offset, input int kind, input int start);
+    bit write = kind != 2 && kind != 4;
+    bit w_row = kind < 3;
+    bit aligned = kind < 2;
+    real phase = kind == 1 ? 0.75 : 0.25;
+    int partition;
+    int pair;
+    int window;
+    int row;
+    int delay = 0;
+    real take;
+    string label;
+    logic [255:0] old_word;
+    logic [255:0] new_word;
+    logic [255:0] word;
+    find_cut_target(start, w_row, aligned, partition, pair, window);
+    if (w_row) begin
+      row = 2 * pair + window % 2;
+      old_word = w_row_word(partition, pair, window, loading_at(close_beat(partition, pair, window)));
+      new_word = w_row_word(partition, pair, window, LOADING_ALTERNATE);
+      if (write)
+        directed[partition][pair][window] = 1'b1;
+    end else begin
+      row = SPARE_ROW;
+      old_word = spare_word[partition];
+      for (int i = 0; i < 8; i++)
+        new_word[32 * i +: 32] = next_random();
+    end
+
+    if (write)
+      for (int i = 0; i < 16; i++)
+        ring_write(partition, MEM_WDATA + 10'(i), new_word[16 * i +: 16]);
+    ring_write(partition, MEM_ROW, 16'(row));
+    ring_wait();
+
+    // the MEM_CMD access, sent from a falling edge with the ring idle so that the edge taking its data word is known
+    @(negedge ring_clk);
+    take = ring_edge_ns + (3 + ring_hop(partition)) * RING_PERIOD_NS;
+    if (aligned)
+      while (delay < 16 && !vector_before(partition, pair, cycle_at(take))) begin
+        delay++;
+        take += RING_PERIOD_NS;
+      end
+    repeat (delay) @(negedge ring_clk);
+    if (send_head != send_tail || send_second || send_idle)
+      fail("ring not idle when a timed access was due");
+    void'(ring_enqueue(partition, 1'b1, MEM_CMD, write ? 16'h0001 : 16'h0002, '0, '0, 1'b0));
+    #(take - $realtime);
+    repeat (offset) @(posedge clk);
+    #(phase * clk_period_ns);
+    label = $sformatf("%s of row %0d cut by ring_rst_n %0d clk cycles after partition %0d took its MEM_CMD data word",
+                      write ? "write" : "read", row, offset, partition);
+    assert_ring_reset();
+    #(RING_RESET_NS);
+    release_ring_reset();
+    ring_probe();
+    ring_wait();
+    check_ring_defaults(partition);
+    ring_wait();
+
+    // W row 0 holds its own word, read first so that the coefficient write of its next window seldom comes between,
+    // and the accessed row the old or the written word
+    check_w_row_zero(partition, label);
+    memory_read(partition, row, word);
+    if (write ? word !== old_word && word !== new_word : word !== old_word) begin
+      cut_row_errors++;
+      fail($sformatf("row %0d of partition %0d reads %h after a %s, expected %h%s", row, partition, word, label, old_word,
+                     write ? $sformatf(" or %h", new_word) : ""));
+    end
+    if (!w_row)
+      spare_word[partition] = word;
+    settle_ring_reset();
+    cut_count++;
+  endtask
+
+  task automatic run_ring_reset_memory();
+    int trial = 0;
+    load_cases();
+    for (int p = 0; p < PARTITIONS; p++)
+      for (int q = 0; q < PAIRS; q++) begin
+        directed[p][q].delete();
+        switched[p][q].delete();
+        touched_window[p][q] = -1;
+      end
+    track_rows = 1'b1;
+    prepare_stream_run(0);
+    ring_wait();
+    for (int p = 0; p < PARTITIONS; p++) begin
+      for (int i = 0; i < 8; i++)
+        spare_word[p][32 * i +: 32] = next_random();
+      memory_write(p, SPARE_ROW, spare_word[p]);
+    end
+    wait_outputs(64);
+
+    for (int offset = 0; offset < CUT_OFFSETS; offset++)
+      for (int kind = 0; kind < CUT_KINDS; kind++) begin
+        cut_memory_access(offset, kind, trial);
+        trial++;
+      end
+
+    // the spare and prior rows of every partition
+    for (int p = 0; p < PARTITIONS; p++) begin
+      logic [255:0] word;
+      memory_read(p, SPARE_ROW, word);
+      if (word !== spare_word[p])
+        fail($sformatf("row %0d of partition %0d reads %h at the end, expected %h", SPARE_ROW, p, word, spare_word[p]));
+      check_prior_row(p, (3 * p + 1) % PAIRS);
+    end
+    wait_outputs(1024);
+    $display("ring_reset_memory: %0d MEM_CMD accesses cut by ring_rst_n, %0d pairs and windows that took the ring's row, %0d LLR lanes from the ring's row, %0d accessed rows and %0d W rows 0 wrong after the cut",
+             cut_count, switched_pairs, alternate_vectors, cut_row_errors, cut_row_zero_errors);
+    finish_data_run(0);
+  endtask
+
+  // MEM_RDATA through writes, aborted reads and resets
+  int rdata_errors = 0;
+  int rdata_cut_writes = 0;
+  int rdata_cut_reads = 0;
+
+  task automatic check_mem_rdata(input int partition, input logic [255:0] expected, input string context_text);
+    int first = expect_tail;
+    logic [255:0] word;
+    for (int i = 0; i < 16; i++)
+      void'(ring_enqueue(partition, 1'b0, MEM_RDATA + 10'(i), 16'(next_random()), '0, '0, 1'b0));
+    ring_wait();
+    for (int i = 0; i < 16; i++)
+      word[16 * i +: 16] = response[(first + i) % RING_QUEUE];
+    if (word !== expected) begin
+      rdata_errors++;
+      if (expected === '0)
+        fail($sformatf("MEM_RDATA of partition %0d reads %h after %s, expected 0", partition, word, context_text));
+      else
+        fail($sformatf("MEM_RDATA of partition %0d reads %h after %s, expected the word of the last read %h", partition,
+                       word, context_text, expected));
+    end
+  endtask
+
+  task automatic wait_not_busy(input int partition, output logic [15:0] state);
+    int polls = 0;
+    do begin
+      ring_read(partition, MEM_CMD, state);
+      polls++;
+    end while (state[0] !== 1'b0 && polls < 20);
+    if (state[0] !== 1'b0)
+      fail($sformatf("MEM_CMD of partition %0d still BUSY after %0d polls", partition, polls));
+  endtask
+
+  // a MEM_CMD write with rst_n asserted offset clk cycles from the edge at which the partition takes its data word,
+  // before it where offset is negative
+  task automatic command_with_core_reset(input int partition, input int command, input int offset,
+                                         output logic [15:0] state);
+    int number;
+    real take;
+    @(negedge ring_clk);
+    if (send_head != send_tail || send_second || send_idle)
+      fail("ring not idle when a timed access was due");
+    number = ring_enqueue(partition, 1'b1, MEM_CMD, 16'(command), '0, '0, 1'b0);
+    take = ring_edge_ns + (3 + ring_hop(partition)) * RING_PERIOD_NS;
+    #(take + (offset + 0.25) * clk_period_ns - $realtime);
+    core_reset(1'b0);
+    ring_wait(number);
+    repeat (8) @(posedge ring_clk);
+    wait_not_busy(partition, state);
+  endtask
+
+  localparam int RDATA_FIRST_OFFSET = -12;
+  localparam int RDATA_LAST_OFFSET = 6;
+
+  task automatic mem_rdata_partition(input int partition);
+    logic [255:0] first_word;
+    logic [255:0] third_word;
+    logic [255:0] word;
+    logic [15:0] state;
+    string write_outcomes = "";
+    string read_outcomes = "";
+    int aborted_writes = 0;
+    int aborted_reads = 0;
+    for (int i = 0; i < 8; i++) begin
+      first_word[32 * i +: 32] = next_random();
+      third_word[32 * i +: 32] = next_random();
+    end
+    memory_write(partition, SPARE_ROW, first_word);
+    memory_write(partition, SPARE_ROW + 2, third_word);
+    memory_read(partition, SPARE_ROW, word);
+    if (word !== first_word)
+      fail($sformatf("row %0d of partition %0d reads %h, written %h", SPARE_ROW, partition, word, first_word));
+
+    // a completed write, and a write refused while rst_n is asserted
+    ring_write(partition, MEM_WDATA, 16'(next_random()));
+    ring_write(partition, MEM_ROW, 16'(SPARE_ROW + 1));
+    memory_command(partition, 1);
+    check_mem_rdata(partition, first_word, "a completed MEM_CMD write");
+    assert_core_reset();
+    #(CORE_RESET_NS / 2.0);
+    ring_write(partition, MEM_CMD, 16'h0001);
+    ring_check(partition, MEM_CMD, 16'h0002, 16'h0003);
+    ring_wait();
+    check_mem_rdata(partition, first_word, "a MEM_CMD write refused in rst_n");
+    #(CORE_RESET_NS / 2.0);
+    release_core_reset(1'b0);
+    repeat (8) @(posedge ring_clk);
+    check_mem_rdata(partition, first_word, "the end of the rst_n that refused a MEM_CMD write");
+
+    // writes with rst_n in each clk cycle around the data word, cut while busy from offset 0 on
+    for (int offset = RDATA_FIRST_OFFSET; offset <= RDATA_LAST_OFFSET; offset++) begin
+      ring_write(partition, MEM_WDATA, 16'(next_random()));
+      ring_wait();
+      command_with_core_reset(partition, 1, offset, state);
+      aborted_writes += state[1];
+      if (offset >= 0)
+        rdata_cut_writes += state[1];
+      write_outcomes = {write_outcomes, state[1] ? "A" : "."};
+      check_mem_rdata(partition, first_word, $sformatf("a MEM_CMD write with rst_n %0d clk cycles from its data word (ABORTED %b)",
+                                                       offset, state[1]));
+    end
+
+    // reads likewise, each after a completed read of another row: an aborted one leaves 0
+    for (int offset = RDATA_FIRST_OFFSET; offset <= RDATA_LAST_OFFSET; offset++) begin
+      memory_read(partition, SPARE_ROW, word);
+      ring_write(partition, MEM_ROW, 16'(SPARE_ROW + 2));
+      ring_wait();
+      command_with_core_reset(partition, 2, offset, state);
+      aborted_reads += state[1];
+      if (offset >= 0)
+        rdata_cut_reads += state[1];
+      read_outcomes = {read_outcomes, state[1] ? "A" : "."};
+      check_mem_rdata(partition, state[1] ? '0 : third_word,
+                      $sformatf("a MEM_CMD read with rst_n %0d clk cycles from its data word (ABORTED %b)", offset, state[1]));
+    end
+    $display("mem_rdata_kept: partition %0d, rst_n from %0d to %0d clk cycles after the data word (. completed, A aborted), writes %s, reads %s",
+             partition, RDATA_FIRST_OFFSET, RDATA_LAST_OFFSET, write_outcomes, read_outcomes);
+    if (aborted_writes == 0 || aborted_reads == 0)
+      fail($sformatf("partition %0d: no MEM_CMD %s aborted by rst_n", partition, aborted_writes == 0 ? "write" : "read"));
+
+    // a read refused in rst_n, then 0 from the start of a read until BUSY clears
+    memory_read(partition, SPARE_ROW, word);
+    ring_write(partition, MEM_ROW, 16'(SPARE_ROW + 2));
+    ring_wait();
+    assert_core_reset();
+    #(CORE_RESET_NS / 2.0);
+    ring_write(partition, MEM_CMD, 16'h0002);
+    ring_check(partition, MEM_CMD, 16'h0002, 16'h0003);
+    ring_wait();
+    check_mem_rdata(partition, '0, "a MEM_CMD read refused in rst_n");
+    #(CORE_RESET_NS / 2.0);
+    release_core_reset(1'b0);
+    repeat (8) @(posedge ring_clk);
+    ring_write(partition, MEM_CMD, 16'h0002);
+    ring_check(partition, MEM_RDATA, 16'h0000);
+    ring_wait();
+    wait_not_busy(partition, state);
+    check_mem_rdata(partition, third_word, "a completed MEM_CMD read");
+
+    // ring_rst_n
+    ring_reset();
+    check_mem_rdata(partition, '0, "ring_rst_n");
+  endtask
+
+  task automatic run_mem_rdata_kept();
+    int partitions [4] = '{0, 3, 4, 7};
+    reset_all();
+    foreach (partitions[i])
+      mem_rdata_partition(partitions[i]);
+    $display("mem_rdata_kept: %0d partitions, %0d writes and %0d reads aborted by rst_n from their data word on, %0d MEM_RDATA reads wrong",
+             4, rdata_cut_writes, rdata_cut_reads, rdata_errors);
+    if (rdata_cut_writes == 0 || rdata_cut_reads == 0)
+      fail("no MEM_CMD access was cut by rst_n while busy");
+  endtask
+
   // watchdog
   initial begin
     #1;
@@ -2296,6 +2919,9 @@ module demapper_cluster_directed_tb;
       "workload", "tags", "noiseless": watchdog_cycles = 20000;
       "bubbles", "align", "bist_traffic", "tap", "low_snr", "w_row_write", "bist_fault", "corner_rows": watchdog_cycles = 60000;
       "w_row_sweep": watchdog_cycles = 400000;
+      "ring_reset_release": watchdog_cycles = 200000;
+      "ring_reset_memory": watchdog_cycles = 600000;
+      "mem_rdata_kept": watchdog_cycles = 300000;
       default: watchdog_cycles = 120000;
     endcase
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
@@ -2318,6 +2944,9 @@ module demapper_cluster_directed_tb;
       "w_row_sweep": fork run_w_row_sweep(); join
       "bist_fault": fork run_bist_fault(); join
       "corner_rows": fork run_corner_rows(); join
+      "ring_reset_release": fork run_ring_reset_release(); join
+      "ring_reset_memory": fork run_ring_reset_memory(); join
+      "mem_rdata_kept": fork run_mem_rdata_kept(); join
       default: fail($sformatf("no test named '%s'", test_name));
     endcase
     $display("%s: %0d LLR beats checked, %0d lanes compared, %0d lanes skipped for loading changes, %0d cycles",
