@@ -16,3 +16,6 @@ PROJECT_CHECKS := $(filter-out partition-identity partition-identity-fails,$(PRO
 
 # the shared pair's ownership assertion in the matrix pipeline's testbench, with its broken copy
 include flow/release_1_3/pair_owned.mk
+
+# the directed bench's runs of the control ring after its reset, on the RTL and on the RTL before the mend
+include flow/release_1_4/ring_reset_bench.mk
