@@ -117,4 +117,5 @@ sources.VSS = [
 [[extra_bench]]
 top = "demapper_cluster_directed_tb"
 files = ["tb/release_1_2/demapper_cluster_directed_tb.sv"]
-plusargs = ["+test=w_row_write", "+test=w_row_sweep", "+test=bist_fault", "+test=corner_rows"]
+plusargs = ["+test=w_row_write", "+test=w_row_sweep", "+test=bist_fault", "+test=corner_rows", "+test=ring_reset_release",
+  "+test=ring_reset_memory", "+test=mem_rdata_kept"]

@@ -49,4 +49,5 @@ files = [
   "rtl/top/top_registers.sv",
   "tb/release_1_2/demapper_cluster_directed_tb.sv",
 ]
-plusargs = ["+test=w_row_write", "+test=w_row_sweep", "+test=bist_fault", "+test=corner_rows"]
+plusargs = ["+test=w_row_write", "+test=w_row_sweep", "+test=bist_fault", "+test=corner_rows", "+test=ring_reset_release",
+  "+test=ring_reset_memory", "+test=mem_rdata_kept"]
