@@ -170,10 +170,12 @@ module partition_registers_tb;
     repeat (cycles) @(negedge ring_clk);
   endtask
 
-  // memory contents as the ring has written them
+  // memory contents as the ring has written them, and the word of the last read, which MEM_RDATA shows until the next
+  // read starts, a read is aborted or the ring is reset
   logic [255:0] rows [64];
   logic [255:0] word;
   logic [15:0]  value;
+  logic [255:0] last_read = '0;
 
   task automatic wait_idle(output logic aborted);
     int polls;
@@ -223,12 +225,26 @@ module partition_registers_tb;
     check(!aborted, "read not aborted");
     check(macro_accesses == accesses_before + 1, "one macro read");
     read_word(data);
+    last_read = data;
   endtask
 
   task automatic check_row(input logic [5:0] row);
     memory_read(row, word);
     check(word == rows[row], $sformatf("row %0d holds what was written", row));
   endtask
+
+  // the row, data and direction words of an access stay still while the clk side may take them
+  logic [5:0]   held_row;
+  logic [255:0] held_wdata;
+  logic         held_write;
+  bit           hold_check = 1'b0;
+
+  always @(posedge clk) begin
+    if (hold_check && mem_request === 1'b1) begin
+      check(mem_row === held_row && mem_wdata === held_wdata && mem_write === held_write,
+            "access words held while the request stands");
+    end
+  end
 
   // resets at their specified minimum length
   task automatic clk_reset_pulse();
@@ -239,6 +255,10 @@ module partition_registers_tb;
   endtask
 
   task automatic ring_reset_pulse();
+    held_row = mem_row;
+    held_wdata = mem_wdata;
+    held_write = mem_write;
+    hold_check = 1'b1;
     ring_reset_n = 1'b0;
     @(negedge ring_clk);
     repeat (RING_RESET_CYCLES - 1) begin
@@ -246,6 +266,8 @@ module partition_registers_tb;
       @(negedge ring_clk);
     end
     ring_reset_n = 1'b1;
+    hold_check = 1'b0;
+    last_read = '0;
   endtask
 
   // a command cut by a reset, and the outcome that the registers show
@@ -286,6 +308,7 @@ module partition_registers_tb;
       if (!write) begin
         read_word(word);
         check(word == '0, "an aborted read leaves MEM_RDATA at zero");
+        last_read = '0;
       end
     end else begin
       cut_completed++;
@@ -293,7 +316,13 @@ module partition_registers_tb;
       if (!write) begin
         read_word(word);
         check(word == rows[row], "a completed read returns the row");
+        last_read = word;
       end
+    end
+    if (write) begin
+      read_word(word);
+      check(word == last_read, $sformatf("MEM_RDATA keeps the last read after a write %s by clk reset",
+                                         aborted ? "cut" : "not cut"));
     end
     if (write) begin
       memory_read(row, word);
@@ -367,6 +396,7 @@ module partition_registers_tb;
       read_word(word);
       check(word == rows[row], "read right after clk reset");
     end
+    last_read = aborted ? '0 : rows[row];
     check_row(row);
   endtask
 
@@ -492,6 +522,69 @@ module partition_registers_tb;
     check(macro_accesses == accesses_before + 1 && macro_writes == 64, "MEM_CMD write ignored while busy");
     read_word(word);
     check(word == rows[12], "the held read completes");
+
+    // MEM_RDATA keeps the last read through a completed write and through a write refused in clk reset
+    check_row(6'd20);
+    memory_write(6'd21, {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom});
+    read_word(word);
+    check(word == rows[20], "MEM_RDATA keeps the last read after a completed write");
+    load_word(~rows[22]);
+    write_register(MEM_ROW, 16'd22);
+    accesses_before = macro_accesses;
+    fork
+      clk_reset_pulse();
+      begin
+        idle_ring(4);
+        write_register(MEM_CMD, 16'd1);
+        read_register(MEM_CMD, value);
+        check(value == 16'h0002, "a write in clk reset is refused with ABORTED");
+        read_word(word);
+        check(word == rows[20], "MEM_RDATA keeps the last read after a refused write");
+      end
+    join
+    idle_ring(4);
+    check(macro_accesses == accesses_before, "a refused write makes no access");
+    read_word(word);
+    check(word == rows[20], "MEM_RDATA keeps the last read after the clk reset");
+
+    // ring reset while an access waits for the memory, asserted at a random point of a ring_clk cycle as the top's
+    // synchronizer does: the clk side still requests until it sees the reset, so the words must stay
+    for (int n = 0; n < 16; n++) begin
+      logic [5:0] row;
+      row = 6'(1 + $urandom_range(62));
+      write_register(MEM_ROW, {10'd0, row});
+      load_word({$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom});
+      memory_under_test = 1'b1;
+      accesses_before = macro_accesses;
+      write_register(MEM_CMD, n % 2 ? 16'd2 : 16'd1);
+      idle_ring(3);
+      check(mem_request === 1'b1, "the access waits while the memory is under test");
+      #($urandom_range(RING_PERIOD - 1));
+      ring_reset_pulse();
+      memory_under_test = 1'b0;
+      idle_ring(4);
+      check(macro_accesses == accesses_before, "an access cut by ring reset while it waited makes none");
+      check(mem_row == 6'd0 && mem_wdata == '0 && mem_write, "access words at their defaults after ring reset");
+    end
+
+    // the data word of a command taken in ring reset is dropped with it, even where it reads as a command
+    write_register(MEM_ROW, 16'd5);
+    ring_reset_n = 1'b0;
+    idle_ring(RING_RESET_CYCLES - 1);
+    ring_in_valid = 1'b1;
+    ring_in_data = {1'b0, PARTITION, 2'b10, MEM_ROW};
+    @(negedge ring_clk);
+    ring_reset_n = 1'b1;
+    ring_in_data = {1'b0, PARTITION, 2'b10, MEM_ROW};
+    @(negedge ring_clk);
+    check(!ring_out_valid, "the data word of a command taken in reset is dropped");
+    ring_in_data = 16'd17;
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data = $urandom;
+    idle_ring(2);
+    read_register(MEM_ROW, value);
+    check(value == 16'd0, "the data word of a command taken in reset writes nothing");
 
     // clk reset alone in every clk cycle of a transfer
     for (int offset = 0; offset < 36; offset++) begin
