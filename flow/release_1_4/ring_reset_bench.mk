@@ -53,3 +53,32 @@ ring-reset-bench-fails:
 	@test "$$(grep -c '^$(RING_BEFORE_MEND_SOURCES)/rtl/ring/' $(RING_RESET_DIR)/before_mend/files.f)" = 2 \
 	  || { echo "FAIL $@: $(RING_RESET_DIR)/before_mend/files.f does not take both copies"; false; }
 	@failed=0; $(foreach run,$(RING_RESET_RUNS),$(call ring_reset_fails_run,$(run))) test $$failed -eq 0
+
+# the partition node's unit bench runs with the other unit benches, and on the RTL before the mend it must fail on its
+# checks of the mended reset alone: MEM_RDATA after writes, the access words while the request stands, and the data
+# word of a command taken in reset
+RING_UNIT_LIST := tests/unit/memory/partition_registers.f
+RING_UNIT_FAILURE := ^FAIL [0-9]+: (MEM_RDATA keeps the last read after|access words held while the request stands|the data word of a command taken in reset)
+
+PROJECT_CHECKS += unit-partition-registers-fails
+.PHONY: unit-partition-registers unit-partition-registers-fails
+unit-benches: unit-partition-registers
+
+unit-partition-registers:
+	@mkdir -p $(UNIT_BUILD)/partition_registers
+	@$(call run_bench_local,$(RING_UNIT_LIST),partition_registers_tb,,,$(UNIT_BUILD)/partition_registers/bench.log) \
+	  $(call unit_verdict,$(UNIT_BUILD)/partition_registers/bench.log,^[0-9]+ passed$(comma) 0 failed$$)
+
+unit-partition-registers-fails:
+	@rm -rf $(RING_RESET_DIR)/unit_before_mend && mkdir -p $(RING_RESET_DIR)/unit_before_mend
+	@flow/release_1_3/eco_apply.sh $(RING_BEFORE_MEND) $(RING_RESET_DIR)/unit_before_mend/source
+	@python3 $(RING_FILE_LIST) --local-list $(RING_UNIT_LIST) --eco $(RING_RESET_DIR)/unit_before_mend/source \
+	  > $(RING_RESET_DIR)/unit_before_mend/files.f
+	@log=$(RING_RESET_DIR)/unit_before_mend/bench.log; \
+	$(call run_bench,$(RING_RESET_DIR)/unit_before_mend/files.f,partition_registers_tb,,,$$log); \
+	summary=$$(grep -E "^[0-9]+ passed, [1-9][0-9]* failed$$" $$log); \
+	failures=$$(grep -c "^FAIL" $$log); expected=$$(grep -cE "$(RING_UNIT_FAILURE)" $$log); \
+	if [ -z "$$summary" ] || [ $$expected -eq 0 ] || [ $$expected -ne $$failures ]; then \
+	  grep "^FAIL" $$log | grep -vE "$(RING_UNIT_FAILURE)" | head -n 5; tail -n 5 $$log; \
+	  echo "FAIL $@: not the failure expected ($$expected of $$failures failed checks on the mended reset)"; false; \
+	else echo "PASS $@: $$summary, every one on the mended reset: $$(grep -m 1 "^FAIL" $$log)"; fi
