@@ -2827,6 +2827,10 @@ module demapper_cluster_directed_tb;
     ring_check(partition, MEM_CMD, 16'h0002, 16'h0003);
     ring_wait();
     check_mem_rdata(partition, first_word, "a MEM_CMD write refused in rst_n");
+    ring_write(partition, MEM_CMD, 16'h0003);
+    ring_check(partition, MEM_CMD, 16'h0002, 16'h0003);
+    ring_wait();
+    check_mem_rdata(partition, first_word, "an ignored MEM_CMD write of 3 in rst_n");
     #(CORE_RESET_NS / 2.0);
     release_core_reset(1'b0);
     repeat (8) @(posedge ring_clk);
@@ -2876,15 +2880,22 @@ module demapper_cluster_directed_tb;
     #(CORE_RESET_NS / 2.0);
     release_core_reset(1'b0);
     repeat (8) @(posedge ring_clk);
+    ring_write(partition, MEM_ROW, 16'(SPARE_ROW + 1));
+    memory_command(partition, 1);
+    check_mem_rdata(partition, '0, "a completed MEM_CMD write that follows a refused read");
+    ring_write(partition, MEM_ROW, 16'(SPARE_ROW + 2));
     ring_write(partition, MEM_CMD, 16'h0002);
     ring_check(partition, MEM_RDATA, 16'h0000);
     ring_wait();
     wait_not_busy(partition, state);
     check_mem_rdata(partition, third_word, "a completed MEM_CMD read");
 
-    // ring_rst_n
+    // ring_rst_n, and a completed write after it
     ring_reset();
     check_mem_rdata(partition, '0, "ring_rst_n");
+    ring_write(partition, MEM_ROW, 16'(SPARE_ROW + 1));
+    memory_command(partition, 1);
+    check_mem_rdata(partition, '0, "a completed MEM_CMD write that follows ring_rst_n");
   endtask
 
   task automatic run_mem_rdata_kept();
