@@ -2887,3 +2887,61 @@ extraction, chain table and the start's views) with release 1.1's block,
 and ``revision-start-fails`` requires the start check to fail on a changed
 DEF. The top's equivalence proofs of release 1.2 run on the revised routed
 netlist and on the new synthesis, both against the patched RTL.
+
+Ring reset (release 1.4)
+------------------------
+
+Release 1.4 is release 1.2's design (release 1.1's partition and release
+1.2's top) with the ring reset behaviour of sections Control ring and
+Partition node, laid out anew at both levels with release 1.2's floorplans,
+scripts and settings. The change is in the ring node and the partition node,
+which every release shares:
+
+=========================  ==================================================
+Module                     Change
+=========================  ==================================================
+``ring_node``              the word position is kept through the ring reset,
+                           and the data word of a command word dropped in
+                           reset is dropped too
+``partition_registers``    the row, data and direction words of a memory
+                           access keep their values through the ring reset
+                           and take their defaults in the first ``ring_clk``
+                           cycle after it, the request toggle is cleared
+                           from the reset's second cycle, ring writes are
+                           ignored in every cycle of the reset, and
+                           MEM_RDATA keeps the last word read through writes
+=========================  ==================================================
+
+Releases 1.0 to 1.3 are built at their own commits, which the README gives.
+
+Verification of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's directed testbench has three runs of the ring reset:
+
+==================  ==================================================================
+Run                 Checks
+==================  ==================================================================
+ring_reset_release  accesses back to back from the release of ``ring_rst_n``, the
+                    first command word on the last edge before the rise or on one of
+                    the first three after it, at five phases of the rise, with random
+                    data words of which most name a node with bit 10 clear: the
+                    accesses sampled in reset are lost whole,
+                    every later one is performed, and every register of the nine
+                    nodes reads as written
+ring_reset_memory   ``ring_rst_n`` (40 ns) in every ``clk`` cycle from 0 to 32 after
+                    the data word of a MEM_CMD write of a held W row, a read of a W
+                    row in use and a write and a read of a spare row, with the stream
+                    at full rate and the LLRs compared: W row 0 and the accessed row
+                    are read back, the accessed row with its old or its new word
+mem_rdata_kept      MEM_RDATA after a completed, a refused and a cut write (the last
+                    read's word), after an aborted read and after ``ring_rst_n`` (0),
+                    and 0 while BUSY is set
+==================  ==================================================================
+
+``make ring-reset-bench`` runs them on the RTL, where each must pass, and
+``make ring-reset-bench-fails`` on copies of the two files before the change,
+made in the build folder by a committed patch, where each must fail on its
+own check and on nothing else. The partition node's unit testbench checks
+the same behaviour on the module alone (``unit-partition-registers``) and
+fails on the copies before the change (``unit-partition-registers-fails``).
