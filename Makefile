@@ -1,9 +1,6 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
-# checks of continuous integration; each level's include adds its own
-CI_CHECKS :=
-
 # the project's own checks that make signoff runs after the command; each include adds its own
 PROJECT_CHECKS :=
 

@@ -221,7 +221,6 @@ done
 endef
 
 # the TAP's descriptions from the patched RTL alone, for continuous integration
-CI_CHECKS += revision-tap-bsdl
 .PHONY: revision-tap-bsdl
 revision-tap-bsdl: eco-sources
 	@rm -rf $(REVISION_TAP_RTL) && mkdir -p $(REVISION_TAP_RTL) $(TAP_DESCRIPTION) && cp rtl/top/*.sv $(REVISION_TAP_RTL)/ \

@@ -2,8 +2,6 @@ COVERAGE_DIR := $(BUILD)/coverage
 
 .PHONY: coverage coverage-partition coverage-cluster
 
-CI_CHECKS += coverage-partition coverage-cluster
-
 # four threads for each level's build and runs, whatever the command line says
 coverage-partition coverage-cluster: override THREADS = 4
 

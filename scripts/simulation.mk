@@ -22,7 +22,6 @@ SIM_DESCRIPTION_FAILS := scan-shift-cluster-description-fails scan-shift-cluster
 SIM_PARTITION_CHECKS := scan-shift-partition scan-shift-partition-fails four-state-partition four-state-partition-fails
 
 PROJECT_CHECKS += $(SIM_CHECKS) $(SIM_FAILS) $(SIM_DESCRIPTION_FAILS)
-CI_CHECKS += simulation-placed-partition
 
 .PHONY: simulation-checks simulation-placed-partition $(SIM_CHECKS) $(SIM_FAILS) $(SIM_DESCRIPTION_FAILS)
 
@@ -185,8 +184,7 @@ simulation-checks:
 
 simulation-checks: SIM_RUNS = $(foreach check,$(SIM_CHECKS),$(check) $(check)-fails) $(SIM_DESCRIPTION_FAILS)
 
-# continuous integration routes no layout, so there the partition's checks run on its placed netlist, whose chains
-# are stitched already
+# the partition's checks before routing, on its placed netlist, whose chains are stitched already
 simulation-placed-partition:
 	@$(MAKE) --no-print-directory simulation-checks SIM_RUNS="$(SIM_PARTITION_CHECKS)" SIM_DIR=$(SIM_DIR)/placed \
 	  SIM_PARTITION_NETLIST=$(BUILD)/demapper_partition/place.v

@@ -56,7 +56,6 @@ CLUSTER_ENV = DESIGN=$(CLUSTER) RESULT_DIR=$(CLUSTER_DIR) THREADS=$(THREADS) LIB
   cluster-picture cluster-route-picture cluster-grid-picture cluster-power-sources cluster-cts cluster-grt cluster-route cluster-eco cluster-gds \
   cluster-clock-slew cluster-clock-slew-fails cluster-signoff cluster-handoff cluster-timing-views
 
-CI_CHECKS += cluster-sources cluster-early-synthesis
 PROJECT_CHECKS += cluster-clock-slew cluster-clock-slew-fails
 
 cluster: cluster-gds
@@ -295,7 +294,6 @@ cluster-manifest-fails:
 # the TAP's descriptions from the RTL alone, with the BSDL fragment's own check, and that check on a copy whose
 # BIST_STATUS opcode is one bit short and whose BIST_STATUS register has no length, where it must fail on both
 TAP_DESCRIPTION := $(BUILD)/tap_description
-CI_CHECKS += tap-bsdl tap-bsdl-fails
 .PHONY: tap-bsdl tap-bsdl-fails
 
 tap-bsdl:

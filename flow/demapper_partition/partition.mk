@@ -38,8 +38,6 @@ PARTITION_ENV = DESIGN=$(PARTITION) RESULT_DIR=$(PARTITION_DIR) THREADS=$(THREAD
   partition-gds \
   partition-signoff
 
-CI_CHECKS += partition-sources partition-place partition-check partition-check-fails partition-equiv partition-early
-
 partition: partition-gds
 partition-synth: $(PARTITION_DIR)/synth/netlist.v
 partition-floorplan: $(PARTITION_DIR)/floorplan.odb

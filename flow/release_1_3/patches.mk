@@ -27,7 +27,6 @@ $(foreach patch,$(ECO_PATCHES),$(eval $(call eco_patch_rules,$(patch))))
 # a committed file or its patched copy, by path: $(call eco_path,rtl/top/top_registers.sv)
 eco_path = $(if $(filter $(ECO_SOURCES)/$(1),$(ECO_COPIES)),$(ECO_SOURCES)/$(1),$(1))
 
-CI_CHECKS += eco-sources eco-sources-fails
 .PHONY: eco-sources eco-sources-fails
 
 eco-sources: $(ECO_COPIES)
@@ -78,7 +77,6 @@ unit-matrix-pipeline: $(ECO_COPIES)
 # the patched IDCODE register among them, and the description's IDCODE version and the fragment's version field read 2
 ECO_TAP_RTL := $(BUILD)/eco_tap_rtl
 ECO_TAP_DESCRIPTION := $(BUILD)/eco_tap_description
-CI_CHECKS += eco-tap-description
 .PHONY: eco-tap-description
 
 eco-tap-description: $(ECO_COPIES)

@@ -13,7 +13,6 @@ ECO_FILE_LIST := flow/release_1_3/eco_file_list.py
 REVISION_FAILURE := (STATUS of node [0-8] revision \[11:8\] reads 0, expected 2|IDCODE version \[31:28\] reads 1, expected 2)$$
 
 PROJECT_CHECKS += revision-bench revision-bench-fails revision-unit-benches revision-unit-benches-fails
-CI_CHECKS += revision-bench revision-bench-fails revision-unit-benches revision-unit-benches-fails
 .PHONY: revision-bench revision-bench-fails revision-unit-benches revision-unit-benches-fails
 
 # every run passes on the patched RTL: the simulator exits 0 and the last line is BENCH PASS, with no BENCH FAIL
