@@ -150,11 +150,15 @@ partition-check: $(PARTITION_DIR)/place.odb
 	  grep -E "^(utilization|chains|PASS|FAIL|Error|[0-9]+ of)" $(PARTITION_DIR)/check_floorplan.log; \
 	  python3 scripts/open_items.py $(PARTITION_DIR)/check_floorplan.log --prefix partition
 
+# the damaged run's log goes through the same open-item verdict as partition-check, which must refuse it too
 partition-check-fails: $(PARTITION_DIR)/floorplan.odb
 	@damaged=$(if $(PARTITION_PLACED),place,floorplan).def; \
 	if CHECK_DEF=$(PARTITION_DIR)/$$damaged CHECK_EDIT=tests/cases/floorplan_turned_macro.tcl $(PARTITION_CHECK) \
 	  > $(PARTITION_DIR)/check_floorplan_bad.log 2>&1; then \
 	  echo "the floorplan check passed a turned memory in $$damaged"; false; \
+	elif python3 scripts/open_items.py $(PARTITION_DIR)/check_floorplan_bad.log --prefix partition \
+	  > $(PARTITION_DIR)/check_floorplan_bad_items.log; then \
+	  echo "the open-item verdict passed a turned memory in $$damaged"; false; \
 	else grep -E "^FAIL macros" $(PARTITION_DIR)/check_floorplan_bad.log; fi
 
 # the last netlist of the flow against the RTL
