@@ -134,7 +134,7 @@ Second review
      - The TAP state, instruction and BIST_CTRL registers reset
        asynchronously from ``trst_n``. They are not on scan chains.
      - bench run ``tap`` (trst_n pulse with TCK stopped) and the TAP unit
-       bench
+       bench, which make does not run in release 1.4
    * - 13
      - A release synchronizer on ``trst_n`` holds this TAP in
        Test-Logic-Reset for two edges after release, so it falls out of step
@@ -143,7 +143,8 @@ Second review
      - ``trst_n`` releases the TAP directly, with TMS held high while it
        rises as IEEE 1149.1 requires.
      - bench run ``tap`` (TMS 0, 1, 0, 0 right after release reaches
-       Shift-DR) and the TAP unit bench
+       Shift-DR) and the TAP unit bench, which make does not run in release
+       1.4
    * - 14
      - ``rst_n`` during a BIST_STATUS read cleared the fail flags while the
        TAP's synchronized done was still high, so a failed macro read as
@@ -152,7 +153,7 @@ Second review
      - The fail flags are kept through ``rst_n`` and cleared only when a run
        starts, and the minimum ``rst_n`` length lets the TAP see done fall.
      - bench run ``tap`` (reset before and across a status capture) and the
-       TAP unit bench
+       TAP unit bench, which make does not run in release 1.4
 
 Review of the grown outline
 ---------------------------
@@ -663,7 +664,8 @@ the specification.
        two stay (specification, section Matrix pipeline at 31 cycles).
      - the matrix pipeline's testbench sweeping every spacing from 31 to 59
        cycles against the model, and 30, where the overrun must fire
-       (``make RELEASE=1.2 unit-matrix-pipeline``)
+       (``unit-matrix-pipeline``, in continuous integration and ``make
+       signoff``)
    * - 59
      - A 32-cycle interval behind a one-sum input register: P1's sum waits
        one cycle behind P0's, and P3's behind P2's, for 16 of the 64 sums of
@@ -732,7 +734,7 @@ the specification.
        ranks first, which a proof shows.
      - the partition's mutants check of the release 1.2 sign-off, where
        ``bist_fault`` kills mutant 107, and the shared unit's order proof
-       (``make RELEASE=1.2 shared-order-proof``)
+       (``shared-order-proof``, a project check of ``make signoff``)
    * - 64
      - Release 1.0's cluster sign-off after the release variables was
        stopped after its mutants check, so its drop, power, DRC, levels,
@@ -747,9 +749,9 @@ the specification.
      - Continuous integration took 35 minutes on a loaded machine, mostly in
        the mutation check, and was never timed alone.
      - minor
-     - The list holds release 1.2's lock, design, bench, mutants, coverage,
-       flow through placement and equivalence, and releases 1.0 and 1.1's
-       lock, design and bench, and it is timed alone.
+     - At release 1.2 the list held its lock, design, bench, mutants,
+       coverage, flow through placement and equivalence, and releases 1.0
+       and 1.1's lock, design and bench, and it was timed alone.
      - the timed run of continuous integration alone, 17 minutes in five
        lanes (run record: release 1.2)
 
@@ -781,7 +783,8 @@ release 1.2's run builds.
        DEF match the hashes recorded from release 1.2's run.
      - the revision stage's start check, which a damaged start must stop
        (``make RELEASE=1.3 revision-start-fails``), and the sign-off's
-       frozen check at both levels in the release run
+       frozen check at both levels in the release run, both at release
+       1.3's commit 283886d only
    * - 67
      - The benches hold the old values: the locked cluster testbench,
        release 1.2's directed testbench and the TAP's unit testbench expect
@@ -796,7 +799,8 @@ release 1.2's run builds.
        1.1's block.
      - the bench, gate-level and unit-bench checks of release 1.3, and the
        start identity check with its damaged copy (``start-identity``,
-       ``start-identity-fails``) in the release run
+       ``start-identity-fails``) in the release run, at release 1.3's
+       commit 283886d only
    * - 68
      - The hand-off's BSDL fragment and instruction description are
        written from release 1.0's TAP source, so they would give version
@@ -805,7 +809,8 @@ release 1.2's run builds.
      - Both are written from the patched RTL, and the manifest names that
        source and the spare table.
      - the hand-off's BSDL check, the TAP simulation of the routed cluster
-       (``bist-tap``) and the manifest of release 1.3
+       (``bist-tap``) and the manifest of release 1.3, at its commit
+       283886d only
    * - 69
      - Metal layers were frozen where the change need not touch them, but
        the router moves neighbouring wires and clock trunks while it routes
@@ -813,14 +818,16 @@ release 1.2's run builds.
      - serious
      - Layers are frozen only where no signal is routed: M8 and M9 in the
        top, which carry only its supply grid, and none in the partition.
-     - the frozen check of each level in the release run
+     - the frozen check of each level in the release run, at release 1.3's
+       commit 283886d only
    * - 70
      - The spares and their tie nets are dont_touch, so the first
        connection of the revision raises an error.
      - minor
      - The revision script clears dont_touch only on the spares and tie
        nets that it uses, and its log lists them.
-     - the revision stage of the release run
+     - the revision stage of the release run, at release 1.3's commit
+       283886d only
    * - 71
      - The pin placer orders the bits of a bus within their region, so the
        bus order changed at every all-layer release.
@@ -828,7 +835,8 @@ release 1.2's run builds.
      - Release 1.3 keeps release 1.2's pins. The integration notes say that
        the order belongs to the release and is given by its pin table, and
        a fixed order stays open for the next all-layer release.
-     - the frozen check's ``pins`` and ``pin_order`` items
+     - the frozen check's ``pins`` and ``pin_order`` items, at release
+       1.3's commit 283886d only
    * - 72
      - The coverage exclusion of MATRIX_OVERRUN gives release 1.0's rate as
        its reason (sums 23 cycles apart, a pipeline that needs 16), which is
@@ -837,7 +845,9 @@ release 1.2's run builds.
      - Release 1.3's coverage configuration gives the reason at the proved
        spacing of 31 cycles. The older releases' configuration is left
        unedited.
-     - the coverage check of release 1.3
+     - the coverage check of release 1.3, at its commit 283886d, and
+       release 1.4's, whose configuration gives the same reason, in
+       continuous integration (``coverage-cluster``)
    * - 73
      - The shared pair's assertion ``pair_owned`` is not built into the
        sign-off's bench, which runs without assertions, so nothing shows
