@@ -47,6 +47,10 @@ $(CLUSTER_DIR)/% cluster-drop-estimate cluster-clock-slew cluster-clock-slew-fai
   cluster-early-synthesis: override THREADS = 4
 cluster-handoff: override THREADS = 1
 
+# the mutation check in cluster-sources sets the time of continuous integration, and the other lanes end within its
+# first half, so it takes ten cores
+cluster-sources: override THREADS = 10
+
 CLUSTER_ENV = DESIGN=$(CLUSTER) RESULT_DIR=$(CLUSTER_DIR) THREADS=$(THREADS) LIB_FILES="$(SLOW_LIB_FILES)" \
   MACRO_LEFS=$(CLUSTER_VIEWS)/demapper_partition.lef MACRO_LIB_FILES=$(CLUSTER_VIEWS)/demapper_partition_SS.lib \
   FAST_LIB_FILES="$(FAST_LIB_FILES)" PARTITION_FAST_LIB=$(CLUSTER_VIEWS)/demapper_partition_FF.lib \
