@@ -858,3 +858,79 @@ release 1.2's run builds.
        and on a copy that breaks the pair's ownership, where it must fire
        (``pair-owned``, ``pair-owned-fails``).
      - continuous integration
+
+Review of the control ring's resets
+-----------------------------------
+
+These cases were worked through the RTL of releases 1.0 to 1.3 against the
+specification's sections Control ring and Partition node, and one more
+through the mended RTL. Each fix is in release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 74
+     - Partition 0 is still in reset at the second ``ring_clk`` edge after
+       ``ring_rst_n`` rises and drops a command word sampled there. Its
+       data word, one edge later, is framed as a command, so a data word
+       such as 0x0801 writes MEM_ROW of partition 0 with the next access's
+       command word, and that access is lost.
+     - serious
+     - Every node keeps its word position through the ring reset and drops
+       the data word of a command word that it dropped in reset, so the
+       access is lost whole and every later one is performed.
+     - directed run ``ring_reset_release`` (``ring-reset-bench``, and
+       ``ring-reset-bench-fails`` on the RTL before the fix) in continuous
+       integration and the release run
+   * - 75
+     - ``ring_rst_n`` while a MEM_CMD access waits for the memory clears
+       the row, data and direction words at the reset's first ``ring_clk``
+       edge, while the ``clk`` side requests for two more ``clk`` edges.
+       The memory then writes zeros into W row 0, and the LLRs of pair 0
+       are wrong until the row is next written.
+     - serious
+     - The words keep their values through the ring reset and take their
+       defaults in the first ``ring_clk`` cycle after it, and ring writes
+       are ignored in every cycle of the reset.
+     - directed run ``ring_reset_memory``, with W row 0 and the accessed row
+       read back after cuts in every ``clk`` cycle from 0 to 32, and the
+       partition node's unit testbench (``unit-partition-registers`` and
+       its ``-fails`` run)
+   * - 76
+     - With the words held, the ring reset still clears the request toggle
+       at its first edge. That change and the reset cross to ``clk``
+       through separate synchronizers, and if the toggle is seen first,
+       the ``clk`` side repeats an access for a cycle from the words of the
+       ring side, even with no access waiting.
+     - serious
+     - The toggle is cleared only from the reset's second ``ring_clk``
+       cycle, when the ``clk`` side, which sees the reset within three
+       ``clk`` cycles, already masks its request.
+     - the argument in the specification, section Partition node. No
+       simulation shows the race, which needs the two synchronizers to
+       resolve differently
+   * - 77
+     - MEM_RDATA reads 0 after every MEM_CMD write, refused or cut writes
+       included, where the interface gives the word of the last read.
+     - minor
+     - The read's valid bit is cleared only by a read's start, an aborted
+       read and the ring reset.
+     - directed run ``mem_rdata_kept`` and the partition node's unit
+       testbench, each also on the RTL before the fix
+   * - 78
+     - Continuous integration ran neither the partition's early sign-off
+       nor the floorplan and scan check, so a turned memory, a pin on
+       another edge, utilization over 52%, unbalanced chains or an
+       unconstrained endpoint passed it.
+     - serious
+     - The partition's lane runs the early sign-off on the placed DEF and
+       the floorplan and scan check, with its run on a damaged copy,
+       after placement.
+     - continuous integration (``partition-early``, ``partition-check``,
+       ``partition-check-fails``)
