@@ -45,7 +45,22 @@ if {$needing == 0} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+
+  # hold is repaired only where a scene misses its margin after the setup repair, because the repair also pads
+  # endpoints that already meet it, and that area takes the partition over its utilization
+  set hold_worst none
+  foreach scene $scenes {
+    set hold [worst_path_slack $scene min $::env(RESULT_DIR)/eco_hold.part]
+    if {$hold ne "none" && ($hold_worst eq "none" || $hold < $hold_worst)} {
+      set hold_worst $hold
+    }
+  }
+  file delete $::env(RESULT_DIR)/eco_hold.part
+  if {$hold_worst ne "none" && $hold_worst < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin
+  } else {
+    puts "eco: worst hold $hold_worst ps after the setup repair meets the margin, so hold is not repaired"
+  }
   detailed_placement
   check_placement -verbose
   global_route -end_incremental
