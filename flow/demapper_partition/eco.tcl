@@ -12,10 +12,11 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 read_spef $::env(RESULT_DIR)/route.spef
 
-# the margins cover the difference between this extraction and the sign-off's on the release layout, where the
-# worst setup end read 4.3 ps better here and the worst hold end 4.2 ps worse
+# the margins cover the difference between this extraction and the sign-off's: on release 1.0's layout the worst
+# setup end read 4.3 ps better here and the worst hold end 4.2 ps worse, and on release 1.4's the worst hold end
+# read 5.3 ps better here (+10.2 against +4.9 ps)
 set setup_margin 10
-set hold_margin 5
+set hold_margin 8
 # units whose worst paths between their own registers the reports show beside the worst ends
 set units {
   search u_detector.u_search.* u_detector.u_search.*
