@@ -2706,7 +2706,9 @@ every instance keeps its master, place and orientation, the fill and filler
 cells stay, and only metal and via shapes change; spare cells take the new
 logic. Its function is release 1.2's with one addition, the layout's
 revision number R, so that a test program and software can tell a metal
-revision from the layout it was made from.
+revision from the layout it was made from. Its stage, patches and checks
+run at its commit 283886d, because their start, release 1.2's final
+databases, is no longer built from release 1.4's ring RTL.
 
 The change
 ~~~~~~~~~~
