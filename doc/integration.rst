@@ -157,7 +157,9 @@ Making a metal revision
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 A later metal revision is made as release 1.3 was, from the final databases
-that its base release signed off. Its change is written twice, as an RTL
+that its base release signed off. Release 1.3's stage and checks run at its
+commit 283886d. A revision of release 1.4 takes copies of them with release
+1.4's final databases, and the hashes of its release run, as its start. Its change is written twice, as an RTL
 change and as a list of connections, and the checks hold the two together.
 
 The RTL change, with the change of every bench that holds an old value, is
@@ -227,6 +229,36 @@ release, and a further directed bench tests the change itself.
 The hand-off set is then rebuilt as above, with the BSDL fragment and the
 instruction description from the patched RTL and the spare table of the
 revision, and the manifest names both.
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.2's design laid out anew at both levels, with the
+ring reset behaviour of the specification's sections Control ring and
+Partition node. The chip places, supplies and connects it as it does
+release 1.2: the outline (1,267.11 x 213.84 um), the pin edges and regions,
+the bump grid and its alignment, and the orientation rule are release
+1.2's. The pins were placed anew, so their positions, and the bit order of
+each bus within its region, are release 1.4's own and given by its pin
+table (section Pin order). ``make cluster-handoff`` writes the set into
+``build/release_1_4/demapper_cluster/handoff``, with the same files and
+tables as release 1.2's.
+
+IDCODE and STATUS read as in release 1.2 (version 1, STATUS [11:8] = 0),
+so a test program cannot tell release 1.4 from releases 1.0 to 1.2 by
+them. The ring differs from the older releases in three ways, and the
+interface document (section Release 1.4) gives what software on those
+releases must avoid.
+
+The release run signed off the partition with setup +12.1 ps and hold
++5.1 ps, 86.4 mW at the workload and 0.27% and 0.29% of drop. The top
+reads setup +40.7 ps and hold +13.3 ps, and 1.76% and 1.71% of drop in the
+top at the workload's power. The project's analysis at 1.25 times power,
+both levels added, gives 1.39% and 1.25% at the workload's power and 0.69%
+and 0.67% in scan shift, against 3% per rail (run record: release 1.4).
+The routed partition of that run fills 52.1% of its core against the
+specification's 52%, so release 1.4 is not signed off (section Known
+misses).
 
 Timing views
 ------------
@@ -492,7 +524,7 @@ and segments. The lengths belong to the release's layout:
 =======  ==========================================
 Release  Flip-flops a chain
 =======  ==========================================
-1.4      not yet measured
+1.4      11,162 to 11,226
 1.3      11,146 to 11,234 (release 1.2's chains)
 1.2      11,146 to 11,234
 1.1      11,281 to 11,369
@@ -617,6 +649,7 @@ sign-off counts them:
 Release  Partition,  Partition,  Top,        Top,
          synthesis   placed      synthesis   placed
 =======  ==========  ==========  ==========  ==========
+1.4      47,277      62,181      16,186      21,656    
 1.3      47,864      61,455      16,300      23,002
 1.2      47,510      61,455      16,205      23,002
 1.1      47,510      61,455      20,882      29,755
@@ -629,15 +662,15 @@ synthesis of its patched RTL serves only as the reference of the
 equivalence checks. The placed counts include the spares. These stay
 listed as open misses of the estimate, with their figures. Releases 1.0,
 1.1 and 1.2 met every sign-off limit and passed every project check.
-Release 1.3's release run passed the sign-off at both levels, and 54 of
-its 57 project checks. The other three failed on faults of their own make
-rules and scripts, and all 57 passed in one pass on the same layouts after
-the fix, so a whole
-run in which every check passes is still to be made (run record: release
-1.3).
+Release 1.3 passed the sign-off at both levels, but no single run passed
+every project check (run record: release 1.3). Release 1.4's release run
+passed the sign-off at both levels and 49 of its 50 project checks. Its
+routed partition fills 52.1% of the core against the specification's 52%,
+so release 1.4 is not signed off, and the ECO stage at the head, which
+meets it on the partition, has not been through a release run (run record:
+release 1.4).
 
-Open for the next all-layer release:
-
-- A fixed bit order of every bus within its pin region, set by the flow
-  rather than by the pin placer, so that the chip's routing to the cluster
-  can stay from one release to the next.
+Open: release 1.4 was laid out with the pin placer's bus order again. A
+fixed bit order of every bus within its pin region, set by the flow rather
+than by the pin placer, so that the chip's routing to the cluster can stay
+from one release to the next, is still to be made.

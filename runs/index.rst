@@ -333,9 +333,31 @@ hold at the fast corner.
      - 0 router markers, LVS clean, DRC clean on the sampled windows
      - 61,455 partition and 23,002 top cells, 8 spares connected, 8 and 15
        nets rerouted
+   * - release 1.4
+     - both
+     - GDS, full sign-off of both levels from a clean checkout at 9d2ca22
+       (PASS, PASS); 49 of 50 project checks, the partition's layout
+       check failing at 52.1% utilization
+     - partition +12.1 ps, top +40.7 ps (flat +30.9 ps, shift +229.6 ps)
+     - 0
+     - partition +5.1 ps, top +13.3 ps (flat +11.5 ps)
+     - 0
+     - 0 router markers, LVS clean, DRC clean on the sampled windows
+     - 62,181 partition and 21,656 top cells, die 270,959 um2
+   * - release 1.4 partition ECO stage
+     - partition
+     - ECO stage without the hold repair's padding on a copy of the release
+       run's routed partition, the partition's whole sign-off in the working
+       tree (28 passed, record failed for want of a recorded row)
+     - +15.7 ps
+     - 0
+     - +4.9 ps
+     - 0
+     - 0 router markers, LVS clean, DRC clean on the sampled windows
+     - 61,508 cells, utilization 51.9%
 
 Each run named in the table has a record of the same title in this folder,
-and the two mutation rows share one. The sign-off command writes the
+and the two mutation rows share one, as do the two rows of release 1.4. The sign-off command writes the
 recorded figures of the last whole run of each level to ``signoff.csv``
 (``signoff run --record``). A release's record comes with the manifest of its
 hand-off set, which ``make cluster-manifest`` writes: the size, SHA-256 and
