@@ -134,7 +134,7 @@ Second review
      - The TAP state, instruction and BIST_CTRL registers reset
        asynchronously from ``trst_n``. They are not on scan chains.
      - bench run ``tap`` (trst_n pulse with TCK stopped) and the TAP unit
-       bench, which make does not run in release 1.4
+       bench (``make unit-tap-controller``)
    * - 13
      - A release synchronizer on ``trst_n`` holds this TAP in
        Test-Logic-Reset for two edges after release, so it falls out of step
@@ -143,8 +143,7 @@ Second review
      - ``trst_n`` releases the TAP directly, with TMS held high while it
        rises as IEEE 1149.1 requires.
      - bench run ``tap`` (TMS 0, 1, 0, 0 right after release reaches
-       Shift-DR) and the TAP unit bench, which make does not run in release
-       1.4
+       Shift-DR) and the TAP unit bench (``make unit-tap-controller``)
    * - 14
      - ``rst_n`` during a BIST_STATUS read cleared the fail flags while the
        TAP's synchronized done was still high, so a failed macro read as
@@ -153,7 +152,7 @@ Second review
      - The fail flags are kept through ``rst_n`` and cleared only when a run
        starts, and the minimum ``rst_n`` length lets the TAP see done fall.
      - bench run ``tap`` (reset before and across a status capture) and the
-       TAP unit bench, which make does not run in release 1.4
+       TAP unit bench (``make unit-tap-controller``)
 
 Review of the grown outline
 ---------------------------

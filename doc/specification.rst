@@ -2947,3 +2947,9 @@ made in the build folder by a committed patch, where each must fail on its
 own check and on nothing else. The partition node's unit testbench checks
 the same behaviour on the module alone (``unit-partition-registers``) and
 fails on the copies before the change (``unit-partition-registers-fails``).
+
+The unit testbenches of the top's TAP, register node, spine head and reset
+synchronizer run with the other unit testbenches (``make unit-benches``, or
+``unit-top-benches`` alone). ``unit-top-benches-fails`` runs each of them on
+a copy of its unit with the one fault that ``tests/unit/top/faults.txt``
+gives, and passes only when each of those runs fails.

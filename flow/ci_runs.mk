@@ -3,8 +3,9 @@
 # matrix pipeline's testbench with the spacing of sums and the shared pair's assertion, the partition through
 # placement with its early sign-off, the floorplan and scan check on the placed design and on a damaged copy, and
 # the equivalence proof of its placed netlist, the top's synthesis with its early sign-off and equivalence proof, the
-# TAP's descriptions, and the directed bench's runs of the control ring after its reset on the RTL and on the RTL
-# before the mend
+# TAP's descriptions, the directed bench's runs of the control ring after its reset on the RTL and on the RTL
+# before the mend, and the unit benches of the top's TAP, register node, spine head and reset synchronizer with their
+# damaged copies
 # the checks run in lanes side by side, each lane's entries (RELEASE:TARGET) in order, because entries of one lane
 # share a build folder or a sign-off folder; the lanes together keep the machine's cores busy
 CI_LANE_MUTANTS := 1.4:cluster-sources
@@ -14,7 +15,7 @@ CI_LANE_PARTITION := 1.4:partition-place 1.4:partition-early 1.4:partition-check
   1.4:partition-equiv
 CI_LANE_TOP := 1.4:cluster-early-synthesis 1.4:cluster-equiv-synthesis 1.4:cluster-equiv-synthesis-fails
 CI_LANE_SOURCES := 1.4:partition-sources 1.4:tap-bsdl 1.4:tap-bsdl-fails 1.4:ring-reset-bench \
-  1.4:ring-reset-bench-fails
+  1.4:ring-reset-bench-fails 1.4:unit-top-benches 1.4:unit-top-benches-fails
 CI_LANES := MUTANTS COVERAGE PARTITION TOP SOURCES
 CI_RUNS = 1.4:ci-lanes
 

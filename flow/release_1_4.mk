@@ -19,3 +19,6 @@ include flow/release_1_3/pair_owned.mk
 
 # the directed bench's runs of the control ring after its reset, on the RTL and on the RTL before the mend
 include flow/release_1_4/ring_reset_bench.mk
+
+# unit testbenches of the top's TAP, register node, spine head and reset synchronizer
+include flow/release_1_4/top_unit_benches.mk

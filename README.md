@@ -243,12 +243,14 @@ the top's clock-pin slew, the static drop at 1.25 times functional power and
 at 1.25 times shift power, with both levels' drops added in each mode, and
 the hand-off's timing views, abstract and constraints against the routed
 top. Release 1.4 also runs the unit testbenches of release 1.1's changed
-units and of the partition node, the ECO stage's own check, which fails a
+units, of the partition node and of the top's TAP, register node, spine head
+and reset synchronizer, the ECO stage's own check, which fails a
 stage whose report leaves a scene untimed, the matrix pipeline's testbench,
 the spacing of sums and the coefficient deadline's margin with their
 monitored bench runs, the shared unit's order proof, the shared pair's
 assertion, the top's equivalence proofs, and the ring reset runs of the
 directed testbench. Each check has a damaged input on which it must fail,
-and the ring reset runs and the partition node's unit testbench must fail
-on the RTL before the mend. The BSDL check of the hand-off step fails on
+the ring reset runs and the partition node's unit testbench must fail
+on the RTL before the mend, and the top's unit testbenches on copies of their
+units with one fault each. The BSDL check of the hand-off step fails on
 its damaged copy in continuous integration.
