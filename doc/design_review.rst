@@ -911,9 +911,11 @@ through the mended RTL. Each fix is in release 1.4.
      - The toggle is cleared only from the reset's second ``ring_clk``
        cycle, when the ``clk`` side, which sees the reset within three
        ``clk`` cycles, already masks its request.
-     - the argument in the specification, section Partition node. No
-       simulation shows the race, which needs the two synchronizers to
-       resolve differently
+     - the argument in the specification, section Partition node, and the
+       partition node's unit testbench, whose model of the ``clk`` side's
+       reset synchronizer resolves a cycle late at 40 lead times of the
+       reset ahead of a ``ring_clk`` edge (it fails 19 of them with the
+       toggle cleared at the first edge)
    * - 77
      - MEM_RDATA reads 0 after every MEM_CMD write, refused or cut writes
        included, where the interface gives the word of the last read.

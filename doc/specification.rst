@@ -873,8 +873,9 @@ may still issue an access from them until it sees the reset. The ring reset
 clears the request toggle only from its second ``ring_clk`` cycle. By then the
 ``clk`` side, which sees the reset within three ``clk`` cycles (2.7 ns, less
 than one ``ring_clk`` period), masks its request, so the cleared toggle is
-never taken as a new request. Ring writes are ignored in every cycle of the
-reset, the first included. The ring side
+never taken as a new request, even where its synchronizer resolves a cycle
+late. Ring writes are ignored in every cycle of the reset, the first
+included. The ring side
 forces its request toggle to 0 while it sees the ``clk`` reset, and that value
 must reach ``clk`` before the reset ends, so the partition's ``clk`` reset
 must last at least four ``ring_clk`` and three ``clk`` cycles (23 ns). The
@@ -2947,6 +2948,13 @@ made in the build folder by a committed patch, where each must fail on its
 own check and on nothing else. The partition node's unit testbench checks
 the same behaviour on the module alone (``unit-partition-registers``) and
 fails on the copies before the change (``unit-partition-registers-fails``).
+It also asserts the ring reset at 40 lead times, spread over one ``clk``
+period, ahead of a ``ring_clk`` edge that follows a completed access, with
+its model of the ``clk`` side's reset synchronizer resolving the first
+capture a cycle late, and checks that the access is not issued again and
+that W row 0 is unchanged. With the request toggle cleared at the reset's
+first edge (the form at 66c08a4) 19 of the 40 repeat the access, and the
+RTL passes all 40.
 
 The unit testbenches of the top's TAP, register node, spine head and reset
 synchronizer run with the other unit testbenches (``make unit-benches``, or

@@ -58,7 +58,7 @@ ring-reset-bench-fails:
 # checks of the mended reset alone: MEM_RDATA after writes, the access words while the request stands, and the data
 # word of a command taken in reset
 RING_UNIT_LIST := tests/unit/memory/partition_registers.f
-RING_UNIT_FAILURE := ^FAIL [0-9]+: (MEM_RDATA keeps the last read after|access words held while the request stands|the data word of a command taken in reset)
+RING_UNIT_FAILURE := ^FAIL [0-9]+: (MEM_RDATA keeps the last read after|access words held while the request stands|the data word of a command taken in reset|no access repeated by a ring reset that the clk side sees late|row 0 unchanged by ring resets that the clk side sees late)
 
 PROJECT_CHECKS += unit-partition-registers-fails
 .PHONY: unit-partition-registers unit-partition-registers-fails

@@ -270,6 +270,25 @@ module partition_registers_tb;
     last_read = '0;
   endtask
 
+  // a synchronizer may resolve a metastable capture a cycle late; with late_ring_reset set, the clk side's copy of
+  // the ring reset takes the reset one clk cycle after the edge that first samples it
+  bit late_ring_reset = 1'b0;
+  bit late_taken = 1'b0;
+  int late_captures = 0;
+
+  always @(posedge clk) begin
+    if (u_dut.ring_reset !== 1'b1) begin
+      late_taken = 1'b0;
+    end else if (late_ring_reset && !late_taken && u_dut.u_ring_reset_sync.stage === 2'b00) begin
+      late_taken = 1'b1;
+      late_captures++;
+      #1;
+      force u_dut.u_ring_reset_sync.stage = 2'b00;
+      @(negedge clk);
+      release u_dut.u_ring_reset_sync.stage;
+    end
+  end
+
   // a command cut by a reset, and the outcome that the registers show
   int cut_aborted = 0;
   int cut_completed = 0;
@@ -600,6 +619,31 @@ module partition_registers_tb;
         cut_by_ring_reset(1'b0, offset);
       end
     end
+
+    // ring reset asserted shortly ahead of a ring_clk edge after a completed access, at lead times across one clk
+    // period, with the clk side's copy of the reset resolving a cycle late: the access is never issued again
+    late_ring_reset = 1'b1;
+    for (int n = 0; n < 40; n++) begin
+      logic [5:0] row;
+      row = 6'(1 + $urandom_range(62));
+      if (n % 2) begin
+        memory_read(row, word);
+        check(word == rows[row], "read ahead of a late-seen ring reset");
+      end else begin
+        memory_write(row, {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom});
+      end
+      accesses_before = macro_accesses;
+      @(posedge ring_clk);
+      #(RING_PERIOD - 20 - n * (CLK_PERIOD + 40) / 40);
+      ring_reset_pulse();
+      idle_ring(4);
+      check(macro_accesses == accesses_before, "no access repeated by a ring reset that the clk side sees late");
+      check(mem_row == 6'd0 && mem_wdata == '0 && mem_write, "access words at their defaults after a ring reset seen late");
+    end
+    late_ring_reset = 1'b0;
+    memory_read(6'd0, word);
+    check(word == rows[0], "row 0 unchanged by ring resets that the clk side sees late");
+    $display("ring reset seen late by the clk side: %0d captures", late_captures);
 
     // an access in the first cycle after each reset
     for (int n = 0; n < 40; n++) begin
