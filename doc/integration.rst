@@ -250,15 +250,13 @@ them. The ring differs from the older releases in three ways, and the
 interface document (section Release 1.4) gives what software on those
 releases must avoid.
 
-The release run signed off the partition with setup +12.1 ps and hold
-+5.1 ps, 86.4 mW at the workload and 0.27% and 0.29% of drop. The top
-reads setup +40.7 ps and hold +13.3 ps, and 1.76% and 1.71% of drop in the
+The release run signed off the partition with setup +15.7 ps and hold
++4.9 ps, 86.4 mW at the workload and 0.27% and 0.29% of drop. The top
+reads setup +41.1 ps and hold +12.5 ps, and 1.76% and 1.71% of drop in the
 top at the workload's power. The project's analysis at 1.25 times power,
 both levels added, gives 1.39% and 1.25% at the workload's power and 0.69%
-and 0.67% in scan shift, against 3% per rail (run record: release 1.4).
-The routed partition of that run fills 52.1% of its core against the
-specification's 52%, so release 1.4 is not signed off (section Known
-misses).
+and 0.67% in scan shift, against 3% per rail (run record: release 1.4,
+second release run).
 
 Timing views
 ------------
@@ -649,7 +647,7 @@ sign-off counts them:
 Release  Partition,  Partition,  Top,        Top,
          synthesis   placed      synthesis   placed
 =======  ==========  ==========  ==========  ==========
-1.4      47,277      62,181      16,186      21,656    
+1.4      47,277      61,508      16,186      22,210
 1.3      47,864      61,455      16,300      23,002
 1.2      47,510      61,455      16,205      23,002
 1.1      47,510      61,455      20,882      29,755
@@ -663,12 +661,9 @@ equivalence checks. The placed counts include the spares. These stay
 listed as open misses of the estimate, with their figures. Releases 1.0,
 1.1 and 1.2 met every sign-off limit and passed every project check.
 Release 1.3 passed the sign-off at both levels, but no single run passed
-every project check (run record: release 1.3). Release 1.4's release run
-passed the sign-off at both levels and 49 of its 50 project checks. Its
-routed partition fills 52.1% of the core against the specification's 52%,
-so release 1.4 is not signed off, and the ECO stage at the head, which
-meets it on the partition, has not been through a release run (run record:
-release 1.4).
+every project check (run record: release 1.3). Release 1.4's second release run passed the
+sign-off at both levels and every project check (run records: release 1.4,
+release 1.4, second release run).
 
 Open: release 1.4 was laid out with the pin placer's bus order again. A
 fixed bit order of every bus within its pin region, set by the flow rather

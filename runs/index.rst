@@ -355,6 +355,17 @@ hold at the fast corner.
      - 0
      - 0 router markers, LVS clean, DRC clean on the sampled windows
      - 61,508 cells, utilization 51.9%
+   * - release 1.4, second release run
+     - both
+     - GDS, full sign-off of both levels from a clean checkout at 6861132
+       (PASS, PASS); 50 of 50 project checks
+     - partition +15.7 ps, top +41.1 ps (flat +30.9 ps, shift +235.0 ps)
+     - 0
+     - partition +4.9 ps, top +12.5 ps (flat +10.0 ps)
+     - 0
+     - 0 router markers, LVS clean, DRC clean on the sampled windows
+     - 61,508 partition and 22,210 top cells, utilization 51.9%, die
+       270,959 um2
 
 Each run named in the table has a record of the same title in this folder,
 and the two mutation rows share one, as do the two rows of release 1.4. The sign-off command writes the

@@ -67,6 +67,23 @@ demapper_cluster-1.3,setup_slack_ns,0.033254
 demapper_cluster-1.3,synth_cells,16300
 demapper_cluster-1.3,timed_endpoints,46950
 demapper_cluster-1.3,wire_length_um,263556
+demapper_cluster-1.4,bench_latency_cycles,85
+demapper_cluster-1.4,bench_llr_vectors_per_cycle,2
+demapper_cluster-1.4,bench_steady_end_ns,9734
+demapper_cluster-1.4,bench_steady_start_ns,7915
+demapper_cluster-1.4,cell_area_um2,3193.91
+demapper_cluster-1.4,core_area_um2,270275
+demapper_cluster-1.4,die_area_um2,270959
+demapper_cluster-1.4,excepted_endpoints,2232
+demapper_cluster-1.4,exceptions,35
+demapper_cluster-1.4,hold_slack_ns,0.012548
+demapper_cluster-1.4,max_delays_ns,40.7778
+demapper_cluster-1.4,period_ns,0.8889
+demapper_cluster-1.4,power_mw,699.658
+demapper_cluster-1.4,setup_slack_ns,0.041084
+demapper_cluster-1.4,synth_cells,16186
+demapper_cluster-1.4,timed_endpoints,46960
+demapper_cluster-1.4,wire_length_um,256076
 demapper_partition,bench_latency_cycles,85
 demapper_partition,bench_llr_vectors_per_cycle,2
 demapper_partition,bench_steady_end_ns,9734
@@ -139,33 +156,16 @@ demapper_partition-1.4,bench_latency_cycles,85
 demapper_partition-1.4,bench_llr_vectors_per_cycle,2
 demapper_partition-1.4,bench_steady_end_ns,9734
 demapper_partition-1.4,bench_steady_start_ns,7915
-demapper_partition-1.4,cell_area_um2,9657.54
+demapper_partition-1.4,cell_area_um2,9607.11
 demapper_partition-1.4,core_area_um2,29400.6
 demapper_partition-1.4,die_area_um2,30154.6
 demapper_partition-1.4,excepted_endpoints,5384
 demapper_partition-1.4,exceptions,21
-demapper_partition-1.4,hold_slack_ns,0.005101
+demapper_partition-1.4,hold_slack_ns,0.004903
 demapper_partition-1.4,max_delays_ns,13.7778
 demapper_partition-1.4,period_ns,0.8889
-demapper_partition-1.4,power_mw,86.4474
-demapper_partition-1.4,setup_slack_ns,0.012059
+demapper_partition-1.4,power_mw,86.4231
+demapper_partition-1.4,setup_slack_ns,0.015712
 demapper_partition-1.4,synth_cells,47277
 demapper_partition-1.4,timed_endpoints,120445
-demapper_partition-1.4,wire_length_um,412021
-demapper_cluster-1.4,bench_latency_cycles,85
-demapper_cluster-1.4,bench_llr_vectors_per_cycle,2
-demapper_cluster-1.4,bench_steady_end_ns,9734
-demapper_cluster-1.4,bench_steady_start_ns,7915
-demapper_cluster-1.4,cell_area_um2,3144.77
-demapper_cluster-1.4,core_area_um2,270275
-demapper_cluster-1.4,die_area_um2,270959
-demapper_cluster-1.4,excepted_endpoints,2232
-demapper_cluster-1.4,exceptions,35
-demapper_cluster-1.4,hold_slack_ns,0.013268
-demapper_cluster-1.4,max_delays_ns,40.7778
-demapper_cluster-1.4,period_ns,0.8889
-demapper_cluster-1.4,power_mw,699.343
-demapper_cluster-1.4,setup_slack_ns,0.040716
-demapper_cluster-1.4,synth_cells,16186
-demapper_cluster-1.4,timed_endpoints,46960
-demapper_cluster-1.4,wire_length_um,256630
+demapper_partition-1.4,wire_length_um,411497

@@ -11,13 +11,13 @@ hardened partition (`demapper_partition`) under a shared top
 (`demapper_cluster`), with 80 SRAM macros, March C- BIST on every macro, full
 scan, an IEEE 1149.1 TAP and a control ring.
 
-![routed cluster, release 1.4](runs/pictures/release_1_4_route.png)
+![routed cluster, release 1.4](runs/pictures/release_1_4_second_run_route.png)
 
-![routed partition, release 1.4](runs/pictures/release_1_4_partition.png)
+![routed partition, release 1.4](runs/pictures/release_1_4_second_run_partition.png)
 
 | Release | Commit | Build and sign-off | Partition cells, synthesized and placed | Top cells, synthesized and placed | Die areas (partition, cluster) |
 |---|---|---|---|---|---|
-| 1.4 | 9d2ca22 (run), ECO stage changed at 0dc3ed3 | `make signoff` | 47,277 and 62,181 | 16,186 and 21,656 | 30,155 and 270,959 um2 |
+| 1.4 | 6861132 | `make signoff` | 47,277 and 61,508 | 16,186 and 22,210 | 30,155 and 270,959 um2 |
 | 1.3 | 283886d (run at f71b02e, checks fixed at cf52cc3) | `make RELEASE=1.3 signoff` at 283886d | 61,455 placed (release 1.2's, revised by metal) | 23,002 placed (release 1.2's, revised by metal) | 30,155 and 270,959 um2 |
 | 1.2 | ecccbff | `make RELEASE=1.2 signoff` at ecccbff | 47,510 and 61,455 (release 1.1's block) | 16,205 and 23,002 | 30,155 and 270,959 um2 |
 | 1.1 | 7fb0480 | `make RELEASE=1.1 signoff` at 7fb0480 | 47,510 and 61,455 | 20,882 and 29,755 | 30,155 and 272,113 um2 |
@@ -36,20 +36,20 @@ regions, clocks, modes, budgets, latency, W, the LLRs, the outline and the
 bump grid are release 1.2's, and so are IDCODE and STATUS, which therefore
 do not tell release 1.4 from releases 1.0 to 1.2.
 
-One `make signoff SIGNOFF_ARGS=--record` from a clean checkout at 9d2ca22,
+One `make signoff SIGNOFF_ARGS=--record` from a clean checkout at 6861132,
 with an empty build folder, rebuilt both levels to GDS and ended **SIGNOFF
-PASS** for the partition in all five modes with 28 checks, and **SIGNOFF PASS** for the cluster in all five modes with 29 checks (its levels and outline goals included). The
-project's own checks ran in the same clone, and 49 of the 50 passed. The
-partition's layout check failed: the routed partition fills 52.1% of its
-core against the specification's 52%, because the ECO stage's hold repair
-padded 673 endpoints that already met their margin. **Release 1.4 is
-therefore not signed off.** From 0dc3ed3 the ECO stage repairs hold only
-where a scene misses its margin. On a copy of the run's routed partition it
-then gives 51.9%, and the partition's whole sign-off passed on it in the
-working tree but for the record check, which had no recorded row there.
-The top has not been laid out on that partition, and a release run at the
-head is still owed (run record: release 1.4, with the manifest of its
-hand-off set).
+PASS** for the partition in all five modes with 28 checks, and **SIGNOFF
+PASS** for the cluster in all five modes with 29 checks (its levels and
+outline goals included), and every one of the 50 project checks passed. The
+routed partition fills 51.9% of its core against the specification's 52%
+(run record: release 1.4, second release run, with the manifest of its
+hand-off set). **Release 1.4 is signed off at 6861132.** The first release
+run, at 9d2ca22, missed that utilization at 52.1%, because the ECO stage's
+hold repair padded endpoints that met their margin. The stage now repairs
+hold only where a scene misses it (run record: release 1.4). Two later
+commits add unit testbenches of the top and a late-resolving synchronizer
+case to the partition node's unit testbench, which change no RTL,
+constraint or layout script and pass on the same RTL.
 
 Release 1.3 is a revision of release 1.2 by metal alone that makes the
 layout's revision number readable (IDCODE version 2 and STATUS [11:8] = 2),
@@ -124,8 +124,8 @@ release 1.2's design descriptions.
 
 ## Targets and results
 
-Every figure is from the release 1.4 run at 9d2ca22 (run record: release
-1.4), unless the row says otherwise.
+Every figure is from release 1.4's second release run at 6861132 (run
+record: release 1.4, second release run), unless the row says otherwise.
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -136,13 +136,13 @@ Every figure is from the release 1.4 run at 9d2ca22 (run record: release
 | Cluster sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks |
 | Partition die area (outline goal) | at most 33,650 um2 | 30,155 um2 |
 | Cluster die area (outline goal) | at most 301,500 um2 | 270,959 um2 |
-| Partition setup at SS, 5% OCV, all five modes | 0 ps | +12.1 ps |
-| Partition hold at FF, all five modes | 0 ps | +5.1 ps |
-| Top setup at SS, all five modes | 0 ps | +40.7 ps |
-| Top hold at FF, all five modes | 0 ps | +13.3 ps |
-| Flat timing of both levels, SS and FF, all modes | 0 ps | setup +30.9 ps (shift +229.6 ps), hold +11.5 ps |
-| Clock-pin slew | 60 ps | partition 25.6 ps (TT), top 39.4 ps (TT) and 53.7 ps at SS (project check) |
-| Partition utilization | 52% | **52.1%, missed** (spare cells included); 51.9% with the ECO stage at the head, on a copy of the run's routed partition |
+| Partition setup at SS, 5% OCV, all five modes | 0 ps | +15.7 ps |
+| Partition hold at FF, all five modes | 0 ps | +4.9 ps |
+| Top setup at SS, all five modes | 0 ps | +41.1 ps |
+| Top hold at FF, all five modes | 0 ps | +12.5 ps |
+| Flat timing of both levels, SS and FF, all modes | 0 ps | setup +30.9 ps (shift +235.0 ps), hold +10.0 ps |
+| Clock-pin slew | 60 ps | partition 25.6 ps (TT), top 35.3 ps (TT) and 51.1 ps at SS (project check) |
+| Partition utilization | 52% | 51.9% (spare cells included) |
 | Spare cells | about 1% of each level's cell area | 48 groups (768 cells) a partition, 16 groups (256 cells) in the top |
 | Top channels | at most 10 um | 4.00 um, north channel 9.77 um |
 | Outline | 6:1 | 5.926:1 (1,267.11 x 213.84 um) |
@@ -155,16 +155,16 @@ Every figure is from the release 1.4 run at 9d2ca22 (run record: release
 | Scan shift through every chain, routed netlists | all chains | 8 of 8 at each level, the cluster's as the hand-off's chain table gives them |
 | BIST from the TAP on the routed cluster | all 80 macros | done 0xff, 0 of 80 failed, every instruction's register length as described |
 | Control outputs after reset, four-state | never unknown | none unknown at either level |
-| Hand-off timing views against the routed netlist | 1% or 2 ps | 15 modes and corners, worst 2.5 ps at `ring_out_data[5]` within its 1% |
+| Hand-off timing views against the routed netlist | 1% or 2 ps | 15 modes and corners, worst 2.7 ps at `ring_out_data[0]` within its 1% |
 | Hand-off constraints against the sign-off's | 0.1 ps | 0.000 ps in every mode at SS, TT and FF |
 | Hand-off abstract against the routed layout | exact | 467 of 467 pins inside their shapes, all metal covered |
 | Coverage of lines and branches | 90% | partition 100% and 100%, cluster 100% and 100% |
 | Mutants caught (all, control) | 85%, 70% | partition 86.7%, 100%; cluster 90.0%, 95% (83.3% and 95% by the locked testbench alone) |
 | DRC and LVS | clean | LVS clean at both levels; DRC clean on the windows that the deck samples (63 of 315 in the partition, 559 of 2,794 in the cluster), stock markers only; the memories have no layout |
-| Partition cells | about 24,000 (first estimate) | 47,277 synthesized, 62,181 placed (miss of the estimate) |
-| Top cells | about 14,000 (first estimate) | 16,186 synthesized, 21,656 placed (miss of the estimate) |
+| Partition cells | about 24,000 (first estimate) | 47,277 synthesized, 61,508 placed (miss of the estimate) |
+| Top cells | about 14,000 (first estimate) | 16,186 synthesized, 22,210 placed (miss of the estimate) |
 | Partition power, workload | estimate | 86.4 mW (SRAMs at the specification's estimates on top of their views) |
-| Cluster power, workload | estimate | 699 mW |
+| Cluster power, workload | estimate | 700 mW |
 
 ## Repository
 
